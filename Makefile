@@ -1,0 +1,34 @@
+# Dervock-RBD build and checks
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/rbd.toml
+
+.PHONY: test vectors check-vectors model-test fourstate function early floorplan-check signoff clean
+
+# CI: function checks, model, four-state simulation, flow through global placement
+test: check-vectors model-test fourstate function flow-ci early floorplan-check
+
+# regenerate the bench vectors from the reference model
+vectors:
+	$(PYTHON) tests/gen_vectors.py tests/cases
+
+# fail when the committed vectors differ from the model's
+check-vectors:
+	rm -rf build/vectors
+	$(PYTHON) tests/gen_vectors.py build/vectors
+	diff -r -q tests/cases build/vectors
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+fourstate:
+	$(MAKE) -C tests/fourstate
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+include flow/flow.mk
+
+clean:
+	rm -rf build/*

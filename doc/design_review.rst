@@ -1,0 +1,161 @@
+Dervock-RBD design review
+=========================
+
+The plan was reviewed before any design work by working concrete cases through it. Each row below
+is a case that broke the first plan, with the change that fixed it and the test that covers it.
+Rows 1 to 11 come from that review. Rows 12 to 15 are cases found later, which the Dervock-RBD
+interface now specifies. A test named by its bench run is a run of the self-checking top-level
+testbench. A flow run is named by its stage. None of these runs has been made yet, so every row
+stays open until its run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Plane beats interleaved round robin in a record. With plane lengths of 32, 64, 64 and 96 beats
+       and 8-beat plane FIFOs, the full C FIFO paces every plane and the tile takes over 700 cycles.
+       With four 64-beat planes, C and Y literal in the upper rows and M and K in the lower rows, C
+       finishes near cycle 760. FIFOs deep enough for any order would need about 50 beats a plane,
+       about 0.8 mm² of registers.
+     - serious
+     - The producer orders the beats by the sample position at which the decoders first need them,
+       and a tag beat ahead of every group of 32 names each beat's plane. Requests for separate
+       plane chunks were not taken, because their FIFO depth would follow the DMA's round trip,
+       which the block cannot bound.
+     - ``need_order`` (both tile sets, and a round-robin record that must decode correctly, only
+       slower), ``workload``, ``dma_slow``
+   * - 2
+     - One run header decoded a cycle. Alternating 3-sample copy and repeat runs at 2:1 take 683
+       cycles at two samples a cycle. A legal 2:1 tile of 503 one-sample copy runs and eight runs of
+       64 takes 764 cycles at width 2 and 634 at width 4.
+     - serious
+     - The decoder takes up to two runs a cycle. It decodes the second header at each of its
+       possible offsets in parallel and selects one, so two pointer updates never stand in series.
+       The width is chosen on the throughput bench first and on cell count second.
+     - ``workload`` (short and odd-length runs, both tiles of the case), synthesis run (slack of the
+       pointer loop at the slow corner)
+   * - 3
+     - One set of settings served tiles at three pipeline stages. On a duplex job, a CMYK page at 0
+       degrees followed by a K-only page at 180 degrees closed the C, M and Y gates on the last two
+       tiles of the first page and read its buffered tiles reversed. An early band packet gave the
+       current band's requests the next band's base.
+     - serious
+     - Band settings are banked with the table and change at the bank swap. A plane that is enabled
+       again is cleared with its gate open, and the ungated east registers force a disabled plane's
+       valid low. Row 12 replaced the original hold on page packets.
+     - ``pages`` (page change under load, CMYK 0 degrees to K only at 180 degrees and back),
+       ``tables`` (band change under load)
+   * - 4
+     - Ready stayed high during a readout because the other buffer held a complete tile. With a
+       start every 896 cycles, a start 230 cycles into a readout overlapped two tiles or broke the
+       fixed latency.
+     - serious
+     - Ready means a complete, unstarted tile in every enabled plane and no tile being delivered.
+       It falls after the accepted start and rises after the last pair and the buffer swap.
+     - ``screener`` (start in the first cycle ready allows, slow screener, start while ready is low)
+   * - 5
+     - Core reset alone at beat 37 of a 90-beat record, with three requests taken by the DMA.
+       After the release, payload beat 38 was parsed as a header, and three unrequested records
+       followed.
+     - serious
+     - A tracker in the fabric domain, reset only by the fabric reset, counts requests taken minus
+       records ended and notes an open packet. After a core reset the rest of the open packet and
+       those records are discarded.
+     - ``core_reset`` (core reset mid-record with requests outstanding, first packet after it),
+       ``resets``
+   * - 6
+     - Fabric reset alone while ready was high or a readout was under way. Ready dropped in the cycle
+       in which the screener sampled it, and the started tile was cut or its buffer refilled.
+     - serious
+     - A fabric reset drops only the tiles that are not complete in every enabled plane and returns
+       the fetch sequencer, parser and decoders to idle. A tile being delivered or offered is kept.
+     - ``fab_reset`` (at ready high and at pair 300 of a readout), ``resets``
+   * - 7
+     - The plane FIFO held untagged beats, so a decoder could not find the end of its plane's bytes.
+       A plane 10 beats too long misaligned every later tile. A plane ending at sample 900 hung the
+       block on the last tile of a page.
+     - serious
+     - The parser marks each plane's last beat and checks the lengths against the tags and the
+       packet's last beat. A code that ends early is a format error with zero fill, and leftover
+       beats are discarded up to the mark.
+     - ``format`` (plane too long, too short, too short on the last tile of a page)
+   * - 8
+     - At 180 degrees the banks swapped while the next table was 40 of 128 beats in, so offset 511
+       was read stale. A third table overwrote the waiting one, and holding it instead would
+       deadlock.
+     - serious
+     - A bank is marked loaded at the last beat of a complete table. The banks swap only when the
+       band's last request has been queued and the other bank is loaded. A table that finds the
+       other bank loaded is dropped with a packet error, so the DMA sends tables at most one band
+       ahead.
+     - ``tables`` (next table late at a 180-degree band switch, third table sent early)
+   * - 9
+     - The tie cells for about 1,900 tied macro pins and about 1,700 hold pads on the macro inputs
+       were not counted, 12% of the planned size.
+     - minor
+     - Tied pins share tie cells up to the fanout limit of 8. Ties and pads are counted beside the
+       synthesized count.
+     - synthesis run and first placement run (cell counts)
+   * - 10
+     - At 90 and 270 degrees both ports read the same word address and returned row r twice.
+     - minor
+     - Port B reads the word eight addresses on, row r + 1 in the same columns.
+     - ``rotations`` (90 and 270 degrees against the model)
+   * - 11
+     - Each channel's Metal5 branch fed both gated planes and the free-running columns, so the
+       parser would stop on a page without cyan.
+     - minor
+     - Each channel carries three branches, one gated for each plane and one ungated to the west
+       and east columns.
+     - ``pages`` (monochrome page), clock tree run (clock-trunk report)
+   * - 12
+     - Page settings took effect while tiles of the old page had been requested but not delivered,
+       so those tiles were decoded or read out with the new rotation or enables.
+     - serious
+     - Rotation and plane enables are banked with the band settings and travel with each request.
+       A record whose settings differ from the tiles still in the block is held at its header until
+       every plane and the readout are idle.
+     - ``pages``
+   * - 13
+     - 16-bit offsets counted in bytes or beats could not reach the last tiles of a full band. A
+       512-tile band at no compression takes about 2.2 MB, while 16 bits reach 64 KiB in bytes and
+       512 KiB in beats.
+     - serious
+     - Offsets count 64-byte units from the band's base, a reach of 4 MiB, and records are aligned
+       to 64 bytes.
+     - ``tables`` (last tile of a 512-tile band)
+   * - 14
+     - A short or empty plane had no last beat to carry the mark, so its decoder never saw the end
+       of its code.
+     - serious
+     - The parser pushes an end entry, with no data bytes, at the header for a plane of length zero
+       and at the record's end for a plane whose beats stopped short.
+     - ``format``
+   * - 15
+     - A core reset alone withdrew a request that was waiting for the DMA, so the tracker's count and
+       the DMA disagreed.
+     - serious
+     - The request output register is reset by the fabric reset only. It holds the request until
+       the DMA takes it, and the tracker counts it among the records to discard.
+     - ``core_reset``
+
+Checked without a fault
+-----------------------
+
+The review also recomputed these budgets and found no fault. The Dervock-RBD implementation plan,
+section Sizes and margins, gives the figures.
+
+* The outline at 52% starting utilization fits the four lanes and both columns while the cell
+  area stays above its lower bound, and the channels come out at about 300 um.
+* The SRAM read path leaves about 0.6 ns at the slow corner with the capture registers at the
+  macro pins.
+* Six cycles of start latency fit the register stages that the floorplan distances force.
+* The longest clock path, from the pin under the gap to the far corner of the west column, gives an
+  insertion delay inside the limit.
+* The stream carries a 2:1 tile record in under 300 core cycles, about half of the tile period.

@@ -1,0 +1,445 @@
+Dervock-RBD interface
+=====================
+
+Dervock-RBD takes compressed CMYK band data from the band DMA on its west side and delivers decoded,
+rotated 32x32 tiles of 8-bit samples to the halftone screener on its east side. This guide describes what
+you see at the ports: the stream format, the tile requests, the tile output, the status flags and the
+behaviour under reset. It is written so that you can verify the block from it. Where two requests can
+meet on one address or resource, the outcome is given.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - Fabric clock, 125 MHz, asynchronous to ``core_clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     -
+     - Fabric reset, active low, asynchronous assertion
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``fab_clk``
+     - Stream data, byte 0 in bits 7:0
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - ``fab_clk``
+     - Byte enables, must be all ones
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``fab_clk``
+     - Last beat of a packet
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``fab_clk``
+     - Beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``fab_clk``
+     - Beat accepted when high together with ``s_axis_tvalid``
+   * - ``dma_req_addr``
+     - out
+     - 32
+     - ``fab_clk``
+     - Byte address of the tile record that is requested
+   * - ``dma_req_valid``
+     - out
+     - 1
+     - ``fab_clk``
+     - Request valid
+   * - ``dma_req_ready``
+     - in
+     - 1
+     - ``fab_clk``
+     - Request taken when high together with ``dma_req_valid``
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 140 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous assertion
+   * - ``scr_tile_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - A complete tile can be started
+   * - ``scr_tile_start``
+     - in
+     - 1
+     - ``core_clk``
+     - Start of the offered tile, taken when high together with ``scr_tile_ready``
+   * - ``scr_c_data``, ``scr_m_data``, ``scr_y_data``, ``scr_k_data``
+     - out
+     - 16
+     - ``core_clk``
+     - Two samples of one plane, first sample in bits 7:0
+   * - ``scr_c_valid``, ``scr_m_valid``, ``scr_y_valid``, ``scr_k_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - Sample pair valid
+   * - ``scr_tile_x``, ``scr_tile_y``
+     - out
+     - 10
+     - ``core_clk``
+     - Output page coordinates of the tile being delivered
+   * - ``err_flags``
+     - out
+     - 8
+     - ``core_clk``
+     - Sticky error flags
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan test: bypasses the reset synchronizers and opens the plane clock gates
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs, chain 0 on ``fab_clk``, chains 1 to 7 on ``core_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+Every stream, request, screener and status port is sampled or driven by a register next to its pin. Both handshakes
+(``s_axis_*`` and ``dma_req_*``) follow AXI4-Stream rules: a transfer happens at a rising edge at which
+valid and ready are both high, and valid, once high, holds its value until the transfer.
+
+Stream packets
+--------------
+
+The stream carries packets. Every packet begins with a header beat whose bits 63:60 give its type.
+``s_axis_tlast`` marks the last beat of every packet. Fields that the tables below do not name are
+reserved and must be zero; the block ignores them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Beats
+   * - 1
+     - Page settings
+     - 1
+   * - 2
+     - Band settings
+     - 2
+   * - 3
+     - Table
+     - 1 + ceil(N / 4)
+   * - 4
+     - Tile record
+     - 1 + P + ceil(P / 32), P = sum of the plane lengths
+
+Page settings
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - Rotation: 0, 90, 180 or 270 degrees clockwise (codes 0 to 3)
+   * - 7:4
+     - Plane enables: bit 4 C, bit 5 M, bit 6 Y, bit 7 K
+   * - 17:8
+     - Page width in tiles, minus one
+   * - 27:18
+     - Page height in tiles, minus one
+
+Band settings
+~~~~~~~~~~~~~
+
+Header beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - Band width in tiles, minus one (W - 1)
+   * - 19:10
+     - Band height in tiles, minus one (H - 1)
+   * - 29:20
+     - Tile column of the band's first tile on the page (X0)
+   * - 39:30
+     - Tile row of the band's first tile on the page (Y0)
+
+The second beat holds the base address of the band's tile records in bits 31:0. W x H must be at most
+512, or the packet is a packet error and is not taken. After reset the staged band settings are all zero
+(one tile at column 0, row 0, base address 0). The band must lie inside the page; coordinates
+are computed modulo 1024 and are not checked against the page size.
+
+Table
+~~~~~
+
+The header beat gives N - 1 in bits 9:0, where N (1 to 512) is the number of tile offsets. A value of
+N - 1 above 511 is a packet error. Payload beat
+j holds offsets 4j to 4j + 3, offset 4j + k in bits 16k + 15 to 16k. Offsets past N in the last beat
+are ignored. Offset i belongs to the tile at band column i mod W and band row i div W (stored order). N must
+equal W x H; the block does not check it, and a tile whose offset was not loaded is requested from
+whatever address the bank held. An offset counts 64-byte units from the band's base address, so the record of a
+tile starts at byte address base + 64 x offset (modulo 2^32). Records must therefore be aligned to 64
+bytes. The reach is 4 MiB, enough for 512 tiles at no compression.
+
+Tile record
+~~~~~~~~~~~
+
+A tile record is the DMA's answer to one request. The header beat gives the length of each plane in
+payload beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - Length of plane C in beats
+   * - 17:9
+     - Length of plane M
+   * - 26:18
+     - Length of plane Y
+   * - 35:27
+     - Length of plane K
+
+The payload beats follow in groups of up to 32. A tag beat precedes each group and names the plane of each
+beat in the group, two bits a beat (beat i of the group in bits 2i + 1 to 2i, code 0 C, 1 M, 2 Y, 3 K).
+Every group but the last holds 32 beats. The bytes of one plane, taken in the order of its beats and from
+byte 0 to byte 7 within a beat, form the plane's code for the tile. A disabled plane must have length
+zero.
+
+The producer of the records orders the payload beats by need. Each beat is placed by the decoder sample
+position p at which its first byte is first read (a run header and a repeat value at the run's first
+sample, a literal byte at its own sample), with ties in the order C, M, Y, K and then in beat order. All
+four decoders start a tile together and emit two samples a cycle, so this order keeps them in step. The
+order affects throughput only: the tags make the routing correct for any order, including a round-robin
+one.
+
+Codec
+-----
+
+The code of one plane describes 1024 samples in raster order (sample position p = row x 32 + column).
+It is a sequence of runs. Each run starts with a header byte: bits 7:6 give the kind and bits 5:0 the
+run length minus one (1 to 64 samples). Runs may cross row ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Run
+     - Bytes after the header
+   * - 0
+     - Literal: the samples follow, one byte each
+     - length
+   * - 1
+     - Repeat: one sample value, repeated
+     - 1
+   * - 2
+     - Copy: each sample equals the sample at p - 32 of the same tile; row 0 reads zeros
+     - 0
+   * - 3
+     - Reserved
+     -
+
+Bytes left in the plane's last beat after the byte that completes sample 1023 are padding. These cases are
+format errors: a reserved kind, a run that would pass sample 1023, whole beats after the beat that
+completes sample 1023, and a code that ends before sample 1023 (including an enabled plane of length zero
+and a plane that ``s_axis_tlast`` cuts short). On a format error the plane's samples from the failing
+position to 1023 are zero, where the failing position is the first sample of a reserved or overlong run,
+or the first sample whose byte is missing. The plane's flag in ``err_flags`` is set, the rest of the
+plane's beats in the record are discarded, and the next tile decodes normally. Whole beats after sample
+1023 set the flag without changing any sample.
+
+Tile requests and band order
+----------------------------
+
+After a table packet has ended, the block walks the band's tiles in rotated-page order and requests each
+tile's record from the DMA on ``dma_req_*``. The DMA must answer the requests in the order it takes them,
+one tile record for each. At most four requests are outstanding: a request is outstanding from the cycle
+in which the block queues it until its tile record starts in the core domain.
+
+For a band with origin (X0, Y0), width W and height H on a page of PW x PH tiles, the band tile at page
+column x and page row y is delivered at output coordinates (x', y'), and the tiles are requested in
+output raster order within the band (rows of y' ascending, x' ascending in each row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rotation
+     - x'
+     - y'
+     - Request order
+   * - 0
+     - x
+     - y
+     - y ascending, then x ascending
+   * - 90
+     - PH - 1 - y
+     - x
+     - x ascending, then y descending
+   * - 180
+     - PW - 1 - x
+     - PH - 1 - y
+     - y descending, then x descending
+   * - 270
+     - y
+     - PW - 1 - x
+     - x descending, then y ascending
+
+The arithmetic is modulo 1024. The record address is base + 64 x offset[(y - Y0) x W + (x - X0)].
+
+Settings and banks
+------------------
+
+The block holds two table banks. Each bank holds a table with the band settings and the page settings
+that go with it. One bank is current and is walked. A page settings packet and a band settings packet
+only load staging registers. When a table packet ends without error, the table goes into the bank that is
+not current, together with the staged band and page settings, and that bank is marked loaded. A table
+packet that finds the other bank already loaded is dropped with a packet error, because holding it would
+block the current band's records behind it. When the current band's last request has been queued, the
+current bank is released, and the banks swap as soon as the other bank is loaded. A table header is held
+until such a swap has been made, so a table never races a swap that is due. You must send a band's table
+at most one band ahead: send the table of band k + 2 only after the DMA has taken the last request of
+band k.
+
+After reset the staged page settings are rotation 0, all planes enabled and a page of 1024 x 1024 tiles,
+and both banks are empty.
+
+Each request carries its own band's page settings with it, so every tile is decoded and read out with
+the settings of its own page, whatever packets the DMA sends ahead. When a tile record starts whose
+rotation or plane enables differ from those of the tiles still in the block, ``s_axis_tready`` is held low
+at its header until every plane and the readout are idle. The new settings then take effect: the clock
+gate of a disabled plane closes, and a plane that is enabled again is cleared with its gate open before
+it takes a beat. The drain needs no further stream beats, so it cannot deadlock, provided that the
+screener goes on starting tiles.
+
+Tile output
+-----------
+
+``scr_tile_ready`` is high when every enabled plane holds a complete tile that has not been started and
+no tile is being delivered. A start is taken at a rising edge at which ``scr_tile_start`` and
+``scr_tile_ready`` are both high. ``scr_tile_ready`` is low from the next cycle until the last sample pair
+of the tile has been delivered and the next tile is complete. A start while ``scr_tile_ready`` is low is
+ignored and sets the start error flag.
+
+If the start is taken at rising edge n, the enabled planes' valid outputs are first high at rising edge
+n + 6 and stay high for exactly 512 consecutive edges, one sample pair each. The latency is the same for
+every tile and rotation. The valid output of a disabled plane stays low and its data is undefined.
+``scr_tile_x`` and ``scr_tile_y`` change at the edge at which the first pair of a tile is presented and
+hold until the first pair of the next tile.
+
+Pair k (k = 0 to 511) of a tile holds output samples (u, v) and (u, v + 1), where u = k div 16 and
+v = 2 x (k mod 16), the first in bits 7:0. Output sample (u, v) is the decoded sample at row r and column
+c of the tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rotation
+     - r
+     - c
+   * - 0
+     - u
+     - v
+   * - 90
+     - 31 - v
+     - u
+   * - 180
+     - 31 - u
+     - 31 - v
+   * - 270
+     - v
+     - 31 - u
+
+Status flags
+------------
+
+Each flag is set by the event and stays set until ``core_rst_n`` is asserted. A fabric reset alone clears
+none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Set by
+   * - 0
+     - Stream protocol
+     - A beat with ``s_axis_tkeep`` not all ones. The beat is used as it is.
+   * - 1
+     - Packet
+     - An unknown type, a settings or table packet whose ``s_axis_tlast`` is not on its last beat, band
+       settings with W x H over 512, a table with N - 1 over 511, a table packet that finds the other bank
+       loaded. The packet is
+       discarded up to its last beat.
+   * - 2
+     - Record
+     - A tile record with no outstanding request (discarded whole), a tag that names a plane that is
+       disabled or has all its beats (beat discarded), a disabled plane with a length other than zero,
+       ``s_axis_tlast`` before or after the last beat that the lengths give (the record ends at
+       ``s_axis_tlast``)
+   * - 3
+     - Start
+     - ``scr_tile_start`` while ``scr_tile_ready`` is low
+   * - 4 to 7
+     - Format C, M, Y, K
+     - A format error in the plane's code (see Codec)
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asserted asynchronously and released through three-stage reset
+synchronizers in their own domains. Each must stay low for at least 40 ns, which is five cycles of
+``fab_clk`` and covers the three-stage synchronizers of both clocks with a cycle of margin. Both resets
+may be asserted in any cycle, alone or together, with any overlap.
+
+While the core domain is in reset, ``s_axis_tready`` is low, ``scr_tile_ready`` and every valid output
+are low, and ``err_flags`` is zero. While the fabric domain is in reset, ``s_axis_tready`` and
+``dma_req_valid`` are low.
+
+A fabric reset alone makes the core side abandon the current band. The request queue, the tile record in
+progress, the banks and every tile that is not complete in all enabled planes are dropped, and the fetch
+sequencer, the parser and the decoders return to idle. A tile that is being delivered, or that is
+complete in every enabled plane, is kept and can still be started. The page settings in force, the staged
+settings and the error flags are kept. The DMA is expected to be reset with the fabric domain and to send
+the band again.
+
+A core reset alone resets the core domain completely. The DMA is not told, so the fabric domain keeps
+count of the requests that the DMA has taken and the tile records that have ended, and notes whether a
+packet is open. A request that the DMA has not yet taken stays on ``dma_req_*`` until it is taken, and is
+counted then. After the core reset, every beat is accepted and discarded until no packet is open, no
+request is waiting on ``dma_req_*`` and every tile record for a taken request has ended. The first packet
+that the core sees therefore starts with a header. You must then send the page settings, band settings
+and table again.
+
+The first beat after either reset ends can be sent in the first cycle in which ``s_axis_tready`` is high.

@@ -1,0 +1,734 @@
+Dervock-RBD implementation plan
+===============================
+
+Dervock-RBD (level and top module ``rbd``) is one flat hardened block in IHP SG13G2. It contains the
+kit's standard cells and ten kit SRAMs: eight two-port tile buffers
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``) and two single-port table memories
+(``RM_IHPSG13_1P_256x32_c2_bm_bist``). It sits between the band DMA on the west and the halftone
+screener on the east. What you see at the ports is specified in the Dervock-RBD interface. This plan
+specifies how the block is built: its units and clocks, the floorplan, the clock tree and power
+grid, and the sizes and margins that follow from them.
+
+Synthesis is hierarchical, so every cell keeps the instance path of its unit. The floorplan,
+placement and clock scripts find cells, macros and pins by query on those paths and on the macro
+master names. There is no lower hardened partition.
+
+Units
+-----
+
+The instance paths below are fixed. ``X`` stands for ``c``, ``m``, ``y`` or ``k``. The synchronizer
+wrapper ``rbd_sync`` (three stages unless stated) is instantiated inside the crossing and reset
+units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Place
+   * - ``u_fab_reset``
+     - ``rbd_reset_sync``
+     - ``fab_clk``
+     - west column, at ``fab_rst_n``
+   * - ``u_fab_side_reset``
+     - ``rbd_reset_sync``
+     - ``fab_clk``
+     - west column
+   * - ``u_core_reset``
+     - ``rbd_reset_sync``
+     - ``core_clk``
+     - west column, south end
+   * - ``u_core_side_reset``
+     - ``rbd_reset_sync``
+     - ``core_clk``
+     - west column, south end
+   * - ``u_ingress``
+     - ``rbd_ingress_cdc``
+     - ``fab_clk`` write, ``core_clk`` read
+     - west column, at the stream pins
+   * - ``u_tracker``
+     - ``rbd_fab_tracker``
+     - ``fab_clk``
+     - west column, at the stream pins
+   * - ``u_request``
+     - ``rbd_request_cdc``
+     - ``core_clk`` write, ``fab_clk`` read
+     - west column, at the request pins
+   * - ``u_parser``
+     - ``rbd_parser``
+     - ``core_clk``
+     - west column, centre
+   * - ``u_table0``, ``u_table1``
+     - ``rbd_table_ram`` (macro ``u_tableN/u_sram``)
+     - ``core_clk``
+     - west column, north end
+   * - ``u_fetch``
+     - ``rbd_fetch_seq``
+     - ``core_clk``
+     - west column, centre
+   * - ``u_plane_X``
+     - ``rbd_plane``
+     - gated ``core_clk``
+     - the plane's lane
+   * - ``u_plane_X/u_clock_gate``
+     - ``rbd_clock_gate`` (cell ``u_cell``, ``sg13g2_slgcp_1``)
+     - ``core_clk``
+     - at the vertical gap, on the channel centre line
+   * - ``u_plane_X/u_fifo``
+     - ``rbd_plane_fifo``
+     - gated
+     - west end of the plane's channel half
+   * - ``u_plane_X/u_decoder``
+     - ``rbd_decoder``
+     - gated
+     - west end of the plane's channel half
+   * - ``u_plane_X/u_buffer0``, ``u_plane_X/u_buffer1``
+     - ``rbd_tile_ram`` (macro ``.../u_sram``)
+     - gated
+     - ``u_buffer0`` west of the gap, ``u_buffer1`` east of it
+   * - ``u_plane_X/u_readout``
+     - ``rbd_readout``
+     - gated
+     - east end of the plane's channel half
+   * - ``u_out``
+     - ``rbd_out_ctrl``
+     - ``core_clk``, not gated
+     - east column, except its ``err_flags`` registers
+
+The ``err_flags`` registers belong to ``u_out`` but are placed at their pins on the south edge,
+under the west column, because every port has its register next to its pin. The error pulses reach
+them from the planes and the parser in one cycle. The ``fab_clear`` synchronizer (three stages on
+``core_clk``, reset by ``core_reset_n``) sits in the west column next to ``u_core_side_reset``.
+
+Reset nets
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Made by
+     - Asserted by
+     - Resets
+   * - ``core_reset_n``
+     - ``u_core_reset`` from ``core_rst_n``
+     - core reset
+     - page settings in force and staged, error flags, ``u_out``, tile buffer states and readouts,
+       coordinate queue
+   * - ``core_side_reset_n``
+     - ``u_core_side_reset`` from ``core_rst_n`` and ``fab_rst_n``
+     - either reset
+     - core halves of both FIFOs, parser packet state, fetch sequencer and banks, tag queue, plane
+       FIFOs and decoders
+   * - ``fab_clear``
+     - ``rbd_sync`` of the inverted ``fab_rst_n`` on ``core_clk``
+     - fabric reset, seen in the core domain
+     - drops the tiles that are not kept, truncates the coordinate queue
+   * - ``fab_reset_n``
+     - ``u_fab_reset`` from ``fab_rst_n``
+     - fabric reset
+     - ``u_tracker``, the ``dma_req_`` output register, the fabric-side ``tkeep`` error flag
+   * - ``fab_side_reset_n``
+     - ``u_fab_side_reset`` from ``core_rst_n`` and ``fab_rst_n``
+     - either reset
+     - fabric halves of both FIFOs, stream input registers, ``s_axis_tready``
+
+Every reset is asserted asynchronously and released by three flops in its own domain. ``test_mode``
+bypasses the release flops. Because both FIFO halves take their reset from the raw pins, no Gray
+pointer is ever left half reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``core_clk``
+     - south edge, under the vertical gap
+     - 7.142 ns (140 MHz)
+     - 40 ns
+     - parser, tables, fetch sequencer, planes, east interface
+   * - ``fab_clk``
+     - west edge, centre
+     - 8.0 ns (125 MHz), asynchronous to ``core_clk``
+     - 40 ns
+     - west port registers, the FIFO sides that face the west, the tracker
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Plane clock gates
+   * - ``func``
+     - 0
+     - 0
+     - both at speed, asynchronous
+     - enabled by the plane enables
+   * - ``shift``
+     - 1
+     - 1
+     - both at 25 MHz from the tester
+     - forced open through their test enable
+
+Each mode has its own SDC. The only crossings are the two FIFOs, the reset and ``fab_clear``
+synchronizers, ``core_in_reset`` in the tracker and the ``tkeep`` error level. Every crossing path
+is bounded by a maximum delay of 7.0 ns and excluded from hold, with the reason written above the
+command. The asynchronous reset inputs get the same bound.
+
+There are eight scan chains. Chain 0 holds the ``fab_clk`` registers (about 700, estimate) and
+chains 1 to 7 hold the ``core_clk`` registers, balanced at about 800 each (estimate). No chain mixes
+clocks, and no chain ends on the first stage of a synchronizer.
+
+Long-life set-up
+----------------
+
+Every SDC builds this set-up from the installed kit when the flow runs. Where the kit's own value is
+tighter, the kit's value is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - Late cell derate
+     - 1.12 (5% OCV and 7% aging), SRAMs included
+   * - Early cell derate
+     - 0.95 (OCV only, no aging credit for hold)
+   * - Net derates
+     - 1.05 late, 0.95 early
+   * - Uncertainty
+     - 0.2 ns setup, 50 ps hold
+   * - Maximum transition
+     - 1.0 ns on data nets, 0.5 ns on clock paths (``set_max_transition -clock_path``)
+   * - Clock trunks
+     - every clock net from the root down to the nets that feed the leaf buffers, on Metal4 and
+       Metal5 only, with a non-default rule of double width (0.4 um) and double spacing (0.42 um)
+   * - Corners
+     - slow 1.08 V 125 C for setup and hold, fast 1.32 V -40 C for hold
+
+The kit's fast SRAM models are characterized at -55 C, not -40 C. The fast corner uses them as they
+are. The SRAM input hold is bound by the slow corner anyway (see `SRAM input hold`_).
+
+The leaf nets (a leaf buffer to its sinks, at most 8 sinks) use ordinary routing. A trunk net
+reaches its buffer pins through stacked vias only. The project's clock-trunk report lists every wire
+segment of every trunk net with its layer and width, and fails on a segment outside Metal4 and
+Metal5 or narrower than double width. It also reads the slew at every pin of both clock trees at
+each corner and mode and fails where one is over the clock limit.
+
+Floorplan
+---------
+
+The block is a rectangle about twice as long west to east as it is tall. The data enters at the
+west, is decoded along four plane lanes and leaves at the east, so every logic channel runs west to
+east with the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Width (estimate)
+     - Contents
+   * - West column
+     - the rest of the width, at least 550 um (696 um at the estimated outline)
+     - stream and request registers at the west pins, both FIFOs, tracker, parser, fetch sequencer,
+       reset units, both table macros
+   * - Plane lanes
+     - 1,445.66 um (two tile macros of 702.83 um and the 40 um gap)
+     - four macro rows and two logic channels
+   * - East column
+     - 150 um
+     - ``u_out`` (output registers, tile start, ready and coordinates)
+
+From north to south the lanes are stacked as follows. Each plane's row holds its ``u_buffer0`` west
+of the gap and its ``u_buffer1`` east of it. Rows are mirrored in pairs, so every macro's pin edge
+faces its own plane's logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - Height (estimate)
+     - Orientation
+     - Pin edge faces
+   * - C macros, against the north edge
+     - 136.97 um
+     - N
+     - south, the north channel
+   * - North channel (C logic above the centre line, M logic below)
+     - 298.7 um
+     -
+     -
+   * - M macros
+     - 136.97 um
+     - FS
+     - north, the north channel
+   * - Y macros, back to back with the M macros across one row of 3.78 um kept free of cells
+     - 136.97 um
+     - N
+     - south, the south channel
+   * - South channel (Y logic above the centre line, K logic below)
+     - 298.7 um
+     -
+     -
+   * - K macros, against the south edge
+     - 136.97 um
+     - FS
+     - north, the south channel
+
+The gaps of all four rows line up into one vertical channel of 40 um, which carries the clock trunk
+and the few signals that pass between the two channels. Each plane's FIFO and decoder sit at the
+west end of its half of the channel, near the parser, and its readout at the east end, near
+``u_out``. The signal pins of both macro types lie along one long edge only, spread over its whole
+length, and the capture registers of each macro sit on that edge at its ``DOUT`` pins.
+
+The two table macros sit in the north part of the west column, centred in its width. ``u_table0``
+stands against the north edge (N, pins facing south) and ``u_table1`` faces it across a channel of
+100 um (FS, pins facing north), where the fetch sequencer reads them and the parser writes them. The
+column below them stays free for the stream and request logic at the west pins and for the parser's
+beat bus to the two channels.
+
+Every macro has a placement keep-out of 10 um on each side. The gap is kept free of cells where it
+passes the macro rows, so that it stays a routing channel, and so is the row between the M and Y
+macros. The floorplan script places the macros by their instance paths. Each unit is kept in its
+place by placement regions found by instance prefix.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position
+     - Layer
+   * - West
+     - ``s_axis_*``, ``dma_req_*``, ``fab_clk``, ``fab_rst_n`` (111 pins)
+     - centre of the edge, stream north of ``fab_clk`` and requests south of it, at a pitch of
+       2.52 um
+     - Metal3
+   * - East
+     - ``scr_c_*`` and ``scr_m_*``
+     - in the north channel, each plane in its own half
+     - Metal3
+   * - East
+     - ``scr_tile_start``, ``scr_tile_ready``, ``scr_tile_x``, ``scr_tile_y``
+     - between the two channels
+     - Metal3
+   * - East
+     - ``scr_y_*`` and ``scr_k_*``
+     - in the south channel, each plane in its own half
+     - Metal3
+   * - South
+     - ``core_clk``
+     - under the vertical gap
+     - Metal2
+   * - South
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``err_flags``
+       (27 pins)
+     - under the west column, where no macro blocks the entry
+     - Metal2
+
+Clock tree
+----------
+
+The ``core_clk`` pin sits under the gap, and its wire runs north through the gap past the K macros
+to the root buffer, at the first place where cells may stand. A Metal4 trunk runs on north up the
+gap to the centre line of the south channel and on to the centre line of the north channel, with a
+trunk buffer at each. At each channel's crossing with the gap sit the two clock gates of that
+channel's planes and the driver of one ungated branch. Three Metal5 branches therefore run west and
+east along each channel's centre line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Driven by
+     - Feeds
+   * - Gated, one for each plane
+     - ``u_plane_X/u_clock_gate/u_cell``
+     - the plane's FIFO, decoder, both tile macros, capture registers and readout
+   * - Ungated, one for each channel
+     - a buffer matched to the gate's delay
+     - the west and east columns, which must keep running on a monochrome page
+
+The branches sit at mid-row heights, between the power rails, where the power via stacks do not
+interrupt them. The leaf level clusters at most 8 sinks to a buffer. Clock latency and skew are
+counted over every sink of ``core_clk``, SRAM clock pins included. The ``fab_clk`` tree is local to
+the west column and follows the same trunk rules.
+
+Power grid
+----------
+
+The grid has three layers. VDD and VSS rails on Metal1 follow the standard-cell rows. Vertical
+TopMetal1 straps, 2.2 um wide, run the full height of the block at a pitch of 75.6 um for each net,
+the first VDD strap 13.6 um from the core's west edge and each VSS strap 37.8 um east of its VDD
+strap. They are the block's supply pins (30 pairs at the estimated width). In the logic areas the
+rails connect straight up to TopMetal1 through via stacks at every crossing, so Metal5 in the
+channels stays free for signals and the clock branches. Over every macro, horizontal Metal5 straps
+cross the macro's Metal4 supply pins and are connected to them and to every TopMetal1 strap above.
+
+The Metal5 straps over a macro are 1.0 um wide, in VDD and VSS pairs 3.0 um apart, at a pitch of 27
+um that starts 3 um from the macro's lower edge. A tile macro gets five pairs. The ``VDD!`` pins
+cover only the interface band along the pin edge (47 um of a tile macro, 39 um of a table macro) and
+the ``VDDARRAY!`` pins the array band beyond it, while the ``VSS!`` pins run the full height. At
+this pitch at least one VDD strap crosses each band in either orientation. The grid script connects
+``VDD!`` and ``VDDARRAY!`` to VDD and ``VSS!`` to VSS, which the platform's stock connections do
+not.
+
+TopMetal2 stays with the chip. The static drop is analysed with the chip's TopMetal2 lines as the
+feed points, assumed horizontal at a pitch of 75.6 um for each net, crossing every TopMetal1 strap.
+
+Sizes and margins
+-----------------
+
+Every figure in this section is an estimate. The run that replaces each one is named with it.
+
+Outline
+~~~~~~~
+
+The macros take 8 x 702.83 x 136.97 + 2 x 416.64 x 118.78 = 869,110 um². With 0.5 mm² of standard
+cells after scan replacement, the core area at 52% starting utilization is (0.5 + 0.869) / 0.52 =
+2.633 mm². At 2:1 that gives 2,295 x 1,147 um, which the floorplan rounds to whole rows and sites as
+a core of 2,291.5 x 1,149.1 um. The first synthesis replaces the cell area. The register count alone
+(about 6,300 registers, most of them scan flops of 69 um²) suggests 0.6 to 0.7 mm². At 0.7 mm² the
+core becomes 2,457 x 1,229 um and the lanes still fit.
+
+The lanes and columns need at least 550 + 1,445.66 + 150 = 2,146 um of width. The outline keeps that
+width while the cell area stays above (2,146² / 2) x 0.52 - 869,110 um², which is 0.33 mm². The
+width left over goes to the west column, which comes out at 2,291.5 - 1,445.66 - 150 = 696 um.
+
+Channels
+~~~~~~~~
+
+The four macro rows and the free row between the M and Y macros take 4 x 136.97 + 3.78 = 551.7 um of
+the height. The two channels share the rest, (1,149.1 - 551.7) / 2 = 298.7 um each, which is 79 rows
+of 3.78 um. The cells take 0.5 / (2.633 - 0.869) = 28% of the area that the macros leave free. A
+plane's logic (about 0.09 mm², estimate) in its channel half of 1,446 x 150 um fills about 43% of
+it. The first placement replaces both figures.
+
+Metal5 tracks
+~~~~~~~~~~~~~
+
+Over the macros Metal1 to Metal4 are blocked, so Metal5 is the only signal layer there. The
+platform's own track grid misses the cells' grid, so the floorplan makes tracks at 0.42 um in y on
+every horizontal layer. That gives 136.97 / 0.42 = 326 Metal5 tracks over a macro row and 298.7 /
+0.42 = 711 in a channel. Metal5 density must stay between 35% and 60% in every window of 200 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use of Metal5
+     - Over one macro row
+     - In one channel
+   * - Power straps, 1.0 um wide with 0.24 um spacing, 4 tracks each
+     - 10 straps, 40 tracks
+     - none
+   * - Clock trunk
+     - none (the trunk crosses the rows on Metal4 in the gap)
+     - 3 branches at double width and spacing, 3 tracks each, 9 tracks
+   * - Long west-to-east signals
+     - parser to ``u_out``, about 40, if the router takes them over the M and Y rows
+     - about 190 for each plane, shared with Metal3
+   * - Total against the offer
+     - at most 80 of the 195 tracks that the 60% density allows
+     - the via stacks interrupt about 22% of the tracks every 75.6 um, which leaves about 555
+       continuous tracks on Metal5 and as many on Metal3 for about 380 long wires
+
+The long wires of a plane are its decoder's port A bus and port B read data to and from
+``u_buffer1``, its readout's addresses to ``u_buffer0`` and the read data back, about 190 in all,
+each up to 1,450 um long. No buffer can be placed over a macro, so a signal that crosses a whole
+macro row (1,446 um of Metal5, about 990 ohm and 124 fF with the platform's wire parasitics) needs a
+driver of at least ``sg13g2_buf_8`` to stay well under the 1.0 ns data transition limit. The Metal5
+budget does not bind. The first global route replaces these counts with its congestion report.
+
+Power and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block power is estimated from the kit's Liberty at the slow corner. The first power analysis on
+the workload run's activity replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - Power (estimate)
+   * - Clock
+     - 6,300 registers x (0.023 pJ for the flop's clock pin + 0.015 pJ for its share of the tree) x
+       140 MHz
+     - 34 mW
+   * - Logic
+     - 23,500 cells and 6,300 register outputs toggling at 15% of cycles, about 0.01 pJ and 0.02 pJ
+       a toggle
+     - 8 mW
+   * - Tile buffers
+     - 30.4 pJ an access x 3.5 accesses a cycle a plane (decoder write, row above on every second
+       cycle, two readout reads at 90 degrees) x 4 planes x 140 MHz
+     - 60 mW
+   * - Tables and leakage
+     - a few accesses for each tile, leakage in the nanowatts per cell
+     - under 1 mW
+   * - Block
+     -
+     - about 100 mW, 94 mA at 1.08 V
+
+The grid is sized for the local peaks, not the mean. The cells' 42 mW, taken as 45 mW, come from 0.5
+mm² of cell area, 83 mA/mm² where the placement is dense. The busiest tile macro (two reads a cycle
+at 90 degrees) draws 8.5 mW, 7.9 mA, spread over its width. The resistances are the technology
+LEF's: Metal1 0.135, Metal5 0.103, TopMetal1 0.021 ohm per square, 20 ohm per cut of Via1 to Via4, 4
+ohm per TopVia1 cut and 2.2 ohm per TopVia2 cut. The limit is 2% of 1.08 V, 21.6 mV per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, worst point between straps and feed points
+     - Arithmetic
+     - Drop (estimate)
+   * - Metal1 rail, 0.44 um wide, 0.307 ohm/um, each rail serving 7.56 um of rows
+     - 0.63 uA/um x 0.307 ohm/um x 75.6² / 8
+     - 0.14 mV
+   * - Via stack, Metal1 to TopMetal1, about 22 ohm
+     - 48 uA x 22 ohm
+     - 1.05 mV
+   * - TopMetal1 strap between feed points 75.6 um apart
+     - 6.3 uA/um x 0.0095 ohm/um x 75.6² / 8
+     - 0.04 mV
+   * - TopVia2 at the feed point, one cut
+     - 0.48 mA x 2.2 ohm
+     - 1.05 mV
+   * - Logic area total
+     -
+     - 2.3 mV, 0.21%
+   * - Metal5 strap over the busiest macro, 0.103 ohm/um, one VDD strap carrying the whole band
+     - 11.2 uA/um x 0.103 ohm/um x 75.6² / 8
+     - 0.82 mV
+   * - TopVia1 at each strap crossing, two cuts
+     - 0.85 mA x 2 ohm
+     - 1.70 mV
+   * - Via4 onto the macro's supply pins, about 8 cuts a pin
+     - 0.25 mA x 2.5 ohm
+     - 0.62 mV
+   * - TopMetal1 and TopVia2 above the macro
+     - as in the logic area
+     - 1.07 mV
+   * - Macro area total
+     -
+     - 4.2 mV, 0.39%
+
+The worst drop is about a fifth of the limit. It grows roughly in proportion to the TopMetal1 pitch,
+so the limit alone would allow a much wider pitch. The pitch stays at 75.6 um so that each strap
+pair lines up with one cell of the chip's feed mesh, and so that the power estimate can be wrong by
+a large factor without a grid change. Wider or more Metal5 straps over the macros would lower the
+largest term, the TopVia1 cuts, at the cost of Metal5 tracks, which the drop does not need.
+TopMetal1 at 2.2 um holds one TopVia2 cut with its 0.5 um enclosure (1.9 um) under a TopMetal2 line
+of the same width. The currents stay far below the LEF's current-density limits (the Metal1 rail
+carries 0.05 mA/um against 1 mA/um, a stack cut 12 uA against 0.4 mA). Static IR analysis on the
+routed block replaces these figures.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macro's read data goes straight into capture registers at its pins, with no logic between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tile buffer
+     - Table
+   * - Clock to output, slow corner, 0.19 ns clock transition, 5 fF load (Liberty)
+     - 5.33 ns
+     - 5.20 ns
+   * - Derated by 1.12
+     - 5.97 ns
+     - 5.82 ns
+   * - Capture flop setup (``sg13g2_sdfrbp_1``, slow corner)
+     - 0.29 ns
+     - 0.29 ns
+   * - Derate on the clock path that the macro and its registers do not share, about 0.3 ns
+     - 0.05 ns
+     - 0.05 ns
+   * - Available, 7.142 - 0.2
+     - 6.942 ns
+     - 6.942 ns
+   * - Slack (estimate)
+     - 0.63 ns
+     - 0.78 ns
+
+A clock transition at the macro pin near the 0.5 ns limit raises the clock to output to 5.42 ns and
+costs 0.1 ns of this slack, so each macro clock pin gets its own leaf buffer. Timing on the placed
+design replaces the slack.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+At the slow corner the macros need 0.85 ns (address) to 0.98 ns (data and bit mask) of hold at 0.1
+ns transitions, up to 1.38 ns at 0.6 ns. The fast corner needs only 0.28 to 0.36 ns. A scan flop's
+clock to output is 0.28 ns at the slow corner with the early derate. With no intended skew, each
+input path therefore needs 0.98 + 0.05 - 0.28 = 0.75 ns of extra delay, 0.79 ns before the early
+derate. Delay cells scale by about 0.44 from slow to fast, so the pads give 0.35 ns at the fast
+corner, which covers its need. The slow corner sets the pads.
+
+The macros have about 770 driven inputs (85 on each tile macro, port A data, mask, address and
+enables and port B address and enables, and 43 on each table macro). One ``sg13g2_dlygate4sd3_1``
+gives 0.54 to 0.66 ns at the slow corner, so each input takes about two delay cells, about 1,500
+pads of 15 um² to 16 um² (about 0.024 mm²). Pins that share a net (the bit mask) share pads. The
+pads add about 0.89 ns to the late path, which the stage easily absorbs. Scheduling the macro clock
+pins early by the 0.2 ns that the skew budget leaves would save only a quarter of the pad delay, so
+the flow pads first and uses early clock pins only if padding fails.
+
+About 1,990 macro pins are tied (``A_DLY``, ``B_DLY``, the BIST inputs, the unused port B data and
+mask, the table mask), and they share about 250 tie cells at a fanout of 8. The first placement
+replaces both counts.
+
+Start latency
+~~~~~~~~~~~~~
+
+A start taken at edge n brings the first sample pair to the screener at edge n + 6, one cycle inside
+the limit of 7. Each stage is one register to the next, and the floorplan sets the wire lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Longest wire into it (estimate)
+     - Path delay, slow corner derated (estimate)
+   * - n
+     - ``u_out`` start register at the east pin (``scr_tile_start`` and ready)
+     - 20 um from the pin
+     - 0.5 ns
+   * - n + 1
+     - readout address registers, east end of each channel half
+     - 700 um from ``u_out``
+     - 1.0 ns
+   * - n + 2
+     - tile macro clocked, address at its pins
+     - 1,100 um to the address pins of ``u_buffer0``, with hold pads
+     - 2.0 ns
+   * - n + 3
+     - capture registers at the macro's ``DOUT`` pins
+     - none
+     - 6.3 ns (see `SRAM read path`_)
+   * - n + 4
+     - readout select register (``pair_data``, ``pair_valid``)
+     - 1,400 um from the west end of ``u_buffer0``, then byte and buffer selection
+     - 2.5 ns
+   * - n + 5
+     - ``u_out`` east output registers
+     - 350 um
+     - 1.0 ns
+   * - n + 6
+     - the screener samples the pins
+     -
+     - 2.5 ns of the screener's budget
+
+Every stage except the macro read fits in less than 40% of the 6.942 ns that a stage may use. The
+latency is the same at every rotation because every rotation uses the same stages. The first
+placement's timing replaces the delays.
+
+Decoder throughput
+~~~~~~~~~~~~~~~~~~
+
+A decoder emits two samples a cycle, so a tile takes 1024 / 2 = 512 cycles. That leaves 88 cycles of
+the 600-cycle limit for the tile's start and end (about 10 cycles through the parser, the plane FIFO
+and the decoder's byte window) and for stalls of the stream. The decoder handles up to two runs a
+cycle, and its byte-pointer update (byte select, header decode, length add, selection among the
+second header's possible offsets) must close in one cycle. At the slow corner that loop has 6.942 -
+0.45 (clock to output) - 0.3 (setup) = 6.2 ns, which holds about 12 logic levels at the late derate.
+The first synthesis reports its slack.
+
+The readout takes 512 cycles and ready returns about 8 cycles after the last pair, so the screener
+can restart every 520 cycles. The steady-state period is the larger of the decoder's tile time and
+these 520 cycles.
+
+The stream carries 64 bits at 125 MHz, 1,000 MB/s. A tile record at 2:1 is 1 header, 256 payload and
+8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles. The stream is therefore about half
+loaded at one tile every 600 cycles. The worst 2:1 record places every byte in the first half of the
+tile (all four planes literal in the upper 16 rows, copied below). The decoders then wait on the
+stream for 297 cycles and finish the lower half in 256, about 563 cycles with the overhead, still
+under 600. The throughput bench replaces these figures with ``bench_tile_cycles``.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The longest clock path runs from the pin under the gap (x = 696 + 702.83 + 20 = 1,419 um) up the
+trunk to the north channel's centre line (863 um), west along the ungated branch to the west edge
+(1,419 um) and north to the corner (286 um), 2,570 um in all. The path has about seven cell stages
+(root buffer, two trunk buffers, the gate or its matched buffer, a branch repeater and two levels
+above the sinks) of about 0.3 ns each at the slow corner, plus 0.15 ns of double-width wire. That is
+2.25 ns, 2.5 ns with the late derate, against the 3.0 ns limit. A tree level more on the longest
+path (about 0.34 ns) would still fit.
+
+Skew is read as the spread of the derated latencies over every sink, so the late derate scales it by
+1.12 and 0.6 ns of skew allows 0.54 ns of spread in the tree itself. The sinks nearest the root (K
+logic beside the gap) pass the same number of levels with over 2,000 um less wire, and clock tree
+synthesis adds delay there to match. It aims at 0.35 ns of spread, which leaves about 0.2 ns for
+early macro clock pins. Trunk segments of up to 700 um on double-width Metal5 (0.34 ohm/um, about
+0.11 fF/um) add under 10 ps each and keep the clock transition near 0.2 ns, well under 0.5 ns. The
+clock tree run replaces these figures.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers, so the SDC adds the mean
+insertion delay to each external delay. Every port has its register next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - External delay
+     - Left inside the block
+     - Inside path (estimate)
+   * - West inputs (``s_axis_*``, ``dma_req_ready``)
+     - 8.0 ns
+     - 3.6 ns
+     - 8.0 - 3.6 - 0.2 = 4.2 ns
+     - 0.3 ns, pin to register
+   * - West outputs (``s_axis_tready``, ``dma_req_*``), 50 fF load
+     - 8.0 ns
+     - 3.6 ns
+     - 4.2 ns
+     - 0.8 ns, register and pin driver
+   * - East input (``scr_tile_start``)
+     - 7.142 ns
+     - 2.5 ns
+     - 7.142 - 2.5 - 0.2 = 4.44 ns
+     - 0.5 ns, through the ready gate
+   * - East outputs and ``err_flags``, 10 fF load
+     - 7.142 ns
+     - 2.5 ns
+     - 4.44 ns
+     - 0.6 ns
+
+With a minimum external delay of 0, an input meets hold only if its inside path exceeds the hold
+time plus the amount by which its register's clock arrives after the mean. The hold repair pads the
+few inputs where it does not.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset pin stays low until every synchronized copy of it has reached its target, so that both
+domains see the reset while it is still asserted. The slowest copy is ``core_in_reset`` in the
+tracker, which samples ``core_rst_n`` on ``fab_clk``. The level needs up to one period to be
+captured and three more to pass the stages, 4 x 8.0 = 32 ns. One period of margin gives 40 ns, the
+length that the interface specification sets for both resets. On ``core_clk`` the same 40 ns spans
+5.6 periods, more than the 4 that ``fab_clear`` needs.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At RTL freeze the outline is derived again from the synthesized cell area
+after scan replacement, fixed, and added to the specification's limits with the other targets.

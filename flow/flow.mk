@@ -1,0 +1,70 @@
+# rbd flow
+
+FLOW_DIR := build/flow
+DESIGN_JSON ?= design.json
+NUM_CORES ?= 4
+PYTHON_EXE ?= python3
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+SIGNOFF_CONFIG ?= signoff/rbd.toml
+
+ORFS_RESULTS := $(FLOW_DIR)/orfs/results/ihp-sg13g2/rbd/base
+ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR)/orfs \
+  NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)"
+STAGE = NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit
+CONSTRAINTS := $(wildcard constraints/*)
+
+.PHONY: synth floorplan pdn place timing picture early flow-ci floorplan-check
+
+synth: $(FLOW_DIR)/1_synth.odb
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+timing: $(FLOW_DIR)/reports/timing_place.rpt
+picture: $(FLOW_DIR)/reports/rbd_place.png
+flow-ci: $(FLOW_DIR)/4_place.odb floorplan-check
+
+# Synthesis through ORFS
+$(FLOW_DIR)/1_synth.odb: $(RTL_FILES) flow/config.mk $(CONSTRAINTS)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	$(STAGE) -log $(FLOW_DIR)/logs/1_report_synth.log flow/report_synth.tcl
+
+# Scan replacement, ahead of the grid
+$(FLOW_DIR)/2_1_scan.odb: $(FLOW_DIR)/1_synth.odb flow/scan.tcl flow/libraries.tcl
+	$(STAGE) -log $(FLOW_DIR)/logs/2_1_scan.log flow/scan.tcl
+
+# Floorplan, macros, pins and ties
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_1_scan.odb flow/floorplan.tcl flow/libraries.tcl
+	$(STAGE) -log $(FLOW_DIR)/logs/2_floorplan.log flow/floorplan.tcl
+
+# Power grid
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl
+	$(STAGE) -log $(FLOW_DIR)/logs/3_pdn.log flow/pdn.tcl
+
+# Global placement and design repair
+$(FLOW_DIR)/4_1_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(STAGE) -log $(FLOW_DIR)/logs/4_1_global_place.log flow/global_place.tcl
+
+# Detailed placement
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_global_place.odb flow/detail_place.tcl
+	$(STAGE) -log $(FLOW_DIR)/logs/4_2_detail_place.log flow/detail_place.tcl
+
+# Slow-corner timing of the placed block
+$(FLOW_DIR)/reports/timing_place.rpt: $(FLOW_DIR)/4_place.odb flow/timing.tcl $(CONSTRAINTS)
+	$(STAGE) -log $(FLOW_DIR)/logs/4_3_timing.log flow/timing.tcl
+
+# Layout picture
+$(FLOW_DIR)/reports/rbd_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl flow/picture.py
+	$(STAGE) -log $(FLOW_DIR)/logs/4_4_picture.log flow/picture.tcl
+	FLOW_DIR=$(FLOW_DIR) $(PYTHON_EXE) flow/picture.py
+
+# Floorplan and scan targets on the placed block
+floorplan-check: $(FLOW_DIR)/4_place.odb scripts/check_floorplan.tcl
+	FLOW_DIR=$(FLOW_DIR) CHECK_DATABASE=$(FLOW_DIR)/4_place.odb openroad -no_init -no_splash -exit \
+	  -log $(FLOW_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# Constraints and placement before routing
+early: $(FLOW_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb --out build/signoff/rbd.early -j $(NUM_CORES)

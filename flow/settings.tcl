@@ -1,0 +1,39 @@
+# Floorplan and layer settings
+
+# Outline
+set core_utilization 0.52
+set core_aspect 0.5
+set die_margin_x 10.08
+set die_margin_y 11.34
+
+# Columns and lanes
+set west_column_min 550.0
+set east_column_width 150.0
+set lane_gap 40.0
+set back_to_back_gap 3.78
+set table_channel 100.0
+set channel_min 150.0
+set macro_halo 10.0
+
+# Lanes from north to south: name, plane, orientation, edge
+set tile_lanes {
+  {c u_plane_c R0 north}
+  {m u_plane_m MX middle}
+  {y u_plane_y R0 middle}
+  {k u_plane_k MX south}
+}
+set tile_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_pitch 2.52
+
+# Routing layers
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set top_supply_layer TopMetal1
+
+# Scan
+set scan_chains 8

@@ -1,0 +1,268 @@
+# Reference model self-checks
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rbd_model as model  # noqa: E402
+
+# Hand-worked 4x4 rotation of the samples a..p (0..15 in raster order)
+HAND_ROTATIONS = {
+    0: [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15],
+    1: [12, 8, 4, 0, 13, 9, 5, 1, 14, 10, 6, 2, 15, 11, 7, 3],
+    2: [15, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0],
+    3: [3, 7, 11, 15, 2, 6, 10, 14, 1, 5, 9, 13, 0, 4, 8, 12],
+}
+
+# Hand-worked request order and output coordinates of a 3 x 2 page
+HAND_WALKS = {
+    0: [((0, 0), (0, 0)), ((1, 0), (1, 0)), ((2, 0), (2, 0)),
+        ((0, 1), (0, 1)), ((1, 1), (1, 1)), ((2, 1), (2, 1))],
+    1: [((0, 1), (0, 0)), ((0, 0), (1, 0)), ((1, 1), (0, 1)),
+        ((1, 0), (1, 1)), ((2, 1), (0, 2)), ((2, 0), (1, 2))],
+    2: [((2, 1), (0, 0)), ((1, 1), (1, 0)), ((0, 1), (2, 0)),
+        ((2, 0), (0, 1)), ((1, 0), (1, 1)), ((0, 0), (2, 1))],
+    3: [((2, 0), (0, 0)), ((2, 1), (1, 0)), ((1, 0), (0, 1)),
+        ((1, 1), (1, 1)), ((0, 0), (0, 2)), ((0, 1), (1, 2))],
+}
+
+# Swap in a wrong expectation to see the rotation check fail
+if os.environ.get("RBD_MODEL_BREAK") == "1":
+    HAND_ROTATIONS[1] = HAND_ROTATIONS[3]
+
+
+def random_runs(rng, kinds):
+    runs = []
+    position = 0
+    while position < model.TILE_SAMPLES:
+        length = min(rng.randint(1, 64), model.TILE_SAMPLES - position)
+        kind = rng.choice(kinds)
+        if kind == model.KIND_LITERAL:
+            runs.append(model.Run(kind, length, [rng.randrange(256) for _ in range(length)]))
+        elif kind == model.KIND_REPEAT:
+            runs.append(model.Run(kind, length, rng.randrange(256)))
+        else:
+            runs.append(model.Run(kind, length, None))
+        position += length
+    return runs
+
+
+def expand_runs(runs):
+    samples = []
+    for run in runs:
+        for step in range(run.length):
+            if run.kind == model.KIND_LITERAL:
+                samples.append(run.values[step])
+            elif run.kind == model.KIND_REPEAT:
+                samples.append(run.values)
+            else:
+                position = len(samples)
+                samples.append(samples[position - 32] if position >= 32 else 0)
+    return samples
+
+
+def repeat_plane(value):
+    runs = [model.Run(model.KIND_REPEAT, 64, value) for _ in range(16)]
+    return model.code_to_beats(model.encode_runs(runs))
+
+
+class CodecTest(unittest.TestCase):
+    def test_round_trip_each_kind(self):
+        rng = random.Random(7)
+        for kinds in ([model.KIND_LITERAL], [model.KIND_REPEAT], [model.KIND_COPY],
+                      [model.KIND_LITERAL, model.KIND_REPEAT, model.KIND_COPY]):
+            for _ in range(20):
+                runs = random_runs(rng, kinds)
+                beats = model.code_to_beats(model.encode_runs(runs))
+                result = model.decode_plane(beats)
+                self.assertIsNone(result.error)
+                self.assertEqual(result.samples, expand_runs(runs))
+
+    def test_copy_on_row_zero_reads_zeros(self):
+        runs = [model.Run(model.KIND_REPEAT, 10, 9), model.Run(model.KIND_COPY, 40, None),
+                model.Run(model.KIND_REPEAT, 64, 1)] + [model.Run(model.KIND_COPY, produced, None)
+                                                         for produced in [64] * 14 + [14]]
+        result = model.decode_plane(model.code_to_beats(model.encode_runs(runs)))
+        self.assertIsNone(result.error)
+        self.assertEqual(result.samples[10:32], [0] * 22)
+        self.assertEqual(result.samples[32:42], [9] * 10)
+        self.assertEqual(result.samples[42:50], [0] * 8)
+
+    def test_compress_round_trip(self):
+        rng = random.Random(11)
+        images = [
+            [rng.randrange(256) for _ in range(1024)],
+            [(position % 32) * 8 for position in range(1024)],
+            [(position // 32) * 8 for position in range(1024)],
+            [255 if (position // 32 + position % 32) % 5 == 0 else 0 for position in range(1024)],
+        ]
+        for samples in images:
+            runs = model.compress(samples)
+            result = model.decode_plane(model.code_to_beats(model.encode_runs(runs)))
+            self.assertIsNone(result.error)
+            self.assertEqual(result.samples, samples)
+
+    def test_format_errors(self):
+        good = model.encode_runs([model.Run(model.KIND_REPEAT, 64, 5)] * 16)
+        self.assertIsNone(model.decode_plane(model.code_to_beats(good)).error)
+
+        # Reserved kind at sample 128
+        code = good[:4] + bytes([0xC0]) + good[5:]
+        result = model.decode_plane(model.code_to_beats(code))
+        self.assertEqual((result.error, result.failing_position), ("reserved", 128))
+        self.assertEqual(result.samples[:128], [5] * 128)
+        self.assertEqual(result.samples[128:], [0] * 896)
+
+        # Run past sample 1023
+        code = model.encode_runs([model.Run(model.KIND_REPEAT, 64, 5)] * 15 + [model.Run(model.KIND_REPEAT, 40, 6)] +
+                                 [model.Run(model.KIND_REPEAT, 30, 7)])
+        result = model.decode_plane(model.code_to_beats(code))
+        self.assertEqual((result.error, result.failing_position), ("overlong", 1000))
+        self.assertEqual(result.samples[960:1000], [6] * 40)
+        self.assertEqual(result.samples[1000:], [0] * 24)
+
+        # Code that ends inside a literal run
+        code = model.encode_runs([model.Run(model.KIND_REPEAT, 64, 5)] * 15 +
+                                 [model.Run(model.KIND_LITERAL, 64, list(range(64)))])
+        beats = model.code_to_beats(code)[:-3]
+        result = model.decode_plane(beats)
+        available = len(beats) * 8 - 30 - 1
+        self.assertEqual((result.error, result.failing_position), ("short", 960 + available))
+        self.assertEqual(result.samples[960:960 + available], list(range(available)))
+        self.assertEqual(result.samples[960 + available:], [0] * (64 - available))
+
+        # Enabled plane of length zero
+        result = model.decode_plane([])
+        self.assertEqual((result.error, result.failing_position), ("short", 0))
+
+        # Whole beats after the completing beat keep the samples
+        beats = model.code_to_beats(good) + [bytes(8)]
+        result = model.decode_plane(beats)
+        self.assertEqual(result.error, "long")
+        self.assertEqual(result.samples, [5] * 1024)
+
+        # Padding in the completing beat is not an error
+        code = good[:30] + bytes([0x80 | 63, 0x5A])
+        result = model.decode_plane(model.code_to_beats(code))
+        self.assertIsNone(result.error)
+        self.assertEqual(result.samples[960:], [5] * 64)
+
+    def test_record_errors(self):
+        planes = [repeat_plane(plane + 1) for plane in range(4)]
+        words = model.build_record(planes)
+        tiles, flags = model.decode_record(words, model.ALL_PLANES)
+        self.assertEqual(flags, 0)
+        self.assertEqual([samples[0] for samples in tiles], [1, 2, 3, 4])
+
+        # Cut short by tlast: the planes that lose beats fail
+        tiles, flags = model.decode_record(words[:10], model.ALL_PLANES)
+        self.assertTrue(flags & model.FLAG_RECORD)
+        self.assertTrue(flags & 0xF0)
+
+        # Late tlast only flags the record
+        tiles, flags = model.decode_record(words + [0, 0], model.ALL_PLANES)
+        self.assertEqual(flags, model.FLAG_RECORD)
+
+        # Disabled plane with a nonzero length
+        tiles, flags = model.decode_record(words, 0x7)
+        self.assertEqual(flags, model.FLAG_RECORD)
+        self.assertIsNone(tiles[3])
+
+    def test_need_order(self):
+        rng = random.Random(3)
+        planes = [model.code_to_beats(model.encode_runs(random_runs(rng, [0, 1, 2]))) for _ in range(4)]
+        need = model.build_record(planes, "need")
+        robin = model.build_record(planes, "round_robin")
+        self.assertEqual(len(need), len(robin))
+        self.assertEqual(len(need), model.record_beat_count([len(beats) for beats in planes]))
+        self.assertEqual(model.decode_record(need, 15), model.decode_record(robin, 15))
+
+        # Check that need order is sorted by need, ties C, M, Y, K
+        keys = []
+        needs = [model.beat_needs(beats) for beats in planes]
+        for plane, index in model.order_beats(planes, "need"):
+            keys.append((needs[plane][index], plane))
+        self.assertEqual(keys, sorted(keys))
+
+
+class RotationTest(unittest.TestCase):
+    def test_hand_worked_4x4(self):
+        samples = list(range(16))
+        for rotation, expected in HAND_ROTATIONS.items():
+            self.assertEqual(model.rotate_samples(samples, rotation, side=4), expected, "rotation %d" % rotation)
+
+    def test_wrong_expectation_is_caught(self):
+        samples = list(range(16))
+        self.assertNotEqual(model.rotate_samples(samples, 1, side=4), HAND_ROTATIONS[2])
+
+    def test_first_pair(self):
+        planes = [[position & 0xFF for position in range(1024)]] + [None] * 3
+        self.assertEqual(model.tile_pairs(planes, 1)[0] & 0xFFFF, (31 * 32) & 0xFF | ((30 * 32) & 0xFF) << 8)
+        self.assertEqual(model.tile_pairs(planes, 3)[0] & 0xFFFF, 31 | 63 << 8)
+
+    def test_hand_worked_walk(self):
+        band = model.Band(3, 2, 0, 0, 0x1000)
+        offsets = list(range(6))
+        for rotation, expected in HAND_WALKS.items():
+            page = model.Page(rotation, 15, 3, 2)
+            walk = model.band_walk(page, band, offsets)
+            sources = [((request.address - 0x1000) // 64 % 3, (request.address - 0x1000) // 64 // 3) for request in walk]
+            outputs = [(request.x, request.y) for request in walk]
+            self.assertEqual(list(zip(sources, outputs)), expected, "rotation %d" % rotation)
+            self.assertEqual(outputs, sorted(outputs, key=lambda point: (point[1], point[0])))
+
+
+class BlockTest(unittest.TestCase):
+    def load_band(self, block, tiles, base=0x10000):
+        band = model.Band(tiles, 1, 0, 0, base)
+        block.send(model.band_packet(band))
+        block.send(model.table_packet([index * 2 for index in range(tiles)]))
+
+    def test_third_table_dropped(self):
+        block = model.Block()
+        self.load_band(block, 8)
+        self.assertEqual(len(block.requests), 4)
+        record = model.build_record([repeat_plane(1)] * 4)
+        block.send(record, answer=True)
+        self.load_band(block, 8, 0x20000)
+        self.assertEqual(block.flags, 0)
+        self.load_band(block, 8, 0x30000)
+        self.assertEqual(block.flags, model.FLAG_PACKET)
+
+    def test_record_without_request(self):
+        block = model.Block()
+        block.send(model.build_record([repeat_plane(1)] * 4))
+        self.assertEqual(block.flags, model.FLAG_RECORD)
+        self.assertEqual(block.tiles, [])
+
+    def test_resets(self):
+        block = model.Block()
+        block.send(model.page_packet(2, 0x8, 16, 16))
+        block.start_error()
+        self.load_band(block, 8)
+        block.fabric_reset()
+        self.assertEqual((block.flags, block.staged_page.rotation), (model.FLAG_START, 2))
+        self.assertIsNone(block.current)
+        block.core_reset()
+        self.assertEqual((block.flags, block.staged_page), (0, model.DEFAULT_PAGE))
+
+    def test_back_to_back_tables_are_refused(self):
+        block = model.Block()
+        self.load_band(block, 2)
+        with self.assertRaises(model.ModelError):
+            self.load_band(block, 2, 0x20000)
+
+
+def main():
+    suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
+    result = unittest.TextTestRunner(verbosity=2).run(suite)
+    failed = len(result.failures) + len(result.errors)
+    print("%d passed, %d failed" % (result.testsRun - failed, failed))
+    return 1 if failed or result.testsRun == 0 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,410 @@
+// Run-length tile decoder
+
+module rbd_decoder #(
+    parameter DECODE_WIDTH = 2
+) (
+    input clk,
+    input rst_n,
+    input clear,
+    input entry_valid,
+    input [63:0] entry_data,
+    input entry_last,
+    input entry_end,
+    output entry_pop,
+    input fill_allowed,
+    output fill_begin,
+    output fill_done,
+    output idle,
+    output reg write_enable,
+    output [7:0] write_addr,
+    output [31:0] write_data,
+    output [31:0] write_mask,
+    output reg read_enable,
+    output reg [7:0] read_addr,
+    input [31:0] read_data,
+    output reg format_error
+);
+
+    localparam [2:0] MODE_IDLE = 3'd0;
+    localparam [2:0] MODE_DECODE = 3'd1;
+    localparam [2:0] MODE_FILL = 3'd2;
+    localparam [2:0] MODE_TRAIL = 3'd3;
+    localparam [2:0] MODE_FINISH = 3'd4;
+
+    // Control state
+    reg [2:0] mode;
+    reg [8:0] pair_index;
+    reg discarding;
+
+    // Current run
+    reg [5:0] run_left;
+    reg run_empty;
+    reg run_single;
+    reg run_literal;
+    reg run_copy;
+    reg [7:0] run_value;
+
+    // Byte window
+    reg [127:0] byte_store;
+    reg [3:0] read_offset;
+    reg [4:0] byte_count;
+    reg fill_half;
+    reg code_ended;
+    reg [31:0] window;
+
+    // Output pipeline
+    reg stage1_valid;
+    reg [8:0] stage1_pair;
+    reg [15:0] stage1_values;
+    reg [1:0] stage1_above;
+    reg stage2_valid;
+    reg [8:0] stage2_pair;
+    reg [15:0] stage2_values;
+    reg [1:0] stage2_above;
+    reg stage3_valid;
+    reg [8:0] stage3_pair;
+    reg [15:0] stage3_values;
+    reg [1:0] stage3_above;
+    reg [7:0] write_word;
+    reg write_half;
+    reg [15:0] write_pair;
+
+    // Mode decode
+    wire in_idle = (mode == MODE_IDLE);
+    wire in_decode = (mode == MODE_DECODE);
+    wire in_fill = (mode == MODE_FILL);
+    wire in_trail = (mode == MODE_TRAIL);
+    wire in_finish = (mode == MODE_FINISH);
+    wire last_pair = (pair_index == 9'd511);
+    wire top_row = (pair_index[8:4] == 5'd0);
+
+    // Window bytes
+    wire [7:0] byte0 = window[7:0];
+    wire [7:0] byte1 = window[15:8];
+    wire [7:0] byte2 = window[23:16];
+    wire [7:0] byte3 = window[31:24];
+
+    // Header kinds at each offset
+    wire literal0 = (byte0[7:6] == 2'd0);
+    wire repeat0 = (byte0[7:6] == 2'd1);
+    wire copy0 = (byte0[7:6] == 2'd2);
+    wire reserved0 = (byte0[7:6] == 2'd3);
+    wire carries0 = !byte0[7];
+    wire single0 = (byte0[5:0] == 6'd0);
+
+    // Run limits near the tile end
+    // A run that starts at sample p may hold at most 1024 - p samples. Below sample 960
+    // every six-bit length fits, so only the low bits of the position are compared.
+    wire near_end = (pair_index[8:5] == 4'hF);
+    wire [5:0] first_limit = {~pair_index[4:0], 1'b1};
+    wire [5:0] second_limit = {~pair_index[4:0], 1'b0};
+    wire overlong_first = near_end && (byte0[5:0] > first_limit);
+    wire overlong0 = near_end && (byte0[5:0] > second_limit);
+    wire overlong1 = near_end && (byte1[5:0] > second_limit);
+    wire overlong2 = near_end && (byte2[5:0] > second_limit);
+
+    // Current run length
+    wire run_long = !run_empty && !run_single;
+    wire first_single = run_empty && single0;
+    wire first_long = run_empty && !single0;
+
+    // Place the second header
+    // The second run of a cycle can start at byte 0, 1 or 2. Each offset is decoded
+    // in parallel and one is selected, so two pointer updates never stand in series.
+    wire second_at0 = run_single && !run_literal;
+    wire second_at1 = (run_single && run_literal) || (first_single && copy0);
+    wire second_at2 = first_single && !copy0;
+    wire second_used = second_at0 || second_at1 || second_at2;
+    wire [7:0] second_header = ({8{second_at0}} & byte0) | ({8{second_at1}} & byte1) | ({8{second_at2}} & byte2);
+    wire [7:0] second_sample = ({8{second_at0}} & byte1) | ({8{second_at1}} & byte2) | ({8{second_at2}} & byte3);
+    wire second_carries = !second_header[7];
+    wire second_literal = (second_header[7:6] == 2'd0);
+    wire second_copy = (second_header[7:6] == 2'd2);
+    wire second_reserved = (second_header[7:6] == 2'd3);
+    wire second_overlong = (second_at0 && overlong0) || (second_at1 && overlong1) || (second_at2 && overlong2);
+
+    // Count bytes used, one-hot
+    wire [4:0] used;
+    assign used[0] = run_long && !run_literal;
+    assign used[1] = (run_single && !run_literal && !second_carries) || (first_long && !carries0);
+    assign used[2] = (run_long && run_literal) || (run_single && (run_literal != second_carries)) || (first_long && repeat0) || (first_single && copy0 && !second_carries);
+    assign used[3] = (run_single && run_literal && second_carries) || (first_long && literal0) || (first_single && copy0 && second_carries) || (first_single && !copy0 && !second_carries);
+    assign used[4] = first_single && !copy0 && second_carries;
+
+    // Compare with the bytes held
+    wire [4:0] have;
+    assign have[0] = 1'b1;
+    assign have[1] = (byte_count >= 5'd1);
+    assign have[2] = (byte_count >= 5'd2);
+    assign have[3] = (byte_count >= 5'd3);
+    assign have[4] = (byte_count >= 5'd4);
+    wire enough_all = |(used & have);
+    wire enough_first = run_empty ? (carries0 ? have[2] : have[1]) : (!run_literal || have[1]);
+
+    // Decide the step
+    // The decoder waits for four bytes unless the code has ended, so the step does not
+    // depend on the bytes used. After a failed step the window is never read again.
+    wire proceed = in_decode && (have[4] || code_ended);
+    wire fail_first = proceed && ((run_empty && (reserved0 || overlong_first)) || !enough_first);
+    wire fail_second = proceed && !fail_first && ((second_used && (second_reserved || second_overlong)) || !enough_all);
+    wire decode_error = fail_first || fail_second;
+    wire advance = proceed && !decode_error;
+    wire [4:0] consume = proceed ? used : 5'b00001;
+
+    // Pick the pair samples
+    wire [7:0] first_sample = run_empty ? byte1 : (run_literal ? byte0 : run_value);
+    wire first_from_above = run_empty ? copy0 : run_copy;
+    wire [7:0] long_sample = run_literal ? byte1 : run_value;
+    wire [7:0] first_long_sample = literal0 ? byte2 : byte1;
+    wire [7:0] pair_second_sample = second_used ? second_sample : (run_empty ? first_long_sample : long_sample);
+    wire second_from_above = second_used ? second_copy : (run_empty ? copy0 : run_copy);
+
+    // Work out the next run
+    wire [5:0] first_left = byte0[5:0] - 6'd1;
+    wire [5:0] long_left = run_left - 6'd2;
+    wire [5:0] run_left_next = second_used ? second_header[5:0] : (run_empty ? first_left : long_left);
+    wire run_empty_next = second_used ? (second_header[5:0] == 6'd0) : (run_empty ? (byte0[5:0] == 6'd1) : (run_left == 6'd2));
+    wire run_single_next = second_used ? (second_header[5:0] == 6'd1) : (run_empty ? (byte0[5:0] == 6'd2) : (run_left == 6'd3));
+    wire run_literal_next = second_used ? second_literal : (run_empty ? literal0 : run_literal);
+    wire run_copy_next = second_used ? second_copy : (run_empty ? copy0 : run_copy);
+    wire [7:0] run_value_next = second_used ? second_sample : (run_empty ? byte1 : run_value);
+
+    // Take FIFO entries
+    // A half of the store is free whenever eight or fewer bytes are held, because entries
+    // are written at eight-byte boundaries.
+    wire take_ready = in_decode && entry_valid && !code_ended;
+    wire store_write = take_ready && (byte_count <= 5'd8);
+    wire load = store_write && !entry_end;
+    wire end_take = take_ready && entry_end;
+    wire ended_next = code_ended || (load && entry_last) || end_take;
+
+    // Check the bytes after sample 1023
+    wire [3:0] entry_tail = (read_offset[2:0] == 3'd0) ? 4'd0 : (4'd8 - {1'b0, read_offset[2:0]});
+    wire later_bytes = (byte_count > {1'b0, entry_tail});
+    wire trail_pop = in_trail && !later_bytes && !code_ended && entry_valid;
+    wire trail_error = in_trail && (later_bytes || (trail_pop && !entry_end));
+    wire trail_done = in_trail && (later_bytes || code_ended || entry_valid);
+
+    // Drop the rest of a failed code
+    wire discard_pop = discarding && entry_valid;
+    wire decode_discard = decode_error && !ended_next;
+    wire trail_discard = trail_error && !code_ended && !(trail_pop && entry_last);
+
+    // Handshakes
+    wire pipeline_empty = !stage1_valid && !stage2_valid && !stage3_valid && !write_enable;
+    assign fill_begin = in_idle && fill_allowed && entry_valid && !clear;
+    assign fill_done = in_finish && !discarding && pipeline_empty;
+    assign idle = in_idle;
+    assign entry_pop = load || end_take || trail_pop || discard_pop;
+
+    // Bypass the entry being loaded
+    // The free half is written even for an end entry, which keeps the head's end flag out of
+    // this path. The count does not grow then, so those bytes are never read.
+    wire [127:0] next_store;
+    assign next_store[63:0] = (store_write && !fill_half) ? entry_data : byte_store[63:0];
+    assign next_store[127:64] = (store_write && fill_half) ? entry_data : byte_store[127:64];
+
+    // Rotate the store to the read offset
+    wire [119:0] rotate8 = read_offset[3] ? {next_store[55:0], next_store[127:64]} : next_store[119:0];
+    wire [87:0] rotate4 = read_offset[2] ? rotate8[119:32] : rotate8[87:0];
+    wire [71:0] rotate2 = read_offset[1] ? rotate4[87:16] : rotate4[71:0];
+    wire [63:0] ahead = read_offset[0] ? rotate2[71:8] : rotate2[63:0];
+
+    // Shift the window by the bytes used
+    wire [31:0] window_next = ({32{consume[0]}} & ahead[31:0]) | ({32{consume[1]}} & ahead[39:8]) | ({32{consume[2]}} & ahead[47:16]) | ({32{consume[3]}} & ahead[55:24]) | ({32{consume[4]}} & ahead[63:32]);
+
+    // Move the read offset and the byte count
+    wire [4:0] count_loaded = byte_count + {load, 3'b000};
+    wire [3:0] offset_next = ({4{consume[0]}} & read_offset) | ({4{consume[1]}} & (read_offset + 4'd1)) | ({4{consume[2]}} & (read_offset + 4'd2)) | ({4{consume[3]}} & (read_offset + 4'd3)) | ({4{consume[4]}} & (read_offset + 4'd4));
+    wire [4:0] count_next = ({5{consume[0]}} & count_loaded) | ({5{consume[1]}} & (count_loaded - 5'd1)) | ({5{consume[2]}} & (count_loaded - 5'd2)) | ({5{consume[3]}} & (count_loaded - 5'd3)) | ({5{consume[4]}} & (count_loaded - 5'd4));
+
+    // Form the pair for the write pipeline
+    wire emit = proceed || in_fill;
+    wire zero_first = in_fill || fail_first;
+    wire zero_second = zero_first || fail_second;
+    wire above_first = !zero_first && first_from_above && !top_row;
+    wire above_second = !zero_second && second_from_above && !top_row;
+    wire [7:0] value_first = (zero_first || first_from_above) ? 8'd0 : first_sample;
+    wire [7:0] value_second = (zero_second || second_from_above) ? 8'd0 : pair_second_sample;
+
+    // Control and window registers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode <= MODE_IDLE;
+            pair_index <= 9'd0;
+            discarding <= 1'b0;
+            run_left <= 6'd0;
+            run_empty <= 1'b1;
+            run_single <= 1'b0;
+            run_literal <= 1'b0;
+            run_copy <= 1'b0;
+            run_value <= 8'd0;
+            byte_store <= 128'd0;
+            read_offset <= 4'd0;
+            byte_count <= 5'd0;
+            fill_half <= 1'b0;
+            code_ended <= 1'b0;
+            window <= 32'd0;
+            format_error <= 1'b0;
+        end else if (clear) begin
+            mode <= MODE_IDLE;
+            pair_index <= 9'd0;
+            discarding <= 1'b0;
+            run_left <= 6'd0;
+            run_empty <= 1'b1;
+            run_single <= 1'b0;
+            read_offset <= 4'd0;
+            byte_count <= 5'd0;
+            fill_half <= 1'b0;
+            code_ended <= 1'b0;
+            format_error <= 1'b0;
+        end else begin
+            format_error <= decode_error || trail_error;
+
+            // Start a tile
+            if (fill_begin) begin
+                mode <= MODE_DECODE;
+                pair_index <= 9'd0;
+                run_left <= 6'd0;
+                run_empty <= 1'b1;
+                run_single <= 1'b0;
+                read_offset <= 4'd0;
+                byte_count <= 5'd0;
+                fill_half <= 1'b0;
+                code_ended <= 1'b0;
+            end
+
+            // Step through the pairs
+            if (emit) begin
+                pair_index <= pair_index + 9'd1;
+            end
+            if (in_decode && decode_error) begin
+                mode <= last_pair ? MODE_FINISH : MODE_FILL;
+            end else if (advance && last_pair) begin
+                mode <= MODE_TRAIL;
+            end
+            if (in_fill && last_pair) begin
+                mode <= MODE_FINISH;
+            end
+            if (trail_done) begin
+                mode <= MODE_FINISH;
+            end
+            if (fill_done) begin
+                mode <= MODE_IDLE;
+            end
+
+            // Follow the run
+            if (proceed) begin
+                run_left <= run_left_next;
+                run_empty <= run_empty_next;
+                run_single <= run_single_next;
+                run_literal <= run_literal_next;
+                run_copy <= run_copy_next;
+                run_value <= run_value_next;
+            end
+
+            // Update the byte window
+            if (in_decode) begin
+                byte_store <= next_store;
+                read_offset <= offset_next;
+                byte_count <= count_next;
+                window <= window_next;
+                code_ended <= ended_next;
+            end
+            if (load) begin
+                fill_half <= !fill_half;
+            end
+
+            // Track discarded entries
+            if (decode_discard || trail_discard) begin
+                discarding <= 1'b1;
+            end else if (discard_pop && (entry_last || entry_end)) begin
+                discarding <= 1'b0;
+            end
+        end
+    end
+
+    // Pipeline stage 1 and the row-above read
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1_valid <= 1'b0;
+            stage1_pair <= 9'd0;
+            stage1_values <= 16'd0;
+            stage1_above <= 2'b00;
+            read_enable <= 1'b0;
+            read_addr <= 8'd0;
+        end else if (clear) begin
+            stage1_valid <= 1'b0;
+            read_enable <= 1'b0;
+        end else begin
+            stage1_valid <= emit;
+            read_enable <= emit && (above_first || above_second);
+            stage1_pair <= pair_index;
+            stage1_values <= {value_second, value_first};
+            stage1_above <= {above_second, above_first};
+            read_addr <= {pair_index[8:4] - 5'd1, pair_index[3:1]};
+        end
+    end
+
+    // Pipeline stages 2 and 3
+    // Stage 3 lines up with the row-above word in the capture register of the buffer.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage2_valid <= 1'b0;
+            stage2_pair <= 9'd0;
+            stage2_values <= 16'd0;
+            stage2_above <= 2'b00;
+            stage3_valid <= 1'b0;
+            stage3_pair <= 9'd0;
+            stage3_values <= 16'd0;
+            stage3_above <= 2'b00;
+        end else if (clear) begin
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
+        end else begin
+            stage2_valid <= stage1_valid;
+            stage3_valid <= stage2_valid;
+            stage2_pair <= stage1_pair;
+            stage2_values <= stage1_values;
+            stage2_above <= stage1_above;
+            stage3_pair <= stage2_pair;
+            stage3_values <= stage2_values;
+            stage3_above <= stage2_above;
+        end
+    end
+
+    // Merge the row above
+    wire [15:0] above_pair = stage3_pair[0] ? read_data[31:16] : read_data[15:0];
+    wire [7:0] merged_first = stage3_above[0] ? above_pair[7:0] : stage3_values[7:0];
+    wire [7:0] merged_second = stage3_above[1] ? above_pair[15:8] : stage3_values[15:8];
+
+    // Write stage
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_enable <= 1'b0;
+            write_word <= 8'd0;
+            write_half <= 1'b0;
+            write_pair <= 16'd0;
+        end else if (clear) begin
+            write_enable <= 1'b0;
+        end else begin
+            write_enable <= stage3_valid;
+            write_word <= stage3_pair[8:1];
+            write_half <= stage3_pair[0];
+            write_pair <= {merged_second, merged_first};
+        end
+    end
+
+    // Drive the buffer port
+    assign write_addr = write_word;
+    assign write_data = {write_pair, write_pair};
+    assign write_mask = {{16{write_half}}, {16{!write_half}}};
+
+    // Check the supported width and the byte window
+    always @(posedge clk) begin
+        assert (DECODE_WIDTH == 2) else $error("rbd_decoder: DECODE_WIDTH %0d is not supported", DECODE_WIDTH);
+        assert (!(advance && !enough_all)) else $error("rbd_decoder: window underrun");
+        assert (!(load && byte_count > 5'd8)) else $error("rbd_decoder: window overrun");
+    end
+
+endmodule

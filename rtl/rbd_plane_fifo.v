@@ -1,0 +1,85 @@
+// Plane input FIFO
+
+module rbd_plane_fifo (
+    input clk,
+    input rst_n,
+    input clear,
+    input push,
+    input [63:0] push_data,
+    input push_last,
+    input push_end,
+    output room,
+    output head_valid,
+    output [63:0] head_data,
+    output head_last,
+    output head_end,
+    input pop
+);
+
+    reg [65:0] entries [0:7];
+    reg [2:0] write_index;
+    reg [2:0] read_index;
+    reg [3:0] used;
+    reg room_flag;
+    reg not_empty;
+
+    // Count the entries after this edge
+    wire do_push = push && (used != 4'd8);
+    wire do_pop = pop && not_empty;
+    wire [3:0] used_next = used + {3'd0, do_push} - {3'd0, do_pop};
+
+    // Pointers and flags
+    // The room flag is registered. It promises two free entries, one for the beat that the
+    // parser may already have registered and one for the beat that it decides next.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_index <= 3'd0;
+            read_index <= 3'd0;
+            used <= 4'd0;
+            room_flag <= 1'b0;
+            not_empty <= 1'b0;
+        end else if (clear) begin
+            write_index <= 3'd0;
+            read_index <= 3'd0;
+            used <= 4'd0;
+            room_flag <= 1'b0;
+            not_empty <= 1'b0;
+        end else begin
+            if (do_push) begin
+                write_index <= write_index + 3'd1;
+            end
+            if (do_pop) begin
+                read_index <= read_index + 3'd1;
+            end
+            used <= used_next;
+            room_flag <= (used_next <= 4'd6);
+            not_empty <= (used_next != 4'd0);
+        end
+    end
+
+    // Entry storage
+    integer i;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (i = 0; i < 8; i = i + 1) begin
+                entries[i] <= 66'd0;
+            end
+        end else if (do_push) begin
+            entries[write_index] <= {push_end, push_last, push_data};
+        end
+    end
+
+    // Head entry
+    wire [65:0] head = entries[read_index];
+    assign head_valid = not_empty;
+    assign head_data = head[63:0];
+    assign head_last = head[64];
+    assign head_end = head[65];
+    assign room = room_flag;
+
+    // Check the parser's flow control
+    always @(posedge clk) begin
+        assert (!(push && (used == 4'd8))) else $error("rbd_plane_fifo: push into a full FIFO");
+    end
+
+endmodule

@@ -1,0 +1,359 @@
+# Floorplan and scan targets
+
+source flow/settings.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$flow_dir/4_place.odb"}]
+set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$flow_dir/2_1_scan.odb"}]
+set passed 0
+set failed 0
+
+# Record one result
+proc judge {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "check_floorplan: pass $name: $detail"
+  } else {
+    incr failed
+    puts "check_floorplan: FAIL $name: $detail"
+  }
+}
+
+foreach file [list $database $netlist] {
+  if {![file exists $file]} {
+    puts "check_floorplan: FAIL input: $file is missing"
+    puts "0 passed, 1 failed"
+    exit 1
+  }
+}
+puts "check_floorplan: reading $database"
+read_db $database
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+
+# Give a box in core coordinates
+proc core_box {box} {
+  global dbu core_x core_y
+  return [list [expr {double([$box xMin]) / $dbu - $core_x}] [expr {double([$box yMin]) / $dbu - $core_y}] \
+    [expr {double([$box xMax]) / $dbu - $core_x}] [expr {double([$box yMax]) / $dbu - $core_y}]]
+}
+
+# Check the flow's own settings
+judge settings:utilization [expr {$core_utilization == 0.52}] "core_utilization $core_utilization"
+judge settings:aspect [expr {$core_aspect == 0.5}] "core_aspect $core_aspect"
+judge settings:top_layer [expr {$max_routing_layer eq "Metal5"}] "max_routing_layer $max_routing_layer"
+judge settings:supply_layer [expr {$top_supply_layer eq "TopMetal1"}] "top_supply_layer $top_supply_layer"
+judge settings:chains [expr {$scan_chains == 8}] "scan_chains $scan_chains"
+
+# Check the starting utilization against the scan netlist
+# The core must hold the scan netlist's cells and the macros at 52%; cells that repair
+# adds later may only raise the figure.
+set netlist_db [odb::dbDatabase_create]
+odb::read_db $netlist_db $netlist
+set netlist_area 0.0
+foreach inst [[[$netlist_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set start_utilization [expr {$netlist_area / ($core_width * $core_height)}]
+judge outline:utilization [expr {abs($start_utilization - $core_utilization) <= 0.005}] \
+  [format "scan netlist and macros fill %.1f%% of the core" [expr {100 * $start_utilization}]]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set placed_utilization [expr {$placed_area / ($core_width * $core_height)}]
+judge outline:placed_utilization [expr {$placed_utilization >= $start_utilization}] \
+  [format "placed cells and macros fill %.1f%% of the core" [expr {100 * $placed_utilization}]]
+
+# Check the outline
+set ratio [expr {$core_width / $core_height}]
+judge outline:aspect [expr {$ratio >= 1.9 && $ratio <= 2.1}] [format "core %.1f x %.1f um, %.2f:1" $core_width $core_height $ratio]
+
+# Find the macros
+set tiles {}
+set tables {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $tile_master} { dict set tiles [$inst getName] $inst }
+  if {$master eq $table_master} { dict set tables [$inst getName] $inst }
+}
+judge macros:count [expr {[dict size $tiles] == 8 && [dict size $tables] == 2}] \
+  "[dict size $tiles] tile buffers, [dict size $tables] tables"
+
+# Check each lane's row, orientation and gap
+set tolerance 0.01
+set gap_x {}
+foreach lane $tile_lanes {
+  lassign $lane name plane orient edge
+  set buffer0 $plane/u_buffer0/u_sram
+  set buffer1 $plane/u_buffer1/u_sram
+  if {![dict exists $tiles $buffer0] || ![dict exists $tiles $buffer1]} {
+    judge lane:$name 0 "buffers of $plane not found"
+    continue
+  }
+  set west [dict get $tiles $buffer0]
+  set east [dict get $tiles $buffer1]
+  lassign [core_box [$west getBBox]] wx1 wy1 wx2 wy2
+  lassign [core_box [$east getBBox]] ex1 ey1 ex2 ey2
+  set orients "[$west getOrient] [$east getOrient]"
+  judge lane:$name:orientation [expr {$orients eq "$orient $orient"}] "$orients, wanted $orient"
+  judge lane:$name:gap [expr {abs($ex1 - $wx2 - $lane_gap) < $tolerance && abs($wy1 - $ey1) < $tolerance}] \
+    [format "buffer1 starts %.2f um east of buffer0" [expr {$ex1 - $wx2}]]
+  switch $edge {
+    north { set ok [expr {abs($wy2 - $core_height) < $tolerance}]; set where "top at [format %.2f $wy2]" }
+    south { set ok [expr {abs($wy1) < $tolerance}]; set where "bottom at [format %.2f $wy1]" }
+    middle {
+      set ok [expr {($orient eq "MX" && abs($wy1 - $core_height / 2) <= $back_to_back_gap) ||
+                    ($orient eq "R0" && abs($wy2 - $core_height / 2) <= $back_to_back_gap)}]
+      set where "rows meet the centre line, [format %.2f $wy1] to [format %.2f $wy2]"
+    }
+  }
+  judge lane:$name:row $ok $where
+  lappend gap_x [format %.3f $wx2]
+}
+judge lanes:channel [expr {[llength [lsort -unique $gap_x]] == 1}] "gaps start at x = [lsort -unique $gap_x]"
+set lanes_west [expr {[lindex $gap_x 0] - 702.83}]
+set gap_centre [expr {[lindex $gap_x 0] + $lane_gap / 2}]
+judge lanes:east_column [expr {abs($core_width - [lindex $gap_x 0] - $lane_gap - 702.83 - $east_column_width) < $tolerance}] \
+  [format "east column %.1f um" [expr {$core_width - [lindex $gap_x 0] - $lane_gap - 702.83}]]
+
+# Check the tables in the west column
+foreach {name orient} {u_table0/u_sram R0 u_table1/u_sram MX} {
+  if {![dict exists $tables $name]} { judge table:$name 0 "not found"; continue }
+  set inst [dict get $tables $name]
+  lassign [core_box [$inst getBBox]] x1 y1 x2 y2
+  judge table:$name [expr {[$inst getOrient] eq $orient && $x2 <= $lanes_west - $macro_halo}] \
+    "[$inst getOrient], wanted $orient, east edge [format %.1f $x2] in a west column of [format %.1f $lanes_west]"
+}
+if {[dict size $tables] == 2} {
+  lassign [core_box [[dict get $tables u_table0/u_sram] getBBox]] x1 top_y1 x2 y2
+  lassign [core_box [[dict get $tables u_table1/u_sram] getBBox]] x1 y1 x2 bottom_y2
+  judge tables:facing [expr {$top_y1 > $bottom_y2}] "table 0 above table 1, their pin edges [format %.1f [expr {$top_y1 - $bottom_y2}]] um apart"
+}
+
+# Check macros for legality
+set macro_list [concat [dict values $tiles] [dict values $tables]]
+set overlaps 0
+set outside 0
+set off_grid 0
+foreach inst $macro_list {
+  lassign [core_box [$inst getBBox]] x1 y1 x2 y2
+  if {$x1 < -$tolerance || $y1 < -$tolerance || $x2 > $core_width + $tolerance || $y2 > $core_height + $tolerance} { incr outside }
+  set box [$inst getBBox]
+  if {[$box xMin] % 10 || [$box yMin] % 10} { incr off_grid }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { incr off_grid }
+  foreach other $macro_list {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} { incr overlaps }
+  }
+}
+judge macros:legal [expr {!$overlaps && !$outside && !$off_grid}] \
+  "$overlaps overlaps, $outside outside the core, $off_grid off the grid or not fixed"
+
+# Check keep-outs around the macros and in the gap
+set intruders 0
+set example ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macro_list {
+    set mbox [$macro getBBox]
+    set halo [expr {round(($macro_halo - 0.01) * $dbu)}]
+    if {[$box xMin] < [$mbox xMax] + $halo && [$mbox xMin] - $halo < [$box xMax] &&
+        [$box yMin] < [$mbox yMax] + $halo && [$mbox yMin] - $halo < [$box yMax]} {
+      incr intruders
+      set example "[$inst getName] near [$macro getName]"
+      break
+    }
+  }
+}
+judge keepout:halo [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro $example"
+set gap_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  lassign [core_box [$inst getBBox]] x1 y1 x2 y2
+  if {$x2 > [lindex $gap_x 0] && $x1 < [lindex $gap_x 0] + $lane_gap} {
+    foreach lane $tile_lanes {
+      set inst_row [dict get $tiles [lindex $lane 1]/u_buffer0/u_sram]
+      lassign [core_box [$inst_row getBBox]] rx1 ry1 rx2 ry2
+      if {$y2 > $ry1 && $y1 < $ry2} { incr gap_cells }
+    }
+  }
+}
+judge keepout:gap [expr {$gap_cells == 0}] "$gap_cells cells in the gap between buffer rows"
+
+# Find a port's edge and position along it
+proc pin_place {name} {
+  global block dbu die_width die_height core_x core_y
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { return {none 0 0} }
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq "" || [$pin getPlacementStatus] eq "NONE"} { return {none 0 0} }
+  set box [$pin getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  if {$x < 1.0} { set edge west } elseif {$x > $die_width - 1.0} { set edge east } elseif {$y < 1.0} { set edge south } elseif {$y > $die_height - 1.0} { set edge north } else { set edge inside }
+  set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+  return [list $edge [expr {$x - $core_x}] [expr {$y - $core_y}] $layer]
+}
+
+# Check that a group of ports lies on one edge within a range
+proc judge_pins {label patterns edge low high} {
+  global block
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+  }
+  set bad {}
+  foreach name $names {
+    lassign [pin_place $name] where x y layer
+    set along [expr {$edge in {west east} ? $y : $x}]
+    if {$where ne $edge || $along < $low || $along > $high || [string match TopMetal* $layer]} { lappend bad $name }
+  }
+  judge pins:$label [expr {[llength $names] && ![llength $bad]}] \
+    "[llength $names] ports on the $edge edge within [format %.0f $low] to [format %.0f $high] um, [llength $bad] outside [lrange $bad 0 3]"
+}
+
+# Check pin sides
+set middle [expr {$core_height / 2}]
+set tile_height 136.97
+set channel_low_north [expr {$middle + $back_to_back_gap / 2 + $tile_height}]
+set channel_high_north [expr {$core_height - $tile_height}]
+set channel_low_south $tile_height
+set channel_high_south [expr {$middle - $back_to_back_gap / 2 - $tile_height}]
+set channel_half_north [expr {($channel_low_north + $channel_high_north) / 2}]
+set channel_half_south [expr {($channel_low_south + $channel_high_south) / 2}]
+judge_pins west {s_axis_* dma_req_* fab_clk fab_rst_n} west [expr {$core_height / 3}] [expr {2 * $core_height / 3}]
+judge_pins east_c {scr_c_*} east $channel_half_north $channel_high_north
+judge_pins east_m {scr_m_*} east $channel_low_north $channel_half_north
+judge_pins east_y {scr_y_*} east $channel_half_south $channel_high_south
+judge_pins east_k {scr_k_*} east $channel_low_south $channel_half_south
+judge_pins east_tile {scr_tile_*} east $channel_high_south $channel_low_north
+judge_pins south_clock {core_clk} south [expr {$gap_centre - $lane_gap / 2}] [expr {$gap_centre + $lane_gap / 2}]
+judge_pins south_test {core_rst_n test_mode scan_en scan_in* scan_out* err_flags*} south 0 [expr {$lanes_west - $macro_halo}]
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[lindex [pin_place [$bterm getName]] 0] in {none inside}} { incr unplaced }
+}
+judge pins:all_placed [expr {$unplaced == 0}] "$unplaced signal ports not on an edge"
+
+# Check routing layers
+set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+judge layers:signal_top [expr {$top_layer eq $max_routing_layer}] "routing limited to $top_layer"
+set top2_shapes 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} { incr top2_shapes }
+    }
+  }
+}
+judge layers:no_top_metal2 [expr {$top2_shapes == 0}] "$top2_shapes supply shapes on TopMetal2"
+set supply_pins {}
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set layers {}
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+    }
+  }
+  judge layers:supply_pins_$net [expr {[llength $layers] && [lsort -unique $layers] eq $top_supply_layer}] \
+    "[llength $layers] pin shapes on [lsort -unique $layers]"
+}
+
+# Check scan replacement
+set plain {}
+set scan 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} { incr scan } elseif {[string match sg13g2_df* $master]} { lappend plain [$inst getName] }
+}
+judge scan:replaced [expr {$scan > 0 && ![llength $plain]}] "$scan scan registers, [llength $plain] plain [lrange $plain 0 2]"
+
+# Trace a register's clock back to its port
+# Buffers, inverters and clock gates are passed through by their clock input.
+proc clock_root {inst} {
+  set term [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$term getNet]
+    if {$net eq "NULL"} { return none }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return none }
+    set term ""
+    foreach name {CLK A} {
+      set candidate [$driver findITerm $name]
+      if {$candidate ne "NULL"} { set term $candidate; break }
+    }
+    if {$term eq ""} { return none }
+  }
+  return none
+}
+
+# Check the chains once stitched
+# A chain starts at scan_in[i]; each register's SCD is fed by the previous register's Q.
+set stitched 0
+set scan_in_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} { lappend scan_in_ports $bterm }
+}
+foreach bterm $scan_in_ports {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "SCD"} { set stitched 1 }
+  }
+}
+if {!$stitched} {
+  puts "check_floorplan: note chains: not stitched in this database, so chain order, clocks and ends are not judged here"
+} else {
+  foreach index [lsort -integer [lmap b $scan_in_ports { regexp {\[(\d+)\]} [$b getName] -> i; set i }]] {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    set guard 0
+    while {$net ne "NULL" && [incr guard] < 100000} {
+      set next "NULL"
+      foreach term [$net getITerms] {
+        if {[[$term getMTerm] getName] ne "SCD"} continue
+        set inst [$term getInst]
+        incr length
+        set last [$inst getName]
+        lappend clocks [clock_root $inst]
+        set next [[$inst findITerm Q] getNet]
+      }
+      if {$next eq "NULL"} break
+      set net $next
+      if {$length > 0 && [lsearch -exact [lmap t [$net getBTerms] {$t getName}] "scan_out\[$index\]"] >= 0} break
+    }
+    set wanted [expr {$index == 0 ? "fab_clk" : "core_clk"}]
+    judge chain:$index:clock [expr {[lsort -unique $clocks] eq $wanted}] "clocked by [lsort -unique $clocks], wanted $wanted"
+    judge chain:$index:length [expr {$length > 0}] "$length registers, ending at $last"
+    judge chain:$index:end [expr {![string match *u_sync/stage0* $last] && ![string match *sync*stage0* $last]}] "last register $last"
+  }
+}
+
+puts "$passed passed, $failed failed"
+if {$failed} { exit 1 }
