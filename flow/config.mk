@@ -8,6 +8,9 @@ export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = constraints/rbd_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 
+# SystemVerilog front end, which reads the RTL's immediate assertions and drops them
+export SYNTH_HDL_FRONTEND = slang
+
 # Hierarchy kept down to the smallest unit, so that every cell keeps its instance path
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

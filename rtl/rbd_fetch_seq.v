@@ -41,6 +41,7 @@ module rbd_fetch_seq (
     localparam SUM_LOW = 3'd4;
     localparam SUM_HIGH = 3'd5;
     localparam PUSH = 3'd6;
+    localparam LATCH = 3'd7;
 
     // Banks
     reg [1:0] loaded;
@@ -48,7 +49,7 @@ module rbd_fetch_seq (
     reg [SETTINGS-1:0] bank0;
     reg [SETTINGS-1:0] bank1;
     wire [SETTINGS-1:0] load_settings;
-    wire [SETTINGS-1:0] band;
+    reg [SETTINGS-1:0] band;
     wire release_bank;
 
     // Settings of the current band
@@ -101,7 +102,6 @@ module rbd_fetch_seq (
 
     // Pack the bank settings
     assign load_settings = {load_enables, load_rotation, load_page_height_m1, load_page_width_m1, load_base, load_origin_y, load_origin_x, load_height_m1, load_width_m1};
-    assign band = current ? bank1 : bank0;
     assign band_width_m1 = band[9:0];
     assign band_height_m1 = band[19:10];
     assign band_origin_x = band[29:20];
@@ -111,6 +111,16 @@ module rbd_fetch_seq (
     assign band_page_height_m1 = band[91:82];
     assign band_rotation = band[93:92];
     assign band_enables = band[97:94];
+
+    // Hold the current bank's settings for the walk
+    // The walk reads them from this register, so the bank select drives one mux level only.
+    always @(posedge core_clk or negedge core_side_reset_n) begin
+        if (!core_side_reset_n) begin
+            band <= {SETTINGS{1'b0}};
+        end else if (state == IDLE) begin
+            band <= current ? bank1 : bank0;
+        end
+    end
 
     // Report the banks to the parser
     assign current_bank = current;
@@ -200,16 +210,20 @@ module rbd_fetch_seq (
             read_enable <= 1'b0;
             case (state)
                 IDLE: begin
-                    // Start the band of a loaded current bank
+                    // Take the settings of a loaded current bank
                     if (loaded[current]) begin
-                        state <= SETUP;
-                        setup_step <= 4'd0;
-                        multiplicand <= width;
-                        multiplier <= band_height_m1[8:0];
-                        product <= 9'd0;
-                        mirror_x <= band_page_width_m1 - band_origin_x;
-                        mirror_y <= band_page_height_m1 - band_origin_y;
+                        state <= LATCH;
                     end
+                end
+                LATCH: begin
+                    // Start the band
+                    state <= SETUP;
+                    setup_step <= 4'd0;
+                    multiplicand <= width;
+                    multiplier <= band_height_m1[8:0];
+                    product <= 9'd0;
+                    mirror_x <= band_page_width_m1 - band_origin_x;
+                    mirror_y <= band_page_height_m1 - band_origin_y;
                 end
                 SETUP: begin
                     // Multiply (H - 1) x W by shift and add

@@ -127,6 +127,12 @@ from = ["u_ingress/keep_error"]
 stages = 3
 reason = "sticky keep error, passed to the core as a level"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress/core_side_up"]
+stages = 3
+reason = "the core half's release, which holds s_axis_tready low until the read side is out of reset"
+
 # request FIFO, core_clk to fab_clk
 [[crossing]]
 scheme = "synchroniser"
