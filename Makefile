@@ -17,7 +17,7 @@ vectors:
 check-vectors:
 	rm -rf build/vectors
 	$(PYTHON) tests/gen_vectors.py build/vectors
-	diff -r -q tests/cases build/vectors
+	for case in build/vectors/*/; do diff -r -q tests/cases/$$(basename $$case) $$case || exit 1; done
 
 model-test:
 	$(PYTHON) model/test_model.py

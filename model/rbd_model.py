@@ -188,13 +188,15 @@ def record_header(lengths):
 
 
 def order_beats(plane_beats, order):
-    if order == "need":
+    # Break ties C, M, Y, K as the producer does, or K, Y, M, C, which is also legal
+    if order in ("need", "need_reversed"):
         entries = []
         for plane, beats in enumerate(plane_beats):
+            rank = PLANES - 1 - plane if order == "need_reversed" else plane
             for index, need in enumerate(beat_needs(beats)):
-                entries.append((need, plane, index))
+                entries.append((need, rank, index, plane))
         entries.sort()
-        return [(plane, index) for _, plane, index in entries]
+        return [(plane, index) for _, _, index, plane in entries]
     if order == "round_robin":
         sequence = []
         taken = [0] * PLANES
@@ -501,6 +503,10 @@ class Block:
             return
         if risk:
             raise ModelError("table header right behind a bank swap: outcome depends on timing")
+        if count > MAX_BAND_TILES:
+            self.flags |= FLAG_PACKET
+            self.log.append("table dropped, over 512 offsets")
+            return
         if len(packet) != 1 + (count + 3) // 4:
             self.flags |= FLAG_PACKET
             self.log.append("table dropped, wrong length")

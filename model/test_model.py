@@ -150,6 +150,32 @@ class CodecTest(unittest.TestCase):
         self.assertIsNone(result.error)
         self.assertEqual(result.samples[960:], [5] * 64)
 
+    def test_format_error_positions(self):
+        # Reserved kind at sample 0 leaves the whole plane zero
+        code = bytes([0xC0 | 5, 0x11, 0x22]) + bytes(5)
+        result = model.decode_plane(model.code_to_beats(code))
+        self.assertEqual((result.error, result.failing_position), ("reserved", 0))
+        self.assertEqual(result.samples, [0] * 1024)
+
+        # Reserved kind at sample 1, after a one-sample literal
+        code = bytes([0x00, 0x7E, 0xC3, 0x44]) + bytes(4)
+        result = model.decode_plane(model.code_to_beats(code))
+        self.assertEqual((result.error, result.failing_position), ("reserved", 1))
+        self.assertEqual(result.samples[:2], [0x7E, 0])
+
+        # Repeat to sample 960, then a 64-sample run at 961 passes sample 1023 by one
+        runs = [model.Run(model.KIND_REPEAT, 64, 9)] * 15 + [model.Run(model.KIND_REPEAT, 1, 8),
+                                                            model.Run(model.KIND_COPY, 64, None)]
+        result = model.decode_plane(model.code_to_beats(model.encode_runs(runs)))
+        self.assertEqual((result.error, result.failing_position), ("overlong", 961))
+        self.assertEqual(result.samples[959:963], [9, 8, 0, 0])
+
+        # The same run at 960 ends exactly at sample 1023
+        runs = [model.Run(model.KIND_REPEAT, 64, 9)] * 15 + [model.Run(model.KIND_COPY, 64, None)]
+        result = model.decode_plane(model.code_to_beats(model.encode_runs(runs)))
+        self.assertIsNone(result.error)
+        self.assertEqual(result.samples[960:], [9] * 64)
+
     def test_record_errors(self):
         planes = [repeat_plane(plane + 1) for plane in range(4)]
         words = model.build_record(planes)
@@ -186,6 +212,15 @@ class CodecTest(unittest.TestCase):
         for plane, index in model.order_beats(planes, "need"):
             keys.append((needs[plane][index], plane))
         self.assertEqual(keys, sorted(keys))
+
+        # Check that the reversed order breaks ties K, Y, M, C and decodes the same
+        keys = []
+        for plane, index in model.order_beats(planes, "need_reversed"):
+            keys.append((needs[plane][index], 3 - plane, index))
+        self.assertEqual(keys, sorted(keys))
+        reversed_record = model.build_record(planes, "need_reversed")
+        self.assertEqual(model.decode_record(reversed_record, 15), model.decode_record(need, 15))
+        self.assertEqual(reversed_record[1] & 3, 3)
 
 
 class RotationTest(unittest.TestCase):
@@ -248,6 +283,12 @@ class BlockTest(unittest.TestCase):
         self.assertIsNone(block.current)
         block.core_reset()
         self.assertEqual((block.flags, block.staged_page), (0, model.DEFAULT_PAGE))
+
+    def test_table_over_512_offsets_is_dropped(self):
+        block = model.Block()
+        block.send(model.band_packet(model.Band(1, 1, 0, 0, 0x10000)))
+        block.send(model.table_packet(list(range(513))))
+        self.assertEqual((block.flags, block.other, block.requests), (model.FLAG_PACKET, None, []))
 
     def test_back_to_back_tables_are_refused(self):
         block = model.Block()

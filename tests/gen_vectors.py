@@ -24,6 +24,7 @@ OP_DRAIN = 0x07
 OP_SYNC = 0x08
 OP_DMA = 0x09
 OP_MARK = 0x0A
+OP_FLAGS = 0x0B
 
 RESET_FABRIC = 0x1
 RESET_CORE = 0x2
@@ -192,6 +193,12 @@ class Case:
     def mark(self):
         self.op(OP_MARK)
         self.block.mark()
+
+    def flags(self):
+        # Check the sticky flags only once the block is idle
+        if not self.script or self.script[-1][0] != OP_SYNC:
+            raise RuntimeError("a flags check must follow a sync")
+        self.op(OP_FLAGS, 0, 0, self.block.flags)
 
     def reset(self, which, length=MINIMUM_RESET_NS, skew=0, align=None):
         data = which | (skew & 0xFF) << 8
@@ -403,6 +410,16 @@ def case_screener():
     case.sync()
     case.extra_cycles += 4 * 400
 
+    # Screener delays around the readout length, each tile complete and waiting before its start
+    for index, delay in enumerate((1, 2, 7, 511, 512, 513, 1300)):
+        case.screener(delay)
+        records = [model.build_record(ratio_tile(case.rng, beats=48)) for _ in range(3)]
+        band, offsets = case.new_band(3, 1, 4 * (index % 2), 2 + index // 2, records)
+        case.send_band(band, offsets)
+        case.records(3)
+        case.sync()
+        case.extra_cycles += 3 * delay
+
     # Start while ready is low
     case.screener(0, start_error=True)
     records = [model.build_record(ratio_tile(case.rng, beats=64)) for _ in range(2)]
@@ -484,6 +501,30 @@ def odd_length_tile(rng):
     return tile_planes(model.ALL_PLANES, maker)
 
 
+def expansion_beats(rng):
+    """Worst-case expansion: 1024 one-sample literal runs, 256 beats."""
+    return runs_beats([model.Run(model.KIND_LITERAL, 1, [rng.randrange(256)]) for _ in range(model.TILE_SAMPLES)])
+
+
+def last_pair_late_beats(values):
+    """Copies up to sample 1019, then two-sample literals, the last one's samples alone in the last beat."""
+    runs = [model.Run(model.KIND_COPY, 48, None)] * 16 + [model.Run(model.KIND_COPY, 63, None)] * 4
+    runs += [model.Run(model.KIND_LITERAL, 2, values[:2]), model.Run(model.KIND_LITERAL, 2, values[2:])]
+    beats = runs_beats(runs)
+    if len(beats) != 4 or model.beat_needs(beats)[3] != 1022:
+        raise RuntimeError("the last beat of the late plane is not needed at sample 1022 alone")
+    return beats
+
+
+def expansion_tiles(rng):
+    """C, M and Y at worst-case expansion, and K waiting for its last beat at its last pair."""
+    tiles = []
+    for number in range(3):
+        values = [0x11 + 0x40 * number + step for step in range(4)]
+        tiles.append([expansion_beats(rng) for _ in range(3)] + [last_pair_late_beats(values)])
+    return tiles
+
+
 def case_need_order():
     case = Case("need_order", 303)
     case.dma(0)
@@ -498,6 +539,8 @@ def case_need_order():
         [model.build_record(alternating_tile(case.rng)) for _ in range(4)],
         [model.build_record(single_copy_tile(case.rng)) for _ in range(4)],
         [model.build_record(odd_length_tile(case.rng)) for _ in range(4)],
+        [model.build_record(planes, "need_reversed") for planes in expansion_tiles(case.rng)],
+        [model.build_record(tile_planes(model.ALL_PLANES, lambda plane: expansion_beats(case.rng))) for _ in range(2)],
     ]
     bands = []
     for row, records in enumerate(groups):
@@ -554,98 +597,304 @@ class Bands:
         return band, offsets
 
 
+def random_run(rng, length, kind=None):
+    if kind is None:
+        kind = rng.randrange(3)
+    if kind == model.KIND_LITERAL:
+        return model.Run(kind, length, literal_values(rng, length, "noise"))
+    if kind == model.KIND_REPEAT:
+        return model.Run(kind, length, rng.randrange(256))
+    return model.Run(model.KIND_COPY, length, None)
+
+
+def fill_runs(rng, start, end):
+    """Random runs that cover samples start to end - 1."""
+    runs = []
+    position = start
+    while position < end:
+        length = min(rng.randint(1, 64), end - position)
+        runs.append(random_run(rng, length))
+        position += length
+    return runs
+
+
+def runs_to(rng, end, last):
+    """Random runs that cover samples 0 to end - 1 and end with the given run."""
+    if last == "none":
+        return []
+    if last == "any":
+        return fill_runs(rng, 0, end)
+    kind = {"literal": model.KIND_LITERAL, "repeat": model.KIND_REPEAT, "copy": model.KIND_COPY}[last.replace("single_", "")]
+    length = 1 if last.startswith("single_") else rng.randint(2, min(64, end))
+    return fill_runs(rng, 0, end - length) + [random_run(rng, length, kind)]
+
+
+# Format errors by the position of the failing run: the sample, how the run before it ends,
+# and so whether its header is the first or the second of a decoder cycle
+FORMAT_VARIANTS = [
+    ("reserved", "none", (0, 0)),
+    ("reserved", "single_literal", (1, 1)),
+    ("reserved", "single_copy", (1, 1)),
+    ("reserved", "single_repeat", (1, 1)),
+    ("reserved", "any", (2, 1022)),
+    ("reserved", "repeat", (3, 1023)),
+    ("reserved", "copy", (3, 1023)),
+    ("reserved", "literal", (3, 1023)),
+    ("reserved", "single_copy", (3, 1023)),
+    ("reserved", "single_literal", (3, 1023)),
+    ("reserved", "single_repeat", (3, 1023)),
+    ("reserved", "any", (1022, 1022)),
+    ("reserved", "repeat", (1023, 1023)),
+    ("overlong", "any", (962, 1022)),
+    ("overlong", "repeat", (961, 1023)),
+    ("overlong", "copy", (961, 1023)),
+    ("overlong", "literal", (961, 1023)),
+    ("overlong", "single_copy", (961, 1023)),
+    ("overlong", "single_literal", (961, 1023)),
+    ("overlong", "single_repeat", (961, 1023)),
+]
+
+
+def failing_plane(rng, error, last, positions, tail_beats, excess=None):
+    """Code that fails at a run starting at an even or odd sample, with whole beats after it."""
+    low, high = positions
+    position = rng.randrange(low, high + 1, 2)
+    runs = runs_to(rng, position, last)
+    header = len(model.encode_runs(runs))
+    if error == "reserved":
+        bad = model.Run(model.KIND_RESERVED, rng.randint(1, 64), None)
+    else:
+        room = model.TILE_SAMPLES - position
+        over = excess if excess is not None else rng.randint(1, 64 - room)
+        bad = random_run(rng, room + over)
+    code = model.encode_runs(runs + [bad])[:header + 1]
+
+    # Fill the failing beat and the whole beats after it with bytes that nothing may read
+    size = 8 * (header // 8 + 1 + tail_beats)
+    code += bytes(rng.randrange(256) for _ in range(size - len(code)))
+    result = model.decode_plane(model.code_to_beats(code))
+    if (result.error, result.failing_position) != (error, position):
+        raise RuntimeError("format plane fails with %s at %s" % (result.error, result.failing_position))
+    return model.code_to_beats(code)
+
+
+def long_plane(rng, extra_beats):
+    """Good code with whole beats after the beat that completes sample 1023."""
+    runs = fill_runs(rng, 0, model.TILE_SAMPLES)
+    beats = runs_beats(runs)
+    return beats + [bytes(rng.randrange(256) for _ in range(8)) for _ in range(extra_beats)]
+
+
 def case_format():
     case = Case("format", 505)
     case.dma(0)
     case.screener(0)
-    case.page(0, model.ALL_PLANES, 16, 16)
-    bands = Bands(case, 16)
+    bands = Bands(case, 32)
+
+    # Give each item its own epoch, so that every flag is tied to the item that sets it
+    def epoch(enables=model.ALL_PLANES):
+        case.reset_now(RESET_CORE)
+        case.page(0, enables, 32, 32)
+
+    def close():
+        case.sync()
+        case.flags()
 
     def pair(bad_record):
         bands.send([bad_record, good_record(case)])
         case.records(2)
 
     # Plane C too long by two whole beats
+    epoch()
     planes = ratio_tile(case.rng, beats=24)
     planes[0] = planes[0] + [bytes(8), bytes(8)]
     pair(model.build_record(planes))
+    close()
 
     # Plane M too short by three beats
+    epoch()
     planes = ratio_tile(case.rng, beats=24)
     planes[1] = planes[1][:-3]
     pair(model.build_record(planes))
+    close()
 
     # Plane Y too short on the last tile of a band, then nothing until it is out
+    epoch()
     planes = ratio_tile(case.rng, beats=24)
     planes[2] = planes[2][:-5]
     bands.send([good_record(case), model.build_record(planes)])
     case.records(2)
-    case.sync()
+    close()
 
     # Reserved kind in plane K at sample 512
+    epoch()
     runs = [model.Run(model.KIND_REPEAT, 64, 17 * index) for index in range(8)]
     runs += [model.Run(model.KIND_RESERVED, 5, None)] + [model.Run(model.KIND_REPEAT, 64, 3)] * 8
     planes = ratio_tile(case.rng, beats=24)
     planes[3] = runs_beats(runs)
     pair(model.build_record(planes))
+    close()
 
     # Run past sample 1023 in plane C
+    epoch()
     runs = [model.Run(model.KIND_LITERAL, 64, literal_values(case.rng, 64, "noise")) for _ in range(15)]
     runs += [model.Run(model.KIND_REPEAT, 60, 99), model.Run(model.KIND_COPY, 8, None)]
     planes = ratio_tile(case.rng, beats=24)
     planes[0] = runs_beats(runs)
     pair(model.build_record(planes))
+    close()
+
+    # Reserved or overlong runs at every place in a decoder cycle, in all four planes at once,
+    # with zero to twelve whole beats of the plane after the failing one
+    tails = [0, 1, 3, 12]
+    for number, (error, last, positions) in enumerate(FORMAT_VARIANTS):
+        epoch()
+        planes = [failing_plane(case.rng, error, last, positions, tails[(plane + number) % 4])
+                  for plane in range(model.PLANES)]
+        pair(model.build_record(planes))
+        close()
+
+    # Runs past sample 1023 by exactly one, first header at 962 and second header at 961
+    epoch()
+    planes = [failing_plane(case.rng, "overlong", "any", (962, 962), 2, excess=1),
+              failing_plane(case.rng, "overlong", "repeat", (961, 961), 0, excess=1),
+              failing_plane(case.rng, "overlong", "single_literal", (1023, 1023), 4, excess=1),
+              failing_plane(case.rng, "overlong", "any", (1022, 1022), 1, excess=1)]
+    pair(model.build_record(planes))
+    close()
+
+    # One plane at a time fails at an odd sample, the others decode
+    for plane in range(model.PLANES):
+        epoch()
+        planes = ratio_tile(case.rng, beats=24)
+        planes[plane] = failing_plane(case.rng, "reserved", ["literal", "single_repeat", "copy", "single_copy"][plane],
+                                      (101, 901), 5)
+        pair(model.build_record(planes))
+        close()
+
+    # Whole beats after the completing beat, one, two and five of them
+    for extra in (1, 2, 5):
+        epoch()
+        planes = [long_plane(case.rng, extra if (plane + extra) % 4 else 1) for plane in range(model.PLANES)]
+        pair(model.build_record(planes))
+        close()
+
+    # Worst-case expansion with whole beats after it, so every plane is longer than 256 beats
+    epoch()
+    planes = [expansion_beats(case.rng) + [bytes(case.rng.randrange(256) for _ in range(8)) for _ in range(extra)]
+              for extra in (8, 20, 3, 40)]
+    pair(model.build_record(planes))
+    close()
+
+    # Every plane one beat short
+    epoch()
+    planes = [runs_beats(fill_runs(case.rng, 0, model.TILE_SAMPLES))[:-1] for _ in range(model.PLANES)]
+    pair(model.build_record(planes))
+    close()
 
     # Table beat with tkeep not all ones, used as it is
+    epoch()
     records = [good_record(case) for _ in range(6)]
     bands.send(records, table_tkeeps=[0xFF, 0x0F, 0xFF])
     case.records(6)
+    close()
 
     # Record cut short by tlast at beat 40
+    epoch()
     planes = ratio_tile(case.rng, beats=24)
     bands.send([model.build_record(planes), good_record(case)])
     case.record(cut=40)
     case.record()
+    close()
 
     # Enabled plane M of length zero
+    epoch()
     planes = ratio_tile(case.rng, beats=24)
     planes[1] = []
     pair(model.build_record(planes))
+    close()
 
     # Record ending two beats after its lengths
+    epoch()
     pair(good_record(case) + [0x1111, 0x2222])
+    close()
 
     # Tag that sends a C beat to M, so M's own last beat finds M full
+    epoch()
     record = good_record(case)
     tag = record[1]
     slot = next(index for index in range(32) if tag >> (2 * index) & 3 == 0)
     record[1] = tag | 1 << (2 * slot)
     pair(record)
+    close()
 
     # Disabled plane K with a nonzero length
-    case.sync()
-    case.page(0, 0x7, 16, 16)
+    epoch(0x7)
     planes = ratio_tile(case.rng, beats=24)
     bands.send([model.build_record(planes), good_record(case, 0x7)])
     case.records(2)
-    case.sync()
-    case.page(0, model.ALL_PLANES, 16, 16)
+    close()
 
     # Record with no outstanding request
+    epoch()
     case.raw_record(good_record(case))
     pair(good_record(case))
-    case.sync()
+    close()
 
     # Unknown packet type
+    epoch()
     case.packet([0x7 << 60 | 0x55, 0x1234])
     pair(good_record(case))
-    case.sync()
+    close()
+
+    # Settings packets with tlast off their last beat, each dropped whole
+    epoch()
+    case.packet(model.page_packet(1, 0x3, 4, 4) + [0x5A5A])
+    case.packet(model.band_packet(model.Band(2, 2, 1, 1, 0x00500000))[:1])
+    case.packet(model.band_packet(model.Band(3, 3, 2, 2, 0x00600000)) + [0x77])
+    pair(good_record(case))
+    close()
+
+    # Table with tlast on its header, table over 512 offsets, unknown type of one beat
+    epoch()
+    case.packet(model.table_packet([9])[:1])
+    case.packet(model.table_packet(list(range(513))))
+    case.packet([0xE << 60])
+    pair(good_record(case))
+    close()
+
+    # Band of 1024 x 1024 tiles, whose size check overflows
+    epoch()
+    case.band(model.Band(1024, 1024, 0, 0, 0x00700000))
+    pair(good_record(case))
+    close()
+
+    # Record of one beat with no outstanding request
+    epoch()
+    case.raw_record(good_record(case)[:1])
+    pair(good_record(case))
+    close()
+
+    # Records cut by tlast at their header and at their first tag
+    for cut in (1, 2):
+        epoch()
+        bands.send([good_record(case), good_record(case)])
+        case.record(cut=cut)
+        case.record()
+        close()
+
+    # Record whose lengths are all zero, with two beats after its header
+    epoch()
+    pair([model.record_header([0, 0, 0, 0]), 0x1111, 0x2222])
+    close()
 
     # Band over 512 tiles, then table packets one beat too long and one beat short
+    epoch()
     case.band(model.Band(32, 17, 0, 0, 0x00400000))
     case.packet(model.table_packet([1, 2, 3, 4, 5]) + [0x42])
     case.packet(model.table_packet(list(range(8)))[:2])
     pair(good_record(case))
+    close()
     return case
 
 
@@ -727,6 +976,31 @@ def case_fab_reset():
     case.records(4)
     case.sync()
 
+    # Fabric reset while the second buffer fills, the first one in delivery
+    records = [model.build_record(ratio_tile(case.rng, beats=48)) for _ in range(3)]
+    band, offsets = case.new_band(3, 1, 4, 3, records)
+    case.send_band(band, offsets)
+    case.record()
+    case.idle(300)
+    case.reset_during_record(RESET_FABRIC, align=15)
+    case.send_band(band, offsets)
+    case.records(3)
+    case.sync()
+
+    # Fabric reset while a request waits on a slow DMA
+    records = [model.build_record(ratio_tile(case.rng, beats=32)) for _ in range(3)]
+    band, offsets = case.new_band(3, 1, 4, 2, records)
+    case.dma(400)
+    case.send_band(band, offsets)
+    case.mark()
+    case.idle(150)
+    case.reset(RESET_FABRIC)
+    case.apply_reset(RESET_FABRIC)
+    case.dma(0)
+    case.send_band(band, offsets)
+    case.records(3)
+    case.sync()
+
     # Longer fabric reset while idle, then the band again
     records = [model.build_record(ratio_tile(case.rng, beats=32)) for _ in range(2)]
     band, offsets = case.new_band(2, 1, 0, 3, records)
@@ -783,6 +1057,18 @@ def case_core_reset():
     case.reset_now(RESET_CORE)
     case.send_band(band, offsets, (1, model.ALL_PLANES, 8, 8))
     case.records(2)
+    case.sync()
+
+    # Fabric reset in a record, no beat after it, then a core reset as the last reset of the run.
+    # The packet that the fabric reset cut must not make the block discard the next page settings.
+    records = [model.build_record(ratio_tile(case.rng, 0xB, beats=40)) for _ in range(4)]
+    band, offsets = case.new_band(4, 1, 0, 3, records)
+    case.send_band(band, offsets, (2, 0xB, 8, 8))
+    case.record()
+    case.reset_during_record(RESET_FABRIC, align=9)
+    case.reset_now(RESET_CORE)
+    case.send_band(band, offsets, (3, 0xB, 8, 8))
+    case.records(4)
     return case
 
 
