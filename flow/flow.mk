@@ -13,7 +13,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=
 STAGE = NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit
 CONSTRAINTS := $(wildcard constraints/*)
 
-.PHONY: synth floorplan pdn place timing picture early flow-ci floorplan-check
+.PHONY: synth floorplan pdn place timing picture early flow-ci floorplan-check placed-check scan-check
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -21,7 +21,7 @@ pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
 timing: $(FLOW_DIR)/reports/timing_place.rpt
 picture: $(FLOW_DIR)/reports/rbd_place.png
-flow-ci: $(FLOW_DIR)/4_place.odb floorplan-check
+flow-ci: placed-check floorplan-check scan-check
 
 # Synthesis through ORFS
 $(FLOW_DIR)/1_synth.odb: $(RTL_FILES) flow/config.mk $(CONSTRAINTS)
@@ -47,8 +47,12 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl
 $(FLOW_DIR)/4_1_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/libraries.tcl $(CONSTRAINTS)
 	$(STAGE) -log $(FLOW_DIR)/logs/4_1_global_place.log flow/global_place.tcl
 
+# Scan chains, stitched by location
+$(FLOW_DIR)/4_1_scan_stitch.odb: $(FLOW_DIR)/4_1_global_place.odb flow/scan_stitch.tcl flow/libraries.tcl flow/settings.tcl $(CONSTRAINTS)
+	$(STAGE) -log $(FLOW_DIR)/logs/4_1_scan_stitch.log flow/scan_stitch.tcl
+
 # Detailed placement
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_global_place.odb flow/detail_place.tcl
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_scan_stitch.odb flow/detail_place.tcl flow/settings.tcl
 	$(STAGE) -log $(FLOW_DIR)/logs/4_2_detail_place.log flow/detail_place.tcl
 
 # Slow-corner timing of the placed block
@@ -59,6 +63,15 @@ $(FLOW_DIR)/reports/timing_place.rpt: $(FLOW_DIR)/4_place.odb flow/timing.tcl $(
 $(FLOW_DIR)/reports/rbd_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl flow/picture.py
 	$(STAGE) -log $(FLOW_DIR)/logs/4_4_picture.log flow/picture.tcl
 	FLOW_DIR=$(FLOW_DIR) $(PYTHON_EXE) flow/picture.py
+
+# Supplies, macros and constraints on the globally placed block
+placed-check: $(FLOW_DIR)/4_1_global_place.odb scripts/check_placed.tcl
+	NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) CHECK_DATABASE=$(FLOW_DIR)/4_1_global_place.odb openroad -no_init -no_splash -exit \
+	  -log $(FLOW_DIR)/logs/check_placed.log scripts/check_placed.tcl
+
+# Shift simulation through every chain of the placed block
+scan-check: $(FLOW_DIR)/4_place.odb
+	$(MAKE) -C tests/scan check FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
 
 # Floorplan and scan targets on the placed block
 floorplan-check: $(FLOW_DIR)/4_place.odb scripts/check_floorplan.tcl

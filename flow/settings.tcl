@@ -37,3 +37,16 @@ set top_supply_layer TopMetal1
 
 # Scan
 set scan_chains 8
+
+# Placement
+set place_density 0.60
+set place_padding 1
+
+# Repair
+# The latches, the clock gates and sg13g2_dfrbp_2 stay out of repair, as in the platform's
+# own flow.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.1
+set repair_tns_percent 100

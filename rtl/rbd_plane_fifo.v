@@ -22,6 +22,7 @@ module rbd_plane_fifo (
     reg [3:0] used;
     reg room_flag;
     reg not_empty;
+    reg [65:0] head_entry;
 
     // Count the entries after this edge
     wire do_push = push && (used != 4'd8);
@@ -69,17 +70,38 @@ module rbd_plane_fifo (
         end
     end
 
+    // Hold a copy of the head entry
+    // The decoder's byte window takes the head in its own one-cycle loop, so the head comes
+    // from a register that always equals entries[read_index], not from the eight-way select.
+    wire [65:0] push_entry = {push_end, push_last, push_data};
+    wire [2:0] read_after = read_index + 3'd1;
+    wire [65:0] first_entry = (do_push && write_index == 3'd0) ? push_entry : entries[0];
+    wire [65:0] stay_entry = (do_push && write_index == read_index) ? push_entry : head_entry;
+    wire [65:0] advance_entry = (do_push && write_index == read_after) ? push_entry : entries[read_after];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_entry <= 66'd0;
+        end else if (clear) begin
+            head_entry <= first_entry;
+        end else if (do_pop) begin
+            head_entry <= advance_entry;
+        end else begin
+            head_entry <= stay_entry;
+        end
+    end
+
     // Head entry
-    wire [65:0] head = entries[read_index];
     assign head_valid = not_empty;
-    assign head_data = head[63:0];
-    assign head_last = head[64];
-    assign head_end = head[65];
+    assign head_data = head_entry[63:0];
+    assign head_last = head_entry[64];
+    assign head_end = head_entry[65];
     assign room = room_flag;
 
-    // Check the parser's flow control
+    // Check the flow control and the head copy
     always @(posedge clk) begin
         assert (!(push && (used == 4'd8))) else $error("rbd_plane_fifo: push into a full FIFO");
+        assert (head_entry == entries[read_index]) else $error("rbd_plane_fifo: head copy differs from its entry");
     end
 
 endmodule

@@ -27,6 +27,53 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - not routed
      - 38,979 synthesized, 54% of 3.04 mm2
 
+   * - P2
+     - 7a5e974
+     - detailed placement
+     - -2.275 / +1.242
+     - -269.5
+     - -0.348
+     - not routed
+     - not routed
+     - 44,714 placed, 53.9%
+   * - P3
+     - 7a5e974 with timing-driven placement
+     - detailed placement
+     - +0.151 / +1.352
+     - 0
+     - -0.492
+     - not routed
+     - not routed
+     - 42,641 placed, 52.6%
+   * - P4
+     - P3 with plane fences
+     - stopped in global placement (GPL-0307)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - P5
+     - P3 with the M plane mirrored back north
+     - detailed placement, rejected
+     - -3.352
+     - -63.5
+     -
+     - not routed
+     - not routed
+     -
+   * - P7
+     - P3 with the registered FIFO head
+     - detailed placement
+     - +0.383 / +1.268
+     - 0
+     - -0.509 slow, -0.204 fast (no repair)
+     - not routed
+     - not routed
+     - 44,641 placed, 52.6% of 3.10 mm2
+
 Records:
 
 - `P1, first placement of the full RTL <p1_first_placement.rst>`_
+- `P2 to P7, setup closure at placement <p2_placement_closure.rst>`_

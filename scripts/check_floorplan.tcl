@@ -311,49 +311,124 @@ proc clock_root {inst} {
   return none
 }
 
-# Check the chains once stitched
-# A chain starts at scan_in[i]; each register's SCD is fed by the previous register's Q.
-set stitched 0
-set scan_in_ports {}
-foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]]} { lappend scan_in_ports $bterm }
-}
-foreach bterm $scan_in_ports {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  foreach term [$net getITerms] {
-    if {[[$term getMTerm] getName] eq "SCD"} { set stitched 1 }
-  }
-}
-if {!$stitched} {
-  puts "check_floorplan: note chains: not stitched in this database, so chain order, clocks and ends are not judged here"
-} else {
-  foreach index [lsort -integer [lmap b $scan_in_ports { regexp {\[(\d+)\]} [$b getName] -> i; set i }]] {
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    set length 0
-    set clocks {}
-    set last ""
-    set guard 0
-    while {$net ne "NULL" && [incr guard] < 100000} {
-      set next "NULL"
-      foreach term [$net getITerms] {
-        if {[[$term getMTerm] getName] ne "SCD"} continue
-        set inst [$term getInst]
-        incr length
-        set last [$inst getName]
-        lappend clocks [clock_root $inst]
-        set next [[$inst findITerm Q] getNet]
-      }
-      if {$next eq "NULL"} break
-      set net $next
-      if {$length > 0 && [lsearch -exact [lmap t [$net getBTerms] {$t getName}] "scan_out\[$index\]"] >= 0} break
+# Give the pins and output ports that a net reaches through buffers and delay cells
+proc reached {net} {
+  set pins {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
     }
-    set wanted [expr {$index == 0 ? "fab_clk" : "core_clk"}]
-    judge chain:$index:clock [expr {[lsort -unique $clocks] eq $wanted}] "clocked by [lsort -unique $clocks], wanted $wanted"
-    judge chain:$index:length [expr {$length > 0}] "$length registers, ending at $last"
-    judge chain:$index:end [expr {![string match *u_sync/stage0* $last] && ![string match *sync*stage0* $last]}] "last register $last"
+    foreach term [$current getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} { lappend nets $next }
+      } else {
+        lappend pins $term
+      }
+    }
+  }
+  return [list $pins $ports]
+}
+
+# Tell a synchronizer's first stage by its register name
+proc first_stage {name} {
+  return [regexp {/stage0(\\?\[[0-9]+\\?\])?(\$.*)?$} $name]
+}
+
+# Check the chains
+# A chain starts at scan_in[i], runs from each register's Q to the next one's SCD, and ends at
+# scan_out[i]; buffers and delay cells may stand between them.
+set on_chain [dict create]
+set lengths [dict create]
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    judge chain:$index:end 0 "scan_in\[$index\] is missing or unconnected"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set ended 0
+  set problem ""
+  while 1 {
+    lassign [reached $net] pins ports
+    set scan_inputs [lsearch -all -inline -exact [lmap term $pins {[$term getMTerm] getName}] SCD]
+    set next ""
+    foreach term $pins {
+      if {[[$term getMTerm] getName] eq "SCD"} { set next [$term getInst] }
+    }
+    if {![llength $scan_inputs] && "scan_out\[$index\]" in $ports} { set ended 1; break }
+    if {[llength $scan_inputs] != 1} {
+      set problem "[expr {$last eq "" ? "scan_in\[$index\]" : $last}] reaches [llength $scan_inputs] scan inputs and ports {$ports}"
+      break
+    }
+    if {[dict exists $on_chain [$next getName]]} { set problem "[$next getName] is on chain [dict get $on_chain [$next getName]] already"; break }
+    dict set on_chain [$next getName] $index
+    incr length
+    set last [$next getName]
+    lappend clocks [clock_root $next]
+    set net [[$next findITerm Q] getNet]
+    if {$net eq "NULL"} { set problem "$last has no Q net"; break }
+  }
+  dict set lengths $index $length
+  set wanted [expr {$index == 0 ? "fab_clk" : "core_clk"}]
+  judge chain:$index:clock [expr {$length && [lsort -unique $clocks] eq $wanted}] "clocked by [lsort -unique $clocks], wanted $wanted"
+  judge chain:$index:end [expr {$ended && $length && ![first_stage $last]}] \
+    "$length registers, last $last, [expr {$ended ? "ends at scan_out\[$index\]" : "broken: $problem"}]"
+}
+
+# Check that the chains hold every scan register once
+judge chains:cover [expr {[dict size $on_chain] == $scan}] "[dict size $on_chain] of $scan scan registers on a chain"
+
+# Check that the core chains are balanced
+# A synchronizer's three stages stay together, so lengths may differ by up to three.
+set core_lengths [lmap index [lrange [lsort -integer [dict keys $lengths]] 1 end] {dict get $lengths $index}]
+set spread [expr {[llength $core_lengths] ? [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] : -1}]
+judge chains:balance [expr {[llength $core_lengths] == $scan_chains - 1 && $spread >= 0 && $spread <= 3 &&
+                            [tcl::mathfunc::min {*}$core_lengths] > 0}] \
+  "core chain lengths $core_lengths"
+
+# Check that scan_en reaches every scan enable
+set enable_loads 0
+set enable_other 0
+set enable_net [expr {[$block findBTerm scan_en] eq "NULL" ? "NULL" : [[$block findBTerm scan_en] getNet]}]
+if {$enable_net ne "NULL"} {
+  foreach term [lindex [reached $enable_net] 0] {
+    if {[[$term getMTerm] getName] eq "SCE" && [string match sg13g2_sdf* [[[$term getInst] getMaster] getName]]} {
+      incr enable_loads
+    } else {
+      incr enable_other
+    }
   }
 }
+judge chains:enable [expr {$enable_loads == $scan && $enable_other == 0}] \
+  "scan_en reaches $enable_loads of $scan scan enables and $enable_other other pins"
+
+# Check that each synchronizer's first stage feeds only its next stage
+set first_stages 0
+set widened {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![first_stage [$inst getName]]} continue
+  incr first_stages
+  set net [[$inst findITerm Q] getNet]
+  set loads {}
+  set ports {}
+  if {$net ne "NULL"} {
+    lassign [reached $net] pins ports
+    set loads [lsort -unique [lmap term $pins {[$term getInst] getName}]]
+  }
+  if {[llength $loads] != 1 || [llength $ports]} { lappend widened [$inst getName] }
+}
+judge chains:synchronizers [expr {$first_stages > 0 && ![llength $widened]}] \
+  "$first_stages first stages, [llength $widened] feeding more than their next stage [lrange $widened 0 2]"
 
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }
