@@ -60,9 +60,12 @@ $(FLOW_DIR)/reports/timing_place.rpt: $(FLOW_DIR)/4_place.odb flow/timing.tcl $(
 	$(STAGE) -log $(FLOW_DIR)/logs/4_3_timing.log flow/timing.tcl
 
 # Layout picture
-$(FLOW_DIR)/reports/rbd_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl flow/picture.py
+$(FLOW_DIR)/reports/rbd_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl flow/picture.py flow/unit_map.tcl flow/unit_picture.py
 	$(STAGE) -log $(FLOW_DIR)/logs/4_4_picture.log flow/picture.tcl
 	FLOW_DIR=$(FLOW_DIR) $(PYTHON_EXE) flow/picture.py
+	MAP_DATABASE=$(FLOW_DIR)/4_place.odb MAP_OUTPUT=$(FLOW_DIR)/reports/unit_map.txt \
+	  openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/4_5_unit_map.log flow/unit_map.tcl
+	MAP_OUTPUT=$(FLOW_DIR)/reports/unit_map.txt MAP_PICTURE=$(FLOW_DIR)/reports/rbd_units.png $(PYTHON_EXE) flow/unit_picture.py
 
 # Supplies, macros and constraints on the globally placed block
 placed-check: $(FLOW_DIR)/4_1_global_place.odb scripts/check_placed.tcl

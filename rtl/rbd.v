@@ -94,7 +94,7 @@ module rbd #(
 
     // Plane beats and settings
     wire [3:0] beat_valid;
-    wire [63:0] beat_data;
+    wire [255:0] beat_data;
     wire plane_beat_last;
     wire beat_end;
     wire [3:0] beat_room;
@@ -338,7 +338,7 @@ module rbd #(
         .fab_clear(fab_clear),
         .fab_keep(fab_keep),
         .beat_valid(beat_valid[0]),
-        .beat_data(beat_data),
+        .beat_data(beat_data[63:0]),
         .beat_last(plane_beat_last),
         .beat_end(beat_end),
         .beat_room(beat_room[0]),
@@ -365,7 +365,7 @@ module rbd #(
         .fab_clear(fab_clear),
         .fab_keep(fab_keep),
         .beat_valid(beat_valid[1]),
-        .beat_data(beat_data),
+        .beat_data(beat_data[127:64]),
         .beat_last(plane_beat_last),
         .beat_end(beat_end),
         .beat_room(beat_room[1]),
@@ -392,7 +392,7 @@ module rbd #(
         .fab_clear(fab_clear),
         .fab_keep(fab_keep),
         .beat_valid(beat_valid[2]),
-        .beat_data(beat_data),
+        .beat_data(beat_data[191:128]),
         .beat_last(plane_beat_last),
         .beat_end(beat_end),
         .beat_room(beat_room[2]),
@@ -419,7 +419,7 @@ module rbd #(
         .fab_clear(fab_clear),
         .fab_keep(fab_keep),
         .beat_valid(beat_valid[3]),
-        .beat_data(beat_data),
+        .beat_data(beat_data[255:192]),
         .beat_last(plane_beat_last),
         .beat_end(beat_end),
         .beat_room(beat_room[3]),

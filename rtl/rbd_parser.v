@@ -33,7 +33,7 @@ module rbd_parser (
     output [9:0] load_page_width_m1,
     output [9:0] load_page_height_m1,
     output reg [3:0] beat_valid,
-    output reg [63:0] beat_data,
+    output reg [255:0] beat_data,
     output reg beat_last,
     output reg beat_end,
     input [3:0] beat_room,
@@ -130,6 +130,7 @@ module rbd_parser (
     wire payload_stall;
     wire plane_final;
     wire [3:0] plane_select;
+    wire beat_load;
     wire [8:0] plane_remaining;
     wire [35:0] remaining_step;
     wire payload_final;
@@ -197,6 +198,23 @@ module rbd_parser (
         end
     endgenerate
 
+    // Load the named plane's data register
+    // Each plane has its own copy of the beat, loaded only for that plane, so the placer can put
+    // each plane's FIFO in its own channel instead of pulling all four towards one shared bus.
+    assign beat_load = state == RECORD_PAYLOAD && pop && plane_wanted;
+
+    generate
+        for (plane = 0; plane < 4; plane = plane + 1) begin : g_data
+            always @(posedge core_clk or negedge core_side_reset_n) begin
+                if (!core_side_reset_n) begin
+                    beat_data[plane*64 +: 64] <= 64'd0;
+                end else if (beat_load && plane_select[plane]) begin
+                    beat_data[plane*64 +: 64] <= main_data;
+                end
+            end
+        end
+    endgenerate
+
     // Record decisions
     assign tag_plane = tag_shift[1:0];
     assign plane_wanted = plane_enable[tag_plane] && !done[tag_plane];
@@ -257,7 +275,6 @@ module rbd_parser (
             done <= 4'd0;
             head_need <= 4'd0;
             beat_valid <= 4'd0;
-            beat_data <= 64'd0;
             beat_last <= 1'b0;
             beat_end <= 1'b0;
             tag_pop <= 1'b0;
@@ -440,7 +457,6 @@ module rbd_parser (
                     if (pop) begin
                         if (plane_wanted) begin
                             beat_valid <= plane_select;
-                            beat_data <= main_data;
                             beat_last <= plane_final;
                             beat_end <= 1'b0;
                             remaining <= remaining_step;

@@ -73,7 +73,18 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - not routed
      - 44,641 placed, 52.6% of 3.10 mm2
 
+   * - P8
+     - this commit
+     - detailed placement, chains stitched
+     - +0.347 / +1.29
+     - 0
+     - -0.496 (no repair)
+     - not routed
+     - not routed
+     - placed, 52.6% at start
+
 Records:
 
 - `P1, first placement of the full RTL <p1_first_placement.rst>`_
 - `P2 to P7, setup closure at placement <p2_placement_closure.rst>`_
+- `P8, a data register for each plane <p8_plane_data_copies.rst>`_
