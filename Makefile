@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/rbd.toml
 
-.PHONY: test vectors check-vectors model-test fourstate function early floorplan-check signoff clean
+.PHONY: test vectors check-vectors model-test fourstate function clean
 
 # CI: function checks, model, four-state simulation, flow through global placement
 test: check-vectors model-test fourstate function flow-ci early floorplan-check
@@ -29,6 +29,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
 include flow/flow.mk
+include flow/back.mk
 
 clean:
 	rm -rf build/*

@@ -5,8 +5,9 @@ The plan was reviewed before any design work by working concrete cases through i
 is a case that broke the first plan, with the change that fixed it and the test that covers it.
 Rows 1 to 11 come from that review. Rows 12 to 15 are cases found later, which the Dervock-RBD
 interface now specifies. A test named by its bench run is a run of the self-checking top-level
-testbench. A flow run is named by its stage. None of these runs has been made yet, so every row
-stays open until its run passes.
+testbench. A flow run is named by its stage. Every bench run named below passes on the RTL of the
+commit that the README names, and the flow runs are recorded in runs/. The clock-trunk report of
+row 11 needs the clock tree of the first full pass and is open until that run.
 
 .. list-table::
    :header-rows: 1

@@ -74,7 +74,7 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 44,641 placed, 52.6% of 3.10 mm2
 
    * - P8
-     - this commit
+     - a10d336
      - detailed placement, chains stitched
      - +0.347 / +1.29
      - 0
@@ -83,8 +83,55 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - not routed
      - placed, 52.6% at start
 
+   * - B1
+     - P1 placement, first routing stage
+     - global route, stopped by the timing floor
+     - -0.357 (global route)
+     - -2.6
+     - +0.037
+     - 0
+     - not routed
+     - 56% of 3.04 mm2
+   * - B2
+     - B1 with a floor of -0.5 ns
+     - stopped at detailed route (DRT-0509)
+     - -0.357 (global route)
+     - -2.6
+     - +0.037
+     - 0
+     - not routed
+     - 56%
+   * - B3
+     - B2 without the router's layer flags
+     - detailed route
+     - -1.280 (own extraction)
+     - -20.1
+     - -0.002
+     - 0
+     - 0 router violations, 1 antenna net
+     - 1,700,998 um2, 56%
+   * - B4
+     - B3 in the whole chain
+     - stopped in the ECO (DRT-1231)
+     - -1.280
+     - -20.1
+     - -0.002
+     - 0
+     - not run
+     - 56%
+   * - B5
+     - B4 with the ECO's wider clearing
+     - sign-off (FAIL)
+     - -1.940 / +0.585
+     - -82.19
+     - +0.028
+     - 0
+     - 0 DRC, 6 antenna nets, LVS pass
+     - 1,703,665 um2, 56%
+
 Records:
 
 - `P1, first placement of the full RTL <p1_first_placement.rst>`_
 - `P2 to P7, setup closure at placement <p2_placement_closure.rst>`_
 - `P8, a data register for each plane <p8_plane_data_copies.rst>`_
+- `B1 to B5, first pass from placement to GDS <b1_first_full_pass.rst>`_

@@ -1,0 +1,389 @@
+# Clock tree
+
+source flow/libraries.tcl
+source flow/settings.tcl
+set back_dir $::env(BACK_DIR)
+puts "cts: reading $::env(PLACED_DB)"
+read_db $::env(PLACED_DB)
+read_sdc constraints/rbd_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Trunk cells
+set root_master sg13g2_buf_16
+set trunk_master sg13g2_buf_16
+set branch_master sg13g2_buf_16
+set matched_master sg13g2_buf_2
+set tap_master sg13g2_buf_8
+set sinks_per_tap 130
+set max_extent 400.0
+set max_fanout 8
+
+# Find a macro by instance path
+proc macro_box {path} {
+  global block dbu
+  set inst [$block findInst $path]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { error "cts: no macro $path" }
+  set box [$inst getBBox]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Derive the gap and the channel centre lines from the macros
+lassign [macro_box u_plane_k/u_buffer0/u_sram] - - k_west_east k_top
+lassign [macro_box u_plane_k/u_buffer1/u_sram] k_east_west
+lassign [macro_box u_plane_y/u_buffer0/u_sram] - y_bottom - y_top
+lassign [macro_box u_plane_m/u_buffer0/u_sram] - m_bottom - m_top
+lassign [macro_box u_plane_c/u_buffer0/u_sram] - c_bottom
+set gap_x [expr {($k_west_east + $k_east_west) / 2}]
+set south_line [expr {($k_top + $y_bottom) / 2}]
+set north_line [expr {($m_top + $c_bottom) / 2}]
+set middle_y [expr {($y_top + $m_bottom) / 2}]
+set root_y [expr {$k_top + $macro_halo + 2.0}]
+puts [format "cts: gap at x %.2f, channel centre lines at y %.2f and %.2f, root at y %.2f" $gap_x $south_line $north_line $root_y]
+
+# Place a cell near a point, on a row and in the row's orientation
+# Detailed placement later moves it by at most a few sites to a free place.
+proc place_near {inst x y} {
+  global block dbu
+  set best ""
+  set best_distance 1e30
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs(double([$box yMin]) / $dbu - $y)}]
+    if {[$box xMin] <= $x * $dbu && [$box xMax] >= $x * $dbu && $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "cts: no row at $x $y for [$inst getName]" }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set left [expr {round($x * $dbu) - $width / 2}]
+  set left [expr {[$box xMin] + (($left - [$box xMin]) / $site) * $site}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $left [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# Add a clock buffer and its output net
+proc add_buffer {name master x y} {
+  global block
+  set lib_master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $lib_master $name]
+  place_near $inst $x $y
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+# Connect an input pin to a net
+proc drive {net inst pin} {
+  set term [$inst findITerm $pin]
+  $term disconnect
+  $term connect $net
+}
+
+# Collect the clock pins that a net feeds, leaving out the named cells
+proc clock_sinks {net_name {skip {}}} {
+  global block
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "cts: no net $net_name" }
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    if {[[$term getInst] getName] in $skip} continue
+    lappend sinks $term
+  }
+  return $sinks
+}
+
+# Give the centre of a pin in microns
+proc term_xy {term} {
+  global dbu
+  set box [[$term getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Split a branch's sinks into compact clusters and put a tap at the centre of each
+# The cluster that is largest against its count or its extent is halved along its longer side
+# until every cluster is small enough or the branch driver has its fanout of 8. Each tap net
+# is handed to the tree builder.
+set tap_nets {}
+proc cluster_score {cluster} {
+  global sinks_per_tap max_extent
+  set xs [lmap item $cluster {lindex $item 0}]
+  set ys [lmap item $cluster {lindex $item 1}]
+  set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  return [expr {max(double([llength $cluster]) / $sinks_per_tap, $extent / $max_extent)}]
+}
+proc halve {cluster} {
+  set xs [lmap item $cluster {lindex $item 0}]
+  set ys [lmap item $cluster {lindex $item 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $index $cluster]
+  set cut [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+proc make_taps {branch_name branch_net sinks} {
+  global tap_master max_fanout tap_nets
+  set clusters [list [lmap term $sinks {concat [term_xy $term] [list $term]}]]
+  while {[llength $clusters] < $max_fanout} {
+    set worst -1
+    set worst_score 1.0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      set score [cluster_score [lindex $clusters $index]]
+      if {$score > $worst_score && [llength [lindex $clusters $index]] > 1} {
+        set worst $index
+        set worst_score $score
+      }
+    }
+    if {$worst < 0} break
+    set clusters [lreplace $clusters $worst $worst {*}[halve [lindex $clusters $worst]]]
+  }
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
+    set tap [add_buffer ${branch_name}_tap$index $tap_master $x $y]
+    drive $branch_net $tap A
+    set tap_net [[$tap findITerm X] getNet]
+    foreach item $cluster {
+      set term [lindex $item 2]
+      $term disconnect
+      $term connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
+    puts [format "cts: %s tap %d at %.1f %.1f with %d sinks, score %.2f" $branch_name $index $x $y [llength $cluster] [cluster_score $cluster]]
+    incr index
+  }
+}
+
+# Gather the sinks before any net changes
+set gates {}
+foreach plane {c m y k} {
+  set gate [$block findInst u_plane_$plane/u_clock_gate/u_cell]
+  if {$gate eq "NULL"} { error "cts: no clock gate in u_plane_$plane" }
+  set gate_of($plane) $gate
+  lappend gates [$gate getName]
+  set plane_sinks($plane) [clock_sinks [[[$gate findITerm GCLK] getNet] getName]]
+}
+set north_free {}
+set south_free {}
+foreach term [clock_sinks core_clk $gates] {
+  if {[lindex [term_xy $term] 1] > $middle_y} {
+    lappend north_free $term
+  } else {
+    lappend south_free $term
+  }
+}
+set fab_sinks [clock_sinks fab_clk]
+puts "cts: core_clk sinks: [llength $north_free] ungated north, [llength $south_free] ungated south,\
+  [join [lmap plane {c m y k} {format "%s %d" $plane [llength $plane_sinks($plane)]}] {, }]; fab_clk sinks: [llength $fab_sinks]"
+
+# Build the root and the Metal4 trunk up the gap
+# The root drives one trunk net with a buffer at each channel's centre line, so both channels
+# see the same number of stages.
+set core_port_net [$block findNet core_clk]
+set root [add_buffer clock_root $root_master $gap_x $root_y]
+foreach term $north_free { $term disconnect }
+foreach term $south_free { $term disconnect }
+drive $core_port_net $root A
+set trunk_net [[$root findITerm X] getNet]
+set south_trunk [add_buffer clock_south $trunk_master $gap_x $south_line]
+set north_trunk [add_buffer clock_north $trunk_master $gap_x $north_line]
+drive $trunk_net $south_trunk A
+drive $trunk_net $north_trunk A
+
+# Place each channel's gates, ungated buffer and branch drivers at its crossing with the gap
+# The plane above the centre line gets the row above it and the plane below the row below it.
+set channel_planes {north {c m} south {y k}}
+foreach {channel planes} $channel_planes {
+  set line [set ${channel}_line]
+  set trunk [set ${channel}_trunk]
+  set crossing_net [[$trunk findITerm X] getNet]
+  lassign $planes upper lower
+  foreach plane $planes offset [list 3.78 -3.78] {
+    set gate $gate_of($plane)
+    place_near $gate [expr {$gap_x - 8.0}] [expr {$line + $offset}]
+    drive $crossing_net $gate CLK
+    set gated_net [[$gate findITerm GCLK] getNet]
+    foreach term $plane_sinks($plane) { $term disconnect }
+    set branch [add_buffer clock_branch_$plane $branch_master [expr {$gap_x + 6.0}] [expr {$line + $offset}]]
+    drive $gated_net $branch A
+    make_taps clock_$plane [[$branch findITerm X] getNet] $plane_sinks($plane)
+  }
+
+  # Match the ungated branch to the gate's stage
+  set matched [add_buffer clock_free_$channel $matched_master [expr {$gap_x - 8.0}] [expr {$line + 7.56}]]
+  drive $crossing_net $matched A
+  set branch [add_buffer clock_branch_free_$channel $branch_master [expr {$gap_x + 6.0}] [expr {$line + 7.56}]]
+  drive [[$matched findITerm X] getNet] $branch A
+  make_taps clock_free_$channel [[$branch findITerm X] getNet] [set ${channel}_free]
+}
+
+# Build the local fab_clk tree in the west column
+set fab_port_net [$block findNet fab_clk]
+set fab_pin [lindex [[$block findBTerm fab_clk] getBPins] 0]
+set fab_pin_y [expr {double([[$fab_pin getBBox] yMin]) / $dbu}]
+foreach term $fab_sinks { $term disconnect }
+set fab_root [add_buffer fab_clock_root $root_master [expr {double([[$block getCoreArea] xMin]) / $dbu + 20.0}] $fab_pin_y]
+drive $fab_port_net $fab_root A
+make_taps fab_clock [[$fab_root findITerm X] getNet] $fab_sinks
+
+# Build the leaf trees below the taps
+# Fanout 8 binds the tree on this kit, so the leaf clusters hold at most 8 sinks. The trunk's
+# own rule is assigned below, so the builder applies none.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tap_nets \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable -sink_clustering_size $max_fanout -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 100 -dont_use_dummy_load -apply_ndr none
+
+# Split every clock net that drives more than 8 pins
+# The builder can join tree levels into one net of 16 buffers. Such a net's loads go to
+# buffers of their own, 8 at most each, and the balance below absorbs the extra stage.
+source flow/clock_network.tcl
+set split_count 0
+foreach port {core_clk fab_clk} {
+  set network [clock_network $port]
+  foreach net [concat [dict get $network trunk] [dict get $network leaf]] {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} { lappend loads [concat [term_xy $term] [list $term]] }
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    set loads [lsort -real -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
+      set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
+      incr split_count
+      set pins [lmap item $group {get_pins [[[lindex $item 2] getInst] getName]/[[[lindex $item 2] getMTerm] getName]}]
+      lassign [lindex $group 0] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_split$split_count -net_name clock_split${split_count}_out
+    }
+  }
+}
+puts "cts: $split_count buffers added to keep clock fanout at $max_fanout"
+
+# Legalize the tree
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Balance the taps and the SRAM clock pins
+# Each tap's tree is built alone, so the taps differ by their sinks' spread and count. A chain
+# of small buffers ahead of each early tap brings its mean latency up to the latest tap's. Each
+# SRAM clock pin gets its own leaf buffer and is aimed 0.2 ns ahead of the registers, which
+# eases the SRAM input hold and the read path.
+set_wire_rc -clock -layer Metal4
+set stage_delay 0.12
+set sram_lead 0.2
+proc group_means {port} {
+  set means {}
+  foreach item [dict get [clock_network $port] sinks] {
+    lassign $item pin_name group
+    if {[string match */u_sram/* $pin_name]} { set group $pin_name }
+    dict lappend means $group [get_property [get_pins $pin_name] arrival_max_rise]
+  }
+  return [dict map {group values} $means { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+set delay_count 0
+foreach round {1 2} {
+  estimate_parasitics -placement
+  foreach port {core_clk fab_clk} {
+    set means [group_means $port]
+    set tap_means [dict values [dict filter $means key *_tap*]]
+    set target [tcl::mathfunc::max {*}$tap_means]
+    puts [format "cts: balance round %d, %s taps from %.3f to %.3f ns" $round $port [tcl::mathfunc::min {*}$tap_means] $target]
+    dict for {group mean} $means {
+      set is_sram [string match */u_sram/* $group]
+      set aim [expr {$is_sram ? $target - $sram_lead : $target}]
+      set stages [expr {int(floor(($aim - $mean) / $stage_delay + 0.3))}]
+      if {$is_sram && $round == 1} { set stages [expr {max(1, $stages)}] }
+      if {$stages <= 0} continue
+      set pin_name [expr {$is_sram ? $group : "$group/A"}]
+      set load [get_pins $pin_name]
+      set slash [string last / $pin_name]
+      set term [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      set box [$term getBBox]
+      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        incr delay_count
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $load -location $location \
+          -buffer_name clock_delay$delay_count -net_name clock_delay${delay_count}_out
+      }
+    }
+  }
+  detailed_placement
+}
+puts "cts: $delay_count delay buffers added to balance the tree"
+
+# Find the trunk nets: every clock net from a port down to the nets that feed the leaf buffers
+# A leaf net feeds only register and macro clock pins.
+set trunk_nets {}
+set leaf_nets {}
+foreach port {core_clk fab_clk} {
+  set network [clock_network $port]
+  lappend trunk_nets {*}[dict get $network trunk]
+  lappend leaf_nets {*}[dict get $network leaf]
+}
+puts "cts: [llength $trunk_nets] trunk nets, [llength $leaf_nets] leaf nets"
+
+# Route the trunk at double width and spacing on Metal4 and Metal5
+# The rule covers Metal2 and Metal3 too, where the router lands a via stack on a buffer pin.
+create_ndr -name clock_trunk \
+  -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4} \
+  -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
+set trunk_file [open $back_dir/reports/trunk_nets.txt w]
+foreach net $trunk_nets {
+  $net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  puts $trunk_file [$net getName]
+}
+close $trunk_file
+foreach net $leaf_nets { $net setSigType CLOCK }
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
+
+check_placement -verbose
+
+# Time the tree from the mean arrival
+# Port budgets count from the registers' mean arrival once the tree exists, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc constraints/rbd_func.sdc
+estimate_parasitics -placement
+report_clock_latency -clock core_clk > $back_dir/reports/cts_latency.rpt
+puts "cts: tree built"
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair setup, then hold at both corners
+# Hold repair pads the SRAM inputs, which need about 1 ns at the slow corner.
+set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 200}]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_passes -verbose
+repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair hold in the shift mode
+read_sdc constraints/rbd_shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose
+read_sdc constraints/rbd_func.sdc
+
+# Legalize the repairs
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+
+write_db $back_dir/5_1_cts.odb

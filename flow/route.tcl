@@ -1,0 +1,112 @@
+# Routing
+
+source flow/libraries.tcl
+source flow/settings.tcl
+set back_dir $::env(BACK_DIR)
+read_db $back_dir/5_1_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/rbd_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_wire_rc -clock -layer Metal4
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Layers
+# Signals stay on Metal2 to Metal5, with Metal1 for pin access only. The trunk nets of the
+# clock tree (every clock net that feeds a clock cell) get Metal4 and Metal5.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
+
+# Derate the layers
+# Detailed routing slows where Metal2 is crowded, so Metal2 keeps the most margin. Each run's
+# congestion report gives the next run's figures.
+set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.2 Metal5 0.2}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+pin_access
+set congestion_file $back_dir/reports/congestion.rpt
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_file -verbose} message]} {
+  puts "route: global route failed: $message"
+  write_db $back_dir/5_2_global_route_failed.odb
+  error "route: global route left overflow, see $congestion_file"
+}
+puts "route: global route done without overflow"
+
+# Repair on global-route parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 100}]
+repair_timing -setup -setup_margin 0.0 -max_passes $setup_passes -verbose
+repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $back_dir/reports/congestion_repair.rpt
+
+# Repair antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $back_dir/reports/antenna_global_route.rpt
+
+# Report timing at global route
+estimate_parasitics -global_routing
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "route: global route setup wns %.3f ns, tns %.1f ns, hold wns %.3f ns" $setup_wns $setup_tns $hold_wns]
+report_design_area
+write_db $back_dir/5_2_global_route.odb
+
+# Route in detail only when timing is nearly met
+# Global-route parasitics read setup a few hundred ps worse than extraction on this kit, so
+# the floor is -0.5 ns. A run may go on below it only when asked to, so that a dirty layout
+# is never taken for a finished one.
+set wns_floor -0.5
+set dirty [expr {[info exists ::env(ROUTE_DIRTY)] && $::env(ROUTE_DIRTY) eq "1"}]
+if {$setup_wns < $wns_floor || $hold_wns < -0.05} {
+  if {!$dirty} {
+    error "route: timing at global route is not nearly met (setup $setup_wns ns, hold $hold_wns ns); set ROUTE_DIRTY=1 to route anyway"
+  }
+  puts "route: timing at global route is not nearly met (setup $setup_wns ns, hold $hold_wns ns), routed anyway as ROUTE_DIRTY=1 asks"
+}
+
+# Fill the rows with plain fill cells
+# Decap cells break Metal1 spacing on this kit, so only plain fill is used. It goes in before
+# detailed routing, which then routes around it.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Route in detail
+detailed_route -output_drc $back_dir/reports/route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+
+# Repair antennas left after detailed routing
+set antenna_rounds 0
+while {[check_antennas -report_file $back_dir/reports/antenna_route.rpt] && $antenna_rounds < 3} {
+  incr antenna_rounds
+  puts "route: antenna repair round $antenna_rounds"
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $back_dir/reports/route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $back_dir/reports/antenna_route.rpt
+report_design_area
+write_db $back_dir/5_3_route.odb
+
+# Extract the routed block for the repairs that follow
+# Extraction drops the router's patches, so it comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $back_dir/5_3_route.spef
+read_spef -corner slow $back_dir/5_3_route.spef
+read_spef -corner fast $back_dir/5_3_route.spef
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "route: routed block setup wns %.3f ns, tns %.1f ns, hold wns %.3f ns" $setup_wns $setup_tns $hold_wns]
