@@ -11,9 +11,8 @@ two neighbouring units must provide.
 Placement
 ---------
 
-The block is a rectangle about twice as long west to east as it is tall. Its core is estimated at
-2,291.5 x 1,149.1 um, and the die adds 10.08 um on the west and east sides and 11.34 um on the north
-and south sides, about 2,312 x 1,172 um. Both are fixed at RTL freeze. The DMA sits a few hundred microns to the west. The
+The block is a rectangle about twice as long west to east as it is tall. Its core is 2,500.80 x
+1,251.18 um and its die 2,520.96 x 1,273.86 um, fixed at RTL freeze. The DMA sits a few hundred microns to the west. The
 screener abuts the east edge. No pins lie on the north edge.
 
 Over the block the chip may route on TopMetal2 only. Metal1 to Metal5 carry the block's signals and
@@ -106,8 +105,8 @@ Scan
 ----
 
 The block has eight scan chains, stitched by the flow. Chain 0 (``scan_in[0]`` to ``scan_out[0]``)
-holds the ``fab_clk`` registers, about 700 (estimate). Chains 1 to 7 hold the ``core_clk``
-registers, balanced at about 800 each (estimate). For shift, drive ``test_mode`` and ``scan_en`` to
+holds the 681 ``fab_clk`` registers. Chains 1 to 7 hold the ``core_clk`` registers, 901 or 902
+each (run P8). For shift, drive ``test_mode`` and ``scan_en`` to
 1 and both clocks at 25 MHz. The plane clock gates are then open. In function mode hold
 ``test_mode`` and ``scan_en`` at 0.
 

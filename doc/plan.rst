@@ -238,7 +238,7 @@ east with the data.
      - Width (estimate)
      - Contents
    * - West column
-     - the rest of the width, at least 550 um (696 um at the estimated outline)
+     - the rest of the width, at least 550 um (905.1 um at the frozen outline)
      - stream and request registers at the west pins, both FIFOs, tracker, parser, fetch sequencer,
        reset units, both table macros
    * - Plane lanes
@@ -298,8 +298,8 @@ beat bus to the two channels.
 
 Every macro has a placement keep-out of 10 um on each side. The gap is kept free of cells where it
 passes the macro rows, so that it stays a routing channel, and so is the row between the M and Y
-macros. The floorplan script places the macros by their instance paths. Each unit is kept in its
-place by placement regions found by instance prefix.
+macros. The floorplan script places the macros by their instance paths. The placer keeps each unit
+near its macros and pins by the netlist's own connections (see Channels below).
 
 Pins
 ~~~~
@@ -391,30 +391,32 @@ feed points, assumed horizontal at a pitch of 75.6 um for each net, crossing eve
 Sizes and margins
 -----------------
 
-Every figure in this section is an estimate. The run that replaces each one is named with it.
+The outline and channel figures below come from the frozen netlist (runs P8 and later). The other
+figures are estimates made before the first run, except where a run is named with them.
 
 Outline
 ~~~~~~~
 
-The macros take 8 x 702.83 x 136.97 + 2 x 416.64 x 118.78 = 869,110 um². With 0.5 mm² of standard
-cells after scan replacement, the core area at 52% starting utilization is (0.5 + 0.869) / 0.52 =
-2.633 mm². At 2:1 that gives 2,295 x 1,147 um, which the floorplan rounds to whole rows and sites as
-a core of 2,291.5 x 1,149.1 um. The first synthesis replaces the cell area. The register count alone
-(about 6,300 registers, most of them scan flops of 69 um²) suggests 0.6 to 0.7 mm². At 0.7 mm² the
-core becomes 2,457 x 1,229 um and the lanes still fit.
+The macros take 8 x 702.83 x 136.97 + 2 x 416.64 x 118.78 = 869,110 um². The frozen netlist has
+757,686 um² of standard cells after scan replacement (41,514 cells from synthesis). At 52% starting
+utilization the core area is (757,686 + 869,110) / 0.52 = 3.128 mm². At 2:1 and rounded up to
+whole rows of 3.78 um and sites of 0.48 um this gives a core of 2,500.80 x 1,251.18 um (3.129 mm²,
+52.0%). With margins of 10.08 um west and east and 11.34 um north and south, the die is 2,520.96 x
+1,273.86 um (3.211 mm²). The floorplan derives the size from the netlist and fails if it is not the
+frozen one.
 
-The lanes and columns need at least 550 + 1,445.66 + 150 = 2,146 um of width. The outline keeps that
-width while the cell area stays above (2,146² / 2) x 0.52 - 869,110 um², which is 0.33 mm². The
-width left over goes to the west column, which comes out at 2,291.5 - 1,445.66 - 150 = 696 um.
+The lanes and columns need at least 550 + 1,445.66 + 150 = 2,146 um of width. The width left over
+goes to the west column, which comes out at 2,500.80 - 1,445.66 - 150 = 905.1 um.
 
 Channels
 ~~~~~~~~
 
 The four macro rows and the free row between the M and Y macros take 4 x 136.97 + 3.78 = 551.7 um of
-the height. The two channels share the rest, (1,149.1 - 551.7) / 2 = 298.7 um each, which is 79 rows
-of 3.78 um. The cells take 0.5 / (2.633 - 0.869) = 28% of the area that the macros leave free. A
-plane's logic (about 0.09 mm², estimate) in its channel half of 1,446 x 150 um fills about 43% of
-it. The first placement replaces both figures.
+the height. The two channels share the rest, (1,251.18 - 551.7) / 2 = 349.8 um each. The placement
+of run P8 fills 53% of the core after design repair and scan stitching. Placement keeps each plane
+in its half of a channel only through the netlist's own pull: each plane has its own beat register,
+so that no bus is shared between the planes (run P8). Placement regions were tried and the placer
+could not converge with them (runs P4 and P5).
 
 Metal5 tracks
 ~~~~~~~~~~~~~
@@ -730,5 +732,7 @@ length that the interface specification sets for both resets. On ``core_clk`` th
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At RTL freeze the outline is derived again from the synthesized cell area
-after scan replacement, fixed, and added to the specification's limits with the other targets.
+The RTL is frozen at the RTL of commit a10d336. The outline above was derived from that netlist at
+52% starting utilization and is fixed in the flow settings. It still has to join the specification's
+locked limits. After freeze an RTL change needs a reason from a report, a review or a failing test,
+and the floorplan stops on a netlist whose derived size differs from the frozen one.

@@ -29,7 +29,18 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: core %.2f x %.2f um (%.3f mm2)" $core_width $core_height [expr {$core_width * $core_height / 1e6}]]
+puts [format "floorplan: core %.2f x %.2f um (%.3f mm2) from the netlist" $core_width $core_height [expr {$core_width * $core_height / 1e6}]]
+
+# Hold the core to the outline fixed at RTL freeze
+# The derived size may move by a few rows or sites only, or the netlist is not the frozen one.
+lassign $frozen_core frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 20 * $site_width || abs($core_height - $frozen_height) > 2 * $row_height} {
+  error "floorplan: derived core $core_width x $core_height um is not the frozen $frozen_width x $frozen_height um"
+}
+set core_width $frozen_width
+set core_height $frozen_height
+puts [format "floorplan: core %.2f x %.2f um, fixed at RTL freeze, %.1f%% starting utilization" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Check that the lanes fit
 set tile_width 702.83

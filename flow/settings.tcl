@@ -6,6 +6,9 @@ set core_aspect 0.5
 set die_margin_x 10.08
 set die_margin_y 11.34
 
+# Core fixed at RTL freeze, derived from 52% starting utilization of the frozen netlist
+set frozen_core {2500.80 1251.18}
+
 # Columns and lanes
 set west_column_min 550.0
 set east_column_width 150.0
