@@ -128,6 +128,15 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0 DRC, 6 antenna nets, LVS pass
      - 1,703,665 um2, 56%
+   * - P9
+     - this commit
+     - detailed placement, chains stitched
+     - +0.363 / +0.897
+     - 0
+     - -0.468 (no repair)
+     - not routed
+     - not routed
+     - 63 of 63 floorplan checks
 
 Records:
 
@@ -135,3 +144,4 @@ Records:
 - `P2 to P7, setup closure at placement <p2_placement_closure.rst>`_
 - `P8, a data register for each plane <p8_plane_data_copies.rst>`_
 - `B1 to B5, first pass from placement to GDS <b1_first_full_pass.rst>`_
+- `P9, capture and port registers at their pins <p9_registers_at_pins.rst>`_
