@@ -8,7 +8,7 @@ BACK_CHECK = NUM_CORES=$(NUM_CORES) BACK_DIR=$(BACK_DIR) openroad -no_init -no_s
 BACK_COMMON := flow/libraries.tcl flow/settings.tcl flow/clock_network.tcl $(CONSTRAINTS)
 VIEW_DIR := $(BACK_DIR)/views
 
-.PHONY: cts route eco finish views clock-checks check-tests signoff
+.PHONY: cts route eco finish views clock-checks check-tests signoff scan-check-final
 
 cts: $(BACK_DIR)/5_1_cts.odb
 route: $(BACK_DIR)/5_3_route.odb
@@ -78,8 +78,12 @@ check-tests: $(BACK_DIR)/6_final.odb
 	$(PYTHON_EXE) tests/cases/tm2_case.py $(BACK_DIR)/tests/tm2_case.gds
 	! $(PYTHON_EXE) scripts/check_tm2.py $(BACK_DIR)/tests/tm2_case.gds
 
+# Shift simulation through every chain of the final netlist
+scan-check-final: $(BACK_DIR)/6_final.odb
+	$(MAKE) -C tests/scan check FLOW_DIR=$(FLOW_DIR) SCAN_DATABASE=$(BACK_DIR)/6_final.odb NUM_CORES=$(NUM_CORES)
+
 # Sign-off and the project's own checks
-signoff: views
+signoff: views scan-check-final fourstate
 	$(CLOCK_CHECKS); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

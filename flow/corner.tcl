@@ -13,6 +13,10 @@ switch $corner_name {
     set cell_lib sg13g2_stdcell_fast_1p32V_m40C
     set sram_suffix fast_1p32V_m55C
   }
+  typ {
+    set cell_lib sg13g2_stdcell_typ_1p20V_25C
+    set sram_suffix typ_1p20V_25C
+  }
   default { error "corner: unknown corner $corner_name" }
 }
 

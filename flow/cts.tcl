@@ -129,8 +129,20 @@ proc halve {cluster} {
   return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
 proc make_taps {branch_name branch_net sinks} {
-  global tap_master max_fanout tap_nets
-  set clusters [list [lmap term $sinks {concat [term_xy $term] [list $term]}]]
+  global tap_master max_fanout tap_nets middle_y
+
+  # Split the sinks at the back-to-back M and Y rows first
+  # A cluster with sinks on both sides of those rows put its tap and its leaf buffers over the
+  # macros, and leaf nets of over 400 um broke the typical clock-pin slew.
+  set clusters {}
+  foreach side {south north} {
+    set items {}
+    foreach term $sinks {
+      set point [term_xy $term]
+      if {([lindex $point 1] > $middle_y) == ($side eq "north")} { lappend items [concat $point [list $term]] }
+    }
+    if {[llength $items]} { lappend clusters $items }
+  }
   while {[llength $clusters] < $max_fanout} {
     set worst -1
     set worst_score 1.0
@@ -237,12 +249,15 @@ make_taps fab_clock [[$fab_root findITerm X] getNet] $fab_sinks
 # Build the leaf trees below the taps
 # Fanout 8 binds the tree on this kit, so the leaf clusters hold at most 8 sinks. The trunk's
 # own rule is assigned below, so the builder applies none.
+# Leaf clusters span at most 50 um, because routed leaf wires read the clock-pin slew about
+# 1.4 times the placement estimate.
+set leaf_diameter 50
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tap_nets \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -sink_clustering_enable -sink_clustering_size $max_fanout -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 100 -dont_use_dummy_load -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $max_fanout -sink_clustering_max_diameter $leaf_diameter \
+  -sink_clustering_buffer sg13g2_buf_8 -distance_between_buffers 100 -dont_use_dummy_load -apply_ndr none
 
 # Split every clock net that drives more than 8 pins
 # The builder can join tree levels into one net of 16 buffers. Such a net's loads go to
@@ -361,10 +376,18 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Repair setup, then hold at both corners
+# Repair slew and capacitance with margins
+# Placement parasitics read data slew low: the first routed block had 133 pins over the
+# specification's 1.0 ns after the routing stage's repair at 10% margin.
+repair_design -slew_margin 25 -cap_margin 25
+
+# Repair setup with a margin for the routed wires, then hold at both corners
+# The first routed block read its worst paths about 0.9 ns slower from extraction than from
+# global-route parasitics, and placement parasitics are more optimistic still.
 # Hold repair pads the SRAM inputs, which need about 1 ns at the slow corner.
+set routed_margin 0.3
 set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 200}]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_passes -verbose
+repair_timing -setup -setup_margin $routed_margin -repair_tns 100 -max_passes $setup_passes -verbose
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose
 report_tns
 report_wns

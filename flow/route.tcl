@@ -34,9 +34,10 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
 puts "route: global route done without overflow"
 
 # Repair on global-route parasitics
+# Extraction reads data slew higher than global routing does, so the slew margin is 20%.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 100}]
 repair_timing -setup -setup_margin 0.0 -max_passes $setup_passes -verbose
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose

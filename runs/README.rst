@@ -129,7 +129,7 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0 DRC, 6 antenna nets, LVS pass
      - 1,703,665 um2, 56%
    * - P9
-     - this commit
+     - 71367c4
      - detailed placement, chains stitched
      - +0.363 / +0.897
      - 0
@@ -137,6 +137,24 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - not routed
      - not routed
      - 63 of 63 floorplan checks
+   * - B6
+     - P8 placement, stages of b050110
+     - sign-off (FAIL: slack, clocks, electrical; ir not judged)
+     - -0.279 / fab met
+     - -0.48 (3 endpoints)
+     - -0.044 fast (2 endpoints)
+     - 0
+     - 0 (main and extra rules), LVS pass
+     - 843,754 um2 of cells on 3.129 mm2
+   * - B7
+     - P8 placement, leaf clusters by row
+     - ECO (own extraction, no sign-off)
+     - +0.370
+     - 0
+     - -0.002
+     - 0
+     - not run
+     -
 
 Records:
 
@@ -145,3 +163,4 @@ Records:
 - `P8, a data register for each plane <p8_plane_data_copies.rst>`_
 - `B1 to B5, first pass from placement to GDS <b1_first_full_pass.rst>`_
 - `P9, capture and port registers at their pins <p9_registers_at_pins.rst>`_
+- `B6 and B7, leaf clusters by row and a guarded ECO <b6_leaf_clusters_and_eco_guard.rst>`_

@@ -16,6 +16,11 @@ read_db $database
 set spef ""
 if {[info exists ::env(CHECK_SPEF_DIR)] && $::env(CHECK_SPEF_DIR) ne ""} {
   set spef $::env(CHECK_SPEF_DIR)/rbd_$corner_name.spef
+}
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  set spef $::env(CHECK_SPEF)
+}
+if {$spef ne ""} {
   if {![file exists $spef]} {
     puts "check_clock_slew: FAIL input: $spef is missing"
     exit 1

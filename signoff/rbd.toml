@@ -543,15 +543,14 @@ sources.VDD = [
   ["TopMetal1", 1573.48, 1083.34],
   ["TopMetal1", 1573.48, 1158.94],
   ["TopMetal1", 1573.48, 1234.54],
-  ["TopMetal1", 1595.18, 24.94],
-  ["TopMetal1", 1595.18, 100.54],
-  ["TopMetal1", 1595.18, 478.54],
-  ["TopMetal1", 1595.18, 554.14],
-  ["TopMetal1", 1595.18, 629.74],
-  ["TopMetal1", 1595.18, 705.34],
-  ["TopMetal1", 1595.18, 780.94],
-  ["TopMetal1", 1595.18, 1158.94],
-  ["TopMetal1", 1595.18, 1234.54],
+  ["TopMetal1", 1636.22, 24.94],
+  ["TopMetal1", 1636.22, 100.54],
+  ["TopMetal1", 1636.22, 554.14],
+  ["TopMetal1", 1636.22, 629.74],
+  ["TopMetal1", 1636.22, 705.34],
+  ["TopMetal1", 1636.22, 780.94],
+  ["TopMetal1", 1636.22, 1158.94],
+  ["TopMetal1", 1636.22, 1234.54],
   ["TopMetal1", 1649.08, 24.94],
   ["TopMetal1", 1649.08, 100.54],
   ["TopMetal1", 1649.08, 176.14],
@@ -739,6 +738,23 @@ sources.VDD = [
   ["TopMetal1", 2405.08, 1083.34],
   ["TopMetal1", 2405.08, 1158.94],
   ["TopMetal1", 2405.08, 1234.54],
+  ["TopMetal1", 2480.68, 24.94],
+  ["TopMetal1", 2480.68, 100.54],
+  ["TopMetal1", 2480.68, 176.14],
+  ["TopMetal1", 2480.68, 251.74],
+  ["TopMetal1", 2480.68, 327.34],
+  ["TopMetal1", 2480.68, 402.94],
+  ["TopMetal1", 2480.68, 478.54],
+  ["TopMetal1", 2480.68, 554.14],
+  ["TopMetal1", 2480.68, 629.74],
+  ["TopMetal1", 2480.68, 705.34],
+  ["TopMetal1", 2480.68, 780.94],
+  ["TopMetal1", 2480.68, 856.54],
+  ["TopMetal1", 2480.68, 932.14],
+  ["TopMetal1", 2480.68, 1007.74],
+  ["TopMetal1", 2480.68, 1083.34],
+  ["TopMetal1", 2480.68, 1158.94],
+  ["TopMetal1", 2480.68, 1234.54],
 ]
 sources.VSS = [
   ["TopMetal1", 23.68, 62.74],
@@ -1077,14 +1093,6 @@ sources.VSS = [
   ["TopMetal1", 1535.68, 1045.54],
   ["TopMetal1", 1535.68, 1121.14],
   ["TopMetal1", 1535.68, 1196.74],
-  ["TopMetal1", 1599.74, 62.74],
-  ["TopMetal1", 1599.74, 138.34],
-  ["TopMetal1", 1599.74, 516.34],
-  ["TopMetal1", 1599.74, 591.94],
-  ["TopMetal1", 1599.74, 667.54],
-  ["TopMetal1", 1599.74, 743.14],
-  ["TopMetal1", 1599.74, 1121.14],
-  ["TopMetal1", 1599.74, 1196.74],
   ["TopMetal1", 1611.28, 62.74],
   ["TopMetal1", 1611.28, 138.34],
   ["TopMetal1", 1611.28, 213.94],
@@ -1101,6 +1109,14 @@ sources.VSS = [
   ["TopMetal1", 1611.28, 1045.54],
   ["TopMetal1", 1611.28, 1121.14],
   ["TopMetal1", 1611.28, 1196.74],
+  ["TopMetal1", 1640.78, 62.74],
+  ["TopMetal1", 1640.78, 138.34],
+  ["TopMetal1", 1640.78, 516.34],
+  ["TopMetal1", 1640.78, 591.94],
+  ["TopMetal1", 1640.78, 667.54],
+  ["TopMetal1", 1640.78, 743.14],
+  ["TopMetal1", 1640.78, 1121.14],
+  ["TopMetal1", 1640.78, 1196.74],
   ["TopMetal1", 1686.88, 62.74],
   ["TopMetal1", 1686.88, 138.34],
   ["TopMetal1", 1686.88, 213.94],
