@@ -164,3 +164,4 @@ Records:
 - `B1 to B5, first pass from placement to GDS <b1_first_full_pass.rst>`_
 - `P9, capture and port registers at their pins <p9_registers_at_pins.rst>`_
 - `B6 and B7, leaf clusters by row and a guarded ECO <b6_leaf_clusters_and_eco_guard.rst>`_
+- `B6 sign-off, the first full verdict on the stitched block <b6_signoff.rst>`_

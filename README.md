@@ -7,21 +7,65 @@ requests the tiles of each band in rotated-page order, decodes four run-length c
 samples a plane each core cycle (140 MHz). It is one flat hardened block, `rbd`, on IHP SG13G2 with
 ten kit SRAMs, built for a ten-year long-life grade.
 
-![Placed block](runs/rbd_place.png)
+![Routed block](runs/rbd_route.png)
+
+**The block is not signed off.** The last full `make signoff` (run B6) gave SIGNOFF FAIL on setup
+slack, hold slack, clock-pin slew at the typical corner and data slew. Every other check of the
+command passed, DRC and LVS included. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from commit FIXME unless the row says otherwise. Timing is at the slow corner
-(1.08 V, 125 C) with the long-life derates (late cells 1.12, nets 1.05).
+Figures are from run B6, the P8 placement of commit a10d336 through the back-end stages of commit
+b050110, unless the row names another run. Timing is at the slow corner (1.08 V, 125 C) with the
+long-life derates (late cells 1.12, early 0.95, nets 1.05 and 0.95) and the specification's
+uncertainty, on extracted parasitics.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, tool |
 |---|---|---|---|
-| Tile period at 2:1, all rotations (`bench_tile_cycles`) | at most 600 core cycles | 525 | bench `workload` |
-| Start to first sample (`bench_start_latency`) | at most 7 cycles, equal for every tile | 6, equal | bench, every run |
+| Tile period at 2:1, every rotation (`bench_tile_cycles`) | at most 600 core cycles | 525 | bench `workload`, signoff |
+| Start to first sample (`bench_start_latency`) | at most 7 cycles, equal for every tile | 6, equal | bench, every run, signoff |
+| Setup slack, every mode and corner | at least 0 | -0.279 ns (3 endpoints, M plane decoder to FIFO head) | B6, signoff |
+| Hold slack, every mode and corner | at least 0 | -0.044 ns at fast (2 endpoints, table SRAM `A_DIN`) | B6, signoff |
+| Core clock insertion delay | at most 3.0 ns | 2.175 ns | B6, `scripts/check_clock_tree.tcl` |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.541 ns | B6, `scripts/check_clock_tree.tcl` |
+| Clock slew at every clock-tree pin, slow and fast | at most 0.5 ns | 0.245 ns | B6, `scripts/check_clock_slew.tcl` |
+| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 172 ps, 39 pins over | B6, signoff |
+| Data transition | at most 1.0 ns | 1.644 ns, 68 pins over | B6, signoff |
+| Clock trunks on Metal4 and Metal5 at double width | every segment | 2,463 of 5,730 segments off Metal4 and Metal5 (7.6 of 81.6 mm), 905 at single width | B6, `scripts/trunk_report.tcl` |
+| Port budgets (west 3.6 ns, east 2.5 ns) and port-register skew | as the limits give | met | B6, signoff `sdc`, `clocks` |
+| Static IR drop | at most 2% a rail | 0.27% (3.23 mV) | B6 with the frozen outline's feed points, signoff `ir` |
+| Outline | about 2:1, 52% start | 2,500.80 x 1,251.18 um core, 52.0% start | P8, `scripts/check_floorplan.tcl` |
+| Layers | signals Metal1 to Metal5, no TopMetal2 | met, no TopMetal2 shape | B6, signoff `routing`, `scripts/check_tm2.py` |
+| DRC, LVS | no marker | 0 markers (main and extra rules), LVS clean | B6, signoff |
+| Size | about 30,000 instances | 41,514 synthesized cells | P8, signoff `size` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | B6, signoff |
+| Coverage | 90% lines and branches | 99.8%, 98.7% | B6, signoff |
+
+Power on the workload run is 103.2 mW at the typical corner (clock 34.4 mW, SRAMs 22.3 mW).
 
 ## What is closed and what is open
 
-FIXME
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the reference model and its
+vectors, the full RTL (frozen at commit a10d336, outline fixed from its netlist), the self-checking
+testbench (11 runs, under 5 s together), both modes' constraints with the long-life set-up, every
+flow stage from synthesis to GDS and hand-off views, the eight scan chains and their shift
+simulation, the own clock checks, and in sign-off: lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc,
+lvs, corners, parasitics, sdc, constrained, exceptions and goals.
+
+Open, with their figures in `signoff/pending`:
+
+- setup and hold slack (B6: -0.279 ns setup, -0.044 ns hold at fast);
+- clock-pin slew at the typical corner (172 ps) and data slew (68 pins over 1.0 ns);
+- three `scan_in` ports reach their first scan flop with no buffer (`electrical:port_buffers`);
+- the clock-trunk rule: the detailed router's pin-access pieces of the trunk nets lie on Metal2 and
+  Metal3, some at single width;
+- the ECO stage rejects its own round, because the wider clearing it needs after `DRT-1231` routes
+  2,000 nets again and loses setup.
+
+The run after B6 (B7, leaf clusters by row and the guarded ECO, routed only) took setup to
++0.370 ns and the typical clock-pin slew to 75 ps on the routing stage's own extraction. It has not
+been through sign-off. The block is one level, so its own timing is flat.
 
 ## Using the repository
 
@@ -36,17 +80,22 @@ The test command, which CI runs, is:
 It regenerates the bench vectors and compares them with the committed ones, runs the model's
 self-checks and the four-state simulation, runs `signoff run signoff/rbd.toml --only
 lock,design,bench,mutants`, builds the block through placement, holds the placed database to its
-floorplan, supply, macro and constraint rules, and runs `signoff run --early` on it.
+supply, macro, constraint, floorplan and scan rules, shifts a pattern through every chain, and
+runs `signoff run --early` on the placed database. It takes about 8 minutes.
+
+`make signoff` builds everything from the RTL to the GDS and the hand-off views (GDS, LEF, Liberty
+at the slow and fast corners, netlist, SPEF, SDC) and runs the sign-off command with the project's
+own checks. It takes about 80 minutes at 8 threads.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/`, `tests/` | the self-checking testbench, the four-state simulation, and the bench vectors in `tests/cases/` (generated by `tests/gen_vectors.py`) |
+| `tb/`, `tests/` | the self-checking testbench, the four-state and scan shift simulations, and the bench vectors in `tests/cases/` (generated by `tests/gen_vectors.py`) |
 | `model/` | the Python reference model and its self-checks |
 | `constraints/` | one SDC per mode (`func`, `shift`) with the long-life set-up |
 | `flow/` | synthesis settings and the Tcl stages of the flow |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the plan, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
