@@ -45,7 +45,7 @@ Power on the workload run is 103.2 mW at the typical corner (clock 34.4 mW, SRAM
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the reference model and its
+Closed: the specification (the interface and the implementation plan in `doc/`), the reference model and its
 vectors, the full RTL (frozen at commit a10d336, outline fixed from its netlist), the self-checking
 testbench (11 runs, under 5 s together), both modes' constraints with the long-life set-up, every
 flow stage from synthesis to GDS and hand-off views, the eight scan chains and their shift
