@@ -155,6 +155,15 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - not run
      -
+   * - B8
+     - RTL of a10d336, stages of cfe9b51 (P9 placement)
+     - sign-off
+     - -0.357 / fab met
+     - -0.59 (5 paths reported)
+     - -0.047 fast
+     - 0
+     - LVS pass, DRC see record
+     - 3.129 mm2 core
 
 Records:
 
@@ -165,3 +174,4 @@ Records:
 - `P9, capture and port registers at their pins <p9_registers_at_pins.rst>`_
 - `B6 and B7, leaf clusters by row and a guarded ECO <b6_leaf_clusters_and_eco_guard.rst>`_
 - `B6 sign-off, the first full verdict on the stitched block <b6_signoff.rst>`_
+- `B8, sign-off of the frozen RTL with the P9 placement <b8_final_signoff.rst>`_

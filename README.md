@@ -9,14 +9,14 @@ ten kit SRAMs, built for a ten-year long-life grade.
 
 ![Routed block](runs/rbd_route.png)
 
-**The block is not signed off.** The last full `make signoff` (run B6) gave SIGNOFF FAIL on setup
-slack, hold slack, clock-pin slew at the typical corner and data slew. Every other check of the
-command passed, DRC and LVS included. The open items stand in `signoff/pending`.
+**The block is not signed off.** The last full `make signoff` (run B8) misses setup slack by
+0.357 ns and hold slack by 0.047 ns on a few endpoints, and the data slew limit on 44 pins. The
+clock-trunk rule of the specification is also missed. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from run B6, the P8 placement of commit a10d336 through the back-end stages of commit
-b050110, unless the row names another run. Timing is at the slow corner (1.08 V, 125 C) with the
+Figures are from run B8, the frozen RTL of a10d336 built with the stages of commit cfe9b51 (the
+same as in 2e37d9f), unless the row names another run. Timing is at the slow corner (1.08 V, 125 C) with the
 long-life derates (late cells 1.12, early 0.95, nets 1.05 and 0.95) and the specification's
 uncertainty, on extracted parasitics.
 
@@ -24,24 +24,25 @@ uncertainty, on extracted parasitics.
 |---|---|---|---|
 | Tile period at 2:1, every rotation (`bench_tile_cycles`) | at most 600 core cycles | 525 | bench `workload`, signoff |
 | Start to first sample (`bench_start_latency`) | at most 7 cycles, equal for every tile | 6, equal | bench, every run, signoff |
-| Setup slack, every mode and corner | at least 0 | -0.279 ns (3 endpoints, M plane decoder to FIFO head) | B6, signoff |
-| Hold slack, every mode and corner | at least 0 | -0.044 ns at fast (2 endpoints, table SRAM `A_DIN`) | B6, signoff |
-| Core clock insertion delay | at most 3.0 ns | 2.175 ns | B6, `scripts/check_clock_tree.tcl` |
-| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.541 ns | B6, `scripts/check_clock_tree.tcl` |
-| Clock slew at every clock-tree pin, slow and fast | at most 0.5 ns | 0.245 ns | B6, `scripts/check_clock_slew.tcl` |
-| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 172 ps, 39 pins over | B6, signoff |
-| Data transition | at most 1.0 ns | 1.644 ns, 68 pins over | B6, signoff |
-| Clock trunks on Metal4 and Metal5 at double width | every segment | 2,463 of 5,730 segments off Metal4 and Metal5 (7.6 of 81.6 mm), 905 at single width | B6, `scripts/trunk_report.tcl` |
-| Port budgets (west 3.6 ns, east 2.5 ns) and port-register skew | as the limits give | met | B6, signoff `sdc`, `clocks` |
-| Static IR drop | at most 2% a rail | 0.27% (3.23 mV) | B6 with the frozen outline's feed points, signoff `ir` |
+| Setup slack, every mode and corner | at least 0 | -0.357 ns at slow (5 endpoints, `u_parser/plane_clear` to the M plane's FIFO) | B8, signoff reports |
+| Hold slack, every mode and corner | at least 0 | -0.047 ns at fast (table SRAM `A_DIN`) | B8, signoff reports |
+| Core clock insertion delay | at most 3.0 ns | 1.977 ns | B8, `scripts/check_clock_tree.tcl` |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.326 ns | B8, `scripts/check_clock_tree.tcl` |
+| Clock slew at every clock-tree pin, slow and fast | at most 0.5 ns | 0.302 ns | B8, `scripts/check_clock_slew.tcl` |
+| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | met | B8, signoff `clocks` |
+| Data transition | at most 1.0 ns | 1.661 ns, 44 pins over (M plane FIFO) | B8, signoff reports |
+| Clock trunks on Metal4 and Metal5 at double width | every segment | 2,547 of 5,662 segments off Metal4 and Metal5 (8.3 of 80.3 mm), 905 at single width | B8, `scripts/trunk_report.tcl` |
+| Port budgets (west 3.6 ns, east 2.5 ns) and port-register skew | as the limits give | met | B8, signoff `sdc`, `clocks` |
+| Static IR drop | at most 2% a rail | met (B6: 0.27%, 3.23 mV) | B8 and B6, signoff `ir` |
 | Outline | about 2:1, 52% start | 2,500.80 x 1,251.18 um core, 52.0% start | P8, `scripts/check_floorplan.tcl` |
-| Layers | signals Metal1 to Metal5, no TopMetal2 | met, no TopMetal2 shape | B6, signoff `routing`, `scripts/check_tm2.py` |
-| DRC, LVS | no marker | 0 markers (main and extra rules), LVS clean | B6, signoff |
+| Layers | signals Metal1 to Metal5, no TopMetal2 | met, no TopMetal2 shape | B8, signoff `routing`, `scripts/check_tm2.py` |
+| DRC, LVS | no marker | B6: 0 markers (main and extra rules); B8: LVS clean, DRC see below | B6, B8, signoff |
 | Size | about 30,000 instances | 41,514 synthesized cells | P8, signoff `size` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | B6, signoff |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 in B6, passed again in B8 | B6, B8, signoff |
 | Coverage | 90% lines and branches | 99.8%, 98.7% | B6, signoff |
 
-Power on the workload run is 103.2 mW at the typical corner (clock 34.4 mW, SRAMs 22.3 mW).
+Power on the workload run is 103.2 mW at the typical corner (clock 34.4 mW, SRAMs 22.3 mW, run
+B6). The scan shift through the final netlist and the four-state simulation passed in B8.
 
 ## What is closed and what is open
 
@@ -55,17 +56,16 @@ lvs, corners, parasitics, sdc, constrained, exceptions and goals.
 
 Open, with their figures in `signoff/pending`:
 
-- setup and hold slack (B6: -0.279 ns setup, -0.044 ns hold at fast);
-- clock-pin slew at the typical corner (172 ps) and data slew (68 pins over 1.0 ns);
-- three `scan_in` ports reach their first scan flop with no buffer (`electrical:port_buffers`);
+- setup slack (-0.357 ns, five endpoints) and hold slack (-0.047 ns at fast);
+- data slew (44 pins of the M plane's FIFO over 1.0 ns);
+- three `scan_in` ports that reached their first scan flop with no buffer in B6
+  (`electrical:port_buffers`);
 - the clock-trunk rule: the detailed router's pin-access pieces of the trunk nets lie on Metal2 and
   Metal3, some at single width;
-- the ECO stage rejects its own round, because the wider clearing it needs after `DRT-1231` routes
-  2,000 nets again and loses setup.
+- the ECO stage rejects its own round, because the wider clearing that it needs after `DRT-1231`
+  routes about 1,800 nets again and loses setup, so the last violations are not yet fixed by ECO.
 
-The run after B6 (B7, leaf clusters by row and the guarded ECO, routed only) took setup to
-+0.370 ns and the typical clock-pin slew to 75 ps on the routing stage's own extraction. It has not
-been through sign-off. The block is one level, so its own timing is flat.
+The block is one level, so its own timing is flat.
 
 ## Using the repository
 
