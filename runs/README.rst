@@ -159,10 +159,10 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - RTL of a10d336, stages of cfe9b51 (P9 placement)
      - sign-off
      - -0.357 / fab met
-     - -0.59 (5 paths reported)
+     - -0.663 (12 endpoints)
      - -0.047 fast
      - 0
-     - LVS pass, DRC see record
+     - 0 (main and extra rules), LVS pass
      - 3.129 mm2 core
 
 Records:

@@ -21,9 +21,16 @@ The project's own checks on the final layout::
     SCAN PASS: 8 chains shifted the pattern out unchanged
     FOURSTATE PASS
 
-The scan shift ran on the final netlist, clock tree included. Sign-off's timing reports give, at
-the slow corner, -0.357 ns of setup on five endpoints. The worst runs from ``u_parser/plane_clear[1]``
-to ``u_plane_m/u_fifo/head_entry[30]``, a high-fanout clear through buffers at up to 1.66 ns of slew.
+The scan shift ran on the final netlist, clock tree included. Sign-off gave::
+
+    SIGNOFF FAIL rbd (not signed off): 26 passed; failed: clocks; open: slack, electrical
+    fail setup/func/slow_1p08V_125C: -0.35673 ns, u_parser/plane_clear[1] to u_plane_m/u_fifo/head_entry[30]; 12 of 15137 endpoints miss, by 0.6626 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.04656 ns, u_parser/table_data[27] to u_table1/u_sram/A_DIN[27]; 8 of 15115 endpoints miss
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[0], scan_in[5], scan_in[6]
+    fail pending/slew/*: nothing fails under the pending row rbd:clocks:slew/*: remove the row
+
+The ``clocks`` failure was the pending row of B6's typical clock-pin slew, which B8 no longer misses;
+the row was removed. DRC (main and extra rules) and LVS passed. The setup miss is a high-fanout clear through buffers at up to 1.66 ns of slew.
 Hold misses by -0.047 ns at the fast corner from ``u_parser/table_data`` to a table SRAM's
 ``A_DIN``. The data slew limit is missed on 44 pins of the M plane's FIFO. The clock-pin slew at
 the typical corner, which B6 missed at 172 ps, now passes.
@@ -36,7 +43,7 @@ the typical corner, which B6 missed at 172 ps, now passes.
      - B8
    * - Setup WNS, slow
      - -0.279 ns (3 endpoints)
-     - -0.357 ns (5 endpoints)
+     - -0.357 ns (12 endpoints)
    * - Hold WNS, fast
      - -0.044 ns
      - -0.047 ns
@@ -55,3 +62,6 @@ the typical corner, which B6 missed at 172 ps, now passes.
    * - Static IR drop
      - 0.27%
      - passes
+   * - DRC, LVS
+     - pass
+     - pass

@@ -10,7 +10,8 @@ ten kit SRAMs, built for a ten-year long-life grade.
 ![Routed block](runs/rbd_route.png)
 
 **The block is not signed off.** The last full `make signoff` (run B8) misses setup slack by
-0.357 ns and hold slack by 0.047 ns on a few endpoints, and the data slew limit on 44 pins. The
+0.357 ns (12 endpoints) and hold slack by 0.047 ns (8 endpoints), and the data slew limit on 44 pins.
+DRC and LVS pass. The
 clock-trunk rule of the specification is also missed. The open items stand in `signoff/pending`.
 
 ## Targets and results
@@ -24,19 +25,19 @@ uncertainty, on extracted parasitics.
 |---|---|---|---|
 | Tile period at 2:1, every rotation (`bench_tile_cycles`) | at most 600 core cycles | 525 | bench `workload`, signoff |
 | Start to first sample (`bench_start_latency`) | at most 7 cycles, equal for every tile | 6, equal | bench, every run, signoff |
-| Setup slack, every mode and corner | at least 0 | -0.357 ns at slow (5 endpoints, `u_parser/plane_clear` to the M plane's FIFO) | B8, signoff reports |
-| Hold slack, every mode and corner | at least 0 | -0.047 ns at fast (table SRAM `A_DIN`) | B8, signoff reports |
+| Setup slack, every mode and corner | at least 0 | -0.357 ns at slow (12 endpoints, TNS -0.663 ns, `u_parser/plane_clear` to the M plane's FIFO) | B8, signoff |
+| Hold slack, every mode and corner | at least 0 | -0.047 ns at fast (8 endpoints, table SRAM `A_DIN`) | B8, signoff |
 | Core clock insertion delay | at most 3.0 ns | 1.977 ns | B8, `scripts/check_clock_tree.tcl` |
 | Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.326 ns | B8, `scripts/check_clock_tree.tcl` |
 | Clock slew at every clock-tree pin, slow and fast | at most 0.5 ns | 0.302 ns | B8, `scripts/check_clock_slew.tcl` |
 | Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | met | B8, signoff `clocks` |
-| Data transition | at most 1.0 ns | 1.661 ns, 44 pins over (M plane FIFO) | B8, signoff reports |
+| Data transition | at most 1.0 ns | 1.661 ns, 44 pins over (M plane FIFO) | B8, signoff |
 | Clock trunks on Metal4 and Metal5 at double width | every segment | 2,547 of 5,662 segments off Metal4 and Metal5 (8.3 of 80.3 mm), 905 at single width | B8, `scripts/trunk_report.tcl` |
 | Port budgets (west 3.6 ns, east 2.5 ns) and port-register skew | as the limits give | met | B8, signoff `sdc`, `clocks` |
 | Static IR drop | at most 2% a rail | met (B6: 0.27%, 3.23 mV) | B8 and B6, signoff `ir` |
 | Outline | about 2:1, 52% start | 2,500.80 x 1,251.18 um core, 52.0% start | P8, `scripts/check_floorplan.tcl` |
 | Layers | signals Metal1 to Metal5, no TopMetal2 | met, no TopMetal2 shape | B8, signoff `routing`, `scripts/check_tm2.py` |
-| DRC, LVS | no marker | B6: 0 markers (main and extra rules); B8: LVS clean, DRC see below | B6, B8, signoff |
+| DRC, LVS | no marker | 0 markers (main and extra rules), LVS clean | B8, signoff |
 | Size | about 30,000 instances | 41,514 synthesized cells | P8, signoff `size` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 in B6, passed again in B8 | B6, B8, signoff |
 | Coverage | 90% lines and branches | 99.8%, 98.7% | B6, signoff |
@@ -56,9 +57,9 @@ lvs, corners, parasitics, sdc, constrained, exceptions and goals.
 
 Open, with their figures in `signoff/pending`:
 
-- setup slack (-0.357 ns, five endpoints) and hold slack (-0.047 ns at fast);
+- setup slack (-0.357 ns, 12 endpoints) and hold slack (-0.047 ns at fast, 8 endpoints);
 - data slew (44 pins of the M plane's FIFO over 1.0 ns);
-- three `scan_in` ports that reached their first scan flop with no buffer in B6
+- three `scan_in` ports that reach their first scan flop with no buffer
   (`electrical:port_buffers`);
 - the clock-trunk rule: the detailed router's pin-access pieces of the trunk nets lie on Metal2 and
   Metal3, some at single width;
