@@ -11,8 +11,7 @@ ten kit SRAMs, built for a ten-year long-life grade.
 
 **The block is not signed off.** The last full `make signoff` (run B8) misses setup slack by
 0.357 ns (12 endpoints) and hold slack by 0.047 ns (8 endpoints), and the data slew limit on 44 pins.
-DRC and LVS pass. The
-clock-trunk rule of the specification is also missed. The open items stand in `signoff/pending`.
+DRC and LVS pass. The clock-trunk rule of the specification is also missed. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -42,8 +41,9 @@ uncertainty, on extracted parasitics.
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 in B6, passed again in B8 | B6, B8, signoff |
 | Coverage | 90% lines and branches | 99.8%, 98.7% | B6, signoff |
 
-Power on the workload run is 103.2 mW at the typical corner (clock 34.4 mW, SRAMs 22.3 mW, run
-B6). The scan shift through the final netlist and the four-state simulation passed in B8.
+Power on the workload run is 102.7 mW at the typical corner in B8 (B6: 103.2 mW, of which the
+clock 34.4 mW and the SRAMs 22.3 mW). The scan shift through the final netlist and the four-state
+simulation passed in B8.
 
 ## What is closed and what is open
 
