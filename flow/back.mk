@@ -5,7 +5,7 @@ PLACED_DB ?= $(FLOW_DIR)/4_place.odb
 SIGNOFF_OUT ?= build/signoff/rbd
 BACK_STAGE = NUM_CORES=$(NUM_CORES) BACK_DIR=$(BACK_DIR) PLACED_DB=$(PLACED_DB) openroad -no_init -no_splash -exit
 BACK_CHECK = NUM_CORES=$(NUM_CORES) BACK_DIR=$(BACK_DIR) openroad -no_init -no_splash -exit
-BACK_COMMON := flow/libraries.tcl flow/settings.tcl flow/clock_network.tcl $(CONSTRAINTS)
+BACK_COMMON := flow/libraries.tcl flow/settings.tcl flow/clock_network.tcl flow/layer_rc.tcl flow/extract.tcl $(CONSTRAINTS)
 VIEW_DIR := $(BACK_DIR)/views
 
 .PHONY: cts route eco finish views clock-checks check-tests signoff scan-check-final

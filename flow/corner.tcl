@@ -22,9 +22,15 @@ switch $corner_name {
 
 # Read one corner only
 # With several corners loaded, a view or a latency mixes them.
+set loaded_corners [list $corner_name]
 define_corners $corner_name
 read_liberty -corner $corner_name $platform_lib_dir/$cell_lib.lib
 foreach master $sram_masters {
   read_liberty -corner $corner_name $sram_lib_dir/${master}_$sram_suffix.lib
 }
-set_thread_count $::env(NUM_CORES)
+# Set the threads, in openroad or in sta, which names the command only in its namespace
+if {[info commands ::ord::get_db] ne ""} {
+  set_thread_count $::env(NUM_CORES)
+} else {
+  sta::set_thread_count $::env(NUM_CORES)
+}

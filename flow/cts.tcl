@@ -6,7 +6,7 @@ set back_dir $::env(BACK_DIR)
 puts "cts: reading $::env(PLACED_DB)"
 read_db $::env(PLACED_DB)
 read_sdc constraints/rbd_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -294,7 +294,7 @@ detailed_placement
 # of small buffers ahead of each early tap brings its mean latency up to the latest tap's. Each
 # SRAM clock pin gets its own leaf buffer and is aimed 0.2 ns ahead of the registers, which
 # eases the SRAM input hold and the read path.
-set_wire_rc -clock -layer Metal4
+clock_wires_on Metal4
 set stage_delay 0.12
 set sram_lead 0.2
 proc group_means {port} {
@@ -378,8 +378,12 @@ report_worst_slack -min
 
 # Repair slew and capacitance with margins
 # Placement parasitics read data slew low: the first routed block had 133 pins over the
-# specification's 1.0 ns after the routing stage's repair at 10% margin.
+# specification's 1.0 ns after the routing stage's repair at 10% margin. repair_design skips
+# a net that case analysis holds, which left a buf_1 driving the four plane clock gates' test
+# enables over 1.4 mm at 1.22 ns in run B8, so the test controls are freed for the repair.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 25 -cap_margin 25
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Repair setup with a margin for the routed wires, then hold at both corners
 # The first routed block read its worst paths about 0.9 ns slower from extraction than from

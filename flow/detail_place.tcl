@@ -4,7 +4,7 @@ source flow/libraries.tcl
 source flow/settings.tcl
 read_db $::env(FLOW_DIR)/4_1_scan_stitch.odb
 read_sdc constraints/rbd_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 
 # Legalize

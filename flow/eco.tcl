@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/rbd_func.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
 

@@ -32,9 +32,11 @@ set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_widt
 puts [format "floorplan: core %.2f x %.2f um (%.3f mm2) from the netlist" $core_width $core_height [expr {$core_width * $core_height / 1e6}]]
 
 # Hold the core to the outline fixed at RTL freeze
-# The derived size may move by a few rows or sites only, or the netlist is not the frozen one.
+# The derived area may differ from the frozen one by 1% at most, or the netlist is not the
+# frozen design. The plane FIFO change after freeze took 0.4% of the derived area away.
 lassign $frozen_core frozen_width frozen_height
-if {abs($core_width - $frozen_width) > 20 * $site_width || abs($core_height - $frozen_height) > 2 * $row_height} {
+set area_change [expr {abs($core_width * $core_height / ($frozen_width * $frozen_height) - 1.0)}]
+if {$area_change > 0.01 || abs($core_height - $frozen_height) > 2 * $row_height} {
   error "floorplan: derived core $core_width x $core_height um is not the frozen $frozen_width x $frozen_height um"
 }
 set core_width $frozen_width

@@ -2,7 +2,8 @@
 
 FLOW_DIR := build/flow
 DESIGN_JSON ?= design.json
-NUM_CORES ?= 4
+# Every stage runs at 8 threads, so that a run repeats exactly; the figures of runs/ come from 8.
+NUM_CORES := 8
 PYTHON_EXE ?= python3
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SIGNOFF_CONFIG ?= signoff/rbd.toml
@@ -12,6 +13,7 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=
   NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)"
 STAGE = NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit
 CONSTRAINTS := $(wildcard constraints/*)
+ESTIMATES := flow/layer_rc.tcl flow/extract.tcl
 
 .PHONY: synth floorplan pdn place timing picture early flow-ci floorplan-check placed-check scan-check
 
@@ -44,19 +46,19 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl
 	$(STAGE) -log $(FLOW_DIR)/logs/3_pdn.log flow/pdn.tcl
 
 # Global placement and design repair
-$(FLOW_DIR)/4_1_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/4_1_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/libraries.tcl $(ESTIMATES) $(CONSTRAINTS)
 	$(STAGE) -log $(FLOW_DIR)/logs/4_1_global_place.log flow/global_place.tcl
 
 # Scan chains, stitched by location
-$(FLOW_DIR)/4_1_scan_stitch.odb: $(FLOW_DIR)/4_1_global_place.odb flow/scan_stitch.tcl flow/libraries.tcl flow/settings.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/4_1_scan_stitch.odb: $(FLOW_DIR)/4_1_global_place.odb flow/scan_stitch.tcl flow/libraries.tcl $(ESTIMATES) flow/settings.tcl $(CONSTRAINTS)
 	$(STAGE) -log $(FLOW_DIR)/logs/4_1_scan_stitch.log flow/scan_stitch.tcl
 
 # Detailed placement
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_scan_stitch.odb flow/detail_place.tcl flow/settings.tcl
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_scan_stitch.odb flow/detail_place.tcl flow/settings.tcl $(ESTIMATES)
 	$(STAGE) -log $(FLOW_DIR)/logs/4_2_detail_place.log flow/detail_place.tcl
 
 # Slow-corner timing of the placed block
-$(FLOW_DIR)/reports/timing_place.rpt: $(FLOW_DIR)/4_place.odb flow/timing.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/reports/timing_place.rpt: $(FLOW_DIR)/4_place.odb flow/timing.tcl $(CONSTRAINTS) $(ESTIMATES)
 	$(STAGE) -log $(FLOW_DIR)/logs/4_3_timing.log flow/timing.tcl
 
 # Layout picture

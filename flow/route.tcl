@@ -6,8 +6,8 @@ set back_dir $::env(BACK_DIR)
 read_db $back_dir/5_1_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/rbd_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_wire_rc -clock -layer Metal4
+source flow/layer_rc.tcl
+clock_wires_on Metal4
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Layers
@@ -37,7 +37,9 @@ puts "route: global route done without overflow"
 # Extraction reads data slew higher than global routing does, so the slew margin is 20%.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 100}]
 repair_timing -setup -setup_margin 0.0 -max_passes $setup_passes -verbose
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose
@@ -100,14 +102,14 @@ check_antennas -report_file $back_dir/reports/antenna_route.rpt
 report_design_area
 write_db $back_dir/5_3_route.odb
 
-# Extract the routed block for the repairs that follow
+# Extract the routed block as sign-off does
 # Extraction drops the router's patches, so it comes after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $back_dir/5_3_route.spef
-read_spef -corner slow $back_dir/5_3_route.spef
-read_spef -corner fast $back_dir/5_3_route.spef
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "route: routed block setup wns %.3f ns, tns %.1f ns, hold wns %.3f ns" $setup_wns $setup_tns $hold_wns]
+extract_corners $back_dir/5_3_route {slow fast}
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "route: routed block at %s, setup wns %.4f ns, tns %.3f ns, hold wns %.4f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators

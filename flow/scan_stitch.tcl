@@ -9,7 +9,7 @@ set report [expr {[info exists ::env(SCAN_REPORT)] ? $::env(SCAN_REPORT) : "$flo
 puts "scan_stitch: reading $input"
 read_db $input
 read_sdc constraints/rbd_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -239,7 +239,21 @@ set core [$block getCoreArea]
 set rows {}
 foreach index [lsort -integer [dict keys $chains]] {
   set members [dict get $chains $index]
-  set net [port_net "scan_in\[$index\]"]
+
+  # Drive the chain from a buffer at the scan input's pin
+  # Every switching port has its own buffer, the scan inputs too; without one, a chain whose
+  # first register lies near the pin is driven straight from the port.
+  set in_net [port_net "scan_in\[$index\]"]
+  set net [odb::dbNet_create $block "scan_in${index}_chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in${index}_buffer"]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm X] connect $net
+  set pin [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
   foreach inst $members {
     set scd [$inst findITerm SCD]
     if {[$scd getNet] ne "NULL"} { fail "[$inst getName] SCD is already connected" }

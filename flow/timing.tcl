@@ -2,7 +2,7 @@
 
 source flow/libraries.tcl
 read_db $::env(FLOW_DIR)/4_place.odb
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 set report_file $::env(FLOW_DIR)/reports/timing_place.rpt
 
 # Time each mode from placement wires

@@ -72,18 +72,20 @@ module rbd_plane_fifo (
 
     // Hold a copy of the head entry
     // The decoder's byte window takes the head in its own one-cycle loop, so the head comes
-    // from a register that always equals entries[read_index], not from the eight-way select.
+    // from a register that equals entries[read_index] whenever the FIFO holds an entry, not
+    // from the eight-way select.
+    // A clear resets the pointers and marks only. The head copy keeps its word: the decoder
+    // reads it only with head_valid, and the first push after a clear writes entry 0 and the
+    // head copy together, since both pointers are then 0. Leaving the clear out of the 66
+    // head bits takes it off the plane's longest setup path.
     wire [65:0] push_entry = {push_end, push_last, push_data};
     wire [2:0] read_after = read_index + 3'd1;
-    wire [65:0] first_entry = (do_push && write_index == 3'd0) ? push_entry : entries[0];
     wire [65:0] stay_entry = (do_push && write_index == read_index) ? push_entry : head_entry;
     wire [65:0] advance_entry = (do_push && write_index == read_after) ? push_entry : entries[read_after];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_entry <= 66'd0;
-        end else if (clear) begin
-            head_entry <= first_entry;
         end else if (do_pop) begin
             head_entry <= advance_entry;
         end else begin
@@ -101,7 +103,7 @@ module rbd_plane_fifo (
     // Check the flow control and the head copy
     always @(posedge clk) begin
         assert (!(push && (used == 4'd8))) else $error("rbd_plane_fifo: push into a full FIFO");
-        assert (head_entry == entries[read_index]) else $error("rbd_plane_fifo: head copy differs from its entry");
+        assert (!not_empty || head_entry == entries[read_index]) else $error("rbd_plane_fifo: head copy differs from its entry");
     end
 
 endmodule

@@ -51,8 +51,8 @@ foreach mode {func shift} {
   } else {
     # Estimate clock wires as Metal4 when no extraction is given
     puts "check_clock_slew: parasitics estimated from placement, an estimate only"
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    set_wire_rc -clock -layer Metal4
+    source flow/layer_rc.tcl
+    clock_wires_on Metal4
     estimate_parasitics -placement
   }
   set worst 0.0

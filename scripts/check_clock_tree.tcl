@@ -30,8 +30,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 } else {
   # Estimate clock wires as Metal4, as the tree was balanced
   puts "check_clock_tree: parasitics estimated from placement, an estimate only"
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  set_wire_rc -clock -layer Metal4
+  source flow/layer_rc.tcl
+  clock_wires_on Metal4
   estimate_parasitics -placement
 }
 

@@ -59,7 +59,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 puts "check_placed: [llength $macros] macros checked"
 
 # Read each mode's constraints and time them
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 foreach mode {func shift} {
   utl::redirectStringBegin
   read_sdc constraints/rbd_$mode.sdc
