@@ -25,8 +25,11 @@ model-test:
 fourstate:
 	$(MAKE) -C tests/fourstate
 
+# Keep the function checks in their own folder, because each sign-off run empties its folder
+FUNCTION_OUT ?= build/signoff/function
+
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(FUNCTION_OUT)
 
 include flow/flow.mk
 include flow/back.mk

@@ -3,7 +3,7 @@ Dervock-RBD design review
 
 The plan was reviewed before any design work by working concrete cases through it. Each row below
 is a case that broke the first plan, with the change that fixed it and the test that covers it.
-Rows 1 to 11 come from that review. Rows 12 to 15 are cases found later, which the Dervock-RBD
+Rows 1 to 11 come from that review. Rows 12 to 16 are cases found later, which the Dervock-RBD
 interface now specifies. A test named by its bench run is a run of the self-checking top-level
 testbench. A flow run is named by its stage. Every bench run named below passes on the RTL of the
 commit that the README names, and the flow runs are recorded in runs/. The clock-trunk report of
@@ -145,6 +145,18 @@ row 11 needs the clock tree of the first full pass and is open until that run.
      - The request output register is reset by the fabric reset only. It holds the request until
        the DMA takes it, and the tracker counts it among the records to discard.
      - ``core_reset``
+   * - 16
+     - Fabric reset alone while a complete tile waits for a slow screener, four requests of the
+       current band are outstanding and the next band's table is loaded. The ``fab_reset`` run
+       did not set up this state, and it passed on a copy of the RTL that kept both banks through
+       the reset and walked the abandoned band again at once.
+     - minor
+     - No RTL change, because the interface already drops the request queue and both banks and
+       keeps the complete tile, and the RTL does so. The run now sets up the state and checks
+       each part of the outcome, and the bench fails a request that comes before the packets that
+       ask for it.
+     - ``fab_reset`` (kept tile delivered before any packet, no request after the band settings
+       alone, the band's requests only after its table)
 
 Checked without a fault
 -----------------------

@@ -737,3 +737,87 @@ The RTL is frozen at the RTL of commit a10d336. The outline above was derived fr
 52% starting utilization and is fixed in the flow settings. It still has to join the specification's
 locked limits. After freeze an RTL change needs a reason from a report, a review or a failing test,
 and the floorplan stops on a netlist whose derived size differs from the frozen one.
+
+Verification
+------------
+
+The self-checking top-level testbench (``tb/rbd_tb.sv``) plays one case of ``tests/cases/`` in each
+bench run of ``design.json``. The generator ``tests/gen_vectors.py`` writes every case from the
+reference model: a script of stream beats, resets and screener and DMA settings, the DMA's memory,
+and the requests, tiles and flags that the block must produce. The bench checks every request
+address in order, every sample pair (a checksum of each tile in ``tables``), the tile coordinates,
+the start latency and the ready rules, the pins that a reset holds low, and the sticky flags after
+each sync and at the end.
+
+A reset starts a new epoch of the expected lists. An item of an older epoch that the reset may drop
+is optional, and every item of the reset's own epoch and later ones is required. A request of an
+epoch that the script has not yet reached fails. The script runs ahead of the stream, so this check
+is exact while the script waits in a sync, and there it shows that no request comes before the
+packets that ask for it.
+
+CI runs the sign-off's ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` checks on these
+runs with ``make function``.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The table lists every mutant that survived the bench in sign-off run B8 (the frozen RTL) and in the
+sign-off run of ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` at commit 2b26f24, whose
+plane clear leaves the FIFO's head copy as it is. B8 caught 27 of 30 mutants and 18 of 20 in control
+logic, and the run at 2b26f24 caught 28 of 30 and 19 of 20. None of the survivors changes an output
+under the rules of the Dervock-RBD interface, so no test within those rules can kill them. The
+sign-off set aside mutants 14 and 23 in both runs, and 102 at 2b26f24, by its own rule and without
+proof, and drew others in their place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 30 50
+
+   * - Mutant
+     - Runs
+     - Change
+     - Why no output changes
+   * - 2 (all)
+     - B8, 2b26f24
+     - ``rbd_readout.v:87``, ``!pair[0]`` stuck at 1 in ``columns || !pair[0]``
+       (``u_plane_m.u_readout.a_enable``)
+     - At 0 and 180 degrees port A then also reads on each odd pair, at the word address of the
+       even pair before it. The buffer that is read stays in its reading role for the whole readout,
+       and port A writes only in the filling role, so the second read returns the word that the
+       capture register already holds. Only the macro's read power changes.
+   * - 7 (all)
+     - B8
+     - ``rbd_plane_fifo.v:86``, ``first_entry[37]`` stuck at 1 in ``head_entry <= first_entry;``
+       (``u_plane_y.u_fifo.head_entry``)
+     - The B8 RTL loaded the head copy from entry 0 on a clear. The stuck bit changes the copy only
+       while the FIFO is empty after a clear, the decoder takes the head only with ``head_valid``,
+       and the first push after a clear writes entry 0 and the head copy together. The RTL of
+       2b26f24 has no such load, so this mutant is no longer drawn.
+   * - 11 (all)
+     - B8, 2b26f24
+     - ``rbd_table_ram.v:25``, ``u_table1.read_only`` stuck at 1 at pin ``A_REN`` of
+       ``u_table1.u_sram``
+     - The pin has no effect while ``A_MEN`` is low, and during a table write it makes the macro
+       write through, so ``A_DOUT`` shows the written word. A table header takes the bank that is not
+       current, and the banks cannot swap during that table because the other bank is not loaded,
+       so a table is never written into the current bank. The walk reads only the current bank,
+       selects only its read data, and takes the word two edges after its own read of it.
+   * - 102 (control)
+     - B8
+     - ``rbd_decoder.v:265``, bit 0 of a constant inverted in ``if (fill_begin) begin``
+       (``u_plane_c.u_decoder.run_left``)
+     - A tile start then loads ``run_left`` with 1 instead of 0. The start also sets
+       ``run_empty``, ``run_left`` is read only while ``run_empty`` is low, and the first step
+       after the start loads ``run_left`` from the window's header bytes alone.
+   * - 107 (control)
+     - B8, 2b26f24
+     - ``rbd_plane.v:218``, ``!filling0`` stuck at 1 in ``fill_allowed``
+       (``u_plane_m.u_decoder.fill_allowed``)
+     - A tile starts only from idle, and a buffer is in its filling role only while the decoder is
+       out of idle. A tile start, the end of a tile and a plane clear move both at one edge. A
+       fabric reset puts the decoder into reset at once, while the buffer roles wait for
+       ``fab_clear`` three edges later, but the plane FIFO is in reset in those edges too, so no
+       tile can start. ``fab_clear`` ends at the same core edge as the decoder's reset, since both
+       pass three stages from ``fab_rst_n``. Only a fabric reset pulse that no core edge samples,
+       far below the interface's minimum length, would leave a filling buffer behind an idle
+       decoder, and that plane would then stop until a core reset.

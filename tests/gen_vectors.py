@@ -1007,6 +1007,40 @@ def case_fab_reset():
     case.reset_now(RESET_FABRIC, length=1000)
     case.send_band(band, offsets)
     case.records(2)
+    case.sync()
+
+    # Fabric reset while a complete tile waits and the next band's table is loaded
+    current_band, current_offsets = case.new_band(
+        8, 1, 0, 4, [model.build_record(ratio_tile(case.rng, beats=32)) for _ in range(8)])
+    next_band, next_offsets = case.new_band(
+        4, 1, 0, 5, [model.build_record(ratio_tile(case.rng, beats=32)) for _ in range(4)])
+    case.screener(3000)
+    case.send_band(current_band, current_offsets)
+    case.mark()
+    case.record()
+    case.send_band(next_band, next_offsets)
+    case.idle(1000)
+    case.reset(RESET_FABRIC)
+    case.apply_reset(RESET_FABRIC)
+    case.extra_cycles += 3000
+
+    # Deliver the kept tile before any packet, then wait with both banks dropped. The sync of a
+    # new epoch waits for the tile, which the reset's epoch holds.
+    case.mark()
+    case.screener(0)
+    case.sync()
+
+    # Band settings alone start no walk, and the table after them does
+    case.band(current_band)
+    case.sync()
+    case.mark()
+    case.table(current_offsets)
+    case.record()
+    case.send_band(next_band, next_offsets)
+    case.records(7)
+    case.records(4)
+    case.sync()
+    case.flags()
     return case
 
 
