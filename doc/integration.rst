@@ -6,127 +6,250 @@ place it between the band DMA on its west side and the halftone screener on its 
 the band's tables and tile records from the DMA on a 64-bit stream, requests the tiles in
 rotated-page order and delivers each plane's samples to the screener two at a time. The
 Dervock-RBD interface specifies the behaviour at the pins. These notes say what the chip and the
-two neighbouring units must provide.
+two neighbouring units must provide, and how the hand-off views were made and checked.
+
+The block is not signed off. Every figure below comes from run B8, the last full sign-off, or from
+the views that ``make views`` wrote from run B8's final database, unless another run is named. The
+open items at the end say what is still missed.
 
 Placement
 ---------
 
-The block is a rectangle about twice as long west to east as it is tall. Its core is 2,500.80 x
-1,251.18 um and its die 2,520.96 x 1,273.86 um, fixed at RTL freeze. The DMA sits a few hundred microns to the west. The
-screener abuts the east edge. No pins lie on the north edge.
-
-Over the block the chip may route on TopMetal2 only. Metal1 to Metal5 carry the block's signals and
-grid, and TopMetal1 carries its supply straps.
-
-Pins
-----
+The block is a rectangle about twice as long west to east as it is tall, fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Item
+     - Size
+   * - Die (the abstract's outline)
+     - 2,520.96 x 1,273.86 um
+   * - Core
+     - 2,500.80 x 1,251.18 um, inset 10.08 um from the west and east edges and 11.34 um from the
+       south and north edges
+   * - Macros
+     - eight two-port and two single-port 256x32 SRAMs, 869,110 um² (run B8)
+
+Place the block with its origin at the south-west corner and without rotation or mirroring, so that
+its stream and request pins face the DMA and its plane outputs face the screener. The DMA may sit a
+few hundred microns to the west, because the west budgets below leave time for the wires. The
+screener abuts the east edge, with its inputs at the block's east pins. No pins lie on the north
+edge.
+
+Pins
+----
+
+Every signal pin is a 0.3 x 0.6 um rectangle that touches its edge. Positions are the pin centres
+in the block's coordinates, along the edge (y on the west and east edges, x on the south edge),
+and are read from the abstract of run B8. The pins of one group sit at a pitch of 2.52 um on the
+west and east edges and 2.4 to 2.88 um on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, layer
      - Pins
+     - Position (um)
      - Clock
      - External delay, in and out
-     - Assumed driver and load
-   * - West, centre
+     - Driver and load in the constraints
+   * - West, Metal3
      - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - 589.3 to 775.7
      - ``fab_clk``
-     - 3.6 ns
+     - 3.6 ns max, 0 min
      - ``sg13g2_buf_4``, 50 fF
-   * - West, centre
-     - ``dma_req_addr``, ``dma_req_valid``, ``dma_req_ready``
-     - ``fab_clk``
-     - 3.6 ns
-     - ``sg13g2_buf_4``, 50 fF
-   * - West, centre
+   * - West, Metal3
      - ``fab_clk``, ``fab_rst_n``
+     - 586.7, 584.2
      -
      -
-     -
-   * - East, in each plane's channel
-     - ``scr_c_data``, ``scr_c_valid`` and the same for ``m``, ``y``, ``k``
+     - ``sg13g2_buf_8``, ``sg13g2_buf_4``
+   * - West, Metal3
+     - ``dma_req_addr``, ``dma_req_valid``, ``dma_req_ready``
+     - 498.5 to 581.7
+     - ``fab_clk``
+     - 3.6 ns max, 0 min
+     - ``sg13g2_buf_4``, 50 fF
+   * - East, Metal3
+     - ``scr_c_valid``, ``scr_c_data``
+     - 1,018.1 to 1,058.4
      - ``core_clk``
-     - 2.5 ns
-     - ``sg13g2_buf_2``, 10 fF
-   * - East, between the channels
-     - ``scr_tile_start``, ``scr_tile_ready``, ``scr_tile_x``, ``scr_tile_y``
+     - 2.5 ns max, 0 min
+     - 10 fF
+   * - East, Metal3
+     - ``scr_m_valid``, ``scr_m_data``
+     - 842.9 to 883.3
      - ``core_clk``
-     - 2.5 ns
-     - ``sg13g2_buf_2``, 10 fF
-   * - South, under the vertical gap
+     - 2.5 ns max, 0 min
+     - 10 fF
+   * - East, Metal3
+     - ``scr_tile_y``, ``scr_tile_x``, ``scr_tile_ready``, ``scr_tile_start``
+     - 610.7 to 663.6
      - ``core_clk``
-     -
-     -
-     -
-   * - South, west end
+     - 2.5 ns max, 0 min
+     - 10 fF, ``sg13g2_buf_2`` on ``scr_tile_start``
+   * - East, Metal3
+     - ``scr_y_valid``, ``scr_y_data``
+     - 390.6 to 430.9
+     - ``core_clk``
+     - 2.5 ns max, 0 min
+     - 10 fF
+   * - East, Metal3
+     - ``scr_k_valid``, ``scr_k_data``
+     - 215.5 to 255.8
+     - ``core_clk``
+     - 2.5 ns max, 0 min
+     - 10 fF
+   * - South, Metal2
      - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``err_flags``
-     - ``core_clk`` for ``err_flags``
-     - 2.5 ns for ``err_flags``, 10 ns for the scan ports in shift
+     - 430.1 to 495.4
+     - ``core_clk`` for ``err_flags``, chain clock for scan
+     - 2.5 ns for ``err_flags``, 2.5 ns for the scan ports in ``func`` and 10 ns in ``shift``
+     - ``sg13g2_buf_4``, 10 fF
+   * - South, Metal2
+     - ``core_clk``
+     - 1,638.2, under the vertical gap between the macro columns
+     -
+     -
+     - ``sg13g2_buf_8``
+   * - Inside, TopMetal1
+     - ``VDD``, ``VSS``
+     - see Power
+     -
+     -
      -
 
-The external delays count from the mean clock arrival at the block's port registers. Your clock tree
-must bring ``fab_clk`` to the DMA and to the block, and ``core_clk`` to the screener and to the
-block, with a skew that fits inside your side's share of each period. Every port of the block has
-a register next to its pin.
+The external delays count from the mean clock arrival at the block's port registers, which the
+constraints name by a reference pin. Every port has a register next to its pin. In run B8 the port
+registers of each clock lay within 0.083 ns of their clock's mean arrival. The scan and functional
+ports keep their budgets in the ``shift`` mode too.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Function mode
-     - Shift mode
-     - Requirement
+     - ``func``
+     - ``shift``
+     - Mean arrival at the registers, slow / fast (run B8)
+     - Source that you provide
    * - ``core_clk``
-     - 140 MHz
+     - 140 MHz (7.142 ns)
      - 25 MHz
-     - the core clock, from your core clock tree
+     - 1.748 ns / 0.772 ns
+     - your core clock tree, the same clock as the screener's
    * - ``fab_clk``
-     - 125 MHz, asynchronous to ``core_clk``
+     - 125 MHz (8.0 ns), asynchronous to ``core_clk``
      - 25 MHz
-     - the same clock as the DMA's stream interface
-   * - ``core_rst_n``
-     - active low, asserted asynchronously
-     -
-     - at least 40 ns low
-   * - ``fab_rst_n``
-     - active low, asserted asynchronously
-     -
-     - at least 40 ns low
+     - 0.731 ns / 0.324 ns
+     - the clock of the DMA's stream interface
 
-Both resets may be asserted in any cycle, alone or together, with any overlap. Each is released
-through a synchronizer in its own domain. In scan test, ``test_mode`` at 1 bypasses the
-synchronizers, so the reset pins act directly.
+The two clocks have no fixed phase, and the block crosses between them only through its own
+synchronizers and FIFOs. You may take them from unrelated sources. Drive each clock pin from a
+buffer of about the strength of ``sg13g2_buf_8``. Inside the block, the ``core_clk`` insertion delay
+was at most 1.977 ns and the skew 0.326 ns at the slow corner, both measured by the project's own
+clock check (run B8). Balance your side of the east and west interfaces to the mean arrivals above,
+because the budgets are counted from them. Both clocks run at 25 MHz from the tester in scan shift.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low and asserted asynchronously. Each is released
+through a three-stage synchronizer in its own domain and must stay low for at least 40 ns. The two
+resets may be asserted in any cycle, alone or together, with any overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+     - What the chip must do
+   * - ``core_rst_n``
+     - resets the core domain completely. The fabric side counts the requests that the DMA has taken
+       and the records that have ended, and discards every beat until each taken request's record
+       has ended and no packet is open.
+     - let the DMA answer the requests that it has taken, then send the page settings, band
+       settings and table again
+   * - ``fab_rst_n``
+     - abandons the current band. The request queue, the record in progress, the banks and every
+       incomplete tile are dropped, and a tile that is complete or being delivered is kept. The page
+       settings, staged settings and error flags are kept.
+     - reset the DMA with the fabric domain and send the band again
+
+While the core domain is in reset, ``s_axis_tready``, ``scr_tile_ready``, every valid output and
+``err_flags`` are low. While the fabric domain is in reset, ``s_axis_tready`` and ``dma_req_valid``
+are low. The first beat after either reset can be sent in the first cycle in which
+``s_axis_tready`` is high.
 
 Scan
 ----
 
-The block has eight scan chains, stitched by the flow. Chain 0 (``scan_in[0]`` to ``scan_out[0]``)
-holds the 681 ``fab_clk`` registers. Chains 1 to 7 hold the ``core_clk`` registers, 901 or 902
-each (run P8). For shift, drive ``test_mode`` and ``scan_en`` to
-1 and both clocks at 25 MHz. The plane clock gates are then open. In function mode hold
-``test_mode`` and ``scan_en`` at 0.
+The block has eight scan chains, stitched by location after global placement. In run B8 chain 0
+(``scan_in[0]`` to ``scan_out[0]``) holds the 681 ``fab_clk`` registers, and chains 1 to 7 hold the
+``core_clk`` registers, 929 each. No chain mixes clocks. For shift, drive ``test_mode`` and
+``scan_en`` to 1 and both clocks at 25 MHz. ``test_mode`` at 1 bypasses the reset synchronizers, so
+the reset pins act directly, and forces the plane clock gates open. In function mode hold
+``test_mode`` and ``scan_en`` at 0. A shift simulation of the final netlist of run B8 passed the
+pattern through all eight chains unchanged.
+
+Plane clock gating
+------------------
+
+Each plane has its own clock gate (``u_plane_X/u_clock_gate/u_cell``, ``sg13g2_slgcp_1``), enabled
+by its bit of the page settings' plane enables. The gate feeds the plane's FIFO, decoder, tile
+buffers and readout. On a monochrome page only the K plane is enabled, so the clocks of the C, M
+and Y planes stop at their gates while the parser, fetch sequencer and output control keep running.
+You need to do nothing for this. The power of a monochrome page has not been measured.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 1.08 V to 1.32 V. The SRAM array supply is tied to
-VDD inside the block. The power is 103.2 mW at 140 MHz with all four planes enabled, measured at the typical corner on the workload run (sign-off run B6).
+VDD inside the block.
 
-The supply pins are vertical TopMetal1 straps, 2.2 um wide, that run the full height of the block
-at a pitch of 75.6 um for each net. The first VDD strap lies 13.6 um east of the core's west edge,
-and each VSS strap 37.8 um east of its VDD strap. You must
-provide horizontal TopMetal2 straps for VDD and VSS across the block, at a pitch of 75.6 um or less
-for each net, with TopVia2 at every crossing with a TopMetal1 strap of the same net. The block's
-static IR drop is analysed with those crossings as the feed points and stays within 2% per rail.
-The drop in your grid above the feed points adds to it. If your TopMetal2 pitch is wider, the
-block's drop must be analysed again.
+The supply pins are vertical TopMetal1 straps, 2.2 um wide, that run from 10.7 um to 1,263.2 um in
+y (run B8's abstract). Each net has 33 such straps at a pitch of 75.6 um, and short straps beside the vertical gap at
+x = 1,636.2 um (VDD) and 1,640.8 um (VSS). The first VSS strap is centred at x = 23.68 um and the
+first VDD strap at x = 61.48 um, 37.8 um east of it. You must provide horizontal TopMetal2 lines
+for VDD and VSS across the block, at a pitch of 75.6 um or less for each net, with TopVia2 at every
+crossing with a TopMetal1 strap of the same net. The block's static drop was analysed with VDD lines
+at y = 24.94 + 75.6 k um and VSS lines at y = 62.74 + 75.6 k um as its feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run B8)
+   * - Power on the sustained workload, typical corner, all four planes enabled
+     - 102.7 mW (internal 83.1, switching 19.5, leakage 0.013; of which clock 33.8 and SRAM 22.2)
+   * - Workload run
+     - 212,228 ns at 140 MHz and 125 MHz, 21,786 nJ
+   * - Static drop, VDD
+     - 0.083% (1.00 mV), estimate
+   * - Static drop, VSS
+     - 0.096% (1.15 mV), estimate
+
+The drop figures are estimates, because they rest on the assumed TopMetal2 feed above. The static
+drop limit is 2% per rail for the chip and block together, and their drops add. The block takes
+0.1% of each rail, which leaves 1.9% (22.8 mV at 1.2 V) for your grid between the supply pads and
+the TopVia2 crossings. If your TopMetal2 pitch is wider than 75.6 um, the block's drop must be
+analysed again.
 
 Keep 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over
-50 um, in power straps and rings too.
+50 um (the kit's TM2.bR), in power straps and rings too. Straps wider than 5 um above the block must
+therefore stand at least 5 um apart.
+
+Keep-outs
+---------
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so over the block you
+may route on TopMetal2 only. The block has no TopMetal2 of its own. Its core is inset from every
+edge, and only the signal pins and the TopMetal1 straps reach into that margin, so your cells and
+wires may come up to the outline. Connect to a signal pin from outside the outline on the pin's
+own layer.
 
 What the DMA must do
 --------------------
@@ -153,7 +276,8 @@ What the screener must do
 * Start a tile with a one-cycle pulse on ``scr_tile_start`` while ``scr_tile_ready`` is high. A
   start while ready is low is ignored and sets the start error flag.
 * Take the 512 sample pairs of each tile on consecutive cycles, starting six cycles after the
-  start. The block cannot pause a tile once it has started.
+  start. The block cannot pause a tile once it has started. The sign-off bench of run B8 measured
+  six cycles for every tile and a tile every 525 core cycles.
 * Read ``scr_tile_x`` and ``scr_tile_y`` with the first pair of each tile.
 * Go on starting tiles whenever ready is high. A change of rotation or plane enables waits until
   the block has delivered every tile of the old settings.
@@ -161,37 +285,118 @@ What the screener must do
 Hand-off views
 --------------
 
-None of these views has been built yet. The Makefile builds the block through placement today, and
-the hand-off views follow the routing stages.
+``make views`` writes every view from the final database, the layout that sign-off judges, into
+the ``views`` folder of the build, and then reads each one back. Each timing view is written in an
+OpenROAD session that loads one corner only, because with several corners loaded a model or a
+latency mixes them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-     - Status
+     - Files
+     - How it is made
    * - GDS
-     - the full layout, with fill
-     - not yet built
-   * - LEF
-     - the abstract: signal pins on their edges, TopMetal1 supply pins, obstructions on Metal1 to
-       TopMetal1
-     - not yet built
-   * - Liberty
-     - timing models of the block at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V,
-       -40 C), with the long-life derates
-     - not yet built
+     - ``rbd.gds``
+     - the DEF of the final database, streamed by KLayout with the kit's layer map and the cells'
+       and SRAMs' own layouts. Sign-off's DRC and LVS read the same file.
+   * - Abstract
+     - ``rbd.lef``
+     - OpenROAD's abstract writer, with each layer's obstruction widened to the whole outline
    * - Netlist
-     - the routed Verilog netlist, with and without supply connections
-     - not yet built
-   * - SPEF
-     - extracted parasitics at both corners
-     - not yet built
-   * - SDC
-     - the derated constraints for the function and shift modes
-     - not yet built
+     - ``rbd.v``, ``rbd_pg.v``
+     - the final netlist without fill cells, with antenna diodes, and once more with supply
+       connections
+   * - Parasitics
+     - ``rbd_slow.spef``, ``rbd_fast.spef``
+     - extracted as sign-off extracts, with the kit's OpenRCX rules and sign-off's via resistances.
+       The capacitance unit is 1.12 pF at the slow corner (maximum RC) and 0.88 pF at the fast
+       corner (minimum RC).
+   * - Liberty
+     - ``rbd_slow.lib``, ``rbd_fast.lib``
+     - OpenSTA's timing model of the ``func`` mode with the long-life derates and propagated
+       clocks, at 1.08 V and 125 C and at 1.32 V and -40 C. The clock ports have no driving cell,
+       so their arcs hold none of your driver's delay. VDD and VSS are supply pins.
+   * - Constraints
+     - ``rbd_func_slow.sdc``, ``rbd_func_fast.sdc``, ``rbd_shift_slow.sdc``, ``rbd_shift_fast.sdc``
+     - written by OpenSTA after reading each mode's constraints at each corner. The budgets name
+       the register nearest the mean clock arrival, which is a different register at each corner
+       (in run B8 ``u_ingress/g_word[6].word[39]`` at slow and ``u_ingress/g_word[0].word[0]`` at
+       fast on ``fab_clk``), so use the file of the corner that you time. Each file holds the clocks,
+       uncertainties, derates, slew limits, case analysis, port delays, drivers, loads and
+       exceptions, and sources nothing.
    * - Clock-trunk report
-     - every trunk segment of both clock trees with its layer and width, and the clock slews
-     - not yet built
+     - ``rbd_clock_trunk.rpt``
+     - every segment of every trunk net of both clocks with its layer, width, spacing and verdict,
+       followed by the summary
 
-Until sign-off passes, every figure in these notes that is marked as an estimate may change.
+The read-back reads each view once in the tool that a chip team would use and compares it with the
+ports of the final database. It fails where a view can't be read or disagrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - What is compared
+     - Result on run B8's views
+   * - OpenROAD, the kit's technology LEF and ``rbd.lef``
+     - outline, every pin's name, direction, use, layer and rectangle, the specification's edge
+       of every signal pin, obstructions over the outline on Metal1 to TopMetal1, nothing on
+       TopMetal2
+     - 231 pins equal, obstructions cover the outline on all six layers
+   * - OpenROAD, the kit's LEFs and each netlist
+     - ports and directions, every cell and its master, the net on every signal pin, and in
+       ``rbd_pg.v`` every supply pin on VDD or VSS
+     - 229 and 231 ports, 49,095 cells and 174,663 pin connections equal the layout's (137,504
+       fill cells left out)
+   * - KLayout, ``rbd.gds``
+     - one top cell, the outline, every pin shape and its label, no TopMetal2 shape in any cell,
+       a layout for every placed cell
+     - 301 pin shapes and 231 labels equal, no TopMetal2
+   * - KLayout, ``rbd.lef``
+     - every pin shape, obstructions over the outline, nothing on TopMetal2
+     - equal
+   * - OpenSTA, both Liberty files
+     - pins and directions, supply pins, a clock-to-output arc on every output, every fast
+       clock-to-output table faster than its slow one
+     - 229 pins at each corner, 139 of 139 outputs timed, 278 tables faster at fast
+   * - OpenSTA, from the views folder alone: ``rbd.v``, the SPEF and each SDC
+     - no line that reaches outside the views, every driver annotated, no warning on reading,
+       check_setup and the setup and hold WNS and TNS equal to those of the project's
+       constraints within 0.5 ps
+     - all four files equal, for example setup -0.3567 ns and hold +0.0408 ns in ``func`` at slow,
+       hold -0.0466 ns at fast, as sign-off read
+   * - Clock-trunk report
+     - the header, one row for each segment in the summary, the summary and the verdict
+     - 5,662 segments of 756 nets, verdict FAIL (see open items)
+
+``check_setup`` reports the same lines for the views as for the project's constraints. The reset
+inputs have no input delay, because a maximum delay bounds them instead, and the first stages of two
+synchronizers (``u_fab_clear`` and ``u_tracker/u_core_reset_sync``) are unconstrained endpoints.
+
+Open items
+----------
+
+The block is not signed off. These items of the pending list stand, each with its figure from run
+B8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup
+     - -0.357 ns at the slow corner, 12 of 15,137 endpoints, TNS -0.663 ns, from ``u_parser/plane_clear[1]``
+       to ``u_plane_m/u_fifo/head_entry[30]`` through a high-fanout clear
+   * - Hold
+     - -0.047 ns at the fast corner, 8 endpoints, ``u_parser/table_data`` to ``u_table1/u_sram/A_DIN``
+   * - Data slew
+     - 44 pins over 1.0 ns, worst 1.661 ns, in ``u_plane_m/u_fifo`` on the ``plane_clear`` fanout
+   * - Port buffers
+     - ``scan_in[0]``, ``scan_in[5]`` and ``scan_in[6]`` reach their first scan flop with no buffer
+   * - Clock trunks
+     - 2,547 of 5,662 trunk segments off Metal4 and Metal5 (8.3 of 80.3 mm) and 905 at single
+       width, the detailed router's pin-access pieces at buffer pins
+
+Until sign-off passes, every figure in these notes may change with the next run, and the views
+must be written again from its final database.

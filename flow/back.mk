@@ -7,14 +7,18 @@ BACK_STAGE = NUM_CORES=$(NUM_CORES) BACK_DIR=$(BACK_DIR) PLACED_DB=$(PLACED_DB) 
 BACK_CHECK = NUM_CORES=$(NUM_CORES) BACK_DIR=$(BACK_DIR) openroad -no_init -no_splash -exit
 BACK_COMMON := flow/libraries.tcl flow/settings.tcl flow/clock_network.tcl flow/layer_rc.tcl flow/extract.tcl $(CONSTRAINTS)
 VIEW_DIR := $(BACK_DIR)/views
+VIEW_CHECK_DIR := $(BACK_DIR)/view_checks
+VIEWS := rbd.gds rbd.lef rbd.v rbd_pg.v rbd_slow.lib rbd_fast.lib rbd_slow.spef rbd_fast.spef \
+  rbd_func_slow.sdc rbd_func_fast.sdc rbd_shift_slow.sdc rbd_shift_fast.sdc rbd_clock_trunk.rpt
 
-.PHONY: cts route eco finish views clock-checks check-tests signoff scan-check-final
+.PHONY: cts route eco finish views view-check clock-checks check-tests signoff scan-check-final
 
 cts: $(BACK_DIR)/5_1_cts.odb
 route: $(BACK_DIR)/5_3_route.odb
 eco: $(BACK_DIR)/5_4_eco.odb
 finish: $(BACK_DIR)/6_final.gds $(BACK_DIR)/reports/rbd_route.png
-views: $(VIEW_DIR)/rbd_slow.lib $(VIEW_DIR)/rbd_fast.lib $(VIEW_DIR)/rbd.lef $(BACK_DIR)/6_final.gds
+views: $(addprefix $(VIEW_DIR)/,$(VIEWS)) $(VIEW_CHECK_DIR)/pass
+view-check: $(VIEW_CHECK_DIR)/pass
 
 # Clock tree, its balance and timing repair
 $(BACK_DIR)/5_1_cts.odb: $(PLACED_DB) flow/cts.tcl $(BACK_COMMON)
@@ -33,19 +37,75 @@ $(BACK_DIR)/5_4_eco.odb: $(BACK_DIR)/5_3_route.odb flow/eco.tcl $(BACK_COMMON)
 $(BACK_DIR)/6_final.odb: $(BACK_DIR)/5_4_eco.odb flow/finish.tcl
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/6_1_finish.log flow/finish.tcl
 
-$(BACK_DIR)/6_final.gds: $(BACK_DIR)/6_final.odb flow/stream.py
-	BACK_DIR=$(BACK_DIR) $(PYTHON_EXE) flow/stream.py 2>&1 | tee $(BACK_DIR)/logs/6_2_stream.log
+# GDS from the DEF that the views write from the final database
+$(BACK_DIR)/6_final.gds: $(VIEW_DIR)/rbd.def flow/stream.py
+	BACK_DIR=$(BACK_DIR) $(PYTHON_EXE) flow/stream.py > $(BACK_DIR)/logs/6_2_stream.log 2>&1; \
+	status=$$?; cat $(BACK_DIR)/logs/6_2_stream.log; exit $$status
 
 # Picture of the routed block
 $(BACK_DIR)/reports/rbd_route.png: $(BACK_DIR)/6_final.gds flow/route_picture.py
 	BACK_DIR=$(BACK_DIR) $(PYTHON_EXE) flow/route_picture.py
 
-# Views for the chip, each Liberty corner in a session of its own
-$(VIEW_DIR)/rbd_%.lib: $(BACK_DIR)/6_final.odb flow/views.tcl flow/corner.tcl $(CONSTRAINTS)
-	@mkdir -p $(VIEW_DIR)
-	CORNER=$* $(BACK_STAGE) -log $(BACK_DIR)/logs/6_3_views_$*.log flow/views.tcl
+# Views for the chip, all from the final database
+$(VIEW_DIR)/rbd.def: $(BACK_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(BACK_DIR)/logs
+	VIEW_STEP=layout $(BACK_CHECK) -log $(BACK_DIR)/logs/6_3_views_layout.log flow/views.tcl
 
-$(VIEW_DIR)/rbd.lef: $(VIEW_DIR)/rbd_slow.lib
+$(VIEW_DIR)/rbd.lef $(VIEW_DIR)/rbd.v $(VIEW_DIR)/rbd_pg.v: $(VIEW_DIR)/rbd.def
+
+$(VIEW_DIR)/rbd.gds: $(BACK_DIR)/6_final.gds
+	cp $< $@
+
+# Parasitics and Liberty, each corner in a session of its own
+$(VIEW_DIR)/rbd_%.lib: $(BACK_DIR)/6_final.odb flow/views.tcl flow/corner.tcl flow/extract.tcl $(CONSTRAINTS)
+	@mkdir -p $(VIEW_DIR) $(BACK_DIR)/logs
+	VIEW_STEP=timing CORNER=$* $(BACK_CHECK) -log $(BACK_DIR)/logs/6_3_views_$*.log flow/views.tcl
+
+$(VIEW_DIR)/rbd_slow.spef: $(VIEW_DIR)/rbd_slow.lib
+$(VIEW_DIR)/rbd_fast.spef: $(VIEW_DIR)/rbd_fast.lib
+
+# Constraints of each mode at each corner, with the figures for their read-back
+$(VIEW_DIR)/rbd_func_%.sdc: $(VIEW_DIR)/rbd_%.spef flow/views.tcl flow/corner.tcl $(CONSTRAINTS)
+	VIEW_STEP=constraints MODE=func CORNER=$* $(BACK_CHECK) -log $(BACK_DIR)/logs/6_4_views_func_$*.log flow/views.tcl
+
+$(VIEW_DIR)/rbd_shift_%.sdc: $(VIEW_DIR)/rbd_%.spef flow/views.tcl flow/corner.tcl $(CONSTRAINTS)
+	VIEW_STEP=constraints MODE=shift CORNER=$* $(BACK_CHECK) -log $(BACK_DIR)/logs/6_4_views_shift_$*.log flow/views.tcl
+
+# Clock-trunk report with its summary
+# The report is written whatever its verdict, which clock-checks judges; only a run that
+# stops before the verdict fails here.
+$(VIEW_DIR)/rbd_clock_trunk.rpt: $(BACK_DIR)/6_final.odb scripts/trunk_report.tcl flow/clock_network.tcl
+	@mkdir -p $(VIEW_DIR) $(BACK_DIR)/reports
+	CHECK_DATABASE=$(BACK_DIR)/6_final.odb TRUNK_REPORT=$(BACK_DIR)/reports/clock_trunk.rpt \
+	  $(BACK_CHECK) -log $(BACK_DIR)/logs/6_5_trunk_view.log scripts/trunk_report.tcl || true
+	grep -qx 'trunk_report: \(pass\|FAIL\)' $(BACK_DIR)/logs/6_5_trunk_view.log
+	{ cat $(BACK_DIR)/reports/clock_trunk.rpt; grep -v '^trunk_report: \(reading\|wrote\)' $(BACK_DIR)/logs/6_5_trunk_view.log | grep '^trunk_report: '; } > $@
+
+# Read-back of every view, in the tools of a chip team
+# Every reader runs, and the target fails at the end if any of them failed.
+define VIEW_READ_BACK
+status=0; mkdir -p $(2); \
+for netlist in rbd.v rbd_pg.v; do \
+  CHECK_DATABASE=$(BACK_DIR)/6_final.odb VIEW_DIR=$(1) CHECK_DIR=$(2) CHECK_NETLIST=$$netlist \
+    $(BACK_CHECK) -log $(2)/check_views_$$netlist.log scripts/check_views.tcl || status=1; \
+done; \
+$(PYTHON_EXE) scripts/check_views.py $(1) $(2) > $(2)/check_views_klayout.log 2>&1 || status=1; \
+cat $(2)/check_views_klayout.log; \
+CHECK_STEP=liberty VIEW_DIR=$(1) CHECK_DIR=$(2) NUM_CORES=$(NUM_CORES) \
+  sta -no_init -no_splash -exit scripts/check_views_sta.tcl > $(2)/check_views_liberty.log 2>&1 || status=1; \
+cat $(2)/check_views_liberty.log; \
+for view in $(3); do \
+  CHECK_STEP=constraints MODE=$${view%_*} CORNER=$${view#*_} VIEW_DIR=$(1) CHECK_DIR=$(2) NUM_CORES=$(NUM_CORES) \
+    sta -no_init -no_splash -exit scripts/check_views_sta.tcl > $(2)/check_views_$$view.log 2>&1 || status=1; \
+  cat $(2)/check_views_$$view.log; \
+done
+endef
+
+$(VIEW_CHECK_DIR)/pass: $(addprefix $(VIEW_DIR)/,$(VIEWS)) scripts/check_views.tcl scripts/check_views.py scripts/check_views_sta.tcl
+	rm -f $@
+	$(call VIEW_READ_BACK,$(VIEW_DIR),$(VIEW_CHECK_DIR),func_slow func_fast shift_slow shift_fast); \
+	grep -h '^check_views\(_sta\)\?: FAIL ' $(VIEW_CHECK_DIR)/*.log; \
+	test $$status = 0 && touch $@
 
 # Clock slew, insertion and skew, trunk rules and TopMetal2 on the final layout
 # Every check runs, and the target fails at the end if any of them failed.
@@ -68,7 +128,7 @@ clock-checks: $(VIEW_DIR)/rbd_slow.lib $(VIEW_DIR)/rbd_fast.lib
 	$(CLOCK_CHECKS); exit $$status
 
 # Each check on a bad input, which it must fail
-check-tests: $(BACK_DIR)/6_final.odb
+check-tests: $(BACK_DIR)/6_final.odb views-case
 	@mkdir -p $(BACK_DIR)/tests
 	! CORNER=slow CHECK_DATABASE=$(PLACED_DB) $(BACK_CHECK) -log $(BACK_DIR)/tests/check_clock_tree.log scripts/check_clock_tree.tcl
 	! CORNER=slow CHECK_DATABASE=$(PLACED_DB) $(BACK_CHECK) -log $(BACK_DIR)/tests/check_clock_slew.log scripts/check_clock_slew.tcl
@@ -77,6 +137,22 @@ check-tests: $(BACK_DIR)/6_final.odb
 	  $(BACK_CHECK) -log $(BACK_DIR)/tests/trunk_report.log scripts/trunk_report.tcl
 	$(PYTHON_EXE) tests/cases/tm2_case.py $(BACK_DIR)/tests/tm2_case.gds
 	! $(PYTHON_EXE) scripts/check_tm2.py $(BACK_DIR)/tests/tm2_case.gds
+
+# The read-back on bad views, which must fail each item that the case breaks
+VIEW_CASE_DIR := $(BACK_DIR)/tests/views_case
+VIEW_CASE_FAILS := lef:pins lef:pin_layers lef:pin_edges lef:obstructions lef_klayout:pins lef_klayout:obstructions \
+  netlist:ports netlist:connections netlist:supplies gds:labels gds:top_metal2 liberty:pins_slow liberty:corners \
+  spef:annotated_slow sdc:standalone_func_slow sdc:timing_func_slow trunk:report
+
+.PHONY: views-case
+views-case: $(addprefix $(VIEW_DIR)/,$(VIEWS)) tests/cases/views_case.py
+	$(PYTHON_EXE) tests/cases/views_case.py $(VIEW_DIR) $(VIEW_CHECK_DIR) $(VIEW_CASE_DIR) $(VIEW_CASE_DIR)_checks
+	$(call VIEW_READ_BACK,$(VIEW_CASE_DIR),$(VIEW_CASE_DIR)_checks,func_slow); \
+	test $$status = 1 || { echo "views case: the read-back passed bad views"; exit 1; }; \
+	for item in $(VIEW_CASE_FAILS); do \
+	  grep -q "FAIL $$item:" $(VIEW_CASE_DIR)_checks/*.log || { echo "views case: $$item did not fail"; exit 1; }; \
+	  echo "views case: $$item failed as it must"; \
+	done
 
 # Shift simulation through every chain of the final netlist
 scan-check-final: $(BACK_DIR)/6_final.odb

@@ -28,6 +28,7 @@ read_liberty -corner $corner_name $platform_lib_dir/$cell_lib.lib
 foreach master $sram_masters {
   read_liberty -corner $corner_name $sram_lib_dir/${master}_$sram_suffix.lib
 }
+
 # Set the threads, in openroad or in sta, which names the command only in its namespace
 if {[info commands ::ord::get_db] ne ""} {
   set_thread_count $::env(NUM_CORES)

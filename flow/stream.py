@@ -9,7 +9,7 @@ back_dir = os.environ["BACK_DIR"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 srams = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
-def_file = os.path.join(back_dir, "6_final.def")
+def_file = os.path.join(back_dir, "views", "rbd.def")
 gds_file = os.path.join(back_dir, "6_final.gds")
 
 # Write a technology whose LEF paths count from the DEF's folder
@@ -17,7 +17,8 @@ gds_file = os.path.join(back_dir, "6_final.gds")
 # with only a warning.
 lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
 lefs += [os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in srams]
-relative = [os.path.relpath(os.path.realpath(path), os.path.realpath(back_dir)) for path in lefs]
+def_dir = os.path.dirname(os.path.realpath(def_file))
+relative = [os.path.relpath(os.path.realpath(path), def_dir) for path in lefs]
 with open(os.path.join(platform, "sg13g2.lyt")) as stream:
     text = stream.read()
 text = re.sub(r"<lef-files>.*?</lef-files>", "".join("<lef-files>%s</lef-files>" % path for path in relative), text)
