@@ -388,11 +388,14 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # Repair setup with a margin for the routed wires, then hold at both corners
 # The first routed block read its worst paths about 0.9 ns slower from extraction than from
 # global-route parasitics, and placement parasitics are more optimistic still.
-# Hold repair pads the SRAM inputs, which need about 1 ns at the slow corner.
+# Hold repair pads the SRAM inputs, which need about 1 ns at the slow corner. The hold margin
+# is 0.1 ns, because the table SRAM inputs of run C2 lost 0.053 ns at the fast corner between
+# global-route parasitics and extraction.
 set routed_margin 0.3
 set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 200}]
 repair_timing -setup -setup_margin $routed_margin -repair_tns 100 -max_passes $setup_passes -verbose
-repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose
+set hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -verbose
 report_tns
 report_wns
 report_worst_slack -min
@@ -400,7 +403,7 @@ report_worst_slack -min
 # Repair hold in the shift mode
 read_sdc constraints/rbd_shift.sdc
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70 -verbose
 read_sdc constraints/rbd_func.sdc
 
 # Legalize the repairs

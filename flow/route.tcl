@@ -42,7 +42,9 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 100}]
 repair_timing -setup -setup_margin 0.0 -max_passes $setup_passes -verbose
-repair_timing -hold -hold_margin 0.05 -max_utilization 70 -verbose
+# The hold margin covers the 0.053 ns that the table SRAM inputs of run C2 lost at the fast
+# corner between global-route parasitics and extraction.
+repair_timing -hold -hold_margin 0.1 -max_utilization 70 -verbose
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -165,6 +165,34 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0 (main and extra rules), LVS pass
      - 3.129 mm2 core
 
+   * - C1
+     - 2b26f24
+     - function checks, and the flow's extraction on the B8 layout
+     - -0.3567 (B8 layout, as sign-off)
+     - -0.663
+     - -0.0466 fast
+     - 
+     - 
+     - 
+   * - C2
+     - 2b26f24
+     - detailed route, sign-off timing without an ECO
+     - +0.127 / fab met
+     - 0
+     - -0.012 fast (3 endpoints)
+     - 0
+     - 0 router violations
+     - 1,711,251 um2, 55%
+   * - C3
+     - C2 placement, hold margin 0.1 ns
+     - detailed route, sign-off timing without an ECO
+     - +0.127 / fab met
+     - 0
+     - +0.038 fast
+     - 0
+     - 0 router violations
+     - 1,721,415 um2, 55%
+
 Records:
 
 - `P1, first placement of the full RTL <p1_first_placement.rst>`_
@@ -175,3 +203,5 @@ Records:
 - `B6 and B7, leaf clusters by row and a guarded ECO <b6_leaf_clusters_and_eco_guard.rst>`_
 - `B6 sign-off, the first full verdict on the stitched block <b6_signoff.rst>`_
 - `B8, sign-off of the frozen RTL with the P9 placement <b8_final_signoff.rst>`_
+- `C1, flow timing correlated with sign-off <c1_correlation.rst>`_
+- `C2 and C3, the plane clear change and the hold margin <c2_plane_clear_and_hold_margin.rst>`_
