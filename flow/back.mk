@@ -30,7 +30,7 @@ $(BACK_DIR)/5_3_route.odb: $(BACK_DIR)/5_1_cts.odb flow/route.tcl $(BACK_COMMON)
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_route.log flow/route.tcl
 
 # Last repairs on the routed block
-$(BACK_DIR)/5_4_eco.odb: $(BACK_DIR)/5_3_route.odb flow/eco.tcl $(BACK_COMMON)
+$(BACK_DIR)/5_4_eco.odb: $(BACK_DIR)/5_3_route.odb flow/eco.tcl flow/extract.tcl $(BACK_COMMON)
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_4_eco.log flow/eco.tcl
 
 # Final database, DEF, netlist and GDS
@@ -43,7 +43,7 @@ $(BACK_DIR)/6_final.gds: $(VIEW_DIR)/rbd.def flow/stream.py
 	status=$$?; cat $(BACK_DIR)/logs/6_2_stream.log; exit $$status
 
 # Picture of the routed block
-$(BACK_DIR)/reports/rbd_route.png: $(BACK_DIR)/6_final.gds flow/route_picture.py
+$(BACK_DIR)/reports/rbd_route.png: $(BACK_DIR)/6_final.gds $(VIEW_DIR)/rbd_clock_trunk.rpt flow/route_picture.py
 	BACK_DIR=$(BACK_DIR) $(PYTHON_EXE) flow/route_picture.py
 
 # Views for the chip, all from the final database
@@ -159,7 +159,7 @@ scan-check-final: $(BACK_DIR)/6_final.odb
 	$(MAKE) -C tests/scan check FLOW_DIR=$(FLOW_DIR) SCAN_DATABASE=$(BACK_DIR)/6_final.odb NUM_CORES=$(NUM_CORES)
 
 # Sign-off and the project's own checks
-signoff: views scan-check-final fourstate
+signoff: views finish scan-check-final fourstate
 	$(CLOCK_CHECKS); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
