@@ -2,135 +2,270 @@
 
 source flow/libraries.tcl
 source flow/settings.tcl
+source flow/extract.tcl
 set back_dir $::env(BACK_DIR)
+set eco_script [info script]
+file mkdir $back_dir/logs $back_dir/reports
+
+# Measure a written database
+# Extraction rewrites every wire in memory, so each database is measured in a session of its
+# own (this script with ECO_MEASURE set), and the repair session never extracts.
+if {[info exists ::env(ECO_MEASURE)]} {
+  lassign $::env(ECO_MEASURE) database spef_base figures_file
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc constraints/rbd_func.sdc
+  set_propagated_clock [all_clocks]
+
+  # Count antenna nets and DRC markers ahead of extraction
+  set antenna_nets [check_antennas -report_file ${spef_base}_antenna.rpt]
+  drt::check_drc -output_file ${spef_base}_drc.rpt
+  set drc_report [open ${spef_base}_drc.rpt r]
+  set drc_markers [regexp -all -line {^violation type:} [read $drc_report]]
+  close $drc_report
+
+  extract_corners $spef_base {slow fast}
+
+  # Time both corners
+  set setup_wns [sta::worst_slack -max]
+  set setup_tns [sta::total_negative_slack -max]
+  set hold_wns [sta::worst_slack -min]
+  set sram_inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend sram_inputs [$inst getName]/[[$term getMTerm] getName] }
+    }
+  }
+  set sram_hold {}
+  foreach corner {slow fast} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay min -corner $corner -to [get_pins $sram_inputs] -group_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+    if {$worst == 1e9} { error "eco: no hold path to an SRAM input at $corner" }
+    dict set sram_hold $corner $worst
+  }
+
+  # Count slew, capacitance and fanout misses
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  tee -quiet -variable fanout_report {report_check_types -max_fanout -violators}
+  set fanout_misses [regexp -all {\(VIOLATED\)} $fanout_report]
+
+  set out [open $figures_file w]
+  puts $out [dict create setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns \
+    sram_hold_slow [dict get $sram_hold slow] sram_hold_fast [dict get $sram_hold fast] \
+    slew_misses $slew_misses cap_misses $cap_misses fanout_misses $fanout_misses \
+    antenna_nets $antenna_nets drc_markers $drc_markers]
+  close $out
+  puts "eco: measured $database"
+  exit
+}
+
+proc measure {label database} {
+  global back_dir eco_script
+  set spef_base $back_dir/5_4_eco_$label
+  set figures_file $back_dir/reports/eco_$label.figures
+  set log $back_dir/logs/5_4_eco_measure_$label.log
+  puts "eco: measuring $database, log $log"
+  set ::env(ECO_MEASURE) [list $database $spef_base $figures_file]
+  if {[catch {exec openroad -no_init -no_splash -exit -log $log $eco_script >/dev/null 2>/dev/null} message]} {
+    error "eco: measuring $database failed ($message), see $log"
+  }
+  unset ::env(ECO_MEASURE)
+  set in [open $figures_file r]
+  set figures [read $in]
+  close $in
+  puts [format "eco: %s setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, SRAM input hold %.3f ns slow, %.3f ns fast" \
+    $label [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures hold_wns] \
+    [dict get $figures sram_hold_slow] [dict get $figures sram_hold_fast]]
+  puts [format "eco: %s %d slew, %d capacitance and %d fanout misses, %d antenna nets, %d DRC markers" \
+    $label [dict get $figures slew_misses] [dict get $figures cap_misses] [dict get $figures fanout_misses] \
+    [dict get $figures antenna_nets] [dict get $figures drc_markers]]
+  return $figures
+}
+
+# Route in detail, clearing the nets at pins left without access
+# Old wires beside a new or moved cell can leave a pin of an untouched cell with no access
+# point (DRT-1231), which stops the router. The wires of that cell's nets are then destroyed,
+# and those of its row neighbours too if the same pin fails again. Note that the router,
+# started on a routed database, routes every net with the clock_trunk rule again, even with
+# nothing changed, which moves clock latency and leaves Min Area markers on those nets.
+proc route_detail {} {
+  global back_dir block rerouted
+  set failed_before {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $back_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
+      return
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] { lappend pins $pin }
+    if {$pins eq "" || $attempt > 4} { error "eco: detailed route failed: $message" }
+    set nets {}
+    foreach pin [lsort -unique $pins] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+      set insts [list $inst]
+      if {$pin in $failed_before} { lappend insts {*}[row_neighbours $inst 2.0] }
+      foreach cell $insts {
+        foreach term [$cell getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+      }
+    }
+    set cleared 0
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+        dict set rerouted $name 1
+      }
+    }
+    puts "eco: [llength [lsort -unique $pins]] pins without access point, wires of $cleared nets destroyed, routing again"
+    lappend failed_before {*}$pins
+  }
+}
+
+proc row_neighbours {inst reach_um} {
+  global block
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  set neighbours {}
+  foreach row_inst [$block getInsts] {
+    if {$row_inst eq $inst} continue
+    set other [$row_inst getBBox]
+    if {[$other yMin] != [$box yMin] && [$other yMax] != [$box yMax]} continue
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
+    lappend neighbours $row_inst
+  }
+  return $neighbours
+}
+
+# Measure the routed block
+set started [clock seconds]
+set kept [measure routed $back_dir/5_3_route.odb]
+set kept_label routed
+set kept_database $back_dir/5_3_route.odb
+
 read_db $back_dir/5_3_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/rbd_func.sdc
 set_propagated_clock [all_clocks]
-source flow/layer_rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
 
-# Time the routed block from its extraction
-# Extraction drops the router's patches from the database, so a database is always written
-# before it, and the routed block's own extraction comes from the routing stage.
-proc time_block {label spef} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  set slew_misses [sta::max_slew_violation_count]
-  set cap_misses [sta::max_capacitance_violation_count]
-  puts [format "eco: %s setup wns %.3f ns, tns %.1f ns, hold wns %.3f ns, %d slew and %d capacitance misses" \
-    $label $setup $tns $hold $slew_misses $cap_misses]
-  return [list $setup $hold [expr {$slew_misses + $cap_misses}]]
-}
-lassign [time_block "routed block" $back_dir/5_3_route.spef] setup_wns hold_wns electrical_misses
-set kept_setup $setup_wns
-set written 0
-
-# Drop the wires of every net near a new, moved or resized cell
-# The router keeps a net's old wires otherwise and leaves opens at moved pins, and old wires
-# beside such a cell can leave its pins with no access point (DRT-1231).
-proc drop_wires_near_changes {reach_um} {
-  global block before pins_before
-  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
-  set bin [expr {20 * [$block getDbUnitsPerMicron]}]
-  set changed_boxes {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} { lappend cells_in($bx,$by) $inst }
-    }
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-  }
-  set nets_to_route [dict create]
-  foreach area $changed_boxes {
-    lassign $area x1 y1 x2 y2
-    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-        if {![info exists cells_in($bx,$by)]} continue
-        foreach inst $cells_in($bx,$by) {
-          set box [$inst getBBox]
-          if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
-          foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets_to_route [$net getName] $net }
-          }
-        }
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[dict exists $pins_before [$net getName]] && [dict get $pins_before [$net getName]] == [llength [$net getITerms]]} continue
-    if {[$net getSigType] ni {POWER GROUND}} { dict set nets_to_route [$net getName] $net }
-  }
-  set dropped 0
-  dict for {name net} $nets_to_route {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-    }
-  }
-  puts "eco: $dropped nets within $reach_um um of a changed cell to route again"
+# Derate the layers as the routing stage does
+foreach {layer adjustment} {Metal2 0.55 Metal3 0.4 Metal4 0.2 Metal5 0.2} {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Repair in rounds while slack is missed
+# Repair in rounds while anything is missed
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 50}]
-for {set round 1} {$round <= $rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical_misses)} {incr round} {
+proc missed {figures} {
+  expr {[dict get $figures setup_wns] < 0 || [dict get $figures hold_wns] < 0 ||
+    [dict get $figures sram_hold_slow] <= 0 || [dict get $figures sram_hold_fast] <= 0 ||
+    [dict get $figures slew_misses] + [dict get $figures cap_misses] + [dict get $figures fanout_misses] > 0}
+}
+for {set round 1} {$round <= $rounds && [missed $kept]} {incr round} {
+  set round_started [clock seconds]
   puts "eco: round $round"
+
+  # Time the repairs on the extraction
+  # Nets that the repairs change get placement estimates. estimate_parasitics would replace
+  # the extraction of every net, so only the source of new estimates is set. Nets routed again
+  # on the B8 database had 1.12 times their estimated wire capacitance at the slow corner in
+  # the median and 1.81 times at the 90th percentile (detours in the crowded FIFOs), so the
+  # estimates use 1.8 times the platform's signal RC.
+  read_spef -corner slow $back_dir/5_4_eco_${kept_label}_slow.spef
+  read_spef -corner fast $back_dir/5_4_eco_${kept_label}_fast.spef
+  set_wire_rc -signal -resistance [expr {1.8 * 2.07259e-3}] -capacitance [expr {1.8 * 1.73072e-4}]
+  est::set_parasitics_src placement
 
   # Note each instance's place and cell and each net's pins
   set before [dict create]
-  foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
   set pins_before [dict create]
-  foreach net [$block getNets] { dict set pins_before [$net getName] [llength [$net getITerms]] }
+  foreach net [$block getNets] {
+    set pins {}
+    foreach term [$net getITerms] { lappend pins [[$term getInst] getName]/[[$term getMTerm] getName] }
+    dict set pins_before [$net getName] [lsort $pins]
+  }
 
-  # Repair with the fill taken out
-  # The margins cover the change in parasitics when the repaired nets are routed again.
+  # Repair design rules, setup and hold with the fill taken out
+  # The margins cover what the scaled estimates leave: 80% of each slew and capacitance limit
+  # (0.8 ns on data, 0.48 ns at SRAM inputs), 0.1 ns of setup, and 0.05 ns of hold, which
+  # binds at the fast corner, where the scaled estimates read data paths slow.
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 15
-  repair_timing -setup -setup_margin 0.05 -max_passes $setup_passes -verbose
-  repair_timing -hold -hold_margin 0.03 -max_utilization 75 -verbose
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.1 -max_passes $setup_passes -verbose
+  repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
 
   # Legalize only the new and resized cells
-  # Unchanged cells are locked, so that their nets keep their routes.
+  # Unchanged cells are locked, so that their nets keep their routes. New and resized cells
+  # keep a free site on each side, which leaves their neighbours' pins room for access.
   set locked {}
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      lappend padded $inst
+    }
+  }
+  puts "eco: [llength $padded] new or resized cells to legalize"
+  foreach inst $padded { dpl::set_padding_inst $inst 1 1 }
+  detailed_placement
+  foreach inst $padded { dpl::set_padding_inst $inst 0 0 }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # Destroy the wires of nets whose pins changed or moved
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      lappend changed $inst
+    }
   }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  drop_wires_near_changes 3.0
+  set rerouted [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach term [$net getITerms] { lappend pins [[$term getInst] getName]/[[$term getMTerm] getName] }
+    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+      dict set rerouted [$net getName] 1
+    }
+  }
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set rerouted [$net getName] 1 }
+    }
+  }
+  foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [llength $changed] cells new, moved or resized, [dict size $rerouted] nets to route again"
   global_route -end_incremental -congestion_report_file $back_dir/reports/congestion_eco.rpt
 
-  # Protect the antennas on the new routes, fill and route the changes
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  # Fill and route the changes
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  route_detail
 
-  # Route again with a wider clearing where a pin is left without access
-  if {[catch {detailed_route -output_drc $back_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    puts "eco: detailed route stopped ($message), clearing 10 um around the changes"
-    global_route -start_incremental
-    drop_wires_near_changes 10.0
-    global_route -end_incremental -congestion_report_file $back_dir/reports/congestion_eco.rpt
-    detailed_route -output_drc $back_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-
-  # Repair antennas on the routes of the round and route their diodes
+  # Repair antennas on the new routes and route their diodes
   set antenna_rounds 0
   while {[check_antennas -report_file $back_dir/reports/antenna_eco.rpt] && $antenna_rounds < 3} {
     incr antenna_rounds
@@ -139,34 +274,49 @@ for {set round 1} {$round <= $rounds && ($setup_wns < 0 || $hold_wns < 0 || $ele
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $back_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    route_detail
   }
-  set antenna_nets [check_antennas -report_file $back_dir/reports/antenna_eco.rpt]
-  puts "eco: $antenna_nets antenna nets after round $round"
   report_design_area
   write_db $back_dir/5_4_eco_round$round.odb
+  puts "eco: round $round routed [dict size $rerouted] nets again in [expr {([clock seconds] - $round_started) / 60}] min"
 
-  # Time the round from a fresh extraction
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $back_dir/5_4_eco_round$round.spef
-  lassign [time_block "after round $round" $back_dir/5_4_eco_round$round.spef] setup_wns hold_wns electrical_misses
-
-  # Keep the round only if setup is no worse than the ECO's input or the last round kept
-  if {$setup_wns < $kept_setup} {
-    puts [format "eco: round %d lost setup (%.3f ns against %.3f ns), the round is not kept" \
-      $round $setup_wns $kept_setup]
+  # Keep the round only if no class gets worse
+  # Slack that still meets its target counts as no worse.
+  set figures [measure round$round $back_dir/5_4_eco_round$round.odb]
+  set worse {}
+  foreach {class key unit} {
+    "setup wns" setup_wns ns "hold wns" hold_wns ns
+    "SRAM input hold, slow" sram_hold_slow ns "SRAM input hold, fast" sram_hold_fast ns
+  } {
+    set old [dict get $kept $key]
+    set new [dict get $figures $key]
+    set verdict [expr {$new < min($old, 0.0) ? "worse" : "no worse"}]
+    if {$verdict eq "worse"} { lappend worse $class }
+    puts [format "eco: %-22s %8.3f -> %8.3f %s, %s" $class $old $new $unit $verdict]
+  }
+  foreach {class key} {
+    "slew misses" slew_misses "capacitance misses" cap_misses "fanout misses" fanout_misses
+    "antenna nets" antenna_nets "DRC markers" drc_markers
+  } {
+    set old [dict get $kept $key]
+    set new [dict get $figures $key]
+    set verdict [expr {$new > $old ? "worse" : "no worse"}]
+    if {$verdict eq "worse"} { lappend worse $class }
+    puts [format "eco: %-22s %8d -> %8d, %s" $class $old $new $verdict]
+  }
+  puts [format "eco: %-22s %8.3f -> %8.3f ns" "setup tns" [dict get $kept setup_tns] [dict get $figures setup_tns]]
+  if {$worse ne ""} {
+    puts "eco: round $round is not kept, worse in [join $worse {, }]"
     break
   }
-  set kept_setup $setup_wns
-  file copy -force $back_dir/5_4_eco_round$round.odb $back_dir/5_4_eco.odb
-  file copy -force $back_dir/5_4_eco_round$round.spef $back_dir/5_4_eco.spef
-  set written 1
+  puts "eco: round $round is kept"
+  set kept $figures
+  set kept_label round$round
+  set kept_database $back_dir/5_4_eco_round$round.odb
 }
 
-# Keep the routed block as it is when no round was kept
-if {!$written} {
-  puts "eco: no round kept, the routed block goes on unchanged"
-  file copy -force $back_dir/5_3_route.odb $back_dir/5_4_eco.odb
-  file copy -force $back_dir/5_3_route.spef $back_dir/5_4_eco.spef
-}
+# Write the kept database
+# The copy keeps its source's time, so it is touched for make.
+file copy -force $kept_database $back_dir/5_4_eco.odb
+file mtime $back_dir/5_4_eco.odb [clock seconds]
+puts "eco: wrote 5_4_eco.odb from $kept_label after [expr {([clock seconds] - $started) / 60}] min"
