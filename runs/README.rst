@@ -193,6 +193,16 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0 router violations
      - 1,721,415 um2, 55%
 
+   * - C4
+     - C3 clock tree, Metal5 capacitance fitted
+     - detailed route, sign-off timing without an ECO
+     - +0.124 / fab met
+     - 0
+     - +0.023 fast
+     - 0
+     - 0 router violations
+     - 1,720,740 um2, 55%
+
 Records:
 
 - `P1, first placement of the full RTL <p1_first_placement.rst>`_
@@ -205,3 +215,5 @@ Records:
 - `B8, sign-off of the frozen RTL with the P9 placement <b8_final_signoff.rst>`_
 - `C1, flow timing correlated with sign-off <c1_correlation.rst>`_
 - `C2 and C3, the plane clear change and the hold margin <c2_plane_clear_and_hold_margin.rst>`_
+- `E1, the incremental ECO on the B8 routed block <e1_incremental_eco.rst>`_
+- `C4, Metal5 capacitance fitted to the extraction <c4_metal5_capacitance.rst>`_
