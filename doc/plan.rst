@@ -371,8 +371,8 @@ Power grid
 
 The grid has three layers. VDD and VSS rails on Metal1 follow the standard-cell rows. Vertical
 TopMetal1 straps, 2.2 um wide, run the full height of the block at a pitch of 75.6 um for each net,
-the first VDD strap 13.6 um from the core's west edge and each VSS strap 37.8 um east of its VDD
-strap. They are the block's supply pins (30 pairs at the estimated width). In the logic areas the
+the first VSS strap 13.6 um from the core's west edge and each VDD strap 37.8 um east of its VSS
+strap. They are the block's supply pins, 33 of each net across the frozen outline. In the logic areas the
 rails connect straight up to TopMetal1 through via stacks at every crossing, so Metal5 in the
 channels stays free for signals and the clock branches. Over every macro, horizontal Metal5 straps
 cross the macro's Metal4 supply pins and are connected to them and to every TopMetal1 strap above.
@@ -402,8 +402,16 @@ The macros take 8 x 702.83 x 136.97 + 2 x 416.64 x 118.78 = 869,110 um². The fr
 utilization the core area is (757,686 + 869,110) / 0.52 = 3.128 mm². At 2:1 and rounded up to
 whole rows of 3.78 um and sites of 0.48 um this gives a core of 2,500.80 x 1,251.18 um (3.129 mm²,
 52.0%). With margins of 10.08 um west and east and 11.34 um north and south, the die is 2,520.96 x
-1,273.86 um (3.211 mm²). The floorplan derives the size from the netlist and fails if it is not the
-frozen one.
+1,273.86 um (3.211 mm²). The floorplan derives the size from the netlist and fails if the derived
+area differs from the frozen one by more than 1%, so that a netlist that is not the frozen design
+cannot pass. The outline stays fixed whatever the derived size.
+
+The RTL has had one change since freeze, at commit 2b26f24. A plane clear now resets only the plane
+FIFO's pointers and marks, and no longer loads the 66-bit head copy from entry 0. The head copy is
+read only while the FIFO holds an entry, and the first push after a clear writes entry 0 and the
+head copy together. The reason was run B8's worst setup path, -0.357 ns from ``u_parser/plane_clear``
+through a buffer tree of 1.66 ns slew into ``u_plane_m/u_fifo/head_entry``. The change took about 0.4%
+off the derived area, and the floorplan keeps the frozen outline (51.8% at start).
 
 The lanes and columns need at least 550 + 1,445.66 + 150 = 2,146 um of width. The width left over
 goes to the west column, which comes out at 2,500.80 - 1,445.66 - 150 = 905.1 um.
