@@ -135,6 +135,8 @@ check-tests: $(BACK_DIR)/6_final.odb views-case
 	$(BACK_CHECK) -log $(BACK_DIR)/tests/trunk_case.log tests/cases/trunk_case.tcl
 	! CHECK_DATABASE=$(BACK_DIR)/tests/trunk_case.odb TRUNK_REPORT=$(BACK_DIR)/tests/clock_trunk.rpt \
 	  $(BACK_CHECK) -log $(BACK_DIR)/tests/trunk_report.log scripts/trunk_report.tcl
+	grep -q 'pins apart from the rest FAIL open' $(BACK_DIR)/tests/clock_trunk.rpt
+	grep -q 'FAIL layer,width' $(BACK_DIR)/tests/clock_trunk.rpt
 	$(PYTHON_EXE) tests/cases/tm2_case.py $(BACK_DIR)/tests/tm2_case.gds
 	! $(PYTHON_EXE) scripts/check_tm2.py $(BACK_DIR)/tests/tm2_case.gds
 

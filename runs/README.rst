@@ -203,6 +203,16 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0 router violations
      - 1,720,740 um2, 55%
 
+   * - R1
+     - fde8f56, clean checkout
+     - sign-off (FAIL: record; own clock check: skew)
+     - +0.128 / fab met
+     - 0
+     - +0.019 fast
+     - 0
+     - 0 (main and extra rules), LVS pass
+     - 851,565 um2 of cells, 55.0%
+
 Records:
 
 - `P1, first placement of the full RTL <p1_first_placement.rst>`_
@@ -217,3 +227,5 @@ Records:
 - `C2 and C3, the plane clear change and the hold margin <c2_plane_clear_and_hold_margin.rst>`_
 - `E1, the incremental ECO on the B8 routed block <e1_incremental_eco.rst>`_
 - `C4, Metal5 capacitance fitted to the extraction <c4_metal5_capacitance.rst>`_
+- `T1 to T3, the clock trunk on Metal4 and Metal5 <t1_clock_trunk.rst>`_
+- `R1, make signoff on a clean checkout of fde8f56 <r1_release_candidate.rst>`_

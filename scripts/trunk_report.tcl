@@ -126,6 +126,79 @@ proc box_gap {ax1 ay1 ax2 ay2 bx1 by1 bx2 by2} {
   return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
 }
 
+# Count the pins of a net that its wires and vias leave apart from its largest joined group
+# Each segment, via and pin shape is a node, and nodes whose metal touches on one layer are
+# joined. A via joins its metal on both of its layers.
+proc find_root {parent_name node} {
+  upvar 1 $parent_name parent
+  while {$parent($node) != $node} {
+    set parent($node) $parent($parent($node))
+    set node $parent($node)
+  }
+  return $node
+}
+proc open_pins {net shapes} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set nodes {}
+  set node 0
+  foreach item $shapes {
+    lassign $item kind layer x1 y1 x2 y2
+    if {$kind eq "segment"} {
+      lappend nodes [list $node $layer $x1 $y1 $x2 $y2]
+    } else {
+      set via [$tech findVia $layer]
+      if {$via eq "NULL"} { set via [$block findVia $layer] }
+      if {$via eq "NULL"} { error "trunk_report: via $layer of [$net getName] is unknown" }
+      foreach box [$via getBoxes] {
+        set via_layer [$box getTechLayer]
+        if {$via_layer eq "NULL" || [$via_layer getType] ne "ROUTING"} continue
+        lappend nodes [list $node [$via_layer getName] [expr {$x1 + [$box xMin]}] [expr {$y1 + [$box yMin]}] \
+          [expr {$x1 + [$box xMax]}] [expr {$y1 + [$box yMax]}]]
+      }
+    }
+    incr node
+  }
+  set pins {}
+  foreach term [$net getITerms] {
+    foreach item [$term getGeometries] {
+      lassign $item layer rect
+      lappend nodes [list $node [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    lappend pins $node
+    incr node
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend nodes [list $node [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins $node
+    incr node
+  }
+  for {set i 0} {$i < $node} {incr i} { set parent($i) $i }
+  set by_layer [dict create]
+  foreach item $nodes { dict lappend by_layer [lindex $item 1] $item }
+  dict for {layer items} $by_layer {
+    set count [llength $items]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $items $i] a - ax1 ay1 ax2 ay2
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $items $j] b - bx1 by1 bx2 by2
+        if {$bx1 > $ax2 || $ax1 > $bx2 || $by1 > $ay2 || $ay1 > $by2} continue
+        set ra [find_root parent $a]
+        set rb [find_root parent $b]
+        if {$ra != $rb} { set parent($ra) $rb }
+      }
+    }
+  }
+  set sizes [dict create]
+  foreach pin $pins { dict incr sizes [find_root parent $pin] }
+  set largest [tcl::mathfunc::max {*}[dict values $sizes]]
+  return [list [expr {[llength $pins] - $largest}] [llength $pins]]
+}
+
 # Judge each trunk segment
 if {[catch {open $report_file w} report]} {
   puts "trunk_report: FAIL output: $report"
@@ -138,6 +211,8 @@ set bad_layer 0
 set bad_width 0
 set bad_spacing 0
 set unrouted 0
+set open_nets 0
+set open_count 0
 set length_on {}
 foreach net $trunk_nets {
   set name [$net getName]
@@ -146,6 +221,12 @@ foreach net $trunk_nets {
     incr unrouted
     puts $report [format "%-44s %-7s unrouted FAIL" $name -]
     continue
+  }
+  lassign [open_pins $net $shapes] apart pin_count
+  if {$apart} {
+    incr open_nets
+    incr open_count $apart
+    puts $report [format "%-44s %-7s %d of %d pins apart from the rest FAIL open" $name - $apart $pin_count]
   }
   foreach item $shapes {
     lassign $item kind layer x1 y1 x2 y2
@@ -201,7 +282,8 @@ puts "trunk_report: wrote $report_file"
 dict for {layer length} $length_on { puts "trunk_report: $length um of trunk on $layer" }
 puts "trunk_report: $segments segments, $vias vias, $unrouted unrouted nets"
 puts "trunk_report: $bad_layer segments off Metal4 and Metal5, $bad_width under $trunk_width um wide, $bad_spacing under $trunk_spacing um from another wire"
-if {$unrouted || $bad_layer || $bad_width || $bad_spacing || !$segments} {
+puts "trunk_report: $open_nets nets with pins not joined by their wires and vias, $open_count pins apart"
+if {$unrouted || $open_nets || $bad_layer || $bad_width || $bad_spacing || !$segments} {
   puts "trunk_report: FAIL"
   exit 1
 }
