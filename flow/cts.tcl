@@ -298,15 +298,24 @@ clock_wires_on Metal4
 set stage_delay 0.12
 set sram_lead 0.2
 proc group_means {port} {
+  global sram_taps
   set means {}
   foreach item [dict get [clock_network $port] sinks] {
     lassign $item pin_name group
-    if {[string match */u_sram/* $pin_name]} { set group $pin_name }
+    if {[string match */u_sram/* $pin_name]} {
+      dict set sram_taps $pin_name $group
+      set group $pin_name
+    }
     dict lappend means $group [get_property [get_pins $pin_name] arrival_max_rise]
   }
   return [dict map {group values} $means { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
 }
+
+# An SRAM clock pin hangs below a tap, so the tap's own chain delays it too. Its chain counts
+# the stages that its tap gets in the same round; without that, the SRAM pins of run R1 came
+# out 0.3 ns after the registers instead of 0.2 ns ahead, and the skew reached 0.624 ns.
 set delay_count 0
+set sram_taps [dict create]
 foreach round {1 2} {
   estimate_parasitics -placement
   foreach port {core_clk fab_clk} {
@@ -314,11 +323,20 @@ foreach round {1 2} {
     set tap_means [dict values [dict filter $means key *_tap*]]
     set target [tcl::mathfunc::max {*}$tap_means]
     puts [format "cts: balance round %d, %s taps from %.3f to %.3f ns" $round $port [tcl::mathfunc::min {*}$tap_means] $target]
-    dict for {group mean} $means {
+    set tap_stages [dict create]
+    set ordered [concat [dict keys [dict filter $means script {group mean} {expr {![string match */u_sram/* $group]}}]] \
+      [dict keys [dict filter $means key */u_sram/*]]]
+    foreach group $ordered {
+      set mean [dict get $means $group]
       set is_sram [string match */u_sram/* $group]
       set aim [expr {$is_sram ? $target - $sram_lead : $target}]
-      set stages [expr {int(floor(($aim - $mean) / $stage_delay + 0.3))}]
+      set upstream 0
+      if {$is_sram && [dict exists $sram_taps $group] && [dict exists $tap_stages [dict get $sram_taps $group]]} {
+        set upstream [dict get $tap_stages [dict get $sram_taps $group]]
+      }
+      set stages [expr {int(floor(($aim - $mean) / $stage_delay + 0.3)) - $upstream}]
       if {$is_sram && $round == 1} { set stages [expr {max(1, $stages)}] }
+      if {!$is_sram} { dict set tap_stages $group [expr {max(0, $stages)}] }
       if {$stages <= 0} continue
       set pin_name [expr {$is_sram ? $group : "$group/A"}]
       set load [get_pins $pin_name]

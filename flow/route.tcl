@@ -34,11 +34,12 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
 puts "route: global route done without overflow"
 
 # Repair on global-route parasitics
-# Extraction reads data slew higher than global routing does, so the slew margin is 20%.
+# Extraction reads data slew higher than global routing does, so the slew margin is 30%. With
+# 20%, run C5 left two pins of a scan connection in the M plane at 1.01 ns after routing.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 100}]
 repair_timing -setup -setup_margin 0.0 -max_passes $setup_passes -verbose

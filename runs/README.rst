@@ -213,6 +213,25 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0 (main and extra rules), LVS pass
      - 851,565 um2 of cells, 55.0%
 
+   * - C5
+     - R1 placement, SRAM clock balance fixed
+     - detailed route, flow's extraction
+     - +0.528 / fab met
+     - 0
+     - +0.042 fast
+     - 0
+     - not run
+     - 
+   * - C6
+     - C5 clock tree, slew margin 30% at global route
+     - detailed route, flow's extraction
+     - +0.353 / fab met
+     - 0
+     - +0.021 fast
+     - 0
+     - not run
+     - 
+
 Records:
 
 - `P1, first placement of the full RTL <p1_first_placement.rst>`_
@@ -229,3 +248,4 @@ Records:
 - `C4, Metal5 capacitance fitted to the extraction <c4_metal5_capacitance.rst>`_
 - `T1 to T3, the clock trunk on Metal4 and Metal5 <t1_clock_trunk.rst>`_
 - `R1, make signoff on a clean checkout of fde8f56 <r1_release_candidate.rst>`_
+- `C5 and C6, the SRAM clock balance and the slew margin at global route <c5_sram_clock_balance.rst>`_
