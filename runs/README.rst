@@ -232,6 +232,16 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - not run
      - 
 
+   * - R2
+     - 1c0aec2, clean checkout, release 1.0
+     - sign-off (PASS; own trunk report FAIL)
+     - +0.4325 / fab met
+     - 0
+     - +0.0431 fast
+     - 0
+     - 0 (main and extra rules), LVS pass
+     - 848,401 um2 of cells, 54.9%
+
 Records:
 
 - `P1, first placement of the full RTL <p1_first_placement.rst>`_
@@ -246,6 +256,8 @@ Records:
 - `C2 and C3, the plane clear change and the hold margin <c2_plane_clear_and_hold_margin.rst>`_
 - `E1, the incremental ECO on the B8 routed block <e1_incremental_eco.rst>`_
 - `C4, Metal5 capacitance fitted to the extraction <c4_metal5_capacitance.rst>`_
-- `T1 to T3, the clock trunk on Metal4 and Metal5 <t1_clock_trunk.rst>`_
+- `T1 to T4, the clock trunk on Metal4 and Metal5 <t1_clock_trunk.rst>`_
 - `R1, make signoff on a clean checkout of fde8f56 <r1_release_candidate.rst>`_
 - `C5 and C6, the SRAM clock balance and the slew margin at global route <c5_sram_clock_balance.rst>`_
+- `R2, release 1.0: make signoff on a clean checkout of 1c0aec2 <r2_release.rst>`_
+- `R2, worst setup and hold paths <r2_worst_paths.rst>`_

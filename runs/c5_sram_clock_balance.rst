@@ -1,5 +1,5 @@
 C5 and C6, the SRAM clock balance and the slew margin at global route
-====================================================================
+=====================================================================
 
 Run C5 took R1's placement through the clock tree and routing with the balance fix of R1's record:
 each SRAM clock pin's delay chain now counts the stages that its tap receives in the same round. The

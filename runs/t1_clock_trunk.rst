@@ -1,4 +1,4 @@
-T1 to T3, the clock trunk on Metal4 and Metal5
+T1 to T4, the clock trunk on Metal4 and Metal5
 ==============================================
 
 The specification wants every clock-trunk segment, from the root down to the level above the leaf
@@ -48,7 +48,21 @@ Attempts
        routed over the trunk (1,069 spacing markers on Metal4 and Metal5), antenna repair moved trunk
        cells away from their stacks (9 open nets), and two Metal4 antenna ratios reached 264 and 634
 
-T3 was not put in the flow. The trunk report gained a check that every trunk net's pins are joined
+   * - T4
+     - T3 with the routing stage split in two sessions, so that the detailed router reads the held
+       trunk (853 special nets instead of 2), and every cell on a trunk net locked during the hold;
+       on run C4's clock tree
+     - 0 segments off Metal4 and Metal5, 0 at single width, 0 under double spacing, and setup
+       +0.120 ns and hold +0.018 ns from the routing stage's extraction (C4: +0.124 and +0.023).
+       Two pins stay unjoined (``clock_k_tap0_out`` at 95.52, 322.98 and a leaf-level net of
+       ``clock_free_north_tap2`` at 551.04, 1063.86), and two branch nets break the Metal4 antenna
+       ratio. Pin access crashed once in the second session (signal 11 in
+       ``drt::io::Writer::updateDbAccessPoints``) until the access points stored by the first session
+       were cleared. Sign-off was not run on it.
+
+T3 and T4 were not put in the flow, because their trunk still has two open pins and two antenna
+violations, which sign-off's routing and antenna checks would fail. The scripted router and its
+changes to the routing stage are not part of release 1.0. The trunk report gained a check that every trunk net's pins are joined
 by its wires and vias, because the router of T3 left pins open while the report still passed. On
 the database of T3's first version the check found 35 nets with 57 pins apart, as the router itself
 had counted, and ``make check-tests`` now looks for its failure on the bad-input case.
