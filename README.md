@@ -68,8 +68,9 @@ Also known:
 - The ECO stage routes only the nets of changed cells and keeps a round only if no class gets worse,
   but the detailed router, started on a routed database, rewrites every trunk net, so every round
   tried so far was rejected (run E1). On R2's routed block it found no miss and ran no round.
-- Two runs of the same clock tree and routing scripts at 8 threads (C6 and R2) gave different
-  routed results (setup +0.353 and +0.433 ns); the cause has not been found.
+- Runs C6 and R2 ran the same clock-tree and routing scripts at 8 threads on placements built from
+  the same inputs (R1's and R2's own, of equal cell area), yet gave different routed results (setup
+  +0.353 and +0.433 ns). Whether the placements or a later stage differ has not been found.
 - The block is one level, so its own timing is flat.
 
 ## Using the repository
