@@ -88,8 +88,8 @@ It regenerates the bench vectors and compares them with the committed ones, runs
 self-checks and the four-state simulation, runs `signoff run signoff/rbd.toml --only
 lock,design,bench,mutants,coverage`, builds the block through placement, holds the placed database
 to its supply, macro, constraint, floorplan and scan rules, shifts a pattern through every chain,
-and runs `signoff run --early` on the placed database. It took 6 minutes 42 seconds on a clean
-checkout of this machine at 4 threads.
+and runs `signoff run --early` on the placed database. Through `.ci/run`, on a clean checkout of this
+machine with an empty HOME, it took 6 minutes 24 seconds.
 
 `make signoff` builds everything from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
 netlists, SPEF and Liberty at the slow and fast corners, stand-alone SDC for both modes, clock-trunk
