@@ -42,7 +42,7 @@ extracts them, unless the row says otherwise.
 | Layers | signals Metal1 to Metal5, no TopMetal2 | met, no TopMetal2 shape | signoff `routing`, `scripts/check_tm2.py` |
 | DRC, LVS | no marker | 0 markers with the extra rules, LVS clean | signoff `drc`, `lvs` |
 | Size | about 30,000 instances | 40,366 synthesized cells | signoff `size` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | signoff `mutants` |
+| Mutants caught | at least 85%, and 70% in control logic | 93.3% (28 of 30), 95% (19 of 20 control) | signoff `mutants` |
 | Coverage | 90% lines and branches | 99.8% of lines, 98.8% of branches | signoff `coverage` |
 
 Power on the sustained workload run is 103.6 mW at the typical corner (internal 84.0, switching 19.6, leakage 0.013; of which the clock 34.6 mW and the SRAMs 22.2 mW). The scan shift through every chain of the final
