@@ -4,10 +4,10 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/rbd.toml
 
-.PHONY: test vectors check-vectors model-test fourstate function clean
+.PHONY: test vectors check-vectors model-test fourstate function digest-case clean
 
 # CI: function checks, model, four-state simulation, flow through global placement
-test: check-vectors model-test fourstate function flow-ci early floorplan-check
+test: check-vectors model-test fourstate function digest-case flow-ci early floorplan-check
 
 # regenerate the bench vectors from the reference model
 vectors:
@@ -21,6 +21,11 @@ check-vectors:
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+# the stage-digest comparison on bad inputs, which it must fail
+digest-case:
+	rm -rf build/digest_case
+	$(PYTHON) tests/cases/digest_case.py build/digest_case
 
 fourstate:
 	$(MAKE) -C tests/fourstate

@@ -366,6 +366,24 @@ interrupt them. The leaf level clusters at most 8 sinks to a buffer. Clock laten
 counted over every sink of ``core_clk``, SRAM clock pins included. The ``fab_clk`` tree is local to
 the west column and follows the same trunk rules.
 
+The trunk is drawn by a flow stage of its own, between global routing with its repairs and detailed
+routing (``flow/trunk.tcl``), not by the stock routers, which put the short trunk nets on Metal2 and
+Metal3 (runs T1 and T2). Each trunk pin gets a via stack straight up to a 0.4 um Metal4 pad, and each
+net a tree of 0.4 um Metal4 (upright) and Metal5 (level) pieces on the routing tracks, 0.42 um from
+every other shape. The trunk is then held as special nets with obstructions 0.21 um wider, and the
+cells on it are locked, while the signals are routed globally again, their antennas repaired and
+routed in detail; the routing and ECO stages then draw it back as regular wires at the trunk rule.
+Two placement rules serve it:
+
+* The clock-tree stage moves each trunk cell with a pin within 1 um of a supply via column (the
+  via stacks under each TopMetal1 strap, every 37.8 um) by whole sites to the nearest clear place,
+  and the global-route stage keeps the trunk cells in place while it legalizes its repairs. Both
+  unjoined pins of run T4 lay on such cells.
+* The trunk router keeps every group of Metal4 that touches gates but not the driver's output
+  under an antenna ratio of 150 (the kit's cumulative limit is 200), counting the smallest trunk
+  gate (``sg13g2_buf_2``, 0.2132 um2) for each load. Two branch nets of run T4 broke the limit
+  that way.
+
 Power grid
 ----------
 

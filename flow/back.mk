@@ -11,9 +11,11 @@ VIEW_CHECK_DIR := $(BACK_DIR)/view_checks
 VIEWS := rbd.gds rbd.lef rbd.v rbd_pg.v rbd_slow.lib rbd_fast.lib rbd_slow.spef rbd_fast.spef \
   rbd_func_slow.sdc rbd_func_fast.sdc rbd_shift_slow.sdc rbd_shift_fast.sdc rbd_clock_trunk.rpt
 
-.PHONY: cts route eco finish views view-check clock-checks check-tests signoff scan-check-final
+.PHONY: cts global-route trunk route eco finish views view-check clock-checks check-tests signoff scan-check-final
 
 cts: $(BACK_DIR)/5_1_cts.odb
+global-route: $(BACK_DIR)/5_2_global_route.odb
+trunk: $(BACK_DIR)/5_2_trunk.odb
 route: $(BACK_DIR)/5_3_route.odb
 eco: $(BACK_DIR)/5_4_eco.odb
 finish: $(BACK_DIR)/6_final.gds $(BACK_DIR)/reports/rbd_route.png
@@ -25,12 +27,22 @@ $(BACK_DIR)/5_1_cts.odb: $(PLACED_DB) flow/cts.tcl $(BACK_COMMON)
 	@mkdir -p $(BACK_DIR)/logs $(BACK_DIR)/reports
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_1_cts.log flow/cts.tcl
 
-# Global route, antennas, fill and detailed route
-$(BACK_DIR)/5_3_route.odb: $(BACK_DIR)/5_1_cts.odb flow/route.tcl $(BACK_COMMON)
-	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_route.log flow/route.tcl
+# Global route and repair
+$(BACK_DIR)/5_2_global_route.odb: $(BACK_DIR)/5_1_cts.odb flow/global_route.tcl $(BACK_COMMON)
+	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_global_route.log flow/global_route.tcl
 
-# Last repairs on the routed block
-$(BACK_DIR)/5_4_eco.odb: $(BACK_DIR)/5_3_route.odb flow/eco.tcl flow/extract.tcl $(BACK_COMMON)
+# Clock trunk on Metal4 and Metal5, held while the signals are routed; global route again and antennas
+$(BACK_DIR)/5_2_trunk.odb: $(BACK_DIR)/5_2_global_route.odb flow/trunk.tcl flow/trunk_route.tcl $(BACK_COMMON)
+	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_trunk.log flow/trunk.tcl
+
+$(BACK_DIR)/5_2_trunk.tcl: $(BACK_DIR)/5_2_trunk.odb
+
+# Fill, detailed route and antennas, with the trunk released at the end
+$(BACK_DIR)/5_3_route.odb: $(BACK_DIR)/5_2_trunk.odb $(BACK_DIR)/5_2_trunk.tcl flow/route.tcl flow/trunk_route.tcl $(BACK_COMMON)
+	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_3_route.log flow/route.tcl
+
+# Last repairs on the routed block, each round with the trunk held
+$(BACK_DIR)/5_4_eco.odb: $(BACK_DIR)/5_3_route.odb $(BACK_DIR)/5_2_trunk.tcl flow/eco.tcl flow/trunk_route.tcl flow/extract.tcl $(BACK_COMMON)
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_4_eco.log flow/eco.tcl
 
 # Final database, DEF, netlist and GDS
@@ -165,3 +177,17 @@ signoff: views finish scan-check-final fourstate
 	$(CLOCK_CHECKS); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# Digest of each stage database, for comparing two runs of one commit
+# make digests writes build/digests; compare_digests.py compares it with another run's.
+DIGEST_DIR ?= build/digests
+DIGEST_STAGES := $(FLOW_DIR)/4_place.odb $(BACK_DIR)/5_1_cts.odb $(BACK_DIR)/5_2_global_route.odb \
+  $(BACK_DIR)/5_2_trunk.odb $(BACK_DIR)/5_3_route.odb
+
+.PHONY: digests
+digests: $(DIGEST_STAGES)
+	@mkdir -p $(DIGEST_DIR)
+	for database in $(DIGEST_STAGES); do \
+	  CHECK_DATABASE=$$database DIGEST_DIR=$(DIGEST_DIR)/$$(basename $$database .odb) NUM_CORES=$(NUM_CORES) \
+	    openroad -no_init -no_splash -exit -log $(DIGEST_DIR)/$$(basename $$database .odb).log scripts/stage_digest.tcl || exit 1; \
+	done

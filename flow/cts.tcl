@@ -427,6 +427,80 @@ read_sdc constraints/rbd_func.sdc
 # Legalize the repairs
 detailed_placement
 optimize_mirroring
+
+# Keep the trunk pins clear of the supply via columns
+# A via stack on a trunk pin, and the Metal4 wire that leaves it, keep 0.42 um from the supply
+# pads. Run T4 left two pins unjoined, both on cells whose pins lay within 1 um of a column.
+# Each such cell moves by whole sites to the nearest place where every trunk pin is 1 um clear
+# of the columns, inside its row and off the other trunk cells, which stay where they are while
+# the rest is legalized around them.
+set columns [supply_columns]
+set clearance [expr {round(1.0 * $dbu)}]
+set near [trunk_pins_near_columns $columns $clearance]
+set trunk_cells [dict create]
+foreach port {core_clk fab_clk} {
+  foreach net [dict get [clock_network $port] trunk] {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} { dict set trunk_cells [$inst getName] $inst }
+    }
+  }
+}
+set taken {}
+dict for {name inst} $trunk_cells {
+  if {![dict exists $near $name]} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_spans [list [$box yMin] [$box xMin] [$box xMax]]
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved 0
+set largest 0
+foreach name [lsort [dict keys $near]] {
+  set inst [dict get $trunk_cells $name]
+  set box [$inst getBBox]
+  set found 0
+  for {set step 1} {$step <= 100 && !$found} {incr step} {
+    foreach dx [list [expr {$step * $site}] [expr {-$step * $site}]] {
+      if {[ranges_near_columns [dict get $near $name] $columns $clearance $dx]} continue
+      set x1 [expr {[$box xMin] + $dx}]
+      set x2 [expr {[$box xMax] + $dx}]
+      set in_row 0
+      foreach span $row_spans {
+        lassign $span ry rx1 rx2
+        if {$ry == [$box yMin] && $x1 - $site >= $rx1 && $x2 + $site <= $rx2} { set in_row 1; break }
+      }
+      if {!$in_row} continue
+      # Each cell keeps the placement padding of one site on each side
+      set free 1
+      foreach other $taken {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$x1 - 2 * $site < $ox2 && $x2 + 2 * $site > $ox1 && [$box yMin] < $oy2 && [$box yMax] > $oy1} { set free 0; break }
+      }
+      if {!$free} continue
+      lassign [$inst getLocation] lx ly
+      $inst setLocation [expr {$lx + $dx}] $ly
+      lappend taken [list $x1 [$box yMin] $x2 [$box yMax]]
+      set largest [expr {max($largest, abs($dx))}]
+      incr moved
+      set found 1
+      break
+    }
+  }
+  if {!$found} { puts "cts: no clear place for $name within 100 sites" }
+}
+dict for {name inst} $trunk_cells { $inst setPlacementStatus FIRM }
+detailed_placement
+dict for {name inst} $trunk_cells { $inst setPlacementStatus PLACED }
+set left [dict size [trunk_pins_near_columns $columns $clearance]]
+puts [format "cts: %d of %d trunk cells had a pin within 1 um of the %d supply via columns, %d moved by up to %.2f um, %d left" \
+  [dict size $near] [dict size $trunk_cells] [llength $columns] $moved [expr {double($largest) / $dbu}] $left]
+if {$left} { error "cts: $left trunk cells have a pin within 1 um of a supply via column" }
 check_placement -verbose
 estimate_parasitics -placement
 report_tns

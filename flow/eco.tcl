@@ -104,9 +104,9 @@ proc measure {label database} {
 # Route in detail, clearing the nets at pins left without access
 # Old wires beside a new or moved cell can leave a pin of an untouched cell with no access
 # point (DRT-1231), which stops the router. The wires of that cell's nets are then destroyed,
-# and those of its row neighbours too if the same pin fails again. Note that the router,
-# started on a routed database, routes every net with the clock_trunk rule again, even with
-# nothing changed, which moves clock latency and leaves Min Area markers on those nets.
+# and those of its row neighbours too if the same pin fails again. The router, started on a
+# routed database, routed every net with the clock_trunk rule again in run E1, so each round
+# holds the trunk as the trunk stage drew it.
 proc route_detail {} {
   global back_dir block rerouted
   set failed_before {}
@@ -166,6 +166,7 @@ set kept_database $back_dir/5_3_route.odb
 
 read_db $back_dir/5_3_route.odb
 set block [ord::get_db_block]
+source flow/trunk_route.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rbd_func.sdc
 set_propagated_clock [all_clocks]
@@ -212,6 +213,13 @@ for {set round 1} {$round <= $rounds && [missed $kept]} {incr round} {
     foreach term [$net getITerms] { lappend pins [[$term getInst] getName]/[[$term getMTerm] getName] }
     dict set pins_before [$net getName] [lsort $pins]
   }
+
+  # Hold the trunk
+  # The trunk nets become special again with their obstructions, and the cells on them are
+  # locked, so that neither the repairs nor the router touch them.
+  source $back_dir/5_2_trunk.tcl
+  trunk_hold
+  trunk_clear_access_points
 
   # Repair design rules, setup and hold with the fill taken out
   # The margins cover what the scaled estimates leave: 80% of each slew and capacitance limit
@@ -291,6 +299,7 @@ for {set round 1} {$round <= $rounds && [missed $kept]} {incr round} {
     global_connect
     route_detail
   }
+  trunk_release
   report_design_area
   write_db $back_dir/5_4_eco_round$round.odb
   puts "eco: round $round routed [dict size $rerouted] nets again in [expr {([clock seconds] - $round_started) / 60}] min"

@@ -1,82 +1,22 @@
-# Routing
+# Detailed routing
 
 source flow/libraries.tcl
 source flow/settings.tcl
 set back_dir $::env(BACK_DIR)
-read_db $back_dir/5_1_cts.odb
+read_db $back_dir/5_2_trunk.odb
 set ::clock_tree_built 1
 read_sdc constraints/rbd_func.sdc
 source flow/layer_rc.tcl
 clock_wires_on Metal4
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-
-# Layers
-# Signals stay on Metal2 to Metal5, with Metal1 for pin access only. The trunk nets of the
-# clock tree (every clock net that feeds a clock cell) get Metal4 and Metal5.
+source flow/trunk_route.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-Metal5
 
-# Derate the layers
-# Detailed routing slows where Metal2 is crowded, so Metal2 keeps the most margin. Each run's
-# congestion report gives the next run's figures.
-set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.2 Metal5 0.2}
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Route globally
-pin_access
-set congestion_file $back_dir/reports/congestion.rpt
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_file -verbose} message]} {
-  puts "route: global route failed: $message"
-  write_db $back_dir/5_2_global_route_failed.odb
-  error "route: global route left overflow, see $congestion_file"
-}
-puts "route: global route done without overflow"
-
-# Repair on global-route parasitics
-# Extraction reads data slew higher than global routing does, so the slew margin is 30%. With
-# 20%, run C5 left two pins of a scan connection in the M plane at 1.01 ns after routing.
+# Find the held trunk
+# The trunk stage left the trunk nets special, with their obstructions, and its routes in its
+# state file, from which the trunk is drawn again as regular wires after routing.
+trunk_load $back_dir/5_2_trunk.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 30 -cap_margin 20
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 100}]
-repair_timing -setup -setup_margin 0.0 -max_passes $setup_passes -verbose
-# The hold margin covers the 0.053 ns that the table SRAM inputs of run C2 lost at the fast
-# corner between global-route parasitics and extraction.
-repair_timing -hold -hold_margin 0.1 -max_utilization 70 -verbose
-global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $back_dir/reports/congestion_repair.rpt
-
-# Repair antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
-check_antennas -report_file $back_dir/reports/antenna_global_route.rpt
-
-# Report timing at global route
-estimate_parasitics -global_routing
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "route: global route setup wns %.3f ns, tns %.1f ns, hold wns %.3f ns" $setup_wns $setup_tns $hold_wns]
-report_design_area
-write_db $back_dir/5_2_global_route.odb
-
-# Route in detail only when timing is nearly met
-# Global-route parasitics read setup a few hundred ps worse than extraction on this kit, so
-# the floor is -0.5 ns. A run may go on below it only when asked to, so that a dirty layout
-# is never taken for a finished one.
-set wns_floor -0.5
-set dirty [expr {[info exists ::env(ROUTE_DIRTY)] && $::env(ROUTE_DIRTY) eq "1"}]
-if {$setup_wns < $wns_floor || $hold_wns < -0.05} {
-  if {!$dirty} {
-    error "route: timing at global route is not nearly met (setup $setup_wns ns, hold $hold_wns ns); set ROUTE_DIRTY=1 to route anyway"
-  }
-  puts "route: timing at global route is not nearly met (setup $setup_wns ns, hold $hold_wns ns), routed anyway as ROUTE_DIRTY=1 asks"
-}
 
 # Fill the rows with plain fill cells
 # Decap cells break Metal1 spacing on this kit, so only plain fill is used. It goes in before
@@ -101,6 +41,9 @@ while {[check_antennas -report_file $back_dir/reports/antenna_route.rpt] && $ant
   detailed_route -output_drc $back_dir/reports/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 }
+
+# Put the trunk back as regular wires at the trunk rule
+trunk_release
 check_antennas -report_file $back_dir/reports/antenna_route.rpt
 report_design_area
 write_db $back_dir/5_3_route.odb
