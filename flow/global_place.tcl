@@ -236,7 +236,9 @@ proc port_path {bterm} {
         lappend loop {*}$cells
       }
       if {$outward != 1 || ($depth && [llength [$net getBTerms]])} { return {} }
-      lappend path {*}[lsort -unique $loop]
+      # Each loop cell once, in the order found; sorting the cell handles would order them by
+      # their addresses, which differ from run to run.
+      foreach cell $loop { if {$cell ni $path} { lappend path $cell } }
       return $path
     }
     if {![string match sg13g2_buf_* $master]} { return {} }

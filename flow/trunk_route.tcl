@@ -1032,7 +1032,8 @@ proc trunk_write_wires {} {
         $encoder addPoint $c $a
       }
     }
-    foreach via $vias {
+    # Two paths of a net may turn at one point, so each via is written once
+    foreach via [lsort -unique $vias] {
       lassign $via x y
       $encoder newPath $layer(Metal4) ROUTED $layer_rule(Metal4)
       $encoder addPoint $x $y
@@ -1089,7 +1090,7 @@ proc trunk_hold {} {
       lappend trunk_held_obstructions [odb::dbObstruction_create $block $layer \
         [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
     }
-    foreach via $vias {
+    foreach via [lsort -unique $vias] {
       lassign $via x y
       odb::dbSBox_create $swire [$tech findVia Via4_YX] $x $y NONE
     }
