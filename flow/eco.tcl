@@ -187,7 +187,10 @@ proc missed {figures} {
     [dict get $figures sram_hold_slow] <= 0 || [dict get $figures sram_hold_fast] <= 0 ||
     [dict get $figures slew_misses] + [dict get $figures cap_misses] + [dict get $figures fanout_misses] > 0}
 }
-for {set round 1} {$round <= $rounds && [missed $kept]} {incr round} {
+# ECO_FORCE=1 runs one round on a block with nothing missed, which tries the held trunk: the
+# repairs then change nothing, so the round must come back with every figure as it was.
+set force [expr {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE) eq "1"}]
+for {set round 1} {$round <= $rounds && ([missed $kept] || ($force && $round == 1))} {incr round} {
   set round_started [clock seconds]
   puts "eco: round $round"
 

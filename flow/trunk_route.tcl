@@ -991,6 +991,34 @@ proc trunk_order {priority a b} {
   return [string compare $a $b]
 }
 
+# Merge the pieces of a tree that overlap or meet end to end on one track
+# Gives {layer a low high} pieces, one for each run of overlapping pieces on a track.
+proc trunk_merge_pieces {tree} {
+  set tracks [dict create]
+  foreach piece $tree {
+    lassign $piece layer_name a b c
+    if {$b == $c} continue
+    dict lappend tracks [list $layer_name $a] [list [expr {min($b, $c)}] [expr {max($b, $c)}]]
+  }
+  set merged {}
+  dict for {track spans} $tracks {
+    lassign $track layer_name a
+    set spans [lsort -integer -index 0 $spans]
+    lassign [lindex $spans 0] low high
+    foreach span [lrange $spans 1 end] {
+      lassign $span next_low next_high
+      if {$next_low <= $high} {
+        set high [expr {max($high, $next_high)}]
+      } else {
+        lappend merged [list $layer_name $a $low $high]
+        lassign $span low high
+      }
+    }
+    lappend merged [list $layer_name $a $low $high]
+  }
+  return $merged
+}
+
 # Write the routed trunk as each net's wire, at the trunk rule's width on Metal4 and Metal5
 proc trunk_write_wires {} {
   global trunk_routes trunk_half
@@ -1014,9 +1042,10 @@ proc trunk_write_wires {} {
       foreach via $stack_vias { $encoder addTechVia [$tech findVia $via] }
       $encoder addRect -$trunk_half -$trunk_half $trunk_half $trunk_half
     }
-    foreach piece $tree {
+    # Pieces of one net that overlap on one track are merged, since the extractor left two
+    # nets of run T5 split where a path ran along another piece of its own net.
+    foreach piece [trunk_merge_pieces $tree] {
       lassign $piece layer_name a b c
-      if {$b == $c} continue
       if {$layer_name eq "Metal4x"} {
         $encoder newPath $layer(Metal4) ROUTED $layer_rule(Metal4)
         $encoder addPoint $b $a
