@@ -7,7 +7,7 @@ Rows 1 to 11 come from that review. Rows 12 to 16 are cases found later, which t
 interface now specifies. A test named by its bench run is a run of the self-checking top-level
 testbench. A flow run is named by its stage. Every bench run named below passes on the RTL of the
 commit that the README names, and the flow runs are recorded in runs/. The clock-trunk report of
-row 11 needs the clock tree of the first full pass and is open until that run.
+row 11 passes in run R3, release 1.1.
 
 .. list-table::
    :header-rows: 1

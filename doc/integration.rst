@@ -8,10 +8,9 @@ rotated-page order and delivers each plane's samples to the screener two at a ti
 Dervock-RBD interface specifies the behaviour at the pins. These notes say what the chip and the
 two neighbouring units must provide, and how the hand-off views were made and checked.
 
-The block is not signed off. Every figure below comes from run R2, which made release 1.0 with
-``make signoff`` on a clean checkout of commit 1c0aec2, or from the views that ``make views`` wrote
-from run R2's final database, unless another run is named. The open items at the end say what is
-still missed.
+The block is signed off. Every figure below comes from run R3, which made release 1.1 with
+``make signoff`` on a clean checkout of commit b55a32e, or from the views that ``make views`` wrote
+from run R3's final database, unless another run is named.
 
 Placement
 ---------
@@ -29,7 +28,7 @@ The block is a rectangle about twice as long west to east as it is tall, fixed a
      - 2,500.80 x 1,251.18 um, inset 10.08 um from the west and east edges and 11.34 um from the
        south and north edges
    * - Macros
-     - eight two-port and two single-port 256x32 SRAMs, 869,110 um² (run R2)
+     - eight two-port and two single-port 256x32 SRAMs, 869,110 um² (run R3)
 
 Place the block with its origin at the south-west corner and without rotation or mirroring, so that
 its stream and request pins face the DMA and its plane outputs face the screener. The DMA may sit a
@@ -42,7 +41,7 @@ Pins
 
 Every signal pin is a 0.3 x 0.6 um rectangle that touches its edge. Positions are the pin centres
 in the block's coordinates, along the edge (y on the west and east edges, x on the south edge),
-and are read from the abstract of run R2. The pins of one group sit at a pitch of 2.52 um on the
+and are read from the abstract of run R3, which equals run R2's. The pins of one group sit at a pitch of 2.52 um on the
 west and east edges and 2.4 to 2.88 um on the south edge.
 
 .. list-table::
@@ -122,8 +121,8 @@ west and east edges and 2.4 to 2.88 um on the south edge.
      -
 
 The external delays count from the mean clock arrival at the block's port registers, which the
-constraints name by a reference pin. Every port has a register next to its pin. In run R2 the port
-registers of each clock lay within 0.078 ns of their clock's mean arrival. The scan and functional
+constraints name by a reference pin. Every port has a register next to its pin. In run R3 the port
+registers of each clock lay within 0.110 ns of their clock's mean arrival. The scan and functional
 ports keep their budgets in the ``shift`` mode too.
 
 Clocks
@@ -135,24 +134,24 @@ Clocks
    * - Pin
      - ``func``
      - ``shift``
-     - Mean arrival at the registers, slow / fast (run R2)
+     - Mean arrival at the registers, slow / fast (run R3)
      - Source that you provide
    * - ``core_clk``
      - 140 MHz (7.142 ns)
      - 25 MHz
-     - 1.859 ns / 0.816 ns
+     - 1.890 ns / 0.838 ns
      - your core clock tree, the same clock as the screener's
    * - ``fab_clk``
      - 125 MHz (8.0 ns), asynchronous to ``core_clk``
      - 25 MHz
-     - 0.729 ns / 0.321 ns
+     - 0.723 ns / 0.313 ns
      - the clock of the DMA's stream interface
 
 The two clocks have no fixed phase, and the block crosses between them only through its own
 synchronizers and FIFOs. You may take them from unrelated sources. Drive each clock pin from a
 buffer of about the strength of ``sg13g2_buf_8``. Inside the block, the ``core_clk`` insertion delay
-was at most 2.132 ns and the skew 0.385 ns at the slow corner, both measured by the project's own
-clock check (run R2). Balance your side of the east and west interfaces to the mean arrivals above,
+was at most 2.177 ns and the skew 0.376 ns at the slow corner, both measured by the project's own
+clock check (run R3). Balance your side of the east and west interfaces to the mean arrivals above,
 because the budgets are counted from them. Both clocks run at 25 MHz from the tester in scan shift.
 
 Resets
@@ -188,12 +187,12 @@ are low. The first beat after either reset can be sent in the first cycle in whi
 Scan
 ----
 
-The block has eight scan chains, stitched by location after global placement. In run R2 chain 0
+The block has eight scan chains, stitched by location after global placement. In run R3 chain 0
 (``scan_in[0]`` to ``scan_out[0]``) holds the 681 ``fab_clk`` registers, and chains 1 to 7 hold the
 ``core_clk`` registers, 929 each. No chain mixes clocks. For shift, drive ``test_mode`` and
 ``scan_en`` to 1 and both clocks at 25 MHz. ``test_mode`` at 1 bypasses the reset synchronizers, so
 the reset pins act directly, and forces the plane clock gates open. In function mode hold
-``test_mode`` and ``scan_en`` at 0. A shift simulation of the final netlist of run R2 passed the
+``test_mode`` and ``scan_en`` at 0. A shift simulation of the final netlist of run R3 passed the
 pattern through all eight chains unchanged.
 
 Plane clock gating
@@ -212,7 +211,7 @@ The block has one supply pair, VDD and VSS, at 1.08 V to 1.32 V. The SRAM array 
 VDD inside the block.
 
 The supply pins are vertical TopMetal1 straps, 2.2 um wide, that run from 10.7 um to 1,263.2 um in
-y (run R2's abstract). Each net has 33 such straps at a pitch of 75.6 um, and short straps beside
+y (run R3's abstract). Each net has 33 such straps at a pitch of 75.6 um, and short straps beside
 the vertical gap at x = 1,636.2 um (VDD) and 1,640.8 um (VSS). The first VSS strap is centred at
 x = 23.68 um and the first VDD strap at x = 61.48 um, 37.8 um east of it. You must provide
 horizontal TopMetal2 lines for VDD and VSS across the block, at a pitch of 75.6 um or less for each
@@ -224,15 +223,15 @@ feed points.
    :header-rows: 1
 
    * - Item
-     - Figure (run R2)
+     - Figure (run R3)
    * - Power on the sustained workload, typical corner, all four planes enabled
      - 103.6 mW (internal 84.0, switching 19.6, leakage 0.013; of which clock 34.6 and SRAM 22.2)
    * - Workload run
-     - 212,228 ns at 140 MHz and 125 MHz, 21,977 nJ
+     - 212,228 ns at 140 MHz and 125 MHz, 21,978 nJ
    * - Static drop, VDD
-     - 0.107% (1.29 mV), estimate
+     - 0.101% (1.21 mV), estimate
    * - Static drop, VSS
-     - 0.133% (1.59 mV), estimate
+     - 0.134% (1.61 mV), estimate
 
 The drop figures are estimates, because they rest on the assumed TopMetal2 feed above. The static
 drop limit is 2% per rail for the chip and block together, and their drops add. The block takes
@@ -278,7 +277,7 @@ What the screener must do
 * Start a tile with a one-cycle pulse on ``scr_tile_start`` while ``scr_tile_ready`` is high. A
   start while ready is low is ignored and sets the start error flag.
 * Take the 512 sample pairs of each tile on consecutive cycles, starting six cycles after the
-  start. The block cannot pause a tile once it has started. The sign-off bench of run R2 measured
+  start. The block cannot pause a tile once it has started. The sign-off bench of run R3 measured
   six cycles for every tile and a tile every 525 core cycles.
 * Read ``scr_tile_x`` and ``scr_tile_y`` with the first pair of each tile.
 * Go on starting tiles whenever ready is high. A change of rotation or plane enables waits until
@@ -323,7 +322,7 @@ latency mixes them.
      - ``rbd_func_slow.sdc``, ``rbd_func_fast.sdc``, ``rbd_shift_slow.sdc``, ``rbd_shift_fast.sdc``
      - written by OpenSTA after reading each mode's constraints at each corner. The budgets name
        the register nearest the mean clock arrival, which is a different register at each corner
-       (in run R2 ``u_ingress/g_word[6].word[10]`` at slow and ``u_ingress/g_word[1].word[32]``
+       (in run R3 ``u_ingress/g_word[0].word[35]`` at slow and ``u_fab_side_reset/u_sync/stage0``
        at fast on ``fab_clk``), so use the file of the corner that you time. Each file holds the
        clocks, uncertainties, derates, slew limits, case analysis, port delays, drivers, loads and
        exceptions, and sources nothing.
@@ -340,7 +339,7 @@ ports of the final database. It fails where a view can't be read or disagrees.
 
    * - Reader
      - What is compared
-     - Result on run R2's views
+     - Result on run R3's views
    * - OpenROAD, the kit's technology LEF and ``rbd.lef``
      - outline, every pin's name, direction, use, layer and rectangle, the specification's edge
        of every signal pin, obstructions over the outline on Metal1 to TopMetal1, nothing on
@@ -349,7 +348,7 @@ ports of the final database. It fails where a view can't be read or disagrees.
    * - OpenROAD, the kit's LEFs and each netlist
      - ports and directions, every cell and its master, the net on every signal pin, and in
        ``rbd_pg.v`` every supply pin on VDD or VSS
-     - 229 and 231 ports, 48,806 cells and 173,243 pin connections equal the layout's (136,616
+     - 229 and 231 ports, 48,747 cells and 173,185 pin connections equal the layout's (136,568
        fill cells left out)
    * - KLayout, ``rbd.gds``
      - one top cell, the outline, every pin shape and its label, no TopMetal2 shape in any cell,
@@ -366,11 +365,11 @@ ports of the final database. It fails where a view can't be read or disagrees.
      - no line that reaches outside the views, every driver annotated, no warning on reading,
        check_setup and the setup and hold WNS and TNS equal to those of the project's
        constraints within 0.5 ps
-     - all four files equal, for example setup +0.4325 ns and hold +0.1923 ns in ``func`` at slow,
-       hold +0.0431 ns at fast, as sign-off read
+     - all four files equal, for example setup +0.4864 ns and hold +0.2205 ns in ``func`` at slow,
+       hold +0.0455 ns at fast, as sign-off read
    * - Clock-trunk report
      - the header, one row for each segment in the summary, the summary and the verdict
-     - 5,971 segments of 807 nets, verdict FAIL (see open items)
+     - 3,722 segments of 807 nets, verdict pass
 
 ``check_setup`` reports the same lines for the views as for the project's constraints. The reset
 inputs have no input delay, because a maximum delay bounds them instead, and the first stages of two
@@ -379,20 +378,9 @@ synchronizers (``u_fab_clear`` and ``u_tracker/u_core_reset_sync``) are unconstr
 Open items
 ----------
 
-The block is not signed off. In run R2 the sign-off command gave SIGNOFF PASS, but the
-specification's clock-trunk rule is missed, so ``make signoff`` fails on the project's trunk report.
-This item of the pending list stands, with its figure from run R2.
+None. In run R3 the sign-off command gave ``SIGNOFF PASS rbd: 29 passed``, and every project check
+passed, among them the clock-trunk report: all 3,722 segments of the 807 trunk nets on Metal4 and
+Metal5 at 0.4 um, none under 0.42 um from another wire, and every pin joined.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - Clock trunks
-     - 2,798 of 5,971 trunk segments off Metal4 and Metal5 (10.2 of 81.9 mm), 1,023 at single
-       width, 0 under double spacing, and every pin of the 807 trunk nets joined. The segments off
-       Metal4 and Metal5 lie on Metal2 (1,546, every single-width segment among them) and Metal3
-       (1,252), and 2,291 of them are shorter than 5 um.
-
-Until the block is signed off, every figure in these notes may change with the next run, and the
-views must be written again from its final database.
+The views and the figures in these notes are those of release 1.1. A later release writes the views
+again from its own final database.

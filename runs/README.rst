@@ -242,6 +242,43 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0 (main and extra rules), LVS pass
      - 848,401 um2 of cells, 54.9%
 
+   * - T5
+     - 70f9556 on R2's placement
+     - sign-off (FAIL: routing, parasitics, record; own checks pass)
+     - +0.4125 / fab met
+     - 0
+     - +0.0421 fast
+     - 0
+     - 0 (main and extra rules), LVS pass
+     - trunk 0 of 4,443 segments off Metal4 and Metal5
+   * - R3
+     - b55a32e, clean checkout, release 1.1
+     - sign-off (PASS; every own check pass)
+     - +0.4864 / fab met
+     - 0
+     - +0.0455 fast
+     - 0
+     - 0 (main and extra rules), LVS pass
+     - 848,080 um2 of cells, 54.9%; trunk 0 of 3,722 segments off Metal4 and Metal5
+   * - D1
+     - b55a32e, second clean checkout
+     - detailed route
+     - +0.4864 (routing stage's extraction)
+     - 0
+     - +0.0455 fast
+     - 0
+     - not checked
+     - every stage's database equal to R3's
+   * - E2
+     - D1's routed block, ECO_FORCE=1
+     - one ECO round, kept
+     - +0.496 (ECO measure)
+     - 0
+     - +0.044 fast
+     - 0
+     - not checked
+     - 83 nets routed again around the held trunk
+
 Records:
 
 - `P1, first placement of the full RTL <p1_first_placement.rst>`_
@@ -261,3 +298,7 @@ Records:
 - `C5 and C6, the SRAM clock balance and the slew margin at global route <c5_sram_clock_balance.rst>`_
 - `R2, release 1.0: make signoff on a clean checkout of 1c0aec2 <r2_release.rst>`_
 - `R2, worst setup and hold paths <r2_worst_paths.rst>`_
+- `T5, the clock trunk as a flow stage <t5_trunk_stage.rst>`_
+- `D1, repeatability of the flow <d1_repeatability.rst>`_
+- `R3, release 1.1: make signoff on a clean checkout of b55a32e <r3_release.rst>`_
+- `E2, an ECO round with the trunk held <e2_held_eco.rst>`_

@@ -1,16 +1,16 @@
 name,figure,value
 rbd,bench_start_latency,6
 rbd,bench_tile_cycles,525
-rbd,cell_area_um2,848401
+rbd,cell_area_um2,848080
 rbd,core_area_um2,3.12895e+06
 rbd,die_area_um2,3.21135e+06
-rbd,excepted_endpoints,14864
+rbd,excepted_endpoints,14876
 rbd,exceptions,10
-rbd,hold_slack_ns,0.043081
+rbd,hold_slack_ns,0.045478
 rbd,max_delays_ns,7
 rbd,period_ns,7.142
-rbd,power_mw,103.552
-rbd,setup_slack_ns,0.432498
+rbd,power_mw,103.559
+rbd,setup_slack_ns,0.486392
 rbd,synth_cells,40366
-rbd,timed_endpoints,44918
-rbd,wire_length_um,3.03159e+06
+rbd,timed_endpoints,44924
+rbd,wire_length_um,3.01591e+06

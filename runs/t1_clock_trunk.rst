@@ -67,5 +67,7 @@ by its wires and vias, because the router of T3 left pins open while the report 
 the database of T3's first version the check found 35 nets with 57 pins apart, as the router itself
 had counted, and ``make check-tests`` now looks for its failure on the bad-input case.
 
-The trunk rule stays open in ``signoff/pending`` with run C4's figure. The trunk meets the tree's other
-targets (insertion, skew and clock slew) in every run from C2 on.
+The trunk rule stayed open in ``signoff/pending`` through release 1.0. The trunk meets the tree's
+other targets (insertion, skew and clock slew) in every run from C2 on. Run T5
+(``t5_trunk_stage.rst``) finished T4 as a flow stage of its own, and release 1.1 (run R3) passes the
+trunk report.
