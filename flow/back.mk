@@ -149,6 +149,9 @@ check-tests: $(BACK_DIR)/6_final.odb views-case
 	  $(BACK_CHECK) -log $(BACK_DIR)/tests/trunk_report.log scripts/trunk_report.tcl
 	grep -q 'pins apart from the rest FAIL open' $(BACK_DIR)/tests/clock_trunk.rpt
 	grep -q 'FAIL layer,width' $(BACK_DIR)/tests/clock_trunk.rpt
+	! CHECK_DATABASE=$(BACK_DIR)/5_2_trunk.odb TRUNK_STATE=$(BACK_DIR)/5_2_trunk.tcl \
+	  $(BACK_CHECK) -log $(BACK_DIR)/tests/trunk_hold_case.log tests/cases/trunk_hold_case.tcl
+	grep -q ' [1-9][0-9]* of them moved while held' $(BACK_DIR)/tests/trunk_hold_case.log
 	$(PYTHON_EXE) tests/cases/tm2_case.py $(BACK_DIR)/tests/tm2_case.gds
 	! $(PYTHON_EXE) scripts/check_tm2.py $(BACK_DIR)/tests/tm2_case.gds
 
