@@ -110,7 +110,11 @@ clock-to-output arc at each corner, and the four SDC files' setup and hold figur
 the project's constraints. The layout picture ``rbd_route.png`` was drawn from this run's final
 GDS and trunk report.
 
-``make check-tests`` and the views case were not run in R3.
+``make check-tests`` is not part of ``make signoff``. It was run after R3 on R3's build, with commit
+7238ea6, which adds the trunk-hold case: the clock-tree and clock-slew checks failed on the placed
+database, the trunk report on its bad-input case (an open pin and a segment off layer), the trunk
+release on a trunk cell moved while held, the TopMetal2 check on its case, and the view read-back
+failed each of the 17 items that the views case breaks, all as they must (exit status 0).
 
 Against release 1.0 (run R2)
 ----------------------------

@@ -22,6 +22,15 @@ detailed routing, and saves ``5_2_trunk.odb`` with the router's state file ``5_2
    globally again around the held trunk, then repairs the signal nets' antennas.
 4. It fails on any unjoined pin, after writing ``5_2_trunk_failed.odb`` for a look.
 
+The stage's own failure was seen on a bad input: run on R2's global-route database, made without
+the clearance rule below, it reported ``trunk: 366 trunk cells with a pin within 1 um of a supply
+via column`` and ``trunk_route: 807 nets, 3094 pins with a via stack, 2 pins unjoined, 554
+rip-ups``, and stopped with ``trunk: 2 trunk pins left unjoined, see 5_2_trunk_failed.odb``. The
+release's check that no trunk cell moved while held fails on ``tests/cases/trunk_hold_case.tcl``
+(``make check-tests``), and the clock-tree stage's clearance check stopped the first T5 attempt,
+whose search for a clear place was too short for ``clock_south`` (``1 trunk cells have a pin within
+1 um of a supply via column``).
+
 The routing stage reads the held database, places fill, routes in detail, repairs antennas, and
 then draws the trunk back as regular wires at the trunk rule from the state file, after checking
 that no trunk cell moved and no pin joined a trunk net. Each ECO round holds the trunk the same way.

@@ -96,7 +96,7 @@ lock,design,bench,mutants,coverage`, runs the stage-digest comparison on bad inp
 block through placement, holds the placed database to its supply, macro, constraint, floorplan and
 scan rules, shifts a pattern through every chain, and runs `signoff run --early` on the placed
 database. Through `.ci/run`, on a clean checkout of this machine with an empty HOME, it took
-{CI_TIME}.
+5 minutes 59 seconds (run on b55a32e).
 
 `make signoff` builds everything from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
 netlists, SPEF and Liberty at the slow and fast corners, stand-alone SDC for both modes, clock-trunk
