@@ -41,8 +41,8 @@ Pins
 
 Every signal pin is a 0.3 x 0.6 um rectangle that touches its edge. Positions are the pin centres
 in the block's coordinates, along the edge (y on the west and east edges, x on the south edge),
-and are read from the abstract of run R3, which equals run R2's. The pins of one group sit at a pitch of 2.52 um on the
-west and east edges and 2.4 to 2.88 um on the south edge.
+and are read from the abstract of run R3, which equals run R2's. The pins of one group sit at a
+pitch of 2.52 um on the west and east edges and 2.4 to 2.88 um on the south edge.
 
 .. list-table::
    :header-rows: 1

@@ -66,9 +66,9 @@ and of the routing stage::
 The trunk stage's timing line reads the held trunk nets without wire parasitics: a probe on T5's
 ``5_2_trunk.odb`` routed it globally again and found a wire capacitance of 0 on four trunk nets
 after ``estimate_parasitics -global_routing``, since special nets get no global route. The hold of
--0.028 ns there is that artefact, not a miss; the global-route stage's line before the trunk
+-0.028 ns there comes with it; the routing stage's extraction read +0.0421 ns. The global-route stage's line before the trunk
 (``route: global route setup wns 0.005 ns, tns 0.0 ns, hold wns 0.100 ns``) is the one that gates
-detailed routing, and the routing stage's extraction times the trunk with its wires.
+detailed routing.
 
 The ratio of 149.6 on ``core_clk`` counts each load as the smallest trunk gate (0.2132 um2). The
 load of ``core_clk`` is the root buffer ``sg13g2_buf_16``, whose A pin has 1.4508 um2, so its real
@@ -108,8 +108,9 @@ on T4's and T5's routed databases.)
 The fix is a placement rule in the clock-tree stage: after the last legalization, each trunk cell
 with a pin within 1 um of a column moves by whole sites to the nearest place where all its trunk
 pins are clear, inside its row and one site of padding off the other trunk cells, which stay in
-place while the rest is legalized around them. In T5 all 369 moved, by up to 31.68 um (the root
-buffers, whose output pins span 7.4 um between two columns 4.56 um apart in the gap). The
+place while the rest is legalized around them. In T5 all 369 moved, by up to 31.68 um. ``clock_south``, one of the
+root's buffers in the gap, whose output pin spans 7.4 um there between two columns 4.56 um apart,
+found no clear place within 40 sites (19.2 um) in the first attempt, so the search reaches 100. The
 global-route stage keeps the trunk cells in place while it legalizes its repairs, and the trunk
 stage locks them.
 
@@ -150,8 +151,9 @@ The trunk's wires are written once, by the trunk stage, and drawn back from its 
 routing stage and after each ECO round, which check that none of the 2,286 locked cells moved and
 that no pin joined a trunk net. T5's ECO found no miss (``eco: routed setup wns 0.412 ns, ...
 hold wns 0.042 ns ... 0 slew, 0 capacitance and 0 fanout misses, 0 antenna nets``) and ran no
-round, so no run has yet had a miss on which to try a held ECO round. Whether such a round is kept
-is not known.
+round. Run E2 (``e2_held_eco.rst``) later forced one round on the release's routed block: it
+routed 83 nets again around the held trunk, left every trunk segment where it was and was kept.
+No run has yet had a real miss for the ECO stage to repair.
 
 Fault 5, found by T5's sign-off: duplicate vias
 ------------------------------------------------
@@ -167,15 +169,16 @@ Fault 6, found by T5's sign-off: two trunk nets split in the extraction
 -----------------------------------------------------------------------
 
 Sign-off's parasitics check failed T5 at every corner: ``clock_branch_m_out`` and
-``clock_branch_y_out`` had partial parasitics. Their SPEF networks fell into two parts (7 of 9 and
-6 of 9 pins apart from the driver), while the trunk report, which joins a net's shapes by geometry,
+``clock_branch_y_out`` had partial parasitics. Their SPEF networks fell into two parts (2 of 9 and
+3 of 9 pins apart from the driver), while the trunk report, which joins a net's shapes by geometry,
 found every pin joined. Of the 807 nets, four had two pieces that overlap on one track (a path that
 runs along another piece of its own net, here on Metal5 at y = 867.30 um from 867.84 to 868.80 um
 in ``clock_branch_m_out``), and these two of them split; the 254 nets with a via in the middle of a
 piece extracted whole. Commit b55a32e writes the overlapping pieces of each track as one. T5's routed
-database with its trunk wires written so extracted with no split net (a probe that followed each net's SPEF resistors from its first pin
-found every pin reached; on sign-off's SPEF of T5 it found the same two nets split), and the trunk report still passed, with 3,725 segments where
-the overlaps had made 4,443.
+database with its trunk wires written so extracted with no split net (a probe that followed each
+net's SPEF resistors from its first pin found every pin reached; on sign-off's SPEF of T5 it found
+the same two nets split), and the trunk report still passed, with 3,725 segments where the overlaps
+had made 4,443.
 
 Before and after
 ----------------

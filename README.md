@@ -10,7 +10,7 @@ ten kit SRAMs, built for a ten-year long-life grade.
 ![Routed block of run R3: the tile SRAM rows, the two logic channels and the west column, with the clock trunk in red over the dimmed routing](runs/rbd_route.png)
 
 **Release 1.1. The block is signed off.** Release 1.1 is the design of commit b55a32e; the commits
-after it change only documents and run records. Every figure below comes from run R3, `make signoff`
+after it change only documents, run records and a bad-input case of `make check-tests`. Every figure below comes from run R3, `make signoff`
 on a clean checkout of b55a32e with an empty build folder, unless a row names another run. The
 sign-off command gave `SIGNOFF PASS rbd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every project check passed, among them the clock-trunk
 report: all 3,722 trunk segments on Metal4 and Metal5 at double width and spacing, every pin joined.
@@ -66,7 +66,7 @@ Also known:
 
 - The ECO stage holds the trunk in each round, so that neither its repairs nor the detailed router
   touch it (run E1 had found every trunk net routed again). R3's routed block had no miss, so the
-  stage ran no round. Run E2 forced one round on the same routed block: it routed 83 nets again
+  stage ran no round. Run E2 forced one round on run D1's routed block, which equals R3's: it routed 83 nets again
   around the held trunk, left every trunk segment where it was and was kept, with no class worse.
   No run has yet had a real miss for the stage to repair.
 - The trunk stage's own timing line (`trunk: global route ...`) reads the held trunk nets without
@@ -96,7 +96,7 @@ lock,design,bench,mutants,coverage`, runs the stage-digest comparison on bad inp
 block through placement, holds the placed database to its supply, macro, constraint, floorplan and
 scan rules, shifts a pattern through every chain, and runs `signoff run --early` on the placed
 database. Through `.ci/run`, on a clean checkout of this machine with an empty HOME, it took
-5 minutes 59 seconds (run on b55a32e).
+6 minutes 8 seconds (run on f839860).
 
 `make signoff` builds everything from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
 netlists, SPEF and Liberty at the slow and fast corners, stand-alone SDC for both modes, clock-trunk
