@@ -105,7 +105,11 @@ blocked layers. 369 of the 2,286 trunk cells had a pin within 1 um of a column.
 wires pale. The pictures come from ``scripts/excerpt_dump.tcl`` and ``scripts/excerpt_picture.py``
 on T4's and T5's routed databases.)
 
-The fix is a placement rule in the clock-tree stage: after the last legalization, each trunk cell
+The tree itself was left as planned (at most 8 sinks to a leaf buffer, balance chains of
+``sg13g2_buf_2``): larger leaf clusters or fewer, stronger balance stages would cut the trunk's
+3,093 pins, but the faults lay in where the cells stood, not in how many pins there were, so the tree
+structure was not changed and no review of it was needed. The fix is a placement rule in the
+clock-tree stage: after the last legalization, each trunk cell
 with a pin within 1 um of a column moves by whole sites to the nearest place where all its trunk
 pins are clear, inside its row and one site of padding off the other trunk cells, which stay in
 place while the rest is legalized around them. In T5 all 369 moved, by up to 31.68 um. ``clock_south``, one of the
