@@ -38,6 +38,7 @@ function:
 
 include flow/flow.mk
 include flow/back.mk
+include eco/eco1.mk
 
 clean:
 	rm -rf build/*
