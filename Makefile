@@ -6,8 +6,9 @@ CONFIG := signoff/rbd.toml
 
 .PHONY: test vectors check-vectors model-test fourstate function digest-case clean
 
-# CI: function checks, model, four-state simulation, flow through global placement
-test: check-vectors model-test fourstate function digest-case flow-ci early floorplan-check
+# CI: function checks of both levels, model, four-state simulation, flow through global placement
+test: check-vectors model-test fourstate function eco1-check-vectors eco1-model-test eco1-function digest-case \
+  flow-ci early floorplan-check
 
 # regenerate the bench vectors from the reference model
 vectors:

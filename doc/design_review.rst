@@ -4,10 +4,13 @@ Dervock-RBD design review
 The plan was reviewed before any design work by working concrete cases through it. Each row below
 is a case that broke the first plan, with the change that fixed it and the test that covers it.
 Rows 1 to 11 come from that review. Rows 12 to 16 are cases found later, which the Dervock-RBD
-interface now specifies. A test named by its bench run is a run of the self-checking top-level
-testbench. A flow run is named by its stage. Every bench run named below passes on the RTL of the
+interface now specifies. Rows 17 to 21 come from the review of release 1.2 (ECO 1 and the spare cells)
+and from the testing of ECO 1. A test named by its bench run is a run of the self-checking top-level
+testbench. A flow run is named by its stage. Every bench run of rows 1 to 16 passes on the RTL of the
 commit that the README names, and the flow runs are recorded in runs/. The clock-trunk report of
-row 11 passes in run R3, release 1.1.
+row 11 passes in run R3, release 1.1. The bench runs of rows 20 and 21 are runs of ECO 1's
+configuration on the patched RTL and testbench (``make eco1-function``), and they pass there. The
+checks of ECO 1's database that rows 17 to 19 name had not been run when those rows were added.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +160,61 @@ row 11 passes in run R3, release 1.1.
        ask for it.
      - ``fab_reset`` (kept tile delivered before any packet, no request after the band settings
        alone, the band's requests only after its table)
+   * - 17
+     - A spare group of 26 tied inputs on one tie cell, and none listed in the group. The kit's
+       fanout limit of 8 fails sign-off's electrical check in every group, and a later ECO that frees
+       an input finds no tie cell with room, so it needs a new cell, which a metal-only change forbids.
+     - serious
+     - Each spare group has its own tie cells with at most seven loads each, so a freed input can
+       join one of them later.
+     - Sign-off ``electrical`` on ECO 1's database, and the spare report, which lists the loads of
+       every spare tie cell
+   * - 18
+     - Adding the spares to the base flow meant that make no longer rebuilt release 1.1's database.
+       Placement, clock tree and routing would all move, the base would have to be closed again from
+       placement on thin margins (hold +0.045 ns at the fast corner, trunk antenna ratio 149.6 of 150),
+       and ECO 1's frozen comparison would start from a database that was never signed off.
+     - serious
+     - Release 1.1's flow stays as it is. ECO 1 is a script on release 1.1's routed database with
+       every start cell locked. It places the change's gates and the spare groups in free sites and
+       keeps placement, clock tree, ports, pins and outline. Metal-only ECOs start from ECO 1's
+       database.
+     - ``make signoff`` (release 1.1 rebuilt with R3's stage digests, then ECO 1), sign-off
+       ``frozen`` on ECO 1 against release 1.1
+   * - 19
+     - A spare ``sg13g2_dfrbp_1`` with its clock tied low cannot serve a later metal-only register
+       change. It is not a scan flop, so it would sit outside every chain and break full scan while
+       the flush test still passes.
+     - serious
+     - The spare flop is ``sg13g2_sdfrbpq_1``, the block's scan flop. A later ECO joins it by wires to
+       a leaf clock net with fewer than eight sinks and to the nearest chain of that clock.
+     - The spare report (cells of every group), the scan shift simulation of the later ECO that uses
+       a spare flop
+   * - 20
+     - The ECO 1 patch changed the RTL, model and tests but not the interface, which still said that
+       the failing samples are zero. A testbench written from the interface fails at the first
+       concealed pair (a reserved header at sample 300 gives the value of sample 268 there).
+     - serious
+     - The Codec section of ECO 1's interface is part of the change. It gives the fill of each
+       release, zero in release 1.1 and the row above from release 1.2 on. The zero fill of row 7
+       holds for release 1.1 only.
+     - ``conceal`` (errors in row 0, at sample 0, mid-tile, on the second sample of a pair, on both
+       samples of pair 511, in two tiles in a row, reserved kinds in every plane, runs past sample
+       1023, codes cut short and planes cut short by ``s_axis_tlast``, each at 0, 90, 180 and 270
+       degrees, a monochrome page, and a fabric and a core reset in the middle of a fill),
+       ``format`` with ECO 1's vectors, the model's concealment self-checks
+       (``make eco1-model-test``)
+   * - 21
+     - Every bench run starts in the project's root, and the testbench read its vectors from
+       ``tests/cases``. ECO 1's runs therefore read release 1.1's vectors, although ECO 1's
+       configuration names the patched copy's folder. ``format`` failed on the patched RTL at its
+       first concealed pair (plane M of pair 441 of tile 2 was 6666, and release 1.1's vectors expect
+       0000), and a case that only ECO 1 has could not run at all.
+     - serious
+     - The testbench takes its vector folder from ``+vectors=``, which defaults to ``tests/cases``,
+       and every run of ECO 1 names ``build/eco1/src/tests/cases``. Release 1.1's runs are unchanged.
+     - Every run of ECO 1, which prints its vector folder. ``conceal`` exists only in ECO 1's
+       vectors.
 
 Checked without a fault
 -----------------------
@@ -172,3 +230,9 @@ section Sizes and margins, gives the figures.
 * The longest clock path, from the pin under the gap to the far corner of the west column, gives an
   insertion delay inside the limit.
 * The stream carries a 2:1 tile record in under 300 core cycles, about half of the tile period.
+
+The review of release 1.2 found no fault in the fill itself. It is defined in tile coordinates, so
+it gives the stated samples at every rotation. The row above is written at least 13 cycles before the
+fill reads it, port B of the filling buffer belongs to the decoder alone, and a fabric reset in
+mid-fill clears the read enable before the buffer is freed. The slack of the touched paths into
+``stage1_above`` and the read enable was not shown either way, and ECO 1's own sign-off measures it.

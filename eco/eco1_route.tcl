@@ -28,21 +28,26 @@ trunk_hold
 trunk_clear_access_points
 
 # Take the patched nets into the incremental global route
-# The cells and nets were changed in the patch stage's session, so each net is marked by
-# taking one pin off and back on, which the incremental router registers as a change.
+# The incremental router of a new session knows only nets created while it runs, so each
+# patched net is destroyed and created again under its name, with its pins, and its old wires
+# and guides go with it. The router then sees no other net's demand, which the detailed router
+# meets around the existing wires.
 global_route -start_incremental
 set wired 0
 foreach name $eco_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco1_route: net $name is missing" }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wired
-  }
-  set term [lindex [$net getITerms] 0]
-  if {$term eq ""} { error "eco1_route: net $name has no pin" }
-  $term disconnect
-  $term connect $net
+  if {[$net getWire] ne "NULL"} { incr wired }
+  set sig_type [$net getSigType]
+  set terms [$net getITerms]
+  set ports [$net getBTerms]
+  foreach term $terms { $term disconnect }
+  foreach port $ports { $port disconnect }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $sig_type
+  foreach term $terms { $term connect $net }
+  foreach port $ports { $port connect $net }
 }
 puts "eco1_route: [llength $eco_nets] nets to route, $wired of them had wires"
 global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_eco1.rpt
@@ -79,14 +84,60 @@ foreach name $eco_nets { dict set rerouted $name 1 }
 route_detail
 
 # Repair antennas on the new routes
-# Diodes need free sites, so the fill is taken out only beside the cells on the failing nets
-# and put back after the repair.
+# Diodes need free sites, so the fill is taken out only within 10 um of the cells whose pins
+# fail, and put back in the gaps after the repair.
+proc clear_fill_near {cells reach_um} {
+  global block fill_masters dbu
+  set reach [expr {round($reach_um * $dbu)}]
+  set boxes {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_masters} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set dbu [$block getDbUnitsPerMicron]
 set antenna_rounds 0
 while {[check_antennas -report_file $eco_dir/reports/antenna_eco1.rpt] && $antenna_rounds < 3} {
   incr antenna_rounds
-  puts "eco1_route: antenna repair round $antenna_rounds"
-  error "eco1_route: antenna violations on the patched nets, see $eco_dir/reports/antenna_eco1.rpt"
+  set in [open $eco_dir/reports/antenna_eco1.rpt r]
+  set cells {}
+  foreach {match pin} [regexp -all -inline -line {^\s*Pin:\s+(\S+)} [read $in]] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "eco1_route: no instance for antenna pin $pin" }
+    lappend cells $inst
+  }
+  close $in
+  if {$cells eq ""} { error "eco1_route: the antenna report names no pin" }
+  set cleared [clear_fill_near [lsort -unique $cells] 10.0]
+  puts "eco1_route: antenna repair round $antenna_rounds, [llength [lsort -unique $cells]] cells, $cleared fill cells taken out"
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  filler_placement -prefix ECO1_FILL_ $fill_masters
+  global_connect
+  route_detail
 }
+check_placement -verbose
+
+# Check that every patched net has wires
+set unrouted {}
+foreach name $eco_nets {
+  if {[[$block findNet $name] getWire] eq "NULL"} { lappend unrouted $name }
+}
+if {$unrouted ne ""} { error "eco1_route: [llength $unrouted] nets have no wires, first [lindex $unrouted 0]" }
 
 # Put the trunk back as regular wires at the trunk rule
 trunk_release
