@@ -375,6 +375,42 @@ ports of the final database. It fails where a view can't be read or disagrees.
 inputs have no input delay, because a maximum delay bounds them instead, and the first stages of two
 synchronizers (``u_fab_clear`` and ``u_tracker/u_core_reset_sync``) are unconstrained endpoints.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 on the block carries 526 groups of spare cells, added by ECO 1 on a grid over the
+west column, both logic channels and the east column. The implementation plan (section Sizes and
+margins, Spare cell grid) lists a group's cells and derives the grid. A group ``spare_<column>_<row>``
+holds cells such as ``spare_21_5_nand2_0`` and ``spare_21_5_sdfrbpq_0`` and tie nets such as
+``spare_21_5_low_0`` and ``spare_21_5_high_0``. Every input is tied, every output is open, and the
+cells are FIRM and ``dont_touch``, as are their tie nets. ``make spares-check
+SPARE_DATABASE=...`` lists the groups by region, the loads of every spare tie cell and the farthest
+decoder or readout cell from a whole group, and fails if a spare sits on a clock net or a chain.
+
+A later change that must keep the base layers starts from ECO 1's final database and rewires
+spares only. To use a spare gate:
+
+1. Take a group near the logic that changes, and lift ``dont_touch`` from the cells and tie nets
+   that you rewire (the database refuses to change their pins otherwise).
+2. Move the gate's inputs from the tie net to their signal nets and connect its output to its loads.
+   An input that stays tied stays on its tie cell. No tie cell drives more than seven inputs, so an
+   input that the change frees elsewhere can join a tie cell of the nearest group within the kit's
+   fanout limit of 8.
+3. Route the changed nets with the clock trunk held, as ``eco/eco1_route.tcl`` does, set the marks
+   again and compare with ECO 1 by ``[frozen]`` with ``base_layers`` kept.
+
+A spare flop (``sg13g2_sdfrbpq_1``, the block's scan flop) takes a register change:
+
+1. Connect ``CLK`` to a leaf net of the register's clock that has fewer than eight sinks, near the
+   group, so that the leaf stays within the fanout limit, and ``RESET_B`` to that clock domain's
+   reset net.
+2. Join it to the nearest chain of the same clock: ``SCD`` from the ``Q`` of the chain's register
+   before it, ``SCE`` on that chain's scan enable, and its ``Q`` to the ``SCD`` of the register
+   after it. The chain grows by one, so the scan report and the shift simulation
+   (``make scan-check-final``) must be run again with the new length.
+3. Check the tree again with ``scripts/check_clock_tree.tcl`` and ``scripts/check_clock_slew.tcl``,
+   because the leaf net gains a sink.
+
 Open items
 ----------
 

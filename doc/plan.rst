@@ -756,6 +756,129 @@ captured and three more to pass the stages, 4 x 8.0 = 32 ns. One period of margi
 length that the interface specification sets for both resets. On ``core_clk`` the same 40 ns spans
 5.6 periods, more than the 4 that ``fab_clear`` needs.
 
+Spare cell grid
+~~~~~~~~~~~~~~~
+
+ECO 1 adds groups of spare cells to release 1.1's routed block, so that later changes can be made
+on the metal layers alone. ``spares_place`` in ``eco/spares.tcl`` places them, and only where
+filler cells stand. You read the result with ``make spares-check SPARE_DATABASE=...``, which runs
+``scripts/check_spares.tcl``. The figures below come from run S1 on a copy of release 1.1's final
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one group
+     - Count
+     - Width (um)
+     - Inputs, tied
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 16.80
+     - 5 (``CLK``, ``RESET_B``, ``D``, ``SCD``, ``SCE``), low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80
+     - 3, low
+   * - ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+     - 1 each
+     - 3.84
+     - 2 and 1, low
+   * - ``sg13g2_and2_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - 2.40
+     - 2 and 3, high
+   * - ``sg13g2_or2_1``
+     - 1
+     - 2.40
+     - 2, low
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 1.92
+     - 4, high
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 1.92
+     - 4, low
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1.44
+     - 2, low
+   * - ``sg13g2_tielo``
+     - 3
+     - 1.92
+     - drive 7, 6 and 6 inputs
+   * - ``sg13g2_tiehi``
+     - 2
+     - 1.92
+     - drive 5 and 4 inputs
+   * - Group
+     - 18
+     - 56.64 (214.1 um²)
+     - 28
+
+Every output is left open. The flop has its clock and reset tied low, so it is held in reset, off
+the clock tree and out of the scan chains. Each group has both tie polarities, and no tie cell drives
+more than seven inputs, so a freed input can join one within the kit's fanout limit of 8. A group is
+named ``spare_<column>_<row>`` after its grid point, counted from the south-west corner, and its
+cells and tie nets carry that name (``spare_21_5_sdfrbpq_0``, ``spare_21_5_low_0``). The cells are
+FIRM, and the cells and tie nets are ``dont_touch``. A later change must lift that mark from the
+cells and nets that it takes, because the database refuses to connect them otherwise.
+
+Groups stand only in the logic regions. They keep out of every macro and its 10 um keep-out, out
+of the gap column over the macro rows and out of the free row between the M and Y macros. They also
+keep 2.4 um (five sites) from every cell on a trunk net of either clock, and out of the rows above
+and below it. A trunk pin's via stack has Metal2 and Metal3 pads that reach 0.36 um past the pin,
+into the next row where the pin lies at the cell's edge, and the trunk keeps 0.42 um from other
+metal, so this clearance keeps the spare cells and their tie wires off that metal. A group also
+keeps one free site from the design's cells, as the placer's padding does, unless that puts one of
+its cells more than 25 um from its grid point.
+
+A decoder or readout cell (any standard cell under ``u_plane_*/u_decoder/`` or
+``u_plane_*/u_readout/``) must have a whole group within 75 um. The distance to a group is the
+largest straight-line distance from the cell's centre to the centre of a cell of the group. The flop
+needs an unbroken run of fillers 16.8 um long, and the rest of the group stands within 24 um of the
+flop's centre in the eight rows nearest its grid point. A group therefore fits a box of 48 x 30.24
+um, and a group centred on its grid point has every cell within ½√(48² + 30.24²) = 28.37 um of
+the point. Each cell of a decoder or readout is then served by the group of its nearest grid point
+if half the diagonal of a grid cell is at most 75 - 28.37 = 46.63 um.
+
+The logic channels start 627.48 um apart (10 um above the K and the M rows), so a row pitch of
+627.48 / 9 = 69.72 um puts five grid rows in each channel at the same heights, 25.44 um inside its
+keep-outs. The column pitch then follows from ½√(px² + 69.72²) ≤ 46.63 um as px ≤ 61.94 um, and
+61.92 um (129 sites) is taken. The columns are centred on the core's width, 12.0 um from each edge,
+and the rows continue at the same pitch over the full height of the west and east columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run S1)
+     - Value
+   * - Grid
+     - 41 columns x 18 rows, 738 points, 212 of them in keep-outs
+   * - Groups
+     - 526: west column 241, north channel 116, south channel 115, east column 54
+   * - Spare cells
+     - 9,468 cells, 112,616 um²
+   * - The design's own cells, fillers and antenna diodes aside
+     - 48,654 cells, 847,628 um² (the synthesized size is 41,514 cells, 757,686 um²)
+   * - Core utilization, macros included
+     - 54.9% without the spares, 58.5% with them
+   * - Farthest decoder or readout cell from a whole group
+     - 66.88 um (``u_plane_y/u_decoder/_3637_``)
+   * - Groups more than 25 um from their grid point
+     - 110, the farthest cell 73.15 um from its point
+   * - Groups placed without the free site
+     - 130, with 445 cells that abut a cell of the design
+
+Along the pin edges of the tile macros the capture registers and hold pads leave no run of fillers
+long enough for the flop near some grid points, so those groups stand off their points and the
+bound above does not hold there by itself. The placement therefore measures every decoder and
+readout cell after packing. Where one is more than 70 um from a whole group, it packs again, up to
+three times, with the grid points nearest such cells first, each placed to serve them. In run S1
+the first packing already met 70 um. The spare cells are not part of the synthesized size, and the
+report states them beside the design's own cells.
+
 RTL freeze
 ----------
 

@@ -40,8 +40,8 @@ CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 
 eco1: eco1-synth $(ECO1_BACK)/6_final.odb
 
-# The finishing stage writes the netlist with the database
-$(ECO1_START)/6_final.v: $(ECO1_START)/6_final.odb
+# The finishing stage writes the netlist and the DEF with the database
+$(ECO1_START)/6_final.v $(ECO1_START)/6_final.def: $(ECO1_START)/6_final.odb
 
 # Flat netlist of the patched synthesis, named as the database names its cells
 $(ECO1_BACK)/patch/synth_flat.v: $(ECO1_FLOW)/1_synth.odb eco/flat_netlist.tcl
@@ -49,12 +49,14 @@ $(ECO1_BACK)/patch/synth_flat.v: $(ECO1_FLOW)/1_synth.odb eco/flat_netlist.tcl
 	FLAT_DATABASE=$< FLAT_NETLIST=$@ openroad -no_init -no_splash -exit -log $(ECO1_BACK)/logs/7_0_flat.log eco/flat_netlist.tcl
 
 # Gates to copy, from the changed registers' inputs back to nets that release 1.1 already has
-$(ECO1_BACK)/patch/patch.tcl: $(ECO1_BACK)/patch/synth_flat.v $(ECO1_START)/6_final.v eco/functional_patch.py
-	$(PYTHON) eco/functional_patch.py --old $(ECO1_START)/6_final.v --new $< --liberty $(CELL_LIBERTY) \
-	  --inserted 'scan_out*' --tcl $@ 2>&1 | tee $(ECO1_BACK)/logs/7_0_patch.log; exit $${PIPESTATUS[0]}
+$(ECO1_BACK)/patch/patch.tcl: $(ECO1_BACK)/patch/synth_flat.v $(ECO1_START)/6_final.v $(ECO1_START)/6_final.def eco/functional_patch.py
+	$(PYTHON) eco/functional_patch.py --old $(ECO1_START)/6_final.v --new $< --def $(ECO1_START)/6_final.def --liberty $(CELL_LIBERTY) \
+	  --inserted 'scan_out*' --tcl $@ > $(ECO1_BACK)/logs/7_0_patch.log 2>&1; \
+	status=$$?; cat $(ECO1_BACK)/logs/7_0_patch.log; exit $$status
 
 # Functional patch and spare groups, placed on fill with every start cell locked
-$(ECO1_BACK)/7_1_patch.odb: $(ECO1_BACK)/patch/patch.tcl $(ECO1_START)/6_final.odb eco/eco1_patch.tcl eco/spares.tcl flow/libraries.tcl
+$(ECO1_BACK)/7_1_patch.odb: $(ECO1_BACK)/patch/patch.tcl $(ECO1_START)/6_final.odb eco/eco1_patch.tcl eco/spares.tcl \
+  flow/libraries.tcl flow/clock_network.tcl
 	START_DB=$(ECO1_START)/6_final.odb $(ECO1_STAGE) -log $(ECO1_BACK)/logs/7_1_patch.log eco/eco1_patch.tcl
 
 # Incremental routing of the changed nets with the trunk held
@@ -107,4 +109,4 @@ eco1-signoff: eco1-checks
 signoff: eco1-signoff
 
 include eco/eco1_function.mk
--include eco/spares.mk
+include eco/spares.mk

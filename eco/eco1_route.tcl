@@ -32,6 +32,22 @@ trunk_clear_access_points
 # patched net is destroyed and created again under its name, with its pins, and its old wires
 # and guides go with it. The router then sees no other net's demand, which the detailed router
 # meets around the existing wires.
+# The spares are dont_touch, which bars any change to their pins and nets, so the mark is lifted
+# while their nets are made again and set back after.
+set untouchable_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouchable_cells $inst
+  }
+}
+set untouchable_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend untouchable_nets [$net getName]
+  }
+}
 global_route -start_incremental
 set wired 0
 foreach name $eco_nets {
@@ -50,6 +66,9 @@ foreach name $eco_nets {
   foreach port $ports { $port connect $net }
 }
 puts "eco1_route: [llength $eco_nets] nets to route, $wired of them had wires"
+foreach inst $untouchable_cells { $inst setDoNotTouch 1 }
+foreach name $untouchable_nets { [$block findNet $name] setDoNotTouch 1 }
+puts "eco1_route: [llength $untouchable_cells] cells and [llength $untouchable_nets] nets dont_touch again"
 global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion_eco1.rpt
 
 # Route in detail, clearing the nets at pins left without access

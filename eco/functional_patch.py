@@ -163,6 +163,25 @@ class Netlist:
             self.loads.setdefault(source, []).append(("assign", target))
 
 
+# Cell places from the start database's DEF
+
+def read_places(path):
+    places = {}
+    in_components = False
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = re.match(r"\s*-\s+(\S+)\s+\S+\s+.*\+\s+(?:PLACED|FIXED|FIRM|LOCKED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                places[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    if not places:
+        raise ValueError("no placed component in " + path)
+    return places
+
+
 # Bit-parallel simulation
 
 def free_value(key, seed):
@@ -245,6 +264,7 @@ def main():
     parser.add_argument("--old", required=True, help="flat netlist of the start database")
     parser.add_argument("--new", required=True, help="flat netlist of the resynthesized RTL")
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the start database, for cell places")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--seed", default="rbd")
@@ -257,6 +277,8 @@ def main():
     old = Netlist(args.old, cells)
     log("reading %s" % args.new)
     new = Netlist(args.new, cells)
+    log("reading %s" % args.def_file)
+    places = read_places(args.def_file)
     log("old: %d cells, new: %d cells" % (len(old.insts), len(new.insts)))
 
     log("simulating %d patterns" % BITS)
@@ -323,12 +345,29 @@ def main():
                 count += 1
         return count + added_loads.get(net, 0)
 
+    # Rank old nets by the distance from the changed register to their nearest cell
+    # Release 1.1 carries many copies of some signals (the plane clear reaches each decoder
+    # through placement buffers), and a copy at the far end of the block would pull a long wire
+    # over the channel, so the nearest copy with room is taken.
+    def distance(net, anchor):
+        best = None
+        for inst, pin in [old.driver.get(net)] + old.loads.get(net, []):
+            if inst is None or inst == "assign" or inst not in places:
+                continue
+            x, y = places[inst]
+            length = abs(x - anchor[0]) + abs(y - anchor[1])
+            best = length if best is None else min(best, length)
+        return best if best is not None else 1 << 40
+
+    def ranked(value, anchor):
+        return sorted(by_value.get(value, []), key=lambda n: (distance(n, anchor), old_load_count(n), n))
+
     # An old net is taken only while it has room for one more load, and each use counts one
-    def source(net, removed_net):
+    def source(net, removed_net, anchor):
         if net in made and made[net][0] == "new":
             return made[net]
         value = new_values[net]
-        for candidate in sorted(by_value.get(value, []), key=lambda n: (old_load_count(n), n)):
+        for candidate in ranked(value, anchor):
             if candidate == removed_net or old.driver.get(candidate) is None and candidate not in old.inputs:
                 continue
             if old_load_count(candidate) < FANOUT_LIMIT:
@@ -338,7 +377,7 @@ def main():
             return made[net]
 
         # Invert a complement where every old net of the value is full
-        for candidate in sorted(by_value.get(~value & MASK, []), key=lambda n: (old_load_count(n), n)):
+        for candidate in ranked(~value & MASK, anchor):
             if candidate == removed_net or old.driver.get(candidate) is None and candidate not in old.inputs:
                 continue
             if old_load_count(candidate) < FANOUT_LIMIT:
@@ -366,7 +405,7 @@ def main():
         for pin in cells[master]["inputs"]:
             if pin not in connections:
                 continue
-            kind, joined = source(connections[pin], removed_net)
+            kind, joined = source(connections[pin], removed_net, anchor)
             pins[pin] = joined
         pins[out_pin] = net_name
         new_cells.append((cell_name, master, pins, inst))
@@ -376,7 +415,9 @@ def main():
     reconnect = []
     for name, pin in changed:
         old_net = old.insts[name][1][pin]
-        kind, joined = source(new.insts[name][1][pin], old_net)
+        if name not in places:
+            raise SystemExit("functional_patch: FAIL register %s is not placed in the DEF" % name)
+        kind, joined = source(new.insts[name][1][pin], old_net, places[name])
         reconnect.append((name, pin, old_net, joined))
         log("%s/%s: %s -> %s (%s)" % (name, pin, old_net, joined, kind))
 

@@ -17,7 +17,15 @@ gds = "$eco_dir/6_final.gds"
 [frozen]
 start = "$start_dir/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["TopMetal1", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+# the gates that the change frees, removed by the ECO stage, plane by plane (C, M, Y, K)
+except = [
+  "u_plane_c.u_decoder._3024_", "u_plane_c.u_decoder._3031_", "u_plane_c.u_decoder._3032_", "u_plane_c.u_decoder._3033_", "u_plane_c.u_decoder._4855_", "u_plane_c.u_decoder._5296_",
+  "u_plane_m.u_decoder._4323_", "u_plane_m.u_decoder._4772_", "u_plane_m.u_decoder._5236_", "u_plane_m.u_decoder._5251_", "u_plane_m.u_decoder._5252_", "u_plane_m.u_decoder._5253_",
+  "u_plane_y.u_decoder._3072_", "u_plane_y.u_decoder._3087_", "u_plane_y.u_decoder._3088_", "u_plane_y.u_decoder._3089_", "u_plane_y.u_decoder._4900_", "u_plane_y.u_decoder._5349_", "u_plane_y.u_decoder.place13123",
+  "u_plane_k.u_decoder._3072_", "u_plane_k.u_decoder._3087_", "u_plane_k.u_decoder._3088_", "u_plane_k.u_decoder._3089_", "u_plane_k.u_decoder._4900_", "u_plane_k.u_decoder._5349_",
+]
+reason = "Each listed gate drove only the old input of a stage1_above or read_enable register of a decoder, which ECO 1 moves to its copied gates, so the ECO stage removes it; eco/eco1_patch.tcl lists every removed cell in its report. The top layers carry only the power grid, which ECO 1 leaves alone."
 
 # functional mode, the main one
 [[mode]]
