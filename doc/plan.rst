@@ -887,6 +887,88 @@ The RTL is frozen at the RTL of commit a10d336. The outline above was derived fr
 locked limits. After freeze an RTL change needs a reason from a report, a review or a failing test,
 and the floorplan stops on a netlist whose derived size differs from the frozen one.
 
+ECO 1
+-----
+
+Release 1.1 is the frozen design. Its RTL, constraints and flow stay as they are, so that ``make``
+still builds run R3's database, and every later change is an ECO on that database. ECO 1 is the
+first. It changes the codec's answer to a format error and sows the spare groups, and it is signed
+off as its own level, ``rbd_eco1`` (``signoff/rbd_eco1.toml``), under limits equal to the block's.
+Release 1.2 is ECO 1's final database, and its hand-off views come from it.
+
+The change
+~~~~~~~~~~
+
+Release 1.1 fills a plane from a format error to sample 1023 with zeros, which prints a white hole
+of up to 32 x 32 samples. From ECO 1 on, each of those samples repeats the sample 32 positions
+before it, as in a copy run, and row 0 reads zeros (the interface, section Codec). In the decoder
+every sample of the fill becomes a from-above sample unless it lies in row 0, so only the
+``stage1_above`` bits and the above-read enable of each decoder change. The patches in
+``eco/eco1/`` change the RTL, the interface, the model, the generator and the testbench, and
+``make eco1-source`` applies them to a copy in ``build/eco1/src``. ECO 1's vectors stand in
+``tests/cases/eco1/`` (the ``format`` case again and the new ``conceal`` case).
+
+Functional patch
+~~~~~~~~~~~~~~~~
+
+No tool computes the patch, so ``eco/functional_patch.py`` derives it from the patched RTL:
+
+1. ``make eco1-synth`` synthesizes the patched copy with the frozen flow's synthesis.
+2. The script simulates release 1.1's final netlist and the patched synthesis on 32,768 patterns,
+   with every register and macro output and every input port free (``test_mode`` and ``scan_en``
+   low), and compares the input of every register and macro and every output. Exactly 12 inputs
+   differ: ``D`` of ``stage1_above[0]``, ``stage1_above[1]`` and ``read_enable`` in each decoder.
+3. From each changed input it walks back through the patched netlist until it meets a net whose
+   value on every pattern equals a net of release 1.1, and copies the gates in between. Of equal
+   nets it takes the one nearest the changed register that has room for one more load under the
+   kit's fanout limit of 8, or inverts an equal complement. Release 1.1 carries the plane clear to
+   each decoder through several buffers, and the nearest copy keeps the new wires short.
+4. It simulates the patched inputs again and stops unless they equal the patched synthesis on every
+   pattern. Sign-off proves the result against the synthesized patched RTL (``equiv``).
+
+The ECO stage then reads release 1.1's final database, locks every start cell, creates the copied
+gates (``eco1_<plane>_<n>``), moves the 12 inputs to them and removes the gates that no longer
+drive anything, back to nets that still have loads. Each new gate goes to the nearest run of fill
+with a free site on each side, near the mean of the cells that it joins. The spare groups follow
+(Spare cell grid above), and fill goes back into the gaps. The routing stage makes every net whose
+pins changed again, routes the changed nets incrementally with the clock trunk held as the routing
+stage of release 1.1 holds it, repairs antennas with diodes placed beside the failing pins, and
+releases the trunk, which checks that no trunk cell moved.
+
+Budget
+~~~~~~
+
+Each decoder has three changed inputs, and the fill needs at most a few gates on each, so the plan
+allows 12 copied gates and 12 removed gates a decoder. Antenna repair of the rerouted nets may add
+up to 20 diodes. The spare groups add 526 x 18 = 9,468 cells. Start cells do not move and are not
+resized. The nets that are routed again are those whose pins change: the copied gates' outputs and
+inputs and the nets that lose a removed gate, at most 48 x 4 + 48 x 4 = 384, the 2,630 tie nets of
+the spare groups and the nets of the diodes, 3,034 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``frozen``)
+     - Plan's bound
+     - Run E3
+   * - Cells added
+     - 9,468 + 48 + 20 = 9,536
+     - 36 gates, 9,468 spare cells and the repair's diodes
+   * - Cells removed
+     - 48
+     - 25
+   * - Cells moved or resized
+     - 0
+     - 0
+   * - Nets routed again
+     - 3,034
+     - see run E3
+
+Before the change the slack at the 12 changed registers was read at both corners on release 1.1's
+database, and after it on ECO 1's (``make eco1-slack``, ``eco/eco1_slack.tcl``, extracted as
+sign-off extracts). The copied cones are shorter than the ones that they replace, so setup slack
+stays above 1.7 ns at the slow corner and hold above 0.2 ns at the fast corner in run E3.
+
 Verification
 ------------
 

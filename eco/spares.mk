@@ -8,7 +8,7 @@ SPARE_CHECK = NUM_CORES=$(SPARE_THREADS) openroad -no_init -no_splash -exit
 # Lines that the report must print on the bad case
 SPARE_CASE_FAILS := \
   'FAIL distance: ' \
-  'FAIL tie: spare_[0-9_]*_low_0/L_LO drives 8 loads' \
+  'FAIL tie: spare_[0-9_]*_tielo_0/L_LO drives 8 loads' \
   'FAIL clock: spare_[0-9_]*_sdfrbpq_0/CLK is on core_clk clock net' \
   'FAIL output: spare_[0-9_]*_nand2_0/Y drives 1 pins' \
   'FAIL scan: spare_[0-9_]*_sdfrbpq_0/SCD is on net' \

@@ -528,7 +528,7 @@ proc spares_place {args} {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "spares: no master $master_name" }
     set count [expr {([llength [dict get $ties $tie]] + $tie_loads - 1) / $tie_loads}]
-    for {set n 0} {$n < $count} {incr n} { lappend cells [list ${tie}_$n $master] }
+    for {set n 0} {$n < $count} {incr n} { lappend cells [list [string range $master_name 7 end]_$n $master] }
   }
   set packing {}
   set widths [dict create]
@@ -722,13 +722,15 @@ proc spares_place {args} {
 
     # Share the inputs of each polarity among its tie cells
     set nets {}
-    foreach {tie output} {low L_LO high L_HI} {
+    # A tie cell and its net take different names, because a SPEF reader takes a node of a net
+    # for a pin where an instance has the net's name.
+    foreach {tie output cell} {low L_LO tielo high L_HI tiehi} {
       set loads [dict get $ties $tie]
       set count [expr {([llength $loads] + $tie_loads - 1) / $tie_loads}]
       set tie_nets {}
       for {set n 0} {$n < $count} {incr n} {
         set net [odb::dbNet_create $block ${prefix}_${tie}_$n]
-        [[dict get $group_insts ${tie}_$n] findITerm $output] connect $net
+        [[dict get $group_insts ${cell}_$n] findITerm $output] connect $net
         lappend tie_nets $net
       }
       set n 0

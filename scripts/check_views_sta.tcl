@@ -97,12 +97,36 @@ judge sdc:standalone_${mode}_$corner_name [expr {![llength $outside]}] "[llength
 read_verilog rbd.v
 link_design rbd
 read_spef -corner $corner_name rbd_$corner_name.spef
+
+# Count the drivers without parasitics, leaving out outputs that no net joins
+# An open output, such as a spare cell's, is listed as unannotated though it has nothing to annotate.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set unannotated [regexp -all -line {^\s*\S+.*unannotated} $annotation]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_drivers]} { set unannotated_drivers "unread" }
-judge spef:annotated_$corner_name [expr {$unannotated_drivers eq "0"}] "unannotated drivers: $unannotated_drivers"
+set listed "unread"
+set unannotated_drivers "unread"
+set open_outputs "unread"
+set section none
+set names {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> listed]} {
+    set section unannotated
+  } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {$section eq "unannotated" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    lappend names $name
+  }
+}
+if {$listed ne "unread" && [llength $names] == $listed} {
+  set unannotated_drivers 0
+  set open_outputs 0
+  foreach name $names {
+    if {[[get_pins $name] net] ne "NULL"} { incr unannotated_drivers } else { incr open_outputs }
+  }
+}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_drivers]} { set partial_drivers "unread" }
+judge spef:annotated_$corner_name [expr {$unannotated_drivers eq "0" && $partial_drivers eq "0"}] \
+  "unannotated drivers: $unannotated_drivers, partially unannotated: $partial_drivers, open outputs left out: $open_outputs"
 
 sta::redirect_string_begin
 set read_error [catch {read_sdc [file tail $sdc]} message]

@@ -98,8 +98,8 @@ lassign [lmap index {1 2 3 4 5 6 7} {lindex $others [expr {$index * $step}]}] \
   tie_key clock_key output_key scan_key content_key keepout_key landing_key
 
 # Give one tie cell an eighth load
-set low_0 [[[member $tie_key low_0] findITerm L_LO] getNet]
-set low_1 [[[member $tie_key low_1] findITerm L_LO] getNet]
+set low_0 [[[member $tie_key tielo_0] findITerm L_LO] getNet]
+set low_1 [[[member $tie_key tielo_1] findITerm L_LO] getNet]
 set count 0
 foreach term [$low_0 getITerms] { if {[$term isInputSignal]} { incr count } }
 foreach term [$low_1 getITerms] {
