@@ -940,34 +940,37 @@ Budget
 
 Each decoder has three changed inputs, and the fill needs at most a few gates on each, so the plan
 allows 12 copied gates and 12 removed gates a decoder. Antenna repair of the rerouted nets may add
-up to 20 diodes. The spare groups add 526 x 18 = 9,468 cells. Start cells do not move and are not
-resized. The nets that are routed again are those whose pins change: the copied gates' outputs and
-inputs and the nets that lose a removed gate, at most 48 x 4 + 48 x 4 = 384, the 2,630 tie nets of
-the spare groups and the nets of the diodes, 3,034 in all.
+up to 20 diodes. The spare groups add 526 x 18 = 9,468 cells. Start cells neither move nor change
+size. The nets whose pins change are the copied gates' outputs and inputs and the nets that lose a
+removed gate, at most 48 x 4 + 48 x 4 = 384, the 2,630 tie nets of the spare groups and the nets of
+the diodes, 3,034 in all. The detailed router also moves start nets whose wires stand where a new
+cell needs pin access. Run E3 moved 2,199 of them, 4.2 a spare group, and the plan allows twice
+that, 8 a group or 4,208 in all. These bounds are ECO 1's goals in its sign-off configuration.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``frozen``)
+   * - Figure of sign-off's ``frozen``
      - Plan's bound
      - Run E3
-   * - Cells added
+   * - ``cells_added``
      - 9,468 + 48 + 20 = 9,536
-     - 36 gates, 9,468 spare cells and the repair's diodes
-   * - Cells removed
+     - 9,504 (36 gates and 9,468 spare cells; the check leaves the diode out, as it leaves out fill)
+   * - ``cells_removed``
      - 48
      - 25
-   * - Cells moved or resized
+   * - ``cells_moved``, ``cells_resized``
      - 0
      - 0
-   * - Nets routed again
-     - 3,034
-     - see run E3
+   * - ``nets_rerouted``
+     - 3,034 + 4,208 = 7,242
+     - 4,930
 
 Before the change the slack at the 12 changed registers was read at both corners on release 1.1's
 database, and after it on ECO 1's (``make eco1-slack``, ``eco/eco1_slack.tcl``, extracted as
-sign-off extracts). The copied cones are shorter than the ones that they replace, so setup slack
-stays above 1.7 ns at the slow corner and hold above 0.2 ns at the fast corner in run E3.
+sign-off extracts). In run E3 the worst setup slack of the 12 fell from 1.986 ns to 1.593 ns at the
+slow corner and the worst hold slack from 0.249 ns to 0.243 ns at the fast corner, so no touched
+path comes near its limit.
 
 Verification
 ------------

@@ -86,11 +86,12 @@ $(ECO1_SLACK)/after.rpt: $(ECO1_BACK)/6_final.odb eco/eco1_slack.tcl flow/extrac
 	SLACK_DATABASE=$< SLACK_REPORT=$@ SLACK_SPEF=$(ECO1_SLACK)/after NUM_CORES=$(NUM_CORES) \
 	  openroad -no_init -no_splash -exit -log $(ECO1_SLACK)/after.log eco/eco1_slack.tcl
 
-# Views, GDS, picture and clock checks of ECO 1, by the frozen flow's rules on ECO 1's folder
+# Views, GDS, pictures and clock checks of ECO 1, by the frozen flow's rules on ECO 1's folder
 ECO1_MAKE = $(MAKE) -o $(ECO1_BACK)/6_final.odb BACK_DIR=$(ECO1_BACK)
 
 eco1-views: eco1
 	$(ECO1_MAKE) views finish
+	ECO_DIR=$(ECO1_BACK) $(PYTHON_EXE) eco/eco1_picture.py
 
 # Every project check of ECO 1; each runs, and the target fails at the end if one failed
 eco1-checks: eco1-views eco1-slack
@@ -100,6 +101,14 @@ eco1-checks: eco1-views eco1-slack
 	$(MAKE) -C $(ECO1_SRC)/tests/fourstate check || status=1; \
 	$(MAKE) spares-check SPARE_DATABASE=$(ECO1_BACK)/6_final.odb || status=1; \
 	exit $$status
+
+# The functional patch and the spare report on bad inputs, which they must fail
+.PHONY: eco1-check-tests
+eco1-check-tests: $(ECO1_BACK)/patch/patch.tcl $(ECO1_BACK)/6_final.odb
+	@mkdir -p $(ECO1_DIR)/tests
+	$(PYTHON) tests/cases/patch_case.py $(ECO1_START)/6_final.v $(ECO1_BACK)/patch/synth_flat.v \
+	  $(ECO1_START)/6_final.def $(CELL_LIBERTY) $(ECO1_DIR)/tests
+	$(MAKE) spares-case SPARE_DATABASE=$(ECO1_BACK)/6_final.odb
 
 # ECO 1's sign-off, after its project checks
 eco1-signoff: eco1-checks

@@ -24,8 +24,9 @@ except = [
   "u_plane_m.u_decoder._4323_", "u_plane_m.u_decoder._4772_", "u_plane_m.u_decoder._5236_", "u_plane_m.u_decoder._5251_", "u_plane_m.u_decoder._5252_", "u_plane_m.u_decoder._5253_",
   "u_plane_y.u_decoder._3072_", "u_plane_y.u_decoder._3087_", "u_plane_y.u_decoder._3088_", "u_plane_y.u_decoder._3089_", "u_plane_y.u_decoder._4900_", "u_plane_y.u_decoder._5349_", "u_plane_y.u_decoder.place13123",
   "u_plane_k.u_decoder._3072_", "u_plane_k.u_decoder._3087_", "u_plane_k.u_decoder._3088_", "u_plane_k.u_decoder._3089_", "u_plane_k.u_decoder._4900_", "u_plane_k.u_decoder._5349_",
+  "spare_*_sdfrbpq_0",
 ]
-reason = "Each listed gate drove only the old input of a stage1_above or read_enable register of a decoder, which ECO 1 moves to its copied gates, so the ECO stage removes it; eco/eco1_patch.tcl lists every removed cell in its report. The top layers carry only the power grid, which ECO 1 leaves alone."
+reason = "Each listed decoder gate drove only the old input of a stage1_above or read_enable register, which ECO 1 moves to its copied gates, so the ECO stage removes it; eco/eco1_patch.tcl lists every removed cell in its report. The clock-tree comparison counts each added flop, and the spare flops (spare_*_sdfrbpq_0) have their clock pin tied low, off the tree, which scripts/check_spares.tcl checks. The top layers carry only the power grid, which ECO 1 leaves alone."
 
 # functional mode, the main one
 [[mode]]
@@ -1310,3 +1311,27 @@ sources.VSS = [
   ["TopMetal1", 2442.88, 1121.14],
   ["TopMetal1", 2442.88, 1196.74],
 ]
+
+# ECO 1's own targets on the frozen figures, as the plan derives them (section ECO 1, Budget)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# 9,468 spare cells, at most 12 copied gates a decoder and 20 antenna diodes
+[[goal]]
+figure = "cells_added"
+max = 9536
+
+# at most 12 freed gates a decoder
+[[goal]]
+figure = "cells_removed"
+max = 48
+
+# nets whose pins change (3,034) and up to 8 nets a spare group that the router moves aside
+[[goal]]
+figure = "nets_rerouted"
+max = 7242
