@@ -115,3 +115,13 @@ Unchecked
   ECO 1's patch gates, which sit beside the decoder cells that they join.
 * The 66.88 um was measured on release 1.1's database and on the patch stage's database, before
   routing. It leaves 8.1 um of the 75 um.
+
+After this run
+--------------
+
+Run E3 routed the groups in ECO 1's routing stage and passed sign-off's ``drc``, ``antenna``,
+``routing``, ``electrical`` and ``constrained`` on them. Two things changed after S1: the tie cells
+were renamed from ``low_<n>`` and ``high_<n>`` to ``tielo_<n>`` and ``tiehi_<n>``, apart from their
+nets (run E3, try 4), and the report and the placement now count ECO 1's patch gates
+(``eco1_<plane>_<n>``) among the cells that a group must serve. The report on E3's final database
+gave the same farthest cell, 66.88 um.
