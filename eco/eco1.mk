@@ -99,16 +99,23 @@ eco1-checks: eco1-views eco1-slack
 	$(ECO1_MAKE) clock-checks || status=1; \
 	$(MAKE) -C tests/scan check FLOW_DIR=$(FLOW_DIR) SCAN_DATABASE=$(ECO1_BACK)/6_final.odb NUM_CORES=$(NUM_CORES) || status=1; \
 	$(MAKE) -C $(ECO1_SRC)/tests/fourstate check || status=1; \
+	$(MAKE) -C $(ECO1_SRC)/tests/fourstate netlist NETLIST=$(abspath $(ECO1_BACK)/views/rbd.v) || status=1; \
 	$(MAKE) spares-check SPARE_DATABASE=$(ECO1_BACK)/6_final.odb || status=1; \
 	exit $$status
 
-# The functional patch and the spare report on bad inputs, which they must fail
+# The functional patch, the spare report and the netlist four-state check on bad inputs, which they must fail
 .PHONY: eco1-check-tests
 eco1-check-tests: $(ECO1_BACK)/patch/patch.tcl $(ECO1_BACK)/6_final.odb
 	@mkdir -p $(ECO1_DIR)/tests
 	$(PYTHON) tests/cases/patch_case.py $(ECO1_START)/6_final.v $(ECO1_BACK)/patch/synth_flat.v \
 	  $(ECO1_START)/6_final.def $(CELL_LIBERTY) $(ECO1_DIR)/tests
 	$(MAKE) spares-case SPARE_DATABASE=$(ECO1_BACK)/6_final.odb
+	sed 's/\.X(scr_tile_ready))/.X())/' $(ECO1_BACK)/views/rbd.v > $(ECO1_DIR)/tests/rbd_undriven_ready.v
+	! grep -q 'X(scr_tile_ready)' $(ECO1_DIR)/tests/rbd_undriven_ready.v
+	! $(MAKE) -C $(ECO1_SRC)/tests/fourstate netlist NETLIST=$(abspath $(ECO1_DIR)/tests/rbd_undriven_ready.v) \
+	  BUILD=$(abspath $(ECO1_DIR)/tests/fourstate)
+	grep -q '^FOURSTATE FAIL: scr_tile_ready is z' $(ECO1_DIR)/tests/fourstate/netlist/rbd_fourstate.log
+	@echo "eco1: the netlist four-state check failed on an undriven scr_tile_ready, as it must"
 
 # ECO 1's sign-off, after its project checks
 eco1-signoff: eco1-checks

@@ -171,9 +171,9 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - -0.3567 (B8 layout, as sign-off)
      - -0.663
      - -0.0466 fast
-     - 
-     - 
-     - 
+     -
+     -
+     -
    * - C2
      - 2b26f24
      - detailed route, sign-off timing without an ECO
@@ -221,7 +221,7 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - +0.042 fast
      - 0
      - not run
-     - 
+     -
    * - C6
      - C5 clock tree, slew margin 30% at global route
      - detailed route, flow's extraction
@@ -230,7 +230,7 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - +0.021 fast
      - 0
      - not run
-     - 
+     -
 
    * - R2
      - 1c0aec2, clean checkout, release 1.0
@@ -278,6 +278,24 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - not checked
      - 83 nets routed again around the held trunk
+   * - S1
+     - spare groups on a copy of R3's final database
+     - spare placement, not routed
+     - not timed
+     -
+     -
+     -
+     - not checked
+     - 526 groups, 9,468 spare cells of 112,616 um2, 58.5% with them; farthest decoder cell 66.88 um
+   * - E3
+     - ECO 1 (scripts of 5848098) on R3's database
+     - ECO 1 sign-off (FAIL: frozen on the spare flops, since listed; record)
+     - +0.4499 / fab met
+     - 0
+     - +0.0477 fast
+     - 0
+     - 0 (main and extra rules), LVS pass
+     - 960,780 um2 of cells; 36 gates added, 25 removed, 4,930 nets rerouted
 
 Records:
 
@@ -302,3 +320,5 @@ Records:
 - `D1, repeatability of the flow <d1_repeatability.rst>`_
 - `R3, release 1.1: make signoff on a clean checkout of b55a32e <r3_release.rst>`_
 - `E2, an ECO round with the trunk held <e2_held_eco.rst>`_
+- `S1, spare groups on release 1.1's routed block <s1_spare_groups.rst>`_
+- `E3, ECO 1 on release 1.1's database <e3_eco1.rst>`_
