@@ -10,7 +10,8 @@ testbench. A flow run is named by its stage. Every bench run of rows 1 to 16 pas
 commit that the README names, and the flow runs are recorded in runs/. The clock-trunk report of
 row 11 passes in run R3, release 1.1. The bench runs of rows 20 and 21 are runs of ECO 1's
 configuration on the patched RTL and testbench (``make eco1-function``), and they pass there. The
-checks of ECO 1's database that rows 17 to 19 name had not been run when those rows were added.
+checks of ECO 1's database that rows 17 and 18 name pass in run R4, release 1.2. Row 19's scan
+shift simulation belongs to a later change that uses a spare flop, and no such change has been made.
 
 .. list-table::
    :header-rows: 1
@@ -235,4 +236,6 @@ The review of release 1.2 found no fault in the fill itself. It is defined in ti
 it gives the stated samples at every rotation. The row above is written at least 13 cycles before the
 fill reads it, port B of the filling buffer belongs to the decoder alone, and a fabric reset in
 mid-fill clears the read enable before the buffer is freed. The slack of the touched paths into
-``stage1_above`` and the read enable was not shown either way, and ECO 1's own sign-off measures it.
+``stage1_above`` and the read enable was not shown either way by the review. Run R4 read it at both
+corners before and after the change: the worst setup slack of the 12 registers went from 1.986 ns to
+1.593 ns at the slow corner, and the worst hold slack from 0.249 ns to 0.243 ns at the fast corner.

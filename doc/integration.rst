@@ -8,9 +8,13 @@ rotated-page order and delivers each plane's samples to the screener two at a ti
 Dervock-RBD interface specifies the behaviour at the pins. These notes say what the chip and the
 two neighbouring units must provide, and how the hand-off views were made and checked.
 
-The block is signed off. Every figure below comes from run R3, which made release 1.1 with
-``make signoff`` on a clean checkout of commit b55a32e, or from the views that ``make views`` wrote
-from run R3's final database, unless another run is named.
+The block is signed off as release 1.2: release 1.1 with ECO 1 applied to its final database,
+which fills a tile from the row above after a format error and adds spare cells. The hand-off views
+of release 1.2 come from ECO 1's final database (``build/eco1/back/views``). Every figure below
+comes from run R4, which built both releases with ``make signoff`` on a clean checkout of commit
+e7de021, or from the views that it wrote from ECO 1's final database, unless another run is named.
+ECO 1 moved no cell, pin or clock-tree cell of release 1.1, so placement, pins, clocks, power and
+keep-outs are those of release 1.1.
 
 Placement
 ---------
@@ -134,12 +138,12 @@ Clocks
    * - Pin
      - ``func``
      - ``shift``
-     - Mean arrival at the registers, slow / fast (run R3)
+     - Mean arrival at the registers, slow / fast (run R4, ECO 1)
      - Source that you provide
    * - ``core_clk``
      - 140 MHz (7.142 ns)
      - 25 MHz
-     - 1.890 ns / 0.838 ns
+     - 1.892 ns / 0.839 ns
      - your core clock tree, the same clock as the screener's
    * - ``fab_clk``
      - 125 MHz (8.0 ns), asynchronous to ``core_clk``
@@ -150,8 +154,8 @@ Clocks
 The two clocks have no fixed phase, and the block crosses between them only through its own
 synchronizers and FIFOs. You may take them from unrelated sources. Drive each clock pin from a
 buffer of about the strength of ``sg13g2_buf_8``. Inside the block, the ``core_clk`` insertion delay
-was at most 2.177 ns and the skew 0.376 ns at the slow corner, both measured by the project's own
-clock check (run R3). Balance your side of the east and west interfaces to the mean arrivals above,
+was at most 2.180 ns and the skew 0.377 ns at the slow corner, both measured by the project's own
+clock check on ECO 1's database (run R4; release 1.1 read 2.177 ns and 0.376 ns). Balance your side of the east and west interfaces to the mean arrivals above,
 because the budgets are counted from them. Both clocks run at 25 MHz from the tester in scan shift.
 
 Resets
@@ -187,13 +191,13 @@ are low. The first beat after either reset can be sent in the first cycle in whi
 Scan
 ----
 
-The block has eight scan chains, stitched by location after global placement. In run R3 chain 0
+The block has eight scan chains, stitched by location after global placement. In runs R3 and R4 chain 0
 (``scan_in[0]`` to ``scan_out[0]``) holds the 681 ``fab_clk`` registers, and chains 1 to 7 hold the
 ``core_clk`` registers, 929 each. No chain mixes clocks. For shift, drive ``test_mode`` and
 ``scan_en`` to 1 and both clocks at 25 MHz. ``test_mode`` at 1 bypasses the reset synchronizers, so
 the reset pins act directly, and forces the plane clock gates open. In function mode hold
-``test_mode`` and ``scan_en`` at 0. A shift simulation of the final netlist of run R3 passed the
-pattern through all eight chains unchanged.
+``test_mode`` and ``scan_en`` at 0. The spare flops of release 1.2 are on no chain. A shift
+simulation of ECO 1's final netlist in run R4 passed the pattern through all eight chains unchanged.
 
 Plane clock gating
 ------------------
@@ -223,13 +227,13 @@ feed points.
    :header-rows: 1
 
    * - Item
-     - Figure (run R3)
+     - Figure (run R4, ECO 1)
    * - Power on the sustained workload, typical corner, all four planes enabled
-     - 103.6 mW (internal 84.0, switching 19.6, leakage 0.013; of which clock 34.6 and SRAM 22.2)
+     - 103.6 mW (internal 84.0, switching 19.6, leakage 0.014; of which clock 34.6 and SRAM 22.2)
    * - Workload run
-     - 212,228 ns at 140 MHz and 125 MHz, 21,978 nJ
+     - 212,228 ns at 140 MHz and 125 MHz, 21,995 nJ
    * - Static drop, VDD
-     - 0.101% (1.21 mV), estimate
+     - 0.103% (1.23 mV), estimate
    * - Static drop, VSS
      - 0.134% (1.61 mV), estimate
 
@@ -287,7 +291,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final database, the layout that sign-off judges, into
-the ``views`` folder of the build, and then reads each one back. Each timing view is written in an
+the ``views`` folder of the build, and then reads each one back. For release 1.2 ``make eco1-views``
+runs the same rules on ECO 1's final database, into ``build/eco1/back/views``. Each timing view is written in an
 OpenROAD session that loads one corner only, because with several corners loaded a model or a
 latency mixes them.
 
@@ -322,8 +327,9 @@ latency mixes them.
      - ``rbd_func_slow.sdc``, ``rbd_func_fast.sdc``, ``rbd_shift_slow.sdc``, ``rbd_shift_fast.sdc``
      - written by OpenSTA after reading each mode's constraints at each corner. The budgets name
        the register nearest the mean clock arrival, which is a different register at each corner
-       (in run R3 ``u_ingress/g_word[0].word[35]`` at slow and ``u_fab_side_reset/u_sync/stage0``
-       at fast on ``fab_clk``), so use the file of the corner that you time. Each file holds the
+       (in ECO 1's views of run R4 ``u_ingress/g_word[4].word[3]`` at slow and
+       ``u_ingress/g_word[3].word[47]`` at fast on ``fab_clk``), so use the file of the corner that
+       you time. Each file holds the
        clocks, uncertainties, derates, slew limits, case analysis, port delays, drivers, loads and
        exceptions, and sources nothing.
    * - Clock-trunk report
@@ -339,7 +345,7 @@ ports of the final database. It fails where a view can't be read or disagrees.
 
    * - Reader
      - What is compared
-     - Result on run R3's views
+     - Result on ECO 1's views of run R4
    * - OpenROAD, the kit's technology LEF and ``rbd.lef``
      - outline, every pin's name, direction, use, layer and rectangle, the specification's edge
        of every signal pin, obstructions over the outline on Metal1 to TopMetal1, nothing on
@@ -348,7 +354,7 @@ ports of the final database. It fails where a view can't be read or disagrees.
    * - OpenROAD, the kit's LEFs and each netlist
      - ports and directions, every cell and its master, the net on every signal pin, and in
        ``rbd_pg.v`` every supply pin on VDD or VSS
-     - 229 and 231 ports, 48,747 cells and 173,185 pin connections equal the layout's (136,568
+     - 229 and 231 ports, 58,227 cells and 190,563 pin connections equal the layout's (133,852
        fill cells left out)
    * - KLayout, ``rbd.gds``
      - one top cell, the outline, every pin shape and its label, no TopMetal2 shape in any cell,
@@ -362,18 +368,20 @@ ports of the final database. It fails where a view can't be read or disagrees.
        clock-to-output table faster than its slow one
      - 229 pins at each corner, 139 of 139 outputs timed, 278 tables faster at fast
    * - OpenSTA, from the views folder alone: ``rbd.v``, the SPEF and each SDC
-     - no line that reaches outside the views, every driver annotated, no warning on reading,
-       check_setup and the setup and hold WNS and TNS equal to those of the project's
-       constraints within 0.5 ps
-     - all four files equal, for example setup +0.4864 ns and hold +0.2205 ns in ``func`` at slow,
-       hold +0.0455 ns at fast, as sign-off read
+     - no line that reaches outside the views, every driver on a net annotated in full, no
+       warning on reading, check_setup and the setup and hold WNS and TNS equal to those of the
+       project's constraints within 0.5 ps
+     - all four files equal, for example setup +0.4499 ns and hold +0.2301 ns in ``func`` at slow,
+       hold +0.0477 ns at fast, as sign-off read; the 6,838 open outputs of the spare cells have no
+       net and are left out
    * - Clock-trunk report
      - the header, one row for each segment in the summary, the summary and the verdict
      - 3,722 segments of 807 nets, verdict pass
 
 ``check_setup`` reports the same lines for the views as for the project's constraints. The reset
-inputs have no input delay, because a maximum delay bounds them instead, and the first stages of two
-synchronizers (``u_fab_clear`` and ``u_tracker/u_core_reset_sync``) are unconstrained endpoints.
+inputs have no input delay, because a maximum delay bounds them instead, the first stages of two
+synchronizers (``u_fab_clear`` and ``u_tracker/u_core_reset_sync``) are unconstrained endpoints, and
+the 526 spare flops' clock pins are unclocked, because they are tied low.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -414,9 +422,7 @@ A spare flop (``sg13g2_sdfrbpq_1``, the block's scan flop) takes a register chan
 Open items
 ----------
 
-None. In run R3 the sign-off command gave ``SIGNOFF PASS rbd: 29 passed``, and every project check
-passed, among them the clock-trunk report: all 3,722 segments of the 807 trunk nets on Metal4 and
+None. In run R4 the sign-off command gave ``SIGNOFF PASS rbd`` for release 1.1 and
+``SIGNOFF PASS rbd_eco1`` for ECO 1, and every project check passed on both, among them the
+clock-trunk report on ECO 1's database: all 3,722 segments of the 807 trunk nets on Metal4 and
 Metal5 at 0.4 um, none under 0.42 um from another wire, and every pin joined.
-
-The views and the figures in these notes are those of release 1.1. A later release writes the views
-again from its own final database.

@@ -296,6 +296,15 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0 (main and extra rules), LVS pass
      - 960,780 um2 of cells; 36 gates added, 25 removed, 4,930 nets rerouted
+   * - R4
+     - e7de021, clean checkout, release 1.2
+     - sign-off of rbd and rbd_eco1 (PASS both; every own check pass)
+     - +0.4864 (rbd), +0.4499 (rbd_eco1) / fab met
+     - 0
+     - +0.0455 (rbd), +0.0477 (rbd_eco1) fast
+     - 0
+     - 0 on both, LVS pass on both
+     - release 1.1 equal to R3 at every stage digest; ECO 1 equal to E3, 9,504 cells added
 
 Records:
 
@@ -322,3 +331,4 @@ Records:
 - `E2, an ECO round with the trunk held <e2_held_eco.rst>`_
 - `S1, spare groups on release 1.1's routed block <s1_spare_groups.rst>`_
 - `E3, ECO 1 on release 1.1's database <e3_eco1.rst>`_
+- `R4, release 1.2: make signoff on a clean checkout of e7de021 <r4_release.rst>`_

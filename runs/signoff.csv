@@ -14,3 +14,18 @@ rbd,setup_slack_ns,0.486392
 rbd,synth_cells,40366
 rbd,timed_endpoints,44924
 rbd,wire_length_um,3.01591e+06
+rbd_eco1,bench_start_latency,6
+rbd_eco1,bench_tile_cycles,525
+rbd_eco1,cell_area_um2,960781
+rbd_eco1,core_area_um2,3.12895e+06
+rbd_eco1,die_area_um2,3.21135e+06
+rbd_eco1,excepted_endpoints,14878
+rbd_eco1,exceptions,10
+rbd_eco1,hold_slack_ns,0.047666
+rbd_eco1,max_delays_ns,7
+rbd_eco1,period_ns,7.142
+rbd_eco1,power_mw,103.64
+rbd_eco1,setup_slack_ns,0.449853
+rbd_eco1,synth_cells,40409
+rbd_eco1,timed_endpoints,44925
+rbd_eco1,wire_length_um,3.13291e+06
