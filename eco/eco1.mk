@@ -105,7 +105,7 @@ eco1-checks: eco1-views eco1-slack
 
 # The functional patch, the spare report and the netlist four-state check on bad inputs, which they must fail
 .PHONY: eco1-check-tests
-eco1-check-tests: $(ECO1_BACK)/patch/patch.tcl $(ECO1_BACK)/6_final.odb
+eco1-check-tests: eco1-source $(ECO1_BACK)/patch/patch.tcl $(ECO1_BACK)/6_final.odb
 	@mkdir -p $(ECO1_DIR)/tests
 	$(PYTHON) tests/cases/patch_case.py $(ECO1_START)/6_final.v $(ECO1_BACK)/patch/synth_flat.v \
 	  $(ECO1_START)/6_final.def $(CELL_LIBERTY) $(ECO1_DIR)/tests
