@@ -3,9 +3,11 @@ R4, release 1.2: make signoff on a clean checkout of e7de021
 
 Run R4 was ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit e7de021, with an
 empty build folder and the locked limits beside the checkout, at the pinned 8 threads. It started at
-03:34 and took DURATION from the RTL to the last verdict, with exit status EXIT. It rebuilt release
-1.1 and signed it off as ``rbd``, applied ECO 1 to the final database and signed the result off as
-``rbd_eco1``, with every project check on both. ``--record`` wrote both levels' figures to
+03:34 and took 1 hour 51 minutes 26 seconds from the RTL to the last verdict, with exit status 0.
+It rebuilt release 1.1 and signed it off as ``rbd``, applied ECO 1 to the final database and signed
+the result off as ``rbd_eco1``, with every project check on both. ``make`` ran ECO 1's checks and
+sign-off ahead of release 1.1's sign-off command, because ECO 1's sign-off is a prerequisite of
+``make signoff``. ``--record`` wrote both levels' figures to
 ``runs/signoff.csv``, which is committed with this record.
 
 Release 1.1, rebuilt
@@ -23,7 +25,44 @@ The final database's digest equals R3's too (COMPONENTS b4cfe4f41f94bc5d072db68e
 (``SCAN PASS: 8 chains``) and the four-state simulation passed, and the clock checks, the trunk
 report and the TopMetal2 check passed with R3's figures.
 
-RBD_VERDICT
+Sign-off's verdict on release 1.1, with the same figures as R3's::
+
+    signoff 1.6d: rbd (block, ihp-sg13g2)
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  bench        15 of 15 items passed, 16 s
+    PASS  placement    3 of 3 items passed, 29 s
+    PASS  structure    6 of 6 items passed, 32 s
+    PASS  antenna      1 of 1 items passed, 48 s
+    PASS  grid         7 of 7 items passed, 54 s
+    PASS  crossings    14 of 14 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 71 s
+    PASS  coverage     3 of 3 items passed, 93 s
+    PASS  macros       11 of 11 items passed, 93 s
+    PASS  parasitics   3 of 3 items passed, 122 s
+    PASS  electrical   19 of 19 items passed, 124 s
+    PASS  corners      12 of 12 items passed, 124 s
+    PASS  slack        39 of 39 items passed, 124 s
+    PASS  routing      6 of 6 items passed, 214 s
+    PASS  constrained  19 of 19 items passed, 227 s
+    PASS  clocks       16 of 16 items passed, 227 s
+    PASS  exceptions   3 of 3 items passed, 227 s
+    PASS  sdc          23 of 23 items passed, 227 s
+    PASS  power        4 of 4 items passed, 247 s
+    PASS  gatesim      22 of 22 items passed, 254 s
+    PASS  rtl          6 of 6 items passed, 333 s
+    PASS  ir           2 of 2 items passed, 372 s
+    PASS  lvs          11 of 11 items passed, 430 s
+    PASS  mutants      2 of 2 items passed, 446 s
+    PASS  drc          3 of 3 items passed, 1756 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rbd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 ECO 1
 -----
@@ -160,4 +199,26 @@ the clock tree (the spare flops), and gave 9,504 cells added, 25 removed, 0 move
 After R4
 --------
 
-AFTER_R4
+The picture ``rbd_eco1.png`` shows ECO 1's 526 spare groups in blue and its 36 patch gates in red
+over R4's routed block.
+
+Three commits after e7de021 added checks that R4 did not run: the four-state simulation of the
+final netlist (a8c80fd), and ``make eco1-check-tests`` with the source copy made first (bc209d9).
+They ran on R4's build after a pull of bc209d9, with no stage rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on R4's build
+   * - Four-state simulation of ECO 1's final netlist
+     - ``FOURSTATE PASS``, 512 pairs out, no control output unknown after reset
+   * - ``make eco1-check-tests``
+     - the patch stopped on a renamed register and on a changed output, the spare report failed on
+       all nine planted breaches, and the netlist four-state check failed on an undriven
+       ``scr_tile_ready``
+   * - ``make check-tests`` (release 1.1), with the SPEF read-back that leaves out open outputs
+     - every case failed as it must, ``spef:annotated_slow`` among the 17 items of the views case
+
+Nothing was left unchecked that the requirements name for a release. The spare flop's use by a later
+change (design review row 19) is untried, because no later change exists.

@@ -69,7 +69,8 @@ configuration:
 Power on the sustained workload run is 103.6 mW at the typical corner for both releases (internal
 84.0, switching 19.6, leakage 0.014; of which the clock 34.6 mW and the SRAMs 22.2 mW). The scan
 shift through every chain of each final netlist, the four-state simulation and the read-back of
-every hand-off view passed in R4.
+every hand-off view passed in R4. The four-state simulation of ECO 1's final netlist and
+`make eco1-check-tests`, which came after R4, passed on R4's build (see the record of R4).
 
 ## What is closed and what is open
 
@@ -138,7 +139,7 @@ took 9 minutes 39 seconds (run on 5848098).
 netlists, SPEF and Liberty at the slow and fast corners, stand-alone SDC for both modes, clock-trunk
 report) and reads every view back, then applies ECO 1 to the final database and does the same for
 it, and runs the sign-off command on both levels with the project's own checks. Run R4 took
-2 hours 11 minutes on a clean checkout at the pinned 8 threads. The stages of release 1.1 after
+1 hour 51 minutes on a clean checkout at the pinned 8 threads. The stages of release 1.1 after
 placement are the clock tree (`make cts`), global routing with its repairs (`make global-route`),
 the clock trunk (`make trunk`), detailed routing (`make route`), the ECO (`make eco`) and the final
 database. `make check-tests` runs each of the project's own checks on a bad input, which it must
