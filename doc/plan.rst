@@ -992,6 +992,16 @@ packets that ask for it.
 CI runs the sign-off's ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` checks on these
 runs with ``make function``.
 
+ECO 1's bench is the same testbench on the patched copy, with 12 runs. Each run names its vector
+folder with ``+vectors=``, because the bench starts in the project's root and would otherwise read
+release 1.1's vectors. The ``conceal`` run holds the format errors of the change at every rotation
+(row 0, sample 0, mid-tile, the second sample of a pair, pair 511, two errored tiles in a row,
+reserved kinds, runs past sample 1023, codes and planes cut short), a monochrome page with an error
+in its one plane, and a fabric reset and a core reset in the middle of a fill. ``make
+eco1-function`` runs the function checks of ``rbd_eco1`` and CI runs it too. In run R4 ECO 1 caught
+28 of 30 mutants and 19 of 20 in control logic, with lines at 99.8% and branches at 99.0%; no mutant
+fell in the changed lines, and the survivors are those of release 1.1 below.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 

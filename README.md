@@ -67,7 +67,7 @@ configuration:
 | At most seven loads on a spare tie cell | 7 | 7 | `scripts/check_spares.tcl` |
 
 Power on the sustained workload run is 103.6 mW at the typical corner for both releases (internal
-84.0, switching 19.6, leakage 0.014; of which the clock 34.6 mW and the SRAMs 22.2 mW). The scan
+84.0, switching 19.6, leakage 0.013 and 0.014; of which the clock 34.6 mW and the SRAMs 22.2 mW). The scan
 shift through every chain of each final netlist, the four-state simulation and the read-back of
 every hand-off view passed in R4. The four-state simulation of ECO 1's final netlist and
 `make eco1-check-tests`, which came after R4, passed on R4's build (see the record of R4).
@@ -133,7 +133,7 @@ model's self-checks and `signoff/rbd_eco1.toml`), runs the stage-digest comparis
 builds the block through placement, holds the placed database to its supply, macro, constraint,
 floorplan and scan rules, shifts a pattern through every chain, and runs `signoff run --early` on
 the placed database. Through `.ci/run`, on a clean checkout of this machine with an empty HOME, it
-took 9 minutes 39 seconds (run on 5848098).
+took 9 minutes 14 seconds (run on 4aa71d0).
 
 `make signoff` builds release 1.1 from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
 netlists, SPEF and Liberty at the slow and fast corners, stand-alone SDC for both modes, clock-trunk
