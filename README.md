@@ -68,8 +68,8 @@ configuration:
 
 Power on the sustained workload run is 103.6 mW at the typical corner for both releases (internal
 84.0, switching 19.6, leakage 0.013 and 0.014; of which the clock 34.6 mW and the SRAMs 22.2 mW). The scan
-shift through every chain of each final netlist, the four-state simulation and the read-back of
-every hand-off view passed in R4. The four-state simulation of ECO 1's final netlist and
+shift through every chain of each final netlist, the four-state simulation of each level's RTL and
+the read-back of every hand-off view passed in R4. The four-state simulation of ECO 1's final netlist and
 `make eco1-check-tests`, which came after R4, passed on R4's build (see the record of R4).
 
 ## What is closed and what is open
@@ -101,6 +101,11 @@ Also known:
 - `check_setup` lists the 526 spare flops' clock pins as unclocked, as intended, since their clocks
   are tied low. `scripts/check_floorplan.tcl`, which CI runs on the placed database, would count
   them as scan registers off every chain on ECO 1's database, where it is not run.
+- `scripts/check_floorplan.tcl` is written for the placed database. A probe on release 1.1's final
+  database found its `chains:enable` item failing on one pin of another kind on a scan-enable net,
+  which was not looked into further.
+- The use of a spare flop by a later metal-only change (a leaf clock net, the nearest chain, the
+  shift simulation again) is written in the integration notes but untried, as no such change exists.
 - ECO 1's start cells stay LOCKED in its database, and its spares and their tie nets are
   `dont_touch`; a later change must lift the mark from what it rewires.
 - The ECO stage of release 1.1 holds the trunk in each round (run E2); R3's and R4's routed block
