@@ -32,6 +32,30 @@ if {[catch {
   }
   set tie_masters {sg13g2_tiehi sg13g2_tielo}
 
+  # Read the list of used spares
+  # Each line holds an instance name and the function that the change gave it.
+  set used [dict create]
+  set used_list [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+  if {$used_list ne ""} {
+    if {![file isfile $used_list]} { unreadable "used list '$used_list' is missing" }
+    if {[catch {open $used_list} channel]} { unreadable "used list: $channel" }
+    set number 0
+    while {[gets $channel line] >= 0} {
+      incr number
+      if {[string trim $line] eq ""} continue
+      if {![regexp {^\s*(\S+)\s+(\S.*)$} $line - name function]} {
+        unreadable "used list line $number '$line' is not '<instance> <function>'"
+      }
+      if {[dict exists $used $name]} { unreadable "used list line $number names $name a second time" }
+      dict set used $name [string trimright $function]
+    }
+    close $channel
+    if {![dict size $used]} { unreadable "used list '$used_list' names no spare" }
+    puts "check_spares: used list $used_list names [dict size $used] spares"
+  } else {
+    puts "check_spares: no used list (SPARE_USED unset or empty), so every spare must be unused"
+  }
+
   if {$database eq "" || ![file exists $database]} { unreadable "database '$database' is missing" }
   puts "check_spares: reading $database"
   if {[catch {read_db $database} message]} { unreadable "read_db: $message" }
@@ -153,14 +177,34 @@ if {[catch {
   if {![llength $served]} { unreadable "no decoder or readout cells (u_plane_*/u_decoder/, u_plane_*/u_readout/)" }
   puts "check_spares: [dict size $groups] groups, [llength $served] decoder and readout cells"
 
+  # Check the names on the used list
+  set used_keys [dict create]
+  dict for {name function} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      breach used "$name on the used list is not in the block"
+    } elseif {![regexp {^spare_([0-9]+)_([0-9]+)_} $name - column row] || ![dict exists $groups ${column}_$row]} {
+      breach used "$name on the used list is not a spare cell"
+    } else {
+      dict set used_keys ${column}_$row 1
+    }
+  }
+
   # Check each group
-  # A group is whole when it holds exactly the wanted cells and at least one tie cell.
+  # A group is whole when it holds exactly the wanted cells and at least one tie cell, and
+  # none of them is used. A used spare is exempt from the rules for unused spares, and an
+  # unlisted spare that is rewired fails. Tie loads, content and placement hold for every group.
   set whole [dict create]
   set by_region [dict create]
   set beside 0
+  set used_groups {}
+  set rewired_groups {}
+  set used_pins [dict create]
   foreach key [lsort -dictionary [dict keys $groups]] {
     set insts [dict get $groups $key]
     set prefix spare_$key
+    set group_used [dict exists $used_keys $key]
+    set group_rewired 0
     set counts [dict create]
     set x1 1e12
     set y1 1e12
@@ -171,12 +215,12 @@ if {[catch {
     foreach inst $insts {
       set name [$inst getName]
       set master [[$inst getMaster] getName]
+      set listed [dict exists $used $name]
       dict incr counts $master
       if {![$inst isPlaced]} {
         breach placement "$name is not placed"
         continue
       }
-      if {![$inst isDoNotTouch]} { breach dont_touch "$name is not dont_touch" }
       set box [$inst getBBox]
       set x1 [expr {min($x1, [$box xMin])}]
       set y1 [expr {min($y1, [$box yMin])}]
@@ -203,55 +247,96 @@ if {[catch {
       foreach trunk_cell [dict keys $near] { breach landing "$name is within $trunk_side_um um or a row of trunk cell $trunk_cell" }
 
       # Check every signal pin
+      # Breaches of the unused-spare rules are held until the list says whether the spare is used.
+      set unused_breaches {}
+      set signs {}
+      set pins {}
       foreach term [$inst getITerms] {
         set mterm [$term getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
         set pin $name/[$mterm getName]
         set net [$term getNet]
         if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
-          breach clock "$pin is on [dict get $clock_nets [$net getName]] clock net [$net getName]"
+          lappend unused_breaches [list clock "$pin is on [dict get $clock_nets [$net getName]] clock net [$net getName]"]
+          lappend signs "[$mterm getName] on clock net [$net getName]"
+          lappend pins "[$mterm getName] [$net getName]"
           continue
         }
         if {[$mterm getIoType] eq "OUTPUT"} {
-          if {$net eq "NULL"} continue
+          if {$net eq "NULL"} {
+            lappend pins "[$mterm getName] open"
+            continue
+          }
           set loads {}
           foreach other [$net getITerms] {
             if {$other ne $term} { lappend loads [[$other getInst] getName]/[[$other getMTerm] getName] }
           }
           foreach port [$net getBTerms] { lappend loads [$port getName] }
+          lappend pins "[$mterm getName] [$net getName] (loads [llength $loads])"
           if {$master in $tie_masters} {
             lappend tie_loads "[string range $name [string length $prefix]+1 end] [llength $loads]"
             if {[llength $loads] > $tie_limit} { breach tie "$pin drives [llength $loads] loads, more than $tie_limit" }
             foreach load $loads {
-              if {![string match ${prefix}_* $load]} { breach tie "$pin reaches $load outside its group" }
+              if {![string match ${prefix}_* $load]} {
+                lappend unused_breaches [list tie "$pin reaches $load outside its group"]
+                lappend signs "[$mterm getName] reaches $load"
+              }
             }
             if {![string match ${prefix}_* [$net getName]]} { breach name "tie net [$net getName] of $pin does not carry its group's name" }
+            if {!$group_used && ![$net isDoNotTouch]} { breach dont_touch "tie net [$net getName] of $pin is not dont_touch" }
             continue
           }
           if {[llength $loads]} {
             set scan [lsearch -all -inline -regexp $loads {/SCD$|/SCE$|^scan_}]
-            if {[llength $scan]} { breach scan "$pin drives the scan path at [join $scan {, }]" }
-            breach output "$pin drives [llength $loads] pins: [join [lrange $loads 0 3] {, }]"
+            if {[llength $scan]} { lappend unused_breaches [list scan "$pin drives the scan path at [join $scan {, }]"] }
+            lappend unused_breaches [list output "$pin drives [llength $loads] pins: [join [lrange $loads 0 3] {, }]"]
+            lappend signs "[$mterm getName] drives [llength $loads] pins"
           }
           continue
         }
 
-        # An input must be tied by a tie cell of its own group
+        # An unused input must be tied by a tie cell of its own group
         set driver ""
+        set driven 0
         if {$net ne "NULL"} {
           foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+              set driven 1
+            }
+          }
+          foreach port [$net getBTerms] {
+            if {[$port getIoType] in {INPUT INOUT}} { set driven 1 }
           }
         }
         set tied [expr {$driver ne "" && [[$driver getMaster] getName] in $tie_masters &&
           [string match ${prefix}_* [$driver getName]] && ![llength [$net getBTerms]]}]
-        if {$tied} continue
-        set source [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
-        if {[$mterm getName] in {SCD SCE} || ($net ne "NULL" && [llength [lsearch -all -regexp [lmap port [$net getBTerms] {$port getName}] {^scan_}]])} {
-          breach scan "$pin is on $source, not on a tie cell of its group"
-        } else {
-          breach tie "$pin is on $source, not on a tie cell of its group"
+        if {$tied} {
+          lappend pins "[$mterm getName] tied"
+          continue
         }
+        set source [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+        lappend signs "[$mterm getName] on $source"
+        lappend pins "[$mterm getName] [expr {$net eq "NULL" ? "open" : [$net getName]}]"
+        if {$listed && !$driven} { breach used "$pin of a used spare is on $source, which nothing drives" }
+        if {[$mterm getName] in {SCD SCE} || ($net ne "NULL" && [llength [lsearch -all -regexp [lmap port [$net getBTerms] {$port getName}] {^scan_}]])} {
+          lappend unused_breaches [list scan "$pin is on $source, not on a tie cell of its group"]
+        } else {
+          lappend unused_breaches [list tie "$pin is on $source, not on a tie cell of its group"]
+        }
+      }
+
+      # Hold a used spare to its list entry and an unused one to the unused-spare rules
+      if {$listed} {
+        if {![llength $signs]} { breach used "$name is on the used list but every input is tied and its output is open" }
+        dict set used_pins $name [list $master $pins]
+        continue
+      }
+      if {![$inst isDoNotTouch]} { breach dont_touch "$name is not dont_touch" }
+      foreach item $unused_breaches { breach {*}$item }
+      if {[llength $signs]} {
+        set group_rewired 1
+        breach unlisted "$name ($master) is rewired but not on the used list: [join [lrange $signs 0 3] {, }]"
       }
     }
 
@@ -271,17 +356,30 @@ if {[catch {
     }
     if {!$ties} { lappend missing "no tie cell" }
     if {[llength $missing]} { breach content "$prefix has [join $missing {, }]" }
+    if {$group_used} { lappend used_groups $prefix }
+    if {$group_rewired} { lappend rewired_groups $prefix }
     if {![llength $centres]} continue
     set region [region [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
     dict incr by_region $region
-    if {![llength $missing]} { dict set whole $key $centres }
+    if {![llength $missing] && !$group_used && !$group_rewired} { dict set whole $key $centres }
+    set state [expr {[llength $missing] ? "content FAIL" : "content as listed"}]
+    if {$group_used} { append state ", used" }
+    if {$group_rewired} { append state ", rewired off the list" }
     puts [format "check_spares: group %-12s %-5s at %8.2f %8.2f, box %5.2f x %5.2f um, %2d cells, %s, tie loads %s" \
       $prefix $region [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}] \
       [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}] [llength $insts] \
-      [expr {[llength $missing] ? "content FAIL" : "content as listed"}] [join [lsort $tie_loads] {, }]]
+      $state [join [lsort $tie_loads] {, }]]
+  }
+
+  # List the used spares
+  dict for {name function} $used {
+    if {![dict exists $used_pins $name]} continue
+    lassign [dict get $used_pins $name] master pins
+    puts "check_spares: used $name $master: $function; [join $pins {, }]"
   }
   puts "check_spares: groups by region: [join [lmap region {west north south east} {format "%s %d" $region [expr {[dict exists $by_region $region] ? [dict get $by_region $region] : 0}]}] {, }]"
-  puts "check_spares: [dict size $whole] of [dict size $groups] groups whole"
+  puts "check_spares: [dict size $whole] of [dict size $groups] groups whole, [llength $used_groups] used, [llength $rewired_groups] with a spare rewired off the list"
+  if {[llength $used_groups]} { puts "check_spares: used groups [join $used_groups {, }]" }
   puts "check_spares: $beside spare cells abut a cell of the design without a free site between"
 
   # Find the farthest decoder or readout cell from a whole group
@@ -395,7 +493,7 @@ if {[catch {
     [expr {100.0 * ($design_area + $diode_area + $macro_area + $spare_area) / $core_area}]]
 
   set classes [dict create]
-  foreach class {content tie clock scan output dont_touch placement keepout landing name distance} { dict set classes $class 0 }
+  foreach class {content tie clock scan output dont_touch placement keepout landing name distance used unlisted} { dict set classes $class 0 }
   foreach class $failures { dict incr classes $class }
   puts "check_spares: breaches by class: [join [lmap {class count} $classes {format "%s %d" $class $count}] {, }]"
   if {[llength $failures]} {

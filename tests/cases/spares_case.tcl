@@ -127,7 +127,7 @@ set scan_net [[$block findBTerm "scan_in\[0\]"] getNet]
 reconnect [member $scan_key sdfrbpq_0] SCD $scan_net
 puts "spares_case: spare_${scan_key}_sdfrbpq_0/SCD now on [$scan_net getName]"
 
-# Take an inverter out of a group and leave another spare without dont_touch
+# Take an inverter out of a group and leave another spare and a tie net without dont_touch
 set inverter [member $content_key inv_1]
 set tie_net [[$inverter findITerm A] getNet]
 $tie_net setDoNotTouch 0
@@ -135,7 +135,9 @@ $inverter setDoNotTouch 0
 odb::dbInst_destroy $inverter
 $tie_net setDoNotTouch 1
 [member $content_key inv_0] setDoNotTouch 0
-puts "spares_case: spare_${content_key}_inv_1 removed, spare_${content_key}_inv_0 not dont_touch"
+set high_0 [[[member $content_key tiehi_0] findITerm L_HI] getNet]
+$high_0 setDoNotTouch 0
+puts "spares_case: spare_${content_key}_inv_1 removed, spare_${content_key}_inv_0 and [$high_0 getName] not dont_touch"
 
 # Move a spare into a macro keep-out and another beside a trunk cell
 set macro [$block findInst u_plane_k/u_buffer0/u_sram]
