@@ -67,14 +67,17 @@ foreach inst [[[$netlist_db getChip] getBlock] getInsts] {
 set start_utilization [expr {$netlist_area / ($core_width * $core_height)}]
 judge outline:utilization [expr {abs($start_utilization - $core_utilization) <= 0.005}] \
   [format "scan netlist and macros fill %.1f%% of the core" [expr {100 * $start_utilization}]]
+# Leave out the routing stage's fill, which would give a full core on a final database
 set placed_area 0.0
+set fill_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} { incr fill_cells; continue }
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set placed_utilization [expr {$placed_area / ($core_width * $core_height)}]
 judge outline:placed_utilization [expr {$placed_utilization >= $start_utilization}] \
-  [format "placed cells and macros fill %.1f%% of the core" [expr {100 * $placed_utilization}]]
+  [format "placed cells and macros fill %.1f%% of the core, %d fill cells left out" [expr {100 * $placed_utilization}] $fill_cells]
 
 # Check the outline
 set ratio [expr {$core_width / $core_height}]
@@ -279,15 +282,6 @@ foreach net {VDD VSS} {
     "[llength $layers] pin shapes on [lsort -unique $layers]"
 }
 
-# Check scan replacement
-set plain {}
-set scan 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} { incr scan } elseif {[string match sg13g2_df* $master]} { lappend plain [$inst getName] }
-}
-judge scan:replaced [expr {$scan > 0 && ![llength $plain]}] "$scan scan registers, [llength $plain] plain [lrange $plain 0 2]"
-
 # Trace a register's clock back to its port
 # Buffers, inverters and clock gates are passed through by their clock input.
 proc clock_root {inst} {
@@ -311,10 +305,34 @@ proc clock_root {inst} {
   return none
 }
 
+# Check scan replacement
+# A spare flop of ECO 1 whose clock is tied stays off every chain until an ECO uses it, so it
+# is not a scan register. Once its clock is on a clock net it counts as one.
+set plain {}
+set scan_registers [dict create]
+set unused_spares [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    if {[regexp {^spare_[0-9]+_[0-9]+_sdfrbpq_[0-9]+$} [$inst getName]] && [clock_root $inst] eq "none"} {
+      dict set unused_spares [$inst getName] 1
+    } else {
+      dict set scan_registers [$inst getName] 1
+    }
+  } elseif {[string match sg13g2_df* $master]} {
+    lappend plain [$inst getName]
+  }
+}
+set scan [dict size $scan_registers]
+judge scan:replaced [expr {$scan > 0 && ![llength $plain]}] \
+  "$scan scan registers, [dict size $unused_spares] unused spare flops, [llength $plain] plain [lrange $plain 0 2]"
+
 # Give the pins and output ports that a net reaches through buffers and delay cells
+# Antenna diodes that routing adds load a net without using it, so they are only counted.
 proc reached {net} {
   set pins {}
   set ports {}
+  set diodes 0
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets current]
@@ -325,7 +343,9 @@ proc reached {net} {
       if {[$term isOutputSignal]} continue
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
         set next [[$inst findITerm X] getNet]
         if {$next ne "NULL"} { lappend nets $next }
       } else {
@@ -333,7 +353,7 @@ proc reached {net} {
       }
     }
   }
-  return [list $pins $ports]
+  return [list $pins $ports $diodes]
 }
 
 # Tell a synchronizer's first stage by its register name
@@ -385,8 +405,21 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     "$length registers, last $last, [expr {$ended ? "ends at scan_out\[$index\]" : "broken: $problem"}]"
 }
 
-# Check that the chains hold every scan register once
-judge chains:cover [expr {[dict size $on_chain] == $scan}] "[dict size $on_chain] of $scan scan registers on a chain"
+# Check that the chains hold every scan register once, and no unused spare flop
+set covered 0
+set used_spares {}
+set stray_spares {}
+dict for {name index} $on_chain {
+  if {[dict exists $scan_registers $name]} {
+    incr covered
+    if {[string match spare_* $name]} { lappend used_spares "$name on chain $index" }
+  } else {
+    lappend stray_spares "$name on chain $index"
+  }
+}
+judge chains:cover [expr {$covered == $scan && ![llength $stray_spares]}] \
+  "$covered of $scan scan registers on a chain, [llength $used_spares] used spare flops among them,\
+   [llength $stray_spares] unused spare flops on a chain [join [lrange [concat $stray_spares $used_spares] 0 2] {, }]"
 
 # Check that the core chains are balanced
 # A synchronizer's three stages stay together, so lengths may differ by up to three.
@@ -398,19 +431,23 @@ judge chains:balance [expr {[llength $core_lengths] == $scan_chains - 1 && $spre
 
 # Check that scan_en reaches every scan enable
 set enable_loads 0
-set enable_other 0
+set enable_other {}
+set enable_diodes 0
 set enable_net [expr {[$block findBTerm scan_en] eq "NULL" ? "NULL" : [[$block findBTerm scan_en] getNet]}]
 if {$enable_net ne "NULL"} {
-  foreach term [lindex [reached $enable_net] 0] {
-    if {[[$term getMTerm] getName] eq "SCE" && [string match sg13g2_sdf* [[[$term getInst] getMaster] getName]]} {
+  lassign [reached $enable_net] pins ports enable_diodes
+  foreach term $pins {
+    set name [[$term getInst] getName]
+    if {[[$term getMTerm] getName] eq "SCE" && [dict exists $scan_registers $name]} {
       incr enable_loads
     } else {
-      incr enable_other
+      lappend enable_other $name/[[$term getMTerm] getName]
     }
   }
 }
-judge chains:enable [expr {$enable_loads == $scan && $enable_other == 0}] \
-  "scan_en reaches $enable_loads of $scan scan enables and $enable_other other pins"
+judge chains:enable [expr {$enable_net ne "NULL" && $enable_loads == $scan && ![llength $enable_other]}] \
+  "scan_en reaches $enable_loads of $scan scan enables and [llength $enable_other] other pins,\
+   $enable_diodes antenna diodes left out [join [lrange $enable_other 0 2] {, }]"
 
 # Check that each synchronizer's first stage feeds only its next stage
 set first_stages 0
