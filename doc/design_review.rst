@@ -5,13 +5,17 @@ The plan was reviewed before any design work by working concrete cases through i
 is a case that broke the first plan, with the change that fixed it and the test that covers it.
 Rows 1 to 11 come from that review. Rows 12 to 16 are cases found later, which the Dervock-RBD
 interface now specifies. Rows 17 to 21 come from the review of release 1.2 (ECO 1 and the spare cells)
-and from the testing of ECO 1. A test named by its bench run is a run of the self-checking top-level
-testbench. A flow run is named by its stage. Every bench run of rows 1 to 16 passes on the RTL of the
-commit that the README names, and the flow runs are recorded in runs/. The clock-trunk report of
-row 11 passes in run R3, release 1.1. The bench runs of rows 20 and 21 are runs of ECO 1's
-configuration on the patched RTL and testbench (``make eco1-function``), and they pass there. The
-checks of ECO 1's database that rows 17 and 18 name pass in run R4, release 1.2. Row 19's scan
-shift simulation belongs to a later change that uses a spare flop, and no such change has been made.
+and from the testing of ECO 1. Rows 22 to 26 come from the review of release 1.3 (ECO 2, the start
+flag on the spare cells), and rows 27 to 30 from the testing of ECO 2. A test named by its bench run
+is a run of the self-checking top-level testbench. A flow run is named by its stage. Every bench run
+of rows 1 to 16 passes on the RTL of the commit that the README names, and the flow runs are recorded
+in runs/. The clock-trunk report of row 11 passes in run R3, release 1.1. The bench runs of rows 20
+and 21 are runs of ECO 1's configuration on the patched RTL and testbench (``make eco1-function``),
+and they pass there. The checks of ECO 1's database that rows 17 and 18 name pass in run R4, release
+1.2. Row 19's scan shift simulation belongs to ECO 2, the first change that uses a spare flop. The
+bench runs of rows 23, 24 and 27 to 30 are runs of ECO 2's configuration on the patched RTL and
+testbench (``make eco2-function``), and they pass there. The checks of ECO 2's database that rows 19,
+22, 24 and 25 name belong to ECO 2's own sign-off, and this table does not report their outcome.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +220,95 @@ shift simulation belongs to a later change that uses a spare flop, and no such c
        and every run of ECO 1 names ``build/eco1/src/tests/cases``. Release 1.1's runs are unchanged.
      - Every run of ECO 1, which prints its vector folder. ``conceal`` exists only in ECO 1's
        vectors.
+   * - 22
+     - The draft took the spares from the group nearest the output control in the east column. The
+       placement stage moves ``err_flags[3]`` and its sticky gate to the flag's pin at the south-west
+       corner (2,589 to 28 um in run P9), so the set term would need a new net of about 2.6 mm
+       (0.36 to 0.48 pF at the slow corner's wire figures) on a spare gate whose edge is already
+       1.13 ns at 0.18 pF, over the 1.0 ns data limit, and no diode is allowed on a net that long.
+       The new flop's data input would also sit one gate from the port with no room for hold padding.
+     - serious
+     - The spares come from the whole group nearest the sticky gate of ``err_flags[3]``, where
+       ``scr_tile_start`` and ``scr_tile_ready`` already arrive. The flop is clocked from the nearest
+       leaf with fewer than eight sinks.
+     - ECO 2's database: sign-off ``electrical``, ``antenna`` and ``slack`` at both corners, with the
+       slack at the new register and at ``err_flags[3]`` before and after
+   * - 23
+     - A screener that streams with ``scr_tile_start`` held high got a false start flag after every
+       core reset and at power-up. In the first cycle out of reset the start is high, ready is low and
+       the state that says the start was already high is clear, and the sticky flag then hides every
+       real start error until the next reset.
+     - serious
+     - The flag is set when the start rises while ready is low. The new register ``start_low_last``
+       holds the inverted start of the edge before and resets to 0, so a start that is high through a
+       reset counts as already high, and the spare flop needs no inverted output.
+     - ``screener`` (start held high through a core reset alone at pair 300 of a delivery, and a start
+       low in the reset that is high from the first, fourth and sixth edge after ``core_rst_n``
+       rises, which set no flag, no flag and the flag), the model's start flag self-checks (``make
+       eco2-model-test``)
+   * - 24
+     - "The core domain's synchronized reset" fits both ``core_reset_n`` and ``core_side_reset_n``,
+       and a fabric reset also asserts the second. On it, a fabric reset alone in mid-tile would clear
+       the new register while the screener holds its start.
+     - minor
+     - The new register is reset by ``core_reset_n``, which the plan names.
+     - ``screener`` (start held high through a fabric reset alone at pair 300, no flag and the kept
+       tile delivered, and the start of row 27), sign-off ``equiv`` on ECO 2
+   * - 25
+     - A bound on the rerouted nets set at the count of nets whose pins change leaves nothing for the
+       neighbours that the detailed router moves aside. ECO 1 rerouted 4,930 nets against 3,034 with
+       changed pins.
+     - minor
+     - The bound adds an allowance measured on a trial run, with its reason.
+     - ECO 2's database: sign-off ``frozen`` and ``goals``
+   * - 26
+     - The integration notes' screener section still asked for a one-cycle start pulse.
+     - minor
+     - The section is part of ECO 2's document patch. It allows a pulse or a held start and gives the
+       flag's rule in each release.
+     - ECO 2's integration notes, which ``make eco2-source`` patches
+   * - 27
+     - The failing case of row 24 shows nothing at the pins. A register cleared to 0 reads as a start
+       that was high, which a held start gives anyway, so the held run passed on a copy of ECO 2's RTL
+       that resets ``start_low_last`` with ``core_side_reset_n``. The fault shows only for a start
+       that is low before a fabric reset and rises during it while ready is low, whose flag that copy
+       loses.
+     - minor
+     - No RTL change, since the register is on ``core_reset_n``. The interface says that a start
+       that rises during or after a fabric reset sets the flag. The run raises such a start in a
+       fabric reset alone at pair 300, and it fails on that copy.
+     - ``screener`` (start rising in a fabric reset alone at pair 300 of a delivery, flag 08)
+   * - 28
+     - "After a core reset the start counts as high in the cycle before" names no edge at the pins.
+       The core domain leaves reset through a three-stage synchronizer, so its first edge out of
+       reset is the fourth or the fifth rising edge after ``core_rst_n`` rises. A bench that counts
+       from the pin expects a flag for a start that rises at the second to fourth edge, and none
+       comes.
+     - minor
+     - The interface's Status flags section gives the edges: a start that rises at the fourth edge
+       or earlier sets no flag, one that rises at the sixth or later while ready is low sets it, and
+       the fifth may go either way. The bench checks bit 3 at every core edge and fails a screener
+       that raises its start at the fifth edge.
+     - ``screener`` (starts that rise at the first, fourth and sixth edge after a core reset)
+   * - 29
+     - A screener that holds its start high to stream, but raises it while ready is low (before its
+       first tile, or after a pause), sets the flag once each time. The bench's own streaming
+       screener did so and set the flag before its first tile.
+     - minor
+     - The integration notes tell you to raise the start only while ready is high, or to hold it from
+       the core reset on. The bench's streaming screener raises its start with the first tile that
+       it takes.
+     - ``screener`` (start held high through eight tiles taken back to back, no flag, and a start
+       that rises in a delivery and is held until the next tile, which sets the flag and takes that
+       tile)
+   * - 30
+     - A thirteenth bench run for ECO 2's start cases fails sign-off's ``design`` check, which allows
+       twelve runs, and ECO 1 has twelve.
+     - minor
+     - The start cases are epochs of the ``screener`` case, each after a core reset and with its own
+       flags check. The bench checks ``err_flags`` bit 3 at every core edge against the rule, so a
+       flag in one epoch cannot hide a wrong one in another.
+     - ``screener`` with ECO 2's vectors, sign-off ``design`` (12 runs)
 
 Checked without a fault
 -----------------------
