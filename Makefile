@@ -6,8 +6,9 @@ CONFIG := signoff/rbd.toml
 
 .PHONY: test vectors check-vectors model-test fourstate function digest-case clean
 
-# CI: function checks of both levels, model, four-state simulation, flow through global placement
-test: check-vectors model-test fourstate function eco1-check-vectors eco1-model-test eco1-function digest-case \
+# CI: function checks of every level, model, four-state simulation, flow through global placement
+test: check-vectors model-test fourstate function eco1-check-vectors eco1-model-test eco1-function \
+  eco2-check-vectors eco2-model-test eco2-function digest-case \
   flow-ci early floorplan-check
 
 # regenerate the bench vectors from the reference model
@@ -40,6 +41,17 @@ function:
 include flow/flow.mk
 include flow/back.mk
 include eco/eco1.mk
+include eco/eco2.mk
+
+# Sign off every level in order, each after its own checks
+# Each level runs even if an earlier one fails, and the target fails at the end.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) rbd-signoff || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -101,6 +101,7 @@ eco1-checks: eco1-views eco1-slack
 	$(MAKE) -C $(ECO1_SRC)/tests/fourstate check || status=1; \
 	$(MAKE) -C $(ECO1_SRC)/tests/fourstate netlist NETLIST=$(abspath $(ECO1_BACK)/views/rbd.v) || status=1; \
 	$(MAKE) spares-check SPARE_DATABASE=$(ECO1_BACK)/6_final.odb || status=1; \
+	$(ECO1_MAKE) floorplan-check-final FLOORPLAN_DB=$(ECO1_BACK)/6_final.odb || status=1; \
 	exit $$status
 
 # The functional patch, the spare report and the netlist four-state check on bad inputs, which they must fail
@@ -121,8 +122,6 @@ eco1-check-tests: eco1-source $(ECO1_BACK)/patch/patch.tcl $(ECO1_BACK)/6_final.
 eco1-signoff: eco1-checks
 	$(SIGNOFF) run $(ECO1_CONFIG) --out build/signoff/rbd_eco1 -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-# make signoff signs off release 1.1 and ECO 1
-signoff: eco1-signoff
 
 include eco/eco1_function.mk
 include eco/spares.mk

@@ -11,7 +11,7 @@ VIEW_CHECK_DIR := $(BACK_DIR)/view_checks
 VIEWS := rbd.gds rbd.lef rbd.v rbd_pg.v rbd_slow.lib rbd_fast.lib rbd_slow.spef rbd_fast.spef \
   rbd_func_slow.sdc rbd_func_fast.sdc rbd_shift_slow.sdc rbd_shift_fast.sdc rbd_clock_trunk.rpt
 
-.PHONY: cts global-route trunk route eco finish views view-check clock-checks check-tests signoff scan-check-final
+.PHONY: cts global-route trunk route eco finish views view-check clock-checks check-tests rbd-signoff scan-check-final
 
 cts: $(BACK_DIR)/5_1_cts.odb
 global-route: $(BACK_DIR)/5_2_global_route.odb
@@ -175,9 +175,50 @@ views-case: $(addprefix $(VIEW_DIR)/,$(VIEWS)) tests/cases/views_case.py
 scan-check-final: $(BACK_DIR)/6_final.odb
 	$(MAKE) -C tests/scan check FLOW_DIR=$(FLOW_DIR) SCAN_DATABASE=$(BACK_DIR)/6_final.odb NUM_CORES=$(NUM_CORES)
 
+# Floorplan and scan targets on a final database
+FLOORPLAN_DB ?= $(BACK_DIR)/6_final.odb
+FLOORPLAN_DIR ?= $(dir $(FLOORPLAN_DB))floorplan_check
+
+.PHONY: floorplan-check-final floorplan-case-final
+floorplan-check-final: $(FLOORPLAN_DB) scripts/check_floorplan.tcl
+	@mkdir -p $(FLOORPLAN_DIR)
+	FLOW_DIR=$(FLOW_DIR) CHECK_DATABASE=$(FLOORPLAN_DB) openroad -no_init -no_splash -exit \
+	  -log $(FLOORPLAN_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Spare flops of ECO 1's final database, one used as an ECO uses it and three breaches
+# The check must pass the first and print each line below on the breaches.
+FLOORPLAN_CASE_DB ?= build/eco1/back/6_final.odb
+FLOORPLAN_CASE_DIR ?= $(dir $(FLOORPLAN_CASE_DB))tests/floorplan_case
+FLOORPLAN_CASE_FAILS := \
+  'enable:FAIL chains:enable: scan_en reaches [0-9]* of [0-9]* scan enables and 1 other pins, [1-9][0-9]* antenna diodes left out spare_[0-9_]*_inv_0/A' \
+  'unstitched:FAIL chains:cover: [0-9]* of [0-9]* scan registers on a chain, 0 used spare flops among them' \
+  'unclocked:FAIL chain:[1-7]:clock: clocked by core_clk none' \
+  'unclocked:FAIL chains:cover: .* 1 unused spare flops on a chain spare_[0-9_]*_sdfrbpq_0 on chain [1-7]'
+
+floorplan-case-final: $(FLOORPLAN_CASE_DB) tests/cases/floorplan_case.tcl scripts/check_floorplan.tcl flow/clock_network.tcl
+	@mkdir -p $(FLOORPLAN_CASE_DIR)
+	for case in used enable unstitched unclocked; do \
+	  FLOORPLAN_CASE=$$case FLOORPLAN_CASE_SOURCE=$(FLOORPLAN_CASE_DB) FLOORPLAN_CASE_DATABASE=$(FLOORPLAN_CASE_DIR)/$$case.odb \
+	    openroad -no_init -no_splash -exit -log $(FLOORPLAN_CASE_DIR)/case_$$case.log tests/cases/floorplan_case.tcl || exit 1; \
+	done
+	FLOW_DIR=$(FLOW_DIR) CHECK_DATABASE=$(FLOORPLAN_CASE_DIR)/used.odb openroad -no_init -no_splash -exit \
+	  -log $(FLOORPLAN_CASE_DIR)/used.log scripts/check_floorplan.tcl
+	grep -q 'check_floorplan: pass chains:cover: .* 1 used spare flops among them' $(FLOORPLAN_CASE_DIR)/used.log
+	@echo "floorplan case: the check passed a used spare flop on its chain"
+	for case in enable unstitched unclocked; do \
+	  ! FLOW_DIR=$(FLOW_DIR) CHECK_DATABASE=$(FLOORPLAN_CASE_DIR)/$$case.odb openroad -no_init -no_splash -exit \
+	    -log $(FLOORPLAN_CASE_DIR)/$$case.log scripts/check_floorplan.tcl || exit 1; \
+	done
+	for line in $(FLOORPLAN_CASE_FAILS); do \
+	  grep -q "check_floorplan: $${line#*:}" $(FLOORPLAN_CASE_DIR)/$${line%%:*}.log || { echo "floorplan case: no line '$$line'"; exit 1; }; \
+	  echo "floorplan case: '$$line' seen"; \
+	done
+	@echo "floorplan case: the check failed on every breach"
+
 # Sign-off and the project's own checks
-signoff: views finish scan-check-final fourstate
+rbd-signoff: views finish scan-check-final fourstate
 	$(CLOCK_CHECKS); \
+	$(MAKE) floorplan-check-final || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -2,7 +2,9 @@
 #
 # Writes every shape on Metal1 to Metal5 within a window around EXCERPT_XY (um), with the
 # cells' outlines: one line a shape, "layer kind x1 y1 x2 y2 net", kind being trunk (a trunk
-# net's wire or via pad), pin (a trunk pin), supply, signal, cell or macro.
+# net's wire or via pad), pin (a trunk pin), supply, signal, cell or macro. An ECO's nets
+# (EXCERPT_NETS, a file of names) are of kind changed, and its cells (EXCERPT_CELLS, a file
+# whose lines begin with a cell name) of kind used.
 
 read_db $::env(CHECK_DATABASE)
 source flow/trunk_route.tcl
@@ -19,18 +21,32 @@ set out [open $::env(EXCERPT_OUT) w]
 puts $out "window [expr {$wx1 / double($dbu)}] [expr {$wy1 / double($dbu)}] [expr {$wx2 / double($dbu)}] [expr {$wy2 / double($dbu)}]"
 proc emit {layer kind x1 y1 x2 y2 net} {
   global out wx1 wy1 wx2 wy2 dbu layers
-  if {$layer ni $layers && $kind ni {cell macro}} return
+  if {$layer ni $layers && $kind ni {cell macro used}} return
   if {$x2 < $wx1 || $x1 > $wx2 || $y2 < $wy1 || $y1 > $wy2} return
   puts $out [format "%s %s %.3f %.3f %.3f %.3f %s" $layer $kind [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
     [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] $net]
 }
+
+proc names_in {variable} {
+  set names [dict create]
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} { return $names }
+  set in [open $::env($variable) r]
+  while {[gets $in line] >= 0} {
+    if {[llength $line]} { dict set names [lindex $line 0] 1 }
+  }
+  close $in
+  return $names
+}
+set changed [names_in EXCERPT_NETS]
+set used [names_in EXCERPT_CELLS]
 
 set trunk [dict create]
 foreach port {core_clk fab_clk} { foreach net [dict get [clock_network $port] trunk] { dict set trunk [$net getName] 1 } }
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-  emit - [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : ([dict exists $used [$inst getName]] ? "used" : "cell")}]
+  emit - $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || ![dict exists $trunk [$net getName]]} continue
@@ -42,7 +58,8 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   set name [$net getName]
-  set kind [expr {[$net getSigType] in {POWER GROUND} ? "supply" : ([dict exists $trunk $name] ? "trunk" : "signal")}]
+  set kind [expr {[$net getSigType] in {POWER GROUND} ? "supply" : ([dict exists $trunk $name] ? "trunk" :
+    ([dict exists $changed $name] ? "changed" : "signal"))}]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {

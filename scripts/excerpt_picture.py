@@ -3,7 +3,8 @@
 Usage: excerpt_picture.py SHAPES PNG TITLE [X Y]
 
 Draws the cells' outlines, supply shapes in grey, other signal wires pale, the trunk's
-Metal4 in red and its Metal5 in blue over its via pads and pins, and a cross at X Y.
+Metal4 in red and its Metal5 in blue over its via pads and pins, and a cross at X Y. An ECO's
+nets are drawn in full colour by layer and its cells with a thick red outline.
 """
 import sys
 import klayout.db as db
@@ -26,6 +27,9 @@ style = {
     ("trunk", "Metal1"): (0x60c060, 14, True), ("trunk", "Metal2"): (0x2080c0, 15, True),
     ("trunk", "Metal3"): (0xe08000, 16, True), ("trunk", "Metal4"): (0xd00000, 17, True),
     ("trunk", "Metal5"): (0x0000d0, 18, True),
+    ("changed", "Metal1"): (0x008000, 19, True), ("changed", "Metal2"): (0x0060ff, 20, True),
+    ("changed", "Metal3"): (0xff8000, 21, True), ("changed", "Metal4"): (0xd00000, 22, True),
+    ("changed", "Metal5"): (0x8000c0, 23, True), ("used", "-"): (0xd00000, 24, False),
 }
 indexes = {}
 window = None
@@ -42,9 +46,9 @@ with open(shapes_file) as shapes:
         if key not in indexes:
             indexes[key] = layout.layer(style[key][1], 0)
         box = db.DBox(*(float(value) for value in fields[2:6]))
-        if kind in ("cell", "macro"):
+        if kind in ("cell", "macro", "used"):
             top.shapes(indexes[key]).insert(db.DPath([box.p1, db.DPoint(box.right, box.bottom), box.p2,
-                                                      db.DPoint(box.left, box.top), box.p1], 0.05))
+                                                      db.DPoint(box.left, box.top), box.p1], 0.3 if kind == "used" else 0.05))
         else:
             top.shapes(indexes[key]).insert(box)
 if window is None:
@@ -55,12 +59,12 @@ if mark:
     top.shapes(mark_layer).insert(db.DPath([db.DPoint(x - 1, y - 1), db.DPoint(x + 1, y + 1)], 0.08))
     top.shapes(mark_layer).insert(db.DPath([db.DPoint(x - 1, y + 1), db.DPoint(x + 1, y - 1)], 0.08))
 label_layer = layout.layer(98, 0)
-top.shapes(label_layer).insert(db.DText(title, window.left + 0.3, window.top - 0.8))
+top.shapes(label_layer).insert(db.DText(title, window.left + 0.3, window.top - max(0.8, window.height() / 25)))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("text-color", "#000000")
-view.set_config("default-text-size", "0.6")
+view.set_config("default-text-size", str(max(0.6, window.width() / 40)))
 index = view.show_layout(layout, False)
 view.max_hier()
 order = sorted(indexes.items(), key=lambda item: style[item[0]][1])
