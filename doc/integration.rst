@@ -395,29 +395,46 @@ cells are FIRM and ``dont_touch``, as are their tie nets. ``make spares-check
 SPARE_DATABASE=...`` lists the groups by region, the loads of every spare tie cell and the farthest
 decoder or readout cell from a whole group, and fails if a spare sits on a clock net or a chain.
 
-A later change that must keep the base layers starts from ECO 1's final database and rewires
-spares only. To use a spare gate:
+A later change that must keep the base layers starts from ECO 1's final database, or from a later
+metal-only ECO's, and rewires spares only. ECO 2 (``eco/eco2_rewire.tcl``) is the worked example.
+To use a spare gate:
 
-1. Take a group near the logic that changes, and lift ``dont_touch`` from the cells and tie nets
-   that you rewire (the database refuses to change their pins otherwise).
-2. Move the gate's inputs from the tie net to their signal nets and connect its output to its loads.
-   An input that stays tied stays on its tie cell. No tie cell drives more than seven inputs, so an
-   input that the change frees elsewhere can join a tie cell of the nearest group within the kit's
-   fanout limit of 8.
-3. Route the changed nets with the clock trunk held, as ``eco/eco1_route.tcl`` does, set the marks
-   again and compare with ECO 1 by ``[frozen]`` with ``base_layers`` kept.
+1. Take the whole group nearest the logic that changes. ``make spares-check`` lists every group
+   and marks the ones with a used spare.
+2. Lift ``dont_touch`` from the cells that you rewire and from the tie nets that they leave. The
+   database refuses to change their pins otherwise.
+3. Hold the clock trunk and start an incremental global route (``global_route
+   -start_incremental``) before you move a pin, so that the router sees every change. Do not make
+   a net again instead, as ECO 1's routing stage does for new cells, because that disconnects the
+   group's unused spares from their shared tie nets, and they are ``dont_touch``.
+4. Move the gate's inputs from the tie nets to their signal nets and connect its output to its
+   loads. Destroy the wires of every net whose pins changed, the tie nets included, because an old
+   tie wire still reaches a pin that now belongs to another net. An input that stays tied stays on
+   its tie cell, and no tie cell drives more than seven inputs.
+5. End the incremental route, route in detail and release the trunk. A diode would be a new cell,
+   so clear an antenna violation in the route or take another spare.
+6. Set ``dont_touch`` again on the tie nets, which still tie the group's other spares, and list
+   each used spare with its function, one a line. ``make spares-check SPARE_USED=<list>`` then
+   reports them, and judges the 75 um distance rule with the whole groups only.
+7. Compare with the start by ``[frozen]`` with ``base_layers`` kept.
 
 A spare flop (``sg13g2_sdfrbpq_1``, the block's scan flop) takes a register change:
 
-1. Connect ``CLK`` to a leaf net of the register's clock that has fewer than eight sinks, near the
-   group, so that the leaf stays within the fanout limit, and ``RESET_B`` to that clock domain's
-   reset net.
-2. Join it to the nearest chain of the same clock: ``SCD`` from the ``Q`` of the chain's register
-   before it, ``SCE`` on that chain's scan enable, and its ``Q`` to the ``SCD`` of the register
-   after it. The chain grows by one, so the scan report and the shift simulation
-   (``make scan-check-final``) must be run again with the new length.
-3. Check the tree again with ``scripts/check_clock_tree.tcl`` and ``scripts/check_clock_slew.tcl``,
-   because the leaf net gains a sink.
+1. Connect ``CLK`` to the nearest leaf net of the register's clock that has no clock gate above it,
+   if the register is not gated, and fewer than eight sinks, so that the leaf stays within the
+   fanout limit. Connect ``RESET_B`` to a net of the domain's own reset that has fewer than eight
+   loads, reached from the reset through buffers only. For a core register that a fabric reset
+   must leave alone this is ``core_reset_n``, never ``core_side_reset_n``.
+2. Join it to a chain of the same clock between two adjacent registers: ``SCD`` on the net that fed
+   the register after it, ``SCE`` on that register's scan enable net, and its ``Q`` to that
+   register's ``SCD``. Choose the pair that gives the shortest new scan wires.
+3. The chain grows by one. The shift simulation reads each chain's length from the chain report,
+   so write the report again with the new length and pass it as ``SCAN_REPORT``. With the old
+   length the simulation fails on that chain, which ``make eco2-check-tests`` shows.
+4. Check the tree again with ``scripts/check_clock_tree.tcl`` and ``scripts/check_clock_slew.tcl``,
+   because the leaf net gains a sink. Sign-off's ``[frozen]`` ``clock_tree`` counts the flop as a
+   new sink, so list it under ``except`` with its reason. ``scripts/check_floorplan.tcl`` counts a
+   clocked spare flop as a scan register on its chain and an unclocked one as unused.
 
 Open items
 ----------

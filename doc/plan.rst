@@ -972,6 +972,107 @@ sign-off extracts). In run E3 the worst setup slack of the 12 fell from 1.986 ns
 slow corner and the worst hold slack from 0.249 ns to 0.243 ns at the fast corner, so no touched
 path comes near its limit.
 
+ECO 2
+-----
+
+ECO 2 is the first change made on the metal layers alone. It starts from ECO 1's final database
+(release 1.2), keeps every cell of it where it is, fill included, and rewires three spare cells of
+one group. It is signed off as its own level, ``rbd_eco2`` (``signoff/rbd_eco2.toml``), under
+limits equal to the block's. Release 1.3 is ECO 2's final database, and its hand-off views come
+from it. ``make signoff`` builds and signs off ``rbd``, ``rbd_eco1`` and ``rbd_eco2`` in that
+order, each after its own checks.
+
+The change
+~~~~~~~~~~
+
+Release 1.2 sets the start flag (``err_flags`` bit 3) in every cycle in which ``scr_tile_start`` is
+high while ``scr_tile_ready`` is low, so a screener that holds the start high to stream tiles sets
+it on every tile. From ECO 2 on the flag is set only where the start rises while ready is low (the
+interface, sections Tile output and Status flags). Start-taking and the start latency do not
+change. The output control gains one register, ``start_low_last``, which holds ``!scr_tile_start``
+of the cycle before and is reset to 0 by ``core_reset_n``, and the set term becomes
+``scr_tile_start & !scr_tile_ready & start_low_last``. The reset value of 0 makes a start that is
+high through a core reset count as high in the cycle before, and a fabric reset, which reaches the
+core side through ``core_side_reset_n``, leaves the register alone. The patches in ``eco/eco2/``
+change the RTL, the interface, the integration notes' screener section, the model, the generator
+and the testbench, and ``make eco2-source`` applies them after ECO 1's to a copy in
+``build/eco2/src``. The changed ``screener`` case stands in ``tests/cases/eco2/``.
+
+Rewiring
+~~~~~~~~
+
+In release 1.2 the flag's next state is one ``sg13g2_a21o_1`` (``(A1 & A2) | B1``), with
+``B1`` on the flag's own output, ``A2`` on ``scr_tile_start`` and ``A1`` on the inverted ready. The
+placement rule that puts each status register at its pin moved the register and this gate to the
+south-west corner, and both inputs reach them there through the east-to-west buffers. The ECO
+stage, ``eco/eco2_rewire.tcl``, finds these objects by query and then:
+
+1. takes the whole spare group nearest the sticky gate (``spare_8_0``, 35.2 um away in run E4);
+2. drives the group's ``sg13g2_inv_1`` from the start net and the group's ``sg13g2_sdfrbpq_1``
+   from the inverter, so that the flop holds ``start_low_last``;
+3. forms ``scr_tile_start & start_low_last`` in the group's ``sg13g2_and2_1`` and moves the sticky
+   gate's start input to it;
+4. joins the flop's ``CLK`` to the nearest leaf of the ungated core clock with fewer than eight
+   sinks, and its ``RESET_B`` to the nearest net of ``core_reset_n``'s buffer tree with fewer than
+   eight loads, never past a gate, so that ``core_side_reset_n`` cannot reach it;
+5. stitches the flop between the pair of adjacent ``core_clk`` chain registers that gives the
+   shortest new scan wires, with ``SCE`` on the scan enable net of the register after it, and
+   writes the chain report again with that chain one register longer.
+
+The pins move inside an incremental global route with the clock trunk held as ECO 1's routing
+stage holds it, so the router sees each changed pin. The wires of every net whose pins change are
+destroyed and routed again, the tie nets that the spares leave included, because an old tie wire
+would still reach a pin that now belongs to another net. ``dont_touch`` is lifted from the three
+used spares and from the five tie nets that they leave, and set again on the tie nets, which still
+tie the group's other spares. No cell is added, so an antenna violation stops the stage, and it has
+to be cleared by the route or by another spare. The stage fails if any cell differs in master,
+place or orientation from ECO 1's database, and it lists the used spares by name and function for
+the spare report.
+
+Budget
+~~~~~~
+
+The nets whose pins change are the start net, the three new nets, the clock leaf, the reset net,
+the scan enable net, the chain net that the flop now loads, and the group's five tie nets, 13 in all.
+The detailed router also moves a neighbouring net aside where a new wire needs its track, as ECO
+1's routing moved 2,199 start nets for its 9,468 new cells. In run E4 sign-off's ``frozen`` counted
+14 rerouted nets, the 13 and one neighbour. The plan allows up to 8 neighbours for each changed net,
+104 in all, so ECO 2's goal is at most 117 rerouted nets. No cell may be added, removed, moved or resized. These bounds are ECO 2's
+goals in its sign-off configuration.
+
+Before and after the change the slack at the flag register, the new register and the two chain
+neighbours (``make eco2-slack``, ``eco/eco2_slack.tcl``) is read in both modes at both corners,
+extracted as sign-off extracts. In run E4 the register before the new flop in its chain is the flag
+register itself, and the register after it is ``err_flags[2]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (run E4), mode
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - ``err_flags[3]``, func
+     - 3.034 before, 3.047 after
+     - 1.342 before, 1.336 after
+   * - ``start_low_last`` (``spare_8_0_sdfrbpq_0``), func
+     - untimed before, 4.625 after
+     - untimed before, 0.687 after
+   * - ``err_flags[2]``, func
+     - 4.689 before, 4.625 after
+     - 0.688 before, 0.706 after
+   * - ``err_flags[3]``, shift
+     - 3.012 before, 3.018 after
+     - 0.186 before, 0.186 after
+   * - ``start_low_last``, shift
+     - untimed before, 4.597 after
+     - untimed before, 0.205 after
+   * - ``err_flags[2]``, shift
+     - 4.651 before, 4.591 after
+     - 0.190 before, 0.188 after
+
+The block's worst slack did not move: setup +0.4499 ns at slow and hold +0.0477 ns at fast in the
+functional mode, before and after.
+
 Verification
 ------------
 
