@@ -305,6 +305,15 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0 on both, LVS pass on both
      - release 1.1 equal to R3 at every stage digest; ECO 1 equal to E3, 9,504 cells added
+   * - E4
+     - ECO 2 (scripts of cd720d1) on R4's ECO 1 database
+     - ECO 2 sign-off (FAIL: frozen on the new clock sink, since listed by the spare's name; record)
+     - +0.4499 / fab met
+     - 0
+     - +0.0477 fast
+     - 0
+     - 0 (main and extra rules), LVS pass
+     - no cell added, removed, moved or resized; 3 spares rewired, 14 nets rerouted
 
 Records:
 
@@ -332,3 +341,5 @@ Records:
 - `S1, spare groups on release 1.1's routed block <s1_spare_groups.rst>`_
 - `E3, ECO 1 on release 1.1's database <e3_eco1.rst>`_
 - `R4, release 1.2: make signoff on a clean checkout of e7de021 <r4_release.rst>`_
+- `X1, endpoints under exceptions between runs <x1_excepted_endpoints.rst>`_
+- `E4, ECO 2 on ECO 1's database <e4_eco2.rst>`_
