@@ -6,10 +6,10 @@ CONFIG := signoff/rbd.toml
 
 .PHONY: test vectors check-vectors model-test fourstate function digest-case clean
 
-# CI: function checks of every level, model, four-state simulation, flow through global placement
+# CI: function checks and early sign-off of every level, model, four-state simulation, flow through global placement
 test: check-vectors model-test fourstate function eco1-check-vectors eco1-model-test eco1-function \
   eco2-check-vectors eco2-model-test eco2-function digest-case \
-  flow-ci early floorplan-check
+  flow-ci early eco1-early eco2-early floorplan-check
 
 # regenerate the bench vectors from the reference model
 vectors:

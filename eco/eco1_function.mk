@@ -43,3 +43,8 @@ eco1-model-test: eco1-source
 # Keep the function checks in their own folder, because each sign-off run empties its folder
 eco1-function: eco1-source
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO1_FUNCTION_OUT) -j 4
+
+# Constraints of ECO 1's level on its synthesized netlist, which CI does not place
+.PHONY: eco1-early
+eco1-early: eco1-synth
+	$(SIGNOFF) run $(ECO1_CONFIG) --early $(ECO1_FLOW)/1_synth.v --out build/signoff/rbd_eco1.early -j 4

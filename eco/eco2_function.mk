@@ -46,3 +46,8 @@ eco2-model-test: eco2-source
 # Keep the function checks in their own folder, because each sign-off run empties its folder
 eco2-function: eco2-source
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO2_FUNCTION_OUT) -j 4
+
+# Constraints of ECO 2's level on its synthesized netlist, which CI does not place
+.PHONY: eco2-early
+eco2-early: eco2-synth
+	$(SIGNOFF) run $(ECO2_CONFIG) --early $(ECO2_FLOW)/1_synth.v --out build/signoff/rbd_eco2.early -j 4
