@@ -1103,6 +1103,19 @@ eco1-function`` runs the function checks of ``rbd_eco1`` and CI runs it too. In 
 28 of 30 mutants and 19 of 20 in control logic, with lines at 99.8% and branches at 99.0%; no mutant
 fell in the changed lines, and the survivors are those of release 1.1 below.
 
+ECO 2's bench is the same testbench on the copy with both patches. Sign-off takes at most 12 bench
+runs, and ECO 1 has 12, so ECO 2's cases are epochs of the ``screener`` run, each a core reset, the
+case, a sync and a flags check: a start held for two cycles, for a whole tile and through a stream
+of tiles, a start low for one cycle and then rising while ready is low, a start that rises while
+ready is low and is held until ready, a start held high through a core reset alone in mid-tile and
+one that is high from the first edges after it, and a start held through a fabric reset alone in
+mid-tile. The bench also checks bit 3 of ``err_flags`` at every core edge against the rule, so a
+flag in one epoch cannot hide a wrong one in another. Each no-flag epoch fails on release 1.2's
+RTL. ``make eco2-function`` runs the function checks of ``rbd_eco2``, and CI runs it too. In run E4
+ECO 2 caught 28 of 30 mutants and 18 of 20 in control logic, with lines at 99.8% and branches at
+99.0%. No mutant fell in the changed lines. Mutant 102 counts as a survivor there, because
+sign-off's proof that it changes no output ran out of time on the patched RTL.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
