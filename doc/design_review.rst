@@ -15,7 +15,7 @@ and they pass there. The checks of ECO 1's database that rows 17 and 18 name pas
 1.2. Row 19's scan shift simulation belongs to ECO 2, the first change that uses a spare flop. The
 bench runs of rows 23, 24 and 27 to 30 are runs of ECO 2's configuration on the patched RTL and
 testbench (``make eco2-function``), and they pass there. The checks of ECO 2's database that rows 19,
-22, 24 and 25 name belong to ECO 2's own sign-off, and this table does not report their outcome.
+22, 24 and 25 name pass in run R5, release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +193,9 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - serious
      - The spare flop is ``sg13g2_sdfrbpq_1``, the block's scan flop. A later ECO joins it by wires to
        a leaf clock net with fewer than eight sinks and to the nearest chain of that clock.
-     - The spare report (cells of every group), the scan shift simulation of the later ECO that uses
-       a spare flop
+     - The spare report (cells of every group); ECO 2's scan shift simulation, with
+       ``spare_8_0_sdfrbpq_0`` on chain 2 at its new length, and ``scripts/check_floorplan.tcl`` on
+       ECO 2's database (run R5)
    * - 20
      - The ECO 1 patch changed the RTL, model and tests but not the interface, which still said that
        the failing samples are zero. A testbench written from the interface fails at the first

@@ -8,13 +8,17 @@ rotated-page order and delivers each plane's samples to the screener two at a ti
 Dervock-RBD interface specifies the behaviour at the pins. These notes say what the chip and the
 two neighbouring units must provide, and how the hand-off views were made and checked.
 
-The block is signed off as release 1.2: release 1.1 with ECO 1 applied to its final database,
-which fills a tile from the row above after a format error and adds spare cells. The hand-off views
-of release 1.2 come from ECO 1's final database (``build/eco1/back/views``). Every figure below
-comes from run R4, which built both releases with ``make signoff`` on a clean checkout of commit
-e7de021, or from the views that it wrote from ECO 1's final database, unless another run is named.
-ECO 1 moved no cell, pin or clock-tree cell of release 1.1, so placement, pins, clocks, power and
-keep-outs are those of release 1.1.
+The block is signed off as release 1.3: ECO 2 on release 1.2, which sets the start flag only where
+the start rises while ready is low. Release 1.2 is release 1.1 with ECO 1 applied to its final
+database, which fills a tile from the row above after a format error and adds spare cells. ECO 2
+rewires three of those spares and changes no cell. The hand-off views of release 1.3 come from ECO
+2's final database (``build/eco2/back/views``). Every figure below comes from run R5, which built
+all three releases with ``make signoff`` on a clean checkout of commit 6c23509, or from the views
+that it wrote from ECO 2's final database, unless another run is named. Neither ECO moved a cell,
+pin or clock-tree cell of release 1.1, so placement, pins, clocks, power and keep-outs are those of
+release 1.1. The screener section below and the interface's Tile output and Status flags sections
+are changed by ECO 2's patches, and ``make eco2-source`` writes the changed documents to
+``build/eco2/src/doc``.
 
 Placement
 ---------
@@ -138,7 +142,7 @@ Clocks
    * - Pin
      - ``func``
      - ``shift``
-     - Mean arrival at the registers, slow / fast (run R4, ECO 1)
+     - Mean arrival at the registers, slow / fast (run R5, ECO 2)
      - Source that you provide
    * - ``core_clk``
      - 140 MHz (7.142 ns)
@@ -155,7 +159,8 @@ The two clocks have no fixed phase, and the block crosses between them only thro
 synchronizers and FIFOs. You may take them from unrelated sources. Drive each clock pin from a
 buffer of about the strength of ``sg13g2_buf_8``. Inside the block, the ``core_clk`` insertion delay
 was at most 2.180 ns and the skew 0.377 ns at the slow corner, both measured by the project's own
-clock check on ECO 1's database (run R4; release 1.1 read 2.177 ns and 0.376 ns). Balance your side of the east and west interfaces to the mean arrivals above,
+clock check on ECO 2's database (run R5; release 1.2 read the same, release 1.1 2.177 ns and
+0.376 ns). Balance your side of the east and west interfaces to the mean arrivals above,
 because the budgets are counted from them. Both clocks run at 25 MHz from the tester in scan shift.
 
 Resets
@@ -191,13 +196,15 @@ are low. The first beat after either reset can be sent in the first cycle in whi
 Scan
 ----
 
-The block has eight scan chains, stitched by location after global placement. In runs R3 and R4 chain 0
+The block has eight scan chains, stitched by location after global placement. Chain 0
 (``scan_in[0]`` to ``scan_out[0]``) holds the 681 ``fab_clk`` registers, and chains 1 to 7 hold the
-``core_clk`` registers, 929 each. No chain mixes clocks. For shift, drive ``test_mode`` and
+``core_clk`` registers, 929 each in releases 1.1 and 1.2. ECO 2 added its spare flop to chain 2,
+which holds 930 registers from release 1.3 on, the new one fifth from ``scan_in[2]``. No chain mixes clocks. For shift, drive ``test_mode`` and
 ``scan_en`` to 1 and both clocks at 25 MHz. ``test_mode`` at 1 bypasses the reset synchronizers, so
 the reset pins act directly, and forces the plane clock gates open. In function mode hold
-``test_mode`` and ``scan_en`` at 0. The spare flops of release 1.2 are on no chain. A shift
-simulation of ECO 1's final netlist in run R4 passed the pattern through all eight chains unchanged.
+``test_mode`` and ``scan_en`` at 0. The 525 unused spare flops are on no chain. A shift
+simulation of ECO 2's final netlist in run R5 passed the pattern through all eight chains unchanged
+at these lengths.
 
 Plane clock gating
 ------------------
@@ -227,7 +234,7 @@ feed points.
    :header-rows: 1
 
    * - Item
-     - Figure (run R4, ECO 1)
+     - Figure (run R5, ECO 2)
    * - Power on the sustained workload, typical corner, all four planes enabled
      - 103.6 mW (internal 84.0, switching 19.6, leakage 0.014; of which clock 34.6 and SRAM 22.2)
    * - Workload run
@@ -291,8 +298,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final database, the layout that sign-off judges, into
-the ``views`` folder of the build, and then reads each one back. For release 1.2 ``make eco1-views``
-runs the same rules on ECO 1's final database, into ``build/eco1/back/views``. Each timing view is written in an
+the ``views`` folder of the build, and then reads each one back. For release 1.3 ``make eco2-views``
+runs the same rules on ECO 2's final database, into ``build/eco2/back/views``, as ``make
+eco1-views`` does for release 1.2. Each timing view is written in an
 OpenROAD session that loads one corner only, because with several corners loaded a model or a
 latency mixes them.
 
@@ -327,7 +335,7 @@ latency mixes them.
      - ``rbd_func_slow.sdc``, ``rbd_func_fast.sdc``, ``rbd_shift_slow.sdc``, ``rbd_shift_fast.sdc``
      - written by OpenSTA after reading each mode's constraints at each corner. The budgets name
        the register nearest the mean clock arrival, which is a different register at each corner
-       (in ECO 1's views of run R4 ``u_ingress/g_word[4].word[3]`` at slow and
+       (in ECO 2's views of run R5 ``u_ingress/g_word[4].word[3]`` at slow and
        ``u_ingress/g_word[3].word[47]`` at fast on ``fab_clk``), so use the file of the corner that
        you time. Each file holds the
        clocks, uncertainties, derates, slew limits, case analysis, port delays, drivers, loads and
@@ -345,7 +353,7 @@ ports of the final database. It fails where a view can't be read or disagrees.
 
    * - Reader
      - What is compared
-     - Result on ECO 1's views of run R4
+     - Result on ECO 2's views of run R5
    * - OpenROAD, the kit's technology LEF and ``rbd.lef``
      - outline, every pin's name, direction, use, layer and rectangle, the specification's edge
        of every signal pin, obstructions over the outline on Metal1 to TopMetal1, nothing on
@@ -354,7 +362,7 @@ ports of the final database. It fails where a view can't be read or disagrees.
    * - OpenROAD, the kit's LEFs and each netlist
      - ports and directions, every cell and its master, the net on every signal pin, and in
        ``rbd_pg.v`` every supply pin on VDD or VSS
-     - 229 and 231 ports, 58,227 cells and 190,563 pin connections equal the layout's (133,852
+     - 229 and 231 ports, 58,227 cells and 190,566 pin connections equal the layout's (133,852
        fill cells left out)
    * - KLayout, ``rbd.gds``
      - one top cell, the outline, every pin shape and its label, no TopMetal2 shape in any cell,
@@ -371,8 +379,8 @@ ports of the final database. It fails where a view can't be read or disagrees.
      - no line that reaches outside the views, every driver on a net annotated in full, no
        warning on reading, check_setup and the setup and hold WNS and TNS equal to those of the
        project's constraints within 0.5 ps
-     - all four files equal, for example setup +0.4499 ns and hold +0.2301 ns in ``func`` at slow,
-       hold +0.0477 ns at fast, as sign-off read; the 6,838 open outputs of the spare cells have no
+     - all four files equal, for example setup +0.4499 ns and hold +0.2300 ns in ``func`` at slow,
+       hold +0.0477 ns at fast, as sign-off read; the 6,835 open outputs of the spare cells have no
        net and are left out
    * - Clock-trunk report
      - the header, one row for each segment in the summary, the summary and the verdict
@@ -381,7 +389,7 @@ ports of the final database. It fails where a view can't be read or disagrees.
 ``check_setup`` reports the same lines for the views as for the project's constraints. The reset
 inputs have no input delay, because a maximum delay bounds them instead, the first stages of two
 synchronizers (``u_fab_clear`` and ``u_tracker/u_core_reset_sync``) are unconstrained endpoints, and
-the 526 spare flops' clock pins are unclocked, because they are tied low.
+the clock pins of the 525 unused spare flops are unclocked, because they are tied low.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -393,7 +401,11 @@ holds cells such as ``spare_21_5_nand2_0`` and ``spare_21_5_sdfrbpq_0`` and tie 
 ``spare_21_5_low_0`` and ``spare_21_5_high_0``. Every input is tied, every output is open, and the
 cells are FIRM and ``dont_touch``, as are their tie nets. ``make spares-check
 SPARE_DATABASE=...`` lists the groups by region, the loads of every spare tie cell and the farthest
-decoder or readout cell from a whole group, and fails if a spare sits on a clock net or a chain.
+decoder or readout cell from a whole group, and fails if a spare that is not on the list of used
+spares sits on a clock net or a chain.
+In release 1.3 ECO 2 uses ``spare_8_0_inv_0``, ``spare_8_0_and2_0`` and ``spare_8_0_sdfrbpq_0`` at
+the south-west corner, so 525 groups are whole. The farthest decoder or readout cell is still
+66.88 um from a whole group.
 
 A later change that must keep the base layers starts from ECO 1's final database, or from a later
 metal-only ECO's, and rewires spares only. ECO 2 (``eco/eco2_rewire.tcl``) is the worked example.
@@ -439,7 +451,7 @@ A spare flop (``sg13g2_sdfrbpq_1``, the block's scan flop) takes a register chan
 Open items
 ----------
 
-None. In run R4 the sign-off command gave ``SIGNOFF PASS rbd`` for release 1.1 and
-``SIGNOFF PASS rbd_eco1`` for ECO 1, and every project check passed on both, among them the
-clock-trunk report on ECO 1's database: all 3,722 segments of the 807 trunk nets on Metal4 and
-Metal5 at 0.4 um, none under 0.42 um from another wire, and every pin joined.
+None. In run R5 the sign-off command gave ``SIGNOFF PASS rbd`` for release 1.1, ``SIGNOFF PASS
+rbd_eco1`` for ECO 1 and ``SIGNOFF PASS rbd_eco2`` for ECO 2, and every project check passed on
+each, among them the clock-trunk report on ECO 2's database: all 3,722 segments of the 807 trunk
+nets on Metal4 and Metal5 at 0.4 um, none under 0.42 um from another wire, and every pin joined.

@@ -314,6 +314,15 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0 (main and extra rules), LVS pass
      - no cell added, removed, moved or resized; 3 spares rewired, 14 nets rerouted
+   * - R5
+     - 6c23509, clean checkout, release 1.3
+     - sign-off of rbd, rbd_eco1 and rbd_eco2 (PASS all three; every own check pass)
+     - +0.4864 (rbd), +0.4499 (rbd_eco1, rbd_eco2) / fab met
+     - 0
+     - +0.0455 (rbd), +0.0477 (rbd_eco1, rbd_eco2) fast
+     - 0
+     - 0 on all three, LVS pass on all three
+     - release 1.1 equal to R3 at every stage digest, ECO 1 equal to R4, ECO 2 equal to E4; no cell added by ECO 2
 
 Records:
 
@@ -343,3 +352,4 @@ Records:
 - `R4, release 1.2: make signoff on a clean checkout of e7de021 <r4_release.rst>`_
 - `X1, endpoints under exceptions between runs <x1_excepted_endpoints.rst>`_
 - `E4, ECO 2 on ECO 1's database <e4_eco2.rst>`_
+- `R5, release 1.3: make signoff on a clean checkout of 6c23509 <r5_release.rst>`_

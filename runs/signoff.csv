@@ -29,3 +29,18 @@ rbd_eco1,setup_slack_ns,0.449853
 rbd_eco1,synth_cells,40409
 rbd_eco1,timed_endpoints,44925
 rbd_eco1,wire_length_um,3.13291e+06
+rbd_eco2,bench_start_latency,6
+rbd_eco2,bench_tile_cycles,525
+rbd_eco2,cell_area_um2,960781
+rbd_eco2,core_area_um2,3.12895e+06
+rbd_eco2,die_area_um2,3.21135e+06
+rbd_eco2,excepted_endpoints,14880
+rbd_eco2,exceptions,10
+rbd_eco2,hold_slack_ns,0.047666
+rbd_eco2,max_delays_ns,7
+rbd_eco2,period_ns,7.142
+rbd_eco2,power_mw,103.65
+rbd_eco2,setup_slack_ns,0.449853
+rbd_eco2,synth_cells,40311
+rbd_eco2,timed_endpoints,44931
+rbd_eco2,wire_length_um,3.13305e+06
