@@ -169,4 +169,8 @@ After R5
 The commits after 6c23509 add ECO 1's and ECO 2's early sign-off to CI (``eco1-early``,
 ``eco2-early``), which passed on their synthesized netlists in a CI run of 3e6eef6 (15 minutes 7
 seconds, beside the end of R5), and change documents and run records. R5 did not run them, and
-they change no stage of the flow.
+they change no stage of the flow. ``make check-tests``, ``make eco1-check-tests`` and ``make
+eco2-check-tests`` then ran on R5's build at commit 23a920e and passed, each own check failing on
+its bad inputs as it must: among them the shift simulation of ECO 2's netlist with release 1.2's
+chain lengths (``SCAN FAIL: chain 2 shifts through 930 registers, the report gives 929``), the
+floorplan check on its four cases and the spare report on its used-spare cases.

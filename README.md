@@ -75,7 +75,8 @@ Power on the sustained workload run is 103.6 mW at the typical corner (internal 
 leakage 0.014; of which the clock 34.6 mW and the SRAMs 22.2 mW), as in release 1.2. The scan shift
 through every chain of each final netlist at its length, the four-state simulation of each level's
 RTL and of both ECOs' final netlists, the floorplan and scan check of each final database and the read-back of
-every hand-off view passed in R5.
+every hand-off view passed in R5. `make check-tests`, `make eco1-check-tests` and `make
+eco2-check-tests` passed on R5's build after it (see the record of R5).
 
 ## What is closed and what is open
 
