@@ -306,7 +306,7 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0 on both, LVS pass on both
      - release 1.1 equal to R3 at every stage digest; ECO 1 equal to E3, 9,504 cells added
    * - E4
-     - ECO 2 (scripts of cd720d1) on R4's ECO 1 database
+     - ECO 2 (the scripts of cd720d1, but for the picture window) on R4's ECO 1 database
      - ECO 2 sign-off (FAIL: frozen on the new clock sink, since listed by the spare's name; record)
      - +0.4499 / fab met
      - 0

@@ -7,7 +7,9 @@ ran every project check and the sign-off command on the result. The sign-off run
 FAIL rbd_eco2: 29 passed; failed: frozen, record``. ``frozen`` failed only on the new clock sink,
 which the configuration had listed under the register's name instead of the spare's, and
 ``record`` fails until a run with ``--record`` writes ECO 2's row. The configuration was corrected
-(commit cd720d1) before the release run, R5, which rebuilt everything from a clean checkout.
+before it was first committed (commit cd720d1), with the goal on rerouted nets set from this run,
+and the release run, R5, then rebuilt everything from a clean checkout. E4 ran the ECO script of
+cd720d1 but for one later change, which keeps the picture's window inside the die.
 ``drc`` passed in 32 minutes.
 
 Rewiring
