@@ -155,7 +155,7 @@ the stage-digest comparison on bad inputs, builds the block through placement, h
 database to its supply, macro, constraint, floorplan and scan rules, shifts a pattern through every
 chain, and runs `signoff run --early` on the placed database and on each ECO level's synthesized
 netlist. Through `.ci/run`, on a clean checkout of this machine with an empty HOME, it took
-15 minutes 7 seconds (run on 3e6eef6, beside the end of run R5).
+14 minutes 14 seconds (run on 8e972e8).
 
 `make signoff` builds release 1.1 from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
 netlists, SPEF and Liberty at the slow and fast corners, each written in a session of its own,
