@@ -193,7 +193,8 @@ if {[catch {
   # Check each group
   # A group is whole when it holds exactly the wanted cells and at least one tie cell, and
   # none of them is used. A used spare is exempt from the rules for unused spares, and an
-  # unlisted spare that is rewired fails. Tie loads, content and placement hold for every group.
+  # unlisted spare that is rewired fails. A used spare must drive a port or a pin outside the
+  # unused spares. Tie loads, tie net marks, content and placement hold for every group.
   set whole [dict create]
   set by_region [dict create]
   set beside 0
@@ -251,11 +252,37 @@ if {[catch {
       set unused_breaches {}
       set signs {}
       set pins {}
+      set reached 0
+      set unloaded_outputs {}
       foreach term [$inst getITerms] {
         set mterm [$term getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
         set pin $name/[$mterm getName]
         set net [$term getNet]
+
+        # Count the loads outside the unused spares
+        # A load on an unused spare does not count, because that spare stays tied off.
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          set counted 0
+          set spare_loads 0
+          if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+              if {$other eq $term || [$other isOutputSignal]} continue
+              set load [[$other getInst] getName]
+              if {![string match spare_* $load] || [dict exists $used $load]} { incr counted } else { incr spare_loads }
+            }
+            foreach port [$net getBTerms] {
+              if {[$port getIoType] in {OUTPUT INOUT}} { incr counted }
+            }
+          }
+          incr reached $counted
+          if {$net eq "NULL"} {
+            lappend unloaded_outputs "[$mterm getName] open"
+          } elseif {!$counted} {
+            lappend unloaded_outputs "[$mterm getName] on net [$net getName] with [expr {$spare_loads ? "loads only on unused spares" : "no load"}]"
+          }
+        }
+
         if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
           lappend unused_breaches [list clock "$pin is on [dict get $clock_nets [$net getName]] clock net [$net getName]"]
           lappend signs "[$mterm getName] on clock net [$net getName]"
@@ -283,7 +310,9 @@ if {[catch {
               }
             }
             if {![string match ${prefix}_* [$net getName]]} { breach name "tie net [$net getName] of $pin does not carry its group's name" }
-            if {!$group_used && ![$net isDoNotTouch]} { breach dont_touch "tie net [$net getName] of $pin is not dont_touch" }
+            if {![$net isDoNotTouch]} {
+              breach dont_touch "tie net [$net getName] of $pin [expr {$group_used ? "in used group $prefix " : ""}]is not dont_touch"
+            }
             continue
           }
           if {[llength $loads]} {
@@ -328,7 +357,11 @@ if {[catch {
 
       # Hold a used spare to its list entry and an unused one to the unused-spare rules
       if {$listed} {
-        if {![llength $signs]} { breach used "$name is on the used list but every input is tied and its output is open" }
+        if {![llength $signs]} {
+          breach used "$name is on the used list but every input is tied and its output is open"
+        } elseif {!$reached} {
+          breach used "$name is on the used list but its output reaches no port and no pin outside the unused spares ([join $unloaded_outputs {, }])"
+        }
         dict set used_pins $name [list $master $pins]
         continue
       }

@@ -46,17 +46,18 @@ proc port_net {name} {
 }
 
 # Use a spare pin as a change would
-# The spare and the tie net that it leaves lose dont_touch, and the new net keeps its own mark.
+# The spare loses dont_touch, and the tie net that it leaves and the new net keep their marks.
 proc use {inst pin net} {
   set term [$inst findITerm $pin]
   if {$term eq "NULL"} { error "spares_used_case: no pin $pin on [$inst getName]" }
   $inst setDoNotTouch 0
-  if {[$term getNet] ne "NULL"} { [$term getNet] setDoNotTouch 0 }
-  set was [$net isDoNotTouch]
-  $net setDoNotTouch 0
+  set marked [list $net]
+  if {[$term getNet] ne "NULL"} { lappend marked [$term getNet] }
+  set was [lmap object $marked {$object isDoNotTouch}]
+  foreach object $marked { $object setDoNotTouch 0 }
   $term disconnect
   $term connect $net
-  $net setDoNotTouch $was
+  foreach object $marked flag $was { $object setDoNotTouch $flag }
 }
 
 # Change a connection and keep every dont_touch mark
@@ -136,14 +137,26 @@ foreach inst [$block getInsts] {
 if {$register eq ""} { error "spares_used_case: no core_clk chain register found" }
 set chain_net [[$register findITerm SCD] getNet]
 
-# Rewire an inverter, a gate and the flop as the start-flag change does
+# Take the first design load of scr_tile_start for the set term
 set start [port_net scr_tile_start]
+set start_cell ""
+foreach term [$start getITerms] {
+  if {[$term isInputSignal] && ![string match spare_* [[$term getInst] getName]]} {
+    set start_cell [$term getInst]
+    set start_pin [[$term getMTerm] getName]
+    break
+  }
+}
+if {$start_cell eq ""} { error "spares_used_case: scr_tile_start has no design load" }
+
+# Rewire an inverter, a gate and the flop as the start-flag change does
 set ready [port_net scr_tile_ready]
 set reset [$block findNet core_reset_n]
 if {$reset eq "NULL"} { error "spares_used_case: no net core_reset_n" }
 set inverter [member $used_key inv_0]
 set gate [member $used_key and2_0]
 set flop [member $used_key sdfrbpq_0]
+set inverter_tie [[$inverter findITerm A] getNet]
 set start_low [odb::dbNet_create $block spare_case_start_low]
 set start_low_last [odb::dbNet_create $block spare_case_start_low_last]
 set set_term [odb::dbNet_create $block spare_case_set_term]
@@ -159,7 +172,9 @@ reconnect $register SCD $start_low_last
 use $gate A $start_low_last
 use $gate B $ready
 use $gate X $set_term
+reconnect $start_cell $start_pin $set_term
 puts "spares_used_case: [$flop getName] on [$leaf getName], chain [$chain_net getName] to [$register getName]/SCD"
+puts "spares_used_case: [$gate getName] now drives [$start_cell getName]/$start_pin in place of scr_tile_start"
 set used_entries [list \
   [$inverter getName] "inverts scr_tile_start for the start_low_last register" \
   [$flop getName] "holds start_low_last, clocked from [$leaf getName] and joined to the chain before [$register getName]" \
@@ -233,21 +248,48 @@ foreach item $moved {
 }
 
 # Use a gate of the used group on a net that nothing drives
+# Its output takes the chain register's scan input, so that only its input breaches.
 set floating_gate [member $used_key or2_0]
 set floating_tie [[$floating_gate findITerm A] getNet]
 set floating_net [odb::dbNet_create $block spare_case_floating]
+set floating_out [odb::dbNet_create $block spare_case_floating_out]
 use $floating_gate A $floating_net
+use $floating_gate X $floating_out
+reconnect $register SCD $floating_out
 write_db $case_dir/floating.odb
 puts "spares_used_case: [$floating_gate getName]/A now on [$floating_net getName], wrote $case_dir/floating.odb"
 write_list $case_dir/floating.list [concat $used_entries [list [$floating_gate getName] "gate whose input net has no driver"]]
 
 # Restore the gate and its mark
+reconnect $register SCD $start_low_last
 reconnect $floating_gate A $floating_tie
+[$floating_gate findITerm X] disconnect
 odb::dbNet_destroy $floating_net
+odb::dbNet_destroy $floating_out
 $floating_gate setDoNotTouch 1
 
-# Use an inverter of every group around the middle of the C decoder, and list each one
+# Use a gate of the used group with its output open
+set open_gate [member $used_key nor2_1]
+set open_ties [lmap pin {A B} {[$open_gate findITerm $pin] getNet}]
+use $open_gate A $start
+use $open_gate B $ready
+write_db $case_dir/open.odb
+puts "spares_used_case: [$open_gate getName] now on scr_tile_start and scr_tile_ready with Y open, wrote $case_dir/open.odb"
+write_list $case_dir/open.list [concat $used_entries [list [$open_gate getName] "gate whose output no change has connected"]]
+
+# Restore the open gate and its mark
+foreach pin {A B} net $open_ties { reconnect $open_gate $pin $net }
+$open_gate setDoNotTouch 1
+
+# Lift dont_touch from the tie net that the used inverter left
+$inverter_tie setDoNotTouch 0
+write_db $case_dir/tie_touch.odb
+puts "spares_used_case: [$inverter_tie getName] not dont_touch, wrote $case_dir/tie_touch.odb"
+$inverter_tie setDoNotTouch 1
+
+# Chain an inverter of every group around the middle of the C decoder, and list each one
 # The decoder cell nearest the decoder's centre of gravity then has no whole group within 75 um.
+# The chain ends on the chain register's scan input, so that every inverter drives a load.
 set sx 0.0
 set sy 0.0
 foreach inst $decoder {
@@ -268,6 +310,7 @@ foreach inst $decoder {
 }
 lassign [centre $target] tx ty
 set far_entries $used_entries
+set far_net $start
 foreach key [lsort -dictionary [dict keys $groups]] {
   set close 0
   foreach inst [dict get $groups $key] {
@@ -276,9 +319,12 @@ foreach key [lsort -dictionary [dict keys $groups]] {
   }
   if {!$close} continue
   set far_inverter [member $key inv_0]
-  use $far_inverter A $start
-  lappend far_entries [$far_inverter getName] "inverts scr_tile_start near [$target getName]"
+  use $far_inverter A $far_net
+  set far_net [odb::dbNet_create $block spare_case_far_$key]
+  use $far_inverter Y $far_net
+  lappend far_entries [$far_inverter getName] "inverts the start along a chain near [$target getName]"
 }
+reconnect $register SCD $far_net
 write_db $case_dir/far.odb
 puts "spares_used_case: used [expr {[llength $far_entries] / 2 - 3}] groups around [$target getName], wrote $case_dir/far.odb"
 write_list $case_dir/far.list $far_entries
