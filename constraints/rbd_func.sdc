@@ -1,7 +1,8 @@
 # rbd functional mode
 
 # Clocks
-create_clock -name core_clk -period 7.142 [get_ports core_clk]
+source constraints/rbd_grade.tcl
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period 8.0 [get_ports fab_clk]
 
 # Hold the test controls off

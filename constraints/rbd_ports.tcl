@@ -45,6 +45,6 @@ set_output_delay {*}$core -min 0.0 [get_ports {err_flags[*]}]
 # Asynchronous resets
 # Bound each reset port to the registers that it clears, without hold, because the
 # assertion is asynchronous and the release is taken again by the synchronizer.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 # Drop hold on the reset ports, because they are asynchronous to both clocks
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]

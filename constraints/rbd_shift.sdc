@@ -1,6 +1,7 @@
 # rbd scan shift mode
 
 # Clocks from the tester
+source constraints/rbd_grade.tcl
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 create_clock -name fab_clk -period 40.0 [get_ports fab_clk]
 

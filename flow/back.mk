@@ -27,9 +27,15 @@ $(BACK_DIR)/5_1_cts.odb: $(PLACED_DB) flow/cts.tcl $(BACK_COMMON)
 	@mkdir -p $(BACK_DIR)/logs $(BACK_DIR)/reports
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_1_cts.log flow/cts.tcl
 
+# Spare groups on the block with its tree, for a grade that carries them
+$(BACK_DIR)/5_1_spares.odb: $(BACK_DIR)/5_1_cts.odb flow/spares.tcl eco/spares.tcl flow/libraries.tcl flow/settings.tcl flow/clock_network.tcl
+	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_1_spares.log flow/spares.tcl
+
 # Global route and repair
-$(BACK_DIR)/5_2_global_route.odb: $(BACK_DIR)/5_1_cts.odb flow/global_route.tcl $(BACK_COMMON)
-	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_global_route.log flow/global_route.tcl
+# A grade with spare groups routes from their stage's database.
+GLOBAL_ROUTE_START ?= $(BACK_DIR)/5_1_cts.odb
+$(BACK_DIR)/5_2_global_route.odb: $(GLOBAL_ROUTE_START) flow/global_route.tcl $(BACK_COMMON)
+	GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_START) $(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_global_route.log flow/global_route.tcl
 
 # Clock trunk on Metal4 and Metal5, held while the signals are routed; global route again and antennas
 $(BACK_DIR)/5_2_trunk.odb: $(BACK_DIR)/5_2_global_route.odb flow/trunk.tcl flow/trunk_route.tcl $(BACK_COMMON)

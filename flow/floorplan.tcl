@@ -34,9 +34,14 @@ puts [format "floorplan: core %.2f x %.2f um (%.3f mm2) from the netlist" $core_
 # Hold the core to the outline fixed at RTL freeze
 # The derived area may differ from the frozen one by 1% at most, or the netlist is not the
 # frozen design. The plane FIFO change after freeze took 0.4% of the derived area away.
+# A grade built on the frozen outline (RBD_OUTLINE_GIVEN=1) takes it as given, since synthesis
+# at its own period gives another cell area, and reports its starting utilization instead.
 lassign $frozen_core frozen_width frozen_height
 set area_change [expr {abs($core_width * $core_height / ($frozen_width * $frozen_height) - 1.0)}]
-if {$area_change > 0.01 || abs($core_height - $frozen_height) > 2 * $row_height} {
+set outline_given [expr {[info exists ::env(RBD_OUTLINE_GIVEN)] && $::env(RBD_OUTLINE_GIVEN) eq "1"}]
+if {$outline_given} {
+  puts [format "floorplan: outline given, derived core differs from the frozen one by %.1f%% of its area" [expr {100.0 * $area_change}]]
+} elseif {$area_change > 0.01 || abs($core_height - $frozen_height) > 2 * $row_height} {
   error "floorplan: derived core $core_width x $core_height um is not the frozen $frozen_width x $frozen_height um"
 }
 set core_width $frozen_width

@@ -9,8 +9,10 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 SIGNOFF_CONFIG ?= signoff/rbd.toml
 
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/ihp-sg13g2/rbd/base
+# A grade maps for its own period (ABC_PERIOD_PS); the block keeps the configuration's
+ABC_PERIOD_PS ?=
 ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR)/orfs \
-  NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)"
+  NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" $(if $(ABC_PERIOD_PS),ABC_CLOCK_PERIOD_IN_PS=$(ABC_PERIOD_PS))
 STAGE = NUM_CORES=$(NUM_CORES) FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit
 CONSTRAINTS := $(wildcard constraints/*)
 ESTIMATES := flow/layer_rc.tcl flow/extract.tcl

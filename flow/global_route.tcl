@@ -4,7 +4,9 @@ source flow/libraries.tcl
 source flow/settings.tcl
 source flow/clock_network.tcl
 set back_dir $::env(BACK_DIR)
-read_db $back_dir/5_1_cts.odb
+# A grade with spare groups starts from its spare stage's database instead
+set input_db [expr {[info exists ::env(GLOBAL_ROUTE_DB)] ? $::env(GLOBAL_ROUTE_DB) : "$back_dir/5_1_cts.odb"}]
+read_db $input_db
 set ::clock_tree_built 1
 read_sdc constraints/rbd_func.sdc
 source flow/layer_rc.tcl
@@ -66,6 +68,10 @@ foreach port {core_clk fab_clk} {
 }
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
+# Spare groups are packed abutting by their own rule, so their cells take no padding
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { dpl::set_padding_inst $inst 0 0 }
+}
 detailed_placement
 foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
 global_route -end_incremental -congestion_report_file $back_dir/reports/congestion_repair.rpt

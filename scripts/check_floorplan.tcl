@@ -65,8 +65,18 @@ foreach inst [[[$netlist_db getChip] getBlock] getInsts] {
   set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set start_utilization [expr {$netlist_area / ($core_width * $core_height)}]
-judge outline:utilization [expr {abs($start_utilization - $core_utilization) <= 0.005}] \
-  [format "scan netlist and macros fill %.1f%% of the core" [expr {100 * $start_utilization}]]
+# A grade on the frozen outline (RBD_OUTLINE_GIVEN=1) must have exactly that core, and its
+# starting utilization must stay under the placement density.
+if {[info exists ::env(RBD_OUTLINE_GIVEN)] && $::env(RBD_OUTLINE_GIVEN) eq "1"} {
+  lassign $frozen_core frozen_width frozen_height
+  judge outline:utilization [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001
+    && $start_utilization < $place_density}] \
+    [format "outline given, core %.2f x %.2f um, scan netlist and macros fill %.1f%% of it, placement density %.0f%%" \
+      $core_width $core_height [expr {100 * $start_utilization}] [expr {100 * $place_density}]]
+} else {
+  judge outline:utilization [expr {abs($start_utilization - $core_utilization) <= 0.005}] \
+    [format "scan netlist and macros fill %.1f%% of the core" [expr {100 * $start_utilization}]]
+}
 # Leave out the routing stage's fill, which would give a full core on a final database
 set placed_area 0.0
 set fill_cells 0
