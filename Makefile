@@ -8,8 +8,8 @@ CONFIG := signoff/rbd.toml
 
 # CI: function checks and early sign-off of every level, model, four-state simulation, flow through global placement
 test: check-vectors model-test fourstate function eco1-check-vectors eco1-model-test eco1-function \
-  eco2-check-vectors eco2-model-test eco2-function digest-case \
-  flow-ci early eco1-early eco2-early floorplan-check
+  eco2-check-vectors eco2-model-test eco2-function g150-function g150-bench-probe g150-bench-probe-case digest-case \
+  flow-ci early eco1-early eco2-early g150-early floorplan-check
 
 # regenerate the bench vectors from the reference model
 vectors:
@@ -45,13 +45,25 @@ include eco/eco2.mk
 include grade/rbd_150.mk
 
 # Sign off every level in order, each after its own checks
-# Each level runs even if an earlier one fails, and the target fails at the end.
+# Each level runs even if an earlier one fails, and the target fails at the end. The grade is
+# built and checked beside the release chain at its own thread count, and signed off beside
+# ECO 2's sign-off once ECO 2's final database, which its [frozen] table reads, is written.
 .PHONY: signoff
 signoff:
+	@mkdir -p build
+	rm -f build/eco2_final.done
 	status=0; \
+	{ grade=0; $(MAKE) g150-checks > build/g150_checks.log 2>&1 || grade=1; \
+	  while [ ! -f build/eco2_final.done ]; do sleep 30; done; \
+	  $(MAKE) g150-signoff-run > build/g150_signoff.log 2>&1 || grade=1; \
+	  exit $$grade; } & grade=$$!; \
 	$(MAKE) rbd-signoff || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) eco2 || status=1; \
+	touch build/eco2_final.done; \
 	$(MAKE) eco2-signoff || status=1; \
+	wait $$grade || { echo "signoff: the grade failed, see build/g150_checks.log and build/g150_signoff.log"; status=1; }; \
+	cat build/g150_signoff.log; \
 	exit $$status
 
 clean:

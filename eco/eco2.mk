@@ -9,22 +9,28 @@ ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
 
 .PHONY: eco2-source eco2-synth
 
-# Copy the frozen sources and apply ECO 1's patches and then ECO 2's
-# The copy is staged and then synchronized by content, as ECO 1's is.
-eco2-source:
-	@echo "eco2: copying the sources and applying $(words $(ECO1_PATCHES)) + $(words $(ECO2_PATCHES)) patches"
-	rm -rf $(ECO2_DIR)/staging
-	mkdir -p $(ECO2_DIR)/staging $(ECO2_SRC)
-	cp -r rtl tb model tests doc $(ECO2_DIR)/staging/
-	rm -rf $(ECO2_DIR)/staging/tests/cases/eco1 $(ECO2_DIR)/staging/tests/cases/eco2
-	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do \
-	  echo "eco2: applying $$patch"; \
-	  patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(ECO2_DIR)/staging < $$patch || exit 1; \
+# Copy the frozen sources into $(1)/src and apply the patches $(2) in order, with the label $(3)
+# The copy is staged and then synchronized by content, as ECO 1's is, and takes the vector
+# cases of both ECOs.
+define patched_copy
+	@echo "$(3): copying the sources and applying $(words $(2)) patches"
+	rm -rf $(1)/staging
+	mkdir -p $(1)/staging $(1)/src
+	cp -r rtl tb model tests doc $(1)/staging/
+	rm -rf $(1)/staging/tests/cases/eco1 $(1)/staging/tests/cases/eco2
+	for patch in $(2); do \
+	  echo "$(3): applying $$patch"; \
+	  patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(1)/staging < $$patch || exit 1; \
 	done
-	if [ -d tests/cases/eco1 ]; then cp -r tests/cases/eco1/. $(ECO2_DIR)/staging/tests/cases/; fi
-	if [ -d tests/cases/eco2 ]; then cp -r tests/cases/eco2/. $(ECO2_DIR)/staging/tests/cases/; fi
-	rsync -rc --delete $(ECO2_DIR)/staging/ $(ECO2_SRC)/
-	rm -rf $(ECO2_DIR)/staging
+	if [ -d tests/cases/eco1 ]; then cp -r tests/cases/eco1/. $(1)/staging/tests/cases/; fi
+	if [ -d tests/cases/eco2 ]; then cp -r tests/cases/eco2/. $(1)/staging/tests/cases/; fi
+	rsync -rc --delete $(1)/staging/ $(1)/src/
+	rm -rf $(1)/staging
+endef
+
+# Copy the frozen sources and apply ECO 1's patches and then ECO 2's
+eco2-source:
+	$(call patched_copy,$(ECO2_DIR),$(ECO1_PATCHES) $(ECO2_PATCHES),eco2)
 
 # Synthesize the patched RTL as the frozen flow does
 eco2-synth: eco2-source

@@ -52,8 +52,10 @@ $(BACK_DIR)/5_4_eco.odb: $(BACK_DIR)/5_3_route.odb $(BACK_DIR)/5_2_trunk.tcl flo
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_4_eco.log flow/eco.tcl
 
 # Final database, DEF, netlist and GDS
-$(BACK_DIR)/6_final.odb: $(BACK_DIR)/5_4_eco.odb flow/finish.tcl
-	$(BACK_STAGE) -log $(BACK_DIR)/logs/6_1_finish.log flow/finish.tcl
+# A grade with a stage of its own after the ECO finishes from that stage's database.
+FINISH_START ?= $(BACK_DIR)/5_4_eco.odb
+$(BACK_DIR)/6_final.odb: $(FINISH_START) flow/finish.tcl
+	FINISH_DB=$(FINISH_START) $(BACK_STAGE) -log $(BACK_DIR)/logs/6_1_finish.log flow/finish.tcl
 
 # GDS from the DEF that the views write from the final database
 $(BACK_DIR)/6_final.gds: $(VIEW_DIR)/rbd.def flow/stream.py

@@ -12,8 +12,8 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Time the block with the tree propagated where it has one
-set tree_built [expr {[llength [dict get [clock_network core_clk] trunk]] > 0}]
+# Time the block with the tree propagated, or with ideal clocks before the tree (CLASS_IDEAL=1)
+set tree_built [expr {!([info exists ::env(CLASS_IDEAL)] && $::env(CLASS_IDEAL) eq "1")}]
 if {$tree_built} { set ::clock_tree_built 1 }
 read_sdc constraints/rbd_$mode.sdc
 if {$tree_built} { set_propagated_clock [all_clocks] }
@@ -52,7 +52,14 @@ foreach path_end $paths {
   set path [$path_end path]
   set pins [$path pins]
   set end_name [get_full_name [lindex $pins 0]]
+  # Start at the launching register's clock pin, past the clock network, or at the input port
   set start_name [get_full_name [lindex $pins end]]
+  foreach pin [lreverse $pins] {
+    if {[get_property $pin is_register_clock]} {
+      set start_name [get_full_name $pin]
+      break
+    }
+  }
   set slack [sta::time_sta_ui [$path_end slack]]
   set class "[unit_of $start_name] to [unit_of $end_name]"
   dict lappend classes $class $slack
@@ -107,8 +114,8 @@ foreach name [lsort [dict keys $macros]] {
     set pin_paths [find_timing_paths -path_delay max -through [get_pins $name/[[$term getMTerm] getName]] -group_path_count 1]
     if {![llength $pin_paths]} continue
     set end_pin [lindex [[[lindex $pin_paths 0] path] pins] 0]
-    set end_term [$block findITerm [get_full_name $end_pin]]
-    if {$end_term eq "NULL"} continue
+    set end_term [sta::sta_to_db_pin $end_pin]
+    if {$end_term eq "NULL" || $end_term eq ""} continue
     set box1 [$term getBBox]
     set box2 [$end_term getBBox]
     set x1 [expr {([$box1 xMin] + [$box1 xMax]) / 2}]
@@ -126,6 +133,18 @@ foreach name [lsort [dict keys $macros]] {
     puts $out [format "%-28s %10s %10s %10.3f %8.3f %+10.3f %10.1f" $name $read_slack [lindex [split $pin_name /] end] \
       $slew $arrival [expr {$register_mean - $arrival}] $far]
   }
+}
+# Give the worst setup path from the east input into the start flag
+set start_paths [find_timing_paths -path_delay max -from [get_ports scr_tile_start] -group_path_count 1]
+if {[llength $start_paths]} {
+  set path_end [lindex $start_paths 0]
+  puts $out ""
+  puts $out [format "# scr_tile_start: worst setup slack %+.4f ns, to %s" [sta::time_sta_ui [$path_end slack]] \
+    [get_full_name [lindex [[$path_end path] pins] 0]]]
+}
+set flag_paths [find_timing_paths -path_delay max -from [get_ports scr_tile_start] -to [get_pins {u_out/err_flags[3]*/D}] -group_path_count 1]
+if {[llength $flag_paths]} {
+  puts $out [format "# scr_tile_start into err_flags\[3\]: setup slack %+.4f ns" [sta::time_sta_ui [[lindex $flag_paths 0] slack]]]
 }
 close $out
 puts "timing_classes: wrote $report_file"
