@@ -6,7 +6,7 @@ is a case that broke the first plan, with the change that fixed it and the test 
 Rows 1 to 11 come from that review. Rows 12 to 16 are cases found later, which the Dervock-RBD
 interface now specifies. Rows 17 to 21 come from the review of release 1.2 (ECO 1 and the spare cells)
 and from the testing of ECO 1. Rows 22 to 26 come from the review of release 1.3 (ECO 2, the start
-flag on the spare cells), and rows 27 to 30 from the testing of ECO 2. A test named by its bench run
+flag on the spare cells), rows 27 to 30 from the testing of ECO 2. Rows 31 to 36 come from the review of the 150 MHz grade, and rows 37 to 39 from its building. A test named by its bench run
 is a run of the self-checking top-level testbench. A flow run is named by its stage. Every bench run
 of rows 1 to 16 passes on the RTL of the commit that the README names, and the flow runs are recorded
 in runs/. The clock-trunk report of row 11 passes in run R3, release 1.1. The bench runs of rows 20
@@ -310,6 +310,89 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
        flags check. The bench checks ``err_flags`` bit 3 at every core edge against the rule, so a
        flag in one epoch cannot hide a wrong one in another.
      - ``screener`` with ECO 2's vectors, sign-off ``design`` (12 runs)
+
+   * - 31
+     - A register after the tile macro's capture stage would close the read path at 6.666 ns, the
+       tightest one (6.32 of 6.466 ns), but it puts every first pair at n+7. That meets a 7-cycle
+       goal, fails the bench's fixed start latency of 6, and breaks release 1.3's n+6, so the grade is
+       no drop-in.
+     - serious
+     - The start chain keeps exactly six register stages. The read path is closed by the clock lead,
+       the capture registers at the pins and the read-data load, and an RTL change for timing is
+       taken only off the start chain. The grade's start-latency goal is at most 6 cycles.
+     - The grade's bench, every run at 6.666 ns, and its ``bench_start_latency`` goal (6, equal for
+       every tile)
+   * - 32
+     - Taking an early macro clock as a new lever with 0.2 ns to spare, and the read slack from the
+       140 MHz estimate, counts the lead twice. Release 1.3's tree already leads the SRAM pins by
+       0.2 ns, and the routed read paths lie under the estimate.
+     - minor
+     - The read slack is taken from R5's routed paths less 0.476 ns. A larger lead is taken only
+       with skew measured again, while the SRAM pins are the earliest sinks.
+     - The grade's placed and routed runs (run G2), with the read-path slack, clock-pin slew, lead
+       and distance of every macro
+   * - 33
+     - The east ports leave 3.966 ns inside at 6.666 ns, not 4.166 ns, because of the 0.2 ns
+       uncertainty. ``scr_tile_start`` has no register at its pin and runs about 2.6 mm to the start
+       flag's set term in the south-west corner.
+     - minor
+     - The budget is stated as 3.966 ns with that path named.
+     - Sign-off ``sdc`` and ``slack`` on the grade, and the slack of ``scr_tile_start`` into
+       ``err_flags[3]`` in run G2
+   * - 34
+     - Every path within 0.48 ns of the worst would take in paths up to +0.93 ns. The paths that fail
+       at 6.666 ns are those under +0.476 ns at 7.142 ns.
+     - minor
+     - The endpoints are taken from R5's extracted timing.
+     - Run G2's record lists R5's two endpoints under +0.476 ns, both decoder-to-plane-FIFO paths
+   * - 35
+     - The grade cannot be selected by a setting alone. 7.142 and 7.0 are literals in the functional,
+       port and crossing constraints, and every stage script and both clock checks read them by a
+       fixed path, so the tree, global-route and route repairs would stay at 7.142 ns. The shift
+       constraints source the same 7.0 ns bounds.
+     - minor
+     - ``constraints/rbd_grade.tcl`` reads the period and the bound from ``RBD_CORE_PERIOD_NS`` and
+       ``RBD_MAX_DELAY_NS``, with the block's values as defaults. The grade's make targets and both
+       of its sign-off modes set them.
+     - Release 1.1's rebuild with R3's stage digests (run D2), the grade's sign-off ``sdc``
+       (``max_delays_ns`` 6.5, period 6.666 ns), and ``make g150-check-tests``
+   * - 36
+     - The floorplan stage stops when the core derived from the netlist differs from the frozen one
+       by over 1%. Synthesis at the tighter period and any RTL patch change the cell area, so the
+       grade's floorplan could stop.
+     - minor
+     - With ``RBD_OUTLINE_GIVEN=1`` the stage takes the frozen outline as given and reports the
+       starting utilization, and the floorplan check holds the core to the frozen outline and the
+       starting utilization under the placement density.
+     - The grade's floorplan stage (51.7% at start), the floorplan check on its placed and final
+       databases, sign-off ``frozen`` (outline) and the die-area goal
+   * - 37
+     - The spare groups are packed abutting, and the global-route stage legalizes its repairs with a
+       site of padding on every cell. On the grade, with the groups placed before routing, the
+       placement check failed on 4,085 spare cells (DPL-0033).
+     - minor
+     - The spare cells take no padding in that legalization. They are placed firm, so the legalizer
+       does not move them.
+     - The grade's global-route stage (run G1 failed, run G2 passed)
+   * - 38
+     - A grade built from ECO 2's copy of the sources, beside the release chain, would share ECO 2's
+       staging folder and could copy a half-patched tree.
+     - minor
+     - The grade makes its own patched copy of the frozen sources, with ECO 1's and ECO 2's patches
+       applied in the same order, and checks it against ECO 2's.
+     - ``make g150-source``
+   * - 39
+     - At 6.666 ns the ``screener`` run of the locked bench fails sign-off's ``bench`` check. The
+       simulator takes ``core_rst_n`` low at 630,933.767 ns but brings ``either_rst_n``, a continuous
+       assignment of it, up to date only at the next ``fab_clk`` edge, 0.733 ns later, where the bench
+       sees ``s_axis_tready`` still high. Coverage and mutants need every run to pass, so they do not
+       run on the grade.
+     - minor
+     - No change to the design or the bench. The three items stand in ``signoff/pending`` as faults
+       of the tool. ``make g150-bench-probe`` runs every bench run at 6.666 ns with a probe that only
+       wakes the simulator every 0.1 ns, and every run passes. Without the probe the screener run
+       fails as in sign-off.
+     - ``make g150-bench-probe`` and ``make g150-bench-probe-case``
 
 Checked without a fault
 -----------------------

@@ -1073,6 +1073,82 @@ register itself, and the register after it is ``err_flags[2]``.
 The block's worst slack did not move: setup +0.4499 ns at slow and hold +0.0477 ns at fast in the
 functional mode, before and after.
 
+Release 1.4: the 150 MHz grade
+------------------------------
+
+The grade ``rbd_150`` is release 1.3 built afresh through the whole flow for a 6.666 ns core clock,
+as a drop-in for a faster engine of the same family. Its function, port timing, start latency,
+outline, pins and pin order are release 1.3's, and ``make signoff`` builds and signs it off as its
+own level (``signoff/rbd_150.toml``) beside releases 1.1 to 1.3, whose builds do not change.
+
+Source and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make g150-source`` copies the frozen sources to ``build/rbd_150/src`` and applies ECO 1's and
+ECO 2's patches in order, then any patch in ``grade/patches/``. It makes its own copy rather than
+reading ECO 2's, so that it can run beside the release chain. No patch stands there: the grade's
+RTL equals ECO 2's copy.
+
+The constraints are the block's. ``constraints/rbd_grade.tcl`` gives the two values that the grade
+changes, the core period (``RBD_CORE_PERIOD_NS``, default 7.142 ns) and the bound on crossings and
+asynchronous inputs (``RBD_MAX_DELAY_NS``, default 7.0 ns), and it refuses a value that is not a
+time or a bound that is not below the period. The functional and shift constraints source it, and
+the port and crossing files use the bound. The grade's make targets set both values for every
+stage, check and view, and both of its sign-off modes set them as mode variables, so the shift
+mode's bounds are 6.5 ns too. The derates, uncertainty, transition limits, port delays and every
+exception are the block's. ``make g150-constraints`` writes both sets of constraints as the timer
+reads them on the grade's final database and lists the difference.
+
+Flow
+~~~~
+
+The grade runs the block's stage scripts at its own pinned count of 6 threads, so that it can run
+beside the release chain at 8. Synthesis maps for 6,666 ps (``ABC_PERIOD_PS``). The floorplan stage
+takes the frozen outline as given (``RBD_OUTLINE_GIVEN=1``) and reports the starting utilization,
+since the cell area need not match the frozen netlist's, and the floorplan check then holds the
+core to the frozen outline and the starting utilization under the placement density. Macros, pins,
+the power grid and the clock structure with its trunk on Metal4 and Metal5 are the block's, and no
+macro or pin moved.
+
+The grade carries spare groups by release 1.2's rules. A stage of its own after the clock tree
+(``flow/spares.tcl``) fills the rows, sows the groups with ``spares_place`` and takes the fill out
+again, and global routing starts from its database (``GLOBAL_ROUTE_START``). The groups are placed
+firm, and their cells take no padding when the global-route stage legalizes its repairs, because a
+group's cells abut by its own rule.
+
+Budget
+~~~~~~
+
+At 6.666 ns the budget is 6.466 ns after the uncertainty. The tile macro's read path sets it: the
+macro's clock to output is about 5.97 ns derated at the slow corner, and with the capture register's
+setup and the derate on the unshared clock path it needs about 6.32 ns. The clock-tree stage leads
+the SRAM clock pins by 0.2 ns over the register leaves, as in release 1.3, and each macro keeps a
+leaf of its own, so the read paths start about 0.15 to 0.2 ns above zero. Release 1.3's routed
+block had two endpoints under +0.476 ns at 7.142 ns, the paths that would fail at 6.666 ns on the
+same layout, both from the M decoder's read offset into the plane FIFO's head entry. The east ports
+keep 2.5 ns outside and leave 3.966 ns inside.
+
+In run G2 the placed grade's worst paths were the fetch sequencer's tag into the parser's beat data
+(+0.17 ns with ideal clocks), the decoder's read offset into the plane FIFO (+0.22 ns) and the tile
+macros' read paths (+0.23 ns). After the tree and the repairs at 6.666 ns, the read paths were the
+only class under +0.26 ns, and the routed block met setup with +0.100 ns (the K plane's second tile
+buffer) and hold with +0.040 ns. No RTL change and no larger SRAM lead was needed, and the start
+chain keeps its six register stages.
+
+Bench
+~~~~~
+
+The grade runs every run of ECO 2's bench with ``+period_ns=6.666``. At that period sign-off's
+``screener`` run fails on a fault of the simulator rather than of the design: it takes
+``core_rst_n`` low 0.2 ns after a core edge but brings ``either_rst_n``, a continuous assignment of
+``core_rst_n & fab_rst_n``, up to date only at the next ``fab_clk`` edge 0.733 ns later, where the
+bench sees ``s_axis_tready`` still high. Coverage and mutants need every run to pass and so do not
+run on the grade. The three items stand in ``signoff/pending``. ``make g150-bench-probe`` builds the
+locked bench in Verilator with a module bound in that only wakes the simulator every 0.1 ns, and
+every run passes at 6.666 ns with a tile period of 525 cycles and a start latency of 6 on every
+tile. Built without the probe, the screener run fails as in sign-off, which
+``make g150-bench-probe-case`` checks.
+
 Verification
 ------------
 
