@@ -448,6 +448,59 @@ A spare flop (``sg13g2_sdfrbpq_1``, the block's scan flop) takes a register chan
    new sink, so list it under ``except`` with its reason. ``scripts/check_floorplan.tcl`` counts a
    clocked spare flop as a scan register on its chain and an unclocked one as unused.
 
+The 150 MHz grade
+-----------------
+
+The block also comes in a 150 MHz grade, ``rbd_150``, for a faster engine of the same family. It is
+release 1.3's RTL built afresh through the whole flow at a core period of 6.666 ns, and it drops
+into the same place on the chip. Its hand-off views come from the grade's final database, in
+``build/rbd_150/back/views``, with the same files, names and read-back as release 1.3's
+(``make g150-views``).
+
+What stays as in release 1.3:
+
+* the outline, the pins and their order, the supply straps and the keep-outs, which sign-off's
+  ``[frozen]`` table holds to release 1.3's final database;
+* the function at the pins, the start latency of six cycles (the first pair at n+6) and the tile
+  period of 525 cycles at 2:1;
+* the fabric clock at 125 MHz, the port budgets (3.6 ns outside on the west ports, 2.5 ns on the
+  east and south ports), the long-life derates and uncertainty, and every timing exception;
+* the eight scan chains on their ports, shift at 25 MHz, and the reset and test-mode rules. The
+  chains are stitched by the grade's own placement, so their registers and order differ, and chain
+  4 holds 930 registers where release 1.3's chain 2 does (the fabric chain 681, the others 929).
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - 150 MHz grade (run G2)
+   * - Core clock
+     - 7.142 ns
+     - 6.666 ns
+   * - Bound on crossings and on the asynchronous reset inputs (``set_max_delay``)
+     - 7.0 ns
+     - 6.5 ns, in both modes
+   * - Power on the workload, typical corner
+     - 103.65 mW (clock 34.6, SRAM 22.2)
+     - 109.58 mW (clock 36.0, SRAM 23.6)
+   * - Static drop with the TopMetal2 feed above, estimate
+     - 0.134%
+     - 0.171% (2.05 mV)
+   * - Core clock insertion, slow corner
+     - 2.180 ns
+     - 2.160 ns
+
+Time the grade with its own views and constraints (``rbd_func_slow.sdc`` and the others of its
+views folder), never with release 1.3's, because the period and the bounds differ. The SDC files
+of the block's repository take the grade's values from ``RBD_CORE_PERIOD_NS=6.666`` and
+``RBD_MAX_DELAY_NS=6.5`` in the environment and the block's without them. The grade carries its own
+526 spare groups, placed by its flow before routing by release 1.2's rules, so a metal-only change
+on the grade starts from the grade's final database, as the section above describes for release
+1.3. The grade's sign-off items that stand open are listed in the README.
+
 Open items
 ----------
 

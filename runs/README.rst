@@ -323,6 +323,42 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0 on all three, LVS pass on all three
      - release 1.1 equal to R3 at every stage digest, ECO 1 equal to R4, ECO 2 equal to E4; no cell added by ECO 2
+   * - D2
+     - b1f49a7, clean clone, releases 1.1 to 1.3 rebuilt to their final databases
+     - ECO 2's final database (no sign-off)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - every stage digest of release 1.1 equal to R3's, ECO 1's final database equal to R4's, ECO 2's to R5's
+   * - G1
+     - b1f49a7 but for the spare padding, grade ``rbd_150`` at 6.666 ns
+     - global route (stopped: DPL-0033 on the spares' padding)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - 40,311 synthesized, 51.7% at start
+   * - G2
+     - b1f49a7, grade ``rbd_150`` at 6.666 ns
+     - grade sign-off (FAIL: clocks on typical clock-pin slew 150.3 ps, gatesim and record; bench, coverage and mutants open as tool faults)
+     - +0.1004 / fab met
+     - 0
+     - +0.0395 fast
+     - 0
+     - 0 (main and extra rules), LVS pass
+     - 58,485 placed with 9,468 spares, 58.5%
+   * - G3
+     - fbe88e2, clock leaf ECO on G2's routed grade
+     - sign-off of slack, clocks, electrical, frozen, parasitics, corners (PASS)
+     - +0.1004 / fab met
+     - 0
+     - +0.0395 fast
+     - 0
+     - not run again
+     - 4 clock pins moved to nearer leaves, no cell added; clock-pin slew 94.2 ps at typical
 
 Records:
 
@@ -353,3 +389,7 @@ Records:
 - `X1, endpoints under exceptions between runs <x1_excepted_endpoints.rst>`_
 - `E4, ECO 2 on ECO 1's database <e4_eco2.rst>`_
 - `R5, release 1.3: make signoff on a clean checkout of 6c23509 <r5_release.rst>`_
+- `D2, releases 1.1 to 1.3 rebuilt after the grade's constraint variables <d2_digests.rst>`_
+- `G1, the 150 MHz grade stopped at global route <g1_grade_global_route.rst>`_
+- `G2, the 150 MHz grade through the whole flow <g2_grade_routed.rst>`_
+- `G3, the clock leaf ECO on the routed grade <g3_leaf_eco.rst>`_

@@ -27,6 +27,24 @@ segments on Metal4 and Metal5 at double width and spacing, every pin joined. `si
 empty. The commits after 6c23509 change documents, run records and CI targets, which the record of
 R5 lists with their own runs.
 
+**The 150 MHz grade `rbd_150` is built but not signed off.** Release 1.4 is to be release 1.3
+unchanged plus a grade of the block for a 6.666 ns core clock under the same long-life set-up, as a
+drop-in: release 1.3's RTL, function, port timing, start latency, outline, pins and pin order,
+built afresh through the whole flow with its own spare groups (`grade/`, `signoff/rbd_150.toml`).
+The grade meets every timing, layout and electrical class at 6.666 ns (runs G2 and G3, below), but
+sign-off's bench simulator fails the locked bench's `screener` run at that period on a scheduling
+fault of its own: it brings `either_rst_n`, a continuous assignment of `core_rst_n`, up to date
+only at the next `fab_clk` edge, 0.733 ns after `core_rst_n` falls. The bench item, the two
+gate-level items of that run, and coverage and mutants, which need every run to pass, stand in
+`signoff/pending` as faults of the tool (design review, row 39). `make g150-bench-probe` and `make
+g150-gates-probe` stand in for them: they run the locked bench in Verilator with a probe bound in
+that only wakes the simulator every 0.1 ns, and every run passes on the RTL, as does the screener
+run on both netlists. Without the probe the screener run fails as in sign-off. So sign-off can give
+the grade SIGNOFF OPEN at best, and release 1.3 stays the release. The grade's release run, R6, is
+`make signoff` on a clean checkout of d5b7f6f, which rebuilds releases 1.1 to 1.3 and builds the
+grade beside them; the grade's figures below come from runs G2 and G3 on commits b1f49a7 and
+fbe88e2.
+
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with the long-life derates (late cells 1.12, early
@@ -78,6 +96,39 @@ RTL and of both ECOs' final netlists, the floorplan and scan check of each final
 every hand-off view passed in R5. `make check-tests`, `make eco1-check-tests` and `make
 eco2-check-tests` passed on R5's build after it (see the record of R5).
 
+### The 150 MHz grade
+
+The grade's targets are the block's with the core clock at 6.666 ns, the longest `set_max_delay`
+at 6.5 ns and the start latency at most 6 cycles (`signoff/rbd_150.limits.toml`). Its figures come
+from run G2 (commit b1f49a7) and, where the row says so, from run G3, the clock leaf ECO on G2's
+routed database (commit fbe88e2). The right-hand column repeats release 1.3's figure of run R5.
+
+| Target | Limit | Grade `rbd_150` | Release 1.3 (R5) | Tool |
+|---|---|---|---|---|
+| Tile period at 2:1 (`bench_tile_cycles`) | at most 600 core cycles | 525 | 525 | bench `workload` at 6.666 ns, signoff |
+| Start to first sample (`bench_start_latency`) | at most 6 cycles, equal for every tile | 6, equal | 6 | bench, every run at 6.666 ns |
+| Bench runs at 6.666 ns | every run passes | 11 of 12 in sign-off; 12 of 12 with the probe | 12 of 12 at 7.142 ns | signoff `bench` (tool fault, pending), `make g150-bench-probe` |
+| Setup slack, both modes, every corner | at least 0 | +0.1004 ns (`func`, slow); `shift` +1.518 ns | +0.4499 ns; `shift` +1.963 ns | signoff `slack` |
+| Hold slack, both modes, every corner | at least 0 | +0.0395 ns (fast) | +0.0477 ns | signoff `slack` |
+| SRAM read paths, slow, `func` | at least 0 | +0.100 ns (K plane, second tile buffer) to +0.374 ns | | `grade/timing_classes.tcl` |
+| `scr_tile_start` into the start flag | at least 0 | +0.3349 ns | | `grade/timing_classes.tcl` |
+| Core clock insertion delay | at most 3.0 ns | 2.160 ns | 2.180 ns | `scripts/check_clock_tree.tcl` |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.393 ns | 0.377 ns | `scripts/check_clock_tree.tcl` |
+| Clock slew at every tree pin, slow and fast, both modes | at most 0.5 ns | 0.266 ns | 0.305 ns | `scripts/check_clock_slew.tcl` |
+| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 94.2 ps (G3; 150.3 ps in G2) | 124 ps | signoff `clocks`, `flow/leaf_eco.tcl` |
+| Data transition, capacitance, fanout | 1.0 ns and the kit's limits | no pin over | no pin over | signoff `electrical` |
+| Clock trunk on Metal4 and Metal5 at double width and spacing | every segment | 3,635 segments of 798 nets, every pin joined | 3,722 of 807 nets | `scripts/trunk_report.tcl` |
+| Port budgets and port-register skew | as the limits give | met | met | signoff `sdc`, `clocks` |
+| Static IR drop | at most 2% a rail | 0.171% (2.05 mV) | 0.134% | signoff `ir` |
+| Outline, pins, pin order | release 1.3's | unchanged | | signoff `frozen`, `goals` |
+| Starting utilization | reported | 51.7%, 58.5% placed with the spares | 51.8% | floorplan stage, `scripts/check_floorplan.tcl` |
+| DRC, LVS | no marker | 0 markers with the extra rules, LVS clean | 0, clean | signoff `drc`, `lvs` |
+| Antennas | the kit's ratios | no violation | no violation | signoff `antenna` |
+| Spare groups | a whole group within 75 um, 7 loads a tie | 526 whole groups, 69.65 um, 7 loads | 525 whole, 66.88 um | `scripts/check_spares.tcl` |
+| Scan chains | every register on a chain of its clock | 8 chains, 7,185 registers | 8 chains | `scripts/check_floorplan.tcl`, shift simulation |
+| Coverage, mutants | 90%; 85% and 70% in control | not run at 6.666 ns (tool fault); the grade's RTL is ECO 2's | 99.8% and 99.0%; 28 of 30, 18 of 20 | signoff `coverage`, `mutants` |
+| Power on the workload, typical | reported | 109.58 mW (internal 88.9, switching 20.7; clock 36.0, SRAM 23.6) | 103.65 mW (clock 34.6, SRAM 22.2) | signoff `power` |
+
 ## What is closed and what is open
 
 Closed: the specification (the interface and the implementation plan in `doc/`), the reference model
@@ -102,7 +153,18 @@ registers, the shift simulation at the new length, ECO 2's hand-off views, and e
 sign-off command on `rbd_eco2`. `make signoff` signs off `rbd`, `rbd_eco1` and `rbd_eco2` in that
 order, each after its own checks, and runs the floorplan and scan check on each final database.
 
-Open: nothing of the specification's targets.
+The 150 MHz grade (release 1.4, `rbd_150`) is closed in timing, layout and electrical terms at
+6.666 ns in runs G2 and G3: setup, hold, slew, capacitance and fanout in both modes at every
+corner, the clock tree's insertion, skew and slew, the clock-pin slew at the typical corner after
+the grade's clock leaf ECO (`flow/leaf_eco.tcl`), the trunk rule, port budgets, IR, DRC, LVS,
+antennas, the spare report, the floorplan and scan check on the placed and final databases, the
+shift simulation, and the four-state simulation of its RTL and final netlist. Run D2 rebuilt
+releases 1.1 to 1.3 with the constraint variables and found every stage digest unchanged.
+
+Open, all for the grade and all faults of the tool (`signoff/pending`): the `screener` bench run at
+6.666 ns, its two gate-level runs, and coverage and mutants, which cannot run while a bench run
+fails. The probe runs stand in for them (design review, row 39). Release 1.4 is not signed off,
+and its release run R6 had not ended when this was written.
 
 Also known:
 
@@ -117,9 +179,22 @@ Also known:
 - ECO 1's functional patch takes start nets that equal a net of the patched synthesis on 32,768
   random patterns. Sign-off's `equiv` then proves the whole netlist, but the script itself proves
   nothing. ECO 2 needs no such matching: its rewiring is written by hand in the ECO script.
-- The spare report recognises a used spare by the list that the ECO writes. A listed spare with its
-  inputs rewired but its output open passes, and a used group's tie nets are not checked for
-  `dont_touch`.
+- The spare report recognises a used spare by the list that the ECO writes. It fails a listed
+  spare whose output reaches nothing and any spare tie net without `dont_touch`, but a loop of
+  used spares that drive only each other passes, and it does not look for two drivers on one net.
+  ECO 2's script sets `dont_touch` again only on tie nets that keep loads, so a change that takes
+  every load off a tie net would fail the report.
+- The grade's synthesis at 6,666 ps gives the same netlist as at 7,142 ps, because the flow's area
+  script maps for delay without reading the period; the grade's timing comes from placement, the
+  tree and the repairs at 6.666 ns.
+- The grade's `scr_tile_start` path into the start flag has +0.335 ns at the slow corner, not the
+  2.57 ns that the plan estimated, and the K plane's second tile buffer keeps 0.04 ns of SRAM lead
+  on the routed grade. Both are met.
+- The grade's clock leaf ECO selects pins over 135 ps at the typical corner and fails over 145 ps,
+  margins under sign-off's 150 ps bar that rest on the stage's own extraction, which read G2's worst
+  pin exactly as sign-off did.
+- The probe runs that stand in for the grade's screener run use Verilator's default start, not
+  sign-off's three random starts and all ones, and the gate-level probe runs only the screener case.
 - `check_setup` lists the 525 unused spare flops' clock pins as unclocked, as intended, since their
   clocks are tied low.
 - The ECO stage of release 1.1 holds the trunk in each round (run E2); R3's to R5's routed block
@@ -150,19 +225,24 @@ The test command, which CI runs, is:
 It regenerates the bench vectors and compares them with the committed ones, runs the model's
 self-checks and the four-state simulation, runs `signoff run signoff/rbd.toml --only
 lock,design,bench,mutants,coverage`, does the same for ECO 1 and ECO 2 on their patched copies (their
-vectors, their model's self-checks and `signoff/rbd_eco1.toml` and `signoff/rbd_eco2.toml`), runs
-the stage-digest comparison on bad inputs, builds the block through placement, holds the placed
-database to its supply, macro, constraint, floorplan and scan rules, shifts a pattern through every
-chain, and runs `signoff run --early` on the placed database and on each ECO level's synthesized
-netlist. Through `.ci/run`, on a clean checkout of this machine with an empty HOME, it took
+vectors, their model's self-checks and `signoff/rbd_eco1.toml` and `signoff/rbd_eco2.toml`) and
+for the 150 MHz grade (`signoff/rbd_150.toml`, every run at 6.666 ns), runs the grade's probe
+bench and its case without the probe, runs the stage-digest comparison on bad inputs, builds the
+block through placement, holds the placed database to its supply, macro, constraint, floorplan and
+scan rules, shifts a pattern through every chain, and runs `signoff run --early` on the placed
+database and on the synthesized netlist of each ECO level and of the grade. Through `.ci/run`, on a clean checkout of this machine with an empty HOME, it took
 14 minutes 14 seconds (run on 8e972e8).
 
 `make signoff` builds release 1.1 from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
 netlists, SPEF and Liberty at the slow and fast corners, each written in a session of its own,
 stand-alone SDC for both modes, clock-trunk report) and reads every view back, runs the project's
 checks and the sign-off command on `rbd`, then applies ECO 1 to the final database and does the same
-for `rbd_eco1`, then applies ECO 2 to ECO 1's final database and does the same for `rbd_eco2`. Each
-level is signed off even if an earlier one fails, and the target fails at the end. Run R5 took
+for `rbd_eco1`, then applies ECO 2 to ECO 1's final database and does the same for `rbd_eco2`.
+Beside that chain, at its own 6 threads, it builds the 150 MHz grade from synthesis to its views
+and runs the grade's project checks (`make g150-checks`, log in `build/g150_checks.log`), and it
+signs off `rbd_150` beside ECO 2's sign-off once ECO 2's final database, which the grade's
+`[frozen]` table reads, is written. Each level is signed off even if an earlier one fails, and the
+target fails at the end. Run R5 took
 2 hours 47 minutes 46 seconds on a clean checkout at the pinned 8 threads. The stages of release 1.1 after
 placement are the clock tree (`make cts`), global routing with its repairs (`make global-route`),
 the clock trunk (`make trunk`), detailed routing (`make route`), the ECO (`make eco`) and the final
@@ -187,16 +267,30 @@ Each ECO has its own targets, in `eco/eco1.mk` and `eco/eco2.mk`, and its own bu
 | `make eco1-check-tests`, `make eco2-check-tests`, `make spares-case` | the functional patch, the shift simulation at the old chain length, the floorplan check, the netlist four-state check and the spare report on bad inputs |
 | `make spares-check SPARE_DATABASE=... SPARE_USED=...` | the spare report of a database, with the list of used spares |
 
+The grade has its targets in `grade/rbd_150.mk` and its build folder `build/rbd_150`:
+
+| Target | What it does |
+|---|---|
+| `make g150-source` | copies the frozen sources to `build/rbd_150/src` and applies ECO 1's, ECO 2's and the grade's own patches (there are none) |
+| `make g150-synth`, `make g150-place`, `make g150-route` | synthesis at 6,666 ps, placement on the frozen outline with its timing report and picture, and the tree, spare groups, global route, trunk, route, ECO and clock leaf ECO to the final database |
+| `make g150-views`, `make g150-checks` | the grade's hand-off views in `build/rbd_150/back/views` with their read-back, and every project check of the grade |
+| `make g150-signoff` | the project checks and the sign-off command on `rbd_150` |
+| `make g150-function`, `make g150-early` | the grade's function checks and its early sign-off, as CI runs them |
+| `make g150-bench-probe`, `make g150-gates-probe` | the locked bench at 6.666 ns with the scheduling probe, on the RTL (every run) and on both netlists (the screener run) |
+| `make g150-check-tests` | the probe runs without the probe, the floorplan check and the grade values on bad inputs |
+| `make g150-constraints` | both modes' constraints as the timer reads them with the block's and the grade's values, and their difference |
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `tests/` | the self-checking testbench, the four-state and scan shift simulations, and the bench vectors in `tests/cases/` (generated by `tests/gen_vectors.py`) |
 | `model/` | the Python reference model and its self-checks |
-| `constraints/` | one SDC per mode (`func`, `shift`) with the long-life set-up |
+| `constraints/` | one SDC per mode (`func`, `shift`) with the long-life set-up, and the grade values (`rbd_grade.tcl`) |
 | `flow/` | synthesis settings and the Tcl stages of the flow, the views and the layout picture |
 | `eco/` | ECO 1 and ECO 2: their patches, design files, stages and make targets, ECO 1's functional patch and the spare groups |
+| `grade/` | the 150 MHz grade: its make targets, design file, bench probe and timing reports |
 | `scripts/` | the project's own checks, the stage digests and the layout excerpts of the run records |
-| `signoff/` | the sign-off configurations of the three levels, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the four levels, the locked limits and the open items |
 | `doc/` | the plan, the interface, the design review and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
 
