@@ -230,8 +230,9 @@ for the 150 MHz grade (`signoff/rbd_150.toml`, every run at 6.666 ns), runs the 
 bench and its case without the probe, runs the stage-digest comparison on bad inputs, builds the
 block through placement, holds the placed database to its supply, macro, constraint, floorplan and
 scan rules, shifts a pattern through every chain, and runs `signoff run --early` on the placed
-database and on the synthesized netlist of each ECO level and of the grade. Through `.ci/run`, on a clean checkout of this machine with an empty HOME, it took
-14 minutes 14 seconds (run on 8e972e8).
+database and on the synthesized netlist of each ECO level and of the grade. Through `.ci/run`, on
+a clean checkout of this machine with an empty HOME, it took 18 minutes 18 seconds (run on 8aa790b,
+beside the release run R6 on the same machine).
 
 `make signoff` builds release 1.1 from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
 netlists, SPEF and Liberty at the slow and fast corners, each written in a session of its own,
