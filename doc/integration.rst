@@ -476,7 +476,7 @@ What differs for the chip:
 
    * - Item
      - Release 1.3
-     - 150 MHz grade (run G2)
+     - 150 MHz grade (run R6)
    * - Core clock
      - 7.142 ns
      - 6.666 ns
@@ -485,7 +485,7 @@ What differs for the chip:
      - 6.5 ns, in both modes
    * - Power on the workload, typical corner
      - 103.65 mW (clock 34.6, SRAM 22.2)
-     - 109.58 mW (clock 36.0, SRAM 23.6)
+     - 109.55 mW (clock 36.0, SRAM 23.6)
    * - Static drop with the TopMetal2 feed above, estimate
      - 0.134%
      - 0.171% (2.05 mV)

@@ -359,6 +359,15 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - not run again
      - 4 clock pins moved to nearer leaves, no cell added; clock-pin slew 94.2 ps at typical
+   * - R6
+     - d5b7f6f, clean checkout, release 1.4
+     - sign-off of rbd, rbd_eco1, rbd_eco2 (PASS all three) and rbd_150 (OPEN: bench, coverage, mutants, gatesim, all tool faults); every own check pass
+     - +0.4864 (rbd), +0.4499 (ECO levels), +0.1004 (rbd_150) / fab met
+     - 0
+     - +0.0455 (rbd), +0.0477 (ECO levels), +0.0395 (rbd_150) fast
+     - 0
+     - 0 on all four, LVS pass on all four
+     - releases 1.1 to 1.3 equal to R3, R4 and R5 at every digest; the grade equal to G3
 
 Records:
 
@@ -393,3 +402,4 @@ Records:
 - `G1, the 150 MHz grade stopped at global route <g1_grade_global_route.rst>`_
 - `G2, the 150 MHz grade through the whole flow <g2_grade_routed.rst>`_
 - `G3, the clock leaf ECO on the routed grade <g3_leaf_eco.rst>`_
+- `R6, release 1.4: make signoff on a clean checkout of d5b7f6f <r6_release.rst>`_

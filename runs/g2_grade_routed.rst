@@ -260,4 +260,5 @@ Against release 1.3
      - 0, clean
      - 0, clean
 
-The picture ``runs/rbd_150_route.png`` is G2's routed grade.
+The picture ``runs/rbd_150_route.png`` comes from run R6, whose grade equals G2's but for the three
+leaf nets that run G3 routed again.

@@ -14,6 +14,21 @@ rbd,setup_slack_ns,0.486392
 rbd,synth_cells,40366
 rbd,timed_endpoints,44924
 rbd,wire_length_um,3.01591e+06
+rbd_150,bench_start_latency,6
+rbd_150,bench_tile_cycles,525
+rbd_150,cell_area_um2,962164
+rbd_150,core_area_um2,3.12895e+06
+rbd_150,die_area_um2,3.21135e+06
+rbd_150,excepted_endpoints,14866
+rbd_150,exceptions,10
+rbd_150,hold_slack_ns,0.039529
+rbd_150,max_delays_ns,6.5
+rbd_150,period_ns,6.666
+rbd_150,power_mw,109.555
+rbd_150,setup_slack_ns,0.100431
+rbd_150,synth_cells,40311
+rbd_150,timed_endpoints,44924
+rbd_150,wire_length_um,3.10972e+06
 rbd_eco1,bench_start_latency,6
 rbd_eco1,bench_tile_cycles,525
 rbd_eco1,cell_area_um2,960781

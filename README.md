@@ -27,23 +27,27 @@ segments on Metal4 and Metal5 at double width and spacing, every pin joined. `si
 empty. The commits after 6c23509 change documents, run records and CI targets, which the record of
 R5 lists with their own runs.
 
-**The 150 MHz grade `rbd_150` is built but not signed off.** Release 1.4 is to be release 1.3
+**The 150 MHz grade `rbd_150` is built but not signed off.** Release 1.4 is release 1.3
 unchanged plus a grade of the block for a 6.666 ns core clock under the same long-life set-up, as a
 drop-in: release 1.3's RTL, function, port timing, start latency, outline, pins and pin order,
 built afresh through the whole flow with its own spare groups (`grade/`, `signoff/rbd_150.toml`).
-The grade meets every timing, layout and electrical class at 6.666 ns (runs G2 and G3, below), but
-sign-off's bench simulator fails the locked bench's `screener` run at that period on a scheduling
-fault of its own: it brings `either_rst_n`, a continuous assignment of `core_rst_n`, up to date
-only at the next `fab_clk` edge, 0.733 ns after `core_rst_n` falls. The bench item, the two
-gate-level items of that run, and coverage and mutants, which need every run to pass, stand in
-`signoff/pending` as faults of the tool (design review, row 39). `make g150-bench-probe` and `make
-g150-gates-probe` stand in for them: they run the locked bench in Verilator with a probe bound in
-that only wakes the simulator every 0.1 ns, and every run passes on the RTL, as does the screener
-run on both netlists. Without the probe the screener run fails as in sign-off. So sign-off can give
-the grade SIGNOFF OPEN at best, and release 1.3 stays the release. The grade's release run, R6, is
-`make signoff` on a clean checkout of d5b7f6f, which rebuilds releases 1.1 to 1.3 and builds the
-grade beside them; the grade's figures below come from runs G2 and G3 on commits b1f49a7 and
-fbe88e2.
+Run R6, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of d5b7f6f with an empty build
+folder (2 hours 45 minutes 51 seconds), rebuilt releases 1.1 to 1.3 with R3's, R4's and R5's
+digests, built the grade beside them, and gave
+`SIGNOFF PASS rbd: 29 passed`, `SIGNOFF PASS rbd_eco1: 30 passed`, `SIGNOFF PASS rbd_eco2: 30
+passed` and `SIGNOFF OPEN rbd_150 (not signed off): 26 passed; open: bench, coverage, mutants,
+gatesim`. Every project check passed on each of the four levels. The grade meets every timing,
+layout and electrical class at 6.666 ns, but sign-off's bench simulator fails the locked bench's
+`screener` run at that period on a scheduling fault of its own: it brings `either_rst_n`, a
+continuous assignment of `core_rst_n`, up to date only at the next `fab_clk` edge, 0.733 ns after
+`core_rst_n` falls. The bench item, the two gate-level items of that run, and coverage and mutants,
+which need every run to pass, stand in `signoff/pending` as faults of the tool (design review, row
+39). `make g150-bench-probe` and `make g150-gates-probe` stand in for them: they run the locked
+bench in Verilator with a probe bound in that only wakes the simulator every 0.1 ns, and every run
+passes on the RTL, as does the screener run on both netlists. Without the probe the screener run
+fails as in sign-off. Sign-off therefore gives the grade SIGNOFF OPEN, release 1.4 is not signed
+off, and release 1.3 stays the release. Releases 1.1 to 1.3 are still built and signed off by the
+same command.
 
 ## Targets and results
 
@@ -100,8 +104,10 @@ eco2-check-tests` passed on R5's build after it (see the record of R5).
 
 The grade's targets are the block's with the core clock at 6.666 ns, the longest `set_max_delay`
 at 6.5 ns and the start latency at most 6 cycles (`signoff/rbd_150.limits.toml`). Its figures come
-from run G2 (commit b1f49a7) and, where the row says so, from run G3, the clock leaf ECO on G2's
-routed database (commit fbe88e2). The right-hand column repeats release 1.3's figure of run R5.
+from run R6, whose grade equals runs G2 and G3 (commits b1f49a7 and fbe88e2) at every stage digest;
+the read paths and `scr_tile_start` come from the records of G2 and G3 on that database, and the
+row of the typical clock-pin slew gives G2's figure before the clock leaf ECO too. The right-hand
+column repeats release 1.3's figure of run R5.
 
 | Target | Limit | Grade `rbd_150` | Release 1.3 (R5) | Tool |
 |---|---|---|---|---|
@@ -111,11 +117,11 @@ routed database (commit fbe88e2). The right-hand column repeats release 1.3's fi
 | Setup slack, both modes, every corner | at least 0 | +0.1004 ns (`func`, slow); `shift` +1.518 ns | +0.4499 ns; `shift` +1.963 ns | signoff `slack` |
 | Hold slack, both modes, every corner | at least 0 | +0.0395 ns (fast) | +0.0477 ns | signoff `slack` |
 | SRAM read paths, slow, `func` | at least 0 | +0.100 ns (K plane, second tile buffer) to +0.374 ns | | `grade/timing_classes.tcl` |
-| `scr_tile_start` into the start flag | at least 0 | +0.3349 ns | | `grade/timing_classes.tcl` |
+| `scr_tile_start` into the start flag | at least 0 | +0.3350 ns | | `grade/timing_classes.tcl` |
 | Core clock insertion delay | at most 3.0 ns | 2.160 ns | 2.180 ns | `scripts/check_clock_tree.tcl` |
 | Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.393 ns | 0.377 ns | `scripts/check_clock_tree.tcl` |
 | Clock slew at every tree pin, slow and fast, both modes | at most 0.5 ns | 0.266 ns | 0.305 ns | `scripts/check_clock_slew.tcl` |
-| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 94.2 ps (G3; 150.3 ps in G2) | 124 ps | signoff `clocks`, `flow/leaf_eco.tcl` |
+| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 94.2 ps (150.3 ps in G2, before the leaf ECO) | 124 ps | signoff `clocks`, `flow/leaf_eco.tcl` |
 | Data transition, capacitance, fanout | 1.0 ns and the kit's limits | no pin over | no pin over | signoff `electrical` |
 | Clock trunk on Metal4 and Metal5 at double width and spacing | every segment | 3,635 segments of 798 nets, every pin joined | 3,722 of 807 nets | `scripts/trunk_report.tcl` |
 | Port budgets and port-register skew | as the limits give | met | met | signoff `sdc`, `clocks` |
@@ -127,7 +133,7 @@ routed database (commit fbe88e2). The right-hand column repeats release 1.3's fi
 | Spare groups | a whole group within 75 um, 7 loads a tie | 526 whole groups, 69.65 um, 7 loads | 525 whole, 66.88 um | `scripts/check_spares.tcl` |
 | Scan chains | every register on a chain of its clock | 8 chains, 7,185 registers | 8 chains | `scripts/check_floorplan.tcl`, shift simulation |
 | Coverage, mutants | 90%; 85% and 70% in control | not run at 6.666 ns (tool fault); the grade's RTL is ECO 2's | 99.8% and 99.0%; 28 of 30, 18 of 20 | signoff `coverage`, `mutants` |
-| Power on the workload, typical | reported | 109.58 mW (internal 88.9, switching 20.7; clock 36.0, SRAM 23.6) | 103.65 mW (clock 34.6, SRAM 22.2) | signoff `power` |
+| Power on the workload, typical | reported | 109.55 mW (internal 88.9, switching 20.7; clock 36.0, SRAM 23.6) | 103.65 mW (clock 34.6, SRAM 22.2) | signoff `power` |
 
 ## What is closed and what is open
 
@@ -158,13 +164,14 @@ The 150 MHz grade (release 1.4, `rbd_150`) is closed in timing, layout and elect
 corner, the clock tree's insertion, skew and slew, the clock-pin slew at the typical corner after
 the grade's clock leaf ECO (`flow/leaf_eco.tcl`), the trunk rule, port budgets, IR, DRC, LVS,
 antennas, the spare report, the floorplan and scan check on the placed and final databases, the
-shift simulation, and the four-state simulation of its RTL and final netlist. Run D2 rebuilt
-releases 1.1 to 1.3 with the constraint variables and found every stage digest unchanged.
+shift simulation, and the four-state simulation of its RTL and final netlist, all again in run R6.
+Runs D2 and R6 rebuilt releases 1.1 to 1.3 with the constraint variables and found every stage
+digest unchanged.
 
 Open, all for the grade and all faults of the tool (`signoff/pending`): the `screener` bench run at
 6.666 ns, its two gate-level runs, and coverage and mutants, which cannot run while a bench run
-fails. The probe runs stand in for them (design review, row 39). Release 1.4 is not signed off,
-and its release run R6 had not ended when this was written.
+fails. The probe runs stand in for them (design review, row 39). Release 1.4 is therefore not
+signed off (run R6).
 
 Also known:
 
@@ -243,14 +250,15 @@ Beside that chain, at its own 6 threads, it builds the 150 MHz grade from synthe
 and runs the grade's project checks (`make g150-checks`, log in `build/g150_checks.log`), and it
 signs off `rbd_150` beside ECO 2's sign-off once ECO 2's final database, which the grade's
 `[frozen]` table reads, is written. Each level is signed off even if an earlier one fails, and the
-target fails at the end. Run R5 took
-2 hours 47 minutes 46 seconds on a clean checkout at the pinned 8 threads. The stages of release 1.1 after
+target fails at the end. Run R6 took 2 hours 45 minutes 51 seconds on a clean checkout, with releases 1.1 to 1.3 at the
+pinned 8 threads and the grade beside them at 6. The stages of release 1.1 after
 placement are the clock tree (`make cts`), global routing with its repairs (`make global-route`),
 the clock trunk (`make trunk`), detailed routing (`make route`), the ECO (`make eco`) and the final
 database. `make check-tests` runs each of the project's own checks on a bad input, which it must
 fail. `make digests` writes a digest of each stage database, and `scripts/compare_digests.py`
 compares two runs' digests (R3's are in `runs/r3_digests/`, ECO 1's final one of R4 in
-`runs/r4_digests/`, ECO 2's final one of R5 in `runs/r5_digests/`).
+`runs/r4_digests/`, ECO 2's final one of R5 in `runs/r5_digests/`, and the grade's stages of R6
+in `runs/r6_digests/`).
 
 Each ECO has its own targets, in `eco/eco1.mk` and `eco/eco2.mk`, and its own build folder,
 `build/eco1` and `build/eco2`:
