@@ -23,9 +23,9 @@ digest and ECO 1 with R4's final database, and the sign-off command gave
 `SIGNOFF PASS rbd_eco1: 30 passed; not applicable: rebuilt, levels, faults, record` and
 `SIGNOFF PASS rbd_eco2: 30 passed; not applicable: rebuilt, levels, faults, record`. Every project
 check passed on each level, among them the clock-trunk report on ECO 2's database: all 3,722 trunk
-segments on Metal4 and Metal5 at double width and spacing, every pin joined. `signoff/pending` is
-empty. The commits after 6c23509 change documents, run records and CI targets, which the record of
-R5 lists with their own runs.
+segments on Metal4 and Metal5 at double width and spacing, every pin joined. Run R6 on commit
+d5b7f6f, after the grade's changes to the constraint and flow files, rebuilt all three releases
+with the same digests and gave the same three verdicts and figures.
 
 **The 150 MHz grade `rbd_150` is built but not signed off.** Release 1.4 is release 1.3
 unchanged plus a grade of the block for a 6.666 ns core clock under the same long-life set-up, as a
@@ -47,7 +47,8 @@ bench in Verilator with a probe bound in that only wakes the simulator every 0.1
 passes on the RTL, as does the screener run on both netlists. Without the probe the screener run
 fails as in sign-off. Sign-off therefore gives the grade SIGNOFF OPEN, release 1.4 is not signed
 off, and release 1.3 stays the release. Releases 1.1 to 1.3 are still built and signed off by the
-same command.
+same command. `signoff/pending` holds only the grade's five tool rows. The commits after d5b7f6f
+change documents and run records only.
 
 ## Targets and results
 
