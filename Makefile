@@ -8,7 +8,7 @@ CONFIG := signoff/rbd.toml
 
 # CI: function checks and early sign-off of every level, model, four-state simulation, flow through global placement
 test: check-vectors model-test fourstate function eco1-check-vectors eco1-model-test eco1-function \
-  eco2-check-vectors eco2-model-test eco2-function g150-function g150-bench-probe g150-bench-probe-case digest-case \
+  eco2-check-vectors eco2-model-test eco2-function g150-function g150-bench-probe g150-bench-probe-case g150-sim-fault g150-sim-fault-case digest-case \
   flow-ci early eco1-early eco2-early g150-early floorplan-check
 
 # regenerate the bench vectors from the reference model
