@@ -70,5 +70,7 @@ spares-case:
 	@$(call spare_used_fail,floating,$(SPARE_USED_DIR)/floating.odb,$(SPARE_USED_DIR)/floating.list,FAIL used: spare_[0-9_]*_or2_0/A of a used spare is on net spare_case_floating)
 	@$(call spare_used_fail,open,$(SPARE_USED_DIR)/open.odb,$(SPARE_USED_DIR)/open.list,FAIL used: spare_[0-9_]*_nor2_1 is on the used list but its output reaches no port and no pin outside the unused spares (Y open))
 	@$(call spare_used_fail,tie_touch,$(SPARE_USED_DIR)/tie_touch.odb,$(SPARE_USED_DIR)/used.list,FAIL dont_touch: tie net spare_[0-9_]*_[a-z]*_[0-9]* of spare_[0-9_]*_tie[a-z]*_[0-9]*/L_[A-Z]* in used group spare_[0-9_]* is not dont_touch)
+	@$(call spare_used_fail,loop,$(SPARE_USED_DIR)/loop.odb,$(SPARE_USED_DIR)/loop.list,FAIL used: spare_[0-9_]*_nand2_1 is on the used list but its output reaches only used spares that reach no port and no pin of the design (spare_[0-9_]*_inv_1))
+	@$(call spare_used_fail,contention,$(SPARE_USED_DIR)/contention.odb,$(SPARE_USED_DIR)/contention.list,FAIL contention: net [^ ]* has 2 drivers: )
 	@$(call spare_used_fail,far,$(SPARE_USED_DIR)/far.odb,$(SPARE_USED_DIR)/far.list,FAIL distance: [0-9]* decoder and readout cells have no whole group within)
 	@echo "spares case: the report passed the used group with its list and failed every used case"

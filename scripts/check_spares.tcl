@@ -194,13 +194,16 @@ if {[catch {
   # A group is whole when it holds exactly the wanted cells and at least one tie cell, and
   # none of them is used. A used spare is exempt from the rules for unused spares, and an
   # unlisted spare that is rewired fails. A used spare must drive a port or a pin outside the
-  # unused spares. Tie loads, tie net marks, content and placement hold for every group.
+  # unused spares, and is followed to the design after the groups. Tie loads, tie net marks,
+  # content and placement hold for every group.
   set whole [dict create]
   set by_region [dict create]
   set beside 0
   set used_groups {}
   set rewired_groups {}
   set used_pins [dict create]
+  set reach_direct [dict create]
+  set reach_via [dict create]
   foreach key [lsort -dictionary [dict keys $groups]] {
     set insts [dict get $groups $key]
     set prefix spare_$key
@@ -253,6 +256,8 @@ if {[catch {
       set signs {}
       set pins {}
       set reached 0
+      set design_reach 0
+      set via_used {}
       set unloaded_outputs {}
       foreach term [$inst getITerms] {
         set mterm [$term getMTerm]
@@ -269,10 +274,21 @@ if {[catch {
             foreach other [$net getITerms] {
               if {$other eq $term || [$other isOutputSignal]} continue
               set load [[$other getInst] getName]
-              if {![string match spare_* $load] || [dict exists $used $load]} { incr counted } else { incr spare_loads }
+              if {![string match spare_* $load]} {
+                incr counted
+                incr design_reach
+              } elseif {[dict exists $used $load]} {
+                incr counted
+                lappend via_used $load
+              } else {
+                incr spare_loads
+              }
             }
             foreach port [$net getBTerms] {
-              if {[$port getIoType] in {OUTPUT INOUT}} { incr counted }
+              if {[$port getIoType] in {OUTPUT INOUT}} {
+                incr counted
+                incr design_reach
+              }
             }
           }
           incr reached $counted
@@ -361,6 +377,9 @@ if {[catch {
           breach used "$name is on the used list but every input is tied and its output is open"
         } elseif {!$reached} {
           breach used "$name is on the used list but its output reaches no port and no pin outside the unused spares ([join $unloaded_outputs {, }])"
+        } else {
+          dict set reach_direct $name $design_reach
+          dict set reach_via $name [lsort -unique $via_used]
         }
         dict set used_pins $name [list $master $pins]
         continue
@@ -403,6 +422,57 @@ if {[catch {
       [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}] [llength $insts] \
       $state [join [lsort $tie_loads] {, }]]
   }
+
+  # Follow the used spares to the design
+  # A used spare whose output reaches only other used spares must reach, through them, a port or
+  # a pin of the design. Used spares that drive only each other, in a loop or a chain that ends on
+  # no design pin, fail.
+  set reaching [dict create]
+  dict for {name count} $reach_direct {
+    if {$count} { dict set reaching $name 1 }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name via} $reach_via {
+      if {[dict exists $reaching $name]} continue
+      foreach load $via {
+        if {[dict exists $reaching $load]} {
+          dict set reaching $name 1
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  dict for {name via} $reach_via {
+    if {![dict exists $reaching $name]} {
+      breach used "$name is on the used list but its output reaches only used spares that reach no port and no pin of the design ([join $via {, }])"
+    }
+  }
+  puts "check_spares: [dict size $reaching] of [dict size $reach_via] connected used spares reach a port or a pin of the design"
+
+  # Check every signal net for more than one driver
+  # A driver is an output pin of a cell or macro, or an input port of the block.
+  set contended 0
+  set signal_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    incr signal_nets
+    set drivers {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { lappend drivers [[$term getInst] getName]/[[$term getMTerm] getName] }
+    }
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] in {INPUT INOUT}} { lappend drivers "port [$port getName]" }
+    }
+    if {[llength $drivers] > 1} {
+      incr contended
+      if {$contended <= 10} { breach contention "net [$net getName] has [llength $drivers] drivers: [join [lrange $drivers 0 3] {, }]" }
+    }
+  }
+  if {$contended > 10} { breach contention "[expr {$contended - 10}] more nets have more than one driver" }
+  puts "check_spares: $contended of $signal_nets signal nets have more than one driver"
 
   # List the used spares
   dict for {name function} $used {
@@ -526,7 +596,7 @@ if {[catch {
     [expr {100.0 * ($design_area + $diode_area + $macro_area + $spare_area) / $core_area}]]
 
   set classes [dict create]
-  foreach class {content tie clock scan output dont_touch placement keepout landing name distance used unlisted} { dict set classes $class 0 }
+  foreach class {content tie clock scan output dont_touch placement keepout landing name distance used unlisted contention} { dict set classes $class 0 }
   foreach class $failures { dict incr classes $class }
   puts "check_spares: breaches by class: [join [lmap {class count} $classes {format "%s %d" $class $count}] {, }]"
   if {[llength $failures]} {

@@ -287,6 +287,50 @@ write_db $case_dir/tie_touch.odb
 puts "spares_used_case: [$inverter_tie getName] not dont_touch, wrote $case_dir/tie_touch.odb"
 $inverter_tie setDoNotTouch 1
 
+# Use two gates of the used group that drive only each other
+# The NAND takes scr_tile_start and the inverter's output, and the inverter takes the NAND's, so
+# that each output has a load on a used spare and neither reaches the design.
+set loop_gate [member $used_key nand2_1]
+set loop_inverter [member $used_key inv_1]
+set loop_ties [list [[$loop_gate findITerm A] getNet] [[$loop_gate findITerm B] getNet] [[$loop_inverter findITerm A] getNet]]
+set loop_forward [odb::dbNet_create $block spare_case_loop_forward]
+set loop_back [odb::dbNet_create $block spare_case_loop_back]
+use $loop_gate A $start
+use $loop_gate B $loop_back
+use $loop_gate Y $loop_forward
+use $loop_inverter A $loop_forward
+use $loop_inverter Y $loop_back
+write_db $case_dir/loop.odb
+puts "spares_used_case: [$loop_gate getName] and [$loop_inverter getName] drive only each other, wrote $case_dir/loop.odb"
+write_list $case_dir/loop.list [concat $used_entries [list [$loop_gate getName] "gate of a loop that reaches no design pin" \
+  [$loop_inverter getName] "inverter of a loop that reaches no design pin"]]
+
+# Restore the loop
+foreach inst [list $loop_gate $loop_gate $loop_inverter] pin {A B A} net $loop_ties { reconnect $inst $pin $net }
+foreach inst [list $loop_gate $loop_inverter] {
+  set output [$inst findITerm Y]
+  $inst setDoNotTouch 0
+  $output disconnect
+  $inst setDoNotTouch 1
+}
+odb::dbNet_destroy $loop_forward
+odb::dbNet_destroy $loop_back
+
+# Use a buffer of the used group that drives scr_tile_ready, which its own cell drives already
+set fight_buffer [member $used_key buf_0]
+set fight_tie [[$fight_buffer findITerm A] getNet]
+use $fight_buffer A $start
+use $fight_buffer X $ready
+write_db $case_dir/contention.odb
+puts "spares_used_case: [$fight_buffer getName] now drives [$ready getName] beside its own driver, wrote $case_dir/contention.odb"
+write_list $case_dir/contention.list [concat $used_entries [list [$fight_buffer getName] "buffer onto a net that a design cell drives"]]
+
+# Restore the buffer
+reconnect $fight_buffer A $fight_tie
+$fight_buffer setDoNotTouch 0
+[$fight_buffer findITerm X] disconnect
+$fight_buffer setDoNotTouch 1
+
 # Chain an inverter of every group around the middle of the C decoder, and list each one
 # The decoder cell nearest the decoder's centre of gravity then has no whole group within 75 um.
 # The chain ends on the chain register's scan input, so that every inverter drives a load.
