@@ -6,7 +6,8 @@ is a case that broke the first plan, with the change that fixed it and the test 
 Rows 1 to 11 come from that review. Rows 12 to 16 are cases found later, which the Dervock-RBD
 interface now specifies. Rows 17 to 21 come from the review of release 1.2 (ECO 1 and the spare cells)
 and from the testing of ECO 1. Rows 22 to 26 come from the review of release 1.3 (ECO 2, the start
-flag on the spare cells), rows 27 to 30 from the testing of ECO 2. Rows 31 to 36 come from the review of the 150 MHz grade, and rows 37 to 39 from its building. A test named by its bench run
+flag on the spare cells), rows 27 to 30 from the testing of ECO 2. Rows 31 to 36 come from the review of the 150 MHz grade, rows 37 to 39 and 41 from its building, and row 40
+from the review of the spare report. A test named by its bench run
 is a run of the self-checking top-level testbench. A flow run is named by its stage. Every bench run
 of rows 1 to 16 passes on the RTL of the commit that the README names, and the flow runs are recorded
 in runs/. The clock-trunk report of row 11 passes in run R3, release 1.1. The bench runs of rows 20
@@ -388,11 +389,32 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
        sees ``s_axis_tready`` still high. Coverage and mutants need every run to pass, so they do not
        run on the grade.
      - minor
-     - No change to the design or the bench. The three items stand in ``signoff/pending`` as faults
-       of the tool. ``make g150-bench-probe`` runs every bench run at 6.666 ns with a probe that only
-       wakes the simulator every 0.1 ns, and every run passes. Without the probe the screener run
-       fails as in sign-off.
-     - ``make g150-bench-probe`` and ``make g150-bench-probe-case``
+     - No change to the design or the bench. The items stand in ``signoff/pending`` as faults of
+       the tool. The fault comes from the bench's pattern for a core-only reset, a task that drives
+       one of the two pins after a zero delay (``#(skew)`` with a skew of 0.0 ns), and shows on a
+       case of one flip-flop with no design in it, which Icarus Verilog passes (run G4).
+       ``make g150-bench-probe`` runs every bench run at 6.666 ns with a probe that only wakes the
+       simulator every 0.1 ns, and every run passes. Without the probe the screener run fails as in
+       sign-off.
+     - ``make g150-sim-fault`` and its bad input ``make g150-sim-fault-case``, ``make
+       g150-bench-probe`` and ``make g150-bench-probe-case``
+   * - 40
+     - The spare report passes used spares that drive only each other, since each output has a load
+       on a used spare, and it does not look for a net with two drivers, which a rewire onto a
+       driven net would make.
+     - minor
+     - The report follows each used spare through the used spares it drives and fails unless a port
+       or a pin of the design is reached, and it fails every signal net with more than one driver.
+     - ``make spares-case`` (cases ``loop`` and ``contention``), and the report on ECO 1's, ECO 2's
+       and the grade's final databases (run S2)
+   * - 41
+     - From Verilator's random starts, a register behind a reset synchronizer whose last stage starts
+       low is never reset, since its reset never falls, so a gate-level run from such a start fails
+       at the first core edge. The project's probe runs cannot take sign-off's random starts.
+     - minor
+     - The gate-level probe runs from the zero start and from all ones; the random starts are left
+       out and written down as a weakness of the stand-in.
+     - ``make g150-gates-probe`` (run G4)
 
 Checked without a fault
 -----------------------

@@ -1142,13 +1142,19 @@ The grade runs every run of ECO 2's bench with ``+period_ns=6.666``. At that per
 ``screener`` run fails on a fault of the simulator rather than of the design: it takes
 ``core_rst_n`` low 0.2 ns after a core edge but brings ``either_rst_n``, a continuous assignment of
 ``core_rst_n & fab_rst_n``, up to date only at the next ``fab_clk`` edge 0.733 ns later, where the
-bench sees ``s_axis_tready`` still high. Coverage and mutants need every run to pass and so do not
-run on the grade. The three items stand in ``signoff/pending``. ``make g150-bench-probe`` builds the
+bench sees ``s_axis_tready`` still high. The bench drives a core-only reset through a task that
+sets one of the two pins after ``#(skew)``, a zero delay for that reset, and that pattern alone, on
+one flip-flop with no design, shows the fault in Verilator and not in Icarus Verilog
+(``make g150-sim-fault``, run G4). Coverage and mutants need every run to pass and so do not run on
+the grade. The items stand in ``signoff/pending``. ``make g150-bench-probe`` builds the
 locked bench in Verilator with a module bound in that only wakes the simulator every 0.1 ns, and
 every run passes at 6.666 ns with a tile period of 525 cycles and a start latency of 6 on every
 tile. Built without the probe, the screener run fails as in sign-off, which
 ``make g150-bench-probe-case`` checks. ``make g150-gates-probe`` runs the screener case on the
-synthesized and the final netlist with the same probe, and both pass.
+synthesized and the final netlist with the same probe, from the zero start and from all ones, and
+every run passes. The probe does not run from random starts: from Verilator's own, a register
+behind a reset synchronizer whose last stage starts low is never reset, since its reset never
+falls, and the bench fails at the first core edge (run G4).
 
 The grade's RTL equals ECO 2's copy, file for file, so ECO 2's coverage (99.8% of lines, 99.0% of
 branches) and mutant score (28 of 30, 18 of 20 in control logic) at 7.142 ns hold for the same RTL.
