@@ -368,6 +368,24 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0 on all four, LVS pass on all four
      - releases 1.1 to 1.3 equal to R3, R4 and R5 at every digest; the grade equal to G3
+   * - G4
+     - 3d10193, the grade's function checks and probe runs on the build of G3
+     - sign-off of lock, design, bench, coverage, mutants (OPEN on the same tool fault); the fault on a case of one flip-flop; probe runs pass
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - no change to the design
+   * - S2
+     - d8deafa, the spare report's loop and contention rules on R6's final databases
+     - spare report on ECO 1, ECO 2 and the grade (pass); ``make spares-case`` on ECO 1 (every case failed as it must)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 0 nets with two drivers on each level; ECO 2's 3 used spares reach the design
 
 Records:
 
@@ -403,3 +421,5 @@ Records:
 - `G2, the 150 MHz grade through the whole flow <g2_grade_routed.rst>`_
 - `G3, the clock leaf ECO on the routed grade <g3_leaf_eco.rst>`_
 - `R6, release 1.4: make signoff on a clean checkout of d5b7f6f <r6_release.rst>`_
+- `G4, the grade's bench fault on a case of its own <g4_sim_fault.rst>`_
+- `S2, the spare report's loop and contention rules <s2_spare_loops.rst>`_

@@ -40,15 +40,19 @@ gatesim`. Every project check passed on each of the four levels. The grade meets
 layout and electrical class at 6.666 ns, but sign-off's bench simulator fails the locked bench's
 `screener` run at that period on a scheduling fault of its own: it brings `either_rst_n`, a
 continuous assignment of `core_rst_n`, up to date only at the next `fab_clk` edge, 0.733 ns after
-`core_rst_n` falls. The bench item, the two gate-level items of that run, and coverage and mutants,
+`core_rst_n` falls. The fault comes from the bench's pattern for a reset of the core alone, a task
+that drives one of the two reset pins after a zero delay, and `make g150-sim-fault` shows it on a
+case of one flip-flop with no design in it, which Icarus Verilog passes (record G4). The bench item, the two gate-level items of that run, and coverage and mutants,
 which need every run to pass, stand in `signoff/pending` as faults of the tool (design review, row
 39). `make g150-bench-probe` and `make g150-gates-probe` stand in for them: they run the locked
 bench in Verilator with a probe bound in that only wakes the simulator every 0.1 ns, and every run
-passes on the RTL, as does the screener run on both netlists. Without the probe the screener run
-fails as in sign-off. Sign-off therefore gives the grade SIGNOFF OPEN, release 1.4 is not signed
+passes on the RTL, as does the screener run on both netlists from the zero start and from all ones.
+Without the probe the screener run fails as in sign-off. Sign-off therefore gives the grade SIGNOFF OPEN, release 1.4 is not signed
 off, and release 1.3 stays the release. Releases 1.1 to 1.3 are still built and signed off by the
-same command. `signoff/pending` holds only the grade's five tool rows. The commits after d5b7f6f
-change documents and run records only.
+same command. `signoff/pending` holds only the grade's five tool rows. After d5b7f6f, commit
+3d10193 adds the simulator fault case and starts the probe runs as sign-off does, and d8deafa gives
+the spare report two more rules (records G4 and S2); the spare report with them passed on R6's
+final databases of ECO 1, ECO 2 and the grade. The other commits change documents and run records.
 
 ## Targets and results
 
@@ -188,10 +192,10 @@ Also known:
   random patterns. Sign-off's `equiv` then proves the whole netlist, but the script itself proves
   nothing. ECO 2 needs no such matching: its rewiring is written by hand in the ECO script.
 - The spare report recognises a used spare by the list that the ECO writes. It fails a listed
-  spare whose output reaches nothing and any spare tie net without `dont_touch`, but a loop of
-  used spares that drive only each other passes, and it does not look for two drivers on one net.
-  ECO 2's script sets `dont_touch` again only on tie nets that keep loads, so a change that takes
-  every load off a tie net would fail the report.
+  spare whose output reaches nothing, used spares that reach the design only through each other,
+  any net with two drivers and any spare tie net without `dont_touch` (record S2). ECO 2's script
+  sets `dont_touch` again only on tie nets that keep loads, so a change that takes every load off a
+  tie net would fail the report.
 - The grade's synthesis at 6,666 ps gives the same netlist as at 7,142 ps, because the flow's area
   script maps for delay without reading the period; the grade's timing comes from placement, the
   tree and the repairs at 6.666 ns.
@@ -201,8 +205,15 @@ Also known:
 - The grade's clock leaf ECO selects pins over 135 ps at the typical corner and fails over 145 ps,
   margins under sign-off's 150 ps bar that rest on the stage's own extraction, which read G2's worst
   pin exactly as sign-off did.
-- The probe runs that stand in for the grade's screener run use Verilator's default start, not
-  sign-off's three random starts and all ones, and the gate-level probe runs only the screener case.
+- The probe runs that stand in for the grade's screener run start as sign-off's RTL runs do, from
+  zeros. The gate-level probe runs only the screener case, from the zero start and from all ones,
+  and not from random starts: from Verilator's own random starts, a register behind a reset
+  synchronizer whose last stage starts low is never reset, since its reset never falls, and the
+  bench fails at the first core edge (record G4, design review, row 41). Sign-off's own gate-level
+  runs of the other eleven cases pass from its random starts.
+- The plane FIFO's assertion that the head copy equals its entry is not gated by the reset, so from
+  a random start the RTL stops on it at 3.0 ns, inside the first reset. Sign-off's RTL runs start
+  from zeros, where it holds.
 - `check_setup` lists the 525 unused spare flops' clock pins as unclocked, as intended, since their
   clocks are tied low.
 - The ECO stage of release 1.1 holds the trunk in each round (run E2); R3's to R5's routed block
@@ -235,7 +246,7 @@ self-checks and the four-state simulation, runs `signoff run signoff/rbd.toml --
 lock,design,bench,mutants,coverage`, does the same for ECO 1 and ECO 2 on their patched copies (their
 vectors, their model's self-checks and `signoff/rbd_eco1.toml` and `signoff/rbd_eco2.toml`) and
 for the 150 MHz grade (`signoff/rbd_150.toml`, every run at 6.666 ns), runs the grade's probe
-bench and its case without the probe, runs the stage-digest comparison on bad inputs, builds the
+bench and its case without the probe, runs the simulator fault case and its bad input, runs the stage-digest comparison on bad inputs, builds the
 block through placement, holds the placed database to its supply, macro, constraint, floorplan and
 scan rules, shifts a pattern through every chain, and runs `signoff run --early` on the placed
 database and on the synthesized netlist of each ECO level and of the grade. Through `.ci/run`, on
@@ -286,8 +297,9 @@ The grade has its targets in `grade/rbd_150.mk` and its build folder `build/rbd_
 | `make g150-views`, `make g150-checks` | the grade's hand-off views in `build/rbd_150/back/views` with their read-back, and every project check of the grade |
 | `make g150-signoff` | the project checks and the sign-off command on `rbd_150` |
 | `make g150-function`, `make g150-early` | the grade's function checks and its early sign-off, as CI runs them |
-| `make g150-bench-probe`, `make g150-gates-probe` | the locked bench at 6.666 ns with the scheduling probe, on the RTL (every run) and on both netlists (the screener run) |
-| `make g150-check-tests` | the probe runs without the probe, the floorplan check and the grade values on bad inputs |
+| `make g150-bench-probe`, `make g150-gates-probe` | the locked bench at 6.666 ns with the scheduling probe, on the RTL (every run) and on both netlists (the screener run, from the zero start and all ones) |
+| `make g150-sim-fault` | the bench's reset pattern on one flip-flop in Verilator and Icarus; passes while Verilator shows the fault, and must fail on the case without the zero delay (`make g150-sim-fault-case`) |
+| `make g150-check-tests` | the probe runs without the probe, the simulator fault check, the floorplan check and the grade values on bad inputs |
 | `make g150-constraints` | both modes' constraints as the timer reads them with the block's and the grade's values, and their difference |
 
 | Folder | Contents |
