@@ -476,7 +476,7 @@ What differs for the chip:
 
    * - Item
      - Release 1.3
-     - 150 MHz grade (run R6)
+     - 150 MHz grade (runs R6 and R7)
    * - Core clock
      - 7.142 ns
      - 6.666 ns

@@ -386,6 +386,15 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - not routed
      - not run
      - 0 nets with two drivers on each level; ECO 2's 3 used spares reach the design
+   * - R7
+     - 3510c22, clean checkout, release 1.4 again after records G4 and S2
+     - sign-off of rbd, rbd_eco1, rbd_eco2 (PASS all three) and rbd_150 (OPEN: bench, coverage, mutants, gatesim, all tool faults); every own check pass
+     - +0.4864 (rbd), +0.4499 (ECO levels), +0.1004 (rbd_150) / fab met
+     - 0
+     - +0.0455 (rbd), +0.0477 (ECO levels), +0.0395 (rbd_150) fast
+     - 0
+     - 0 on all four, LVS pass on all four
+     - every stage digest equal to R3, R4, R5 and R6
 
 Records:
 
@@ -423,3 +432,4 @@ Records:
 - `R6, release 1.4: make signoff on a clean checkout of d5b7f6f <r6_release.rst>`_
 - `G4, the grade's bench fault on a case of its own <g4_sim_fault.rst>`_
 - `S2, the spare report's loop and contention rules <s2_spare_loops.rst>`_
+- `R7, release 1.4 again: make signoff on a clean checkout of 3510c22 <r7_release.rst>`_

@@ -23,36 +23,36 @@ digest and ECO 1 with R4's final database, and the sign-off command gave
 `SIGNOFF PASS rbd_eco1: 30 passed; not applicable: rebuilt, levels, faults, record` and
 `SIGNOFF PASS rbd_eco2: 30 passed; not applicable: rebuilt, levels, faults, record`. Every project
 check passed on each level, among them the clock-trunk report on ECO 2's database: all 3,722 trunk
-segments on Metal4 and Metal5 at double width and spacing, every pin joined. Run R6 on commit
-d5b7f6f, after the grade's changes to the constraint and flow files, rebuilt all three releases
-with the same digests and gave the same three verdicts and figures.
+segments on Metal4 and Metal5 at double width and spacing, every pin joined. Runs R6 on commit
+d5b7f6f, after the grade's changes to the constraint and flow files, and R7 on commit 3510c22,
+after the spare report's new rules, rebuilt all three releases with the same digests and gave the
+same three verdicts and figures.
 
 **The 150 MHz grade `rbd_150` is built but not signed off.** Release 1.4 is release 1.3
 unchanged plus a grade of the block for a 6.666 ns core clock under the same long-life set-up, as a
 drop-in: release 1.3's RTL, function, port timing, start latency, outline, pins and pin order,
 built afresh through the whole flow with its own spare groups (`grade/`, `signoff/rbd_150.toml`).
-Run R6, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of d5b7f6f with an empty build
-folder (2 hours 45 minutes 51 seconds), rebuilt releases 1.1 to 1.3 with R3's, R4's and R5's
-digests, built the grade beside them, and gave
+Run R7, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of 3510c22 with an empty build
+folder (2 hours 41 minutes 59 seconds), rebuilt releases 1.1 to 1.3 with R3's, R4's and R5's
+digests, built the grade beside them with R6's digests, and gave
 `SIGNOFF PASS rbd: 29 passed`, `SIGNOFF PASS rbd_eco1: 30 passed`, `SIGNOFF PASS rbd_eco2: 30
 passed` and `SIGNOFF OPEN rbd_150 (not signed off): 26 passed; open: bench, coverage, mutants,
-gatesim`. Every project check passed on each of the four levels. The grade meets every timing,
-layout and electrical class at 6.666 ns, but sign-off's bench simulator fails the locked bench's
-`screener` run at that period on a scheduling fault of its own: it brings `either_rst_n`, a
-continuous assignment of `core_rst_n`, up to date only at the next `fab_clk` edge, 0.733 ns after
-`core_rst_n` falls. The fault comes from the bench's pattern for a reset of the core alone, a task
-that drives one of the two reset pins after a zero delay, and `make g150-sim-fault` shows it on a
-case of one flip-flop with no design in it, which Icarus Verilog passes (record G4). The bench item, the two gate-level items of that run, and coverage and mutants,
-which need every run to pass, stand in `signoff/pending` as faults of the tool (design review, row
-39). `make g150-bench-probe` and `make g150-gates-probe` stand in for them: they run the locked
-bench in Verilator with a probe bound in that only wakes the simulator every 0.1 ns, and every run
-passes on the RTL, as does the screener run on both netlists from the zero start and from all ones.
-Without the probe the screener run fails as in sign-off. Sign-off therefore gives the grade SIGNOFF OPEN, release 1.4 is not signed
-off, and release 1.3 stays the release. Releases 1.1 to 1.3 are still built and signed off by the
-same command. `signoff/pending` holds only the grade's five tool rows. After d5b7f6f, commit
-3d10193 adds the simulator fault case and starts the probe runs as sign-off does, and d8deafa gives
-the spare report two more rules (records G4 and S2); the spare report with them passed on R6's
-final databases of ECO 1, ECO 2 and the grade. The other commits change documents and run records.
+gatesim`, as run R6 had on d5b7f6f. Every project check passed on each of the four levels. The
+grade meets every timing, layout and electrical class at 6.666 ns, but sign-off's bench simulator
+fails the locked bench's `screener` run at that period on a scheduling fault of its own: it brings
+`either_rst_n`, a continuous assignment of `core_rst_n`, up to date only at the next `fab_clk`
+edge, 0.733 ns after `core_rst_n` falls. The fault comes from the bench's pattern for a reset of
+the core alone, a task that drives one of the two reset pins after a zero delay, and `make
+g150-sim-fault` shows it on a case of one flip-flop with no design in it, which Icarus Verilog
+passes (record G4). The bench item, the two gate-level items of that run, and coverage and
+mutants, which need every run to pass, stand in `signoff/pending` as faults of the tool (design
+review, row 39). `make g150-bench-probe` and `make g150-gates-probe` stand in for them: they run
+the locked bench in Verilator with a probe bound in that only wakes the simulator every 0.1 ns, and
+every run passes on the RTL, as does the screener run on both netlists from the zero start and
+from all ones. Without the probe the screener run fails as in sign-off. Sign-off therefore gives
+the grade SIGNOFF OPEN, release 1.4 is not signed off, and release 1.3 stays the release.
+Releases 1.1 to 1.3 are still built and signed off by the same command. `signoff/pending` holds
+only the grade's five tool rows. The commits after 3510c22 change documents and run records only.
 
 ## Targets and results
 
@@ -103,13 +103,14 @@ leakage 0.014; of which the clock 34.6 mW and the SRAMs 22.2 mW), as in release 
 through every chain of each final netlist at its length, the four-state simulation of each level's
 RTL and of both ECOs' final netlists, the floorplan and scan check of each final database and the read-back of
 every hand-off view passed in R5. `make check-tests`, `make eco1-check-tests` and `make
-eco2-check-tests` passed on R5's build after it (see the record of R5).
+eco2-check-tests` passed on R5's build after it (see the record of R5), and with `make
+g150-check-tests` again on R7's build (record R7).
 
 ### The 150 MHz grade
 
 The grade's targets are the block's with the core clock at 6.666 ns, the longest `set_max_delay`
 at 6.5 ns and the start latency at most 6 cycles (`signoff/rbd_150.limits.toml`). Its figures come
-from run R6, whose grade equals runs G2 and G3 (commits b1f49a7 and fbe88e2) at every stage digest;
+from runs R6 and R7, which gave the same figures and whose grades equal runs G2 and G3 (commits b1f49a7 and fbe88e2) at every stage digest;
 the read paths and `scr_tile_start` come from the records of G2 and G3 on that database, and the
 row of the typical clock-pin slew gives G2's figure before the clock leaf ECO too. The right-hand
 column repeats release 1.3's figure of run R5.
@@ -169,14 +170,15 @@ The 150 MHz grade (release 1.4, `rbd_150`) is closed in timing, layout and elect
 corner, the clock tree's insertion, skew and slew, the clock-pin slew at the typical corner after
 the grade's clock leaf ECO (`flow/leaf_eco.tcl`), the trunk rule, port budgets, IR, DRC, LVS,
 antennas, the spare report, the floorplan and scan check on the placed and final databases, the
-shift simulation, and the four-state simulation of its RTL and final netlist, all again in run R6.
-Runs D2 and R6 rebuilt releases 1.1 to 1.3 with the constraint variables and found every stage
-digest unchanged.
+shift simulation, and the four-state simulation of its RTL and final netlist, all again in runs R6
+and R7. Runs D2, R6 and R7 rebuilt releases 1.1 to 1.3 with the constraint variables and found
+every stage digest unchanged.
 
 Open, all for the grade and all faults of the tool (`signoff/pending`): the `screener` bench run at
 6.666 ns, its two gate-level runs, and coverage and mutants, which cannot run while a bench run
-fails. The probe runs stand in for them (design review, row 39). Release 1.4 is therefore not
-signed off (run R6).
+fails. The fault shows on a case of one flip-flop (`make g150-sim-fault`, record G4), and the
+probe runs stand in for the items (design review, row 39). Release 1.4 is therefore not signed
+off (runs R6 and R7).
 
 Also known:
 
@@ -250,8 +252,8 @@ bench and its case without the probe, runs the simulator fault case and its bad 
 block through placement, holds the placed database to its supply, macro, constraint, floorplan and
 scan rules, shifts a pattern through every chain, and runs `signoff run --early` on the placed
 database and on the synthesized netlist of each ECO level and of the grade. Through `.ci/run`, on
-a clean checkout of this machine with an empty HOME, it took 18 minutes 18 seconds (run on 8aa790b,
-beside the release run R6 on the same machine).
+a clean checkout of this machine with an empty HOME, it took 19 minutes 36 seconds (run on
+0582032, beside the release run R7 on the same machine).
 
 `make signoff` builds release 1.1 from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
 netlists, SPEF and Liberty at the slow and fast corners, each written in a session of its own,
@@ -262,8 +264,8 @@ Beside that chain, at its own 6 threads, it builds the 150 MHz grade from synthe
 and runs the grade's project checks (`make g150-checks`, log in `build/g150_checks.log`), and it
 signs off `rbd_150` beside ECO 2's sign-off once ECO 2's final database, which the grade's
 `[frozen]` table reads, is written. Each level is signed off even if an earlier one fails, and the
-target fails at the end. Run R6 took 2 hours 45 minutes 51 seconds on a clean checkout, with releases 1.1 to 1.3 at the
-pinned 8 threads and the grade beside them at 6. The stages of release 1.1 after
+target fails at the end. Run R7 took 2 hours 41 minutes 59 seconds on a clean checkout, with
+releases 1.1 to 1.3 at the pinned 8 threads and the grade beside them at 6. The stages of release 1.1 after
 placement are the clock tree (`make cts`), global routing with its repairs (`make global-route`),
 the clock trunk (`make trunk`), detailed routing (`make route`), the ECO (`make eco`) and the final
 database. `make check-tests` runs each of the project's own checks on a bad input, which it must
