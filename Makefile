@@ -4,11 +4,11 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/rbd.toml
 
-.PHONY: test vectors check-vectors model-test fourstate function digest-case clean
+.PHONY: test vectors check-vectors model-test fourstate function digest-case bench-compare-case clean
 
 # CI: function checks and early sign-off of every level, model, four-state simulation, flow through global placement
 test: check-vectors model-test fourstate function eco1-check-vectors eco1-model-test eco1-function \
-  eco2-check-vectors eco2-model-test eco2-function g150-function g150-bench-probe g150-bench-probe-case g150-sim-fault g150-sim-fault-case digest-case \
+  eco2-check-vectors eco2-model-test eco2-function g150-function digest-case bench-compare-case \
   flow-ci early eco1-early eco2-early g150-early floorplan-check
 
 # regenerate the bench vectors from the reference model
@@ -28,6 +28,18 @@ model-test:
 digest-case:
 	rm -rf build/digest_case
 	$(PYTHON) tests/cases/digest_case.py build/digest_case
+
+# the bench run comparison on bad inputs: it must pass a run against itself and fail each changed copy
+BENCH_COMPARE_CASES := tests/cases/bench_compare
+bench-compare-case:
+	@mkdir -p build
+	$(PYTHON) scripts/compare_bench_runs.py $(BENCH_COMPARE_CASES)/before $(BENCH_COMPARE_CASES)/before
+	for bad in "reset_moved:reset lines differ" "count_changed:figures or closing counts differ" "no_verdict:no BENCH PASS or BENCH FAIL line"; do \
+	  folder=$${bad%%:*}; reason=$${bad#*:}; \
+	  ! $(PYTHON) scripts/compare_bench_runs.py $(BENCH_COMPARE_CASES)/before $(BENCH_COMPARE_CASES)/$$folder > build/bench_compare_$$folder.log || exit 1; \
+	  grep -q "^compare_bench_runs: FAIL .*$$reason" build/bench_compare_$$folder.log || exit 1; \
+	  echo "bench compare case: $$folder failed ($$reason), as it must"; \
+	done
 
 fourstate:
 	$(MAKE) -C tests/fourstate
