@@ -383,21 +383,23 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
        applied in the same order, and checks it against ECO 2's.
      - ``make g150-source``
    * - 39
-     - At 6.666 ns the ``screener`` run of the locked bench fails sign-off's ``bench`` check. The
-       simulator takes ``core_rst_n`` low at 630,933.767 ns but brings ``either_rst_n``, a continuous
+     - At 6.666 ns the ``screener`` run of the bench failed sign-off's ``bench`` check. The
+       simulator took ``core_rst_n`` low at 630,933.767 ns but brought ``either_rst_n``, a continuous
        assignment of it, up to date only at the next ``fab_clk`` edge, 0.733 ns later, where the bench
-       sees ``s_axis_tready`` still high. Coverage and mutants need every run to pass, so they do not
-       run on the grade.
+       saw ``s_axis_tready`` still high. The bench's reset of the core alone drove the pin through a
+       task after a zero delay (``#(skew)`` with a skew of 0.0 ns), and that pattern alone, on one
+       flip-flop, showed the fault in Verilator and not in Icarus Verilog (run G4). Coverage and
+       mutants need every run to pass, so they did not run on the grade.
      - minor
-     - No change to the design or the bench. The items stand in ``signoff/pending`` as faults of
-       the tool. The fault comes from the bench's pattern for a core-only reset, a task that drives
-       one of the two pins after a zero delay (``#(skew)`` with a skew of 0.0 ns), and shows on a
-       case of one flip-flop with no design in it, which Icarus Verilog passes (run G4).
-       ``make g150-bench-probe`` runs every bench run at 6.666 ns with a probe that only wakes the
-       simulator every 0.1 ns, and every run passes. Without the probe the screener run fails as in
-       sign-off.
-     - ``make g150-sim-fault`` and its bad input ``make g150-sim-fault-case``, ``make
-       g150-bench-probe`` and ``make g150-bench-probe-case``
+     - The bench takes no delay statement where the skew is zero, before ``assert_pin(0)`` and
+       before ``release_pin(0)`` (commit 1e83d1e), and ECO 2's bench patch is refreshed in context
+       and line numbers. Every bench run of the four levels gives the same reset lines, figures and
+       closing counts as before, the grade's screener run up to its old failing edge (run V1). No
+       other delay of the bench can be zero ahead of a write to a design input. The probe runs and
+       the simulator fault check left the repository.
+     - Sign-off's ``bench``, ``gatesim``, ``coverage`` and ``mutants`` on ``rbd_150`` (runs V1 and
+       R8), and ``scripts/compare_bench_runs.py`` (run V1, its bad inputs in
+       ``make bench-compare-case``)
    * - 40
      - The spare report passes used spares that drive only each other, since each output has a load
        on a used spare, and it does not look for a net with two drivers, which a rewire onto a
@@ -410,11 +412,11 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
    * - 41
      - From Verilator's random starts, a register behind a reset synchronizer whose last stage starts
        low is never reset, since its reset never falls, so a gate-level run from such a start fails
-       at the first core edge. The project's probe runs cannot take sign-off's random starts.
+       at the first core edge. The project's probe runs could not take sign-off's random starts.
      - minor
-     - The gate-level probe runs from the zero start and from all ones; the random starts are left
-       out and written down as a weakness of the stand-in.
-     - ``make g150-gates-probe`` (run G4)
+     - No change to the design. Sign-off's own gate-level runs start from its random starts and
+       pass, and the probe runs left the repository with the bench change of row 39.
+     - Sign-off's ``gatesim`` on every level (run R8)
 
 Checked without a fault
 -----------------------

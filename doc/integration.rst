@@ -476,7 +476,7 @@ What differs for the chip:
 
    * - Item
      - Release 1.3
-     - 150 MHz grade (runs R6 and R7)
+     - 150 MHz grade (runs R6 to R8)
    * - Core clock
      - 7.142 ns
      - 6.666 ns
@@ -499,12 +499,13 @@ of the block's repository take the grade's values from ``RBD_CORE_PERIOD_NS=6.66
 ``RBD_MAX_DELAY_NS=6.5`` in the environment and the block's without them. The grade carries its own
 526 spare groups, placed by its flow before routing by release 1.2's rules, so a metal-only change
 on the grade starts from the grade's final database, as the section above describes for release
-1.3. The grade's sign-off items that stand open are listed in the README.
+1.3. The sign-off command signs the grade off as its own level, ``rbd_150``, in run R8.
 
 Open items
 ----------
 
-None. In run R5 the sign-off command gave ``SIGNOFF PASS rbd`` for release 1.1, ``SIGNOFF PASS
-rbd_eco1`` for ECO 1 and ``SIGNOFF PASS rbd_eco2`` for ECO 2, and every project check passed on
-each, among them the clock-trunk report on ECO 2's database: all 3,722 segments of the 807 trunk
-nets on Metal4 and Metal5 at 0.4 um, none under 0.42 um from another wire, and every pin joined.
+None. In run R8 the sign-off command gave ``SIGNOFF PASS`` on all four levels: ``rbd`` for
+release 1.1, ``rbd_eco1`` for ECO 1, ``rbd_eco2`` for ECO 2 and ``rbd_150`` for the 150 MHz grade,
+and every project check passed on each, among them the clock-trunk report on ECO 2's and the
+grade's databases: every segment on Metal4 and Metal5 at 0.4 um, none under 0.42 um from another
+wire, and every pin joined.

@@ -1073,6 +1073,44 @@ register itself, and the register after it is ``err_flags[2]``.
 The block's worst slack did not move: setup +0.4499 ns at slow and hold +0.0477 ns at fast in the
 functional mode, before and after.
 
+ECO 2's targets stand as goals in its configuration. In run R5 they read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO 2 target
+     - Bound
+     - Run R5
+     - Tool
+   * - Cells added, removed, moved or resized
+     - 0
+     - 0
+     - signoff ``frozen``, ``goals``
+   * - Nets routed again
+     - 117 (13 with changed pins and 8 neighbours for each)
+     - 14
+     - signoff ``frozen``, ``goals``
+   * - Ports, pins, pin order, outline, placement, base layers, TopMetal1 and TopMetal2
+     - unchanged
+     - unchanged
+     - signoff ``frozen``
+   * - Clock tree
+     - unchanged but the new sink
+     - the spare flop ``spare_8_0_sdfrbpq_0`` on a free leaf, nothing else
+     - signoff ``frozen``
+   * - Slack at the flag register, the new register and its chain neighbours, both modes
+     - at least 0
+     - setup at least 3.018 ns at slow, hold at least 0.186 ns at fast
+     - ``eco/eco2_slack.tcl``
+   * - A whole spare group within 75 um of every decoder and readout cell
+     - 75 um
+     - 66.88 um, with 525 whole groups
+     - ``scripts/check_spares.tcl``
+   * - At most seven loads on a spare tie cell
+     - 7
+     - 7
+     - ``scripts/check_spares.tcl``
+
 Release 1.4: the 150 MHz grade
 ------------------------------
 
@@ -1138,28 +1176,19 @@ chain keeps its six register stages.
 Bench
 ~~~~~
 
-The grade runs every run of ECO 2's bench with ``+period_ns=6.666``. At that period sign-off's
-``screener`` run fails on a fault of the simulator rather than of the design: it takes
-``core_rst_n`` low 0.2 ns after a core edge but brings ``either_rst_n``, a continuous assignment of
-``core_rst_n & fab_rst_n``, up to date only at the next ``fab_clk`` edge 0.733 ns later, where the
-bench sees ``s_axis_tready`` still high. The bench drives a core-only reset through a task that
-sets one of the two pins after ``#(skew)``, a zero delay for that reset, and that pattern alone, on
-one flip-flop with no design, shows the fault in Verilator and not in Icarus Verilog
-(``make g150-sim-fault``, run G4). Coverage and mutants need every run to pass and so do not run on
-the grade. The items stand in ``signoff/pending``. ``make g150-bench-probe`` builds the
-locked bench in Verilator with a module bound in that only wakes the simulator every 0.1 ns, and
-every run passes at 6.666 ns with a tile period of 525 cycles and a start latency of 6 on every
-tile. Built without the probe, the screener run fails as in sign-off, which
-``make g150-bench-probe-case`` checks. ``make g150-gates-probe`` runs the screener case on the
-synthesized and the final netlist with the same probe, from the zero start and from all ones, and
-every run passes. The probe does not run from random starts: from Verilator's own, a register
-behind a reset synchronizer whose last stage starts low is never reset, since its reset never
-falls, and the bench fails at the first core edge (run G4).
+The grade runs every run of ECO 2's bench with ``+period_ns=6.666``. Until commit 1e83d1e the
+``screener`` run failed there in sign-off's simulator, not in the design: the bench took
+``core_rst_n`` low through a task after a zero delay (``#(skew)``, 0.0 ns for a reset of the core
+alone), and Verilator 5.046 then brought ``either_rst_n``, a continuous assignment of
+``core_rst_n & fab_rst_n``, up to date only at the next ``fab_clk`` edge, 0.733 ns later (runs R6,
+G4). At 7.142 ns a core edge falls in between and hides it. The bench now takes no delay statement
+where the skew is zero, which changes no stimulus: every run of the four levels gives the same
+reset lines, figures and closing counts as before (run V1). The grade's bench, gate-level runs,
+coverage and mutants then run in sign-off like every other level's.
 
-The grade's RTL equals ECO 2's copy, file for file, so ECO 2's coverage (99.8% of lines, 99.0% of
-branches) and mutant score (28 of 30, 18 of 20 in control logic) at 7.142 ns hold for the same RTL.
-The grade's own coverage and mutant runs would add only the bench's faster period, and they do not
-run while the screener run fails in sign-off.
+The grade's RTL equals ECO 2's copy, file for file, and its coverage and mutant figures at
+6.666 ns equal ECO 2's at 7.142 ns: 99.8% of lines and 99.0% of branches, 28 of 30 mutants and 18
+of 20 in control logic, with the same survivors (runs V1 and R8).
 
 Verification
 ------------
@@ -1267,3 +1296,127 @@ proof, and drew others in their place.
        pass three stages from ``fab_rst_n``. Only a fabric reset pulse that no core edge samples,
        far below the interface's minimum length, would leave a filling buffer behind an idle
        decoder, and that plane would then stop until a core reset.
+
+Building and checking
+---------------------
+
+``make signoff`` builds release 1.1 from the RTL to the GDS and the hand-off views (GDS, abstract
+LEF, netlists, SPEF and Liberty at the slow and fast corners, each written in a session of its own,
+stand-alone SDC for both modes, clock-trunk report) and reads every view back, runs the project's
+checks and the sign-off command on ``rbd``, then applies ECO 1 to the final database and does the
+same for ``rbd_eco1``, then applies ECO 2 to ECO 1's final database and does the same for
+``rbd_eco2``. Beside that chain, at its own 6 threads, it builds the 150 MHz grade from synthesis to
+its views and runs the grade's project checks (``make g150-checks``, log in
+``build/g150_checks.log``), and it signs off ``rbd_150`` beside ECO 2's sign-off once ECO 2's final
+database, which the grade's ``[frozen]`` table reads, is written. Each level is signed off even if
+an earlier one fails, and the target fails at the end. Releases 1.1 to 1.3 run at the pinned 8
+threads.
+
+The stages of release 1.1 after placement are the clock tree (``make cts``), global routing with
+its repairs (``make global-route``), the clock trunk (``make trunk``), detailed routing (``make
+route``), the ECO (``make eco``) and the final database. ``make check-tests`` runs each of the
+project's own checks on a bad input, which it must fail. ``make digests`` writes a digest of each
+stage database, and ``scripts/compare_digests.py`` compares two runs' digests (R3's are in
+``runs/r3_digests/``, ECO 1's final one of R4 in ``runs/r4_digests/``, ECO 2's final one of R5 in
+``runs/r5_digests/``, and the grade's stages of R6 in ``runs/r6_digests/``).
+``scripts/compare_bench_runs.py`` compares the reset lines, figures and closing counts of two
+folders of bench run logs (run V1), and ``make bench-compare-case`` sees it fail on bad inputs.
+
+Each ECO has its own targets, in ``eco/eco1.mk`` and ``eco/eco2.mk``, and its own build folder,
+``build/eco1`` and ``build/eco2``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``make eco1-source``, ``make eco2-source``
+     - copies the RTL, bench, model, tests and documents to ``build/eco1/src`` or
+       ``build/eco2/src`` and applies the patches of ``eco/eco1/`` (and then of ``eco/eco2/``)
+   * - ``make eco1-synth``, ``make eco2-synth``
+     - synthesizes the patched RTL as release 1.1's flow does
+   * - ``make eco1``
+     - derives the functional patch (``eco/functional_patch.py``), places the patch and the spare
+       groups on release 1.1's final database (``eco/eco1_patch.tcl``), routes the changed nets
+       with the trunk held (``eco/eco1_route.tcl``) and writes the final database
+   * - ``make eco2``
+     - rewires the spares on ECO 1's final database and routes the changed nets with the trunk held
+       (``eco/eco2_rewire.tcl``), and writes the final database
+   * - ``make eco1-slack``, ``make eco2-slack``
+     - reads the slack at the touched registers on the start and final databases
+   * - ``make eco1-views``, ``make eco2-views``, ``make eco1-checks``, ``make eco2-checks``
+     - each ECO's hand-off views and picture, and every project check on them
+   * - ``make eco1-signoff``, ``make eco2-signoff``
+     - the project checks and the sign-off command on ``rbd_eco1`` or ``rbd_eco2``
+   * - ``make eco1-function``, ``make eco2-function``
+     - the function checks of each ECO level, as CI runs them
+   * - ``make eco1-check-tests``, ``make eco2-check-tests``, ``make spares-case``
+     - the functional patch, the shift simulation at the old chain length, the floorplan check, the
+       netlist four-state check and the spare report on bad inputs
+   * - ``make spares-check SPARE_DATABASE=... SPARE_USED=...``
+     - the spare report of a database, with the list of used spares
+
+The grade has its targets in ``grade/rbd_150.mk`` and its build folder ``build/rbd_150``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``make g150-source``
+     - copies the frozen sources to ``build/rbd_150/src`` and applies ECO 1's, ECO 2's and the
+       grade's own patches (there are none)
+   * - ``make g150-synth``, ``make g150-place``, ``make g150-route``
+     - synthesis at 6,666 ps, placement on the frozen outline with its timing report and picture,
+       and the tree, spare groups, global route, trunk, route, ECO and clock leaf ECO to the final
+       database
+   * - ``make g150-views``, ``make g150-checks``
+     - the grade's hand-off views in ``build/rbd_150/back/views`` with their read-back, and every
+       project check of the grade
+   * - ``make g150-signoff``
+     - the project checks and the sign-off command on ``rbd_150``
+   * - ``make g150-function``, ``make g150-early``
+     - the grade's function checks and its early sign-off, as CI runs them
+   * - ``make g150-check-tests``
+     - the floorplan check and the grade values on bad inputs
+   * - ``make g150-constraints``
+     - both modes' constraints as the timer reads them with the block's and the grade's values, and
+       their difference
+
+The repository's folders:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - the RTL, one module per file
+   * - ``tb/``, ``tests/``
+     - the self-checking testbench, the four-state and scan shift simulations, and the bench vectors
+       in ``tests/cases/`` (generated by ``tests/gen_vectors.py``)
+   * - ``model/``
+     - the Python reference model and its self-checks
+   * - ``constraints/``
+     - one SDC per mode (``func``, ``shift``) with the long-life set-up, and the grade values
+       (``rbd_grade.tcl``)
+   * - ``flow/``
+     - synthesis settings and the Tcl stages of the flow, the views and the layout picture
+   * - ``eco/``
+     - ECO 1 and ECO 2: their patches, design files, stages and make targets, ECO 1's functional
+       patch and the spare groups
+   * - ``grade/``
+     - the 150 MHz grade: its make targets, design file and timing reports
+   * - ``scripts/``
+     - the project's own checks, the stage digests, the bench run comparison and the layout
+       excerpts of the run records
+   * - ``signoff/``
+     - the sign-off configurations of the four levels, the locked limits and the open items
+   * - ``doc/``
+     - the plan, the interface, the design review and the integration notes
+   * - ``runs/``
+     - the table of runs, a record of each run that decided something, and the recorded sign-off
+       figures

@@ -396,6 +396,25 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0 on all four, LVS pass on all four
      - every stage digest equal to R3, R4, R5 and R6
 
+   * - V1
+     - 1e83d1e, the bench without a zero delay before a reset pin, function checks in the session's build
+     - sign-off of lock, design, bench on rbd, rbd_eco1, rbd_eco2 and of lock, design, bench, coverage, mutants on rbd_150 (PASS); every run's stimulus equal to R7's
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - no change to the design
+   * - R8
+     - 1e83d1e, clean checkout, release 1.4
+     - sign-off of rbd, rbd_eco1, rbd_eco2 and rbd_150 (PASS all four); every own check pass; every bench and gate-level run's stimulus equal to R7's
+     - +0.4864 (rbd), +0.4499 (ECO levels), +0.1004 (rbd_150) / fab met
+     - 0
+     - +0.0455 (rbd), +0.0477 (ECO levels), +0.0395 (rbd_150) fast
+     - 0
+     - 0 on all four, LVS pass on all four
+     - every stage digest equal to R3, R4, R5 and R6
+
 Records:
 
 - `P1, first placement of the full RTL <p1_first_placement.rst>`_
@@ -433,3 +452,5 @@ Records:
 - `G4, the grade's bench fault on a case of its own <g4_sim_fault.rst>`_
 - `S2, the spare report's loop and contention rules <s2_spare_loops.rst>`_
 - `R7, release 1.4 again: make signoff on a clean checkout of 3510c22 <r7_release.rst>`_
+- `V1, the bench's reset without a zero delay <v1_bench_zero_delay.rst>`_
+- `R8, release 1.4: make signoff on a clean checkout of 1e83d1e <r8_release.rst>`_

@@ -43,8 +43,8 @@ flip-flop there, and ``make g150-sim-fault-case`` sees the check fail::
 
 At 7.142 ns a core clock edge falls between the reset and the next ``fab_clk`` edge, and the
 evaluation at that edge brings ``either_rst_n`` up to date, which is why release 1.3's runs pass.
-Both targets are in ``make test``, so CI shows when a Verilator release no longer has the fault.
-The five rows of ``signoff/pending`` now give this cause.
+Both targets were in ``make test`` until the bench change of record V1, and the five rows of
+``signoff/pending`` gave this cause.
 
 Probe runs as sign-off starts them
 ----------------------------------
@@ -76,3 +76,59 @@ does more than Verilator's plain random one. The project does not copy it, and t
 starts are left out. From a random start the RTL also stops at 3.0 ns on the plane FIFO's own
 assertion (``head copy differs from its entry``), which is not gated by the reset; sign-off's RTL
 runs start from zeros.
+
+The case, kept as evidence
+--------------------------
+
+Record V1 changes the bench so that no delay statement stands where the skew is zero, and the
+grade's runs pass in sign-off. The fault check, its script and both cases then left the
+repository (commit 1e83d1e), since the project does not test sign-off's simulator. This is the
+zero-delay case as it stood at 3d10193 (``tests/cases/sim_fault/zero_delay_task.sv``); its bad
+input differed only in having no ``skew`` and no ``#(skew);``::
+
+    // Simulator scheduling case: a reset pin driven by a task after a zero delay
+    //
+    // This is the pattern of the locked bench's aligned core reset: after a delay of the skew, which
+    // is 0.0 ns for a reset of the core alone, a task drives one of the two reset pins, chosen by its
+    // argument. A continuous assignment ANDs the pins into the asynchronous reset of a flip-flop. Two
+    // nanoseconds after the pin falls, the flip-flop must be in reset. The case prints one line,
+    // "CASE <either_rst_n> <q>", which must read "CASE 0 0" in a simulator that follows the standard.
+    `timescale 1ns/1ps
+    module sim_fault_case;
+      logic clk = 1'b0;
+      logic core_rst_n = 1'b1;
+      logic fab_rst_n = 1'b1;
+      real skew = 0.0;
+      wire either_rst_n = core_rst_n & fab_rst_n;
+      logic q;
+
+      always @(posedge clk or negedge either_rst_n)
+        if (!either_rst_n)
+          q <= 1'b0;
+        else
+          q <= 1'b1;
+
+      initial forever #5 clk = ~clk;
+
+      task automatic assert_pin(input bit fabric);
+        if (fabric)
+          fab_rst_n = 1'b0;
+        else
+          core_rst_n = 1'b0;
+      endtask
+
+      initial begin
+        #22;
+        #(skew);
+        assert_pin(0);
+        #2;
+        $display("CASE %b %b", either_rst_n, q);
+        $finish;
+      end
+    endmodule
+
+The check built it in Verilator with sign-off's bench flags, ``verilator --timing --timescale
+1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY --cc --main --exe
+--x-initial unique --x-assign unique``, ran it with ``+verilator+seed+1``, and ran it in Icarus
+Verilog (``iverilog -g2012``, ``vvp -n``). The output is the one quoted above: Verilator 5.046
+printed ``CASE 1 1`` and Icarus ``CASE 0 0``, and without the zero delay both printed ``CASE 0 0``.
