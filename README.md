@@ -27,12 +27,10 @@ R5's stage digests and the grade with R6's, and the sign-off command gave:
     SIGNOFF PASS rbd_150: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Every project check passed on each level, and `signoff/pending` is empty. Commit 1e83d1e changed
-the bench and not the design: a reset of the core alone no longer waits a zero delay before it
-drives its pin, which sign-off's simulator ran wrongly at 6.666 ns, and every bench and gate-level
-run of the four levels gives the same resets, figures and counts as before (records V1, R8). The
-grade's open rows and the probe runs that stood in for them went with it. Every figure below comes
-from R8; the commits after 1e83d1e change documents and run records only. The grade's routed
-block is pictured in `runs/rbd_150_route.png`.
+the bench, not the design: a reset of the core alone no longer waits a zero delay, which sign-off's
+simulator ran wrongly at 6.666 ns, and every run's stimulus is as before (records V1, R8). Every
+figure below comes from R8; the commits after 1e83d1e change documents only. The grade's layout is
+in `runs/rbd_150_route.png`.
 
 ## Targets and results
 
@@ -67,10 +65,8 @@ and 1.2's figures are in `runs/signoff.csv` beside these.
 | Coverage | 90% of lines and branches | 99.8%, 99.0% | 99.8%, 99.0% | signoff `coverage` |
 | Power on the workload, typical | reported | 103.65 mW (clock 34.6, SRAM 22.2) | 109.55 mW (clock 36.0, SRAM 23.6) | signoff `power` |
 
-ECO 2's own bounds (no cell added, removed, moved or resized; 14 nets routed again against 117;
-slack at the touched registers) are in the plan, section ECO 2, with their figures. The grade's
-read paths and its start path are in record G2. The plan's sections Sizes and margins and Release
-1.4 give the budgets behind these figures.
+ECO 2's own bounds and figures are in the plan, section ECO 2, and the grade's read paths in
+record G2.
 
 ## What is closed and what is open
 
@@ -86,8 +82,8 @@ Open: nothing in `signoff/pending`.
 
 Known items, each written up where the pointer says:
 
-- ECO 2's bench cases are epochs of the `screener` run, since sign-off takes at most 12 bench runs
-  and ECO 1 has 12 (design review, row 30).
+- ECO 2's bench cases are epochs of the `screener` run, as sign-off takes at most 12 runs (design
+  review, row 30).
 - Sign-off's proof that mutant 102 changes no output runs out of time on ECO 2's RTL, so it counts
   as a survivor on ECO 2 and the grade (plan, section Verification).
 - The bound on the nets that an ECO routes again rests partly on measurement (records E3, E4).
@@ -95,8 +91,8 @@ Known items, each written up where the pointer says:
   (plan, section ECO 1).
 - The spare report knows a used spare by the ECO's list, and ECO 2's script marks `dont_touch`
   again only on tie nets that keep loads (record S2).
-- The grade's synthesis at 6,666 ps gives the 7,142 ps netlist, because the area script does not
-  read the period; its timing comes from placement, the tree and the repairs (record G2).
+- The grade's synthesis gives the 7,142 ps netlist, as the area script does not read the period
+  (record G2).
 - The grade's clock leaf ECO selects pins over 135 ps and fails over 145 ps on its own extraction,
   which read G2's worst pin as sign-off did (record G3).
 - The plane FIFO's head-copy assertion is not gated by reset, so from a random start the RTL stops
