@@ -55,6 +55,7 @@ include flow/back.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include grade/rbd_150.mk
+include lowpower/rbd_lp.mk
 
 # Sign off every level in order, each after its own checks
 # Each level runs even if an earlier one fails, and the target fails at the end. The grade is
