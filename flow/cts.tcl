@@ -128,8 +128,9 @@ proc halve {cluster} {
   set cut [expr {[llength $sorted] / 2}]
   return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
-proc make_taps {branch_name branch_net sinks} {
+proc make_taps {branch_name branch_net sinks {bank_gate_pins {}}} {
   global tap_master max_fanout tap_nets middle_y
+  set gate_taps [make_gate_taps $branch_name $branch_net $bank_gate_pins]
 
   # Split the sinks at the back-to-back M and Y rows first
   # A cluster with sinks on both sides of those rows put its tap and its leaf buffers over the
@@ -143,7 +144,7 @@ proc make_taps {branch_name branch_net sinks} {
     }
     if {[llength $items]} { lappend clusters $items }
   }
-  while {[llength $clusters] < $max_fanout} {
+  while {[llength $clusters] < $max_fanout - $gate_taps} {
     set worst -1
     set worst_score 1.0
     for {set index 0} {$index < [llength $clusters]} {incr index} {
@@ -174,7 +175,98 @@ proc make_taps {branch_name branch_net sinks} {
   }
 }
 
+# Give each bank clock gate the place of the level above its leaf buffers
+# A bank gate sits at the centre of its registers and drives leaf buffers of at most 8 of them.
+# Its clock comes from a tap of its own that drives at most 8 bank gates, so that the gated
+# registers see a tap, the gate and a leaf buffer, as the others see a tap, the level above the
+# leaves and a leaf buffer. The balance below then treats the gate tap as any other tap.
+proc make_gate_leaves {gate} {
+  global max_fanout bank_leaf_count
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach term [clock_sinks [$gated_net getName]] {
+    lappend items [concat [term_xy $term] [list $term]]
+  }
+  if {![llength $items]} { error "cts: bank gate [$gate getName] drives no register" }
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+  place_near $gate $x $y
+  set clusters [list $items]
+  while {[tcl::mathfunc::max {*}[lmap cluster $clusters {llength $cluster}]] > $max_fanout} {
+    set largest 0
+    for {set index 1} {$index < [llength $clusters]} {incr index} {
+      if {[llength [lindex $clusters $index]] > [llength [lindex $clusters $largest]]} { set largest $index }
+    }
+    set clusters [lreplace $clusters $largest $largest {*}[halve [lindex $clusters $largest]]]
+  }
+  if {[llength $clusters] > $max_fanout} { error "cts: bank gate [$gate getName] needs [llength $clusters] leaf buffers" }
+  foreach cluster $clusters {
+    set cx [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / [llength $cluster]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
+    incr bank_leaf_count
+    set leaf [add_buffer clock_bank_leaf$bank_leaf_count sg13g2_buf_8 $cx $cy]
+    set leaf_net [[$leaf findITerm X] getNet]
+    foreach item $cluster {
+      set term [lindex $item 2]
+      $term disconnect
+      $term connect $leaf_net
+    }
+    drive $gated_net $leaf A
+  }
+  return [list $x $y [llength $items] [llength $clusters]]
+}
+proc make_gate_taps {branch_name branch_net gate_pins} {
+  global tap_master max_fanout
+  if {![llength $gate_pins]} { return 0 }
+  set items {}
+  foreach term $gate_pins {
+    set gate [$term getInst]
+    lassign [make_gate_leaves $gate] x y registers leaves
+    puts [format "cts: bank gate %s at %.1f %.1f with %d registers on %d leaf buffers" [$gate getName] $x $y $registers $leaves]
+    lappend items [list $x $y $term]
+  }
+  set clusters [list $items]
+  while {[tcl::mathfunc::max {*}[lmap cluster $clusters {llength $cluster}]] > $max_fanout} {
+    set largest 0
+    for {set index 1} {$index < [llength $clusters]} {incr index} {
+      if {[llength [lindex $clusters $index]] > [llength [lindex $clusters $largest]]} { set largest $index }
+    }
+    set clusters [lreplace $clusters $largest $largest {*}[halve [lindex $clusters $largest]]]
+  }
+  set index 0
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
+    set tap [add_buffer ${branch_name}_gate_tap$index $tap_master $x $y]
+    drive $branch_net $tap A
+    set tap_net [[$tap findITerm X] getNet]
+    foreach item $cluster {
+      set term [lindex $item 2]
+      $term disconnect
+      $term connect $tap_net
+    }
+    puts [format "cts: %s gate tap %d at %.1f %.1f with %d bank gates" $branch_name $index $x $y [llength $cluster]]
+    incr index
+  }
+  return [llength $clusters]
+}
+
+# Split clock pins into register and macro pins and bank gate pins
+proc bank_gate_split {sinks} {
+  set registers {}
+  set bank_gates {}
+  foreach term $sinks {
+    if {[[[$term getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend bank_gates $term
+    } else {
+      lappend registers $term
+    }
+  }
+  return [list $registers $bank_gates]
+}
+
 # Gather the sinks before any net changes
+set bank_leaf_count 0
 set gates {}
 foreach plane {c m y k} {
   set gate [$block findInst u_plane_$plane/u_clock_gate/u_cell]
@@ -226,7 +318,7 @@ foreach {channel planes} $channel_planes {
     foreach term $plane_sinks($plane) { $term disconnect }
     set branch [add_buffer clock_branch_$plane $branch_master [expr {$gap_x + 6.0}] [expr {$line + $offset}]]
     drive $gated_net $branch A
-    make_taps clock_$plane [[$branch findITerm X] getNet] $plane_sinks($plane)
+    make_taps clock_$plane [[$branch findITerm X] getNet] {*}[bank_gate_split $plane_sinks($plane)]
   }
 
   # Match the ungated branch to the gate's stage
@@ -234,7 +326,7 @@ foreach {channel planes} $channel_planes {
   drive $crossing_net $matched A
   set branch [add_buffer clock_branch_free_$channel $branch_master [expr {$gap_x + 6.0}] [expr {$line + 7.56}]]
   drive [[$matched findITerm X] getNet] $branch A
-  make_taps clock_free_$channel [[$branch findITerm X] getNet] [set ${channel}_free]
+  make_taps clock_free_$channel [[$branch findITerm X] getNet] {*}[bank_gate_split [set ${channel}_free]]
 }
 
 # Build the local fab_clk tree in the west column
@@ -244,7 +336,7 @@ set fab_pin_y [expr {double([[$fab_pin getBBox] yMin]) / $dbu}]
 foreach term $fab_sinks { $term disconnect }
 set fab_root [add_buffer fab_clock_root $root_master [expr {double([[$block getCoreArea] xMin]) / $dbu + 20.0}] $fab_pin_y]
 drive $fab_port_net $fab_root A
-make_taps fab_clock [[$fab_root findITerm X] getNet] $fab_sinks
+make_taps fab_clock [[$fab_root findITerm X] getNet] {*}[bank_gate_split $fab_sinks]
 
 # Build the leaf trees below the taps
 # Fanout 8 binds the tree on this kit, so the leaf clusters hold at most 8 sinks. The trunk's
@@ -284,6 +376,42 @@ foreach port {core_clk fab_clk} {
   }
 }
 puts "cts: $split_count buffers added to keep clock fanout at $max_fanout"
+
+# Size each leaf buffer down to the smallest that keeps its clock pins under the leaf slew
+# Only a build that sets the leaf slew sizes its leaves; the block keeps the builder's. The
+# typical corner's transition is 0.65 of the slow corner's for every buffer of the kit at these
+# loads, and routed leaf wires read about 1.4 times the estimate, so 0.15 ns at the slow corner
+# here is about 0.14 ns at the typical corner once routed, under sign-off's 0.15 ns.
+if {[info exists ::env(RBD_LEAF_SLEW_NS)]} {
+  set leaf_slew $::env(RBD_LEAF_SLEW_NS)
+  set leaf_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  estimate_parasitics -placement
+  set leaf_sizes [dict create]
+  foreach port {core_clk fab_clk} {
+    foreach net [dict get [clock_network $port] leaf] {
+      set driver ""
+      set pins {}
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        } else {
+          lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ni $leaf_masters} continue
+      foreach master $leaf_masters {
+        replace_cell [$driver getName] $master
+        set worst 0.0
+        foreach pin $pins {
+          set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst <= $leaf_slew} break
+      }
+      dict incr leaf_sizes $master
+    }
+  }
+  puts "cts: leaf buffers sized for [format %.3f $leaf_slew] ns at the clock pins: [join [lmap {master count} $leaf_sizes {format "%s %d" $master $count}] {, }]"
+}
 
 # Legalize the tree
 set_placement_padding -global -left 1 -right 1

@@ -22,6 +22,17 @@ buffer_ports -inputs -outputs
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding -timing_driven
 estimate_parasitics -placement
 
+# Keep the SRAM read data nets out of the repair
+# Each capture register moves to its macro's pins below, so a long read data net here is not
+# the routed one. In the low-power build one such net was over the slew limit, and the buffer
+# that the repair put on it broke the rule that a read data pin feeds one register alone.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {[string match *_DOUT* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} { [$term getNet] setDoNotTouch 1 }
+  }
+}
+
 # Repair slew, capacitance and fanout
 # repair_design skips a net that case analysis holds, which left test_mode with 12 loads and
 # 1.07 ns of slew at the plane clock gates, so the test controls are freed for the repair.

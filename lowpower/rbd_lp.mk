@@ -10,14 +10,77 @@ LP_PATCHES := $(sort $(wildcard lowpower/patches/*.patch))
 # The build runs at its own pinned thread count, so that it can run beside the release chain
 LP_CORES := 6
 
-.PHONY: lp-source lp-function
+# Build values that the stages read: the frozen outline, and the leaf buffers sized down to the
+# smallest that keeps the clock pins at 0.15 ns at the slow corner's placement estimate
+LP_ENV := RBD_OUTLINE_GIVEN=1 RBD_LEAF_SLEW_NS=0.15
+LP_MAKE = $(LP_ENV) $(MAKE) FLOW_DIR=$(LP_FLOW) BACK_DIR=$(LP_BACK) DESIGN_JSON=$(LP_JSON) \
+  NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=$(LP_CONFIG) SIGNOFF_OUT=build/signoff/rbd_lp \
+  GLOBAL_ROUTE_START=$(LP_BACK)/5_1_power.odb
+
+.PHONY: lp-source lp-synth lp-place lp-route lp lp-views lp-checks lp-signoff lp-signoff-run lp-function lp-early
 
 # Copy release 1.3's sources, the frozen ones with ECO 1's and ECO 2's patches, and apply the build's own
 lp-source:
 	$(call patched_copy,$(LP_DIR),$(ECO1_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES),lp)
+
+# Synthesis at the block's period
+lp-synth: lp-source
+	$(LP_MAKE) synth
+
+# Placement on the frozen outline, with its timing report and picture
+lp-place: lp-synth
+	$(LP_MAKE) place timing picture
+
+# Power recovery on the data paths after the tree and the spare groups, then hold at both corners and in shift
+$(LP_BACK)/5_1_power.odb: $(LP_BACK)/5_1_spares.odb lowpower/recover_power.tcl $(BACK_COMMON)
+	NUM_CORES=$(LP_CORES) BACK_DIR=$(LP_BACK) openroad -no_init -no_splash -exit \
+	  -log $(LP_BACK)/logs/5_1_power.log lowpower/recover_power.tcl
+
+# Clock tree, spare groups, power recovery, global route, trunk, route, ECO and final database
+lp-route: lp-place
+	$(LP_MAKE) $(LP_BACK)/5_1_power.odb
+	$(LP_MAKE) $(LP_BACK)/6_final.odb
+
+lp: lp-route
+
+# Hand-off views, GDS and pictures in the build's own folder
+lp-views: lp-route
+	$(LP_MAKE) views finish
+
+# Every project check of the build; each runs, and the target fails at the end if one failed
+lp-checks: lp-views
+	status=0; \
+	$(LP_MAKE) clock-checks || status=1; \
+	$(MAKE) -C tests/scan check FLOW_DIR=$(LP_FLOW) SCAN_DATABASE=$(LP_BACK)/6_final.odb BUILD=$(LP_DIR)/scan \
+	  NUM_CORES=$(LP_CORES) || status=1; \
+	$(MAKE) -C $(LP_SRC)/tests/fourstate check || status=1; \
+	$(MAKE) -C $(LP_SRC)/tests/fourstate netlist NETLIST=$(abspath $(LP_BACK)/views/rbd.v) || status=1; \
+	$(MAKE) spares-check SPARE_DATABASE=$(LP_BACK)/6_final.odb SPARE_DIR=$(LP_DIR)/spares || status=1; \
+	$(LP_MAKE) floorplan-check || status=1; \
+	$(LP_MAKE) floorplan-check-final FLOORPLAN_DB=$(LP_BACK)/6_final.odb || status=1; \
+	exit $$status
+
+# The build's sign-off, after its project checks
+lp-signoff: lp-checks
+	$(MAKE) lp-signoff-run
+
+lp-signoff-run:
+	$(SIGNOFF) run $(LP_CONFIG) --out build/signoff/rbd_lp -j $(LP_CORES) $(SIGNOFF_ARGS)
 
 # Function checks of the build's copy
 LP_FUNCTION_OUT ?= build/signoff/lp_function
 
 lp-function: lp-source
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,mutants,coverage --out $(LP_FUNCTION_OUT) -j 4
+
+# Constraints of the build on its synthesized netlist, which CI does not place
+lp-early: lp-synth
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_FLOW)/1_synth.v --out build/signoff/rbd_lp.early -j 4
+
+# Equivalence of the build's final netlist with release 1.3's synthesized netlist
+# Sign-off's own equiv compares the build with its own synthesis; this run sets files.synth to
+# release 1.3's, so that every register is proved against release 1.3 and each bank gate as the
+# enable of its registers.
+.PHONY: lp-equiv-release
+lp-equiv-release: lp-route eco2-synth
+	$(SIGNOFF) run $(LP_CONFIG) --only equiv -D synth_dir=$(ECO2_FLOW) --out build/signoff/rbd_lp.equiv_release -j $(LP_CORES)
