@@ -4,12 +4,13 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/rbd.toml
 
-.PHONY: test vectors check-vectors model-test fourstate function digest-case bench-compare-case clean
+.PHONY: test vectors check-vectors model-test fourstate function digest-case bench-compare-case power-breakdown-case \
+  power-breakdown power-levels-case clean
 
 # CI: function checks and early sign-off of every level, model, four-state simulation, flow through global placement
 test: check-vectors model-test fourstate function eco1-check-vectors eco1-model-test eco1-function \
   eco2-check-vectors eco2-model-test eco2-function g150-function digest-case bench-compare-case \
-  flow-ci early eco1-early eco2-early g150-early floorplan-check
+  power-breakdown-case flow-ci early eco1-early eco2-early g150-early floorplan-check
 
 # regenerate the bench vectors from the reference model
 vectors:
@@ -40,6 +41,50 @@ bench-compare-case:
 	  grep -q "^compare_bench_runs: FAIL .*$$reason" build/bench_compare_$$folder.log || exit 1; \
 	  echo "bench compare case: $$folder failed ($$reason), as it must"; \
 	done
+
+# the power breakdown on bad inputs: it must pass the good case and fail each other one with its reason
+POWER_CASES := tests/cases/power_breakdown
+power-breakdown-case:
+	@mkdir -p build/power_case
+	$(PYTHON) scripts/power_breakdown.py $(POWER_CASES)/good $(POWER_CASES)/good/levels.tsv build/power_case/good > build/power_case/good.log \
+	  || { cat build/power_case/good.log; exit 1; }
+	grep -q "^power_breakdown: PASS" build/power_case/good.log
+	grep -Eq "^u_request words +core_clk +2 +1 .* 0\.1500 " build/power_case/good.log
+	grep -Eq "^bank gates +1 " build/power_case/good.log
+	for bad in "missing_column:instances: .*missing leakage_w" "total_off:total: the instances sum to" \
+	  "no_level:levels: clkbuf_leaf_0_clock_root_out .*has no level" "unparsed_activity:activity: .*line not parsed" \
+	  "missing_activity:input: .*activity.tcl is missing"; do \
+	  folder=$${bad%%:*}; reason=$${bad#*:}; \
+	  ! $(PYTHON) scripts/power_breakdown.py $(POWER_CASES)/$$folder $(POWER_CASES)/$$folder/levels.tsv build/power_case/$$folder \
+	    > build/power_case/$$folder.log || exit 1; \
+	  grep -q "^power_breakdown: FAIL $$reason" build/power_case/$$folder.log || exit 1; \
+	  echo "power breakdown case: $$folder failed ($$reason), as it must"; \
+	done
+
+# the power breakdown of a signed-off level, by default release 1.3's
+POWER_SIGNOFF ?= build/signoff/rbd_eco2
+POWER_OUT ?= build/power/$(notdir $(POWER_SIGNOFF))
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	CHECK_DATABASE=$(POWER_SIGNOFF)/layout/final.odb LEVELS_FILE=$(POWER_OUT)/levels.tsv \
+	  openroad -no_init -no_splash -exit scripts/power_levels.tcl > $(POWER_OUT)/levels.log 2>&1 \
+	  || { grep "^power_levels" $(POWER_OUT)/levels.log; exit 1; }
+	grep "^power_levels" $(POWER_OUT)/levels.log
+	$(PYTHON) scripts/power_breakdown.py $(POWER_SIGNOFF) $(POWER_OUT)/levels.tsv $(POWER_OUT) > $(POWER_OUT)/breakdown.log \
+	  || { cat $(POWER_OUT)/breakdown.log; exit 1; }
+	cat $(POWER_OUT)/breakdown.log
+
+# the level script on a database with a clock buffer that fits no level, which it must fail
+power-levels-case:
+	@mkdir -p build/power_case
+	CHECK_DATABASE=$(POWER_SIGNOFF)/layout/final.odb CASE_DATABASE=build/power_case/levels_case.odb \
+	  openroad -no_init -no_splash -exit tests/cases/power_levels_case.tcl > build/power_case/levels_case.log 2>&1 \
+	  || { cat build/power_case/levels_case.log; exit 1; }
+	! CHECK_DATABASE=build/power_case/levels_case.odb LEVELS_FILE=build/power_case/levels_case.tsv \
+	  openroad -no_init -no_splash -exit scripts/power_levels.tcl > build/power_case/levels_report.log 2>&1
+	grep -q "^power_levels: FAIL levels: no level fits 1 of the clock cells" build/power_case/levels_report.log
+	grep "^power_levels: no level for power_levels_case_buffer" build/power_case/levels_report.log
+	@echo "power levels case: failed on the added buffer, as it must"
 
 fourstate:
 	$(MAKE) -C tests/fourstate
