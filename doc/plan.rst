@@ -1321,6 +1321,11 @@ stage database, and ``scripts/compare_digests.py`` compares two runs' digests (R
 ``runs/r5_digests/``, and the grade's stages of R6 in ``runs/r6_digests/``).
 ``scripts/compare_bench_runs.py`` compares the reset lines, figures and closing counts of two
 folders of bench run logs (run V1), and ``make bench-compare-case`` sees it fail on bad inputs.
+``make power-breakdown`` shares out a signed-off level's power by clock tree level, unit, bank
+and SRAM macro, with the load rate of every register, from the level's sign-off folder
+(``POWER_SIGNOFF``, by default release 1.3's, record L1). ``make power-breakdown-case`` sees it
+fail on bad inputs, and ``make power-levels-case`` sees its level script fail on a clock buffer
+that fits no level.
 
 Each ECO has its own targets, in ``eco/eco1.mk`` and ``eco/eco2.mk``, and its own build folder,
 ``build/eco1`` and ``build/eco2``:

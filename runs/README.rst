@@ -414,6 +414,15 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0 on all four, LVS pass on all four
      - every stage digest equal to R3, R4, R5 and R6
+   * - L1
+     - 3aa169e, power breakdown of R8's sign-off of ``rbd_eco2``
+     - breakdown by tree level, unit, bank and macro (PASS, 103.650 mW against sign-off's 103.650 mW)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - no change to the design
 
 Records:
 
@@ -454,3 +463,4 @@ Records:
 - `R7, release 1.4 again: make signoff on a clean checkout of 3510c22 <r7_release.rst>`_
 - `V1, the bench's reset without a zero delay <v1_bench_zero_delay.rst>`_
 - `R8, release 1.4: make signoff on a clean checkout of 1e83d1e <r8_release.rst>`_
+- `L1, release 1.3's power by tree level, unit and bank <l1_power_breakdown.rst>`_
