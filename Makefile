@@ -8,9 +8,33 @@ CONFIG := signoff/rbd.toml
   power-breakdown power-levels-case clean
 
 # CI: function checks and early sign-off of every level, model, four-state simulation, flow through global placement
-test: check-vectors model-test fourstate function eco1-check-vectors eco1-model-test eco1-function \
-  eco2-check-vectors eco2-model-test eco2-function g150-function digest-case bench-compare-case \
-  power-breakdown-case flow-ci early eco1-early eco2-early g150-early floorplan-check
+# The levels run in three groups side by side, each in a make of its own with its own log, and
+# the target fails at the end if any group failed.
+TEST_GROUPS := test-block test-eco test-builds
+.PHONY: $(TEST_GROUPS)
+test-block: check-vectors model-test fourstate function digest-case bench-compare-case power-breakdown-case \
+  flow-ci early floorplan-check
+test-eco: eco1-check-vectors eco1-model-test eco1-function eco2-check-vectors eco2-model-test eco2-function \
+  eco1-early eco2-early
+test-builds: g150-function g150-early lp-function lp-early
+
+test:
+	@mkdir -p build/test
+	rm -f build/test/*.rc
+	for group in $(TEST_GROUPS); do \
+	  echo "test: $$group started, log build/test/$$group.log"; \
+	  { $(MAKE) $$group > build/test/$$group.log 2>&1; echo $$? > build/test/$$group.rc; } & \
+	done; \
+	wait; \
+	status=0; \
+	for group in $(TEST_GROUPS); do \
+	  echo "===== test: $$group"; cat build/test/$$group.log; \
+	done; \
+	for group in $(TEST_GROUPS); do \
+	  code=$$(cat build/test/$$group.rc 2>/dev/null || echo missing); \
+	  if [ "$$code" = 0 ]; then echo "test: $$group passed"; else echo "test: $$group FAILED ($$code)"; status=1; fi; \
+	done; \
+	exit $$status
 
 # regenerate the bench vectors from the reference model
 vectors:

@@ -130,7 +130,7 @@ proc halve {cluster} {
 }
 proc make_taps {branch_name branch_net sinks {bank_gate_pins {}}} {
   global tap_master max_fanout tap_nets middle_y
-  set gate_taps [make_gate_taps $branch_name $branch_net $bank_gate_pins]
+  make_gate_taps $branch_name $branch_net $bank_gate_pins
 
   # Split the sinks at the back-to-back M and Y rows first
   # A cluster with sinks on both sides of those rows put its tap and its leaf buffers over the
@@ -144,7 +144,7 @@ proc make_taps {branch_name branch_net sinks {bank_gate_pins {}}} {
     }
     if {[llength $items]} { lappend clusters $items }
   }
-  while {[llength $clusters] < $max_fanout - $gate_taps} {
+  while {[llength $clusters] < $max_fanout} {
     set worst -1
     set worst_score 1.0
     for {set index 0} {$index < [llength $clusters]} {incr index} {
@@ -179,7 +179,13 @@ proc make_taps {branch_name branch_net sinks {bank_gate_pins {}}} {
 # A bank gate sits at the centre of its registers and drives leaf buffers of at most 8 of them.
 # Its clock comes from a tap of its own that drives at most 8 bank gates, so that the gated
 # registers see a tap, the gate and a leaf buffer, as the others see a tap, the level above the
-# leaves and a leaf buffer. The balance below then treats the gate tap as any other tap.
+# leaves and a leaf buffer. The balance below then treats the gate tap as any other tap. The gate
+# taps hang from a branch buffer of their own, beside the branch's and driven from the same net,
+# so that the branch keeps its 8 register taps. In run L2 the gate taps took two of them, and a
+# tap of 363 sinks around the table macros left a trunk pin that the trunk stage could not join.
+# The leaf buffers stand beside the gate, not at their clusters. The gate cell is weak, and in
+# run L1 the wires out to the clusters gave its output 0.65 to 0.88 ns of slew at the slow corner.
+# A gated leaf net is longer instead, and it switches only in the cycles that load its registers.
 proc make_gate_leaves {gate} {
   global max_fanout bank_leaf_count
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -201,10 +207,8 @@ proc make_gate_leaves {gate} {
   }
   if {[llength $clusters] > $max_fanout} { error "cts: bank gate [$gate getName] needs [llength $clusters] leaf buffers" }
   foreach cluster $clusters {
-    set cx [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / [llength $cluster]}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
     incr bank_leaf_count
-    set leaf [add_buffer clock_bank_leaf$bank_leaf_count sg13g2_buf_8 $cx $cy]
+    set leaf [add_buffer clock_bank_leaf$bank_leaf_count sg13g2_buf_8 $x $y]
     set leaf_net [[$leaf findITerm X] getNet]
     foreach item $cluster {
       set term [lindex $item 2]
@@ -217,7 +221,17 @@ proc make_gate_leaves {gate} {
 }
 proc make_gate_taps {branch_name branch_net gate_pins} {
   global tap_master max_fanout
-  if {![llength $gate_pins]} { return 0 }
+  if {![llength $gate_pins]} return
+  set driver ""
+  foreach term [$branch_net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gate_branch [add_buffer clock_branch_gates_[string map {fab_clock fab clock_ {}} $branch_name] \
+    [[$driver getMaster] getName] [expr {double($driver_x) / $dbu + 24.0}] [expr {double($driver_y) / $dbu}]]
+  drive [[$driver findITerm A] getNet] $gate_branch A
+  set branch_net [[$gate_branch findITerm X] getNet]
   set items {}
   foreach term $gate_pins {
     set gate [$term getInst]
@@ -248,7 +262,6 @@ proc make_gate_taps {branch_name branch_net gate_pins} {
     puts [format "cts: %s gate tap %d at %.1f %.1f with %d bank gates" $branch_name $index $x $y [llength $cluster]]
     incr index
   }
-  return [llength $clusters]
 }
 
 # Split clock pins into register and macro pins and bank gate pins
@@ -412,6 +425,20 @@ if {[info exists ::env(RBD_LEAF_SLEW_NS)]} {
   }
   puts "cts: leaf buffers sized for [format %.3f $leaf_slew] ns at the clock pins: [join [lmap {master count} $leaf_sizes {format "%s %d" $master $count}] {, }]"
 }
+
+# Report the bank gates' output slew
+set gate_slew 0.0
+set gate_worst ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getName] in $gates} continue
+  set pin [get_pins [$inst getName]/GCLK]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $gate_slew} {
+    set gate_slew $slew
+    set gate_worst [$inst getName]
+  }
+}
+if {$gate_worst ne ""} { puts [format "cts: worst bank gate output slew %.3f ns at %s" $gate_slew $gate_worst] }
 
 # Legalize the tree
 set_placement_padding -global -left 1 -right 1

@@ -76,16 +76,22 @@ report_design_area
 set before [data_masters]
 
 # Size down cells on paths with slack, with the hold pads held
-# The margin is the tree stage's own setup margin, 0.3 ns at the placement estimate. In run R8
-# the tree stage's worst setup slack read +0.317 ns on the block and +0.103 ns on the grade, and
-# sign-off read +0.486 ns and +0.100 ns on their layouts, so the estimate here was never more
-# than 0.003 ns above sign-off. The pads would be the first cells sized down, because their
-# paths have the most setup slack, while their hold is set at the slow corner.
+# The pads would be the first cells sized down, because their paths have the most setup slack,
+# while their hold is set at the slow corner.
 dict for {name inst} $hold_pads { $inst setDoNotTouch 1 }
-set recovery_margin 0.3
-repair_timing -recover_power 100 -setup_margin $recovery_margin -verbose
-dict for {name inst} $hold_pads { $inst setDoNotTouch 0 }
+repair_timing -recover_power 100 -verbose
 report_slacks "after recovery"
+
+# Repair setup back to the tree stage's margin
+# The recovery takes no margin: in run L2 it left the worst setup slack at +0.164 ns from
+# +0.321 ns. The margin is the tree stage's own, 0.3 ns at the placement estimate. In run R8 the
+# tree stage's worst setup slack read +0.317 ns on the block and +0.103 ns on the grade, and
+# sign-off read +0.486 ns and +0.100 ns on their layouts, so the estimate here was never more
+# than 0.003 ns above sign-off.
+set recovery_margin 0.3
+repair_timing -setup -setup_margin $recovery_margin -repair_tns 100 -max_passes 200 -verbose
+dict for {name inst} $hold_pads { $inst setDoNotTouch 0 }
+report_slacks "after setup repair"
 
 set resized 0
 set after [data_masters]

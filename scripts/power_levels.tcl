@@ -79,10 +79,10 @@ dict for {name inst} $cell_of {
 }
 
 # Find the leaf buffers
-# A leaf buffer is a tree builder's buffer (clkbuf_*) whose output net feeds register or macro
-# clock pins and no clock cell.
+# A leaf buffer is a tree builder's buffer (clkbuf_*) or a bank gate's own leaf buffer
+# (clock_bank_leaf*) whose output net feeds register or macro clock pins and no clock cell.
 dict for {name inst} $cell_of {
-  if {[dict exists $level_of $name] || ![string match clkbuf_* $name]} continue
+  if {[dict exists $level_of $name] || ![regexp {^(clkbuf_|clock_bank_leaf)} $name]} continue
   lassign [loads_of $inst $clock_of] cells sinks
   if {![llength $cells] && $sinks} { dict set level_of $name leaf }
 }
@@ -91,7 +91,7 @@ dict for {name inst} $cell_of {
 # It is every other tree builder's buffer whose output net feeds at least one leaf buffer,
 # whatever else that net feeds.
 dict for {name inst} $cell_of {
-  if {[dict exists $level_of $name] || ![string match clkbuf_* $name]} continue
+  if {[dict exists $level_of $name] || ![regexp {^(clkbuf_|clock_bank_leaf)} $name]} continue
   lassign [loads_of $inst $clock_of] cells sinks
   foreach load $cells {
     if {[dict exists $level_of $load] && [dict get $level_of $load] eq "leaf"} {
