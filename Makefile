@@ -127,18 +127,30 @@ include grade/rbd_150.mk
 include lowpower/rbd_lp.mk
 
 # Sign off every level in order, each after its own checks
-# Each level runs even if an earlier one fails, and the target fails at the end. The grade is
-# built and checked beside the release chain at its own thread count, and signed off beside
-# ECO 2's sign-off once ECO 2's final database, which its [frozen] table reads, is written.
+# Each level runs even if an earlier one fails, and the target fails at the end. The grade and
+# then the low-power build are built and checked beside the release chain, each at its own thread
+# count, and each is signed off once ECO 2's final database, which their [frozen] tables read, is
+# written. The low-power build's equivalence with release 1.3's synthesized netlist and the power
+# breakdown of release 1.3 and of the build follow its sign-off.
 .PHONY: signoff
 signoff:
 	@mkdir -p build
-	rm -f build/eco2_final.done
+	rm -f build/eco2_final.done build/g150_built.done
 	status=0; \
 	{ grade=0; $(MAKE) g150-checks > build/g150_checks.log 2>&1 || grade=1; \
+	  touch build/g150_built.done; \
 	  while [ ! -f build/eco2_final.done ]; do sleep 30; done; \
 	  $(MAKE) g150-signoff-run > build/g150_signoff.log 2>&1 || grade=1; \
 	  exit $$grade; } & grade=$$!; \
+	{ lp=0; while [ ! -f build/g150_built.done ]; do sleep 30; done; \
+	  $(MAKE) lp-checks > build/lp_checks.log 2>&1 || lp=1; \
+	  while [ ! -f build/eco2_final.done ]; do sleep 30; done; \
+	  $(MAKE) lp-signoff-run > build/lp_signoff.log 2>&1 || lp=1; \
+	  $(MAKE) lp-equiv-release > build/lp_equiv_release.log 2>&1 || lp=1; \
+	  while [ ! -f build/signoff/rbd_eco2/report.json ]; do sleep 30; done; \
+	  $(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/rbd_eco2 > build/power_breakdown_eco2.log 2>&1 || lp=1; \
+	  $(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/rbd_lp > build/power_breakdown_lp.log 2>&1 || lp=1; \
+	  exit $$lp; } & lp=$$!; \
 	$(MAKE) rbd-signoff || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) eco2 || status=1; \
@@ -146,6 +158,8 @@ signoff:
 	$(MAKE) eco2-signoff || status=1; \
 	wait $$grade || { echo "signoff: the grade failed, see build/g150_checks.log and build/g150_signoff.log"; status=1; }; \
 	cat build/g150_signoff.log; \
+	wait $$lp || { echo "signoff: the low-power build failed, see build/lp_checks.log, build/lp_signoff.log, build/lp_equiv_release.log and build/power_breakdown_*.log"; status=1; }; \
+	cat build/lp_signoff.log build/lp_equiv_release.log; \
 	exit $$status
 
 clean:

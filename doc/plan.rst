@@ -1190,6 +1190,113 @@ The grade's RTL equals ECO 2's copy, file for file, and its coverage and mutant 
 6.666 ns equal ECO 2's at 7.142 ns: 99.8% of lines and 99.0% of branches, 28 of 30 mutants and 18
 of 20 in control logic, with the same survivors (runs V1 and R8).
 
+Release 1.5: the low-power build
+--------------------------------
+
+The low-power build ``rbd_lp`` is release 1.3 with clock gates on its rarely loaded register banks,
+built afresh through the whole flow at the block's 7.142 ns. It is a drop-in: its function, port
+timing, six-cycle start latency, outline, pins and pin order are release 1.3's, and only its power
+differs. Its own target is sign-off's power on the sustained workload at the typical corner, at
+most 88 mW, 15% below release 1.3's 103.65 mW. ``make signoff`` builds and signs it off as its own
+level (``signoff/rbd_lp.toml``) beside releases 1.1 to 1.4, whose builds do not change.
+
+Source
+~~~~~~
+
+``make lp-source`` copies the frozen sources to ``build/rbd_lp/src`` and applies ECO 1's and ECO
+2's patches and then ``lowpower/patches/10_bank_gates.patch``. The patch gives each bank below one
+or two clock gates through ``rbd_clock_gate``, enabled by the bank's load condition exactly as
+release 1.3 computes it, with ``test_mode`` as the test enable, as the plane gates have it. A gated
+register loads in exactly the cycles in which it loaded before, and its hold multiplexer is gone.
+A gate feeds at most 64 registers, so that it drives at most 8 leaf buffers of 8 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Bank
+     - Registers
+     - Gates
+     - Enable
+   * - Plane FIFO entries (``u_plane_*/u_fifo``)
+     - 4 x 8 x 66
+     - 64 (33 each)
+     - ``do_push && write_index == i``
+   * - Ingress FIFO words (``u_ingress/g_word``)
+     - 8 x 65
+     - 16 (33 and 32)
+     - ``write && write_binary[2:0] == entry``, on ``fab_clk``
+   * - Table-bank settings (``u_fetch`` ``bank0``, ``bank1``)
+     - 2 x 98
+     - 4 (49 each)
+     - ``bank_load`` and the bank's select
+   * - Band settings (``u_fetch`` ``band``)
+     - 98
+     - 2 (49 each)
+     - ``state == IDLE``
+   * - Parser beat copies (``u_parser/beat_data``)
+     - 4 x 64
+     - 4 (64 each)
+     - ``beat_load && plane_select[p]``
+   * - Request FIFO words (``u_request/g_word``)
+     - 4 x 32
+     - 4 (32 each)
+     - ``push && write_binary[1:0] == entry``
+   * - Tile-tag FIFO words (``u_fetch/g_tag``)
+     - 4 x 26
+     - 4 (26 each)
+     - ``push && tag_write == entry``
+
+The crossing declarations and every synchronizer stay as they are. Record L1 gives each bank's load
+rate on the workload, from 0.01% for the table banks to 29% for the band settings, and lists the
+smaller banks that load in under a quarter of their cycles. No further bank is gated.
+
+Flow
+~~~~
+
+The build runs the block's stage scripts at its own pinned 6 threads. Synthesis maps for the
+block's period. The floorplan stage takes the frozen outline as given (``RBD_OUTLINE_GIVEN=1``),
+since the gates remove about 8,000 hold multiplexer cells, and reports the starting utilization.
+Macros, pins, the power grid and the trunk structure are the block's. The build carries spare
+groups by release 1.2's rules, placed by the grade's spare stage.
+
+The clock-tree stage gives every bank gate the place of the tree level above its leaf buffers. A
+gate stands at the centre of its registers and drives leaf buffers of at most 8 registers each,
+which stand beside it, so that the weak gate cell drives only their inputs. Up to 8 gates share a
+gate tap, and each branch's gate taps hang from a branch buffer of their own beside the branch's,
+so the gated registers see the branch, a tap, the gate and a leaf buffer, and every other register
+sees the branch, a tap, the builder's levels and a leaf buffer. The balance treats a gate tap as
+any other tap. The nets above the leaf buffers, the gates' own included, are trunk nets on Metal4
+and Metal5 at double width and spacing.
+
+Every leaf buffer of the build is sized down to the smallest of ``sg13g2_buf_1`` to
+``sg13g2_buf_8`` that keeps its clock pins at 0.15 ns at the slow corner's placement estimate
+(``RBD_LEAF_SLEW_NS``; the block keeps the builder's ``sg13g2_buf_8``). The typical corner's
+transition is 0.65 of the slow corner's for every buffer of the kit at these loads, and routed leaf
+wires read about 1.4 times the estimate, so this comes to about 0.14 ns at the typical corner once
+routed, under sign-off's 0.15 ns at the register clock pins, with 0.5 ns at every tree pin left far
+apart.
+
+A power stage after the spare groups (``lowpower/recover_power.tcl``) sizes down cells on paths
+with setup slack (``repair_timing -recover_power``) and then repairs setup back to the tree stage's
+margin of 0.3 ns at the placement estimate, because the recovery itself takes no margin. In run R8
+the tree stage's worst setup slack was +0.317 ns on the block and +0.103 ns on the grade, and
+sign-off read +0.486 ns and +0.100 ns, so that estimate was never more than 0.003 ns above
+sign-off. The buffers and delay cells ahead of the SRAM inputs are ``dont_touch`` while it runs,
+since their paths have the most setup slack and their hold is set at the slow corner, and hold is
+repaired at both corners and in ``shift`` after it. Global routing then starts from this stage's
+database.
+
+Budget
+~~~~~~
+
+Record L1 ranks the recovery by release 1.3's own power: about 19.4 mW behind the FIFO entries and
+6.0 mW behind the other four banks, less the cycles in which they still load and the gates' own
+power, which leaves about 78 mW, against the plan's first estimate of about 86 mW. The leaf level
+draws 22.5 mW in release 1.3 and its smaller buffers take a further part of it, and the data
+paths give about 0.5 mW. The gated registers' paths keep their number of stages, and the balance
+takes the difference between the gate and the level it replaces.
+
 Verification
 ------------
 
@@ -1390,6 +1497,33 @@ The grade has its targets in ``grade/rbd_150.mk`` and its build folder ``build/r
      - both modes' constraints as the timer reads them with the block's and the grade's values, and
        their difference
 
+The low-power build has its targets in ``lowpower/rbd_lp.mk`` and its build folder
+``build/rbd_lp``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``make lp-source``
+     - copies the frozen sources to ``build/rbd_lp/src`` and applies ECO 1's, ECO 2's and the build's
+       own patches
+   * - ``make lp-synth``, ``make lp-place``, ``make lp-route``
+     - synthesis at 7,142 ps, placement on the frozen outline with its timing report and picture,
+       and the tree with the bank gates and the sized leaves, spare groups, power recovery, global
+       route, trunk, route and ECO to the final database
+   * - ``make lp-views``, ``make lp-checks``
+     - the build's hand-off views in ``build/rbd_lp/back/views`` with their read-back, and every
+       project check of the build
+   * - ``make lp-signoff``
+     - the project checks and the sign-off command on ``rbd_lp``
+   * - ``make lp-equiv-release``
+     - sign-off's ``equiv`` on the build's final netlist with release 1.3's synthesized netlist as
+       ``files.synth``
+   * - ``make lp-function``, ``make lp-early``
+     - the build's function checks and its early sign-off, as CI runs them
+
 The repository's folders:
 
 .. list-table::
@@ -1415,11 +1549,13 @@ The repository's folders:
        patch and the spare groups
    * - ``grade/``
      - the 150 MHz grade: its make targets, design file and timing reports
+   * - ``lowpower/``
+     - the low-power build: its RTL patch, design file, power stage and make targets
    * - ``scripts/``
      - the project's own checks, the stage digests, the bench run comparison and the layout
        excerpts of the run records
    * - ``signoff/``
-     - the sign-off configurations of the four levels, the locked limits and the open items
+     - the sign-off configurations of the five levels, the locked limits and the open items
    * - ``doc/``
      - the plan, the interface, the design review and the integration notes
    * - ``runs/``

@@ -181,10 +181,10 @@ proc make_taps {branch_name branch_net sinks {bank_gate_pins {}}} {
 # registers see a tap, the gate and a leaf buffer, as the others see a tap, the level above the
 # leaves and a leaf buffer. The balance below then treats the gate tap as any other tap. The gate
 # taps hang from a branch buffer of their own, beside the branch's and driven from the same net,
-# so that the branch keeps its 8 register taps. In run L2 the gate taps took two of them, and a
+# so that the branch keeps its 8 register taps. In run L4 the gate taps took two of them, and a
 # tap of 363 sinks around the table macros left a trunk pin that the trunk stage could not join.
 # The leaf buffers stand beside the gate, not at their clusters. The gate cell is weak, and in
-# run L1 the wires out to the clusters gave its output 0.65 to 0.88 ns of slew at the slow corner.
+# run L3 the wires out to the clusters gave its output 0.65 to 0.88 ns of slew at the slow corner.
 # A gated leaf net is longer instead, and it switches only in the cycles that load its registers.
 proc make_gate_leaves {gate} {
   global max_fanout bank_leaf_count

@@ -83,7 +83,7 @@ repair_timing -recover_power 100 -verbose
 report_slacks "after recovery"
 
 # Repair setup back to the tree stage's margin
-# The recovery takes no margin: in run L2 it left the worst setup slack at +0.164 ns from
+# The recovery takes no margin: in run L4 it left the worst setup slack at +0.164 ns from
 # +0.321 ns. The margin is the tree stage's own, 0.3 ns at the placement estimate. In run R8 the
 # tree stage's worst setup slack read +0.317 ns on the block and +0.103 ns on the grade, and
 # sign-off read +0.486 ns and +0.100 ns on their layouts, so the estimate here was never more
