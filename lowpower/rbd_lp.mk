@@ -32,9 +32,10 @@ lp-place: lp-synth
 	$(LP_MAKE) place timing picture
 
 # Power recovery on the data paths after the tree and the spare groups, then hold at both corners and in shift
-$(LP_BACK)/5_1_power.odb: $(LP_BACK)/5_1_spares.odb lowpower/recover_power.tcl $(BACK_COMMON)
-	NUM_CORES=$(LP_CORES) BACK_DIR=$(LP_BACK) openroad -no_init -no_splash -exit \
-	  -log $(LP_BACK)/logs/5_1_power.log lowpower/recover_power.tcl
+# The rule stands for the build folder of the make that runs it.
+$(BACK_DIR)/5_1_power.odb: $(BACK_DIR)/5_1_spares.odb lowpower/recover_power.tcl $(BACK_COMMON)
+	NUM_CORES=$(NUM_CORES) BACK_DIR=$(BACK_DIR) openroad -no_init -no_splash -exit \
+	  -log $(BACK_DIR)/logs/5_1_power.log lowpower/recover_power.tcl
 
 # Clock tree, spare groups, power recovery, global route, trunk, route, ECO and final database
 lp-route: lp-place
