@@ -7,7 +7,8 @@ Rows 1 to 11 come from that review. Rows 12 to 16 are cases found later, which t
 interface now specifies. Rows 17 to 21 come from the review of release 1.2 (ECO 1 and the spare cells)
 and from the testing of ECO 1. Rows 22 to 26 come from the review of release 1.3 (ECO 2, the start
 flag on the spare cells), rows 27 to 30 from the testing of ECO 2. Rows 31 to 36 come from the review of the 150 MHz grade, rows 37 to 39 and 41 from its building, and row 40
-from the review of the spare report. A test named by its bench run
+from the review of the spare report. Rows 42 to 46 come from the review of the low-power build,
+rows 47 to 51 from its building. A test named by its bench run
 is a run of the self-checking top-level testbench. A flow run is named by its stage. Every bench run
 of rows 1 to 16 passes on the RTL of the commit that the README names, and the flow runs are recorded
 in runs/. The clock-trunk report of row 11 passes in run R3, release 1.1. The bench runs of rows 20
@@ -417,6 +418,95 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - No change to the design. Sign-off's own gate-level runs start from its random starts and
        pass, and the probe runs left the repository with the bench change of row 39.
      - Sign-off's ``gatesim`` on every level (run R8)
+   * - 42
+     - Each FIFO entry had one gate driving the entry's leaf buffers. An entry has 66 registers (65
+       in the ingress FIFO), which take nine leaf buffers at 8 sinks each, so the gate's fanout is
+       9 against the kit's limit of 8, and ``sg13g2_slgcp_1`` into about 87 fF has a 0.56 ns
+       transition at the slow corner, over the 0.5 ns clock bar.
+     - serious
+     - Two gates per entry with the same enable, each feeding half of the entry, and one gate for
+       every 64 registers or fewer in the other banks.
+     - Sign-off ``electrical`` (fanout) and ``scripts/check_clock_slew.tcl`` at every tree pin,
+       slow and fast, on ``rbd_lp`` (run L5)
+   * - 43
+     - The gate was a stage added below the plane gate. The FIFO entries are among the latest sinks
+       (2.132 ns against an earliest 1.747 ns in R2), and the gate into about 35 fF costs about
+       0.38 ns derated, so skew would reach about 0.77 ns against 0.6 ns, and balancing by
+       delaying the rest of the tree costs buffers that the estimate did not count.
+     - serious
+     - Each bank gate takes the place of the tree level above its bank's leaf buffers, at its
+       registers, with its own tap, so that gated paths keep their number of stages.
+     - ``scripts/check_clock_tree.tcl`` on ``rbd_lp``'s final database, with the earliest and
+       latest sinks named (run L5)
+   * - 44
+     - The plan's figures did not reach 88 mW: 103.65 mW less 8 and 6 mW leaves 89.65 mW before the
+       gates' own power and the cycles in which entries still load, the SRAM item recovered
+       nothing, since every capture register loads in every cycle, and the data-path item had no
+       estimate.
+     - serious
+     - Four more rarely loaded banks are gated (782 registers), the SRAM item is dropped, and the
+       breakdown of release 1.3's power by instance comes first.
+     - Record L1, sign-off ``power`` and the goal on ``power_mw`` on ``rbd_lp`` (run L5)
+   * - 45
+     - The proof of function was an assertion that a gate's enable equals the entry's write
+       condition, which compares an expression with itself, and sign-off's ``equiv`` and ``rtl``
+       compare the build only with its own RTL and synthesis. A patch whose entry-7 enable decodes
+       entry 6's index passes all three, and only the bench could catch it.
+     - serious
+     - Sign-off's ``equiv`` also runs with ``files.synth`` set to release 1.3's synthesized
+       netlist, which proves the build against release 1.3 register by register, with the gates
+       proved as enables.
+     - ``make lp-equiv-release`` on ``rbd_lp``'s final netlist (run L5), and the locked bench at
+       7.142 ns
+   * - 46
+     - ``repair_timing -recover_power`` sizes down cells on paths with positive slack. The SRAM input
+       hold pads sit on the paths with the block's largest setup slack, and their hold is set at the
+       slow corner (0.85 to 0.98 ns needed), so swapping a delay cell for a buffer removes about
+       0.45 ns of hold there, while hold was repaired at the fast corner only.
+     - serious
+     - The pads are ``dont_touch`` during the recovery, and hold is repaired at both corners and in
+       ``shift`` after it.
+     - The power stage's SRAM input hold before and after the recovery (runs L2 and L5), sign-off
+       ``slack`` (hold) at both corners in both modes on ``rbd_lp`` (run L5)
+   * - 47
+     - The placement repair buffered an SRAM read data net whose capture register global placement
+       had left far from the macro, and the stage then stopped, since a read data pin must feed one
+       register alone. Release 1.3's RTL had not been placed by the flow before.
+     - minor
+     - The read data nets are ``dont_touch`` before the placement repair. The released levels'
+       stages do not change.
+     - Release 1.1's and the grade's stage digests against R3's and R6's (run D3), and the
+       placement stage of ``rbd_lp`` (run L5)
+   * - 48
+     - With its leaf buffers at the centres of their clusters, a bank gate drove up to 0.1 pF of
+       wire and pins, and its output slew reached 0.65 to 0.88 ns at the slow corner, over the clock
+       bar, while the late gated taps raised the whole tree's balance target by 0.7 ns.
+     - serious
+     - The leaf buffers stand beside their gate and are sized for their longer leaf nets, which
+       switch only when their registers load.
+     - ``scripts/check_clock_slew.tcl`` on ``rbd_lp`` (runs L3 to L5)
+   * - 49
+     - The gate taps took two of the 8 taps that a branch driver may drive, and the ungated north
+       branch then had a tap of 363 sinks around the table macros, whose trunk nets left a pin
+       that the trunk stage could not join.
+     - serious
+     - The gate taps hang from a branch buffer of their own beside the branch's, so that every
+       branch keeps its 8 register taps.
+     - The trunk stage and the trunk report on ``rbd_lp`` (runs L4 and L5)
+   * - 50
+     - ``repair_timing -recover_power`` ignores the setup margin and took the worst setup slack from
+       +0.321 ns to +0.164 ns at the placement estimate.
+     - minor
+     - Setup is repaired back to the tree stage's margin of 0.3 ns right after the recovery, with the
+       SRAM input pads still held.
+     - The power stage's log and sign-off ``slack`` on ``rbd_lp`` (runs L4 and L5)
+   * - 51
+     - The plan had the band settings loaded once a band. Release 1.3 loads them in every idle
+       cycle of the fetch sequencer, 29% of the cycles on the workload, so their gates save less.
+     - minor
+     - None in the function: the gates keep release 1.3's load condition, which the equivalence
+       with release 1.3 proves.
+     - Record L1, and ``make lp-equiv-release`` (run L5)
 
 Checked without a fault
 -----------------------

@@ -415,7 +415,7 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0 on all four, LVS pass on all four
      - every stage digest equal to R3, R4, R5 and R6
    * - L1
-     - 3aa169e, power breakdown of R8's sign-off of ``rbd_eco2``
+     - 734b982, power breakdown of R8's sign-off of ``rbd_eco2``
      - breakdown by tree level, unit, bank and macro (PASS, 103.650 mW against sign-off's 103.650 mW)
      - not timed
      - not timed
@@ -423,6 +423,51 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - not routed
      - not run
      - no change to the design
+   * - L2
+     - c2624e5 with the leaf sizing of 18f0c27, release 1.3's RTL without the bank gates
+     - global route; placement repair buffered an SRAM read data net, fixed; the first power stage sized the SRAM input pads down
+     - -0.019 at global route
+     - -0.0
+     - +0.100 (global route)
+     - 0
+     - not routed
+     - 51.7% start; leaves 986 buf_2, 349 buf_1, 84 buf_4, 7 buf_8
+   * - L3
+     - 18f0c27, the bank gates with their leaf buffers at the clusters
+     - clock tree, stopped: bank gate outputs at 0.65 to 0.88 ns, balance target 2.92 ns
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 32,196 synthesized, 49.7% start; 475 delay buffers
+   * - L4
+     - 18f0c27 and the leaves beside their gates
+     - trunk stage, failed: 1 trunk pin unjoined in a 363-sink tap by the table macros; the recovery left +0.164 ns
+     - -0.061 at global route
+     - -0.1
+     - +0.098 (global route)
+     - 0
+     - not routed
+     - worst bank gate output 0.394 ns; 275 delay buffers
+   * - D3
+     - 18f0c27 (release 1.1), 46b7764 (grade), clean clone
+     - stage digests of release 1.1 and the grade (pass against R3 and R6)
+     - not timed
+     - not timed
+     - not timed
+     - as R3, R6
+     - as R3, R6
+     - every stage digest equal
+   * - L5
+     - 46b7764, gate taps on their own branch buffer, setup repaired after the recovery
+     - sign-off of rbd_lp (FAIL: clocks, typical clock-pin slew 167 ps at one leaf net; record, no row yet); every own check pass
+     - +0.5520 / fab met
+     - 0
+     - +0.0397 fast
+     - 0
+     - 0, LVS pass
+     - 68.969 mW (release 1.3 103.65 mW); equivalent to release 1.3
 
 Records:
 
@@ -464,3 +509,8 @@ Records:
 - `V1, the bench's reset without a zero delay <v1_bench_zero_delay.rst>`_
 - `R8, release 1.4: make signoff on a clean checkout of 1e83d1e <r8_release.rst>`_
 - `L1, release 1.3's power by tree level, unit and bank <l1_power_breakdown.rst>`_
+- `L2, leaf sizing and power recovery on release 1.3's RTL <l2_leaf_sizing.rst>`_
+- `L3, bank gates with their leaf buffers at the clusters <l3_gate_slew.rst>`_
+- `L4, bank gate leaves beside the gate, and a trunk pin left open <l4_trunk_pin.rst>`_
+- `D3, the released levels rebuilt after the low-power build's flow changes <d3_digests.rst>`_
+- `L5, the low-power build through sign-off <l5_low_power_build.rst>`_

@@ -1,14 +1,14 @@
 L1, release 1.3's power by tree level, unit and bank
 ====================================================
 
-The low-power build starts from a breakdown of release 1.3's signed-off power. Commit 3aa169e
+The low-power build starts from a breakdown of release 1.3's signed-off power. Commit 734b982
 adds the project's own breakdown: ``scripts/power_levels.tcl`` walks ``core_clk`` and ``fab_clk``
 in the final database and gives every clock cell its tree level, and
 ``scripts/power_breakdown.py`` shares out sign-off's ``power/instances.tsv`` by level, unit, bank
 and macro, measures each register's load rate from sign-off's activity, and fails unless the
 instances add up to sign-off's ``power_mw`` within 0.5%. Every figure below is from R8's sign-off
 of ``rbd_eco2`` (typical corner, sustained workload, all four planes enabled), read by
-``make power-breakdown`` at commit 3aa169e with ``POWER_SIGNOFF`` set to that sign-off folder::
+``make power-breakdown`` at commit 734b982 with ``POWER_SIGNOFF`` set to that sign-off folder::
 
     power_levels: core_clk has 2100 clock cells and 6522 sinks
     power_levels: fab_clk has 181 clock cells and 681 sinks
