@@ -117,13 +117,14 @@ if {[llength $unclassified]} {
 }
 
 # Write the table and count each level
+# Names lose the escapes of the database, as sign-off's power table writes them.
 set counts [dict create]
 set output [open $::env(LEVELS_FILE) w]
 puts $output "instance\tclock\tlevel"
 foreach name [lsort [dict keys $level_of]] {
   set level [dict get $level_of $name]
   set clock [dict get $clock_of $name]
-  puts $output "$name\t$clock\t$level"
+  puts $output "[string map {\\ {}} $name]\t$clock\t$level"
   dict incr counts "$clock $level"
 }
 close $output
