@@ -390,94 +390,50 @@ foreach port {core_clk fab_clk} {
 }
 puts "cts: $split_count buffers added to keep clock fanout at $max_fanout"
 
-# Move stray register pins to a nearer leaf buffer of the same tap
-# The builder can give a leaf buffer a register on the far side of a macro. In run L5 one leaf
-# buffer south of u_table1 drove u_table1/read_data[15] in the channel north of it, 256 um away
-# around the macro, at 0.167 ns at the typical corner once routed. Only a build that sizes its
-# leaves moves such pins, since the smaller leaf buffers leave no room for them; a bank gate's
-# own leaves stand beside the gate on purpose and keep their pins.
-if {[info exists ::env(RBD_LEAF_SLEW_NS)]} {
-  set stray_distance 100.0
-  set leaf_group [dict create]
-  set leaf_load [dict create]
-  set leaf_driver [dict create]
-  foreach port {core_clk fab_clk} {
-    set network [clock_network $port]
-    set group_of [dict create]
-    foreach item [dict get $network sinks] {
-      lassign $item pin_name group
-      dict set group_of [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]] $group
-    }
-    foreach net [dict get $network leaf] {
-      set driver ""
-      set loads {}
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { set driver [$term getInst] } else { lappend loads $term }
-      }
-      if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![llength $loads]} continue
-      dict set leaf_group [$net getName] [dict get $group_of [[[lindex $loads 0] getInst] getName]]
-      dict set leaf_load [$net getName] [llength $loads]
-      dict set leaf_driver [$net getName] $driver
-    }
-  }
-  set strays 0
-  set left 0
-  dict for {net_name driver} $leaf_driver {
-    lassign [term_xy [$driver findITerm X]] dx dy
-    foreach term [[$block findNet $net_name] getITerms] {
-      if {[$term isOutputSignal] || [[[$term getInst] getMaster] isBlock]} continue
-      lassign [term_xy $term] sx sy
-      set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
-      if {$distance <= $stray_distance || [dict get $leaf_load $net_name] <= 1} continue
-      set best ""
-      set best_distance [expr {$distance / 2.0}]
-      dict for {other other_driver} $leaf_driver {
-        if {$other eq $net_name || [dict get $leaf_load $other] >= $max_fanout} continue
-        if {[dict get $leaf_group $other] ne [dict get $leaf_group $net_name]} continue
-        lassign [term_xy [$other_driver findITerm X]] ox oy
-        set other_distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
-        if {$other_distance < $best_distance} {
-          set best $other
-          set best_distance $other_distance
-        }
-      }
-      if {$best eq ""} {
-        incr left
-        continue
-      }
-      $term disconnect
-      $term connect [$block findNet $best]
-      dict incr leaf_load $best
-      dict incr leaf_load $net_name -1
-      incr strays
-      puts [format "cts: %s moved from %s (%.1f um) to %s (%.1f um)" [[$term getInst] getName] $net_name $distance $best $best_distance]
-    }
-  }
-  puts "cts: $strays register pins over [format %.0f $stray_distance] um from their leaf buffer moved to a nearer one, $left left"
-}
-
 # Size each leaf buffer down to the smallest that keeps its clock pins under the leaf slew
 # Only a build that sets the leaf slew sizes its leaves; the block keeps the builder's. The
 # typical corner's transition is 0.65 of the slow corner's for every buffer of the kit at these
 # loads, and routed leaf wires read about 1.4 times the estimate, so 0.15 ns at the slow corner
 # here is about 0.14 ns at the typical corner once routed, under sign-off's 0.15 ns.
+# A builder's leaf with a register over 100 um from its buffer keeps the builder's size. The
+# builder can give a leaf a register on the far side of a macro, whose routed detour the
+# estimate does not see: in run L5 an sg13g2_buf_4 south of u_table1 drove
+# u_table1/read_data[15], 256 um away around the macro, at 167 ps at the typical corner. Moving
+# such registers to other leaves instead (run L6) put some on shallower leaves of their tap, and
+# the skew reached 0.602 ns. A bank gate's own leaves stand beside the gate on purpose and are sized.
 if {[info exists ::env(RBD_LEAF_SLEW_NS)]} {
   set leaf_slew $::env(RBD_LEAF_SLEW_NS)
   set leaf_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  set far_distance 100.0
   estimate_parasitics -placement
   set leaf_sizes [dict create]
+  set far_leaves 0
   foreach port {core_clk fab_clk} {
     foreach net [dict get [clock_network $port] leaf] {
       set driver ""
       set pins {}
+      set sink_terms {}
       foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
           set driver [$term getInst]
         } else {
           lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+          lappend sink_terms $term
         }
       }
       if {$driver eq "" || [[$driver getMaster] getName] ni $leaf_masters} continue
+      if {[string match clkbuf_* [$driver getName]]} {
+        lassign [term_xy [$driver findITerm X]] dx dy
+        set far 0
+        foreach term $sink_terms {
+          lassign [term_xy $term] sx sy
+          if {abs($sx - $dx) + abs($sy - $dy) > $far_distance} { set far 1 }
+        }
+        if {$far} {
+          incr far_leaves
+          continue
+        }
+      }
       foreach master $leaf_masters {
         replace_cell [$driver getName] $master
         set worst 0.0
@@ -489,7 +445,8 @@ if {[info exists ::env(RBD_LEAF_SLEW_NS)]} {
       dict incr leaf_sizes $master
     }
   }
-  puts "cts: leaf buffers sized for [format %.3f $leaf_slew] ns at the clock pins: [join [lmap {master count} $leaf_sizes {format "%s %d" $master $count}] {, }]"
+  puts "cts: leaf buffers sized for [format %.3f $leaf_slew] ns at the clock pins: [join [lmap {master count} $leaf_sizes {format "%s %d" $master $count}] {, }];\
+    $far_leaves with a register over [format %.0f $far_distance] um away keep the builder's size"
 }
 
 # Report the bank gates' output slew
