@@ -427,7 +427,7 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - Two gates per entry with the same enable, each feeding half of the entry, and one gate for
        every 64 registers or fewer in the other banks.
      - Sign-off ``electrical`` (fanout) and ``scripts/check_clock_slew.tcl`` at every tree pin,
-       slow and fast, on ``rbd_lp`` (run L5)
+       slow and fast, on ``rbd_lp`` (runs L5 and L7)
    * - 43
      - The gate was a stage added below the plane gate. The FIFO entries are among the latest sinks
        (2.132 ns against an earliest 1.747 ns in R2), and the gate into about 35 fF costs about
@@ -437,7 +437,7 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - Each bank gate takes the place of the tree level above its bank's leaf buffers, at its
        registers, with its own tap, so that gated paths keep their number of stages.
      - ``scripts/check_clock_tree.tcl`` on ``rbd_lp``'s final database, with the earliest and
-       latest sinks named (run L5)
+       latest sinks named (runs L5 and L7)
    * - 44
      - The plan's figures did not reach 88 mW: 103.65 mW less 8 and 6 mW leaves 89.65 mW before the
        gates' own power and the cycles in which entries still load, the SRAM item recovered
@@ -446,7 +446,7 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - serious
      - Four more rarely loaded banks are gated (782 registers), the SRAM item is dropped, and the
        breakdown of release 1.3's power by instance comes first.
-     - Record L1, sign-off ``power`` and the goal on ``power_mw`` on ``rbd_lp`` (run L5)
+     - Record L1, sign-off ``power`` and the goal on ``power_mw`` on ``rbd_lp`` (runs L5 and L7)
    * - 45
      - The proof of function was an assertion that a gate's enable equals the entry's write
        condition, which compares an expression with itself, and sign-off's ``equiv`` and ``rtl``
@@ -456,7 +456,7 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - Sign-off's ``equiv`` also runs with ``files.synth`` set to release 1.3's synthesized
        netlist, which proves the build against release 1.3 register by register, with the gates
        proved as enables.
-     - ``make lp-equiv-release`` on ``rbd_lp``'s final netlist (run L5), and the locked bench at
+     - ``make lp-equiv-release`` on ``rbd_lp``'s final netlist (runs L5 and L7), and the locked bench at
        7.142 ns
    * - 46
      - ``repair_timing -recover_power`` sizes down cells on paths with positive slack. The SRAM input
@@ -466,8 +466,8 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - serious
      - The pads are ``dont_touch`` during the recovery, and hold is repaired at both corners and in
        ``shift`` after it.
-     - The power stage's SRAM input hold before and after the recovery (runs L2 and L5), sign-off
-       ``slack`` (hold) at both corners in both modes on ``rbd_lp`` (run L5)
+     - The power stage's SRAM input hold before and after the recovery (runs L2, L5 and L7), sign-off
+       ``slack`` (hold) at both corners in both modes on ``rbd_lp`` (runs L5 and L7)
    * - 47
      - The placement repair buffered an SRAM read data net whose capture register global placement
        had left far from the macro, and the stage then stopped, since a read data pin must feed one
@@ -476,7 +476,7 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - The read data nets are ``dont_touch`` before the placement repair. The released levels'
        stages do not change.
      - Release 1.1's and the grade's stage digests against R3's and R6's (run D3), and the
-       placement stage of ``rbd_lp`` (run L5)
+       placement stage of ``rbd_lp`` (runs L5 and L7)
    * - 48
      - With its leaf buffers at the centres of their clusters, a bank gate drove up to 0.1 pF of
        wire and pins, and its output slew reached 0.65 to 0.88 ns at the slow corner, over the clock
@@ -484,7 +484,7 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - serious
      - The leaf buffers stand beside their gate and are sized for their longer leaf nets, which
        switch only when their registers load.
-     - ``scripts/check_clock_slew.tcl`` on ``rbd_lp`` (runs L3 to L5)
+     - ``scripts/check_clock_slew.tcl`` on ``rbd_lp`` (runs L3 to L7)
    * - 49
      - The gate taps took two of the 8 taps that a branch driver may drive, and the ungated north
        branch then had a tap of 363 sinks around the table macros, whose trunk nets left a pin
@@ -492,21 +492,21 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - serious
      - The gate taps hang from a branch buffer of their own beside the branch's, so that every
        branch keeps its 8 register taps.
-     - The trunk stage and the trunk report on ``rbd_lp`` (runs L4 and L5)
+     - The trunk stage and the trunk report on ``rbd_lp`` (runs L4, L5 and L7)
    * - 50
      - ``repair_timing -recover_power`` ignores the setup margin and took the worst setup slack from
        +0.321 ns to +0.164 ns at the placement estimate.
      - minor
      - Setup is repaired back to the tree stage's margin of 0.3 ns right after the recovery, with the
        SRAM input pads still held.
-     - The power stage's log and sign-off ``slack`` on ``rbd_lp`` (runs L4 and L5)
+     - The power stage's log and sign-off ``slack`` on ``rbd_lp`` (runs L4, L5 and L7)
    * - 51
      - The plan had the band settings loaded once a band. Release 1.3 loads them in every idle
        cycle of the fetch sequencer, 29% of the cycles on the workload, so their gates save less.
      - minor
      - None in the function: the gates keep release 1.3's load condition, which the equivalence
        with release 1.3 proves.
-     - Record L1, and ``make lp-equiv-release`` (run L5)
+     - Record L1, and ``make lp-equiv-release`` (runs L5 and L7)
 
 Checked without a fault
 -----------------------

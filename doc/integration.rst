@@ -501,11 +501,70 @@ of the block's repository take the grade's values from ``RBD_CORE_PERIOD_NS=6.66
 on the grade starts from the grade's final database, as the section above describes for release
 1.3. The sign-off command signs the grade off as its own level, ``rbd_150``, in run R8.
 
+The low-power build
+-------------------
+
+The low-power build ``rbd_lp`` is release 1.3 with clock gates on its rarely loaded register banks,
+for a chip that must keep the block's heat down. It drops into the same place as release 1.3: the
+outline, the pins and their order, the supply straps and the keep-outs are release 1.3's, which
+sign-off's ``[frozen]`` table holds to release 1.3's final database. Its hand-off views come from
+the build's final database, in ``build/rbd_lp/back/views``, with the same files, names and read-back
+as release 1.3's (``make lp-views``).
+
+What stays as in release 1.3:
+
+* the function at the pins, cycle for cycle. Sign-off's ``equiv`` proves the build's final netlist
+  against release 1.3's synthesized netlist: 131 of 131 outputs, 7,189 register next states, 7,185
+  clocks and resets and 2,772 macro inputs, with the bank gates proved as enables (run L7);
+* the start latency of six cycles and the tile period of 525 cycles at 2:1;
+* both clocks, the port budgets, the long-life derates and uncertainty, and every timing exception,
+  from the block's own constraint files;
+* the eight scan chains on their ports, shift at 25 MHz with every bank gate open through
+  ``test_mode``, and the reset and test-mode rules. The chains are stitched by the build's own
+  placement, so their registers and order differ (the core chains hold 929 and 930 registers).
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 (R8)
+     - Low-power build (run L7)
+   * - Power on the workload, typical corner
+     - 103.65 mW (clock 34.61, registers 39.47, logic 7.32, SRAM 22.25)
+     - 69.30 mW (clock 15.45, registers 24.91, logic 6.70, SRAM 22.25)
+   * - Power of a monochrome page (K alone, the bench's ``pages`` run), typical corner
+     - 46.46 mW
+     - 27.56 mW
+   * - Clock gates
+     - 4 plane gates
+     - 4 plane gates and 98 bank gates (``sg13g2_slgcp_1``)
+   * - Core clock insertion and skew, slow corner
+     - 2.180 ns, 0.377 ns
+     - 2.249 ns, 0.444 ns
+   * - Static drop with the TopMetal2 feed above, estimate
+     - 0.134% (VSS), 0.103% (VDD)
+     - 0.17% (2.01 mV, VSS), 0.11% (VDD)
+
+The bank gates are latch-based clock gates inside the block. Each gate's enable is timed against
+its clock by the gate cell's own setup and hold checks, in both modes at both corners, and sign-off
+met them with the rest of the block. The chip does not time them again: the Liberty models
+abstract the block from its ports, and their clock arcs and latencies include the gated paths. Time
+the build with its own views, never with release 1.3's, since the clock tree and the cells differ.
+The build's static drop stays inside the block's share of 0.25% of each rail (section Power). With
+``test_mode`` high every bank gate is open, so a capture cycle in test loads every gated register,
+as the plane gates' registers already do. The
+build carries its own 526 spare groups, placed by its flow by release 1.2's rules, so a metal-only
+change on the build starts from its own final database. The sign-off command signs the build off
+as its own level, ``rbd_lp``, in run L7.
+
 Open items
 ----------
-
-None. In run R8 the sign-off command gave ``SIGNOFF PASS`` on all four levels: ``rbd`` for
-release 1.1, ``rbd_eco1`` for ECO 1, ``rbd_eco2`` for ECO 2 and ``rbd_150`` for the 150 MHz grade,
-and every project check passed on each, among them the clock-trunk report on ECO 2's and the
-grade's databases: every segment on Metal4 and Metal5 at 0.4 um, none under 0.42 um from another
-wire, and every pin joined.
+Release 1.5 has not been released. In run R8 the sign-off command gave ``SIGNOFF PASS`` on all
+four levels of release 1.4: ``rbd`` for release 1.1, ``rbd_eco1`` for ECO 1, ``rbd_eco2`` for ECO 2
+and ``rbd_150`` for the 150 MHz grade, and every project check passed on each, among them the
+clock-trunk report on ECO 2's and the grade's databases: every segment on Metal4 and Metal5 at
+0.4 um, none under 0.42 um from another wire, and every pin joined. The low-power build passed
+sign-off alone in run L7, on this machine's build, and release 1.5's ``make signoff`` on a clean
+checkout of all five levels has not run yet.

@@ -1297,6 +1297,13 @@ draws 22.5 mW in release 1.3 and its smaller buffers take a further part of it, 
 paths give about 0.5 mW. The gated registers' paths keep their number of stages, and the balance
 takes the difference between the gate and the level it replaces.
 
+Run L7 measured the build at 69.30 mW on the workload, against release 1.3's 103.65 mW: the clock
+network 15.45 mW (34.61 before), the registers 24.91 mW (39.47), the logic 6.70 mW (7.32) and the
+SRAM macros 22.25 mW, as before. The leaf level alone fell from 22.54 to 7.55 mW, with smaller
+buffers and the gated leaves switching only when their registers load. The balance target rose
+from 2.265 to 2.280 ns, the insertion from 2.180 to 2.249 ns and the skew from 0.377 to 0.444 ns,
+inside their limits.
+
 Verification
 ------------
 

@@ -468,6 +468,24 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0, LVS pass
      - 68.969 mW (release 1.3 103.65 mW); equivalent to release 1.3
+   * - L6
+     - 3896000, register pins over 100 um from their leaf moved to a nearer leaf of the same tap
+     - clock checks, stopped: skew 0.602 ns (moved pins on a shallower leaf); typical clock-pin slew 128.7 ps
+     - +0.4623 / fab met
+     - 0
+     - +0.0418 fast
+     - 0
+     - not checked
+     - 51 pins moved, 137 left
+   * - L7
+     - 3f1d5c9, far leaves keep the builder's buffer, L5's placement
+     - sign-off of rbd_lp (PASS, 30 passed, ``--record``); every own check pass; equivalent to release 1.3
+     - +0.4646 / fab met
+     - 0
+     - +0.0390 fast
+     - 0
+     - 0, LVS pass
+     - 69.304 mW (release 1.3 103.65 mW), monochrome page 27.557 mW
 
 Records:
 
@@ -514,3 +532,5 @@ Records:
 - `L4, bank gate leaves beside the gate, and a trunk pin left open <l4_trunk_pin.rst>`_
 - `D3, the released levels rebuilt after the low-power build's flow changes <d3_digests.rst>`_
 - `L5, the low-power build through sign-off <l5_low_power_build.rst>`_
+- `L6, stray register pins moved to other leaves, and the skew over its bar <l6_stray_pins.rst>`_
+- `L7, the low-power build signed off <l7_low_power_signoff.rst>`_

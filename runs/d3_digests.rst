@@ -3,8 +3,8 @@ D3, the released levels rebuilt after the low-power build's flow changes
 
 The low-power build changed two shared stage scripts: the placement stage holds the SRAM read data
 nets out of its repair (commit 18f0c27), and the tree stage gained the bank gate taps, the gate
-leaf buffers, the gate branch buffers, the leaf sizing and the stray pin move, the last two only
-under the build's ``RBD_LEAF_SLEW_NS`` (commits 18f0c27, 46b7764 and 3896000). Run D3 rebuilt the
+leaf buffers, the gate branch buffers and the leaf sizing, the last only under the build's
+``RBD_LEAF_SLEW_NS`` (commits 18f0c27 and 46b7764, and 3896000 and 3f1d5c9 inside the sizing). Run D3 rebuilt the
 released levels on a clean clone with an empty build folder and compared their stage digests with
 the committed ones (``scripts/compare_digests.py``):
 
@@ -25,6 +25,6 @@ the router's numbering of cell classes, which R7 and R8 showed differ between ru
     compare_digests: 5_5_leaf_eco ACCESS_INDEXES: same (191268 and 191268 lines)
     compare_digests: pass
 
-The tree stage's code for the stray pins (commit 3896000) runs only under the build's variable, and
-D3 did not run it on the released levels. ECO 1 and ECO 2 start from release 1.1's final database
+The tree stage's later changes (commits 3896000 and 3f1d5c9) lie inside the code that runs only
+under the build's variable, and D3 did not run them on the released levels. ECO 1 and ECO 2 start from release 1.1's final database
 and run none of the changed scripts. The release run of 1.5 compares every level again.

@@ -59,3 +59,18 @@ rbd_eco2,setup_slack_ns,0.449853
 rbd_eco2,synth_cells,40311
 rbd_eco2,timed_endpoints,44931
 rbd_eco2,wire_length_um,3.13305e+06
+rbd_lp,bench_start_latency,6
+rbd_lp,bench_tile_cycles,525
+rbd_lp,cell_area_um2,880750
+rbd_lp,core_area_um2,3.12895e+06
+rbd_lp,die_area_um2,3.21135e+06
+rbd_lp,excepted_endpoints,14862
+rbd_lp,exceptions,10
+rbd_lp,hold_slack_ns,0.038988
+rbd_lp,max_delays_ns,7
+rbd_lp,period_ns,7.142
+rbd_lp,power_mw,69.3037
+rbd_lp,setup_slack_ns,0.464641
+rbd_lp,synth_cells,32196
+rbd_lp,timed_endpoints,45118
+rbd_lp,wire_length_um,2.85564e+06
