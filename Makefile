@@ -135,7 +135,7 @@ include lowpower/rbd_lp.mk
 .PHONY: signoff
 signoff:
 	@mkdir -p build
-	rm -f build/eco2_final.done build/g150_built.done
+	rm -f build/eco2_final.done build/eco2_signoff.done build/g150_built.done
 	status=0; \
 	{ grade=0; $(MAKE) g150-checks > build/g150_checks.log 2>&1 || grade=1; \
 	  touch build/g150_built.done; \
@@ -147,7 +147,7 @@ signoff:
 	  while [ ! -f build/eco2_final.done ]; do sleep 30; done; \
 	  $(MAKE) lp-signoff-run > build/lp_signoff.log 2>&1 || lp=1; \
 	  $(MAKE) lp-equiv-release > build/lp_equiv_release.log 2>&1 || lp=1; \
-	  while [ ! -f build/signoff/rbd_eco2/report.json ]; do sleep 30; done; \
+	  while [ ! -f build/eco2_signoff.done ]; do sleep 30; done; \
 	  $(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/rbd_eco2 > build/power_breakdown_eco2.log 2>&1 || lp=1; \
 	  $(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/rbd_lp > build/power_breakdown_lp.log 2>&1 || lp=1; \
 	  exit $$lp; } & lp=$$!; \
@@ -156,6 +156,7 @@ signoff:
 	$(MAKE) eco2 || status=1; \
 	touch build/eco2_final.done; \
 	$(MAKE) eco2-signoff || status=1; \
+	touch build/eco2_signoff.done; \
 	wait $$grade || { echo "signoff: the grade failed, see build/g150_checks.log and build/g150_signoff.log"; status=1; }; \
 	cat build/g150_signoff.log; \
 	wait $$lp || { echo "signoff: the low-power build failed, see build/lp_checks.log, build/lp_signoff.log, build/lp_equiv_release.log and build/power_breakdown_*.log"; status=1; }; \

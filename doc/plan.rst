@@ -1422,8 +1422,12 @@ same for ``rbd_eco1``, then applies ECO 2 to ECO 1's final database and does the
 ``rbd_eco2``. Beside that chain, at its own 6 threads, it builds the 150 MHz grade from synthesis to
 its views and runs the grade's project checks (``make g150-checks``, log in
 ``build/g150_checks.log``), and it signs off ``rbd_150`` beside ECO 2's sign-off once ECO 2's final
-database, which the grade's ``[frozen]`` table reads, is written. Each level is signed off even if
-an earlier one fails, and the target fails at the end. Releases 1.1 to 1.3 run at the pinned 8
+database, which the grade's ``[frozen]`` table reads, is written. Once the grade is built, the
+low-power build is built and checked in the same way at its own 6 threads (``make lp-checks``, log
+in ``build/lp_checks.log``) and signed off once ECO 2's final database is written, and then its
+equivalence with release 1.3's synthesized netlist (``make lp-equiv-release``) and the power
+breakdown of ECO 2's and the build's sign-off folders follow. Each level is signed off even if an
+earlier one fails, and the target fails at the end. Releases 1.1 to 1.3 run at the pinned 8
 threads.
 
 The stages of release 1.1 after placement are the clock tree (``make cts``), global routing with
