@@ -146,7 +146,7 @@ digest, bench-run and power-breakdown comparisons on bad inputs, builds the bloc
 with its own checks and a scan shift, and runs `signoff run --early` on the placed block and on the
 ECOs', the grade's and the low-power build's netlists. It runs three groups of levels side by side,
 each with its log in `build/test/`. Through `.ci/run`, on a clean checkout with an empty HOME, it
-took CI_TIME.
+took 9 minutes 54 seconds (run on b73dcf4, whose test target the later commits leave as it is).
 
     make signoff
 
