@@ -39,8 +39,8 @@ It draws 69.30 mW on the workload against release 1.3's 103.65 mW, under its goa
 sign-off's `equiv` proves its final netlist against release 1.3's synthesized netlist register by
 register. Release 1.5's `make signoff` on a clean checkout, which rebuilds and signs off all five
 levels, has not run yet, and it is the one row of `signoff/pending`. The build's layout is in
-`runs/rbd_lp_route.png`. Every figure of release 1.3
-and the grade below comes from R8, and every figure of the low-power build from L7.
+`runs/rbd_lp_route.png`. Every figure of release 1.3 and the grade below comes from R8, and every
+figure of the low-power build from L7.
 
 ## Targets and results
 
@@ -121,9 +121,9 @@ Known items, each written up where the pointer says:
 - The count of endpoints under exceptions grows with each antenna diode on a reset net (record X1).
 - The low-power build's mutant 12, the request port's address register without its reset, survives:
   the DMA reads the address only with `dma_req_valid`, and the locked bench cannot test it (record L7).
-- The leaf sizing rests on two measured ratios, 0.65 from the slow to the typical corner's
-  transition and about 1.4 from the estimate to the routed leaf wire, and L7's worst clock pin
-  reads 146 ps against 150 ps (plan, section Release 1.5).
+- The leaf sizing rests on two ratios, 0.65 between the typical and the slow corner's transition
+  in the kit's Liberty and about 1.4 between a routed leaf wire's clock-pin slew and its estimate,
+  and L7's worst clock pin reads 146 ps against 150 ps (plan, section Release 1.5).
 - The low-power build's static drop on VSS, 0.17%, is above release 1.3's 0.13% at lower power,
   and its cause was not analysed (record L7).
 - The monochrome page's power is a window of the bench's `pages` run, not a sustained run
