@@ -451,7 +451,7 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - not routed
      - worst bank gate output 0.394 ns; 275 delay buffers
    * - D3
-     - 18f0c27 (release 1.1), 46b7764 (grade), clean clone
+     - 18f0c27 (release 1.1), 46b7764 (grade), and 8e72c34 (both), clean clones
      - stage digests of release 1.1 and the grade (pass against R3 and R6)
      - not timed
      - not timed

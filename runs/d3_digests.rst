@@ -25,6 +25,8 @@ the router's numbering of cell classes, which R7 and R8 showed differ between ru
     compare_digests: 5_5_leaf_eco ACCESS_INDEXES: same (191268 and 191268 lines)
     compare_digests: pass
 
-The tree stage's later changes (commits 3896000 and 3f1d5c9) lie inside the code that runs only
-under the build's variable, and D3 did not run them on the released levels. ECO 1 and ECO 2 start from release 1.1's final database
-and run none of the changed scripts. The release run of 1.5 compares every level again.
+A second rebuild on a clean clone of commit 8e72c34, which holds the tree stage's last changes
+(commits 3896000 and 3f1d5c9, inside the code that runs only under the build's variable), gave the
+same result for both levels: every part equal to R3's and R6's, except release 1.1's trunk stage
+pin access indexes, which again differ in numbering only. ECO 1 and ECO 2 start from release 1.1's final database and run none of the changed
+scripts. The release run of 1.5 compares every level again.
