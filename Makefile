@@ -10,13 +10,12 @@ CONFIG := signoff/rbd.toml
 # CI: function checks and early sign-off of every level, model, four-state simulation, flow through global placement
 # The levels run in three groups side by side, each in a make of its own with its own log, and
 # the target fails at the end if any group failed.
-TEST_GROUPS := test-block test-eco test-builds
+TEST_GROUPS := test-block test-grade test-lp
 .PHONY: $(TEST_GROUPS)
 test-block: check-vectors model-test fourstate function digest-case bench-compare-case power-breakdown-case \
   flow-ci early floorplan-check
-test-eco: eco1-check-vectors eco1-model-test eco1-function eco2-check-vectors eco2-model-test eco2-function \
-  eco1-early eco2-early
-test-builds: g150-function g150-early lp-function lp-early
+test-grade: g150-function g150-early
+test-lp: lp-function lp-early
 
 test:
 	@mkdir -p build/test
@@ -85,8 +84,8 @@ power-breakdown-case:
 	  echo "power breakdown case: $$folder failed ($$reason), as it must"; \
 	done
 
-# the power breakdown of a signed-off level, by default release 1.3's
-POWER_SIGNOFF ?= build/signoff/rbd_eco2
+# the power breakdown of a signed-off level, by default the block's
+POWER_SIGNOFF ?= build/signoff/rbd
 POWER_OUT ?= build/power/$(notdir $(POWER_SIGNOFF))
 power-breakdown:
 	@mkdir -p $(POWER_OUT)
@@ -119,44 +118,56 @@ FUNCTION_OUT ?= build/signoff/function
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(FUNCTION_OUT)
 
+# Copy the sources into $(1)/src and apply the patches $(2) in order, with the label $(3)
+# The copy is staged and then synchronized by content, so that an unchanged copy keeps its dates.
+define patched_copy
+	@echo "$(3): copying the sources and applying $(words $(2)) patches"
+	rm -rf $(1)/staging
+	mkdir -p $(1)/staging $(1)/src
+	cp -r rtl tb model tests doc $(1)/staging/
+	for patch in $(2); do \
+	  echo "$(3): applying $$patch"; \
+	  patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(1)/staging < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(1)/staging/ $(1)/src/
+	rm -rf $(1)/staging
+endef
+
 include flow/flow.mk
 include flow/back.mk
-include eco/eco1.mk
-include eco/eco2.mk
+include eco/spares.mk
 include grade/rbd_150.mk
 include lowpower/rbd_lp.mk
 
-# Sign off every level in order, each after its own checks
-# Each level runs even if an earlier one fails, and the target fails at the end. The grade and
-# then the low-power build are built and checked beside the release chain, each at its own thread
-# count, and each is signed off once ECO 2's final database, which their [frozen] tables read, is
-# written. The low-power build's equivalence with release 1.3's synthesized netlist and the power
-# breakdown of release 1.3 and of the build follow its sign-off.
+# Sign off every level, each after its own checks
+# Each level runs even if another one fails, and the target fails at the end. The grade and the
+# low-power build are built and checked beside the block, each at its own thread count, and each
+# is signed off once the block's final database, which their [frozen] tables read, is written.
+# The low-power build's equivalence with the block's synthesized netlist and the power breakdown
+# of the block and of the build follow its sign-off.
 .PHONY: signoff
 signoff:
 	@mkdir -p build
-	rm -f build/eco2_final.done build/eco2_signoff.done build/g150_built.done
+	rm -f build/rbd_final.done build/rbd_signoff.done build/g150_built.done
 	status=0; \
 	{ grade=0; $(MAKE) g150-checks > build/g150_checks.log 2>&1 || grade=1; \
 	  touch build/g150_built.done; \
-	  while [ ! -f build/eco2_final.done ]; do sleep 30; done; \
+	  while [ ! -f build/rbd_final.done ]; do sleep 30; done; \
 	  $(MAKE) g150-signoff-run > build/g150_signoff.log 2>&1 || grade=1; \
 	  exit $$grade; } & grade=$$!; \
 	{ lp=0; while [ ! -f build/g150_built.done ]; do sleep 30; done; \
 	  $(MAKE) lp-checks > build/lp_checks.log 2>&1 || lp=1; \
-	  while [ ! -f build/eco2_final.done ]; do sleep 30; done; \
+	  while [ ! -f build/rbd_final.done ]; do sleep 30; done; \
 	  $(MAKE) lp-signoff-run > build/lp_signoff.log 2>&1 || lp=1; \
 	  $(MAKE) lp-equiv-release > build/lp_equiv_release.log 2>&1 || lp=1; \
-	  while [ ! -f build/eco2_signoff.done ]; do sleep 30; done; \
-	  $(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/rbd_eco2 > build/power_breakdown_eco2.log 2>&1 || lp=1; \
+	  while [ ! -f build/rbd_signoff.done ]; do sleep 30; done; \
+	  $(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/rbd > build/power_breakdown_rbd.log 2>&1 || lp=1; \
 	  $(MAKE) power-breakdown POWER_SIGNOFF=build/signoff/rbd_lp > build/power_breakdown_lp.log 2>&1 || lp=1; \
 	  exit $$lp; } & lp=$$!; \
+	$(MAKE) $(BACK_DIR)/6_final.odb || status=1; \
+	touch build/rbd_final.done; \
 	$(MAKE) rbd-signoff || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
-	$(MAKE) eco2 || status=1; \
-	touch build/eco2_final.done; \
-	$(MAKE) eco2-signoff || status=1; \
-	touch build/eco2_signoff.done; \
+	touch build/rbd_signoff.done; \
 	wait $$grade || { echo "signoff: the grade failed, see build/g150_checks.log and build/g150_signoff.log"; status=1; }; \
 	cat build/g150_signoff.log; \
 	wait $$lp || { echo "signoff: the low-power build failed, see build/lp_checks.log, build/lp_signoff.log, build/lp_equiv_release.log and build/power_breakdown_*.log"; status=1; }; \

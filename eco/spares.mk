@@ -1,6 +1,6 @@
 # Spare cell report and its cases
 
-SPARE_DATABASE ?= build/eco1/back/6_final.odb
+SPARE_DATABASE ?= build/back/6_final.odb
 SPARE_USED ?=
 SPARE_DIR ?= build/spares
 SPARE_THREADS ?= 4

@@ -27,13 +27,12 @@ $(BACK_DIR)/5_1_cts.odb: $(PLACED_DB) flow/cts.tcl $(BACK_COMMON)
 	@mkdir -p $(BACK_DIR)/logs $(BACK_DIR)/reports
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_1_cts.log flow/cts.tcl
 
-# Spare groups on the block with its tree, for a grade that carries them
+# Spare groups on the block with its tree
 $(BACK_DIR)/5_1_spares.odb: $(BACK_DIR)/5_1_cts.odb flow/spares.tcl eco/spares.tcl flow/libraries.tcl flow/settings.tcl flow/clock_network.tcl
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_1_spares.log flow/spares.tcl
 
-# Global route and repair
-# A grade with spare groups routes from their stage's database.
-GLOBAL_ROUTE_START ?= $(BACK_DIR)/5_1_cts.odb
+# Global route and repair, from the spare stage's database
+GLOBAL_ROUTE_START ?= $(BACK_DIR)/5_1_spares.odb
 $(BACK_DIR)/5_2_global_route.odb: $(GLOBAL_ROUTE_START) flow/global_route.tcl $(BACK_COMMON)
 	GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_START) $(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_global_route.log flow/global_route.tcl
 
@@ -195,7 +194,7 @@ floorplan-check-final: $(FLOORPLAN_DB) scripts/check_floorplan.tcl
 
 # Spare flops of ECO 1's final database, one used as an ECO uses it and three breaches
 # The check must pass the first and print each line below on the breaches.
-FLOORPLAN_CASE_DB ?= build/eco1/back/6_final.odb
+FLOORPLAN_CASE_DB ?= $(BACK_DIR)/6_final.odb
 FLOORPLAN_CASE_DIR ?= $(dir $(FLOORPLAN_CASE_DB))tests/floorplan_case
 FLOORPLAN_CASE_FAILS := \
   'enable:FAIL chains:enable: scan_en reaches [0-9]* of [0-9]* scan enables and 1 other pins, [1-9][0-9]* antenna diodes left out spare_[0-9_]*_inv_0/A' \
@@ -227,6 +226,7 @@ floorplan-case-final: $(FLOORPLAN_CASE_DB) tests/cases/floorplan_case.tcl script
 rbd-signoff: views finish scan-check-final fourstate
 	$(CLOCK_CHECKS); \
 	$(MAKE) floorplan-check-final || status=1; \
+	$(MAKE) spares-check SPARE_DATABASE=$(BACK_DIR)/6_final.odb || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -7,6 +7,8 @@ NUM_CORES := 8
 PYTHON_EXE ?= python3
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SIGNOFF_CONFIG ?= signoff/rbd.toml
+# The block is built on the outline fixed at RTL freeze, which the floorplan takes as given
+export RBD_OUTLINE_GIVEN ?= 1
 
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/ihp-sg13g2/rbd/base
 # A grade maps for its own period (ABC_PERIOD_PS); the block keeps the configuration's

@@ -1,4 +1,4 @@
-# 150 MHz grade rbd_150: release 1.3's RTL through the whole flow at 6.666 ns
+# 150 MHz grade rbd_150: the block's RTL through the whole flow at 6.666 ns
 
 G150_DIR := build/rbd_150
 G150_SRC := $(G150_DIR)/src
@@ -19,10 +19,10 @@ G150_MAKE = $(G150_ENV) $(MAKE) FLOW_DIR=$(G150_FLOW) BACK_DIR=$(G150_BACK) DESI
 
 .PHONY: g150-source g150-synth g150-place g150-route g150 g150-views g150-checks g150-signoff
 
-# Copy release 1.3's sources, the frozen ones with ECO 1's and ECO 2's patches, and apply the grade's own
-# The copy is made apart from ECO 2's, so that the grade can be built beside the release chain.
+# Copy the block's sources and apply the grade's own patches
+# The copy is made apart from the block's, so that the grade can be built beside it.
 g150-source:
-	$(call patched_copy,$(G150_DIR),$(ECO1_PATCHES) $(ECO2_PATCHES) $(G150_PATCHES),g150)
+	$(call patched_copy,$(G150_DIR),$(G150_PATCHES),g150)
 
 # Synthesis at the grade's period
 g150-synth: g150-source

@@ -1,4 +1,4 @@
-# Low-power build rbd_lp: release 1.3's RTL with bank clock gates, through the whole flow at 7.142 ns
+# Low-power build rbd_lp: the block's RTL with bank clock gates, through the whole flow at 7.142 ns
 
 LP_DIR := build/rbd_lp
 LP_SRC := $(LP_DIR)/src
@@ -19,9 +19,9 @@ LP_MAKE = $(LP_ENV) $(MAKE) FLOW_DIR=$(LP_FLOW) BACK_DIR=$(LP_BACK) DESIGN_JSON=
 
 .PHONY: lp-source lp-synth lp-place lp-route lp lp-views lp-checks lp-signoff lp-signoff-run lp-function lp-early
 
-# Copy release 1.3's sources, the frozen ones with ECO 1's and ECO 2's patches, and apply the build's own
+# Copy the block's sources and apply the build's own patches
 lp-source:
-	$(call patched_copy,$(LP_DIR),$(ECO1_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES),lp)
+	$(call patched_copy,$(LP_DIR),$(LP_PATCHES),lp)
 
 # Synthesis at the block's period
 lp-synth: lp-source
@@ -78,10 +78,10 @@ lp-function: lp-source
 lp-early: lp-synth
 	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_FLOW)/1_synth.v --out build/signoff/rbd_lp.early -j 4
 
-# Equivalence of the build's final netlist with release 1.3's synthesized netlist
+# Equivalence of the build's final netlist with the block's synthesized netlist
 # Sign-off's own equiv compares the build with its own synthesis; this run sets files.synth to
-# release 1.3's, so that every register is proved against release 1.3 and each bank gate as the
+# the block's, so that every register is proved against the block and each bank gate as the
 # enable of its registers.
 .PHONY: lp-equiv-release
-lp-equiv-release: lp-route eco2-synth
-	$(SIGNOFF) run $(LP_CONFIG) --only equiv -D synth_dir=$(ECO2_FLOW) --out build/signoff/rbd_lp.equiv_release -j $(LP_CORES)
+lp-equiv-release: lp-route synth
+	$(SIGNOFF) run $(LP_CONFIG) --only equiv -D synth_dir=$(FLOW_DIR) --out build/signoff/rbd_lp.equiv_release -j $(LP_CORES)

@@ -125,6 +125,10 @@ def decode_plane(beats):
         if len(beats) > completing_beat + 1:
             return DecodeResult(samples, "long", None, needs)
         return DecodeResult(samples, None, None, needs)
+
+    # Fill from the row above to the tile end, as a copy run does
+    for fill in range(position, TILE_SAMPLES):
+        samples[fill] = samples[fill - TILE_SIDE] if fill >= TILE_SIDE else 0
     return DecodeResult(samples, error, position, needs)
 
 
@@ -425,6 +429,9 @@ class Block:
         self.staged_page = DEFAULT_PAGE
         self.staged_band = None
         self.clear_fabric_state()
+
+        # Count the start as high at the edge before the first one out of reset
+        self.start_low_before = False
         self.log.append("core reset")
 
     def fabric_reset(self):
@@ -446,8 +453,16 @@ class Block:
     def settle_time(self):
         self.risk_beats = 0
 
-    def start_error(self):
-        self.flags |= FLAG_START
+    # Start flag
+    def screener_edge(self, start, ready):
+        """One core clock edge at the east port: a start that rises while ready is low sets the flag."""
+        if start and not ready and self.start_low_before:
+            self.flags |= FLAG_START
+        self.start_low_before = not start
+
+    def screener_edges(self, levels):
+        for start, ready in levels:
+            self.screener_edge(start, ready)
 
     # Stream input
     def beat(self, data, last, tkeep=0xFF, answer=False):

@@ -5,18 +5,18 @@ design = "lowpower/design.json"
 [vars]
 synth_dir = "build/rbd_lp/flow"
 back_dir = "build/rbd_lp/back"
-start_dir = "build/eco2/back"
+start_dir = "build/back"
 
 [files]
 synth = "$synth_dir/1_synth.v"
 odb = "$back_dir/6_final.odb"
 gds = "$back_dir/6_final.gds"
 
-# release 1.3's final database, whose outline and pins the build keeps as a drop-in
+# the block's final database, whose outline and pins the build keeps as a drop-in
 [frozen]
 start = "$start_dir/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the low-power build is built afresh through the whole flow with bank clock gates, so only what the chip sees is kept from release 1.3: the ports, their pins and order, and the outline"
+reason = "the low-power build is built afresh through the whole flow with bank clock gates, so only what the chip sees is kept from the block: the ports, their pins and order, and the outline"
 
 # functional mode, the main one
 [[mode]]

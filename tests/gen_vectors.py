@@ -35,6 +35,20 @@ CORE_PERIOD = 7.142
 DRAIN_CYCLES = 600
 FABRIC_PERIOD = 8.0
 
+# Start and ready levels at one core edge
+LOW = (0, 0)
+OFFERED = (0, 1)
+TAKE = (1, 1)
+HELD = (1, 0)
+
+# Core edges from a start to the last pair of its tile
+TILE_EDGES = 6 + model.PAIRS_PER_TILE - 1
+
+# A bench run has no metastable release, so the core domain's first edge out of reset is the fourth
+# after core_rst_n rises. The fifth, which the interface also allows, is never used for a rising start.
+FIRST_EDGE_OUT = 4
+OPEN_FLAG_EDGE = 5
+
 
 # Plane content
 
@@ -144,6 +158,12 @@ class Case:
         self.flow_records = []
         self.extra_cycles = 0.0
         self.screener_delay = 0
+        self.stream = False
+        self.wake = 0
+        self.error_in_fabric_reset = False
+
+        # Tiles that a core reset cuts in mid-delivery, which the bench never sees whole
+        self.cut_tiles = 0
 
     # Script operations
     def op(self, code, arg=0, tkeep=0, data=0):
@@ -181,11 +201,29 @@ class Case:
         self.op(OP_WAIT_TILES, count)
         self.block.settle_time()
 
-    def screener(self, delay, start_error=False):
-        self.op(OP_SCREENER, 0, 0, delay | (1 << 16 if start_error else 0))
+    def screener(self, delay, start_error=False, hold=0, stream=False, early=False, in_fabric_reset=False, wake=0):
+        """Screener settings: start delay, hold after each take, a start held for good, a start error."""
+        if wake == OPEN_FLAG_EDGE or wake > 15 or (start_error and (hold or wake)) or (early and stream):
+            raise RuntimeError("screener settings that the bench does not make")
+        data = delay | start_error << 16 | early << 17 | stream << 18 | in_fabric_reset << 19 | wake << 20
+        self.op(OP_SCREENER, 0, 0, data | hold << 32)
         self.screener_delay = delay
-        if start_error:
-            self.block.start_error()
+        self.stream = stream
+        self.wake = wake
+        self.error_in_fabric_reset = start_error and in_fabric_reset
+
+        # Give the model the levels of a take and of the start error as the bench's screener makes them
+        if stream:
+            self.block.screener_edges([TAKE] + [HELD] * TILE_EDGES + [TAKE])
+        else:
+            self.block.screener_edges([LOW] + [OFFERED] * min(delay, 1) + [TAKE] + [HELD] * hold + [LOW])
+        if start_error and not in_fabric_reset:
+            if stream:
+                self.block.screener_edges([HELD, LOW, HELD, TAKE])
+            elif early:
+                self.block.screener_edges([LOW] + [HELD] * 100 + [TAKE])
+            else:
+                self.block.screener_edges([LOW, HELD, LOW])
 
     def dma(self, delay):
         self.op(OP_DMA, 0, 0, delay)
@@ -210,8 +248,22 @@ class Case:
     def apply_reset(self, which):
         if which & RESET_CORE:
             self.block.core_reset()
+
+            # Give the model the start from the first edge out of reset
+            if self.wake:
+                self.block.screener_edges([LOW] * max(0, self.wake - FIRST_EDGE_OUT) + [HELD])
+                self.wake = 0
+                self.stream = True
+            elif self.stream:
+                self.block.screener_edges([HELD])
         elif which & RESET_FABRIC:
-            self.block.fabric_reset()
+            if self.error_in_fabric_reset:
+                self.block.screener_edge(*LOW)
+                self.block.fabric_reset()
+                self.block.screener_edges([HELD, LOW])
+                self.error_in_fabric_reset = False
+            else:
+                self.block.fabric_reset()
 
     def drain(self):
         self.op(OP_DRAIN)
@@ -426,7 +478,147 @@ def case_screener():
     band, offsets = case.new_band(2, 1, 4, 1, records)
     case.send_band(band, offsets)
     case.records(2)
+    case.sync()
+    case.flags()
+
+    # Give each start rule its own epoch, so that every flag is tied to its case
+    for rule in START_RULES:
+        rule(case)
     return case
+
+
+START_PAGE = (3, model.ALL_PLANES, 8, 8)
+
+
+def start_epoch(case):
+    case.reset_now(RESET_CORE)
+    case.page(*START_PAGE)
+
+
+def start_band(case, width, row, beats=48, column=0):
+    records = [model.build_record(ratio_tile(case.rng, beats=beats)) for _ in range(width)]
+    band, offsets = case.new_band(width, 1, column, row, records)
+    case.send_band(band, offsets)
+    return band, offsets
+
+
+def start_close(case):
+    case.sync()
+    case.flags()
+
+
+def delivered(case):
+    return len([tile for tile in case.block.tiles if tile is not None]) - case.cut_tiles
+
+
+def start_held_after_take(case):
+    # Two cycles, until the first valid pair, and for a whole tile
+    for row, (delay, hold) in enumerate(((0, 1), (2, 1), (0, 6), (300, TILE_EDGES))):
+        start_epoch(case)
+        case.screener(delay, hold=hold)
+        start_band(case, 3, row)
+        case.records(3)
+        start_close(case)
+        case.extra_cycles += 3 * delay
+
+
+def start_held_for_good(case):
+    # Each tile is taken as ready rises
+    start_epoch(case)
+    case.screener(0, stream=True)
+    start_band(case, 8, 4, beats=64)
+    case.records(8)
+    start_close(case)
+
+
+def start_gap(case):
+    # Start held, low for one cycle in a delivery and rising again while ready is low
+    start_epoch(case)
+    case.screener(0, stream=True)
+    start_band(case, 4, 5)
+    case.records(4)
+    case.wait_tiles(delivered(case) - 3)
+    case.screener(0, stream=True, start_error=True)
+    start_close(case)
+
+
+def start_early(case):
+    # Start that rises in a delivery and is held until the next tile is offered, which it takes
+    start_epoch(case)
+    case.screener(0)
+    start_band(case, 4, 6)
+    case.records(4)
+    case.wait_tiles(delivered(case) - 3)
+    case.screener(0, start_error=True, early=True)
+    start_close(case)
+
+
+def start_core_reset(case):
+    # Start held high through a core reset alone at pair 300 of a delivery
+    start_epoch(case)
+    case.screener(0, stream=True)
+    band, offsets = start_band(case, 2, 7, beats=24)
+    case.records(2)
+    case.wait_tiles(delivered(case) - 1)
+    case.mark()
+    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_CORE | 1 << 17 | 300 << 32)
+    case.apply_reset(RESET_CORE)
+    case.cut_tiles += 1
+    case.idle(200)
+    case.drain()
+    case.send_band(band, offsets, START_PAGE)
+    case.records(2)
+    start_close(case)
+
+    # Start low through a core reset, rising at the first, fourth and sixth edge after it
+    for wake, row in ((1, 0), (4, 1), (6, 2)):
+        case.screener(0, wake=wake)
+        case.reset_now(RESET_CORE)
+        case.page(*START_PAGE)
+        start_band(case, 2, row, column=2)
+        case.records(2)
+        start_close(case)
+
+
+def start_fabric_reset(case):
+    # Start held high through a fabric reset alone at pair 300 of a delivery, the tile delivered
+    start_epoch(case)
+    case.screener(0, stream=True)
+    band, offsets = start_band(case, 2, 3, beats=24)
+    case.record()
+    case.mark()
+    case.record()
+    case.wait_tiles(delivered(case) - 1)
+    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_FABRIC | 1 << 17 | 300 << 32)
+    case.apply_reset(RESET_FABRIC)
+    case.send_band(band, offsets)
+    case.records(2)
+    start_close(case)
+
+    # Start low before a fabric reset alone at pair 300, rising in the reset while ready is low
+    start_epoch(case)
+    case.screener(0)
+    band, offsets = start_band(case, 2, 4, beats=24)
+    case.record()
+    case.mark()
+    case.record()
+    case.wait_tiles(delivered(case) - 1)
+    case.screener(0, start_error=True, in_fabric_reset=True)
+    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_FABRIC | 1 << 17 | 300 << 32)
+    case.apply_reset(RESET_FABRIC)
+    case.send_band(band, offsets)
+    case.records(2)
+    start_close(case)
+
+
+START_RULES = [
+    start_held_after_take,
+    start_held_for_good,
+    start_gap,
+    start_early,
+    start_core_reset,
+    start_fabric_reset,
+]
 
 
 def upper_literal_runs(rng, literal_samples, upper):
@@ -898,6 +1090,180 @@ def case_format():
     return case
 
 
+def noise_runs(rng, start, end):
+    """Literal runs of samples 1 to 255 over samples start to end - 1, so no good sample reads as zero."""
+    runs = []
+    position = start
+    while position < end:
+        length = min(rng.randint(1, 64), end - position)
+        runs.append(model.Run(model.KIND_LITERAL, length, [rng.randrange(1, 256) for _ in range(length)]))
+        position += length
+    return runs
+
+
+def noisy_prefix(rng, failing, last):
+    """Runs over samples 0 to failing - 1: any kind up to the last two rows, then literal noise and the given run."""
+    if failing == 0:
+        return []
+    length = 0 if last == "literal" else 1 if last.startswith("single_") else min(failing, rng.randint(2, 5))
+    noisy = max(0, failing - 64 - length)
+    runs = fill_runs(rng, 0, noisy) + noise_runs(rng, noisy, failing - length)
+    if last == "single_literal":
+        runs.append(model.Run(model.KIND_LITERAL, 1, [rng.randrange(1, 256)]))
+    elif length:
+        kind = {"repeat": model.KIND_REPEAT, "copy": model.KIND_COPY}[last.replace("single_", "")]
+        runs.append(random_run(rng, length, kind))
+    return runs
+
+
+def broken_plane(rng, error, failing, last="literal", tail_beats=0, excess=None):
+    """Plane that fails by a reserved or overlong run at the given sample, with whole beats of junk after it."""
+    runs = noisy_prefix(rng, failing, last)
+    header = len(model.encode_runs(runs))
+    if error == "reserved":
+        bad = model.Run(model.KIND_RESERVED, rng.randint(1, 64), None)
+    else:
+        room = model.TILE_SAMPLES - failing
+        bad = random_run(rng, room + (excess if excess is not None else rng.randint(1, 64 - room)))
+    code = model.encode_runs(runs + [bad])[:header + 1]
+    size = 8 * (header // 8 + 1 + tail_beats)
+    code += bytes(rng.randrange(256) for _ in range(size - len(code)))
+    beats = model.code_to_beats(code)
+    result = model.decode_plane(beats)
+    if (result.error, result.failing_position) != (error, failing):
+        raise RuntimeError("broken plane fails with %s at %s" % (result.error, result.failing_position))
+    return beats
+
+
+def short_plane(rng, beats):
+    """Noisy plane whose code is cut to the given number of beats, so it fails where its bytes end."""
+    code = model.code_to_beats(model.encode_runs(noise_runs(rng, 0, model.TILE_SAMPLES)))[:beats]
+    if model.decode_plane(code).error != "short":
+        raise RuntimeError("short plane does not end early")
+    return code
+
+
+def noisy_plane(rng):
+    return runs_beats(noise_runs(rng, 0, model.TILE_SAMPLES))
+
+
+def walk_band(case, page, width, origin_x, origin_y, records):
+    """Band of one row whose k-th request fetches records[k], in the walk order of the page's rotation."""
+    walk = model.band_walk(model.Page(*page), model.Band(width, 1, origin_x, origin_y, 0), list(range(width)))
+    placed = [None] * width
+    for record, request in zip(records, walk):
+        placed[request.address // 64] = record
+    return case.new_band(width, 1, origin_x, origin_y, placed)
+
+
+def case_conceal():
+    case = Case("conceal", 1212)
+    case.dma(0)
+    case.screener(0)
+
+    def epoch(*page):
+        case.reset_now(RESET_CORE)
+        case.page(*page)
+        return page
+
+    def close():
+        case.sync()
+        case.flags()
+
+    # Each failure read out at every rotation, in a different plane at each
+    rng = case.rng
+    for rotation in range(4):
+        page = epoch(rotation, model.ALL_PLANES, 12, 4)
+        tiles = []
+
+        def tile(failures, cut=0):
+            planes = ratio_tile(rng, beats=24)
+            for plane, beats in failures.items():
+                planes[(plane + rotation) % 4] = beats
+            tiles.append((model.build_record(planes), cut))
+
+        # Row 0 after runs of each kind, and sample 0, where the whole plane is zero
+        tile({0: broken_plane(rng, "reserved", (5, 17, 30, 31)[rotation]),
+              2: broken_plane(rng, "reserved", (1, 2, 3, 16)[rotation], ("single_copy", "repeat", "copy",
+                                                                        "single_literal")[rotation])})
+        tile({1: broken_plane(rng, "reserved", 0, tail_beats=rotation),
+              3: [] if rotation % 2 else broken_plane(rng, "reserved", 0)})
+
+        # Mid-tile, and on the second sample of a pair after one-sample runs
+        tile({2: broken_plane(rng, "reserved", (300, 511, 512, 700)[rotation], tail_beats=2)})
+        tile({3: broken_plane(rng, "reserved", (33, 101, 555, 901)[rotation],
+                              ("single_literal", "single_copy", "single_repeat", "single_literal")[rotation]),
+              1: broken_plane(rng, "reserved", (63, 65, 479, 1)[rotation], "single_repeat")})
+
+        # Last row: both samples of pair 511, and the first sample of the row
+        tile({0: broken_plane(rng, ("reserved", "reserved", "overlong", "overlong")[rotation],
+                              (1023, 1022, 1023, 1022)[rotation], excess=1 + rotation),
+              3: broken_plane(rng, "reserved", (992, 1021, 993, 1020)[rotation], "copy")})
+
+        # Two errored tiles in a row, in the same planes
+        tile({1: broken_plane(rng, "reserved", rng.randrange(96, 160), tail_beats=1),
+              2: broken_plane(rng, "overlong", rng.randrange(961, 1024))})
+        tile({1: broken_plane(rng, "reserved", rng.randrange(32, 64), "repeat"),
+              2: short_plane(rng, rng.randint(20, 100))})
+
+        # Reserved kind in every plane at once, each after a different run
+        tile({plane: broken_plane(rng, "reserved", rng.randrange(1024), kind, tail_beats=plane)
+              for plane, kind in enumerate(("literal", "repeat", "copy", "single_copy"))})
+
+        # Runs past sample 1023, and a code cut short with a plane of length zero beside it
+        tile({0: broken_plane(rng, "overlong", rng.randrange(961, 1023), "single_repeat", tail_beats=3),
+              1: broken_plane(rng, "overlong", rng.randrange(961, 1023), "copy", excess=1)})
+        tile({3: short_plane(rng, rng.randint(8, 120)),
+              0: [] if rotation % 2 == 0 else short_plane(rng, 1)})
+
+        # Planes cut short by s_axis_tlast, then a tile that decodes normally
+        planes = [noisy_plane(rng) for _ in range(model.PLANES)]
+        tiles.append((model.build_record(planes), rng.randint(150, 400)))
+        tile({})
+
+        band, offsets = walk_band(case, page, len(tiles), 0, rotation, [record for record, _ in tiles])
+        case.send_band(band, offsets)
+        for _, cut in tiles:
+            case.record(cut)
+        close()
+
+    # Monochrome page with errors in its one plane
+    page = epoch(1, 0x8, 4, 4)
+    records = [model.build_record(tile_planes(0x8, lambda plane: beats))
+               for beats in (broken_plane(rng, "reserved", 613, "single_copy"), noisy_plane(rng),
+                             broken_plane(rng, "overlong", 1001), short_plane(rng, 77))]
+    band, offsets = walk_band(case, page, 4, 0, 2, records)
+    case.send_band(band, offsets)
+    case.records(4)
+    close()
+
+    # Fabric and core reset while the first tile fills from the row above. Three of its planes fail
+    # near sample 50 and plane K is a short repeat code, so the decoders run at full rate and the
+    # fill lasts about 490 cycles.
+    for which, rotation, align in ((RESET_FABRIC, 2, 15), (RESET_CORE, 3, 11)):
+        page = epoch(rotation, model.ALL_PLANES, 8, 8)
+        filling = tile_planes(model.ALL_PLANES, lambda plane: broken_plane(rng, "reserved", 40 + 7 * plane))
+        filling[3] = compressed_tile(rng)[3]
+        records = [model.build_record(filling)] + [model.build_record(ratio_tile(rng, beats=24)) for _ in range(2)]
+        records.append(model.build_record(tile_planes(model.ALL_PLANES,
+                                                      lambda plane: broken_plane(rng, "reserved", 9))))
+        band, offsets = walk_band(case, page, 4, 0, 3 + rotation, records)
+        case.send_band(band, offsets)
+        case.record()
+
+        # Reset about 240 core cycles into the fill
+        case.idle(200)
+        case.reset_during_record(which, align=align)
+        if which == RESET_CORE:
+            case.idle(200)
+            case.drain()
+            case.page(*page)
+        case.send_band(band, offsets)
+        case.records(4)
+        close()
+    return case
+
+
 def case_tables():
     case = Case("tables", 707, checksum=lambda tile: tile.y >= 2)
     case.dma(0)
@@ -1160,6 +1526,7 @@ CASES = [
     case_core_reset,
     case_resets,
     case_dma_slow,
+    case_conceal,
 ]
 
 

@@ -99,7 +99,11 @@ module rbd_fourstate_tb;
     check_known("scr_y_valid", {7'h0, scr_y_valid}, 1);
     check_known("scr_k_valid", {7'h0, scr_k_valid}, 1);
     check_known("err_flags", err_flags, 8);
+`ifndef NETLIST
+    // In a netlist scan_out is the last register of each chain, which holds X in function mode
+    // until it is written, and the interface defines it only in shift.
     check_known("scan_out", scan_out, 8);
+`endif
     if (scr_c_valid === 1'b1)
       pairs = pairs + 1;
   end
