@@ -213,7 +213,7 @@ Each plane has its own clock gate (``u_plane_X/u_clock_gate/u_cell``, ``sg13g2_s
 by its bit of the page settings' plane enables. The gate feeds the plane's FIFO, decoder, tile
 buffers and readout. On a monochrome page only the K plane is enabled, so the clocks of the C, M
 and Y planes stop at their gates while the parser, fetch sequencer and output control keep running.
-You need to do nothing for this. The power of a monochrome page has not been measured.
+You need to do nothing for this.
 
 Power
 -----

@@ -170,7 +170,7 @@ Page settings
    * - 1:0
      - Rotation: 0, 90, 180 or 270 degrees clockwise (codes 0 to 3)
    * - 7:4
-     - Plane enables: bit 4 C, bit 5 M, bit 6 Y, bit 7 K
+     - Plane enables: bit 4 C, bit 5 M, bit 6 Y, bit 7 K. At least one plane must be enabled.
    * - 17:8
      - Page width in tiles, minus one
    * - 27:18
@@ -248,7 +248,9 @@ one.
 Codec
 -----
 
-The code of one plane describes 1024 samples in raster order (sample position p = row x 32 + column).
+The code of one plane is made of the payload beats that the plane receives in the tile record. These
+are fewer than its length where ``s_axis_tlast`` comes early or a tag sends a beat to another plane.
+The code describes 1024 samples in raster order (sample position p = row x 32 + column).
 It is a sequence of runs. Each run starts with a header byte: bits 7:6 give the kind and bits 5:0 the
 run length minus one (1 to 64 samples). Runs may cross row ends.
 
@@ -354,8 +356,9 @@ and both banks are empty.
 
 Each request carries its own band's page settings with it, so every tile is decoded and read out with
 the settings of its own page, whatever packets the DMA sends ahead. When a tile record starts whose
-rotation or plane enables differ from those of the tiles still in the block, ``s_axis_tready`` is held low
-at its header until every plane and the readout are idle. The new settings then take effect: the clock
+rotation or plane enables differ from those of the tiles still in the block, the block holds the record
+at its header. It takes at most ten beats after the header, and ``s_axis_tready`` stays low after the
+tenth until every plane and the readout are idle. The new settings then take effect: the clock
 gate of a disabled plane closes, and a plane that is enabled again is cleared with its gate open before
 it takes a beat. The drain needs no further stream beats, so it cannot deadlock, provided that the
 screener goes on starting tiles.
@@ -364,7 +367,9 @@ Tile output
 -----------
 
 ``scr_tile_ready`` is high when every enabled plane holds a complete tile that has not been started and
-no tile is being delivered. A start is taken at a rising edge at which ``scr_tile_start`` and
+no tile is being delivered. A plane holds at most one complete tile that has not been started. It
+starts to decode its next tile only after that tile has been started, and the next record waits in the
+input buffers until then. A start is taken at a rising edge at which ``scr_tile_start`` and
 ``scr_tile_ready`` are both high. ``scr_tile_ready`` is low from the next cycle until the last sample pair
 of the tile has been delivered and the next tile is complete. A start while ``scr_tile_ready`` is low is
 ignored, and a start that is still high when ``scr_tile_ready`` rises is taken at that edge. You can
