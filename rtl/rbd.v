@@ -43,10 +43,22 @@ module rbd #(
     wire core_side_reset_n;
     wire fab_reset_n;
     wire fab_side_reset_n;
-    wire fab_clear;
+    wire core_side_released;
+    wire core_side_release_next;
+    wire fab_side_released;
+    wire fab_side_release_next;
+    reg fab_clear;
+    // The own-domain synchronizers drive only their reset nets
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire core_reset_released;
+    wire core_reset_release_next;
+    wire fab_reset_released;
+    wire fab_reset_release_next;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // West crossings
     wire beat_accepted;
+    wire beat_waiting;
     wire [3:0] beat_type;
     wire beat_last;
     wire discard;
@@ -121,63 +133,84 @@ module rbd #(
     wire fab_keep;
 
     // Make the reset nets
+    // Each domain's own pin resets it at once, and the other domain's pin reaches it through
+    // the stages, at an edge of its own clock.
     assign either_rst_n = core_rst_n & fab_rst_n;
 
     rbd_reset_sync u_core_reset (
         .clk(core_clk),
         .rst_n_async(core_rst_n),
+        .hold_n(1'b1),
         .test_mode(test_mode),
-        .rst_n(core_reset_n)
+        .test_rst_n(core_rst_n),
+        .rst_n(core_reset_n),
+        .released(core_reset_released),
+        .release_next(core_reset_release_next)
     );
 
     rbd_reset_sync u_core_side_reset (
         .clk(core_clk),
-        .rst_n_async(either_rst_n),
+        .rst_n_async(core_rst_n),
+        .hold_n(fab_rst_n),
         .test_mode(test_mode),
-        .rst_n(core_side_reset_n)
+        .test_rst_n(either_rst_n),
+        .rst_n(core_side_reset_n),
+        .released(core_side_released),
+        .release_next(core_side_release_next)
     );
 
     rbd_reset_sync u_fab_reset (
         .clk(fab_clk),
         .rst_n_async(fab_rst_n),
+        .hold_n(1'b1),
         .test_mode(test_mode),
-        .rst_n(fab_reset_n)
+        .test_rst_n(fab_rst_n),
+        .rst_n(fab_reset_n),
+        .released(fab_reset_released),
+        .release_next(fab_reset_release_next)
     );
 
     rbd_reset_sync u_fab_side_reset (
         .clk(fab_clk),
-        .rst_n_async(either_rst_n),
+        .rst_n_async(fab_rst_n),
+        .hold_n(core_rst_n),
         .test_mode(test_mode),
-        .rst_n(fab_side_reset_n)
+        .test_rst_n(either_rst_n),
+        .rst_n(fab_side_reset_n),
+        .released(fab_side_released),
+        .release_next(fab_side_release_next)
     );
 
     // See a fabric reset in the core domain
-    rbd_sync #(
-        .STAGES(3),
-        .WIDTH(1)
-    ) u_fab_clear (
-        .clk(core_clk),
-        .rst_n(core_reset_n),
-        .d(!fab_rst_n),
-        .q(fab_clear)
-    );
+    // It rises at the edge at which the fabric reset reaches the core side, and a core reset
+    // holds it low.
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            fab_clear <= 1'b0;
+        end else begin
+            fab_clear <= !core_side_release_next;
+        end
+    end
 
     // Stream ingress
     rbd_ingress_cdc u_ingress (
         .fab_clk(fab_clk),
         .fab_reset_n(fab_reset_n),
         .fab_side_reset_n(fab_side_reset_n),
+        .fab_side_release_next(fab_side_release_next),
         .s_axis_tdata(s_axis_tdata),
         .s_axis_tkeep(s_axis_tkeep),
         .s_axis_tlast(s_axis_tlast),
         .s_axis_tvalid(s_axis_tvalid),
         .s_axis_tready(s_axis_tready),
         .beat_accepted(beat_accepted),
+        .beat_waiting(beat_waiting),
         .beat_type(beat_type),
         .beat_last(beat_last),
         .discard(discard),
         .core_clk(core_clk),
         .core_side_reset_n(core_side_reset_n),
+        .core_side_released(core_side_released),
         .protocol_error(protocol_error),
         .rd_valid(rd_valid),
         .rd_data(rd_data),
@@ -189,8 +222,9 @@ module rbd #(
     rbd_fab_tracker u_tracker (
         .fab_clk(fab_clk),
         .fab_reset_n(fab_reset_n),
-        .core_rst_n(core_rst_n),
+        .fab_side_released(fab_side_released),
         .beat_accepted(beat_accepted),
+        .beat_waiting(beat_waiting),
         .beat_type(beat_type),
         .beat_last(beat_last),
         .request_taken(request_taken),
@@ -207,6 +241,7 @@ module rbd #(
         .req_room(req_room),
         .fab_clk(fab_clk),
         .fab_side_reset_n(fab_side_reset_n),
+        .fab_side_released(fab_side_released),
         .fab_reset_n(fab_reset_n),
         .dma_req_addr(dma_req_addr),
         .dma_req_valid(dma_req_valid),

@@ -53,21 +53,26 @@ module rbd_decoder #(
     reg [31:0] window;
 
     // Output pipeline
+    // A stage holds one pair, or a whole word of two pairs where it is marked wide.
     reg stage1_valid;
+    reg stage1_wide;
     reg [8:0] stage1_pair;
-    reg [15:0] stage1_values;
-    reg [1:0] stage1_above;
+    reg [31:0] stage1_values;
+    reg [3:0] stage1_above;
     reg stage2_valid;
+    reg stage2_wide;
     reg [8:0] stage2_pair;
-    reg [15:0] stage2_values;
-    reg [1:0] stage2_above;
+    reg [31:0] stage2_values;
+    reg [3:0] stage2_above;
     reg stage3_valid;
+    reg stage3_wide;
     reg [8:0] stage3_pair;
-    reg [15:0] stage3_values;
-    reg [1:0] stage3_above;
+    reg [31:0] stage3_values;
+    reg [3:0] stage3_above;
     reg [7:0] write_word;
     reg write_half;
-    reg [15:0] write_pair;
+    reg write_wide;
+    reg [31:0] write_values;
 
     // Mode decode
     wire in_idle = (mode == MODE_IDLE);
@@ -76,6 +81,7 @@ module rbd_decoder #(
     wire in_trail = (mode == MODE_TRAIL);
     wire in_finish = (mode == MODE_FINISH);
     wire last_pair = (pair_index == 9'd511);
+    wire last_word = (pair_index == 9'd510);
     wire top_row = (pair_index[8:4] == 5'd0);
 
     // Window bytes
@@ -107,6 +113,11 @@ module rbd_decoder #(
     wire run_long = !run_empty && !run_single;
     wire first_single = run_empty && single0;
     wire first_long = run_empty && !single0;
+
+    // Take a whole word of a long repeat or copy run
+    // Such a step needs no byte, so it leaves the byte window alone. It starts only at an
+    // even pair, so that both pairs go into one buffer word.
+    wire word_step = run_long && !run_literal && !pair_index[0] && (run_left >= 6'd4);
 
     // Place the second header
     // The second run of a cycle can start at byte 0, 1 or 2. Each offset is decoded
@@ -150,6 +161,7 @@ module rbd_decoder #(
     wire decode_error = fail_first || fail_second;
     wire advance = proceed && !decode_error;
     wire [4:0] consume = proceed ? used : 5'b00001;
+    wire wide = proceed && word_step;
 
     // Pick the pair samples
     wire [7:0] first_sample = run_empty ? byte1 : (run_literal ? byte0 : run_value);
@@ -161,10 +173,12 @@ module rbd_decoder #(
 
     // Work out the next run
     wire [5:0] first_left = byte0[5:0] - 6'd1;
-    wire [5:0] long_left = run_left - 6'd2;
+    wire [5:0] long_left = word_step ? (run_left - 6'd4) : (run_left - 6'd2);
+    wire long_empty = word_step ? (run_left == 6'd4) : (run_left == 6'd2);
+    wire long_single = word_step ? (run_left == 6'd5) : (run_left == 6'd3);
     wire [5:0] run_left_next = second_used ? second_header[5:0] : (run_empty ? first_left : long_left);
-    wire run_empty_next = second_used ? (second_header[5:0] == 6'd0) : (run_empty ? (byte0[5:0] == 6'd1) : (run_left == 6'd2));
-    wire run_single_next = second_used ? (second_header[5:0] == 6'd1) : (run_empty ? (byte0[5:0] == 6'd2) : (run_left == 6'd3));
+    wire run_empty_next = second_used ? (second_header[5:0] == 6'd0) : (run_empty ? (byte0[5:0] == 6'd1) : long_empty);
+    wire run_single_next = second_used ? (second_header[5:0] == 6'd1) : (run_empty ? (byte0[5:0] == 6'd2) : long_single);
     wire run_literal_next = second_used ? second_literal : (run_empty ? literal0 : run_literal);
     wire run_copy_next = second_used ? second_copy : (run_empty ? copy0 : run_copy);
     wire [7:0] run_value_next = second_used ? second_sample : (run_empty ? byte1 : run_value);
@@ -277,12 +291,14 @@ module rbd_decoder #(
             end
 
             // Step through the pairs
-            if (emit) begin
+            if (wide) begin
+                pair_index <= pair_index + 9'd2;
+            end else if (emit) begin
                 pair_index <= pair_index + 9'd1;
             end
             if (in_decode && decode_error) begin
                 mode <= last_pair ? MODE_FINISH : MODE_FILL;
-            end else if (advance && last_pair) begin
+            end else if (advance && (last_pair || (wide && last_word))) begin
                 mode <= MODE_TRAIL;
             end
             if (in_fill && last_pair) begin
@@ -326,13 +342,19 @@ module rbd_decoder #(
         end
     end
 
+    // Form the word of a word step
+    // Every sample of the word is the run's value, or the row above in a copy run.
+    wire above_word = run_copy && !top_row;
+    wire [7:0] value_word = run_copy ? 8'd0 : run_value;
+
     // Pipeline stage 1 and the row-above read
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_valid <= 1'b0;
+            stage1_wide <= 1'b0;
             stage1_pair <= 9'd0;
-            stage1_values <= 16'd0;
-            stage1_above <= 2'b00;
+            stage1_values <= 32'd0;
+            stage1_above <= 4'b0000;
             read_enable <= 1'b0;
             read_addr <= 8'd0;
         end else if (clear) begin
@@ -340,11 +362,18 @@ module rbd_decoder #(
             read_enable <= 1'b0;
         end else begin
             stage1_valid <= emit;
-            read_enable <= emit && (above_first || above_second);
+            stage1_wide <= wide;
             stage1_pair <= pair_index;
-            stage1_values <= {value_second, value_first};
-            stage1_above <= {above_second, above_first};
             read_addr <= {pair_index[8:4] - 5'd1, pair_index[3:1]};
+            if (wide) begin
+                read_enable <= above_word;
+                stage1_values <= {4{value_word}};
+                stage1_above <= {4{above_word}};
+            end else begin
+                read_enable <= emit && (above_first || above_second);
+                stage1_values <= {16'd0, value_second, value_first};
+                stage1_above <= {2'b00, above_second, above_first};
+            end
         end
     end
 
@@ -353,22 +382,26 @@ module rbd_decoder #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage2_valid <= 1'b0;
+            stage2_wide <= 1'b0;
             stage2_pair <= 9'd0;
-            stage2_values <= 16'd0;
-            stage2_above <= 2'b00;
+            stage2_values <= 32'd0;
+            stage2_above <= 4'b0000;
             stage3_valid <= 1'b0;
+            stage3_wide <= 1'b0;
             stage3_pair <= 9'd0;
-            stage3_values <= 16'd0;
-            stage3_above <= 2'b00;
+            stage3_values <= 32'd0;
+            stage3_above <= 4'b0000;
         end else if (clear) begin
             stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
         end else begin
             stage2_valid <= stage1_valid;
             stage3_valid <= stage2_valid;
+            stage2_wide <= stage1_wide;
             stage2_pair <= stage1_pair;
             stage2_values <= stage1_values;
             stage2_above <= stage1_above;
+            stage3_wide <= stage2_wide;
             stage3_pair <= stage2_pair;
             stage3_values <= stage2_values;
             stage3_above <= stage2_above;
@@ -376,9 +409,17 @@ module rbd_decoder #(
     end
 
     // Merge the row above
+    // A pair takes its half of the word above, and a wide stage the whole word.
     wire [15:0] above_pair = stage3_pair[0] ? read_data[31:16] : read_data[15:0];
-    wire [7:0] merged_first = stage3_above[0] ? above_pair[7:0] : stage3_values[7:0];
-    wire [7:0] merged_second = stage3_above[1] ? above_pair[15:8] : stage3_values[15:8];
+    wire [31:0] above_values = stage3_wide ? read_data : {16'd0, above_pair};
+    wire [31:0] merged;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_merge
+            assign merged[lane*8 +: 8] = stage3_above[lane] ? above_values[lane*8 +: 8] : stage3_values[lane*8 +: 8];
+        end
+    endgenerate
 
     // Write stage
     always @(posedge clk or negedge rst_n) begin
@@ -386,21 +427,24 @@ module rbd_decoder #(
             write_enable <= 1'b0;
             write_word <= 8'd0;
             write_half <= 1'b0;
-            write_pair <= 16'd0;
+            write_wide <= 1'b0;
+            write_values <= 32'd0;
         end else if (clear) begin
             write_enable <= 1'b0;
         end else begin
             write_enable <= stage3_valid;
             write_word <= stage3_pair[8:1];
             write_half <= stage3_pair[0];
-            write_pair <= {merged_second, merged_first};
+            write_wide <= stage3_wide;
+            write_values <= merged;
         end
     end
 
     // Drive the buffer port
+    // A pair is written to both halves and masked to its own, and a wide word unmasked.
     assign write_addr = write_word;
-    assign write_data = {write_pair, write_pair};
-    assign write_mask = {{16{write_half}}, {16{!write_half}}};
+    assign write_data = write_wide ? write_values : {write_values[15:0], write_values[15:0]};
+    assign write_mask = {{16{write_half || write_wide}}, {16{!write_half || write_wide}}};
 
     // Check the supported width and the byte window
     always @(posedge clk) begin

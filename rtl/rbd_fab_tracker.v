@@ -3,8 +3,9 @@
 module rbd_fab_tracker (
     input fab_clk,
     input fab_reset_n,
-    input core_rst_n,
+    input fab_side_released,
     input beat_accepted,
+    input beat_waiting,
     input [3:0] beat_type,
     input beat_last,
     input request_taken,
@@ -18,27 +19,41 @@ module rbd_fab_tracker (
     reg open_is_record;
     reg [3:0] outstanding;
     reg pending;
+    reg core_in_reset_last;
+    reg holding;
     wire core_in_reset;
+    wire core_reset_rose;
     wire beat_is_record;
     wire record_end;
+    wire beat_held;
     wire count_up;
     wire count_down;
     wire stale;
 
-    // See the core reset in this domain
-    rbd_sync #(
-        .STAGES(3),
-        .WIDTH(1)
-    ) u_core_reset_sync (
-        .clk(fab_clk),
-        .rst_n(fab_reset_n),
-        .d(!core_rst_n),
-        .q(core_in_reset)
-    );
+    // The core reset as the fabric side sees it
+    // A fabric reset clears the fabric side's release as well, so after a fabric reset the
+    // core counts as in reset until the release is seen, and no rise is seen in between.
+    assign core_in_reset = !fab_side_released;
+    assign core_reset_rose = core_in_reset && !core_in_reset_last;
+
+    // Hold the packets of a core reset that began while this side ran
+    // From the rise until the release is seen, a first beat that waits at the port opens its
+    // packet too, because the DMA holds it and finishes that packet after the reset. After a
+    // fabric reset the DMA starts again, so nothing that it presents is stale.
+    always @(posedge fab_clk or negedge fab_reset_n) begin
+        if (!fab_reset_n) begin
+            core_in_reset_last <= 1'b1;
+            holding <= 1'b0;
+        end else begin
+            core_in_reset_last <= core_in_reset;
+            holding <= (holding || core_reset_rose) && core_in_reset;
+        end
+    end
 
     // Follow packet boundaries
     assign beat_is_record = packet_open ? open_is_record : beat_type == TYPE_RECORD;
     assign record_end = beat_accepted && beat_last && beat_is_record;
+    assign beat_held = (holding || core_reset_rose) && beat_waiting && !packet_open;
 
     always @(posedge fab_clk or negedge fab_reset_n) begin
         if (!fab_reset_n) begin
@@ -46,6 +61,9 @@ module rbd_fab_tracker (
             open_is_record <= 1'b0;
         end else if (beat_accepted) begin
             packet_open <= !beat_last;
+            open_is_record <= beat_is_record;
+        end else if (beat_held) begin
+            packet_open <= 1'b1;
             open_is_record <= beat_is_record;
         end
     end

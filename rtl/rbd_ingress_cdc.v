@@ -4,17 +4,20 @@ module rbd_ingress_cdc (
     input fab_clk,
     input fab_reset_n,
     input fab_side_reset_n,
+    input fab_side_release_next,
     input [63:0] s_axis_tdata,
     input [7:0] s_axis_tkeep,
     input s_axis_tlast,
     input s_axis_tvalid,
     output reg s_axis_tready,
     output beat_accepted,
+    output beat_waiting,
     output [3:0] beat_type,
     output beat_last,
     input discard,
     input core_clk,
     input core_side_reset_n,
+    input core_side_released,
     output protocol_error,
     output reg rd_valid,
     output reg [63:0] rd_data,
@@ -30,6 +33,7 @@ module rbd_ingress_cdc (
     reg [7:0] in_keep;
     reg in_last;
     reg in_valid;
+    reg in_waiting;
 
     // Fabric write side
     reg [3:0] write_binary;
@@ -58,23 +62,26 @@ module rbd_ingress_cdc (
 
     // Capture the pins in every cycle
     // The pin registers take the fabric reset only, so that the tracker also counts a beat
-    // taken in the cycle in which a core reset is asserted.
+    // taken in the cycle before a core reset reaches the fabric side.
     always @(posedge fab_clk or negedge fab_reset_n) begin
         if (!fab_reset_n) begin
             in_data <= 64'd0;
             in_keep <= 8'd0;
             in_last <= 1'b0;
             in_valid <= 1'b0;
+            in_waiting <= 1'b0;
         end else begin
             in_data <= s_axis_tdata;
             in_keep <= s_axis_tkeep;
             in_last <= s_axis_tlast;
             in_valid <= s_axis_tvalid && s_axis_tready;
+            in_waiting <= s_axis_tvalid && !s_axis_tready;
         end
     end
 
-    // Report accepted beats to the tracker
+    // Report taken and waiting beats to the tracker
     assign beat_accepted = in_valid;
+    assign beat_waiting = in_waiting;
     assign beat_type = in_data[63:60];
     assign beat_last = in_last;
 
@@ -94,15 +101,15 @@ module rbd_ingress_cdc (
     end
 
     // FIFO words
+    // The words take no reset, so that no reset of the fabric side can change a word that the
+    // core side is reading. The core side reads a word only behind the write pointer.
     genvar entry;
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_word
             reg [WORD-1:0] word;
 
-            always @(posedge fab_clk or negedge fab_side_reset_n) begin
-                if (!fab_side_reset_n) begin
-                    word <= {WORD{1'b0}};
-                end else if (write && write_binary[2:0] == entry) begin
+            always @(posedge fab_clk) begin
+                if (write && write_binary[2:0] == entry) begin
                     word <= {in_last, in_data};
                 end
             end
@@ -155,11 +162,15 @@ module rbd_ingress_cdc (
     assign used_next = write_binary_next - read_binary_synced;
     assign demand = {1'b0, used_next} + {4'd0, s_axis_tready};
 
-    always @(posedge fab_clk or negedge fab_side_reset_n) begin
-        if (!fab_side_reset_n) begin
+    // Drive ready at fabric edges only
+    // Ready takes the fabric reset alone. A core reset drops it at the edge at which the
+    // fabric side's reset net falls, through the stage before that net, so that every beat
+    // that the DMA sees taken is taken inside as well.
+    always @(posedge fab_clk or negedge fab_reset_n) begin
+        if (!fab_reset_n) begin
             s_axis_tready <= 1'b0;
         end else begin
-            s_axis_tready <= core_side_running && demand < DEPTH;
+            s_axis_tready <= fab_side_release_next && core_side_running && demand < DEPTH;
         end
     end
 
@@ -197,8 +208,9 @@ module rbd_ingress_cdc (
     );
 
     // Read a word only after its pointer has arrived
+    // A fabric reset reaches this side at a core edge, and no word is read from that edge on.
     assign fifo_filled = write_gray_synced != read_gray;
-    assign load = fifo_filled && (!rd_valid || rd_ready);
+    assign load = core_side_released && fifo_filled && (!rd_valid || rd_ready);
     assign read_binary_next = read_binary + 4'd1;
     assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
     assign read_word = word_bus[read_binary[2:0]*WORD +: WORD];

@@ -8,6 +8,7 @@ module rbd_request_cdc (
     output reg req_room,
     input fab_clk,
     input fab_side_reset_n,
+    input fab_side_released,
     input fab_reset_n,
     output reg [31:0] dma_req_addr,
     output reg dma_req_valid,
@@ -55,15 +56,16 @@ module rbd_request_cdc (
     end
 
     // FIFO words
+    // The words take no reset, so that a core reset cannot change a word that the fabric side
+    // is loading into the pin registers. The fabric side reads a word only behind the write
+    // pointer.
     genvar entry;
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_word
             reg [WORD-1:0] word;
 
-            always @(posedge core_clk or negedge core_side_reset_n) begin
-                if (!core_side_reset_n) begin
-                    word <= {WORD{1'b0}};
-                end else if (push && write_binary[1:0] == entry) begin
+            always @(posedge core_clk) begin
+                if (push && write_binary[1:0] == entry) begin
                     word <= req_addr;
                 end
             end
@@ -110,8 +112,9 @@ module rbd_request_cdc (
     );
 
     // Load the pin registers once the word has arrived
+    // A core reset reaches this side at a fabric edge, and nothing is loaded from that edge on.
     assign fifo_filled = write_gray_synced != read_gray;
-    assign load = fifo_filled && (!dma_req_valid || dma_req_ready);
+    assign load = fab_side_released && fifo_filled && (!dma_req_valid || dma_req_ready);
     assign read_binary_next = read_binary + 3'd1;
     assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
 
