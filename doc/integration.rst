@@ -166,9 +166,12 @@ because the budgets are counted from them. Both clocks run at 25 MHz from the te
 Resets
 ------
 
-``core_rst_n`` and ``fab_rst_n`` are active low and asserted asynchronously. Each is released
-through a three-stage synchronizer in its own domain and must stay low for at least 40 ns. The two
-resets may be asserted in any cycle, alone or together, with any overlap.
+``core_rst_n`` and ``fab_rst_n`` are active low and asserted asynchronously. Each resets its own
+domain at once and reaches the other domain through a three-stage synchronizer there, from the
+third edge of that domain's clock after the pin falls (the fourth where it falls within a setup
+time). Each is released through a three-stage synchronizer in its own domain and must stay low
+for at least 40 ns. The two resets may be asserted in any cycle, alone or together, with any
+overlap.
 
 .. list-table::
    :header-rows: 1
@@ -177,21 +180,23 @@ resets may be asserted in any cycle, alone or together, with any overlap.
      - What it does
      - What the chip must do
    * - ``core_rst_n``
-     - resets the core domain completely. The fabric side counts the requests that the DMA has taken
-       and the records that have ended, and discards every beat until each taken request's record
-       has ended and no packet is open.
-     - let the DMA answer the requests that it has taken, then send the page settings, band
-       settings and table again
+     - resets the core domain completely. The fabric side can still take beats up to the third
+       ``fab_clk`` edge after the fall, counts every beat, the requests that the DMA has taken and
+       the records that have ended, and discards every packet that the DMA began before
+       ``core_rst_n`` had been high for five ``fab_clk`` cycles.
+     - let the DMA finish its packets and answer its requests, then send the page settings, band
+       settings and table again (see What the DMA must do)
    * - ``fab_rst_n``
-     - abandons the current band. The request queue, the record in progress, the banks and every
-       incomplete tile are dropped, and a tile that is complete or being delivered is kept. The page
-       settings, staged settings and error flags are kept.
+     - abandons the current band from the core edge at which it arrives. The request queue, the
+       record in progress, the banks and every incomplete tile are dropped, and a tile that is
+       complete or being delivered is kept. The page settings, staged settings and error flags are
+       kept.
      - reset the DMA with the fabric domain and send the band again
 
-While the core domain is in reset, ``s_axis_tready``, ``scr_tile_ready``, every valid output and
-``err_flags`` are low. While the fabric domain is in reset, ``s_axis_tready`` and ``dma_req_valid``
-are low. The first beat after either reset can be sent in the first cycle in which
-``s_axis_tready`` is high.
+While the core domain is in reset, ``scr_tile_ready``, every valid output and ``err_flags`` are
+low, and ``s_axis_tready`` is low from the edge given above. While the fabric domain is in reset,
+``s_axis_tready`` and ``dma_req_valid`` are low. The first beat after either reset can be taken
+in the first cycle in which ``s_axis_tready`` is high.
 
 Scan
 ----
@@ -278,8 +283,11 @@ What the DMA must do
   by need keeps the planes in step at full throughput.
 * Deliver the first beat of each record within about three tile periods (about 13 us, estimate)
   of taking its request, or the throughput falls.
-* After a core reset alone, go on answering the requests that you have already taken (the block
-  discards those records), then send the page settings, band settings and table again.
+* After a core reset alone, finish the packet that you are sending or presenting, take the
+  request that waits on ``dma_req_*``, if one does, and answer it with the others that you have
+  taken. The block discards those packets and records. Begin no other packet until ``core_rst_n``
+  has been high for five ``fab_clk`` cycles, and then send the page settings, band settings and
+  table again.
 * After a fabric reset, reset the DMA with the fabric domain and send the band again.
 
 What the screener must do

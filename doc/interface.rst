@@ -470,28 +470,55 @@ flag, and a start that rises during a fabric reset or after it while ``scr_tile_
 Resets
 ------
 
-``core_rst_n`` and ``fab_rst_n`` are asserted asynchronously and released through three-stage reset
-synchronizers in their own domains. Each must stay low for at least 40 ns, which is five cycles of
-``fab_clk`` and covers the three-stage synchronizers of both clocks with a cycle of margin. Both resets
-may be asserted in any cycle, alone or together, with any overlap.
+``core_rst_n`` and ``fab_rst_n`` are asserted asynchronously. Each resets its own domain at once, and
+reaches the other domain through a three-stage synchronizer in that domain, so that its effect there
+begins and ends at a clock edge of that domain. Each is released through a three-stage synchronizer in
+its own domain. Each must stay low for at least 40 ns, which is five cycles of ``fab_clk`` and covers the
+synchronizers of both clocks with a cycle of margin. Both resets may be asserted in any cycle, alone or
+together, with any overlap.
 
-While the core domain is in reset, ``s_axis_tready`` is low, ``scr_tile_ready`` and every valid output
-are low, and ``err_flags`` is zero. While the fabric domain is in reset, ``s_axis_tready`` and
-``dma_req_valid`` are low.
+The other domain sees a reset from the third rising edge of its clock after the pin falls, or the fourth
+where the pin falls within a setup time of the first edge. It sees the release from the third edge after
+the pin rises, or the fourth.
 
-A fabric reset alone makes the core side abandon the current band. The request queue, the tile record in
-progress, the banks and every tile that is not complete in all enabled planes are dropped, and the fetch
-sequencer, the parser and the decoders return to idle. A tile that is being delivered, or that is
-complete in every enabled plane, is kept and can still be started. The page settings in force, the staged
-settings and the error flags are kept. The DMA is expected to be reset with the fabric domain and to send
-the band again.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - While the core reset lasts
+     - While the fabric reset lasts
+   * - ``s_axis_tready``
+     - high at most up to the third ``fab_clk`` edge after ``core_rst_n`` falls (fourth, as above), so
+       the block can take a beat at that edge and no later, and every beat that it takes is counted.
+       Low from then until the core domain runs again.
+     - low
+   * - ``dma_req_*``
+     - a request that waits there stays until it is taken and is counted then. A request can still
+       be loaded up to that same edge and then waits in the same way. No other request is loaded.
+     - ``dma_req_valid`` low
+   * - ``scr_tile_ready``, valid outputs, ``err_flags``
+     - low, and ``err_flags`` zero
+     - as without the reset, until the fabric reset reaches the core side
+
+A fabric reset alone makes the core side abandon the current band from the core edge at which it arrives.
+The request queue, the tile record in progress, the banks and every tile that is not complete in all
+enabled planes are dropped, and the fetch sequencer, the parser and the decoders return to idle. A tile
+that is being delivered, or that is complete in every enabled plane, is kept and can still be started.
+The page settings in force, the staged settings and the error flags are kept. The DMA is expected to be
+reset with the fabric domain and to send the band again, and nothing that it sends after the fabric
+reset is discarded.
 
 A core reset alone resets the core domain completely. The DMA is not told, so the fabric domain keeps
 count of the requests that the DMA has taken and the tile records that have ended, and notes whether a
-packet is open. A request that the DMA has not yet taken stays on ``dma_req_*`` until it is taken, and is
-counted then. After the core reset, every beat is accepted and discarded until no packet is open, no
-request is waiting on ``dma_req_*`` and every tile record for a taken request has ended. The first packet
-that the core sees therefore starts with a header. You must then send the page settings, band settings
-and table again.
+packet is open. A packet is open from its first beat that the block takes, or that the DMA presents while
+the fabric side sees the core reset, to its last beat. After the core reset, every beat is taken and
+discarded until no packet is open, no request is waiting on ``dma_req_*`` and every tile record for a
+taken request has ended. So every packet that the DMA began before ``core_rst_n`` had been high for five
+``fab_clk`` cycles is discarded: the packet that it was sending or presenting when the reset came, any
+packet that it presents during the reset, and the record of every request that it took before the reset
+or that waited on ``dma_req_*``. You must finish each of those packets, take the waiting request and
+answer it with the others, begin no other packet until ``core_rst_n`` has been high for five ``fab_clk``
+cycles, and then send the page settings, band settings and table again. The first packet that the core
+sees is then the page settings.
 
-The first beat after either reset ends can be sent in the first cycle in which ``s_axis_tready`` is high.
+After either reset, the first beat can be taken in the first cycle in which ``s_axis_tready`` is high.

@@ -98,11 +98,17 @@ units.
 
 The ``err_flags`` registers belong to ``u_out`` but are placed at their pins on the south edge,
 under the west column, because every port has its register next to its pin. The error pulses reach
-them from the planes and the parser in one cycle. The ``fab_clear`` synchronizer (three stages on
-``core_clk``, reset by ``core_reset_n``) sits in the west column next to ``u_core_side_reset``.
+them from the planes and the parser in one cycle. The ``fab_clear`` register sits in the west column
+next to ``u_core_side_reset``.
 
 Reset nets
 ~~~~~~~~~~
+
+Each ``rbd_reset_sync`` has three flops. Its own domain's pin clears all three at once, and a second
+input passes the stages as data. For the two side resets that input is the other domain's pin, so a
+reset of one domain reaches the other at a clock edge of that domain, three edges after the pin
+falls (four where the pin falls within the first flop's setup window), and leaves it three edges
+after the pin rises. ``test_mode`` bypasses the flops.
 
 .. list-table::
    :header-rows: 1
@@ -113,30 +119,46 @@ Reset nets
      - Resets
    * - ``core_reset_n``
      - ``u_core_reset`` from ``core_rst_n``
-     - core reset
+     - core reset, at once
      - page settings in force and staged, error flags, ``u_out``, tile buffer states and readouts,
-       coordinate queue
+       coordinate queue, ``fab_clear``
    * - ``core_side_reset_n``
      - ``u_core_side_reset`` from ``core_rst_n`` and ``fab_rst_n``
-     - either reset
+     - core reset at once, fabric reset at a core edge
      - core halves of both FIFOs, parser packet state, fetch sequencer and banks, tag queue, plane
        FIFOs and decoders
    * - ``fab_clear``
-     - ``rbd_sync`` of the inverted ``fab_rst_n`` on ``core_clk``
-     - fabric reset, seen in the core domain
+     - register on ``core_clk`` fed from the stage before ``core_side_reset_n``
+     - fabric reset, at the core edge at which ``core_side_reset_n`` falls
      - drops the tiles that are not kept, truncates the coordinate queue
    * - ``fab_reset_n``
      - ``u_fab_reset`` from ``fab_rst_n``
-     - fabric reset
-     - ``u_tracker``, the ``dma_req_`` output register, the fabric-side ``tkeep`` error flag
+     - fabric reset, at once
+     - ``u_tracker``, the stream pin registers, ``s_axis_tready``, the ``dma_req_`` output registers
    * - ``fab_side_reset_n``
-     - ``u_fab_side_reset`` from ``core_rst_n`` and ``fab_rst_n``
-     - either reset
-     - fabric halves of both FIFOs, stream input registers, ``s_axis_tready``
+     - ``u_fab_side_reset`` from ``fab_rst_n`` and ``core_rst_n``
+     - fabric reset at once, core reset at a fabric edge
+     - fabric halves of both FIFOs, the fabric-side ``tkeep`` error flag
 
-Every reset is asserted asynchronously and released by three flops in its own domain. ``test_mode``
-bypasses the release flops. Because both FIFO halves take their reset from the raw pins, no Gray
-pointer is ever left half reset.
+A reset therefore changes nothing in the other domain between its clock edges. Registers that the
+other domain's reset leaves running (the stream pin registers, ``s_axis_tready``, the tracker and
+the ``dma_req_`` registers on the fabric side, and every register on ``core_reset_n`` on the core
+side) see the cleared logic from the edge at which the side reset falls, like any register output.
+The recovery check on the side reset nets bounds their delay, and with it the delay of the clear,
+to less than one period.
+
+Three rules keep the FIFOs whole across a reset of one side:
+
+* The reset pin clears the half in its own domain at once, and that half's Gray pointer jumps to
+  zero. The other half takes the other side's pointer through three flops, so it cannot see the
+  jump before the edge at which its own side reset falls. From that edge it reads (ingress) or
+  loads (request) nothing, because the load is gated by the last flop of its side reset, and the
+  side reset clears its pointer synchronizer too.
+* ``s_axis_tready`` takes the fabric reset alone. A core reset drops it through the stage before
+  ``fab_side_reset_n``, at the edge at which the fabric half is cleared, so no beat is taken into a
+  cleared half, and every beat that the DMA sees taken reaches the tracker.
+* The FIFO words take no reset. A word that the other side is reading or loading when the reset
+  arrives keeps its value, and a word is only read behind its pointer.
 
 Clocks, resets and modes
 ------------------------
@@ -669,24 +691,51 @@ placement's timing replaces the delays.
 Decoder throughput
 ~~~~~~~~~~~~~~~~~~
 
-A decoder emits two samples a cycle, so a tile takes 1024 / 2 = 512 cycles. That leaves 88 cycles of
-the 600-cycle limit for the tile's start and end (about 10 cycles through the parser, the plane FIFO
-and the decoder's byte window) and for stalls of the stream. The decoder handles up to two runs a
-cycle, and its byte-pointer update (byte select, header decode, length add, selection among the
-second header's possible offsets) must close in one cycle. At the slow corner that loop has 6.942 -
-0.45 (clock to output) - 0.3 (setup) = 6.2 ns, which holds about 12 logic levels at the late derate.
-The first synthesis reports its slack.
+A decoder emits one sample pair a cycle, and a whole buffer word of four samples in a cycle of a
+repeat or copy run that has at least four samples left at an even pair. Such a word step needs no
+byte of the window, so it does not touch the byte-pointer loop, and the write port takes the word
+unmasked. The decoder handles up to two runs a cycle, and its byte-pointer update (byte select,
+header decode, length add, selection among the second header's possible offsets) must close in one
+cycle. At the slow corner that loop has 6.942 - 0.45 (clock to output) - 0.3 (setup) = 6.2 ns,
+which holds about 12 logic levels at the late derate.
 
 The readout takes 512 cycles and ready returns about 8 cycles after the last pair, so the screener
 can restart every 520 cycles. The steady-state period is the larger of the decoder's tile time and
 these 520 cycles.
 
-The stream carries 64 bits at 125 MHz, 1,000 MB/s. A tile record at 2:1 is 1 header, 256 payload and
-8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles. The stream is therefore about half
-loaded at one tile every 600 cycles. The worst 2:1 record places every byte in the first half of the
-tile (all four planes literal in the upper 16 rows, copied below). The decoders then wait on the
-stream for 297 cycles and finish the lower half in 256, about 563 cycles with the overhead, still
-under 600. The throughput bench replaces these figures with ``bench_tile_cycles``.
+The stream carries 64 bits at 125 MHz, 1,000 MB/s, and each plane's share with all four loaded is
+one beat every four fabric cycles, 1.79 bytes a core cycle. A tile record at 2:1 is 1 header, 256
+payload and 8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles. A plane can take only
+about eight beats of its next record ahead of its decoder (the plane FIFO), so the bytes that a
+code needs early wait on the stream, and the rest of the code runs after them. The slowest 2:1
+codes therefore put many bytes first and cheap runs after them (estimates, before the eight beats
+taken ahead):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code of each plane, 2:1
+     - Stream-paced part
+     - Decoder-paced part
+     - Tile time
+   * - 249 one-sample runs (498 bytes), then 13 copy runs of up to 64 samples
+     - 498 / 1.79 = 279 cycles
+     - 775 samples in word steps, with a pair step at each run's odd start and end, about 220 cycles
+     - about 515 cycles
+   * - 102 one-sample runs (204 bytes), then 308 copy runs of up to 3 samples (308 bytes)
+     - 204 / 1.79 = 114 cycles
+     - 922 samples at one pair a cycle, 461 cycles
+     - about 575 cycles
+   * - random runs of the ``workload`` case
+     - none
+     - mostly one pair a cycle
+     - 512 cycles, the readout's 520 sets the period
+
+The first row is the code that needs every byte in the first quarter of the tile. The bench's
+``workload`` case holds it in every rotation beside the random tiles, and ``bench_tile_cycles`` is
+the longest interval between successive starts in steady state, with the screener starting each
+tile at the edge at which it is offered and the DMA answering at once. That figure replaces these
+estimates.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -750,11 +799,13 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 A reset pin stays low until every synchronized copy of it has reached its target, so that both
-domains see the reset while it is still asserted. The slowest copy is ``core_in_reset`` in the
-tracker, which samples ``core_rst_n`` on ``fab_clk``. The level needs up to one period to be
-captured and three more to pass the stages, 4 x 8.0 = 32 ns. One period of margin gives 40 ns, the
-length that the interface specification sets for both resets. On ``core_clk`` the same 40 ns spans
-5.6 periods, more than the 4 that ``fab_clear`` needs.
+domains see the reset while it is still asserted. The slowest copy is ``fab_side_reset_n``, whose
+flops sample ``core_rst_n`` on ``fab_clk``. The first flop takes the level at the first edge, or at
+the second where the pin falls within its setup window, and the third flop falls two edges later,
+at most 4 x 8.0 = 32 ns after the pin. One period of margin gives 40 ns, the length that the
+interface specification sets for both resets. On ``core_clk`` the same 40 ns spans 5.6 periods,
+more than the 4 that ``core_side_reset_n`` and ``fab_clear`` need. The tracker's view of the core
+reset is the last flop of ``fab_side_reset_n``, so it needs no time of its own.
 
 Spare cell grid
 ~~~~~~~~~~~~~~~
