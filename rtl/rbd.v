@@ -43,13 +43,15 @@ module rbd #(
     wire core_side_reset_n;
     wire fab_reset_n;
     wire fab_side_reset_n;
-    wire core_side_released;
     wire core_side_release_next;
     wire fab_side_released;
     wire fab_side_release_next;
     reg fab_clear;
-    // The own-domain synchronizers drive only their reset nets
+    wire core_reset_seen;
+    // The own-domain synchronizers drive only their reset nets, and the core side's last stage
+    // only its net
     /* verilator lint_off UNUSEDSIGNAL */
+    wire core_side_released;
     wire core_reset_released;
     wire core_reset_release_next;
     wire fab_reset_released;
@@ -181,6 +183,18 @@ module rbd #(
         .release_next(fab_side_release_next)
     );
 
+    // See a core reset in the fabric domain, whatever the fabric reset does
+    // These stages take no reset, so that a fabric reset cannot clear the level that they hold.
+    rbd_sync #(
+        .STAGES(3),
+        .WIDTH(1)
+    ) u_core_reset_seen (
+        .clk(fab_clk),
+        .rst_n(1'b1),
+        .d(!core_rst_n),
+        .q(core_reset_seen)
+    );
+
     // See a fabric reset in the core domain
     // It rises at the edge at which the fabric reset reaches the core side, and a core reset
     // holds it low.
@@ -210,7 +224,8 @@ module rbd #(
         .discard(discard),
         .core_clk(core_clk),
         .core_side_reset_n(core_side_reset_n),
-        .core_side_released(core_side_released),
+        .core_side_release_next(core_side_release_next),
+        .core_reset_seen(core_reset_seen),
         .protocol_error(protocol_error),
         .rd_valid(rd_valid),
         .rd_data(rd_data),
@@ -241,7 +256,7 @@ module rbd #(
         .req_room(req_room),
         .fab_clk(fab_clk),
         .fab_side_reset_n(fab_side_reset_n),
-        .fab_side_released(fab_side_released),
+        .fab_side_release_next(fab_side_release_next),
         .fab_reset_n(fab_reset_n),
         .dma_req_addr(dma_req_addr),
         .dma_req_valid(dma_req_valid),

@@ -17,7 +17,8 @@ module rbd_ingress_cdc (
     input discard,
     input core_clk,
     input core_side_reset_n,
-    input core_side_released,
+    input core_side_release_next,
+    input core_reset_seen,
     output protocol_error,
     output reg rd_valid,
     output reg [63:0] rd_data,
@@ -38,10 +39,11 @@ module rbd_ingress_cdc (
     // Fabric write side
     reg [3:0] write_binary;
     reg [3:0] write_gray;
+    reg [DEPTH-1:0] word_strobe;
+    reg [WORD-1:0] word_data;
     reg keep_error;
     wire write;
     wire [3:0] write_binary_next;
-    wire [3:0] write_gray_next;
     wire [3:0] read_gray_synced;
     wire [3:0] read_binary_synced;
     wire [3:0] used_next;
@@ -85,19 +87,28 @@ module rbd_ingress_cdc (
     assign beat_type = in_data[63:60];
     assign beat_last = in_last;
 
-    // Write beats that the tracker keeps
+    // Claim a word for each beat that the tracker keeps
+    // The beat is staged with a one-hot strobe for its word and written at the next edge, when
+    // the pointer that the core side reads moves past it. A reset can only clear a strobe, so it
+    // cannot make a word load that holds a beat the core side has still to read.
     assign write = in_valid && !discard;
     assign write_binary_next = write_binary + {3'd0, write};
-    assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
 
     always @(posedge fab_clk or negedge fab_side_reset_n) begin
         if (!fab_side_reset_n) begin
             write_binary <= 4'd0;
             write_gray <= 4'd0;
+            word_strobe <= {DEPTH{1'b0}};
         end else begin
             write_binary <= write_binary_next;
-            write_gray <= write_gray_next;
+            write_gray <= write_binary ^ (write_binary >> 1);
+            word_strobe <= {{DEPTH-1{1'b0}}, write} << write_binary[2:0];
         end
+    end
+
+    // Stage the beat
+    always @(posedge fab_clk) begin
+        word_data <= {in_last, in_data};
     end
 
     // FIFO words
@@ -109,8 +120,8 @@ module rbd_ingress_cdc (
             reg [WORD-1:0] word;
 
             always @(posedge fab_clk) begin
-                if (write && write_binary[2:0] == entry) begin
-                    word <= {in_last, in_data};
+                if (word_strobe[entry]) begin
+                    word <= word_data;
                 end
             end
 
@@ -175,10 +186,11 @@ module rbd_ingress_cdc (
     end
 
     // Hold the keep error
-    // Either reset clears it, because a core reset clears every error flag and the level
-    // would otherwise set the flag again after the core reset.
-    always @(posedge fab_clk or negedge fab_side_reset_n) begin
-        if (!fab_side_reset_n) begin
+    // Only a core reset clears it, at fabric edges, because a core reset clears every error
+    // flag and the level would otherwise set the flag again after it. A fabric reset keeps the
+    // flags, so it leaves the level as it is.
+    always @(posedge fab_clk) begin
+        if (core_reset_seen) begin
             keep_error <= 1'b0;
         end else if (in_valid && in_keep != 8'hff) begin
             keep_error <= 1'b1;
@@ -208,9 +220,11 @@ module rbd_ingress_cdc (
     );
 
     // Read a word only after its pointer has arrived
-    // A fabric reset reaches this side at a core edge, and no word is read from that edge on.
+    // A fabric reset reaches this side at a core edge, and no word is read from the edge before
+    // on, so that a pointer that the reset clears is never used, whatever the skew between the
+    // pin and the pointer.
     assign fifo_filled = write_gray_synced != read_gray;
-    assign load = core_side_released && fifo_filled && (!rd_valid || rd_ready);
+    assign load = core_side_release_next && fifo_filled && (!rd_valid || rd_ready);
     assign read_binary_next = read_binary + 4'd1;
     assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
     assign read_word = word_bus[read_binary[2:0]*WORD +: WORD];

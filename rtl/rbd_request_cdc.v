@@ -8,7 +8,7 @@ module rbd_request_cdc (
     output reg req_room,
     input fab_clk,
     input fab_side_reset_n,
-    input fab_side_released,
+    input fab_side_release_next,
     input fab_reset_n,
     output reg [31:0] dma_req_addr,
     output reg dma_req_valid,
@@ -23,9 +23,10 @@ module rbd_request_cdc (
     // Core write side
     reg [2:0] write_binary;
     reg [2:0] write_gray;
+    reg [DEPTH-1:0] word_strobe;
+    reg [WORD-1:0] word_data;
     wire push;
     wire [2:0] write_binary_next;
-    wire [2:0] write_gray_next;
     wire [2:0] read_gray_synced;
     wire [2:0] read_binary_synced;
     wire [2:0] used_next;
@@ -40,19 +41,28 @@ module rbd_request_cdc (
     wire fifo_filled;
     wire load;
 
-    // Write a request while there is room
+    // Claim a word for each request while there is room
+    // The request is staged with a one-hot strobe for its word and written at the next edge,
+    // when the pointer that the fabric side reads moves past it. A reset can only clear a
+    // strobe, so it cannot make a word load that holds a request still to be loaded.
     assign push = req_valid && req_room;
     assign write_binary_next = write_binary + {2'd0, push};
-    assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
 
     always @(posedge core_clk or negedge core_side_reset_n) begin
         if (!core_side_reset_n) begin
             write_binary <= 3'd0;
             write_gray <= 3'd0;
+            word_strobe <= {DEPTH{1'b0}};
         end else begin
             write_binary <= write_binary_next;
-            write_gray <= write_gray_next;
+            write_gray <= write_binary ^ (write_binary >> 1);
+            word_strobe <= {{DEPTH-1{1'b0}}, push} << write_binary[1:0];
         end
+    end
+
+    // Stage the request
+    always @(posedge core_clk) begin
+        word_data <= req_addr;
     end
 
     // FIFO words
@@ -65,8 +75,8 @@ module rbd_request_cdc (
             reg [WORD-1:0] word;
 
             always @(posedge core_clk) begin
-                if (push && write_binary[1:0] == entry) begin
-                    word <= req_addr;
+                if (word_strobe[entry]) begin
+                    word <= word_data;
                 end
             end
 
@@ -112,9 +122,11 @@ module rbd_request_cdc (
     );
 
     // Load the pin registers once the word has arrived
-    // A core reset reaches this side at a fabric edge, and nothing is loaded from that edge on.
+    // A core reset reaches this side at a fabric edge, and nothing is loaded from the edge
+    // before on, so that a pointer that the reset clears is never used, whatever the skew
+    // between the pin and the pointer.
     assign fifo_filled = write_gray_synced != read_gray;
-    assign load = fab_side_released && fifo_filled && (!dma_req_valid || dma_req_ready);
+    assign load = fab_side_release_next && fifo_filled && (!dma_req_valid || dma_req_ready);
     assign read_binary_next = read_binary + 3'd1;
     assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
 
