@@ -182,8 +182,8 @@ overlap.
    * - ``core_rst_n``
      - resets the core domain completely. The fabric side can still take beats up to the third
        ``fab_clk`` edge after the fall, counts every beat, the requests that the DMA has taken and
-       the records that have ended, and discards every packet that the DMA began before
-       ``core_rst_n`` had been high for five ``fab_clk`` cycles.
+       the records that have ended, and discards the packets that the DMA began before the core
+       reset ended and the records of its requests. The chip's reset control must tell the DMA.
      - let the DMA finish its packets and answer its requests, then send the page settings, band
        settings and table again (see What the DMA must do)
    * - ``fab_rst_n``
@@ -191,7 +191,8 @@ overlap.
        record in progress, the banks and every incomplete tile are dropped, and a tile that is
        complete or being delivered is kept. The page settings, staged settings and error flags are
        kept.
-     - reset the DMA with the fabric domain and send the band again
+     - reset the DMA with the fabric domain and send the band again (see What the DMA must do).
+       Every tile of that band is offered again.
 
 While the core domain is in reset, ``scr_tile_ready``, every valid output and ``err_flags`` are
 low, and ``s_axis_tready`` is low from the edge given above. While the fabric domain is in reset,
@@ -288,7 +289,11 @@ What the DMA must do
   taken. The block discards those packets and records. Begin no other packet until ``core_rst_n``
   has been high for five ``fab_clk`` cycles, and then send the page settings, band settings and
   table again.
-* After a fabric reset, reset the DMA with the fabric domain and send the band again.
+* After a fabric reset, reset the DMA with the fabric domain and send the band that the block was
+  walking again, from its band settings. If you sent page settings after the last tile record that
+  you answered, send them again first, since the block may have dropped them with its input buffer.
+* Where the two resets overlap, reset the DMA with the fabric domain, and send the page settings,
+  band settings and table again.
 
 What the screener must do
 -------------------------

@@ -241,7 +241,8 @@ zero.
 The producer of the records orders the payload beats by need. Each beat is placed by the decoder sample
 position p at which its first byte is first read (a run header and a repeat value at the run's first
 sample, a literal byte at its own sample), with ties in the order C, M, Y, K and then in beat order. All
-four decoders start a tile together and emit two samples a cycle, so this order keeps them in step. The
+four decoders start a tile together and read their bytes in sample order, so this order keeps them in
+step. The
 order affects throughput only: the tags make the routing correct for any order, including a round-robin
 one.
 
@@ -478,8 +479,8 @@ synchronizers of both clocks with a cycle of margin. Both resets may be asserted
 together, with any overlap.
 
 The other domain sees a reset from the third rising edge of its clock after the pin falls, or the fourth
-where the pin falls within a setup time of the first edge. It sees the release from the third edge after
-the pin rises, or the fourth.
+where the pin falls within a setup time of the first edge. That edge itself still runs as without the
+reset. The other domain sees the release from the third edge after the pin rises, or the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -488,37 +489,48 @@ the pin rises, or the fourth.
      - While the core reset lasts
      - While the fabric reset lasts
    * - ``s_axis_tready``
-     - high at most up to the third ``fab_clk`` edge after ``core_rst_n`` falls (fourth, as above), so
-       the block can take a beat at that edge and no later, and every beat that it takes is counted.
-       Low from then until the core domain runs again.
+     - can still be high up to the third ``fab_clk`` edge after ``core_rst_n`` falls (fourth, as
+       above), so the block can take a beat at that edge and no later. Every beat that it takes is
+       counted. Low from then until the core side is out of reset and the fabric side has seen it.
      - low
    * - ``dma_req_*``
      - a request that waits there stays until it is taken and is counted then. A request can still
-       be loaded up to that same edge and then waits in the same way. No other request is loaded.
+       be loaded up to the second ``fab_clk`` edge after the fall (third, as above), and then waits
+       in the same way. No other request is loaded.
      - ``dma_req_valid`` low
    * - ``scr_tile_ready``, valid outputs, ``err_flags``
      - low, and ``err_flags`` zero
      - as without the reset, until the fabric reset reaches the core side
 
 A fabric reset alone makes the core side abandon the current band from the core edge at which it arrives.
-The request queue, the tile record in progress, the banks and every tile that is not complete in all
-enabled planes are dropped, and the fetch sequencer, the parser and the decoders return to idle. A tile
-that is being delivered, or that is complete in every enabled plane, is kept and can still be started.
-The page settings in force, the staged settings and the error flags are kept. The DMA is expected to be
-reset with the fabric domain and to send the band again, and nothing that it sends after the fabric
-reset is discarded.
+The core side reads the input buffer up to the second ``core_clk`` edge after ``fab_rst_n`` falls (third,
+as above). The request queue, the tile record in progress, the banks, the beats left in the input buffer
+and every tile that is not complete in all enabled planes are dropped, and the fetch sequencer, the
+parser and the decoders return to idle. A tile that is being delivered, or that is complete in every
+enabled plane, is kept and can still be started. The page settings in force, the staged settings and the
+error flags are kept. The DMA is expected to be reset with the fabric domain and to send the band again
+from its band settings, and the page settings first where it sent them after the last tile record that
+it answered, since the block may have dropped them with the input buffer. Nothing that the DMA sends
+after the fabric reset is discarded. The block walks the band from its start again, so every tile of it
+is offered again, including those delivered or kept before the reset.
 
-A core reset alone resets the core domain completely. The DMA is not told, so the fabric domain keeps
+A core reset alone resets the core domain completely. The DMA is not reset with it, and the chip's reset
+control must tell the DMA of a core reset, so that it can follow the rules below. The fabric domain keeps
 count of the requests that the DMA has taken and the tile records that have ended, and notes whether a
 packet is open. A packet is open from its first beat that the block takes, or that the DMA presents while
-the fabric side sees the core reset, to its last beat. After the core reset, every beat is taken and
-discarded until no packet is open, no request is waiting on ``dma_req_*`` and every tile record for a
-taken request has ended. So every packet that the DMA began before ``core_rst_n`` had been high for five
-``fab_clk`` cycles is discarded: the packet that it was sending or presenting when the reset came, any
-packet that it presents during the reset, and the record of every request that it took before the reset
-or that waited on ``dma_req_*``. You must finish each of those packets, take the waiting request and
-answer it with the others, begin no other packet until ``core_rst_n`` has been high for five ``fab_clk``
-cycles, and then send the page settings, band settings and table again. The first packet that the core
-sees is then the page settings.
+the fabric side sees a core reset that began while the fabric domain was out of reset, to its last beat.
+After the core reset, every beat is taken and discarded until no packet is open, no request is waiting on
+``dma_req_*`` and every tile record for a taken request has ended. A discarded beat still sets the
+``s_axis_tkeep`` flag. So the block discards the packet that the DMA was sending or presenting when the
+reset came, any packet whose first beat the DMA presents before the third ``fab_clk`` edge after
+``core_rst_n`` rises (fourth, as above), and the record of every request that it took before the reset
+or that waited on ``dma_req_*``. It takes a packet that the DMA begins from the fifth edge after the rise.
+You must finish each discarded packet, take the waiting request and answer it with the others, begin no
+other packet until ``core_rst_n`` has been high for five ``fab_clk`` cycles, and then send the page
+settings, band settings and table again. The first packet that the core sees is then the page settings.
+
+Where the two resets overlap, the fabric reset's rule holds for the stream: the fabric side counts nothing
+from before it, the DMA is reset with it, and nothing that the DMA sends after it is discarded. The core
+domain has been reset, so you must send the page settings, band settings and table.
 
 After either reset, the first beat can be taken in the first cycle in which ``s_axis_tready`` is high.

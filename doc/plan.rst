@@ -1173,10 +1173,9 @@ own level (``signoff/rbd_150.toml``) beside releases 1.1 to 1.3, whose builds do
 Source and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make g150-source`` copies the frozen sources to ``build/rbd_150/src`` and applies ECO 1's and
-ECO 2's patches in order, then any patch in ``grade/patches/``. It makes its own copy rather than
-reading ECO 2's, so that it can run beside the release chain. No patch stands there: the grade's
-RTL equals ECO 2's copy.
+``make g150-source`` copies the block's sources to ``build/rbd_150/src`` and applies any patch in
+``grade/patches/``. It makes its own copy, so that it can run beside the block. No patch stands
+there: the grade's RTL is the block's.
 
 The constraints are the block's. ``constraints/rbd_grade.tcl`` gives the two values that the grade
 changes, the core period (``RBD_CORE_PERIOD_NS``, default 7.142 ns) and the bound on crossings and
@@ -1254,8 +1253,8 @@ level (``signoff/rbd_lp.toml``) beside releases 1.1 to 1.4, whose builds do not 
 Source
 ~~~~~~
 
-``make lp-source`` copies the frozen sources to ``build/rbd_lp/src`` and applies ECO 1's and ECO
-2's patches and then ``lowpower/patches/10_bank_gates.patch``. The patch gives each bank below one
+``make lp-source`` copies the block's sources to ``build/rbd_lp/src`` and applies
+``lowpower/patches/10_bank_gates.patch``. The patch gives each bank below one
 or two clock gates through ``rbd_clock_gate``, enabled by the bank's load condition exactly as
 release 1.3 computes it, with ``test_mode`` as the test enable, as the plane gates have it. A gated
 register loads in exactly the cycles in which it loaded before, and its hold multiplexer is gone.
@@ -1465,71 +1464,36 @@ proof, and drew others in their place.
 Building and checking
 ---------------------
 
-``make signoff`` builds release 1.1 from the RTL to the GDS and the hand-off views (GDS, abstract
-LEF, netlists, SPEF and Liberty at the slow and fast corners, each written in a session of its own,
-stand-alone SDC for both modes, clock-trunk report) and reads every view back, runs the project's
-checks and the sign-off command on ``rbd``, then applies ECO 1 to the final database and does the
-same for ``rbd_eco1``, then applies ECO 2 to ECO 1's final database and does the same for
-``rbd_eco2``. Beside that chain, at its own 6 threads, it builds the 150 MHz grade from synthesis to
-its views and runs the grade's project checks (``make g150-checks``, log in
-``build/g150_checks.log``), and it signs off ``rbd_150`` beside ECO 2's sign-off once ECO 2's final
-database, which the grade's ``[frozen]`` table reads, is written. Once the grade is built, the
-low-power build is built and checked in the same way at its own 6 threads (``make lp-checks``, log
-in ``build/lp_checks.log``) and signed off once ECO 2's final database is written, and then its
-equivalence with release 1.3's synthesized netlist (``make lp-equiv-release``) and the power
-breakdown of ECO 2's and the build's sign-off folders follow. Each level is signed off even if an
-earlier one fails, and the target fails at the end. Releases 1.1 to 1.3 run at the pinned 8
-threads.
+``make signoff`` builds the block from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
+netlists, SPEF and Liberty at the slow and fast corners, each written in a session of its own,
+stand-alone SDC for both modes, clock-trunk report), reads every view back, and runs the project's
+checks and the sign-off command on ``rbd``. Beside it, at its own 6 threads, it builds the 150 MHz
+grade from synthesis to its views and runs the grade's project checks (``make g150-checks``, log in
+``build/g150_checks.log``), and it signs off ``rbd_150`` once the block's final database, which the
+grade's ``[frozen]`` table reads, is written. Once the grade is built, the low-power build is built
+and checked in the same way at its own 6 threads (``make lp-checks``, log in ``build/lp_checks.log``)
+and signed off once the block's final database is written, and then its equivalence with the block's
+synthesized netlist (``make lp-equiv-release``) and the power breakdown of the block's and the build's
+sign-off folders follow. Each level is signed off even if another one fails, and the target fails at
+the end. The block runs at the pinned 8 threads.
 
-The stages of release 1.1 after placement are the clock tree (``make cts``), global routing with
-its repairs (``make global-route``), the clock trunk (``make trunk``), detailed routing (``make
-route``), the ECO (``make eco``) and the final database. ``make check-tests`` runs each of the
-project's own checks on a bad input, which it must fail. ``make digests`` writes a digest of each
-stage database, and ``scripts/compare_digests.py`` compares two runs' digests (R3's are in
-``runs/r3_digests/``, ECO 1's final one of R4 in ``runs/r4_digests/``, ECO 2's final one of R5 in
-``runs/r5_digests/``, and the grade's stages of R6 in ``runs/r6_digests/``).
-``scripts/compare_bench_runs.py`` compares the reset lines, figures and closing counts of two
-folders of bench run logs (run V1), and ``make bench-compare-case`` sees it fail on bad inputs.
-``make power-breakdown`` shares out a signed-off level's power by clock tree level, unit, bank
-and SRAM macro, with the load rate of every register, from the level's sign-off folder
-(``POWER_SIGNOFF``, by default release 1.3's, record L1). ``make power-breakdown-case`` sees it
-fail on bad inputs, and ``make power-levels-case`` sees its level script fail on a clock buffer
-that fits no level.
+The block's stages after placement are the clock tree (``make cts``), the spare groups, global
+routing with its repairs (``make global-route``), the clock trunk (``make trunk``), detailed routing
+(``make route``), the ECO (``make eco``) and the final database. ``make check-tests`` runs each of
+the project's own checks on a bad input, which it must fail, and ``make spares-case`` does the same
+for the spare report. ``make digests`` writes a digest of each stage database, and
+``scripts/compare_digests.py`` compares two runs' digests. ``scripts/compare_bench_runs.py``
+compares the reset lines, figures and closing counts of two folders of bench run logs (run V1), and
+``make bench-compare-case`` sees it fail on bad inputs. ``make power-breakdown`` shares out a
+signed-off level's power by clock tree level, unit, bank and SRAM macro, with the load rate of every
+register, from the level's sign-off folder (``POWER_SIGNOFF``, by default the block's, record L1).
+``make power-breakdown-case`` sees it fail on bad inputs, and ``make power-levels-case`` sees its
+level script fail on a clock buffer that fits no level.
 
-Each ECO has its own targets, in ``eco/eco1.mk`` and ``eco/eco2.mk``, and its own build folder,
-``build/eco1`` and ``build/eco2``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Target
-     - What it does
-   * - ``make eco1-source``, ``make eco2-source``
-     - copies the RTL, bench, model, tests and documents to ``build/eco1/src`` or
-       ``build/eco2/src`` and applies the patches of ``eco/eco1/`` (and then of ``eco/eco2/``)
-   * - ``make eco1-synth``, ``make eco2-synth``
-     - synthesizes the patched RTL as release 1.1's flow does
-   * - ``make eco1``
-     - derives the functional patch (``eco/functional_patch.py``), places the patch and the spare
-       groups on release 1.1's final database (``eco/eco1_patch.tcl``), routes the changed nets
-       with the trunk held (``eco/eco1_route.tcl``) and writes the final database
-   * - ``make eco2``
-     - rewires the spares on ECO 1's final database and routes the changed nets with the trunk held
-       (``eco/eco2_rewire.tcl``), and writes the final database
-   * - ``make eco1-slack``, ``make eco2-slack``
-     - reads the slack at the touched registers on the start and final databases
-   * - ``make eco1-views``, ``make eco2-views``, ``make eco1-checks``, ``make eco2-checks``
-     - each ECO's hand-off views and picture, and every project check on them
-   * - ``make eco1-signoff``, ``make eco2-signoff``
-     - the project checks and the sign-off command on ``rbd_eco1`` or ``rbd_eco2``
-   * - ``make eco1-function``, ``make eco2-function``
-     - the function checks of each ECO level, as CI runs them
-   * - ``make eco1-check-tests``, ``make eco2-check-tests``, ``make spares-case``
-     - the functional patch, the shift simulation at the old chain length, the floorplan check, the
-       netlist four-state check and the spare report on bad inputs
-   * - ``make spares-check SPARE_DATABASE=... SPARE_USED=...``
-     - the spare report of a database, with the list of used spares
+Releases 1.1 to 1.3 were built from release 1.1's RTL and two ECOs on its routed database. Their
+patches, stages and make files stay in ``eco/`` (``eco/eco1.mk``, ``eco/eco2.mk``) and run at commit
+47ddb64, where the Makefile includes them. The sources of this tree hold both ECOs' changes, so the
+block is built from them through the whole flow and the ECO make files are not part of the build.
 
 The grade has its targets in ``grade/rbd_150.mk`` and its build folder ``build/rbd_150``:
 
@@ -1540,8 +1504,8 @@ The grade has its targets in ``grade/rbd_150.mk`` and its build folder ``build/r
    * - Target
      - What it does
    * - ``make g150-source``
-     - copies the frozen sources to ``build/rbd_150/src`` and applies ECO 1's, ECO 2's and the
-       grade's own patches (there are none)
+     - copies the sources to ``build/rbd_150/src`` and applies the grade's own patches (there are
+       none)
    * - ``make g150-synth``, ``make g150-place``, ``make g150-route``
      - synthesis at 6,666 ps, placement on the frozen outline with its timing report and picture,
        and the tree, spare groups, global route, trunk, route, ECO and clock leaf ECO to the final
@@ -1569,8 +1533,7 @@ The low-power build has its targets in ``lowpower/rbd_lp.mk`` and its build fold
    * - Target
      - What it does
    * - ``make lp-source``
-     - copies the frozen sources to ``build/rbd_lp/src`` and applies ECO 1's, ECO 2's and the build's
-       own patches
+     - copies the sources to ``build/rbd_lp/src`` and applies the build's own patch
    * - ``make lp-synth``, ``make lp-place``, ``make lp-route``
      - synthesis at 7,142 ps, placement on the frozen outline with its timing report and picture,
        and the tree with the bank gates and the sized leaves, spare groups, power recovery, global
@@ -1581,7 +1544,7 @@ The low-power build has its targets in ``lowpower/rbd_lp.mk`` and its build fold
    * - ``make lp-signoff``
      - the project checks and the sign-off command on ``rbd_lp``
    * - ``make lp-equiv-release``
-     - sign-off's ``equiv`` on the build's final netlist with release 1.3's synthesized netlist as
+     - sign-off's ``equiv`` on the build's final netlist with the block's synthesized netlist as
        ``files.synth``
    * - ``make lp-function``, ``make lp-early``
      - the build's function checks and its early sign-off, as CI runs them
@@ -1607,8 +1570,9 @@ The repository's folders:
    * - ``flow/``
      - synthesis settings and the Tcl stages of the flow, the views and the layout picture
    * - ``eco/``
-     - ECO 1 and ECO 2: their patches, design files, stages and make targets, ECO 1's functional
-       patch and the spare groups
+     - the spare groups and their report's make targets (``eco/spares.tcl``, ``eco/spares.mk``), and
+       ECO 1 and ECO 2 of releases 1.2 and 1.3: their patches, design files, stages and make files,
+       which run at commit 47ddb64
    * - ``grade/``
      - the 150 MHz grade: its make targets, design file and timing reports
    * - ``lowpower/``
