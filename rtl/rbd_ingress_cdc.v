@@ -88,9 +88,11 @@ module rbd_ingress_cdc (
     assign beat_last = in_last;
 
     // Claim a word for each beat that the tracker keeps
-    // The beat is staged with a one-hot strobe for its word and written at the next edge, when
-    // the pointer that the core side reads moves past it. A reset can only clear a strobe, so it
-    // cannot make a word load that holds a beat the core side has still to read.
+    // The beat is staged with a one-hot strobe for its word and written at the next edge. A reset
+    // can only clear a strobe, so it cannot make a word load that holds a beat the core side has
+    // still to read. The pointer moves at the claim, a period before the write, because the core
+    // side uses it three core edges after it arrives at the earliest, and the crossing bound keeps
+    // the word's path shorter than that.
     assign write = in_valid && !discard;
     assign write_binary_next = write_binary + {3'd0, write};
 
@@ -101,7 +103,7 @@ module rbd_ingress_cdc (
             word_strobe <= {DEPTH{1'b0}};
         end else begin
             write_binary <= write_binary_next;
-            write_gray <= write_binary ^ (write_binary >> 1);
+            write_gray <= write_binary_next ^ (write_binary_next >> 1);
             word_strobe <= {{DEPTH-1{1'b0}}, write} << write_binary[2:0];
         end
     end

@@ -42,9 +42,11 @@ module rbd_request_cdc (
     wire load;
 
     // Claim a word for each request while there is room
-    // The request is staged with a one-hot strobe for its word and written at the next edge,
-    // when the pointer that the fabric side reads moves past it. A reset can only clear a
-    // strobe, so it cannot make a word load that holds a request still to be loaded.
+    // The request is staged with a one-hot strobe for its word and written at the next edge. A
+    // reset can only clear a strobe, so it cannot make a word load that holds a request still to
+    // be loaded. The pointer moves at the claim, a period before the write, because the fabric
+    // side uses it three fabric edges after it arrives at the earliest, and the crossing bound
+    // keeps the word's path shorter than that.
     assign push = req_valid && req_room;
     assign write_binary_next = write_binary + {2'd0, push};
 
@@ -55,7 +57,7 @@ module rbd_request_cdc (
             word_strobe <= {DEPTH{1'b0}};
         end else begin
             write_binary <= write_binary_next;
-            write_gray <= write_binary ^ (write_binary >> 1);
+            write_gray <= write_binary_next ^ (write_binary_next >> 1);
             word_strobe <= {{DEPTH-1{1'b0}}, push} << write_binary[1:0];
         end
     end
