@@ -25,11 +25,24 @@ OP_SYNC = 0x08
 OP_DMA = 0x09
 OP_MARK = 0x0A
 OP_FLAGS = 0x0B
+OP_FILL = 0x0C
 
 RESET_FABRIC = 0x1
 RESET_CORE = 0x2
 RESET_BOTH = 0x3
 MINIMUM_RESET_NS = 40
+
+# Reset timing: from the next beat taken, from a pair of a delivery, from a beat presented, from a request
+RESET_AT_ACCEPT = 1 << 16
+RESET_AT_PAIR = 1 << 17
+RESET_AT_BEAT = 1 << 18
+RESET_AT_REQUEST = 1 << 19
+
+# Tile classes of the throughput figure: random 2:1 codes and three slow 2:1 codes
+CLASS_RANDOM = 1
+CLASS_QUARTER = 2
+CLASS_SHORT_COPIES = 3
+CLASS_OFFSET_COPIES = 4
 
 CORE_PERIOD = 7.142
 DRAIN_CYCLES = 600
@@ -165,6 +178,10 @@ class Case:
         # Tiles that a core reset cuts in mid-delivery, which the bench never sees whole
         self.cut_tiles = 0
 
+        # Throughput class of each record address, and the record address of each tile
+        self.classes = {}
+        self.tile_address = {}
+
     # Script operations
     def op(self, code, arg=0, tkeep=0, data=0):
         self.script.append((code, arg & 0xFFFF, tkeep & 0xFF, data & 0xFFFFFFFFFFFFFFFF))
@@ -225,8 +242,9 @@ class Case:
             else:
                 self.block.screener_edges([LOW, HELD, LOW])
 
-    def dma(self, delay):
-        self.op(OP_DMA, 0, 0, delay)
+    def dma(self, delay, longest=0):
+        """DMA delay in taking each request, or a random delay from delay to longest."""
+        self.op(OP_DMA, 0, 0, delay | longest << 16)
 
     def mark(self):
         self.op(OP_MARK)
@@ -238,11 +256,21 @@ class Case:
             raise RuntimeError("a flags check must follow a sync")
         self.op(OP_FLAGS, 0, 0, self.block.flags)
 
-    def reset(self, which, length=MINIMUM_RESET_NS, skew=0, align=None):
+    def reset(self, which, length=MINIMUM_RESET_NS, skew=0, align=None, at_beat=None, at_request=None, delay=0.0):
+        """Reset op. The fall comes delay ns (default 0.2) after fabric edge align after the next beat taken,
+        after beat at_beat from here is first presented, or after the request at_request is first seen."""
         data = which | (skew & 0xFF) << 8
-        if align is not None:
-            data |= 1 << 16 | (align & 0xF) << 20
-        self.op(OP_RESET, length, 0, data)
+        if at_beat is not None:
+            data |= RESET_AT_BEAT | at_beat << 32
+        elif at_request is not None:
+            data |= RESET_AT_REQUEST | at_request << 32
+        elif align is not None:
+            data |= RESET_AT_ACCEPT
+        data |= ((align or 0) & 0xFF) << 20
+        tenths = int(round(delay * 10))
+        if not 0 <= tenths <= 0xFF or (delay and not tenths):
+            raise RuntimeError("reset delay %s ns out of range" % delay)
+        self.op(OP_RESET, length, tenths, data)
         self.extra_cycles += (length + skew) / CORE_PERIOD + 10
 
     def apply_reset(self, which):
@@ -290,14 +318,19 @@ class Case:
         self.block.mark()
         self.apply_reset(which)
 
-    def record(self, cut=0):
+    def record(self, cut=0, pause=0):
+        """Answer the oldest request, with a pause of some fabric cycles before the record's last beat."""
         request = self.block.oldest_request()
         words = self.memory[request.address]
         if cut:
             words = words[:cut]
-        self.op(OP_RECORD, cut)
+        self.op(OP_RECORD, cut, 0, pause | (len(words) - 1) << 16 if pause else 0)
+        tiles = len(self.block.tiles)
         self.block.send(words, answer=True)
+        if len(self.block.tiles) > tiles:
+            self.tile_address[id(self.block.tiles[-1])] = request.address
         self.flow_records.append(model.record_flow(words, request.page.enables))
+        self.extra_cycles += pause * FABRIC_PERIOD / CORE_PERIOD
 
     def records(self, count):
         for _ in range(count):
@@ -305,6 +338,15 @@ class Case:
 
     def raw_record(self, words):
         self.packet(words)
+
+    def stale_packet(self, words):
+        """Beats that a core reset makes the block discard, which the model never sees."""
+        for index, word in enumerate(words):
+            self.op(OP_BEAT, 1 if index == len(words) - 1 else 0, 0xFF, word)
+
+    def fill(self, word, quiet=32):
+        """One-beat packet sent again and again until s_axis_tready stays low; the model sees none."""
+        self.op(OP_FILL, quiet, 0xFF, word)
 
     # Memory placement
     def place(self, records, shuffle=True, spacing=None):
@@ -322,6 +364,12 @@ class Case:
             address += (max(step, size) + 63) // 64 * 64
         self.allocation = (address + 0xFFFF) // 0x10000 * 0x10000
         return base, offsets
+
+    def fixed_band(self, width, height, origin_x, origin_y, base, offsets, records):
+        """Band whose records stand at the given base and offsets."""
+        for offset, record in zip(offsets, records):
+            self.memory[base + 64 * offset] = record
+        return model.Band(width, height, origin_x, origin_y, base), list(offsets)
 
     def new_band(self, width, height, origin_x, origin_y, records, shuffle=True, spacing=None):
         base, offsets = self.place(records, shuffle, spacing)
@@ -366,6 +414,8 @@ class Case:
         for address in sorted(self.memory):
             if address % 8:
                 raise RuntimeError("record not aligned")
+            if following is not None and address < following:
+                raise RuntimeError("record at %08X overlaps the one before it" % address)
             if address != following:
                 lines.append("@%06X" % (address // 8))
             words = self.memory[address]
@@ -386,6 +436,7 @@ class Case:
             tiles += 1
             checksum = self.checksum(tile) if callable(self.checksum) else self.checksum
             header = (0xC5 if checksum else 0xA5) << 72 | tile.enables << 68 | tile.rotation << 66
+            header |= self.classes.get(self.tile_address.get(id(tile)), 0) << 60
             header |= tile.y << 10 | tile.x
             lines.append("%020X" % header)
             if checksum:
@@ -408,16 +459,64 @@ def write_lines(path, lines):
 
 # Cases
 
+def single_runs(rng, count):
+    """One-sample literal or repeat runs, two bytes each."""
+    runs = []
+    for _ in range(count):
+        if rng.random() < 0.5:
+            runs.append(model.Run(model.KIND_LITERAL, 1, [rng.randrange(256)]))
+        else:
+            runs.append(model.Run(model.KIND_REPEAT, 1, rng.randrange(256)))
+    return runs
+
+
+def slow_plane(rng, kind):
+    """A 2:1 plane of 64 beats whose bytes come first and whose rest runs at the decoder's pace."""
+    copy = model.Run(model.KIND_COPY, 64, None)
+    if kind == CLASS_QUARTER:
+        # Every byte but the copy headers needed in the first quarter, then long copies
+        runs = single_runs(rng, 249) + [copy] * 12 + [copy._replace(length=7)]
+    elif kind == CLASS_SHORT_COPIES:
+        # Copies of 3 samples, too short for a word step
+        runs = single_runs(rng, 102) + [copy._replace(length=3)] * 306 + [copy._replace(length=2)] * 2
+    else:
+        # Copies of 4 samples that each start one sample past a word, so none takes a word step
+        runs = single_runs(rng, 146) + [copy._replace(length=5)] + [copy._replace(length=4)] * 218
+        runs.append(copy._replace(length=1))
+    code = model.encode_runs(runs)
+    if len(code) != (511 if kind == CLASS_QUARTER else 512):
+        raise RuntimeError("slow plane of %d bytes" % len(code))
+    return model.code_to_beats(code)
+
+
+def slow_tile(rng, kind):
+    return tile_planes(model.ALL_PLANES, lambda plane: slow_plane(rng, kind))
+
+
+# Bands of four tiles of each slow code in each rotation of the workload
+SLOW_BANDS = ((CLASS_QUARTER, 4), (CLASS_SHORT_COPIES, 1), (CLASS_OFFSET_COPIES, 1))
+
+
 def case_workload():
     case = Case("workload", 101)
-    case.dma(0)
-    case.screener(0)
+
+    # Take each request 2 to 12 fabric cycles after it is loaded, and hold the start high
+    case.dma(1, 11)
+    case.screener(0, stream=True)
     bands = []
+    slow = [kind for kind, count in SLOW_BANDS for _ in range(count)]
     for rotation in range(4):
-        page = (rotation, model.ALL_PLANES, 4, 3)
-        for width, height, origin_x, origin_y in ((4, 2, 0, 0), (4, 1, 0, 2)):
-            records = [model.build_record(ratio_tile(case.rng, beats=64)) for _ in range(width * height)]
+        page = (rotation, model.ALL_PLANES, 4, 3 + len(slow))
+        shapes = [((4, 2, 0, 0), CLASS_RANDOM), ((4, 1, 0, 2), CLASS_RANDOM)]
+        shapes += [((4, 1, 0, 3 + row), kind) for row, kind in enumerate(slow)]
+        for (width, height, origin_x, origin_y), kind in shapes:
+            if kind == CLASS_RANDOM:
+                records = [model.build_record(ratio_tile(case.rng, beats=64)) for _ in range(width * height)]
+            else:
+                records = [model.build_record(slow_tile(case.rng, kind)) for _ in range(width * height)]
             band, offsets = case.new_band(width, height, origin_x, origin_y, records)
+            for offset in offsets:
+                case.classes[band.base + 64 * offset] = kind
             bands.append((page, band, offsets, width * height))
             page = None
     case.stream_bands(bands)
@@ -561,7 +660,7 @@ def start_core_reset(case):
     case.records(2)
     case.wait_tiles(delivered(case) - 1)
     case.mark()
-    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_CORE | 1 << 17 | 300 << 32)
+    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_CORE | RESET_AT_PAIR | 300 << 32)
     case.apply_reset(RESET_CORE)
     case.cut_tiles += 1
     case.idle(200)
@@ -589,7 +688,7 @@ def start_fabric_reset(case):
     case.mark()
     case.record()
     case.wait_tiles(delivered(case) - 1)
-    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_FABRIC | 1 << 17 | 300 << 32)
+    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_FABRIC | RESET_AT_PAIR | 300 << 32)
     case.apply_reset(RESET_FABRIC)
     case.send_band(band, offsets)
     case.records(2)
@@ -604,7 +703,7 @@ def start_fabric_reset(case):
     case.record()
     case.wait_tiles(delivered(case) - 1)
     case.screener(0, start_error=True, in_fabric_reset=True)
-    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_FABRIC | 1 << 17 | 300 << 32)
+    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_FABRIC | RESET_AT_PAIR | 300 << 32)
     case.apply_reset(RESET_FABRIC)
     case.send_band(band, offsets)
     case.records(2)
@@ -1324,8 +1423,8 @@ def case_fab_reset():
     case.record()
     case.wait_tiles(len([tile for tile in case.block.tiles if tile is not None]) - 1)
 
-    # Align the reset to pair 300 of the next delivery (data bit 17, pair index in data bits 47:32)
-    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_FABRIC | 1 << 17 | 300 << 32)
+    # Align the reset to pair 300 of the next delivery (pair index in data bits 47:32)
+    case.op(OP_RESET, MINIMUM_RESET_NS, 0, RESET_FABRIC | RESET_AT_PAIR | 300 << 32)
     case.apply_reset(RESET_FABRIC)
     case.screener(0)
     case.send_band(band, offsets)
@@ -1407,7 +1506,44 @@ def case_fab_reset():
     case.records(4)
     case.sync()
     case.flags()
+
+    fabric_reset_last_plane(case)
     return case
+
+
+# Fabric edges from the presentation of the record's last beat to the fabric reset. On release
+# 1.3's RTL, K's last pair enters its decoder's pipeline 78 ns after the beat is taken, is written
+# at 99 ns and makes the tile full at 113 ns, so the falls come 8, 80, 88, 96, 104, 112 and 120 ns
+# after the beat is taken.
+LAST_PLANE_ALIGNS = (2, 11, 12, 13, 14, 15, 16)
+LAST_PLANE_PAUSE = 800
+
+
+def fabric_reset_last_plane(case):
+    # Plane K of a C, M and K page waits at its last pair for the record's last beat, which the
+    # DMA holds back until C and M are full. A fabric reset then falls at one edge after another
+    # of the last beat. The tile is either dropped or kept whole, and the page settings in force,
+    # the staged page settings and the flags stay, so the band settings and table bring the band
+    # back without the page settings.
+    page = (3, 0xB, 8, 8)
+    planes = [plane_beats(case.rng, 24), plane_beats(case.rng, 24), [], last_pair_late_beats([0x21, 0x43, 0x65, 0x87])]
+    record = model.build_record(planes)
+    last = len(record) - 1
+    if record[-1] != int.from_bytes(planes[3][-1], "little"):
+        raise RuntimeError("plane K's last beat is not the record's last")
+    band, offsets = case.new_band(1, 1, 5, 6, [record])
+    case.page(*page)
+    for align in LAST_PLANE_ALIGNS:
+        case.send_band(band, offsets)
+        case.op(OP_MARK)
+        case.reset(RESET_FABRIC, at_beat=last, align=align)
+        case.record(pause=LAST_PLANE_PAUSE)
+        case.block.mark()
+        case.apply_reset(RESET_FABRIC)
+        case.send_band(band, offsets)
+        case.record()
+        case.sync()
+        case.flags()
 
 
 def record_of_beats(case, lengths):
@@ -1459,6 +1595,10 @@ def case_core_reset():
     case.records(2)
     case.sync()
 
+    core_reset_at_header(case)
+    core_reset_behind_held_record(case)
+    core_reset_at_fifth_request(case, page)
+
     # Fabric reset in a record, no beat after it, then a core reset as the last reset of the run.
     # The packet that the fabric reset cut must not make the block discard the next page settings.
     records = [model.build_record(ratio_tile(case.rng, 0xB, beats=40)) for _ in range(4)]
@@ -1470,6 +1610,101 @@ def case_core_reset():
     case.send_band(band, offsets, (3, 0xB, 8, 8))
     case.records(4)
     return case
+
+
+def core_reset_at_header(case):
+    # Core reset 0.1 ns after the edge at which the DMA presents a table header. The DMA finishes
+    # the table, which the block must discard, and sends the band again. Offsets 3 and 6 leave 24
+    # beats for the first record.
+    page = (2, model.ALL_PLANES, 8, 8)
+    records = [model.build_record(compressed_tile(case.rng)) for _ in range(2)]
+    band, offsets = case.fixed_band(2, 1, 2, 4, 0x00400000, [6, 3], records)
+    case.page(*page)
+    case.band(band)
+    case.mark()
+    case.reset(RESET_CORE, length=50, at_beat=0, delay=0.1)
+    case.stale_packet(model.table_packet(offsets))
+    case.apply_reset(RESET_CORE)
+    case.sync()
+    case.mark()
+    case.send_band(band, offsets, page)
+    case.records(2)
+    case.sync()
+    case.flags()
+
+
+def core_reset_behind_held_record(case):
+    # Core reset while a table header waits at the port. The screener does not start the tile at
+    # 0 degrees, so the block holds the next record, for K alone at 90 degrees, at its header, and
+    # page settings fill the input buffers until s_axis_tready stays low.
+    case.screener(4000)
+    page = (0, model.ALL_PLANES, 8, 8)
+    band, offsets = case.new_band(1, 1, 0, 5, [model.build_record(ratio_tile(case.rng, beats=24))])
+    case.send_band(band, offsets, page)
+    case.record()
+    mono_page = (1, 0x8, 8, 8)
+    band, offsets = case.new_band(1, 1, 1, 5, [model.build_record(compressed_tile(case.rng, 0x8))])
+    case.send_band(band, offsets, mono_page)
+    case.record()
+    case.fill(model.page_packet(*mono_page)[0])
+    records = [model.build_record(ratio_tile(case.rng, beats=24)) for _ in range(2)]
+    band, offsets = case.new_band(2, 1, 2, 5, records)
+    case.mark()
+    case.reset(RESET_CORE, length=60, at_beat=0, align=4)
+    case.stale_packet(model.table_packet(offsets))
+    case.apply_reset(RESET_CORE)
+    case.screener(0)
+    case.sync()
+    case.mark()
+    case.send_band(band, offsets, page)
+    case.records(2)
+    case.sync()
+    case.flags()
+
+
+def core_reset_at_fifth_request(case, page):
+    # Core reset just after the fifth request of a band is loaded, so that both pointers of the
+    # request FIFO are 5 and the request waits on dma_req_* for the DMA
+    records = [model.build_record(ratio_tile(case.rng, beats=24)) for _ in range(8)]
+    band, offsets = case.new_band(8, 1, 0, 6, records)
+    case.dma(6)
+    case.send_band(band, offsets, page)
+    case.record()
+    fifth = [address for address in case.block.requests if address is not None][-1]
+    case.mark()
+    case.reset(RESET_CORE, at_request=fifth)
+    case.apply_reset(RESET_CORE)
+    case.drain()
+    case.dma(0)
+    case.send_band(band, offsets, page)
+    case.records(8)
+    case.sync()
+    case.flags()
+
+    # Core reset while a slow DMA holds the second request of a band and the third waits in the
+    # request FIFO. The DMA takes the second at the first, second or third edge after the fall, and
+    # the fabric side may load the third at the first two of these edges but not at the third.
+    wide_page = (0, model.ALL_PLANES, 16, 16)
+    case.dma(DMA_SLOW_CYCLES)
+    for row, align in enumerate((DMA_SLOW_CYCLES - 1, DMA_SLOW_CYCLES - 2, DMA_SLOW_CYCLES - 3)):
+        records = [model.build_record(ratio_tile(case.rng, beats=24)) for _ in range(4)]
+        band, offsets = case.new_band(4, 1, 0, 8 + row, records)
+        case.send_band(band, offsets, wide_page)
+        second = [address for address in case.block.requests if address is not None][-3]
+        case.mark()
+        case.reset(RESET_CORE, at_request=second, align=align)
+        case.apply_reset(RESET_CORE)
+        case.drain()
+        case.send_band(band, offsets, wide_page)
+        case.records(4)
+        case.sync()
+        case.flags()
+    case.dma(0)
+
+
+# Fabric cycles for which the DMA holds each request: it takes one that it first sees at edge e at
+# edge e + 12
+DMA_SLOW_CYCLES = 12
 
 
 def case_resets():
@@ -1495,7 +1730,40 @@ def case_resets():
         case.send_band(band, offsets)
         case.record()
         case.sync()
+
+    # Core reset 1.5 ns before the fabric edge that would take a record's header, then its last beat
+    for number, beat in enumerate(("header", "last")):
+        core_reset_before_edge(case, number, beat)
     return case
+
+
+def core_reset_before_edge(case, number, beat):
+    # The DMA sees s_axis_tready through its outside delay, so it takes the beat at that edge if
+    # ready was high in the cycle before. First-quarter records keep the stream busy and ready
+    # high. The header case needs a first tag whose top bits are not a record's type, or a lost
+    # header would pass unseen.
+    page = (2, model.ALL_PLANES, 16, 16)
+    records = []
+    while len(records) < 2:
+        record = model.build_record(slow_tile(case.rng, CLASS_QUARTER))
+        if record[1] >> 60 != model.PACKET_RECORD:
+            records.append(record)
+    band, offsets = case.new_band(2, 1, 2 * number, 8, records)
+    case.send_band(band, offsets, page)
+    case.record()
+    second = case.memory[case.block.oldest_request().address]
+    case.op(OP_MARK)
+    case.reset(RESET_CORE, at_beat=0 if beat == "header" else len(second) - 1, delay=FABRIC_PERIOD - 1.5)
+    case.record()
+    case.block.mark()
+    case.apply_reset(RESET_CORE)
+    case.idle(100)
+    case.drain()
+    page = (3, model.ALL_PLANES, 16, 16)
+    case.send_band(band, offsets, page)
+    case.records(2)
+    case.sync()
+    case.flags()
 
 
 def case_dma_slow():
