@@ -628,9 +628,18 @@ proc spares_place {args} {
           incr beside
         }
       }
+      # Look twice as far for a point in a crowded corner
+      # Only a point with no room within the limit takes this, so every other point keeps its place.
+      if {![llength $found]} {
+        set found [spare_group_near free $row_ys $row_height $packing $widths $x $y $points_served [expr {2 * $reach_limit}] $tries $box_rows $half_width 0 $penalty]
+        if {[llength $found]} {
+          puts [format "spares: group %d_%d placed %.1f um from its point, past the %.1f um limit" $column $row \
+            [expr {[lindex $found 1] / $dbu}] [dict get $options -reach_limit]]
+        }
+      }
       if {![llength $found]} {
         error [format "spares: no room for group %d_%d within %.1f um of %.2f %.2f" $column $row \
-          [dict get $options -reach_limit] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+          [expr {2 * [dict get $options -reach_limit]}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       }
       lassign $found cost reach placed
       spare_take free $widths $placed

@@ -19,6 +19,7 @@ set tap_master sg13g2_buf_8
 set sinks_per_tap 130
 set max_extent 400.0
 set max_fanout 8
+set table_split [expr {[info exists ::env(RBD_TABLE_SPLIT)] && $::env(RBD_TABLE_SPLIT) eq "1"}]
 
 # Find a macro by instance path
 proc macro_box {path} {
@@ -143,6 +144,28 @@ proc make_taps {branch_name branch_net sinks {bank_gate_pins {}}} {
       if {([lindex $point 1] > $middle_y) == ($side eq "north")} { lappend items [concat $point [list $term]] }
     }
     if {[llength $items]} { lappend clusters $items }
+  }
+
+  # Split them again at the top of the lower table macro
+  # A tap whose sinks lay below u_table1 and in the channel between the table macros had a
+  # builder buffer below the macro feeding leaf buffers in the channel, and the trunk stage found
+  # no path around the macro to them. The split keeps each such tree on one side.
+  global table_split
+  if {$table_split} {
+    lassign [macro_box u_table1/u_sram] - - table_east table_top
+    set split {}
+    foreach cluster $clusters {
+      set upper {}
+      set lower {}
+      foreach item $cluster {
+        lassign $item x y
+        if {$x < $table_east + $::macro_halo && $y > $table_top} { lappend upper $item } else { lappend lower $item }
+      }
+      foreach part [list $lower $upper] {
+        if {[llength $part]} { lappend split $part }
+      }
+    }
+    set clusters $split
   }
   while {[llength $clusters] < $max_fanout} {
     set worst -1

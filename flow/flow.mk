@@ -9,6 +9,8 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 SIGNOFF_CONFIG ?= signoff/rbd.toml
 # The block is built on the outline fixed at RTL freeze, which the floorplan takes as given
 export RBD_OUTLINE_GIVEN ?= 1
+# The tree stage splits the taps at the top of the lower table macro (flow/cts.tcl)
+export RBD_TABLE_SPLIT ?= 1
 
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/ihp-sg13g2/rbd/base
 # A grade maps for its own period (ABC_PERIOD_PS); the block keeps the configuration's

@@ -12,7 +12,7 @@ LP_CORES := 6
 
 # Build values that the stages read: the frozen outline, and the leaf buffers sized down to the
 # smallest that keeps the clock pins at 0.15 ns at the slow corner's placement estimate
-LP_ENV := RBD_OUTLINE_GIVEN=1 RBD_LEAF_SLEW_NS=0.15
+LP_ENV := RBD_OUTLINE_GIVEN=1 RBD_LEAF_SLEW_NS=0.15 RBD_TABLE_SPLIT=1
 LP_MAKE = $(LP_ENV) $(MAKE) FLOW_DIR=$(LP_FLOW) BACK_DIR=$(LP_BACK) DESIGN_JSON=$(LP_JSON) \
   NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=$(LP_CONFIG) SIGNOFF_OUT=build/signoff/rbd_lp \
   GLOBAL_ROUTE_START=$(LP_BACK)/5_1_power.odb
