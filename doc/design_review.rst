@@ -8,7 +8,11 @@ interface now specifies. Rows 17 to 21 come from the review of release 1.2 (ECO 
 and from the testing of ECO 1. Rows 22 to 26 come from the review of release 1.3 (ECO 2, the start
 flag on the spare cells), rows 27 to 30 from the testing of ECO 2. Rows 31 to 36 come from the review of the 150 MHz grade, rows 37 to 39 and 41 from its building, and row 40
 from the review of the spare report. Rows 42 to 46 come from the review of the low-power build,
-rows 47 to 51 from its building. A test named by its bench run
+rows 47 to 51 from its building. Rows 52 to 57 are faults of release 1.3's RTL and of its tile period
+figure found after its release, and rows 58 to 64 come from the review of their mends, which changed
+the reset architecture and the decoder. Rows 54, 55, 59, 60 and 62 are races between a reset and a
+clock edge, which no zero-delay simulation can show, so their fixes rest on the reasoning given in
+the Dervock-RBD implementation plan, section Reset nets. A test named by its bench run
 is a run of the self-checking top-level testbench. A flow run is named by its stage. Every bench run
 of rows 1 to 16 passes on the RTL of the commit that the README names, and the flow runs are recorded
 in runs/. The clock-trunk report of row 11 passes in run R3, release 1.1. The bench runs of rows 20
@@ -507,6 +511,117 @@ testbench (``make eco2-function``), and they pass there. The checks of ECO 2's d
      - None in the function: the gates keep release 1.3's load condition, which the equivalence
        with release 1.3 proves.
      - Record L1, and ``make lp-equiv-release`` (runs L5 and L7)
+
+   * - 52
+     - A table header that the DMA presents when ``core_rst_n`` falls, or that waits at the port
+       because the block is full, is taken after the reset as the first packet, since the tracker
+       opened a packet only on a beat that the block took. The stale table is walked with the
+       reset's settings, and the first request is base 0 plus 64 times its first offset. Page or
+       band settings that wait there are taken the same way.
+     - serious
+     - While the fabric side sees a core reset that began while it ran, a first beat that waits at
+       the port opens its packet too. The interface says which packets a core reset discards and
+       when the DMA may begin new ones.
+     - Bench ``core_reset``, the epochs of a table header presented 0.1 ns before the reset and of
+       one that waits behind a held record
+   * - 53
+     - A core reset cleared ``s_axis_tready`` between fabric edges. A DMA that sees the pin after
+       the outside delay takes a beat that the block never counts, so a record's end is lost and
+       the packets sent after the reset are dropped without a flag.
+     - serious
+     - ``s_axis_tready`` takes the fabric reset alone and falls through the second flop of the
+       fabric side's reset, at a fabric edge. The interface gives the last edge at which a beat
+       can be taken.
+     - Bench ``core_reset``, with the DMA seeing ``s_axis_tready`` 4.0 ns late and a core reset
+       1.5 ns before a fabric edge
+   * - 54
+     - A core reset cleared the request FIFO's fabric half asynchronously while the request pins'
+       registers ran on, so an edge between the clears of its pointers could load a request that
+       no table asked for, or a half-cleared address.
+     - minor
+     - The core reset reaches the fabric half at a fabric edge, no request is loaded from the
+       edge before, and the words take no reset (plan, section Reset nets).
+     - Bench ``core_reset``, a reset after the fifth request of a band, which passes, and the
+       reasoning of the plan
+   * - 55
+     - A fabric reset cleared the decoders and the parser's packet state asynchronously while the
+       tile buffer states, the staged settings and the error flags ran on. A tile could be kept
+       without its last writes, or staged settings taken from a partly cleared packet.
+     - serious
+     - The fabric reset reaches the core side at a core edge, and ``fab_clear`` rises at that same
+       edge.
+     - Bench ``fab_reset``, a reset while the last enabled plane finishes, which passes, and the
+       reasoning of the plan
+   * - 56
+     - A 2:1 code of 249 one-sample runs and 13 copy runs came every 688 core cycles in every
+       rotation. The stream paced the one-sample runs and the copy runs took one pair a cycle, and
+       the two times added, since a plane takes only eight beats ahead.
+     - serious
+     - The decoder writes a whole buffer word in a cycle of a repeat or copy run with at least four
+       samples left at an even pair.
+     - Bench ``workload``, the dense tiles in every rotation, figure ``bench_tile_cycles``
+   * - 57
+     - ``bench_tile_cycles`` was the mean interval over random 2:1 tiles, which cannot show the
+       slowest tiles.
+     - minor
+     - It is the longest interval between successive starts in steady state, over random tiles and
+       the slowest codes of the plan's table in every rotation.
+     - Bench ``workload``
+   * - 58
+     - A 2:1 code of 146 one-sample runs and copy runs of 4 samples that each start one sample past
+       a word allows no word step and takes about 585 cycles, 2% under the limit, over every row of
+       the first throughput table.
+     - serious
+     - The plan's table holds the code and the bench's ``workload`` case too, so that the figure
+       covers it.
+     - Bench ``workload``, figure ``bench_tile_cycles``
+   * - 59
+     - The pin reaches the other side's reset flops within the 7.0 ns crossing bound, while a pointer
+       that the reset clears reaches that side's synchronizer in 1 to 2 ns, so the pointer's jump
+       could be used at the edge at which the side reset's last flop falls.
+     - minor
+     - Reads and loads are gated by the side reset's second flop, a period earlier.
+     - The reasoning of the plan
+   * - 60
+     - A reset that clears a FIFO's write pointer and write enable through different buffers can
+       pass a decode that loads a word which the other side has still to read, since the words take
+       no reset.
+     - minor
+     - A word is claimed with a one-hot strobe register and written from a staged copy at the next
+       edge, so a reset can only lower an enable.
+     - The reasoning of the plan
+   * - 61
+     - After a fabric reset a DMA could not know whether page settings that it had sent were lost
+       with the input buffer, and the interface asked only for the band again.
+     - serious
+     - The interface asks for the page settings again where the DMA sent them after the last record
+       that it answered, and says that every tile of the band is offered again.
+     - The interface, section Resets. The bench's DMA sends its page settings well before each
+       fabric reset, so no bench case has them in the input buffer.
+   * - 62
+     - A fabric reset cleared the fabric side's ``tkeep`` error level at once, so a flag set by a beat
+       just before it could be lost.
+     - minor
+     - The level is cleared only while a core reset is seen, through a synchronizer that no reset
+       clears.
+     - The reasoning of the plan
+   * - 63
+     - Read from the documents alone, the end of a fabric reset could look like a core reset to the
+       tracker, since its two synchronizers can leave reset an edge apart, and a packet presented
+       then would be discarded.
+     - serious
+     - None in the RTL: the tracker holds packets only for a core reset whose start it saw while it
+       ran, and its record of the last view starts at "in reset". The interface says so.
+     - Bench ``fab_reset``, with the DMA presenting its first packet from the first edge after each
+       fabric reset
+   * - 64
+     - The interface stated the discard window as a time that the block does not keep, had no rule
+       for overlapping resets, said the DMA was not told of a core reset while timing its packets
+       from it, and did not say whether a discarded beat sets the ``tkeep`` flag.
+     - minor
+     - The interface gives the edges, the overlap rule, the chip's reset control as the DMA's source,
+       and the flag.
+     - The interface, section Resets
 
 Checked without a fault
 -----------------------

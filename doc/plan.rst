@@ -147,18 +147,30 @@ side) see the cleared logic from the edge at which the side reset falls, like an
 The recovery check on the side reset nets bounds their delay, and with it the delay of the clear,
 to less than one period.
 
-Three rules keep the FIFOs whole across a reset of one side:
+Four rules keep the FIFOs whole across a reset of one side:
 
 * The reset pin clears the half in its own domain at once, and that half's Gray pointer jumps to
-  zero. The other half takes the other side's pointer through three flops, so it cannot see the
-  jump before the edge at which its own side reset falls. From that edge it reads (ingress) or
-  loads (request) nothing, because the load is gated by the last flop of its side reset, and the
-  side reset clears its pointer synchronizer too.
-* ``s_axis_tready`` takes the fabric reset alone. A core reset drops it through the stage before
-  ``fab_side_reset_n``, at the edge at which the fabric half is cleared, so no beat is taken into a
-  cleared half, and every beat that the DMA sees taken reaches the tracker.
+  zero. The other half takes the other side's pointer through three flops, and its side reset's
+  flops take the pin, whose path the crossing bound holds under one period of either clock. So
+  that half cannot use the jump before the edge at which its side reset's second flop falls. From
+  that edge it reads (ingress) or loads (request) nothing, because the read or load is gated by
+  that flop, and at the next edge its side reset clears its pointers and pointer synchronizer.
+* ``s_axis_tready`` takes the fabric reset alone. A core reset drops it through the same second
+  flop, at the edge at which the fabric half is cleared, so no beat is taken into a cleared half,
+  and every beat that the DMA sees taken reaches the tracker.
 * The FIFO words take no reset. A word that the other side is reading or loading when the reset
   arrives keeps its value, and a word is only read behind its pointer.
+* A word is claimed at one edge, with a one-hot strobe register and a staged copy of its beat or
+  request, and written from them at the next edge. A reset can only clear a strobe, so a decode of
+  pointer bits that a reset clears through different buffers cannot load a word that the other
+  side has still to read. The pointer moves at the claim, a period before the write. The other side
+  uses a pointer three of its edges after it arrives at the earliest, at least 20 ns even at the
+  150 MHz grade's 6.666 ns, and the word reaches it within one period and the crossing bound, so
+  the word is written first.
+
+The ``tkeep`` error level on the fabric side is cleared only by the core reset, through a
+three-stage synchronizer on ``fab_clk`` (``u_core_reset_seen``) that no reset clears, so that a
+fabric reset cannot clear a flag that the core side has still to sample.
 
 Clocks, resets and modes
 ------------------------
@@ -384,7 +396,12 @@ east along each channel's centre line.
      - the west and east columns, which must keep running on a monochrome page
 
 The branches sit at mid-row heights, between the power rails, where the power via stacks do not
-interrupt them. The leaf level clusters at most 8 sinks to a buffer. Clock latency and skew are
+interrupt them. Each branch drives at most 8 taps, and the tree stage splits a branch's sinks at
+the back-to-back M and Y rows and, in the block and the low-power build, at the top of
+``u_table1`` in the west column, before it halves the widest clusters. A tap with sinks both below
+``u_table1`` and in the channel between the table macros had a level buffer below the macro and
+leaf buffers in the channel, which the trunk could not reach around the macro. The leaf level
+clusters at most 8 sinks to a buffer. Clock latency and skew are
 counted over every sink of ``core_clk``, SRAM clock pins included. The ``fab_clk`` tree is local to
 the west column and follows the same trunk rules.
 
@@ -693,8 +710,11 @@ Decoder throughput
 
 A decoder emits one sample pair a cycle, and a whole buffer word of four samples in a cycle of a
 repeat or copy run that has at least four samples left at an even pair. Such a word step needs no
-byte of the window, so it does not touch the byte-pointer loop, and the write port takes the word
-unmasked. The decoder handles up to two runs a cycle, and its byte-pointer update (byte select,
+byte of the window and never falls in a run's first cycle, whose header is decoded in that cycle,
+so it takes its decision from registers alone and does not touch the byte-pointer loop. The write
+port takes the word unmasked. A copy run reads the word above in the decoder's first pipeline
+stage and writes in its fourth, and the row above is 16 pairs back, at least 8 cycles even in word
+steps, so a read never meets a write still in the pipeline. The decoder handles up to two runs a cycle, and its byte-pointer update (byte select,
 header decode, length add, selection among the second header's possible offsets) must close in one
 cycle. At the slow corner that loop has 6.942 - 0.45 (clock to output) - 0.3 (setup) = 6.2 ns,
 which holds about 12 logic levels at the late derate.
@@ -703,13 +723,14 @@ The readout takes 512 cycles and ready returns about 8 cycles after the last pai
 can restart every 520 cycles. The steady-state period is the larger of the decoder's tile time and
 these 520 cycles.
 
-The stream carries 64 bits at 125 MHz, 1,000 MB/s, and each plane's share with all four loaded is
-one beat every four fabric cycles, 1.79 bytes a core cycle. A tile record at 2:1 is 1 header, 256
-payload and 8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles. A plane can take only
-about eight beats of its next record ahead of its decoder (the plane FIFO), so the bytes that a
-code needs early wait on the stream, and the rest of the code runs after them. The slowest 2:1
-codes therefore put many bytes first and cheap runs after them (estimates, before the eight beats
-taken ahead):
+The stream carries 64 bits at 125 MHz, 1,000 MB/s. A tile record at 2:1 is 1 header, 256 payload
+and 8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles, and each plane's share is 64 of
+the 265 beats, 1.73 bytes a core cycle. The ingress FIFO's eight words return to the stream after
+about 64 to 72 ns through both synchronizers, so the stream runs at about 92% of its rate when it
+is never idle (estimate). A plane can take only about eight beats of its next record ahead of its
+decoder (the plane FIFO), so the bytes that a code needs early wait on the stream, and the rest of
+the code runs after them. The slowest 2:1 codes therefore put many bytes first and runs that allow
+no word step after them (estimates, at 1.59 bytes a cycle, with the eight beats taken ahead):
 
 .. list-table::
    :header-rows: 1
@@ -719,22 +740,29 @@ taken ahead):
      - Decoder-paced part
      - Tile time
    * - 249 one-sample runs (498 bytes), then 13 copy runs of up to 64 samples
-     - 498 / 1.79 = 279 cycles
-     - 775 samples in word steps, with a pair step at each run's odd start and end, about 220 cycles
-     - about 515 cycles
+     - (498 - 64) / 1.59 = 273 cycles
+     - 775 samples mostly in word steps, about 220 cycles
+     - about 500 cycles
    * - 102 one-sample runs (204 bytes), then 308 copy runs of up to 3 samples (308 bytes)
-     - 204 / 1.79 = 114 cycles
+     - (204 - 64) / 1.59 = 88 cycles
      - 922 samples at one pair a cycle, 461 cycles
-     - about 575 cycles
+     - about 550 cycles
+   * - 146 one-sample runs (292 bytes), one copy run of 5 samples, 218 copy runs of 4 samples
+       that start at samples 151, 155 and on to 1019, and one of 1 sample
+     - (292 - 64) / 1.59 = 143 cycles
+     - no word step, since each 4-sample run starts one sample past a word, 439 cycles
+     - about 585 cycles
    * - random runs of the ``workload`` case
      - none
      - mostly one pair a cycle
      - 512 cycles, the readout's 520 sets the period
 
-The first row is the code that needs every byte in the first quarter of the tile. The bench's
-``workload`` case holds it in every rotation beside the random tiles, and ``bench_tile_cycles`` is
-the longest interval between successive starts in steady state, with the screener starting each
-tile at the edge at which it is offered and the DMA answering at once. That figure replaces these
+A tile time near the third row's is the slowest that any 2:1 code can take in this model: a tail
+without word steps needs at least a byte for every four samples, which bounds the head's bytes.
+Its margin to the 600-cycle limit is about 2%, so the bench measures it. The bench's ``workload``
+case holds these codes in every rotation beside the random tiles, and ``bench_tile_cycles`` is the
+longest interval between successive starts in steady state, with the screener starting each tile
+at the edge at which it is offered and the DMA answering at once. That figure replaces these
 estimates.
 
 Clock tree budget
@@ -810,9 +838,11 @@ reset is the last flop of ``fab_side_reset_n``, so it needs no time of its own.
 Spare cell grid
 ~~~~~~~~~~~~~~~
 
-ECO 1 adds groups of spare cells to release 1.1's routed block, so that later changes can be made
-on the metal layers alone. ``spares_place`` in ``eco/spares.tcl`` places them, and only where
-filler cells stand. You read the result with ``make spares-check SPARE_DATABASE=...``, which runs
+Every level carries groups of spare cells, so that later changes can be made on the metal layers
+alone. ``spares_place`` in ``eco/spares.tcl`` places them after the clock tree, and only where
+filler cells stand. Each grid point takes the cheapest whole group within 100 um, and a point with
+no room within 100 um, in a crowded corner of the west column, looks twice as far, which the stage
+reports. You read the result with ``make spares-check SPARE_DATABASE=...``, which runs
 ``scripts/check_spares.tcl``. The figures below come from run S1 on a copy of release 1.1's final
 database.
 
