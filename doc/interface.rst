@@ -57,7 +57,8 @@ Ports
      - out
      - 32
      - ``fab_clk``
-     - Byte address of the tile record that is requested
+     - Byte address of the tile record that is requested. While ``dma_req_valid`` is low it holds
+       the last request's address, or zero after a fabric reset until the first request.
    * - ``dma_req_valid``
      - out
      - 1
@@ -489,14 +490,15 @@ reset. The other domain sees the release from the third edge after the pin rises
      - While the core reset lasts
      - While the fabric reset lasts
    * - ``s_axis_tready``
-     - can still be high up to the third ``fab_clk`` edge after ``core_rst_n`` falls (fourth, as
-       above), so the block can take a beat at that edge and no later. Every beat that it takes is
-       counted. Low from then until the core side is out of reset and the fabric side has seen it.
+     - follows its usual rule up to the third ``fab_clk`` edge after ``core_rst_n`` falls (fourth, as
+       above), so the block takes a beat at that edge as it would without the reset, and is low
+       from that edge on until the core side is out of reset and the fabric side has seen it. Every
+       beat that the block takes is counted.
      - low
    * - ``dma_req_*``
-     - a request that waits there stays until it is taken and is counted then. A request can still
-       be loaded up to the second ``fab_clk`` edge after the fall (third, as above), and then waits
-       in the same way. No other request is loaded.
+     - a request that waits there stays until it is taken and is counted then. Requests are loaded
+       by the usual rule up to the second ``fab_clk`` edge after the fall (third, as above) and then
+       wait in the same way. No request is loaded from the third edge on.
      - ``dma_req_valid`` low
    * - ``scr_tile_ready``, valid outputs, ``err_flags``
      - low, and ``err_flags`` zero
