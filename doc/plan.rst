@@ -727,43 +727,45 @@ The stream carries 64 bits at 125 MHz, 1,000 MB/s. A tile record at 2:1 is 1 hea
 and 8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles, and each plane's share is 64 of
 the 265 beats, 1.73 bytes a core cycle. The ingress FIFO's eight words return to the stream after
 about 64 to 72 ns through both synchronizers, so the stream runs at about 92% of its rate when it
-is never idle (estimate). A plane can take only about eight beats of its next record ahead of its
-decoder (the plane FIFO), so the bytes that a code needs early wait on the stream, and the rest of
-the code runs after them. The slowest 2:1 codes therefore put many bytes first and runs that allow
-no word step after them (estimates, at 1.59 bytes a cycle, with the eight beats taken ahead):
+is never idle, 1.59 bytes a cycle for each plane (estimate). A plane takes up to 16 beats of its
+next record ahead of its decoder (the plane FIFO), and the bytes that a code needs beyond those
+wait on the stream while the rest of the code runs after them. The slowest 2:1 codes therefore put
+many bytes first and runs that allow no word step after them:
 
 .. list-table::
    :header-rows: 1
 
    * - Code of each plane, 2:1
-     - Stream-paced part
-     - Decoder-paced part
-     - Tile time
-   * - 249 one-sample runs (498 bytes), then 13 copy runs of up to 64 samples
-     - (498 - 64) / 1.59 = 273 cycles
+     - Stream-paced part (estimate)
+     - Decoder-paced part (estimate)
+     - ``bench_tile_cycles`` by code
+   * - 249 one-sample runs (498 bytes), then 13 copy runs of up to 64 samples (first quarter)
+     - (498 - 128) / 1.59 = 233 cycles
      - 775 samples mostly in word steps, about 220 cycles
-     - about 500 cycles
-   * - 102 one-sample runs (204 bytes), then 308 copy runs of up to 3 samples (308 bytes)
-     - (204 - 64) / 1.59 = 88 cycles
+     - 518, the readout's period
+   * - 102 one-sample runs (204 bytes), then 308 copy runs of up to 3 samples (short copy)
+     - (204 - 128) / 1.59 = 48 cycles
      - 922 samples at one pair a cycle, 461 cycles
-     - about 550 cycles
+     - 533
    * - 146 one-sample runs (292 bytes), one copy run of 5 samples, 218 copy runs of 4 samples
-       that start at samples 151, 155 and on to 1019, and one of 1 sample
-     - (292 - 64) / 1.59 = 143 cycles
+       that start at samples 151, 155 and on to 1019, and one of 1 sample (offset copy)
+     - (292 - 128) / 1.59 = 103 cycles
      - no word step, since each 4-sample run starts one sample past a word, 439 cycles
-     - about 585 cycles
+     - 568
    * - random runs of the ``workload`` case
      - none
      - mostly one pair a cycle
-     - 512 cycles, the readout's 520 sets the period
+     - 518, the readout's period
 
-A tile time near the third row's is the slowest that any 2:1 code can take in this model: a tail
-without word steps needs at least a byte for every four samples, which bounds the head's bytes.
-Its margin to the 600-cycle limit is about 2%, so the bench measures it. The bench's ``workload``
-case holds these codes in every rotation beside the random tiles, and ``bench_tile_cycles`` is the
-longest interval between successive starts in steady state, with the screener starting each tile
-at the edge at which it is offered and the DMA answering at once. That figure replaces these
-estimates.
+The last column comes from the bench's ``workload`` case on the block's RTL, which holds these codes
+in every rotation beside the random tiles. ``bench_tile_cycles`` is the longest interval between
+successive starts in steady state, every tile of a rotation but its first, with the screener
+starting each tile at the edge at which it is offered and the DMA taking each request 2 to 12
+fabric cycles after it is loaded. The estimates leave out about 20 cycles a tile of start, end and
+ready. A tile time near the offset copy's is the slowest that any 2:1 code can take in this model: a
+tail without word steps needs at least a byte for every four samples, which bounds the head's
+bytes. With the plane FIFO of 8 entries that code took 609 cycles, so the FIFO holds 16. The 150 MHz
+grade's period gives more core cycles to each beat, and its bench gives 575.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -1484,12 +1486,10 @@ proof, and drew others in their place.
        (``u_plane_m.u_decoder.fill_allowed``)
      - A tile starts only from idle, and a buffer is in its filling role only while the decoder is
        out of idle. A tile start, the end of a tile and a plane clear move both at one edge. A
-       fabric reset puts the decoder into reset at once, while the buffer roles wait for
-       ``fab_clear`` three edges later, but the plane FIFO is in reset in those edges too, so no
-       tile can start. ``fab_clear`` ends at the same core edge as the decoder's reset, since both
-       pass three stages from ``fab_rst_n``. Only a fabric reset pulse that no core edge samples,
-       far below the interface's minimum length, would leave a filling buffer behind an idle
-       decoder, and that plane would then stop until a core reset.
+       fabric reset puts the decoder into reset and raises ``fab_clear`` at the same core edge,
+       and ``fab_clear`` ends at the edge at which the decoder's reset ends, since both come from
+       the flops of ``u_core_side_reset``. So the buffer roles and the decoder leave their states
+       together, and no tile can start in between.
 
 Building and checking
 ---------------------
