@@ -14,14 +14,12 @@ the reset architecture and the decoder. Rows 54, 55, 59, 60 and 62 are races bet
 clock edge, which no zero-delay simulation can show, so their fixes rest on the reasoning given in
 the Dervock-RBD implementation plan, section Reset nets. A test named by its bench run
 is a run of the self-checking top-level testbench. A flow run is named by its stage. Every bench run
-of rows 1 to 16 passes on the RTL of the commit that the README names, and the flow runs are recorded
-in runs/. The clock-trunk report of row 11 passes in run R3, release 1.1. The bench runs of rows 20
-and 21 are runs of ECO 1's configuration on the patched RTL and testbench (``make eco1-function``),
-and they pass there. The checks of ECO 1's database that rows 17 and 18 name pass in run R4, release
-1.2. Row 19's scan shift simulation belongs to ECO 2, the first change that uses a spare flop. The
-bench runs of rows 23, 24 and 27 to 30 are runs of ECO 2's configuration on the patched RTL and
-testbench (``make eco2-function``), and they pass there. The checks of ECO 2's database that rows 19,
-22, 24 and 25 name pass in run R5, release 1.3.
+that a row names is one of the block's 12 runs, which hold ECO 1's and ECO 2's cases too, and it
+passes on the RTL of the commit that the README names. The flow runs are recorded in runs/. The
+clock-trunk report of row 11 passes in run R3, release 1.1. The checks of ECO 1's database that rows
+17 and 18 name pass in run R4, release 1.2. Row 19's scan shift simulation belongs to ECO 2, the
+first change that uses a spare flop. The checks of ECO 2's database that rows 19, 22, 24 and 25 name
+pass in run R5, release 1.3.
 
 .. list-table::
    :header-rows: 1

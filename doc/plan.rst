@@ -1406,28 +1406,26 @@ packets that ask for it.
 CI runs the sign-off's ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` checks on these
 runs with ``make function``.
 
-ECO 1's bench is the same testbench on the patched copy, with 12 runs. Each run names its vector
-folder with ``+vectors=``, because the bench starts in the project's root and would otherwise read
-release 1.1's vectors. The ``conceal`` run holds the format errors of the change at every rotation
-(row 0, sample 0, mid-tile, the second sample of a pair, pair 511, two errored tiles in a row,
-reserved kinds, runs past sample 1023, codes and planes cut short), a monochrome page with an error
-in its one plane, and a fabric reset and a core reset in the middle of a fill. ``make
-eco1-function`` runs the function checks of ``rbd_eco1`` and CI runs it too. In run R4 ECO 1 caught
-28 of 30 mutants and 19 of 20 in control logic, with lines at 99.8% and branches at 99.0%; no mutant
-fell in the changed lines, and the survivors are those of release 1.1 below.
+Sign-off takes at most 12 bench runs, and ``design.json`` lists 12, so later cases are epochs of
+existing runs. The ``conceal`` run holds the format errors that fill from the row above, at every
+rotation, with a fabric reset and a core reset in the middle of a fill. The ``screener`` run holds
+the start-flag cases: a start held for two cycles, for a tile and through a stream of tiles, a
+start low for a cycle and rising while ready is low, a start held through a core reset or a fabric
+reset alone in mid-tile. The bench checks bit 3 of ``err_flags`` at every core edge against its
+rule.
 
-ECO 2's bench is the same testbench on the copy with both patches. Sign-off takes at most 12 bench
-runs, and ECO 1 has 12, so ECO 2's cases are epochs of the ``screener`` run, each a core reset, the
-case, a sync and a flags check: a start held for two cycles, for a whole tile and through a stream
-of tiles, a start low for one cycle and then rising while ready is low, a start that rises while
-ready is low and is held until ready, a start held high through a core reset alone in mid-tile and
-one that is high from the first edges after it, and a start held through a fabric reset alone in
-mid-tile. The bench also checks bit 3 of ``err_flags`` at every core edge against the rule, so a
-flag in one epoch cannot hide a wrong one in another. Each no-flag epoch fails on release 1.2's
-RTL. ``make eco2-function`` runs the function checks of ``rbd_eco2``, and CI runs it too. In run E4
-ECO 2 caught 28 of 30 mutants and 18 of 20 in control logic, with lines at 99.8% and branches at
-99.0%. No mutant fell in the changed lines. Mutant 102 counts as a survivor there, because
-sign-off's proof that it changes no output ran out of time on the patched RTL.
+The DMA model sees ``s_axis_tready`` 4.0 ns late, as through its outside delay, so a ready that
+changed between fabric edges would show as a beat that the block never counted. It begins no packet
+until ``core_rst_n`` has been high for five ``fab_clk`` cycles, and after a core reset it finishes
+the packet that it was sending or presenting and answers every request that it took. The
+``core_reset``, ``resets`` and ``fab_reset`` runs hold the reset cases of rows 52 to 55 of the
+design review: a table header presented 0.1 ns before a core reset and one held behind a record at a
+settings change, core resets 1.5 ns before the edge that takes a record's header or last beat, core
+resets with the request FIFO's pointers equal and not zero and with requests loaded at each edge
+after the fall, and fabric resets swept across plane K's last pairs. The bench checks
+``s_axis_tready`` and the request loads at each edge after a core reset against the interface. The
+``workload`` run holds the slow 2:1 codes of the throughput table in every rotation, and
+``bench_tile_cycles`` is the longest interval between successive starts in steady state.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
