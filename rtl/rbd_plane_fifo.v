@@ -16,47 +16,45 @@ module rbd_plane_fifo (
     input pop
 );
 
-    localparam DEPTH = 16;
-
-    reg [65:0] entries [0:DEPTH-1];
-    reg [3:0] write_index;
-    reg [3:0] read_index;
-    reg [4:0] used;
+    reg [65:0] entries [0:7];
+    reg [2:0] write_index;
+    reg [2:0] read_index;
+    reg [3:0] used;
     reg room_flag;
     reg not_empty;
     reg [65:0] head_entry;
 
     // Count the entries after this edge
-    wire do_push = push && (used != DEPTH);
+    wire do_push = push && (used != 4'd8);
     wire do_pop = pop && not_empty;
-    wire [4:0] used_next = used + {4'd0, do_push} - {4'd0, do_pop};
+    wire [3:0] used_next = used + {3'd0, do_push} - {3'd0, do_pop};
 
     // Pointers and flags
     // The room flag is registered. It promises two free entries, one for the beat that the
     // parser may already have registered and one for the beat that it decides next.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_index <= 4'd0;
-            read_index <= 4'd0;
-            used <= 5'd0;
+            write_index <= 3'd0;
+            read_index <= 3'd0;
+            used <= 4'd0;
             room_flag <= 1'b0;
             not_empty <= 1'b0;
         end else if (clear) begin
-            write_index <= 4'd0;
-            read_index <= 4'd0;
-            used <= 5'd0;
+            write_index <= 3'd0;
+            read_index <= 3'd0;
+            used <= 4'd0;
             room_flag <= 1'b0;
             not_empty <= 1'b0;
         end else begin
             if (do_push) begin
-                write_index <= write_index + 4'd1;
+                write_index <= write_index + 3'd1;
             end
             if (do_pop) begin
-                read_index <= read_index + 4'd1;
+                read_index <= read_index + 3'd1;
             end
             used <= used_next;
-            room_flag <= (used_next <= DEPTH - 2);
-            not_empty <= (used_next != 5'd0);
+            room_flag <= (used_next <= 4'd6);
+            not_empty <= (used_next != 4'd0);
         end
     end
 
@@ -64,7 +62,7 @@ module rbd_plane_fifo (
     integer i;
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (i = 0; i < DEPTH; i = i + 1) begin
+            for (i = 0; i < 8; i = i + 1) begin
                 entries[i] <= 66'd0;
             end
         end else if (do_push) begin
@@ -81,7 +79,7 @@ module rbd_plane_fifo (
     // head copy together, since both pointers are then 0. Leaving the clear out of the 66
     // head bits takes it off the plane's longest setup path.
     wire [65:0] push_entry = {push_end, push_last, push_data};
-    wire [3:0] read_after = read_index + 4'd1;
+    wire [2:0] read_after = read_index + 3'd1;
     wire [65:0] stay_entry = (do_push && write_index == read_index) ? push_entry : head_entry;
     wire [65:0] advance_entry = (do_push && write_index == read_after) ? push_entry : entries[read_after];
 
@@ -104,7 +102,7 @@ module rbd_plane_fifo (
 
     // Check the flow control and the head copy
     always @(posedge clk) begin
-        assert (!(push && (used == DEPTH))) else $error("rbd_plane_fifo: push into a full FIFO");
+        assert (!(push && (used == 4'd8))) else $error("rbd_plane_fifo: push into a full FIFO");
         assert (!not_empty || head_entry == entries[read_index]) else $error("rbd_plane_fifo: head copy differs from its entry");
     end
 
