@@ -114,10 +114,23 @@ module rbd_decoder #(
     wire first_single = run_empty && single0;
     wire first_long = run_empty && !single0;
 
-    // Take a whole word of a long repeat or copy run
-    // Such a step needs no byte, so it leaves the byte window alone. It starts only at an
-    // even pair, so that both pairs go into one buffer word.
-    wire word_step = run_long && !run_literal && !pair_index[0] && (run_left >= 6'd4);
+    // Take a whole buffer word of repeat and copy runs
+    // A word step starts only at an even pair, so that both pairs go into one buffer word. It
+    // takes four samples of the current run, four of a run whose header is at byte 0, or the
+    // last one to three samples of the current run and the rest from a run whose header is at
+    // byte 0. That header is a repeat or a copy long enough to fill the word, and the step is
+    // not taken near the tile's end, where a run can be overlong. A step into the next run
+    // consumes that run's header and value as a pair step into it would.
+    wire word_pair = !pair_index[0];
+    wire next_kind = copy0 || repeat0;
+    wire next_bytes = copy0 ? have[1] : have[2];
+    wire word_long = run_long && !run_literal && (run_left >= 6'd4);
+    wire word_first = run_empty && next_kind && (byte0[5:0] >= 6'd3);
+    wire cross_single = run_single && !run_literal && next_kind && (byte0[5:0] >= 6'd2);
+    wire cross_long = run_long && !run_literal && next_kind && next_bytes && !near_end
+        && ((run_left == 6'd2 && !single0) || run_left == 6'd3);
+    wire word_cross = cross_single || (cross_long && word_pair);
+    wire word_step = word_pair && (word_long || word_first || cross_single || cross_long);
 
     // Place the second header
     // The second run of a cycle can start at byte 0, 1 or 2. Each offset is decoded
@@ -136,9 +149,10 @@ module rbd_decoder #(
 
     // Count bytes used, one-hot
     wire [4:0] used;
-    assign used[0] = run_long && !run_literal;
-    assign used[1] = (run_single && !run_literal && !second_carries) || (first_long && !carries0);
-    assign used[2] = (run_long && run_literal) || (run_single && (run_literal != second_carries)) || (first_long && repeat0) || (first_single && copy0 && !second_carries);
+    wire cross_take = cross_long && word_pair;
+    assign used[0] = run_long && !run_literal && !cross_take;
+    assign used[1] = (run_single && !run_literal && !second_carries) || (first_long && !carries0) || (cross_take && copy0);
+    assign used[2] = (run_long && run_literal) || (run_single && (run_literal != second_carries)) || (first_long && repeat0) || (first_single && copy0 && !second_carries) || (cross_take && repeat0);
     assign used[3] = (run_single && run_literal && second_carries) || (first_long && literal0) || (first_single && copy0 && second_carries) || (first_single && !copy0 && !second_carries);
     assign used[4] = first_single && !copy0 && second_carries;
 
@@ -161,7 +175,7 @@ module rbd_decoder #(
     wire decode_error = fail_first || fail_second;
     wire advance = proceed && !decode_error;
     wire [4:0] consume = proceed ? used : 5'b00001;
-    wire wide = proceed && word_step;
+    wire wide = advance && word_step;
 
     // Pick the pair samples
     wire [7:0] first_sample = run_empty ? byte1 : (run_literal ? byte0 : run_value);
@@ -172,16 +186,21 @@ module rbd_decoder #(
     wire second_from_above = second_used ? second_copy : (run_empty ? copy0 : run_copy);
 
     // Work out the next run
+    // A step into the run at byte 0 leaves that run's length less the samples that it took:
+    // four in its first cycle, or four less the current run's last ones.
     wire [5:0] first_left = byte0[5:0] - 6'd1;
-    wire [5:0] long_left = word_step ? (run_left - 6'd4) : (run_left - 6'd2);
-    wire long_empty = word_step ? (run_left == 6'd4) : (run_left == 6'd2);
-    wire long_single = word_step ? (run_left == 6'd5) : (run_left == 6'd3);
-    wire [5:0] run_left_next = second_used ? second_header[5:0] : (run_empty ? first_left : long_left);
-    wire run_empty_next = second_used ? (second_header[5:0] == 6'd0) : (run_empty ? (byte0[5:0] == 6'd1) : long_empty);
-    wire run_single_next = second_used ? (second_header[5:0] == 6'd1) : (run_empty ? (byte0[5:0] == 6'd2) : long_single);
-    wire run_literal_next = second_used ? second_literal : (run_empty ? literal0 : run_literal);
-    wire run_copy_next = second_used ? second_copy : (run_empty ? copy0 : run_copy);
-    wire [7:0] run_value_next = second_used ? second_sample : (run_empty ? byte1 : run_value);
+    wire [5:0] long_left = run_left - 6'd2;
+    wire [5:0] word_left = word_long ? (run_left - 6'd4) : (byte0[5:0] - 6'd3 + (word_first ? 6'd0 : run_left));
+    wire [5:0] pair_left = second_used ? second_header[5:0] : (run_empty ? first_left : long_left);
+    wire [5:0] run_left_next = word_step ? word_left : pair_left;
+    wire pair_empty = second_used ? (second_header[5:0] == 6'd0) : (run_empty ? (byte0[5:0] == 6'd1) : (run_left == 6'd2));
+    wire pair_single = second_used ? (second_header[5:0] == 6'd1) : (run_empty ? (byte0[5:0] == 6'd2) : (run_left == 6'd3));
+    wire run_empty_next = word_step ? (word_left == 6'd0) : pair_empty;
+    wire run_single_next = word_step ? (word_left == 6'd1) : pair_single;
+    wire word_next = word_step && !word_long;
+    wire run_literal_next = word_next ? 1'b0 : (second_used ? second_literal : (run_empty ? literal0 : run_literal));
+    wire run_copy_next = word_next ? copy0 : (second_used ? second_copy : (run_empty ? copy0 : run_copy));
+    wire [7:0] run_value_next = word_next ? byte1 : (second_used ? second_sample : (run_empty ? byte1 : run_value));
 
     // Take FIFO entries
     // A half of the store is free whenever eight or fewer bytes are held, because entries
@@ -343,9 +362,24 @@ module rbd_decoder #(
     end
 
     // Form the word of a word step
-    // Every sample of the word is the run's value, or the row above in a copy run.
-    wire above_word = run_copy && !top_row;
-    wire [7:0] value_word = run_copy ? 8'd0 : run_value;
+    // Each sample is a run's value, or the row above in a copy run. The samples from the
+    // current run come first, then those of the run at byte 0.
+    wire above_current = run_copy && !top_row;
+    wire [7:0] value_current = run_copy ? 8'd0 : run_value;
+    wire above_next = copy0 && !top_row;
+    wire [7:0] value_next = copy0 ? 8'd0 : byte1;
+    wire [3:0] lane_next;
+    wire [3:0] word_above;
+    wire [31:0] word_values;
+
+    genvar word_lane;
+    generate
+        for (word_lane = 0; word_lane < 4; word_lane = word_lane + 1) begin : g_word_lane
+            assign lane_next[word_lane] = word_first || (word_cross && word_lane >= run_left);
+            assign word_above[word_lane] = lane_next[word_lane] ? above_next : above_current;
+            assign word_values[word_lane*8 +: 8] = lane_next[word_lane] ? value_next : value_current;
+        end
+    endgenerate
 
     // Pipeline stage 1 and the row-above read
     always @(posedge clk or negedge rst_n) begin
@@ -366,9 +400,9 @@ module rbd_decoder #(
             stage1_pair <= pair_index;
             read_addr <= {pair_index[8:4] - 5'd1, pair_index[3:1]};
             if (wide) begin
-                read_enable <= above_word;
-                stage1_values <= {4{value_word}};
-                stage1_above <= {4{above_word}};
+                read_enable <= |word_above;
+                stage1_values <= word_values;
+                stage1_above <= word_above;
             end else begin
                 read_enable <= emit && (above_first || above_second);
                 stage1_values <= {16'd0, value_second, value_first};
