@@ -567,11 +567,13 @@ pass in run R5, release 1.3.
      - Bench ``workload``
    * - 58
      - A 2:1 code of 146 one-sample runs and copy runs of 4 samples that each start one sample past
-       a word allows no word step and takes about 585 cycles, 2% under the limit, over every row of
-       the first throughput table.
+       a word allows no word step and takes about 585 cycles by the plan's model, over every row of
+       its first throughput table. The bench measured 609.
      - serious
-     - The plan's table holds the code and the bench's ``workload`` case too, so that the figure
-       covers it.
+     - Word steps also start a repeat or copy run at an even pair and cross from the current run
+       into the run at byte 0. Plane FIFOs of 16 entries met the code at 568 cycles but took the
+       starting utilization from 52.3% to 59.3%, and were not kept. The plan's table and the
+       bench's ``workload`` case hold the code.
      - Bench ``workload``, figure ``bench_tile_cycles``
    * - 59
      - The pin reaches the other side's reset flops within the 7.0 ns crossing bound, while a pointer

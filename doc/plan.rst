@@ -708,11 +708,16 @@ placement's timing replaces the delays.
 Decoder throughput
 ~~~~~~~~~~~~~~~~~~
 
-A decoder emits one sample pair a cycle, and a whole buffer word of four samples in a cycle of a
-repeat or copy run that has at least four samples left at an even pair. Such a word step needs no
-byte of the window and never falls in a run's first cycle, whose header is decoded in that cycle,
-so it takes its decision from registers alone and does not touch the byte-pointer loop. The write
-port takes the word unmasked. A copy run reads the word above in the decoder's first pipeline
+A decoder emits one sample pair a cycle, or a whole buffer word of four samples in a cycle at an
+even pair. A word step takes four samples of a repeat or copy run that has at least four left,
+the first four of a repeat or copy run whose header is at byte 0 of the window, or the last one
+to three samples of the current repeat or copy run and the rest of the word from such a run at
+byte 0. A step into the run at byte 0 consumes that run's header and, for a repeat, its value, as
+a pair step into that run does. Only the step from the last two or three samples of a run
+consumes bytes where a pair step would consume none, so that step is taken only where the window
+holds the bytes and not in the last 64 samples, where a run can be overlong. Its decision adds a
+decode of byte 0's kind and length to the byte-pointer loop, beside the terms that the loop has for
+a run's first cycle. The write port takes the word unmasked. A copy run reads the word above in the decoder's first pipeline
 stage and writes in its fourth, and the row above is 16 pairs back, at least 8 cycles even in word
 steps, so a read never meets a write still in the pipeline. The decoder handles up to two runs a cycle, and its byte-pointer update (byte select,
 header decode, length add, selection among the second header's possible offsets) must close in one
@@ -727,10 +732,10 @@ The stream carries 64 bits at 125 MHz, 1,000 MB/s. A tile record at 2:1 is 1 hea
 and 8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles, and each plane's share is 64 of
 the 265 beats, 1.73 bytes a core cycle. The ingress FIFO's eight words return to the stream after
 about 64 to 72 ns through both synchronizers, so the stream runs at about 92% of its rate when it
-is never idle, 1.59 bytes a cycle for each plane (estimate). A plane takes up to 16 beats of its
+is never idle, 1.59 bytes a cycle for each plane (estimate). A plane takes up to 8 beats of its
 next record ahead of its decoder (the plane FIFO), and the bytes that a code needs beyond those
 wait on the stream while the rest of the code runs after them. The slowest 2:1 codes therefore put
-many bytes first and runs that allow no word step after them:
+many bytes first and cheap runs after them:
 
 .. list-table::
    :header-rows: 1
@@ -740,32 +745,32 @@ many bytes first and runs that allow no word step after them:
      - Decoder-paced part (estimate)
      - ``bench_tile_cycles`` by code
    * - 249 one-sample runs (498 bytes), then 13 copy runs of up to 64 samples (first quarter)
-     - (498 - 128) / 1.59 = 233 cycles
-     - 775 samples mostly in word steps, about 220 cycles
+     - (498 - 64) / 1.59 = 273 cycles
+     - 775 samples in word steps, about 200 cycles
      - 518, the readout's period
    * - 102 one-sample runs (204 bytes), then 308 copy runs of up to 3 samples (short copy)
-     - (204 - 128) / 1.59 = 48 cycles
-     - 922 samples at one pair a cycle, 461 cycles
-     - 533
+     - (204 - 64) / 1.59 = 88 cycles
+     - 922 samples in word steps across the runs, about 231 cycles
+     - 518
    * - 146 one-sample runs (292 bytes), one copy run of 5 samples, 218 copy runs of 4 samples
        that start at samples 151, 155 and on to 1019, and one of 1 sample (offset copy)
-     - (292 - 128) / 1.59 = 103 cycles
-     - no word step, since each 4-sample run starts one sample past a word, 439 cycles
-     - 568
+     - (292 - 64) / 1.59 = 143 cycles
+     - 878 samples in word steps across the runs, about 220 cycles
+     - 518
    * - random runs of the ``workload`` case
      - none
      - mostly one pair a cycle
-     - 518, the readout's period
+     - 518
 
 The last column comes from the bench's ``workload`` case on the block's RTL, which holds these codes
 in every rotation beside the random tiles. ``bench_tile_cycles`` is the longest interval between
 successive starts in steady state, every tile of a rotation but its first, with the screener
 starting each tile at the edge at which it is offered and the DMA taking each request 2 to 12
 fabric cycles after it is loaded. The estimates leave out about 20 cycles a tile of start, end and
-ready. A tile time near the offset copy's is the slowest that any 2:1 code can take in this model: a
-tail without word steps needs at least a byte for every four samples, which bounds the head's
-bytes. With the plane FIFO of 8 entries that code took 609 cycles, so the FIFO holds 16. The 150 MHz
-grade's period gives more core cycles to each beat, and its bench gives 575.
+ready. A code can now fall back to a pair a cycle only where a buffer word holds samples of three
+runs or of a literal run, and such runs cost at least a byte for every two samples, so a 2:1 code
+has no bytes to spare for a stream-paced head: it takes about 512 cycles of pair steps. Before the
+steps across runs the offset copy code took 609 cycles.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
