@@ -729,48 +729,54 @@ can restart every 520 cycles. The steady-state period is the larger of the decod
 these 520 cycles.
 
 The stream carries 64 bits at 125 MHz, 1,000 MB/s. A tile record at 2:1 is 1 header, 256 payload
-and 8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles, and each plane's share is 64 of
-the 265 beats, 1.73 bytes a core cycle. The ingress FIFO's eight words return to the stream after
-about 64 to 72 ns through both synchronizers, so the stream runs at about 92% of its rate when it
-is never idle, 1.59 bytes a cycle for each plane (estimate). A plane takes up to 8 beats of its
-next record ahead of its decoder (the plane FIFO), and the bytes that a code needs beyond those
-wait on the stream while the rest of the code runs after them. The slowest 2:1 codes therefore put
-many bytes first and cheap runs after them:
+and 8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles. The ingress FIFO's eight words
+return to the stream after about 64 to 72 ns through both synchronizers, so the stream runs at about
+92% of its rate when it is never idle, about 6.6 bytes a core cycle for the four planes (estimate).
+A plane takes up to 8 beats of its next record ahead of its decoder (the plane FIFO), and the
+records' beats come in order of need by sample position, so every plane's decoder waits for the
+bytes that all four planes need up to its position.
+
+A word falls back to two pair steps where two runs begin in it, where it holds a literal sample,
+where the step across from the current run's last two or three samples is barred (in the last 64
+samples, or where the window lacks the bytes), or after a format error. The slow 2:1 codes are
+therefore of two kinds: codes that need their bytes early and leave runs for word steps after them,
+which wait on the stream, and codes of runs of one or two samples, which fall back to pair steps
+throughout and need a byte for every two samples or more.
 
 .. list-table::
    :header-rows: 1
 
    * - Code of each plane, 2:1
-     - Stream-paced part (estimate)
-     - Decoder-paced part (estimate)
+     - Tile time (estimate, before about 20 cycles of start, end and ready)
      - ``bench_tile_cycles`` by code
    * - 249 one-sample runs (498 bytes), then 13 copy runs of up to 64 samples (first quarter)
-     - (498 - 64) / 1.59 = 273 cycles
-     - 775 samples in word steps, about 200 cycles
+     - about 273 cycles for the head on the stream and 200 in word steps
      - 518, the readout's period
    * - 102 one-sample runs (204 bytes), then 308 copy runs of up to 3 samples (short copy)
-     - (204 - 64) / 1.59 = 88 cycles
-     - 922 samples in word steps across the runs, about 231 cycles
+     - about 90 cycles for the head, then three words in four cycles, about 314 cycles
      - 518
    * - 146 one-sample runs (292 bytes), one copy run of 5 samples, 218 copy runs of 4 samples
        that start at samples 151, 155 and on to 1019, and one of 1 sample (offset copy)
-     - (292 - 64) / 1.59 = 143 cycles
-     - 878 samples in word steps across the runs, about 220 cycles
+     - about 143 cycles for the head, then word steps, with pair steps in the last 64 samples,
+       about 237 cycles
      - 518
    * - random runs of the ``workload`` case
-     - none
-     - mostly one pair a cycle
+     - mostly one pair a cycle, 512 cycles
      - 518
+   * - 512 copy runs of 2 samples in every plane
+     - 512 pair steps
+     - not measured
+   * - 512 copy runs of 2 samples in plane C, the first-quarter code in M, Y and K
+     - C waits for the other planes' heads on the stream, at about one sample a cycle, and then
+       takes pair steps: about 601 cycles
+     - not measured
 
-The last column comes from the bench's ``workload`` case on the block's RTL, which holds these codes
-in every rotation beside the random tiles. ``bench_tile_cycles`` is the longest interval between
-successive starts in steady state, every tile of a rotation but its first, with the screener
-starting each tile at the edge at which it is offered and the DMA taking each request 2 to 12
-fabric cycles after it is loaded. The estimates leave out about 20 cycles a tile of start, end and
-ready. A code can now fall back to a pair a cycle only where a buffer word holds samples of three
-runs or of a literal run, and such runs cost at least a byte for every two samples, so a 2:1 code
-has no bytes to spare for a stream-paced head: it takes about 512 cycles of pair steps. Before the
-steps across runs the offset copy code took 609 cycles.
+The ``workload`` case holds the first four codes in every rotation, and ``bench_tile_cycles`` is the
+longest interval between successive starts in steady state, every tile of a rotation but its
+first, with the screener starting each tile at the edge at which it is offered and the DMA taking
+each request 2 to 12 fabric cycles after it is loaded. Before the steps across runs the offset copy
+code took 609 cycles. The last row's estimate, from a cycle model of the stream, the FIFOs and the
+decoders, is over the 600-cycle limit, and no case of the bench holds it yet.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
