@@ -657,8 +657,9 @@ dict for {name inst} $trunk_cells {
 set row_spans {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend row_spans [list [$box yMin] [$box xMin] [$box xMax]]
+  lappend row_spans [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
 }
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set moved 0
 set largest 0
@@ -693,7 +694,44 @@ foreach name [lsort [dict keys $near]] {
       break
     }
   }
-  if {!$found} { puts "cts: no clear place for $name within 100 sites" }
+  # Look in the rows above and below for a cell with no clear place in its own row
+  # Only a cell that finds none in its row takes this, so every other cell keeps its place.
+  for {set rows 1} {$rows <= 4 && !$found} {incr rows} {
+    foreach dy [list [expr {$rows * $row_height}] [expr {-$rows * $row_height}]] {
+      if {$found} break
+      set y1 [expr {[$box yMin] + $dy}]
+      set y2 [expr {[$box yMax] + $dy}]
+      for {set step 0} {$step <= 100 && !$found} {incr step} {
+        foreach dx [lsort -unique [list [expr {$step * $site}] [expr {-$step * $site}]]] {
+          if {[ranges_near_columns [dict get $near $name] $columns $clearance $dx]} continue
+          set x1 [expr {[$box xMin] + $dx}]
+          set x2 [expr {[$box xMax] + $dx}]
+          set orient ""
+          foreach span $row_spans {
+            lassign $span ry rx1 rx2 row_orient
+            if {$ry == $y1 && $x1 - $site >= $rx1 && $x2 + $site <= $rx2} { set orient $row_orient; break }
+          }
+          if {$orient eq ""} continue
+          set free 1
+          foreach other $taken {
+            lassign $other ox1 oy1 ox2 oy2
+            if {$x1 - 2 * $site < $ox2 && $x2 + 2 * $site > $ox1 && $y1 < $oy2 && $y2 > $oy1} { set free 0; break }
+          }
+          if {!$free} continue
+          lassign [$inst getLocation] lx ly
+          $inst setOrient $orient
+          $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
+          lappend taken [list $x1 $y1 $x2 $y2]
+          set largest [expr {max($largest, abs($dx) + abs($dy))}]
+          incr moved
+          set found 1
+          puts [format "cts: %s moved %d rows and %.2f um to a clear place" $name [expr {$dy / $row_height}] [expr {double($dx) / $dbu}]]
+          break
+        }
+      }
+    }
+  }
+  if {!$found} { puts "cts: no clear place for $name within 100 sites and 4 rows" }
 }
 dict for {name inst} $trunk_cells { $inst setPlacementStatus FIRM }
 detailed_placement
