@@ -38,6 +38,11 @@ RESET_AT_PAIR = 1 << 17
 RESET_AT_BEAT = 1 << 18
 RESET_AT_REQUEST = 1 << 19
 
+# Usual values that the bench checks at the first edges after a core reset falls: s_axis_tready high,
+# and a take that loads the request waiting behind it
+RESET_READY_USUAL = 1 << 28
+RESET_LOAD_USUAL = 1 << 29
+
 # Tile classes of the throughput figure: random 2:1 codes and three slow 2:1 codes
 CLASS_RANDOM = 1
 CLASS_QUARTER = 2
@@ -256,10 +261,15 @@ class Case:
             raise RuntimeError("a flags check must follow a sync")
         self.op(OP_FLAGS, 0, 0, self.block.flags)
 
-    def reset(self, which, length=MINIMUM_RESET_NS, skew=0, align=None, at_beat=None, at_request=None, delay=0.0):
+    def reset(self, which, length=MINIMUM_RESET_NS, skew=0, align=None, at_beat=None, at_request=None, delay=0.0,
+              ready_usual=False, load_usual=False):
         """Reset op. The fall comes delay ns (default 0.2) after fabric edge align after the next beat taken,
         after beat at_beat from here is first presented, or after the request at_request is first seen."""
         data = which | (skew & 0xFF) << 8
+        if ready_usual:
+            data |= RESET_READY_USUAL
+        if load_usual:
+            data |= RESET_LOAD_USUAL
         if at_beat is not None:
             data |= RESET_AT_BEAT | at_beat << 32
         elif at_request is not None:
@@ -1682,8 +1692,9 @@ def core_reset_at_fifth_request(case, page):
     case.flags()
 
     # Core reset while a slow DMA holds the second request of a band and the third waits in the
-    # request FIFO. The DMA takes the second at the first, second or third edge after the fall, and
-    # the fabric side may load the third at the first two of these edges but not at the third.
+    # request FIFO. The DMA takes the second at the first, second or third edge after the fall. The
+    # fabric side must load the third at the same edge where that is the first or the second, and
+    # must not load it at the third.
     wide_page = (0, model.ALL_PLANES, 16, 16)
     case.dma(DMA_SLOW_CYCLES)
     for row, align in enumerate((DMA_SLOW_CYCLES - 1, DMA_SLOW_CYCLES - 2, DMA_SLOW_CYCLES - 3)):
@@ -1692,7 +1703,7 @@ def core_reset_at_fifth_request(case, page):
         case.send_band(band, offsets, wide_page)
         second = [address for address in case.block.requests if address is not None][-3]
         case.mark()
-        case.reset(RESET_CORE, at_request=second, align=align)
+        case.reset(RESET_CORE, at_request=second, align=align, load_usual=True)
         case.apply_reset(RESET_CORE)
         case.drain()
         case.send_band(band, offsets, wide_page)
@@ -1734,6 +1745,10 @@ def case_resets():
     # Core reset 1.5 ns before the fabric edge that would take a record's header, then its last beat
     for number, beat in enumerate(("header", "last")):
         core_reset_before_edge(case, number, beat)
+
+    # Core reset with the stream idle, 0.1 ns after an edge and then 0.2 ns before one
+    for number, (delay, stale_offsets) in enumerate(((0.1, 24), (FABRIC_PERIOD - 0.2, 8))):
+        core_reset_at_idle_port(case, number, delay, stale_offsets)
     return case
 
 
@@ -1760,6 +1775,29 @@ def core_reset_before_edge(case, number, beat):
     case.idle(100)
     case.drain()
     page = (3, model.ALL_PLANES, 16, 16)
+    case.send_band(band, offsets, page)
+    case.records(2)
+    case.sync()
+    case.flags()
+
+
+def core_reset_at_idle_port(case, number, delay, stale_offsets):
+    # The core reset falls with the ingress FIFO empty, just as the DMA presents the header of a
+    # table. The usual rule keeps s_axis_tready high, so the block takes the beats at the first
+    # three edges after the fall and counts them. A table of 24 offsets is then discarded after the
+    # reset. A table of 8 offsets ends at the third edge, so the page settings after the reset are
+    # taken only if its last beat was counted.
+    page = (1, model.ALL_PLANES, 16, 16)
+    records = [model.build_record(ratio_tile(case.rng, beats=24)) for _ in range(2)]
+    band, offsets = case.new_band(2, 1, 4 + 2 * number, 9, records)
+    stale = model.table_packet(list(range(stale_offsets)))
+    case.sync()
+    case.mark()
+    case.reset(RESET_CORE, at_beat=0, delay=delay, ready_usual=True)
+    case.stale_packet(stale)
+    case.apply_reset(RESET_CORE)
+    case.sync()
+    case.mark()
     case.send_band(band, offsets, page)
     case.records(2)
     case.sync()
