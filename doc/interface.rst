@@ -58,7 +58,7 @@ Ports
      - 32
      - ``fab_clk``
      - Byte address of the tile record that is requested. While ``dma_req_valid`` is low it holds
-       the last request's address, or zero after a fabric reset until the first request.
+       the last request's address, or zero from a fabric reset's fall until the first request after it.
    * - ``dma_req_valid``
      - out
      - 1
@@ -490,15 +490,17 @@ reset. The other domain sees the release from the third edge after the pin rises
      - While the core reset lasts
      - While the fabric reset lasts
    * - ``s_axis_tready``
-     - follows its usual rule up to the third ``fab_clk`` edge after ``core_rst_n`` falls (fourth, as
-       above), so the block takes a beat at that edge as it would without the reset, and is low
-       from that edge on until the core side is out of reset and the fabric side has seen it. Every
-       beat that the block takes is counted.
+     - is set as without the reset (high while the input buffer has room) at every ``fab_clk``
+       edge before the third after ``core_rst_n`` falls (fourth, as above), so the block takes a
+       beat at the third edge as it would without the reset. It is low after that edge, until the
+       core side is out of reset and the fabric side has seen it. Every beat that the block takes
+       is counted.
      - low
    * - ``dma_req_*``
-     - a request that waits there stays until it is taken and is counted then. Requests are loaded
-       by the usual rule up to the second ``fab_clk`` edge after the fall (third, as above) and then
-       wait in the same way. No request is loaded from the third edge on.
+     - a request that waits there stays until it is taken and is counted then. Up to the second
+       ``fab_clk`` edge after the fall (third, as above), a queued request is loaded as without the
+       reset, at the edge at which the one before it is taken or the pins are empty, and then waits
+       in the same way. No request is loaded from the third edge on.
      - ``dma_req_valid`` low
    * - ``scr_tile_ready``, valid outputs, ``err_flags``
      - low, and ``err_flags`` zero
