@@ -43,11 +43,14 @@ RESET_AT_REQUEST = 1 << 19
 RESET_READY_USUAL = 1 << 28
 RESET_LOAD_USUAL = 1 << 29
 
-# Tile classes of the throughput figure: random 2:1 codes and three slow 2:1 codes
+# Tile classes of the throughput figure: random 2:1 codes and six slow 2:1 codes
 CLASS_RANDOM = 1
 CLASS_QUARTER = 2
 CLASS_SHORT_COPIES = 3
 CLASS_OFFSET_COPIES = 4
+CLASS_PAIR_COPIES = 5
+CLASS_OFFSET_PAIR_COPIES = 6
+CLASS_C_PAIR_COPIES = 7
 
 CORE_PERIOD = 7.142
 DRAIN_CYCLES = 600
@@ -481,7 +484,7 @@ def single_runs(rng, count):
 
 
 def slow_plane(rng, kind):
-    """A 2:1 plane of 64 beats whose bytes come first and whose rest runs at the decoder's pace."""
+    """A 2:1 plane of 64 beats in one of the slow codes of the throughput table."""
     copy = model.Run(model.KIND_COPY, 64, None)
     if kind == CLASS_QUARTER:
         # Every byte but the copy headers needed in the first quarter, then long copies
@@ -489,10 +492,17 @@ def slow_plane(rng, kind):
     elif kind == CLASS_SHORT_COPIES:
         # Copies of 3 samples, too short for a word step
         runs = single_runs(rng, 102) + [copy._replace(length=3)] * 306 + [copy._replace(length=2)] * 2
-    else:
+    elif kind == CLASS_OFFSET_COPIES:
         # Copies of 4 samples that each start one sample past a word, so none takes a word step
         runs = single_runs(rng, 146) + [copy._replace(length=5)] + [copy._replace(length=4)] * 218
         runs.append(copy._replace(length=1))
+    elif kind == CLASS_PAIR_COPIES:
+        # Copies of 2 samples from sample 0, two runs in every word
+        runs = [copy._replace(length=2)] * 512
+    else:
+        # Copies of 2 samples from sample 1, so every word but the first and the last ends one
+        # run and starts two
+        runs = [copy._replace(length=1)] + [copy._replace(length=2)] * 510 + [copy._replace(length=3)]
     code = model.encode_runs(runs)
     if len(code) != (511 if kind == CLASS_QUARTER else 512):
         raise RuntimeError("slow plane of %d bytes" % len(code))
@@ -500,11 +510,15 @@ def slow_plane(rng, kind):
 
 
 def slow_tile(rng, kind):
+    # Plane C of pair copies comes behind the first-quarter heads of M, Y and K in the order by need
+    if kind == CLASS_C_PAIR_COPIES:
+        return [slow_plane(rng, CLASS_PAIR_COPIES)] + [slow_plane(rng, CLASS_QUARTER) for _ in range(3)]
     return tile_planes(model.ALL_PLANES, lambda plane: slow_plane(rng, kind))
 
 
 # Bands of four tiles of each slow code in each rotation of the workload
-SLOW_BANDS = ((CLASS_QUARTER, 4), (CLASS_SHORT_COPIES, 1), (CLASS_OFFSET_COPIES, 1))
+SLOW_BANDS = ((CLASS_QUARTER, 4), (CLASS_SHORT_COPIES, 1), (CLASS_OFFSET_COPIES, 1), (CLASS_PAIR_COPIES, 1),
+              (CLASS_OFFSET_PAIR_COPIES, 1), (CLASS_C_PAIR_COPIES, 1))
 
 
 def case_workload():
@@ -986,6 +1000,49 @@ def long_plane(rng, extra_beats):
     return beats + [bytes(rng.randrange(256) for _ in range(8)) for _ in range(extra_beats)]
 
 
+def word_end_plane(rng, position, lead, last, tail_beats=0):
+    """Plane whose lead runs end at sample position - 1 and whose last run starts there, with literal
+    noise in the two rows before the lead runs. An overlong last run is cut after its header, and
+    its beat and tail_beats more are filled with bytes that nothing may read."""
+    start = position - sum(run.length for run in lead)
+    noisy = max(0, start - 64)
+    runs = fill_runs(rng, 0, noisy) + noise_runs(rng, noisy, start) + lead
+    overlong = position + last.length > model.TILE_SAMPLES
+    if not overlong and position + last.length != model.TILE_SAMPLES:
+        raise RuntimeError("the last run of a word-step plane ends at sample %d" % (position + last.length - 1))
+    code = model.encode_runs(runs + [last])
+    if overlong:
+        header = len(model.encode_runs(runs))
+        code = code[:header + 1]
+        size = 8 * (header // 8 + 1 + tail_beats)
+        code += bytes(rng.randrange(256) for _ in range(size - len(code)))
+    beats = model.code_to_beats(code)
+    result = model.decode_plane(beats)
+    if (result.error, result.failing_position) != (("overlong", position) if overlong else (None, None)):
+        raise RuntimeError("word-step plane gives %s at %s" % (result.error, result.failing_position))
+    return beats
+
+
+def repeat_run(rng, length):
+    return model.Run(model.KIND_REPEAT, length, rng.randrange(256))
+
+
+def copy_run(length):
+    return model.Run(model.KIND_COPY, length, None)
+
+
+def word_row_planes(rng):
+    """Rows written in word steps and read by a copy run from the next sample on."""
+    # C: a repeat of 32 at sample 0 and a copy of 64. M: every even row a repeat of 32 and every
+    # odd row a copy of it. Y: row 0 as eight repeats of 4, so that a read of the wrong word
+    # shows, and a copy of 64. K: a repeat of 32 and a copy of one word.
+    planes = [[repeat_run(rng, 32), copy_run(64)] + fill_runs(rng, 96, model.TILE_SAMPLES)]
+    planes.append([run for _ in range(16) for run in (repeat_run(rng, 32), copy_run(32))])
+    planes.append([repeat_run(rng, 4) for _ in range(8)] + [copy_run(64)] + fill_runs(rng, 96, model.TILE_SAMPLES))
+    planes.append([repeat_run(rng, 32), copy_run(4)] + fill_runs(rng, 36, model.TILE_SAMPLES))
+    return [runs_beats(runs) for runs in planes]
+
+
 def case_format():
     case = Case("format", 505)
     case.dma(0)
@@ -1195,6 +1252,35 @@ def case_format():
     case.packet(model.table_packet([1, 2, 3, 4, 5]) + [0x42])
     case.packet(model.table_packet(list(range(8)))[:2])
     pair(good_record(case))
+    close()
+
+    # Repeat run at sample 1000, where a word step would take its first four samples. It is
+    # overlong by 1 in C after a repeat, by 40 in M after a copy and by 2 to 39 in Y after a
+    # literal, and ends at sample 1023 in K.
+    epoch()
+    rng = case.rng
+    planes = [word_end_plane(rng, 1000, [repeat_run(rng, 4)], repeat_run(rng, 25), tail_beats=1),
+              word_end_plane(rng, 1000, [copy_run(3)], repeat_run(rng, 64)),
+              word_end_plane(rng, 1000, [], repeat_run(rng, rng.randint(26, 63)), tail_beats=3),
+              word_end_plane(rng, 1000, [repeat_run(rng, 4)], repeat_run(rng, 24))]
+    pair(model.build_record(planes))
+    close()
+
+    # Copy run whose last sample is 1020, so that the word at sample 1020 would cross into a repeat
+    # run of 4 at sample 1021, one sample past the tile. C reaches sample 1020 by a word step into
+    # a copy of 5, M by word steps through a copy of 61 and Y by a pair step through a copy of 3.
+    # K ends the tile with a repeat of 3 after a copy of 5.
+    epoch()
+    planes = [word_end_plane(rng, 1021, [copy_run(5)], repeat_run(rng, 4)),
+              word_end_plane(rng, 1021, [copy_run(61)], repeat_run(rng, 4), tail_beats=2),
+              word_end_plane(rng, 1021, [copy_run(3)], repeat_run(rng, 4)),
+              word_end_plane(rng, 1021, [copy_run(5)], repeat_run(rng, 3))]
+    pair(model.build_record(planes))
+    close()
+
+    # Copy runs that read rows written by word steps a few cycles before
+    epoch()
+    pair(model.build_record(word_row_planes(rng)))
     close()
     return case
 
