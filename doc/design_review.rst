@@ -9,8 +9,8 @@ and from the testing of ECO 1. Rows 22 to 26 come from the review of release 1.3
 flag on the spare cells), rows 27 to 30 from the testing of ECO 2. Rows 31 to 36 come from the review of the 150 MHz grade, rows 37 to 39 and 41 from its building, and row 40
 from the review of the spare report. Rows 42 to 46 come from the review of the low-power build,
 rows 47 to 51 from its building. Rows 52 to 57 are faults of release 1.3's RTL and of its tile period
-figure found after its release, and rows 58 to 64 come from the review of their mends, which changed
-the reset architecture and the decoder. Rows 54, 55, 59, 60 and 62 are races between a reset and a
+figure found after its release, and rows 58 to 65 come from the two reviews of their mends, which
+changed the reset architecture and the decoder. Rows 54, 55, 59, 60 and 62 are races between a reset and a
 clock edge, which no zero-delay simulation can show, so their fixes rest on the reasoning given in
 the Dervock-RBD implementation plan, section Reset nets. A test named by its bench run
 is a run of the self-checking top-level testbench. A flow run is named by its stage. Every bench run
@@ -622,6 +622,15 @@ pass in run R5, release 1.3.
      - The interface gives the edges, the overlap rule, the chip's reset control as the DMA's source,
        and the flag.
      - The interface, section Resets
+
+   * - 65
+     - A 2:1 record with 512 copy runs of 2 samples in plane C and the first-quarter code in M, Y
+       and K comes every 635 core cycles. C's beats come behind the other planes' heads in the order
+       by need, and its 2-sample runs then take a pair a cycle.
+     - serious
+     - None yet. A decoder of four samples a cycle for words of up to four runs, or an order of
+       beats by the cycle of need, could meet it. The miss stands in ``signoff/pending``.
+     - Bench ``workload``, code pair copy C, which fails
 
 Checked without a fault
 -----------------------

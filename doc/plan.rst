@@ -763,20 +763,32 @@ throughout and need a byte for every two samples or more.
    * - random runs of the ``workload`` case
      - mostly one pair a cycle, 512 cycles
      - 518
-   * - 512 copy runs of 2 samples in every plane
+   * - 512 copy runs of 2 samples in every plane (pair copy)
      - 512 pair steps
-     - not measured
-   * - 512 copy runs of 2 samples in plane C, the first-quarter code in M, Y and K
+     - 522
+   * - a copy run of 1 sample, 510 of 2 and one of 3 in every plane (offset pair copy)
+     - 512 pair steps, three runs in every word
+     - 521
+   * - 512 copy runs of 2 samples in plane C, the first-quarter code in M, Y and K (pair copy C)
      - C waits for the other planes' heads on the stream, at about one sample a cycle, and then
        takes pair steps: about 601 cycles
-     - not measured
+     - 635, over the limit
 
-The ``workload`` case holds the first four codes in every rotation, and ``bench_tile_cycles`` is the
-longest interval between successive starts in steady state, every tile of a rotation but its
+The ``workload`` case holds every code of the table in every rotation, and ``bench_tile_cycles`` is
+the longest interval between successive starts in steady state, every tile of a rotation but its
 first, with the screener starting each tile at the edge at which it is offered and the DMA taking
 each request 2 to 12 fabric cycles after it is loaded. Before the steps across runs the offset copy
-code took 609 cycles. The last row's estimate, from a cycle model of the stream, the FIFOs and the
-decoders, is over the 600-cycle limit, and no case of the bench holds it yet.
+code took 609 cycles.
+
+The pair copy C code misses the specification's 600 cycles: 635 at 7.142 ns and 649 at the 150 MHz
+grade's 6.666 ns. Plane C's beats come behind the heads of M, Y and K in the order by need, so C
+decodes at the stream's pace, about one sample a cycle, until sample 250, and its 2-sample runs then
+take a pair a cycle, while the other planes finish in word steps. Neither more plane FIFO nor word
+steps of two runs reach it, since C's beats are not sent ahead and a code of 2-sample runs that start
+at odd samples puts three runs in a word. Two changes could: a decoder that takes a word of up to
+four runs a cycle, four samples a cycle throughout, which the specification's range of 2 to 4
+samples allows, or an order of beats by the decoder cycle of need, which lets a plane with a light
+code run up to its FIFO ahead of the others. Both are open (``signoff/pending``).
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
