@@ -114,6 +114,14 @@ module rbd_decoder #(
     wire first_single = run_empty && single0;
     wire first_long = run_empty && !single0;
 
+    // Compare with the bytes held
+    wire [4:0] have;
+    assign have[0] = 1'b1;
+    assign have[1] = (byte_count >= 5'd1);
+    assign have[2] = (byte_count >= 5'd2);
+    assign have[3] = (byte_count >= 5'd3);
+    assign have[4] = (byte_count >= 5'd4);
+
     // Take a whole buffer word of repeat and copy runs
     // A word step starts only at an even pair, so that both pairs go into one buffer word. It
     // takes four samples of the current run, four of a run whose header is at byte 0, or the
@@ -156,13 +164,6 @@ module rbd_decoder #(
     assign used[3] = (run_single && run_literal && second_carries) || (first_long && literal0) || (first_single && copy0 && second_carries) || (first_single && !copy0 && !second_carries);
     assign used[4] = first_single && !copy0 && second_carries;
 
-    // Compare with the bytes held
-    wire [4:0] have;
-    assign have[0] = 1'b1;
-    assign have[1] = (byte_count >= 5'd1);
-    assign have[2] = (byte_count >= 5'd2);
-    assign have[3] = (byte_count >= 5'd3);
-    assign have[4] = (byte_count >= 5'd4);
     wire enough_all = |(used & have);
     wire enough_first = run_empty ? (carries0 ? have[2] : have[1]) : (!run_literal || have[1]);
 
