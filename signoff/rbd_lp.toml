@@ -153,9 +153,9 @@ reason = "the core half's release, which holds s_axis_tready low until the read 
 # so the synchronizer's first stage takes the binary register's name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress/write_binary[3]"]
+from = ["u_ingress/write_binary[3]", "u_ingress/read_binary[3]"]
 stages = 3
-reason = "top bit of the ingress write pointer, equal in Gray and binary code"
+reason = "top bits of the ingress FIFO pointers, equal in Gray and binary code"
 
 [[crossing]]
 scheme = "synchroniser"
