@@ -1448,7 +1448,10 @@ resets with the request FIFO's pointers equal and not zero and with requests loa
 after the fall, and fabric resets swept across plane K's last pairs. The bench checks
 ``s_axis_tready`` and the request loads at each edge after a core reset against the interface. The
 ``workload`` run holds the slow 2:1 codes of the throughput table in every rotation, and
-``bench_tile_cycles`` is the longest interval between successive starts in steady state.
+``bench_tile_cycles`` is the longest interval between successive starts in steady state. The bench
+prints that figure and names each code over 600 cycles, and sign-off's goal on
+``bench_tile_cycles`` judges it against the specification's 600, so that a miss of the period does
+not stop the run and its function and its activity for power are still judged.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
