@@ -486,6 +486,42 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0, LVS pass
      - 69.304 mW (release 1.3 103.65 mW), monochrome page 27.557 mW
+   * - M1
+     - 2778709 to 9e14257, the mended RTL's function runs
+     - bench, coverage and mutants; release 1.3's RTL fails the new reset and tile period cases
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - not laid out
+     - tile period 688 (release 1.3) to 518 for every code but pair-copy-C, 635
+   * - M2
+     - 15ba09d (RTL text), sign-off at 9e14257 and ea85dc1
+     - block through sign-off; four attempts (spare stage, trunk, 59.3% utilization)
+     - +0.494 / fab met (flow)
+     - 0
+     - +0.042 fast (flow)
+     - 0
+     - see record
+     - 53.1% start, 107.03 mW
+   * - M3
+     - 15ba09d (RTL text), sign-off at 9e14257
+     - grade through sign-off; spare distance and a scan chain end miss
+     - +0.106 / fab met (flow)
+     - 0
+     - +0.063 fast (flow)
+     - 0
+     - see record
+     - 53.1% start
+   * - M4
+     - 15ba09d (RTL text), sign-off at 9e14257 and ea85dc1
+     - low-power build through sign-off; typical clock-pin slew and skew miss
+     - +0.499 / fab met (flow)
+     - 0
+     - +0.005 fast (flow)
+     - 0
+     - see record
+     - 51.0% start
 
 Records:
 
@@ -534,3 +570,7 @@ Records:
 - `L5, the low-power build through sign-off <l5_low_power_build.rst>`_
 - `L6, stray register pins moved to other leaves, and the skew over its bar <l6_stray_pins.rst>`_
 - `L7, the low-power build signed off <l7_low_power_signoff.rst>`_
+- `M1, release 1.3's RTL mended: resets across domains, packets held through a core reset, word steps <m1_mended_rtl.rst>`_
+- `M2, the block on the mended RTL through the whole flow <m2_block.rst>`_
+- `M3, the 150 MHz grade on the mended RTL <m3_grade.rst>`_
+- `M4, the low-power build on the mended RTL <m4_low_power.rst>`_

@@ -1,0 +1,44 @@
+M4, the low-power build on the mended RTL
+=========================================
+
+Run M4 built ``rbd_lp`` from the mended RTL with the bank gate patch through the whole flow at
+7.142 ns, at its pinned 6 threads, in this machine's build folder, with the tree's split at the table
+macros (``RBD_TABLE_SPLIT=1``) and the leaf sizing at 0.15 ns. Its ``[frozen]`` table reads run M2's
+final database of the block.
+
+The first attempt stopped at the tree stage, whose search for a clear place beside the supply via
+columns found none in the row of ``clock_free_north_tap4``::
+
+    cts: no clear place for clock_free_north_tap4 within 100 sites
+    Error: cts.tcl, 704 cts: 1 trunk cells have a pin within 1 um of a supply via column
+
+The stage now looks in the four rows above and below for such a cell only (ba8afac)::
+
+    cts: clock_free_north_tap4 moved 2 rows and -17.76 um to a clear place
+    cts: leaf buffers sized for 0.150 ns at the clock pins: sg13g2_buf_8 218, sg13g2_buf_4 285, sg13g2_buf_2 712, sg13g2_buf_1 89; 39 with a register over 100 um away keep the builder's size
+    cts: balance round 2, core_clk taps from 2.354 to 2.577 ns
+    recover_power: after hold repair setup wns 0.304 ns, tns 0.000 ns, hold wns 0.100 ns, SRAM input hold 0.314 ns slow, 0.100 ns fast
+    spares: pass 3, 106 groups beside design cells, farthest served cell 73.50 um from a whole group, 2 beyond 70.0 um
+    trunk_route: 912 nets, 3167 pins with a via stack, 0 pins unjoined, 263 rip-ups
+    route: routed block at slow, setup wns 0.4987 ns, tns 0.000 ns, hold wns 0.0912 ns
+    route: routed block at fast, setup wns 2.9713 ns, tns 0.000 ns, hold wns -0.0044 ns
+    eco: round1 setup wns 0.499 ns, tns 0.000 ns, hold wns 0.005 ns, SRAM input hold 0.196 ns slow, 0.035 ns fast
+
+The project's checks on the final database::
+
+    check_clock_tree: pass insertion 2.650 ns (limit 3.0, slow) at u_fetch/out_x\[2\]$_DFFE_PN0P_/CLK
+    check_clock_tree: FAIL skew 0.666 ns (limit 0.6, slow), earliest 1.984 ns at u_request/g_word\[0\].word\[24\]$_DFF_P_/CLK, mean 2.354 ns
+    check_clock_slew: pass func slow: worst 0.450 ns at clock_bank_leaf223/A, 0 pins over 0.5 ns, 0 unread
+    trunk_report: 3968 segments, 13231 vias, 0 unrouted nets
+    SCAN PASS: 8 chains shifted the pattern out unchanged
+    FOURSTATE PASS
+    check_spares: farthest decoder or readout cell u_plane_k/u_decoder/_5375_ at 416.88 342.09 is 73.50 um from whole group spare_6_4, within 75 um
+
+Two misses stand in ``signoff/pending``, both at ``u_fetch/out_x[2]``, the latest sink: sign-off's
+typical clock-pin slew of 272.82 ps (5 of 7,591 pins over 150 ps), and a skew of 0.666 ns between
+it and the request FIFO's words, which their bank gates now clock from one strobe register each and
+which come earliest. The grade's clock leaf ECO, which moves pins over 135 ps to a nearer leaf of
+their own tap, is the next step for the first; it was not run on this build.
+
+The layout was built from the RTL text of 15ba09d, as in run M2, and the source copy's bench was
+renewed to 9e14257's before sign-off.
