@@ -8,17 +8,16 @@ rotated-page order and delivers each plane's samples to the screener two at a ti
 Dervock-RBD interface specifies the behaviour at the pins. These notes say what the chip and the
 two neighbouring units must provide, and how the hand-off views were made and checked.
 
-The block is signed off as release 1.3: ECO 2 on release 1.2, which sets the start flag only where
-the start rises while ready is low. Release 1.2 is release 1.1 with ECO 1 applied to its final
-database, which fills a tile from the row above after a format error and adds spare cells. ECO 2
-rewires three of those spares and changes no cell. The hand-off views of release 1.3 come from ECO
-2's final database (``build/eco2/back/views``). Every figure below comes from run R5, which built
-all three releases with ``make signoff`` on a clean checkout of commit 6c23509, or from the views
-that it wrote from ECO 2's final database, unless another run is named. Neither ECO moved a cell,
-pin or clock-tree cell of release 1.1, so placement, pins, clocks, power and keep-outs are those of
-release 1.1. The screener section below and the interface's Tile output and Status flags sections
-are changed by ECO 2's patches, and ``make eco2-source`` writes the changed documents to
-``build/eco2/src/doc``.
+The last signed-off release is 1.3, with the 150 MHz grade as release 1.4: release 1.1 with ECO 1
+and ECO 2 on its final database, whose hand-off views came from ECO 2's final database (runs R5 and
+R8). Release 2.0 is release 1.3's RTL with the reset and decoder mends, built afresh through the
+whole flow on the same outline and pins as the block, the grade and the low-power build, and it is
+not yet signed off (README). The interface and the sections Resets, What the DMA must do and What
+the screener must do below describe release 2.0; release 1.3 differs at the pins in its resets (a
+core reset dropped ``s_axis_tready`` at once and discarded only packets that the block had begun to
+take) and in its tile period. Placement, pins, clocks, power and keep-outs below are release 1.3's
+figures from run R5 unless another run is named; release 2.0's are in the README and records M2 to
+M4.
 
 Placement
 ---------
@@ -307,8 +306,9 @@ What the screener must do
   taken sets none. In releases 1.1 and 1.2 every cycle of a start while ready was low set the flag, so
   a start held for more than one cycle set it on every tile.
 * Take the 512 sample pairs of each tile on consecutive cycles, starting six cycles after the
-  start. The block cannot pause a tile once it has started. The sign-off bench of run R3 measured
-  six cycles for every tile and a tile every 525 core cycles.
+  start. The block cannot pause a tile once it has started. The bench measures six cycles for
+  every tile, and a tile every 518 to 522 core cycles at every 2:1 code of its workload but one:
+  the pair-copy-C code takes 635 (plan, section Decoder throughput).
 * Read ``scr_tile_x`` and ``scr_tile_y`` with the first pair of each tile.
 * Go on starting tiles whenever ready is high. A change of rotation or plane enables waits until
   the block has delivered every tile of the old settings.
@@ -480,8 +480,9 @@ What stays as in release 1.3:
 
 * the outline, the pins and their order, the supply straps and the keep-outs, which sign-off's
   ``[frozen]`` table holds to release 1.3's final database;
-* the function at the pins, the start latency of six cycles (the first pair at n+6) and the tile
-  period of 525 cycles at 2:1;
+* the function at the pins and the start latency of six cycles (the first pair at n+6). The
+  tile period at 2:1 is the block's in core cycles, 518 to 522 at every code of the bench's
+  workload but the pair-copy-C code, which takes 649 at 6.666 ns;
 * the fabric clock at 125 MHz, the port budgets (3.6 ns outside on the west ports, 2.5 ns on the
   east and south ports), the long-life derates and uncertainty, and every timing exception;
 * the eight scan chains on their ports, shift at 25 MHz, and the reset and test-mode rules. The
@@ -535,7 +536,8 @@ What stays as in release 1.3:
 * the function at the pins, cycle for cycle. Sign-off's ``equiv`` proves the build's final netlist
   against release 1.3's synthesized netlist: 131 of 131 outputs, 7,189 register next states, 7,185
   clocks and resets and 2,772 macro inputs, with the bank gates proved as enables (run L7);
-* the start latency of six cycles and the tile period of 525 cycles at 2:1;
+* the start latency of six cycles and the tile period at 2:1, 518 to 522 core cycles at every code
+  of the bench's workload but the pair-copy-C code, which takes 635;
 * both clocks, the port budgets, the long-life derates and uncertainty, and every timing exception,
   from the block's own constraint files;
 * the eight scan chains on their ports, shift at 25 MHz with every bank gate open through
