@@ -74,3 +74,5 @@ signoff`` has not been made:
   were, and so were they after the tree stage's change of ba8afac for the low-power build, which
   leaves every cell of this tree where it was.
 * An aborted rerun overwrote the tree stage's log, so its lines are not quoted here.
+
+The layout picture is ``runs/m2_rbd_route.png``, written by the flow from the final GDS.

@@ -44,3 +44,5 @@ RTL text of 15ba09d, as in run M2. A second make of the grade's views found the 
 changed by ba8afac, which no cell of this tree takes, and rebuilt the tree, spare, global route and
 trunk stages before it was stopped; the final database is the first build's, and the build folder's
 dates were set forward so that make took it as it was.
+
+The layout picture is ``runs/m3_rbd_150_route.png``, written by the flow from the final GDS.

@@ -42,3 +42,5 @@ their own tap, is the next step for the first; it was not run on this build.
 
 The layout was built from the RTL text of 15ba09d, as in run M2, and the source copy's bench was
 renewed to 9e14257's before sign-off.
+
+The layout picture is ``runs/m4_rbd_lp_route.png``, written by the flow from the final GDS.

@@ -7,7 +7,7 @@ requests the tiles of each band in rotated-page order, decodes four run-length c
 samples a plane each core cycle (140 MHz). It is one flat hardened block, `rbd`, on IHP SG13G2 with
 ten kit SRAMs, built for a ten-year long-life grade.
 
-![Routed block of release 2.0 (run M2): the tile SRAM rows, the two logic channels and the west column, with the clock trunk in red over the dimmed routing](runs/rbd_route.png)
+![Routed block of release 2.0 (run M2): the tile SRAM rows, the two logic channels and the west column, with the clock trunk in red over the dimmed routing](runs/m2_rbd_route.png)
 
 **Release 1.4 is the last signed-off release; release 2.0 is built and checked but not signed
 off.** Release 2.0 is release 1.3's RTL with five faults mended (design review, rows 52 to 56):
