@@ -63,6 +63,46 @@ The project's checks on the final database::
     SCAN PASS: 8 chains shifted the pattern out unchanged
     FOURSTATE PASS
 
+Sign-off
+--------
+
+The full run, ``make rbd-signoff SIGNOFF_ARGS=--record`` at 33d6ee7's configuration less its
+crossing entry, read the bench of 41aa6d6, whose workload run stopped on the tile period::
+
+    PASS  size, structure, placement, grid, antenna, equiv, macros, electrical, parasitics, corners,
+          slack (39 of 39), clocks (16 of 16), exceptions, constrained, sdc, routing, rtl, lvs (11 of 11)
+    FAIL  crossings    13 of 14 items passed (u_ingress.read_binary[3] not listed)
+    OPEN  bench, coverage, mutants (the workload run on the tile period)
+    ERROR power, ir    (the workload run on the final netlist)
+    FAIL  gatesim      22 of 24 items passed (the workload run on both netlists)
+
+Sign-off's worst slacks, from its own timing reports: ``func`` setup +0.5073 ns at the slow corner,
+``shift`` setup +1.619 ns, hold +0.0419 ns at the fast corner in both modes.
+
+The crossing entry of ea85dc1 lists the read pointer's top bit, which synthesis merged with its Gray
+bit, and ``--only crossings`` then passed 14 of 14. With the bench of 9e14257, ``--only
+bench,coverage,mutants,gatesim,power,ir,goals --record`` gave::
+
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    fail bench_tile_cycles: 635 (at most 600)
+    figures: bench_tile_cycles=635 bench_start_latency=6 power_mw=107.03
+
+The mutants are 26 of 30 and 18 of 20 in control logic, coverage 99.81% of lines and 99.23% of
+branches, and static IR drop 0.14% on VSS and 0.10% on VDD. The survivors are 2, 5, 9, 10, 104 and
+109; mutant 5 (``!read_busy`` stuck at 1 in buffer 0's release from its reading role) was drawn for
+the first time and has not been analysed.
+
+Sign-off's ``drc`` (the kit's deck and the extra rules) had run for over 85 minutes on this level
+when this record was written, against about 28 minutes in run R8, with its ``extra0`` deck still
+running, so its verdict is not known here. The full run had not ended, so it wrote no figure to
+``runs/signoff.csv``, which keeps the rows of runs R8 and L7; the three figures that the rerun's
+``--record`` wrote there were not kept either, so that the file holds no mix of two builds.
+
 Two things of the build folder are not what a clean checkout gives, and a clean run of ``make
 signoff`` has not been made:
 

@@ -28,6 +28,30 @@ The project's checks on the final database::
     FOURSTATE PASS
     check_spares: FAIL distance: 25 decoder and readout cells have no whole group within 75.0 um
 
+Sign-off
+--------
+
+The full run, ``signoff run signoff/rbd_150.toml --record`` with the bench of 9e14257, gave::
+
+    PASS  size, structure, grid, bench (16 of 16), antenna, equiv, placement, macros, parasitics,
+          electrical, slack (39 of 39), corners, coverage, frozen (4 of 4), constrained, exceptions,
+          clocks (16 of 16), sdc, routing, power, lvs (11 of 11), gatesim (24 of 24), ir, mutants
+    FAIL  crossings    13 of 14 items passed
+            fail reset/core_rst_n: core_rst_n to u_fab_side_reset.u_sync.shifted: stage 1 of 2
+            (u_fab_side_reset.u_sync.shifted) must feed one flip-flop of its own clock and nothing
+            else, and feeds scan_out[0], u_fab_side_reset.u_sync.q
+
+Sign-off's worst slacks, from its own timing reports: ``func`` setup +0.1059 ns at the slow corner,
+``shift`` setup +1.093 ns, hold +0.0569 ns at the fast corner. The mutants are 26 of 30 and 18 of 20
+in control logic, with the block's survivors, and static IR drop 0.17% on VSS and 0.12% on VDD.
+The grade's bench gives ``bench_tile_cycles`` 649 at 6.666 ns, at the pair-copy-C code.
+
+Sign-off's ``drc`` (the kit's deck and the extra rules) had run for over 85 minutes on this level
+when this record was written, against about 28 minutes in run R8, with its ``extra0`` deck still
+running, so its verdict is not known here. The full run had not ended, so it wrote no figure to
+``runs/signoff.csv``, which keeps the rows of runs R8 and L7; the three figures that the rerun's
+``--record`` wrote there were not kept either, so that the file holds no mix of two builds.
+
 Two misses stand in ``signoff/pending``:
 
 * The spare stage's third pass left 25 decoder and readout cells over 75 um from a whole group, the

@@ -34,6 +34,39 @@ The project's checks on the final database::
     FOURSTATE PASS
     check_spares: farthest decoder or readout cell u_plane_k/u_decoder/_5375_ at 416.88 342.09 is 73.50 um from whole group spare_6_4, within 75 um
 
+Sign-off
+--------
+
+The full run, ``signoff run signoff/rbd_lp.toml --record``, read the bench of 41aa6d6 in the
+build's source copy::
+
+    PASS  size, structure, antenna, placement, grid, parasitics, electrical, equiv, corners,
+          slack (39 of 39), exceptions, frozen (4 of 4), constrained, sdc, macros, routing, rtl, lvs
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 272.82 ps (at most 150), u_fetch/out_x[2]$_DFFE_PN0P_/CLK; 5 of 7591 pins over
+            fail slew/shift/typ_1p20V_25C: 272.82 ps (at most 150), u_fetch/out_x[2]$_DFFE_PN0P_/CLK; 5 of 7591 pins over
+    FAIL  crossings    13 of 14 items passed (u_ingress.read_binary[3] not listed)
+    OPEN  bench, coverage, mutants; ERROR power, ir; FAIL gatesim (the workload run on the tile period)
+
+With the crossing entry of ea85dc1, ``--only crossings`` passed 14 of 14, and with the source copy's
+bench renewed to 9e14257, ``--only bench,coverage,mutants,gatesim,power,ir,goals --record`` passed
+every check but the goal on ``bench_tile_cycles`` (635)::
+
+    figures: bench_tile_cycles=635 bench_start_latency=6 power_mw=71.282
+
+Sign-off's worst slacks: ``func`` setup +0.4986 ns, ``shift`` +0.613 ns, hold +0.0054 ns at the fast
+corner. The power is 71.28 mW on the workload, under the build's goal of 88 mW (69.30 mW on release
+1.3's RTL, run L7), static IR drop 0.15% on both rails, mutants 26 of 30 and 19 of 20 in control
+logic, coverage 99.82% of lines and 99.23% of branches. ``make lp-equiv-release`` passed: sign-off's
+``equiv`` proves the build's final netlist against the block's synthesized netlist of run M2 (6 of 6
+items).
+
+Sign-off's ``drc`` (the kit's deck and the extra rules) had run for over 85 minutes on this level
+when this record was written, against about 28 minutes in run R8, with its ``extra0`` deck still
+running, so its verdict is not known here. The full run had not ended, so it wrote no figure to
+``runs/signoff.csv``, which keeps the rows of runs R8 and L7; the three figures that the rerun's
+``--record`` wrote there were not kept either, so that the file holds no mix of two builds.
+
 Two misses stand in ``signoff/pending``, both at ``u_fetch/out_x[2]``, the latest sink: sign-off's
 typical clock-pin slew of 272.82 ps (5 of 7,591 pins over 150 ps), and a skew of 0.666 ns between
 it and the request FIFO's words, which their bank gates now clock from one strobe register each and

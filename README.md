@@ -32,15 +32,17 @@ Release 2.0 is not signed off, for these reasons, each a row of `signoff/pending
   whole group (record M3).
 - The low-power build's typical clock-pin slew is 272.82 ps at one register, over sign-off's 150 ps,
   and its core clock skew 0.666 ns, over 0.6 ns (record M4).
-- The three levels were signed off in this machine's build folder (runs M2 to M4), not by `make
-  signoff` on a clean checkout.
+- The three levels were run through sign-off in this machine's build folder (runs M2 to M4), not
+  by `make signoff` on a clean checkout, and their DRC had not finished.
 
 Sign-off's full runs on the three levels' final databases, in this machine's build folder, passed
 every check that the layout answers (size, structure, placement, grid, antennas, equivalence,
 macros, electrical, parasitics, corners, slack, clocks of the block and the grade, constraints,
 exceptions, SDC, routing, RTL and LVS), and their bench, coverage, mutants, gate-level runs, power
-and IR drop passed when run again with the bench of 9e14257. The lines of each run and what each
-left open are in records M2 to M4.
+and IR drop passed when run again with the bench of 9e14257. Sign-off's DRC had not finished on any
+of the three when this was written, so no DRC verdict of release 2.0 is claimed, and
+`runs/signoff.csv` keeps release 1.3's rows. The lines of each run and what each left open are in
+records M2 to M4.
 
 ## Targets and results
 ## Targets and results
