@@ -54,7 +54,7 @@ release 1.3's from R8. The grade's limits differ where the row says so.
 
 | Target | Limit | Block `rbd` (M2) | 150 MHz grade `rbd_150` (M3) | Low-power build `rbd_lp` (M4) | Release 1.3 (R8) | Tool |
 |---|---|---|---|---|---|---|
-| Tile period at 2:1, longest interval in steady state | at most 600 core cycles | **635**, pair-copy-C code; 518 to 522 for every other code | **649**; 518 to 522 otherwise | **635**; 518 to 522 otherwise | 525 (mean over random tiles, then the figure) | bench `workload`, signoff `goals` |
+| Tile period at 2:1, longest interval in steady state | at most 600 core cycles | **635**, pair-copy-C code; 518 to 522 for every other code | **649**; 518 to 522 otherwise | **635**; 518 to 522 otherwise | 525 as the mean over random tiles; 688 at the first-quarter code (run M1) | bench `workload`, signoff `goals` |
 | Start to first sample | at most 7 cycles; grade and low-power build 6 | 6, equal | 6, equal | 6, equal | 6 | bench, every run |
 | Bench runs, RTL and both netlists | every run passes | 12 of 12, and the netlists from four starts | 12 of 12 | 12 of 12 | 12 of 12 | signoff `bench`, `gatesim` |
 | Setup slack, both modes, every corner | at least 0 | +0.5073 ns (`func`); `shift` +1.619 ns | +0.1059 ns (`func`); `shift` +1.093 ns | +0.4986 ns (`func`); `shift` +0.613 ns | +0.4499 ns | signoff `slack` |
