@@ -97,11 +97,17 @@ branches, and static IR drop 0.14% on VSS and 0.10% on VDD. The survivors are 2,
 109; mutant 5 (``!read_busy`` stuck at 1 in buffer 0's release from its reading role) was drawn for
 the first time and has not been analysed.
 
-Sign-off's ``drc`` (the kit's deck and the extra rules) had run for over 85 minutes on this level
-when this record was written, against about 28 minutes in run R8, with its ``extra0`` deck still
-running, so its verdict is not known here. The full run had not ended, so it wrote no figure to
-``runs/signoff.csv``, which keeps the rows of runs R8 and L7; the three figures that the rerun's
-``--record`` wrote there were not kept either, so that the file holds no mix of two builds.
+The full run's DRC (the kit's deck and the extra rules) passed after 5834 s, against about 28
+minutes in run R8 on a less loaded machine, and the run ended::
+
+    PASS  drc          3 of 3 items passed, 5834 s
+    figures: synth_cells=42582 die_area_um2=3.2114e+06 core_area_um2=3.129e+06 cell_area_um2=1.0102e+06 wire_length_um=3.3522e+06 period_ns=7.142 setup_slack_ns=0.50733 hold_slack_ns=0.041862 timed_endpoints=45866 exceptions=10 excepted_endpoints=14184 max_delays_ns=7
+    SIGNOFF FAIL rbd (not signed off): 21 passed; failed: gatesim, crossings, power, ir, goals; open: bench, coverage, mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its failures are those that the crossing entry and the reruns above answered, and the goal on
+``bench_tile_cycles``, which had no figure in that run. Its ``--record`` wrote the level's rows of
+``runs/signoff.csv`` from this run's figures; ``bench_tile_cycles`` and ``power_mw`` are the reruns'
+above and are not in the file.
 
 Two things of the build folder are not what a clean checkout gives, and a clean run of ``make
 signoff`` has not been made:

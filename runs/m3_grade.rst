@@ -46,11 +46,9 @@ Sign-off's worst slacks, from its own timing reports: ``func`` setup +0.1059 ns 
 in control logic, with the block's survivors, and static IR drop 0.17% on VSS and 0.12% on VDD.
 The grade's bench gives ``bench_tile_cycles`` 649 at 6.666 ns, at the pair-copy-C code.
 
-Sign-off's ``drc`` (the kit's deck and the extra rules) had run for over 85 minutes on this level
-when this record was written, against about 28 minutes in run R8, with its ``extra0`` deck still
-running, so its verdict is not known here. The full run had not ended, so it wrote no figure to
-``runs/signoff.csv``, which keeps the rows of runs R8 and L7; the three figures that the rerun's
-``--record`` wrote there were not kept either, so that the file holds no mix of two builds.
+Sign-off's DRC (the kit's deck and the extra rules) had not finished on the grade when this record
+was written, after over 70 minutes, so its verdict is not known here, and the run wrote no figure
+to ``runs/signoff.csv``, which keeps the grade's rows of run R8.
 
 Two misses stand in ``signoff/pending``:
 

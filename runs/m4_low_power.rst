@@ -61,11 +61,17 @@ logic, coverage 99.82% of lines and 99.23% of branches. ``make lp-equiv-release`
 ``equiv`` proves the build's final netlist against the block's synthesized netlist of run M2 (6 of 6
 items).
 
-Sign-off's ``drc`` (the kit's deck and the extra rules) had run for over 85 minutes on this level
-when this record was written, against about 28 minutes in run R8, with its ``extra0`` deck still
-running, so its verdict is not known here. The full run had not ended, so it wrote no figure to
-``runs/signoff.csv``, which keeps the rows of runs R8 and L7; the three figures that the rerun's
-``--record`` wrote there were not kept either, so that the file holds no mix of two builds.
+The full run's DRC (the kit's deck and the extra rules) passed after 5745 s, against about 28
+minutes in run R8 on a less loaded machine, and the run ended::
+
+    PASS  drc          3 of 3 items passed, 5745 s
+    figures: synth_cells=34782 die_area_um2=3.2114e+06 core_area_um2=3.129e+06 cell_area_um2=9.3398e+05 wire_length_um=3.0351e+06 period_ns=7.142 setup_slack_ns=0.49863 hold_slack_ns=0.005399 timed_endpoints=46060 exceptions=10 excepted_endpoints=14180 max_delays_ns=7
+    SIGNOFF FAIL rbd_lp (not signed off): 21 passed; failed: gatesim, crossings, power, ir, clocks, goals; open: bench, coverage, mutants; not applicable: rebuilt, levels, faults, record
+
+Its failures are those that the crossing entry and the reruns above answered, and the goal on
+``bench_tile_cycles``, which had no figure in that run. Its ``--record`` wrote the level's rows of
+``runs/signoff.csv`` from this run's figures; ``bench_tile_cycles`` and ``power_mw`` are the reruns'
+above and are not in the file.
 
 Two misses stand in ``signoff/pending``, both at ``u_fetch/out_x[2]``, the latest sink: sign-off's
 typical clock-pin slew of 272.82 ps (5 of 7,591 pins over 150 ps), and a skew of 0.666 ns between

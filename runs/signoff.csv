@@ -1,19 +1,16 @@
 name,figure,value
-rbd,bench_start_latency,6
-rbd,bench_tile_cycles,525
-rbd,cell_area_um2,848080
+rbd,cell_area_um2,1.01016e+06
 rbd,core_area_um2,3.12895e+06
 rbd,die_area_um2,3.21135e+06
-rbd,excepted_endpoints,14876
+rbd,excepted_endpoints,14184
 rbd,exceptions,10
-rbd,hold_slack_ns,0.045478
+rbd,hold_slack_ns,0.041862
 rbd,max_delays_ns,7
 rbd,period_ns,7.142
-rbd,power_mw,103.559
-rbd,setup_slack_ns,0.486392
-rbd,synth_cells,40366
-rbd,timed_endpoints,44924
-rbd,wire_length_um,3.01591e+06
+rbd,setup_slack_ns,0.507329
+rbd,synth_cells,42582
+rbd,timed_endpoints,45866
+rbd,wire_length_um,3.35223e+06
 rbd_150,bench_start_latency,6
 rbd_150,bench_tile_cycles,525
 rbd_150,cell_area_um2,962164
@@ -59,18 +56,15 @@ rbd_eco2,setup_slack_ns,0.449853
 rbd_eco2,synth_cells,40311
 rbd_eco2,timed_endpoints,44931
 rbd_eco2,wire_length_um,3.13305e+06
-rbd_lp,bench_start_latency,6
-rbd_lp,bench_tile_cycles,525
-rbd_lp,cell_area_um2,880750
+rbd_lp,cell_area_um2,933979
 rbd_lp,core_area_um2,3.12895e+06
 rbd_lp,die_area_um2,3.21135e+06
-rbd_lp,excepted_endpoints,14862
+rbd_lp,excepted_endpoints,14180
 rbd_lp,exceptions,10
-rbd_lp,hold_slack_ns,0.038988
+rbd_lp,hold_slack_ns,0.005399
 rbd_lp,max_delays_ns,7
 rbd_lp,period_ns,7.142
-rbd_lp,power_mw,69.3037
-rbd_lp,setup_slack_ns,0.464641
-rbd_lp,synth_cells,32196
-rbd_lp,timed_endpoints,45118
-rbd_lp,wire_length_um,2.85564e+06
+rbd_lp,setup_slack_ns,0.498631
+rbd_lp,synth_cells,34782
+rbd_lp,timed_endpoints,46060
+rbd_lp,wire_length_um,3.03512e+06

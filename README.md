@@ -33,15 +33,15 @@ Release 2.0 is not signed off, for these reasons, each a row of `signoff/pending
 - The low-power build's typical clock-pin slew is 272.82 ps at one register, over sign-off's 150 ps,
   and its core clock skew 0.666 ns, over 0.6 ns (record M4).
 - The three levels were run through sign-off in this machine's build folder (runs M2 to M4), not
-  by `make signoff` on a clean checkout, and their DRC had not finished.
+  by `make signoff` on a clean checkout, and the grade's DRC had not finished.
 
 Sign-off's full runs on the three levels' final databases, in this machine's build folder, passed
 every check that the layout answers (size, structure, placement, grid, antennas, equivalence,
 macros, electrical, parasitics, corners, slack, clocks of the block and the grade, constraints,
 exceptions, SDC, routing, RTL and LVS), and their bench, coverage, mutants, gate-level runs, power
-and IR drop passed when run again with the bench of 9e14257. Sign-off's DRC had not finished on any
-of the three when this was written, so no DRC verdict of release 2.0 is claimed, and
-`runs/signoff.csv` keeps release 1.3's rows. The lines of each run and what each left open are in
+and IR drop passed when run again with the bench of 9e14257. DRC passed on the block and the
+low-power build; on the grade it had not finished when this was written. `runs/signoff.csv` holds
+the full runs' figures of the block and the low-power build, and the grade's rows of run R8. The lines of each run and what each left open are in
 records M2 to M4.
 
 ## Targets and results
@@ -68,7 +68,7 @@ release 1.3's from R8. The grade's limits differ where the row says so.
 | Clock-domain crossings | every one listed and synchronized | met | **chain 0 ends on a reset synchronizer's first stage** | met | met | signoff `crossings` |
 | Static IR drop | at most 2% a rail | 0.14% (VSS), 0.10% (VDD) | 0.17% (VSS), 0.12% (VDD) | 0.15% both rails | 0.134% (VSS) | signoff `ir` |
 | Outline | about 2:1, 52% start | 2,500.80 x 1,251.18 um core, 53.1% start | the block's, 53.1% | the block's, 51.0% | 51.8% | signoff `goals`, `frozen` |
-| DRC, LVS, antennas | no marker, the kit's ratios | DRC not finished when this was written, LVS clean, no antenna violation | DRC not finished when this was written, LVS clean, no antenna violation | DRC not finished when this was written, LVS clean, no antenna violation | 0 markers, LVS clean | signoff `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | no marker, the kit's ratios | DRC passed, LVS clean, no antenna violation | DRC not finished when this was written; LVS clean, no antenna violation | DRC passed, LVS clean, no antenna violation | 0 markers, LVS clean | signoff `drc`, `lvs`, `antenna` |
 | Spare groups | a whole group within 75 um, 7 loads a tie | 71.72 um | **84.82 um**, 25 cells over 75 um | 73.50 um | 66.88 um | `scripts/check_spares.tcl` |
 | Scan chains | every register on a chain of its clock | 8 chains, shifted | 8 chains, shifted | 8 chains, shifted | 8 chains | `scripts/check_floorplan.tcl`, shift simulation |
 | Mutants caught | at least 85%, 70% in control logic | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
