@@ -100,16 +100,50 @@ foreach inst [$block getInsts] {
 if {[llength $falling]} { fail "[llength $falling] falling-edge registers, which need a chain or lockup of their own: [lrange $falling 0 4]" }
 puts "scan_stitch: [llength $registers] scan registers, [llength [dict get $domains fab_clk]] on fab_clk, [llength [dict get $domains core_clk]] on core_clk, none on a falling edge"
 
+# Find what drives a register pin, through buffers and inverters
+# It gives the kind (register, port, tie or logic) and the instance or port.
+proc pin_source {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} { return [list port $driver] }
+    if {$kind ne "inst"} break
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    if {[string match sg13g2_tie* $master]} { return [list tie $driver] }
+    if {[string match sg13g2_sdf* $master]} { return [list register $driver] }
+    break
+  }
+  return {logic ""}
+}
+
 # Group each synchronizer's stages into one unit
 # A chain must never end on a first stage, and a first stage must feed only its next stage, so
-# the stages of a synchronizer are kept together in their own order.
+# the stages of a synchronizer are kept together in their own order. A first stage is found by
+# its input: a register of the other clock, a reset pin, or, in a reset synchronizer, a tie
+# behind an own reset pin. Its later stages are the registers that follow it in its own module.
+set reset_ports {core_rst_n fab_rst_n}
 set grouped [dict create]
 set units [dict create fab_clk {} core_clk {}]
 set synchronizers 0
 foreach clock {fab_clk core_clk} {
   foreach inst [dict get $domains $clock] {
     set name [$inst getName]
-    if {![regexp {^(.*/)stage0(\\?\[[0-9]+\\?\])?(\$.*)?$} $name -> prefix]} continue
+    lassign [pin_source $inst D] kind source
+    set first 0
+    if {$kind eq "register"} {
+      set first [expr {[lindex [clock_source $source] 0] ne $clock}]
+    } elseif {$kind eq "port"} {
+      set first [expr {$source in $reset_ports}]
+    } elseif {$kind eq "tie" && [$inst findITerm RESET_B] ne "NULL"} {
+      lassign [pin_source $inst RESET_B] reset_kind reset_source
+      set first [expr {$reset_kind eq "port" && $reset_source in $reset_ports}]
+    }
+    if {!$first} continue
+    set prefix [string range $name 0 [string last / $name]]
     set members [list $inst]
     set current $inst
     while 1 {
@@ -123,6 +157,7 @@ foreach clock {fab_clk core_clk} {
     }
     if {[llength $members] < 2} { fail "synchronizer first stage $name has no next stage" }
     foreach member $members { dict set grouped [$member getName] 1 }
+    puts "scan_stitch: synchronizer [join [lmap member $members {$member getName}] { -> }]"
     lassign [centre $inst] x y
     dict lappend units $clock [list $x $y $members]
     incr synchronizers
