@@ -220,7 +220,9 @@ command. The asynchronous reset inputs get the same bound.
 
 There are eight scan chains. Chain 0 holds the ``fab_clk`` registers (about 700, estimate) and
 chains 1 to 7 hold the ``core_clk`` registers, balanced at about 800 each (estimate). No chain mixes
-clocks, and no chain ends on the first stage of a synchronizer.
+clocks, and no chain ends on the first stage of a synchronizer. The stitch finds a first stage by
+its input, which is a register of the other clock, a reset pin, or a tie in a reset synchronizer
+that its own reset pin clears, and keeps the later stages of its module right behind it.
 
 Long-life set-up
 ----------------
@@ -1245,8 +1247,8 @@ reads them on the grade's final database and lists the difference.
 Flow
 ~~~~
 
-The grade runs the block's stage scripts at its own pinned count of 6 threads, so that it can run
-beside the release chain at 8. Synthesis maps for 6,666 ps (``ABC_PERIOD_PS``). The floorplan stage
+The grade runs the block's stage scripts at its own pinned count of 4 threads, so that it can run
+beside the block at 8 and the low-power build at 3. Synthesis maps for 6,666 ps (``ABC_PERIOD_PS``). The floorplan stage
 takes the frozen outline as given (``RBD_OUTLINE_GIVEN=1``) and reports the starting utilization,
 since the cell area need not match the frozen netlist's, and the floorplan check then holds the
 core to the frozen outline and the starting utilization under the placement density. Macros, pins,
@@ -1359,7 +1361,7 @@ smaller banks that load in under a quarter of their cycles. No further bank is g
 Flow
 ~~~~
 
-The build runs the block's stage scripts at its own pinned 6 threads. Synthesis maps for the
+The build runs the block's stage scripts at its own pinned 3 threads. Synthesis maps for the
 block's period. The floorplan stage takes the frozen outline as given (``RBD_OUTLINE_GIVEN=1``),
 since the gates remove about 8,000 hold multiplexer cells, and reports the starting utilization.
 Macros, pins, the power grid and the trunk structure are the block's. The build carries spare
@@ -1409,6 +1411,12 @@ buffers and the gated leaves switching only when their registers load. The balan
 from 2.265 to 2.280 ns, the insertion from 2.180 to 2.249 ns and the skew from 0.377 to 0.444 ns,
 inside their limits.
 
+The smaller leaf buffers can leave a register on a long leaf net over sign-off's typical clock-pin
+slew, so the build ends with the grade's clock leaf ECO (``flow/leaf_eco.tcl``) before its final
+database. Each clock pin over 135 ps at the typical corner moves to the nearest leaf of its own
+tap's tree that has room, and the result must read 145 ps at most. Where every load of a leaf is
+over 135 ps, the nearest one stays, so that no leaf buffer is left without a load.
+
 Verification
 ------------
 
@@ -1451,7 +1459,9 @@ after the fall, and fabric resets swept across plane K's last pairs. The bench c
 ``bench_tile_cycles`` is the longest interval between successive starts in steady state. The bench
 prints that figure and names each code over 600 cycles, and sign-off's goal on
 ``bench_tile_cycles`` judges it against the specification's 600, so that a miss of the period does
-not stop the run and its function and its activity for power are still judged.
+not stop the run and its function and its activity for power are still judged. The bench fails the
+run at an interval over 700 cycles, which only a plane that decodes no tile while it reads one out
+gives: at least 256 word steps and then 512 pairs, 768 cycles.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -1521,15 +1531,15 @@ Building and checking
 ``make signoff`` builds the block from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
 netlists, SPEF and Liberty at the slow and fast corners, each written in a session of its own,
 stand-alone SDC for both modes, clock-trunk report), reads every view back, and runs the project's
-checks and the sign-off command on ``rbd``. Beside it, at its own 6 threads, it builds the 150 MHz
+checks and the sign-off command on ``rbd``. Beside it, at its own 4 threads, it builds the 150 MHz
 grade from synthesis to its views and runs the grade's project checks (``make g150-checks``, log in
 ``build/g150_checks.log``), and it signs off ``rbd_150`` once the block's final database, which the
-grade's ``[frozen]`` table reads, is written. Once the grade is built, the low-power build is built
-and checked in the same way at its own 6 threads (``make lp-checks``, log in ``build/lp_checks.log``)
+grade's ``[frozen]`` table reads, is written. At the same time the low-power build is built and
+checked in the same way at its own 3 threads (``make lp-checks``, log in ``build/lp_checks.log``)
 and signed off once the block's final database is written, and then its equivalence with the block's
 synthesized netlist (``make lp-equiv-release``) and the power breakdown of the block's and the build's
 sign-off folders follow. Each level is signed off even if another one fails, and the target fails at
-the end. The block runs at the pinned 8 threads.
+the end. The block runs at the pinned 8 threads, so that the three levels together take 15 cores.
 
 The block's stages after placement are the clock tree (``make cts``), the spare groups, global
 routing with its repairs (``make global-route``), the clock trunk (``make trunk``), detailed routing
@@ -1591,7 +1601,7 @@ The low-power build has its targets in ``lowpower/rbd_lp.mk`` and its build fold
    * - ``make lp-synth``, ``make lp-place``, ``make lp-route``
      - synthesis at 7,142 ps, placement on the frozen outline with its timing report and picture,
        and the tree with the bank gates and the sized leaves, spare groups, power recovery, global
-       route, trunk, route and ECO to the final database
+       route, trunk, route, ECO and clock leaf ECO to the final database
    * - ``make lp-views``, ``make lp-checks``
      - the build's hand-off views in ``build/rbd_lp/back/views`` with their read-back, and every
        project check of the build
