@@ -141,22 +141,21 @@ include lowpower/rbd_lp.mk
 
 # Sign off every level, each after its own checks
 # Each level runs even if another one fails, and the target fails at the end. The grade and the
-# low-power build are built and checked beside the block, each at its own thread count, and each
-# is signed off once the block's final database, which their [frozen] tables read, is written.
+# low-power build are built and checked beside the block from the start, each at its own thread
+# count, so that the three fill the machine's 15 cores, and each is signed off once the block's
+# final database, which their [frozen] tables read, is written.
 # The low-power build's equivalence with the block's synthesized netlist and the power breakdown
 # of the block and of the build follow its sign-off.
 .PHONY: signoff
 signoff:
 	@mkdir -p build
-	rm -f build/rbd_final.done build/rbd_signoff.done build/g150_built.done
+	rm -f build/rbd_final.done build/rbd_signoff.done
 	status=0; \
 	{ grade=0; $(MAKE) g150-checks > build/g150_checks.log 2>&1 || grade=1; \
-	  touch build/g150_built.done; \
 	  while [ ! -f build/rbd_final.done ]; do sleep 30; done; \
 	  $(MAKE) g150-signoff-run > build/g150_signoff.log 2>&1 || grade=1; \
 	  exit $$grade; } & grade=$$!; \
-	{ lp=0; while [ ! -f build/g150_built.done ]; do sleep 30; done; \
-	  $(MAKE) lp-checks > build/lp_checks.log 2>&1 || lp=1; \
+	{ lp=0; $(MAKE) lp-checks > build/lp_checks.log 2>&1 || lp=1; \
 	  while [ ! -f build/rbd_final.done ]; do sleep 30; done; \
 	  $(MAKE) lp-signoff-run > build/lp_signoff.log 2>&1 || lp=1; \
 	  $(MAKE) lp-equiv-release > build/lp_equiv_release.log 2>&1 || lp=1; \

@@ -52,6 +52,19 @@ $(BACK_DIR)/5_4_eco.odb: $(BACK_DIR)/5_3_route.odb $(BACK_DIR)/5_2_trunk.tcl flo
 
 # Final database, DEF, netlist and GDS
 # A grade with a stage of its own after the ECO finishes from that stage's database.
+# Clock leaf ECO on a routed level, for the levels that take it: $(1) is the level's folder and
+# $(2) the command that runs a stage there
+LEAF_ECO_INPUTS := flow/leaf_eco.tcl flow/trunk_route.tcl flow/extract.tcl flow/clock_network.tcl $(CONSTRAINTS)
+define leaf_eco_stage
+	@mkdir -p $(1)/leaf_eco
+	LEAF_STEP=measure LEAF_DB=$(1)/5_4_eco.odb LEAF_LIST=$(1)/leaf_eco/before.txt \
+	  $(2) -log $(1)/logs/5_5_leaf_measure_before.log flow/leaf_eco.tcl
+	LEAF_STEP=repair LEAF_LIST=$(1)/leaf_eco/before.txt \
+	  $(2) -log $(1)/logs/5_5_leaf_eco.log flow/leaf_eco.tcl
+	LEAF_STEP=measure LEAF_CHECK=1 LEAF_DB=$(1)/5_5_leaf_eco.odb LEAF_LIST=$(1)/leaf_eco/after.txt \
+	  $(2) -log $(1)/logs/5_5_leaf_measure_after.log flow/leaf_eco.tcl || { rm -f $(1)/5_5_leaf_eco.odb; exit 1; }
+endef
+
 FINISH_START ?= $(BACK_DIR)/5_4_eco.odb
 $(BACK_DIR)/6_final.odb: $(FINISH_START) flow/finish.tcl
 	FINISH_DB=$(FINISH_START) $(BACK_STAGE) -log $(BACK_DIR)/logs/6_1_finish.log flow/finish.tcl

@@ -107,15 +107,46 @@ foreach port {core_clk fab_clk} {
   }
 }
 
+# Keep the nearest load on a leaf whose every load is over the target
+# Moving them all would leave the leaf buffer, and the trunk net above it, with no load.
+set over_by_net [dict create]
+foreach item $over {
+  lassign $item pin_name slew
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} { error "leaf_eco: no instance for $pin_name" }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  dict lappend over_by_net [$net getName] [list $pin_name $inst]
+}
+set kept {}
+dict for {name pins} $over_by_net {
+  if {![dict exists $leaves $name] || [llength $pins] < [lindex [dict get $leaves $name] 2]} continue
+  lassign [center [lindex [dict get $leaves $name] 1]] dx dy
+  set nearest ""
+  set nearest_distance ""
+  foreach pin $pins {
+    lassign $pin pin_name inst
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $pin_name
+      set nearest_distance $distance
+    }
+  }
+  lappend kept $nearest
+  puts $report [format "  %s: kept on %s as its nearest load (driver %.1f um away)" $nearest $name \
+    [expr {double($nearest_distance) / $dbu}]]
+}
+
 # Move each pin over the target to the nearest leaf of its family with room
 # The pin stays in its tap's tree, whose taps the clock-tree stage balanced, and a leaf whose
 # driver is nearer than its own shortens the wire that slows its edge.
 set moves {}
 foreach item $over {
   lassign $item pin_name slew
+  if {$pin_name in $kept} continue
   set split [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} { error "leaf_eco: no instance for $pin_name" }
   set term [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
   set net [$term getNet]
   if {![dict exists $leaves [$net getName]]} { error "leaf_eco: $pin_name is not on a leaf net" }

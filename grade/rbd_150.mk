@@ -9,7 +9,7 @@ G150_CONFIG := signoff/rbd_150.toml
 G150_PATCHES := $(sort $(wildcard grade/patches/*.patch))
 RTL_FILES_G150 = $(shell python3 -c "import json; print(' '.join(json.load(open('$(G150_JSON)'))['files']))")
 # The grade runs at its own pinned thread count, so that it can run beside the release chain
-G150_CORES := 6
+G150_CORES := 4
 
 # Grade values that every stage, check and constraint file reads
 # The grade's trunk joins every pin without the tree stage's split at the table macros.
@@ -41,16 +41,8 @@ g150: g150-route
 
 # Clock leaf ECO on the routed grade: clock pins over 135 ps at the typical corner move to a
 # nearer leaf of their own tap's tree, and the result must read 145 ps at most
-LEAF_STAGE = $(G150_ENV) NUM_CORES=$(G150_CORES) BACK_DIR=$(G150_BACK) openroad -no_init -no_splash -exit
-$(G150_BACK)/5_5_leaf_eco.odb: $(G150_BACK)/5_4_eco.odb $(G150_BACK)/5_2_trunk.tcl flow/leaf_eco.tcl flow/trunk_route.tcl \
-  flow/extract.tcl flow/clock_network.tcl $(CONSTRAINTS)
-	@mkdir -p $(G150_BACK)/leaf_eco
-	LEAF_STEP=measure LEAF_DB=$< LEAF_LIST=$(G150_BACK)/leaf_eco/before.txt \
-	  $(LEAF_STAGE) -log $(G150_BACK)/logs/5_5_leaf_measure_before.log flow/leaf_eco.tcl
-	LEAF_STEP=repair LEAF_LIST=$(G150_BACK)/leaf_eco/before.txt \
-	  $(LEAF_STAGE) -log $(G150_BACK)/logs/5_5_leaf_eco.log flow/leaf_eco.tcl
-	LEAF_STEP=measure LEAF_CHECK=1 LEAF_DB=$@ LEAF_LIST=$(G150_BACK)/leaf_eco/after.txt \
-	  $(LEAF_STAGE) -log $(G150_BACK)/logs/5_5_leaf_measure_after.log flow/leaf_eco.tcl || { rm -f $@; exit 1; }
+$(G150_BACK)/5_5_leaf_eco.odb: $(G150_BACK)/5_4_eco.odb $(G150_BACK)/5_2_trunk.tcl $(LEAF_ECO_INPUTS)
+	$(call leaf_eco_stage,$(G150_BACK),$(G150_ENV) NUM_CORES=$(G150_CORES) BACK_DIR=$(G150_BACK) openroad -no_init -no_splash -exit)
 
 # Hand-off views, GDS and pictures in the grade's own folder
 g150-views: g150-route

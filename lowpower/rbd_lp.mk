@@ -8,14 +8,14 @@ LP_JSON := lowpower/design.json
 LP_CONFIG := signoff/rbd_lp.toml
 LP_PATCHES := $(sort $(wildcard lowpower/patches/*.patch))
 # The build runs at its own pinned thread count, so that it can run beside the release chain
-LP_CORES := 6
+LP_CORES := 3
 
 # Build values that the stages read: the frozen outline, and the leaf buffers sized down to the
 # smallest that keeps the clock pins at 0.15 ns at the slow corner's placement estimate
 LP_ENV := RBD_OUTLINE_GIVEN=1 RBD_LEAF_SLEW_NS=0.15 RBD_TABLE_SPLIT=1
 LP_MAKE = $(LP_ENV) $(MAKE) FLOW_DIR=$(LP_FLOW) BACK_DIR=$(LP_BACK) DESIGN_JSON=$(LP_JSON) \
   NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=$(LP_CONFIG) SIGNOFF_OUT=build/signoff/rbd_lp \
-  GLOBAL_ROUTE_START=$(LP_BACK)/5_1_power.odb
+  GLOBAL_ROUTE_START=$(LP_BACK)/5_1_power.odb FINISH_START=$(LP_BACK)/5_5_leaf_eco.odb
 
 .PHONY: lp-source lp-synth lp-place lp-route lp lp-views lp-checks lp-signoff lp-signoff-run lp-function lp-early
 
@@ -37,7 +37,13 @@ $(BACK_DIR)/5_1_power.odb: $(BACK_DIR)/5_1_spares.odb lowpower/recover_power.tcl
 	NUM_CORES=$(NUM_CORES) BACK_DIR=$(BACK_DIR) openroad -no_init -no_splash -exit \
 	  -log $(BACK_DIR)/logs/5_1_power.log lowpower/recover_power.tcl
 
-# Clock tree, spare groups, power recovery, global route, trunk, route, ECO and final database
+# Clock leaf ECO on the routed build, as on the grade
+# The smaller leaf buffers of this build leave a few clock pins on long leaf nets over sign-off's
+# typical slew; each moves to a nearer leaf of its own tap's tree.
+$(LP_BACK)/5_5_leaf_eco.odb: $(LP_BACK)/5_4_eco.odb $(LP_BACK)/5_2_trunk.tcl $(LEAF_ECO_INPUTS)
+	$(call leaf_eco_stage,$(LP_BACK),$(LP_ENV) NUM_CORES=$(LP_CORES) BACK_DIR=$(LP_BACK) openroad -no_init -no_splash -exit)
+
+# Clock tree, spare groups, power recovery, global route, trunk, route, ECO, leaf ECO and final database
 lp-route: lp-place
 	$(LP_MAKE) $(LP_BACK)/5_1_power.odb
 	$(LP_MAKE) $(LP_BACK)/6_final.odb
