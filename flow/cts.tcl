@@ -498,14 +498,44 @@ detailed_placement
 clock_wires_on Metal4
 set stage_delay 0.12
 set sram_lead 0.2
+# Give the bank gate above a register's clock pin, through its leaf buffer, or nothing
+proc bank_gate_above {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} { return [$driver getName] }
+    if {![string match sg13g2_buf_* $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Give the mean latency of each group of sinks
+# A gate tap's registers are grouped by their bank gate instead, because its gates stand at their
+# registers' centres, up to a few hundred um apart, and one delay ahead of the tap cannot match
+# them. In run M4 one gate tap's registers spread from 1.984 to 2.397 ns.
 proc group_means {port} {
-  global sram_taps
+  global sram_taps balanced_gates
   set means {}
   foreach item [dict get [clock_network $port] sinks] {
     lassign $item pin_name group
     if {[string match */u_sram/* $pin_name]} {
       dict set sram_taps $pin_name $group
       set group $pin_name
+    } elseif {[string match *_gate_tap* $group]} {
+      set gate [bank_gate_above $pin_name]
+      if {$gate ne ""} {
+        dict set balanced_gates $gate 1
+        set group $gate
+      }
     }
     dict lappend means $group [get_property [get_pins $pin_name] arrival_max_rise]
   }
@@ -517,6 +547,7 @@ proc group_means {port} {
 # out 0.3 ns after the registers instead of 0.2 ns ahead, and the skew reached 0.624 ns.
 set delay_count 0
 set sram_taps [dict create]
+set balanced_gates [dict create]
 foreach round {1 2} {
   estimate_parasitics -placement
   foreach port {core_clk fab_clk} {
@@ -539,7 +570,7 @@ foreach round {1 2} {
       if {$is_sram && $round == 1} { set stages [expr {max(1, $stages)}] }
       if {!$is_sram} { dict set tap_stages $group [expr {max(0, $stages)}] }
       if {$stages <= 0} continue
-      set pin_name [expr {$is_sram ? $group : "$group/A"}]
+      set pin_name [expr {$is_sram ? $group : ([dict exists $balanced_gates $group] ? "$group/CLK" : "$group/A")}]
       set load [get_pins $pin_name]
       set slash [string last / $pin_name]
       set term [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
