@@ -399,8 +399,8 @@ east along each channel's centre line.
 
 The branches sit at mid-row heights, between the power rails, where the power via stacks do not
 interrupt them. Each branch drives at most 8 taps, and the tree stage splits a branch's sinks at
-the back-to-back M and Y rows and, in the block and the low-power build, at the top of
-``u_table1`` in the west column, before it halves the widest clusters. A tap with sinks both below
+the back-to-back M and Y rows and at the top of ``u_table1`` in the west column, before it halves
+the widest clusters. A tap with sinks both below
 ``u_table1`` and in the channel between the table macros had a level buffer below the macro and
 leaf buffers in the channel, which the trunk could not reach around the macro. The leaf level
 clusters at most 8 sinks to a buffer. Clock latency and skew are

@@ -12,8 +12,7 @@ RTL_FILES_G150 = $(shell python3 -c "import json; print(' '.join(json.load(open(
 G150_CORES := 4
 
 # Grade values that every stage, check and constraint file reads
-# The grade's trunk joins every pin without the tree stage's split at the table macros.
-G150_ENV := RBD_CORE_PERIOD_NS=6.666 RBD_MAX_DELAY_NS=6.5 RBD_OUTLINE_GIVEN=1 RBD_TABLE_SPLIT=0
+G150_ENV := RBD_CORE_PERIOD_NS=6.666 RBD_MAX_DELAY_NS=6.5 RBD_OUTLINE_GIVEN=1 RBD_TABLE_SPLIT=1
 G150_MAKE = $(G150_ENV) $(MAKE) FLOW_DIR=$(G150_FLOW) BACK_DIR=$(G150_BACK) DESIGN_JSON=$(G150_JSON) \
   NUM_CORES=$(G150_CORES) ABC_PERIOD_PS=6666 SIGNOFF_CONFIG=$(G150_CONFIG) SIGNOFF_OUT=build/signoff/rbd_150 \
   GLOBAL_ROUTE_START=$(G150_BACK)/5_1_spares.odb FINISH_START=$(G150_BACK)/5_5_leaf_eco.odb
