@@ -52,6 +52,11 @@ puts "trunk: global route around the held trunk done without overflow"
 # Repair antennas on the signal nets
 # The trunk nets are special now, so the repair leaves them to the trunk router's own rule.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+
+# Undo any mirroring of the locked trunk cells
+# The repair's legalization can mirror a locked cell in its row, which moves its pins off the
+# trunk's via stacks. It did so to one bank gate of the low-power build.
+puts "trunk: [trunk_keep_orientations] locked trunk cells mirrored back after the antenna repair"
 check_placement -verbose
 check_antennas -report_file $back_dir/reports/antenna_global_route.rpt
 

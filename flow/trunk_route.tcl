@@ -1192,6 +1192,33 @@ proc trunk_clear_access_points {} {
 }
 
 # Release the trunk after routing: back to regular nets with their wires at the trunk rule
+# Give the locked trunk cells back the orientation that they were held in
+# A cell that has only been mirrored in its place gets its orientation back, and one that moved
+# stops the stage. Gives the number of cells mirrored back.
+proc trunk_keep_orientations {} {
+  global trunk_held_status
+  set block [ord::get_db_block]
+  set mirrored 0
+  dict for {name held} $trunk_held_status {
+    lassign $held status location orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "trunk_route: locked cell $name is gone" }
+    if {[$inst getLocation] ne $location} {
+      error "trunk_route: locked cell $name moved from $location to [$inst getLocation]"
+    }
+    if {[$inst getOrient] ne $orient} {
+      puts "trunk_route: locked cell $name mirrored to [$inst getOrient], given back $orient"
+      set held_status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus $held_status
+      incr mirrored
+    }
+  }
+  return $mirrored
+}
+
 proc trunk_release {} {
   global trunk_routes trunk_held_obstructions trunk_held_status
   set block [ord::get_db_block]
