@@ -201,15 +201,17 @@ in the first cycle in which ``s_axis_tready`` is high.
 Scan
 ----
 
-The block has eight scan chains, stitched by location after global placement. Chain 0
-(``scan_in[0]`` to ``scan_out[0]``) holds the 681 ``fab_clk`` registers, and chains 1 to 7 hold the
-``core_clk`` registers, 929 each in releases 1.1 and 1.2. ECO 2 added its spare flop to chain 2,
-which holds 930 registers from release 1.3 on, the new one fifth from ``scan_in[2]``. No chain mixes clocks. For shift, drive ``test_mode`` and
-``scan_en`` to 1 and both clocks at 25 MHz. ``test_mode`` at 1 bypasses the reset synchronizers, so
-the reset pins act directly, and forces the plane clock gates open. In function mode hold
-``test_mode`` and ``scan_en`` at 0. The 525 unused spare flops are on no chain. A shift
-simulation of ECO 2's final netlist in run R5 passed the pattern through all eight chains unchanged
-at these lengths.
+The block has eight scan chains, stitched by location after global placement. In release 2.0,
+chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds the 757 ``fab_clk`` registers, and chains 1 to 7
+hold the 6,834 ``core_clk`` registers, 976 or 977 each. No chain mixes clocks, and each
+synchronizer's stages stand together in their own order, so that no chain ends on a first stage.
+For shift, drive ``test_mode`` and ``scan_en`` to 1 and both clocks at 25 MHz. ``test_mode`` at 1
+bypasses the reset synchronizers, so the reset pins act directly, and forces the plane clock gates
+open. In function mode hold ``test_mode`` and ``scan_en`` at 0. The 526 unused spare flops are on
+no chain. Each level's flow stitches its own chains by its own placement, so the order of the
+registers differs between the block, the grade and the low-power build, and the chain lengths do
+not. The flow's shift simulation passes a pattern through all eight chains of each level's final
+netlist unchanged (``make scan-check-final``).
 
 Plane clock gating
 ------------------
