@@ -1466,40 +1466,34 @@ gives: at least 256 word steps and then 512 pairs, 768 cycles.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The table lists every mutant that survived the bench in sign-off run B8 (the frozen RTL) and in the
-sign-off run of ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` at commit 2b26f24, whose
-plane clear leaves the FIFO's head copy as it is. B8 caught 27 of 30 mutants and 18 of 20 in control
-logic, and the run at 2b26f24 caught 28 of 30 and 19 of 20. None of the survivors changes an output
-under the rules of the Dervock-RBD interface, so no test within those rules can kill them. The
-sign-off set aside mutants 14 and 23 in both runs, and 102 at 2b26f24, by its own rule and without
-proof, and drew others in their place.
+The table lists every mutant that survived the bench in the block's sign-off run M5 (27 of 30
+caught, 18 of 20 in control logic). None of them changes an output under the rules of the
+Dervock-RBD interface, so no test within those rules can kill them. Sign-off numbers its mutants
+afresh when the RTL changes, so the same change can carry another number in an older run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 30 50
+   :widths: 12 35 53
 
    * - Mutant
-     - Runs
      - Change
      - Why no output changes
    * - 2 (all)
-     - B8, 2b26f24
      - ``rbd_readout.v:87``, ``!pair[0]`` stuck at 1 in ``columns || !pair[0]``
        (``u_plane_m.u_readout.a_enable``)
      - At 0 and 180 degrees port A then also reads on each odd pair, at the word address of the
        even pair before it. The buffer that is read stays in its reading role for the whole readout,
        and port A writes only in the filling role, so the second read returns the word that the
        capture register already holds. Only the macro's read power changes.
-   * - 7 (all)
-     - B8
-     - ``rbd_plane_fifo.v:86``, ``first_entry[37]`` stuck at 1 in ``head_entry <= first_entry;``
-       (``u_plane_y.u_fifo.head_entry``)
-     - The B8 RTL loaded the head copy from entry 0 on a clear. The stuck bit changes the copy only
-       while the FIFO is empty after a clear, the decoder takes the head only with ``head_valid``,
-       and the first push after a clear writes entry 0 and the head copy together. The RTL of
-       2b26f24 has no such load, so this mutant is no longer drawn.
-   * - 11 (all)
-     - B8, 2b26f24
+   * - 9 (all)
+     - ``rbd_fab_tracker.v:73``, ``outstanding != 4'd15`` stuck at 1 in ``count_up``
+       (``u_tracker.count_up``)
+     - The count never reaches 15. Each request takes a tile tag, the fetch sequencer holds at
+       most four tags, and a tag is freed only when the parser takes the request's record header,
+       so at most four requests wait for a header and one more record can be open at the pins. After
+       a core reset no new table passes before the count has fallen to 0. The guard therefore
+       never acts.
+   * - 10 (all)
      - ``rbd_table_ram.v:25``, ``u_table1.read_only`` stuck at 1 at pin ``A_REN`` of
        ``u_table1.u_sram``
      - The pin has no effect while ``A_MEN`` is low, and during a table write it makes the macro
@@ -1507,23 +1501,22 @@ proof, and drew others in their place.
        current, and the banks cannot swap during that table because the other bank is not loaded,
        so a table is never written into the current bank. The walk reads only the current bank,
        selects only its read data, and takes the word two edges after its own read of it.
-   * - 102 (control)
-     - B8
-     - ``rbd_decoder.v:265``, bit 0 of a constant inverted in ``if (fill_begin) begin``
+   * - 104 (control)
+     - ``rbd_decoder.v:301``, bit 0 of a constant inverted in ``if (fill_begin) begin``
        (``u_plane_c.u_decoder.run_left``)
      - A tile start then loads ``run_left`` with 1 instead of 0. The start also sets
-       ``run_empty``, ``run_left`` is read only while ``run_empty`` is low, and the first step
-       after the start loads ``run_left`` from the window's header bytes alone.
-   * - 107 (control)
-     - B8, 2b26f24
+       ``run_empty`` and clears ``run_single``. Every term that reads ``run_left`` (the word step
+       terms, the lanes of a step across runs, the next length and the end flags of a pair step)
+       is selected off while ``run_empty`` is high, and the first step that advances loads
+       ``run_left`` from the window's header bytes alone.
+   * - 109 (control)
      - ``rbd_plane.v:218``, ``!filling0`` stuck at 1 in ``fill_allowed``
        (``u_plane_m.u_decoder.fill_allowed``)
      - A tile starts only from idle, and a buffer is in its filling role only while the decoder is
        out of idle. A tile start, the end of a tile and a plane clear move both at one edge. A
-       fabric reset puts the decoder into reset and raises ``fab_clear`` at the same core edge,
-       and ``fab_clear`` ends at the edge at which the decoder's reset ends, since both come from
-       the flops of ``u_core_side_reset``. So the buffer roles and the decoder leave their states
-       together, and no tile can start in between.
+       fabric reset raises ``fab_clear`` at the edge at which the decoder's reset begins, and
+       ``fab_clear``, which itself bars a start, falls at the edge at which that reset ends, by
+       which time every filling buffer is free. So no tile can start while buffer 0 fills.
 
 Building and checking
 ---------------------
