@@ -16,8 +16,7 @@ not yet signed off (README). The interface and the sections Resets, What the DMA
 the screener must do below describe release 2.0; release 1.3 differs at the pins in its resets (a
 core reset dropped ``s_axis_tready`` at once and discarded only packets that the block had begun to
 take) and in its tile period. Placement, pins, clocks, power and keep-outs below are release 1.3's
-figures from run R5 unless another run is named; release 2.0's are in the README and records M2 to
-M4.
+figures from run R5 unless another run is named; release 2.0's are in the README and record M5.
 
 Placement
 ---------
@@ -584,10 +583,17 @@ as its own level, ``rbd_lp``, in run L7.
 
 Open items
 ----------
-Release 1.5 has not been released. In run R8 the sign-off command gave ``SIGNOFF PASS`` on all
-four levels of release 1.4: ``rbd`` for release 1.1, ``rbd_eco1`` for ECO 1, ``rbd_eco2`` for ECO 2
-and ``rbd_150`` for the 150 MHz grade, and every project check passed on each, among them the
+
+Release 1.4 is the last signed-off release. In run R8 the sign-off command gave ``SIGNOFF PASS`` on
+all four of its levels: ``rbd`` for release 1.1, ``rbd_eco1`` for ECO 1, ``rbd_eco2`` for ECO 2 and
+``rbd_150`` for the 150 MHz grade, and every project check passed on each, among them the
 clock-trunk report on ECO 2's and the grade's databases: every segment on Metal4 and Metal5 at
-0.4 um, none under 0.42 um from another wire, and every pin joined. The low-power build passed
-sign-off alone in run L7, on this machine's build, and release 1.5's ``make signoff`` on a clean
-checkout of all five levels has not run yet.
+0.4 um, none under 0.42 um from another wire, and every pin joined.
+
+Release 2.0 is not signed off. In run M5 its block and its grade passed every check of the sign-off
+command and the project but the tile period of one 2:1 code, 635 core cycles (649 on the grade)
+against the specification's 600 (the grade's ``crossings`` failed only on a pending row that its
+mended scan chain no longer needs), and the low-power build also misses its clock insertion and skew
+and its spare distance (README, ``signoff/pending``). Use release 1.4's views until release 2.0 is
+signed off, and note that release 1.4 has the reset faults that release 2.0 mends (design review,
+rows 52 to 56).

@@ -1372,9 +1372,13 @@ gate stands at the centre of its registers and drives leaf buffers of at most 8 
 which stand beside it, so that the weak gate cell drives only their inputs. Up to 8 gates share a
 gate tap, and each branch's gate taps hang from a branch buffer of their own beside the branch's,
 so the gated registers see the branch, a tap, the gate and a leaf buffer, and every other register
-sees the branch, a tap, the builder's levels and a leaf buffer. The balance treats a gate tap as
-any other tap. The nets above the leaf buffers, the gates' own included, are trunk nets on Metal4
-and Metal5 at double width and spacing.
+sees the branch, a tap, the builder's levels and a leaf buffer. The balance groups a gate tap's
+registers by their gate and delays each gate that comes early, ahead of its clock pin, up to the
+latest register tap. The nets above the leaf buffers, the gates' own included, are trunk nets on
+Metal4 and Metal5 at double width and spacing. In run M5 this left the gated branches up to 0.3 ns
+after the register taps once routed, since no gate is made earlier and the latest ones were later
+than the target: insertion 3.057 ns and skew 0.861 ns, both over their limits. Balancing by gate
+tap, as before, gave 0.666 ns in run M4.
 
 Every leaf buffer of the build is sized down to the smallest of ``sg13g2_buf_1`` to
 ``sg13g2_buf_8`` that keeps its clock pins at 0.15 ns at the slow corner's placement estimate

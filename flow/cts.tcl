@@ -202,7 +202,7 @@ proc make_taps {branch_name branch_net sinks {bank_gate_pins {}}} {
 # A bank gate sits at the centre of its registers and drives leaf buffers of at most 8 of them.
 # Its clock comes from a tap of its own that drives at most 8 bank gates, so that the gated
 # registers see a tap, the gate and a leaf buffer, as the others see a tap, the level above the
-# leaves and a leaf buffer. The balance below then treats the gate tap as any other tap. The gate
+# leaves and a leaf buffer. The balance below then delays each gate on its own. The gate
 # taps hang from a branch buffer of their own, beside the branch's and driven from the same net,
 # so that the branch keeps its 8 register taps. In run L4 the gate taps took two of them, and a
 # tap of 363 sinks around the table macros left a trunk pin that the trunk stage could not join.
