@@ -522,6 +522,16 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - see record
      - 51.0% start
+   * - M5
+     - 7fae1ee clean (block), fb3dfa2 (grade from its tree), fabbd1c (low-power build from its trunk)
+     - make signoff of release 2.0; block and grade open only on the tile period, low-power build
+       misses its tree and spare targets
+     - block +0.4972, grade +0.0751, low-power +0.3102 / fab met
+     - 0
+     - +0.0341, +0.0165, -0.0030 (fast)
+     - 0
+     - 0 markers on the block and the grade, 3 (M4.b) on the low-power build
+     - 53.2%, 53.2%, 51.0% start; 106.60, 113.46, 73.68 mW
 
 Records:
 
@@ -574,3 +584,4 @@ Records:
 - `M2, the block on the mended RTL through the whole flow <m2_block.rst>`_
 - `M3, the 150 MHz grade on the mended RTL <m3_grade.rst>`_
 - `M4, the low-power build on the mended RTL <m4_low_power.rst>`_
+- `M5, release 2.0: make signoff on a clean checkout of 7fae1ee <m5_release.rst>`_

@@ -1,31 +1,34 @@
 name,figure,value
-rbd,cell_area_um2,1.01016e+06
+rbd,bench_start_latency,6
+rbd,bench_tile_cycles,635
+rbd,cell_area_um2,1.01125e+06
 rbd,core_area_um2,3.12895e+06
 rbd,die_area_um2,3.21135e+06
-rbd,excepted_endpoints,14184
+rbd,excepted_endpoints,14190
 rbd,exceptions,10
-rbd,hold_slack_ns,0.041862
+rbd,hold_slack_ns,0.034139
 rbd,max_delays_ns,7
 rbd,period_ns,7.142
-rbd,setup_slack_ns,0.507329
-rbd,synth_cells,42582
-rbd,timed_endpoints,45866
-rbd,wire_length_um,3.35223e+06
+rbd,power_mw,106.596
+rbd,setup_slack_ns,0.497185
+rbd,synth_cells,42785
+rbd,timed_endpoints,45869
+rbd,wire_length_um,3.36119e+06
 rbd_150,bench_start_latency,6
-rbd_150,bench_tile_cycles,525
-rbd_150,cell_area_um2,962164
+rbd_150,bench_tile_cycles,649
+rbd_150,cell_area_um2,1.01263e+06
 rbd_150,core_area_um2,3.12895e+06
 rbd_150,die_area_um2,3.21135e+06
-rbd_150,excepted_endpoints,14866
+rbd_150,excepted_endpoints,14188
 rbd_150,exceptions,10
-rbd_150,hold_slack_ns,0.039529
+rbd_150,hold_slack_ns,0.016476
 rbd_150,max_delays_ns,6.5
 rbd_150,period_ns,6.666
-rbd_150,power_mw,109.555
-rbd_150,setup_slack_ns,0.100431
-rbd_150,synth_cells,40311
-rbd_150,timed_endpoints,44924
-rbd_150,wire_length_um,3.10972e+06
+rbd_150,power_mw,113.46
+rbd_150,setup_slack_ns,0.075052
+rbd_150,synth_cells,42785
+rbd_150,timed_endpoints,45868
+rbd_150,wire_length_um,3.36116e+06
 rbd_eco1,bench_start_latency,6
 rbd_eco1,bench_tile_cycles,525
 rbd_eco1,cell_area_um2,960781
@@ -56,15 +59,6 @@ rbd_eco2,setup_slack_ns,0.449853
 rbd_eco2,synth_cells,40311
 rbd_eco2,timed_endpoints,44931
 rbd_eco2,wire_length_um,3.13305e+06
-rbd_lp,cell_area_um2,933979
-rbd_lp,core_area_um2,3.12895e+06
-rbd_lp,die_area_um2,3.21135e+06
-rbd_lp,excepted_endpoints,14180
-rbd_lp,exceptions,10
-rbd_lp,hold_slack_ns,0.005399
-rbd_lp,max_delays_ns,7
-rbd_lp,period_ns,7.142
-rbd_lp,setup_slack_ns,0.498631
-rbd_lp,synth_cells,34782
-rbd_lp,timed_endpoints,46060
-rbd_lp,wire_length_um,3.03512e+06
+rbd_lp,bench_start_latency,6
+rbd_lp,bench_tile_cycles,635
+rbd_lp,synth_cells,34698
