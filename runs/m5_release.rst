@@ -212,20 +212,21 @@ Sign-off on the low-power build's final database gave::
             fail pending/slew/*: nothing fails under the pending row rbd_lp:clocks:slew/*: remove the row
     FAIL  routing      5 of 6 items passed
             fail rules/Metal_Spacing/Metal4: 3 in .../routing/violations.txt: u_plane_k/u_fifo/g_entry[3].u_gate_high/clock_delay400_out19377 at 490.800 323.820 um, ...
+    FAIL  drc          3 of 4 items passed, 4211 s
+            fail rule/M4.b: 3 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.' at (490.80, 323.82) in rbd, (490.80, 328.02) in rbd, (844.56, 916.02) in rbd
+    OPEN  goals        bench_tile_cycles: 635 (at most 600)
+    SIGNOFF FAIL rbd_lp (not signed off): 25 passed; failed: routing, drc, slack, clocks; open: goals; not applicable: rebuilt, levels, faults, record
 
-Sign-off's DRC on the low-power build ran the kit's decks and the extra rules. The kit's back-end
-deck found 3 markers, all ``M4.b`` (Metal4 spacing), at the places of the routing check's three, so
-the build's DRC fails. The extra rules' first deck had run for an hour when this record was
-written; the other five extra decks and the front-end and well decks found nothing.
+The DRC markers stand at the places of the routing check's three.
 
 Its worst slacks are ``func`` setup +0.3102 ns at the slow corner, ``shift`` +0.758 ns, and hold
 -0.0030 ns at the fast corner. The workload's power is 73.68 mW, under the build's goal of 88 mW
 (106.60 mW for the block), static IR drop 0.161% on VSS and 0.109% on VDD, and the mutants 27 of 30
 and 19 of 20. The typical clock-pin slew now passes, and its pending row is removed after this
-run. The hold miss and the spacing markers both come from the tree of 7fae1ee: its delay buffers
-stand side by side at each early gate's clock pin, and the gated FIFO entries, clocked later than
-before, read hold misses at the routed database (-0.057 ns), of which the ECO stage's one round
-left one.
+run. The hold miss and the spacing markers both come with the tree of 7fae1ee: the markers lie on
+the nets between the delay buffers that it puts at two gates' clock pins, which were not looked at
+further, and the gated FIFO entries, clocked later than their drivers, read hold misses at the
+routed database (-0.057 ns), of which the ECO stage's one round left one.
 
 What was not run
 ----------------
@@ -237,8 +238,8 @@ its sign-off, as the make target runs them, with the results below. ``.ci/run`` 
 ba0b622 with an empty HOME passed in 1,184 s while the grade's and the low-power build's runs shared
 the machine.
 
-``runs/signoff.csv`` holds the block's and the grade's figures of this run, written by their
-``--record``. Its three rows of the low-power build (the bench's tile period and start latency and
-the synthesized cell count) come from the sign-off run that the stopped part of ``make signoff``
-started on the missing final database, whose bench and synthesis the rerun did not change; the
-rerun's own figures are written when its sign-off ends.
+``runs/signoff.csv`` holds the figures of this run, written by each level's ``--record``: the
+block's and the grade's in the first checkout, the low-power build's in the second. The low-power
+build's equivalence with the block's synthesized netlist (``signoff run --only equiv -D
+synth_dir=build/flow``) passed 6 of 6 items, and the power breakdown of the block's and the build's
+sign-off folders passed.

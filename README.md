@@ -25,8 +25,9 @@ only on the tile period below. The grade and the low-power build each stopped in
 fault of the flow, mended in fb3dfa2 (the grade's tree) and fabbd1c (the trunk stage), and each
 was built again from the stage that the mend changed and run through sign-off (record M5). The grade gave `SIGNOFF FAIL rbd_150`, failed
 only on a pending row that its fixed scan chain no longer needs and open on the tile period.
-The low-power build failed sign-off's `slack`, `routing` and `drc` on faults of its new tree,
-and `clocks` only on a pending row that its typical clock-pin slew no longer needs.
+The low-power build gave `SIGNOFF FAIL rbd_lp (not signed off): 25 passed; failed: routing, drc,
+slack, clocks; open: goals`: the first three on faults of its new tree, and `clocks` only on a
+pending row that its typical clock-pin slew no longer needs.
 
 Release 2.0 is not signed off, for these reasons, each a row of `signoff/pending`:
 
@@ -63,7 +64,7 @@ grade's limits differ where the row says so.
 | Core clock insertion delay | at most 3.0 ns | 2.226 ns | 2.167 ns | **3.057 ns** | 2.180 ns | `scripts/check_clock_tree.tcl` |
 | Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.516 ns | 0.421 ns | **0.861 ns** | 0.377 ns | `scripts/check_clock_tree.tcl` |
 | Clock slew at every tree pin, slow and fast | at most 0.5 ns | 0.325 ns | 0.357 ns | 0.463 ns | 0.305 ns | `scripts/check_clock_slew.tcl` |
-| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 141.9 ps | 125.0 ps | 122.6 ps (the leaf ECO's measure) | 124 ps | signoff `clocks` |
+| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 141.9 ps | 125.0 ps | 122.6 ps | 124 ps | signoff `clocks` |
 | Data transition, capacitance, fanout | 1.0 ns and the kit's limits | no pin over | no pin over | no pin over | no pin over | signoff `electrical` |
 | Clock trunks on Metal4 and Metal5 at double width and spacing | every segment | 3,691 segments of 760 nets, every pin joined | 3,677 of 754 nets | 5,639 of 1,484 nets | 3,722 of 807 nets | `scripts/trunk_report.tcl` |
 | Clock-domain crossings | every one listed and synchronized | met | met | met | met | signoff `crossings` |
@@ -73,7 +74,7 @@ grade's limits differ where the row says so.
 | Spare groups | a whole group within 75 um, 7 loads a tie | 70.10 um | 71.83 um | **75.73 um**, 2 cells over 75 um | 66.88 um | `scripts/check_spares.tcl` |
 | Scan chains | every register on a chain of its clock | 8 chains, shifted | 8 chains, shifted | 8 chains, shifted | 8 chains | `scripts/check_floorplan.tcl`, shift simulation |
 | Mutants caught | at least 85%, 70% in control logic | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
-| Coverage | 90% of lines and branches | 99.81%, 99.23% | 99.81%, 99.23% | passed | 99.8%, 99.0% | signoff `coverage` |
+| Coverage | 90% of lines and branches | 99.81%, 99.23% | 99.81%, 99.23% | 99.82%, 99.23% | 99.8%, 99.0% | signoff `coverage` |
 | Power on the workload, typical | reported; the low-power build at most 88 mW | 106.60 mW | 113.46 mW at 6.666 ns | 73.68 mW, under its goal of 88 mW | 103.65 mW | signoff `power` |
 
 Bold figures miss their limit and stand in `signoff/pending`.
