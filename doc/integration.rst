@@ -189,8 +189,8 @@ overlap.
        record in progress, the banks and every incomplete tile are dropped, and a tile that is
        complete or being delivered is kept. The page settings, staged settings and error flags are
        kept.
-     - reset the DMA with the fabric domain and send the band again (see What the DMA must do).
-       Every tile of that band is offered again.
+     - reset the DMA with the fabric domain and send again every band from the one that the block
+       was walking (see What the DMA must do). Every tile of that band is offered again.
 
 While the core domain is in reset, ``scr_tile_ready``, every valid output and ``err_flags`` are
 low, and ``s_axis_tready`` is low from the edge given above. While the fabric domain is in reset,
@@ -289,9 +289,9 @@ What the DMA must do
   taken. The block discards those packets and records. Begin no other packet until ``core_rst_n``
   has been high for five ``fab_clk`` cycles, and then send the page settings, band settings and
   table again.
-* After a fabric reset, reset the DMA with the fabric domain and send the band that the block was
-  walking again, from its band settings. If you sent page settings after the last tile record that
-  you answered, send them again first, since the block may have dropped them with its input buffer.
+* After a fabric reset, reset the DMA with the fabric domain and send again every band from the one
+  that the block was walking, each with its page settings, band settings and table. The block keeps
+  the staged settings, which may already be those of a later band, and drops both banks.
 * Where the two resets overlap, reset the DMA with the fabric domain, and send the page settings,
   band settings and table again.
 
@@ -445,9 +445,10 @@ To use a spare gate:
    its tie cell, and no tie cell drives more than seven inputs.
 5. End the incremental route, route in detail and release the trunk. A diode would be a new cell,
    so clear an antenna violation in the route or take another spare.
-6. Set ``dont_touch`` again on the tie nets, which still tie the group's other spares, and list
-   each used spare with its function, one a line. ``make spares-check SPARE_USED=<list>`` then
-   reports them, and judges the 75 um distance rule with the whole groups only.
+6. Set ``dont_touch`` again on each tie net that still has loads, because it still ties the
+   group's other spares, and list each used spare with its function, one a line. ``make
+   spares-check SPARE_USED=<list>`` then reports them, and judges the 75 um distance rule with the
+   whole groups only.
 7. Compare with the start by ``[frozen]`` with ``base_layers`` kept.
 
 A spare flop (``sg13g2_sdfrbpq_1``, the block's scan flop) takes a register change:
@@ -472,23 +473,22 @@ The 150 MHz grade
 -----------------
 
 The block also comes in a 150 MHz grade, ``rbd_150``, for a faster engine of the same family. It is
-release 1.3's RTL built afresh through the whole flow at a core period of 6.666 ns, and it drops
-into the same place on the chip. Its hand-off views come from the grade's final database, in
-``build/rbd_150/back/views``, with the same files, names and read-back as release 1.3's
-(``make g150-views``).
+release 2.0's RTL, the block's sources, built through the whole flow at a core period of 6.666 ns,
+and it drops into the same place on the chip. Its hand-off views come from the grade's final
+database, in ``build/rbd_150/back/views``, with the same files, names and read-back as the block's
+(``make g150-views``). Release 1.4, the grade on release 1.3's RTL, is built at commit 47ddb64.
 
-What stays as in release 1.3:
+What stays as in the block:
 
-* the outline, the pins and their order, the supply straps and the keep-outs, which sign-off's
-  ``[frozen]`` table holds to release 1.3's final database;
-* the function at the pins and the start latency of six cycles (the first pair at n+6). The
-  tile period at 2:1 is the block's in core cycles, 518 to 522 at every code of the bench's
-  workload but the pair-copy-C code, which takes 649 at 6.666 ns;
+* the outline, the pins and their order, which sign-off's ``[frozen]`` table holds to the block's
+  final database, and the supply straps and the keep-outs;
+* the function at the pins and the start latency of six cycles (the first pair at n+6). The tile
+  period at 2:1 is 518 to 522 core cycles at every code of the bench's workload but the
+  pair-copy-C code, which takes 649 at 6.666 ns against the block's 635 (run M5);
 * the fabric clock at 125 MHz, the port budgets (3.6 ns outside on the west ports, 2.5 ns on the
   east and south ports), the long-life derates and uncertainty, and every timing exception;
 * the eight scan chains on their ports, shift at 25 MHz, and the reset and test-mode rules. The
-  chains are stitched by the grade's own placement, so their registers and order differ, and chain
-  4 holds 930 registers where release 1.3's chain 2 does (the fabric chain 681, the others 929).
+  chains are stitched by the grade's own placement (section Scan).
 
 What differs for the chip:
 
@@ -496,54 +496,62 @@ What differs for the chip:
    :header-rows: 1
 
    * - Item
-     - Release 1.3
-     - 150 MHz grade (runs R6 to R8)
+     - Block (run M5)
+     - 150 MHz grade (run M5)
    * - Core clock
      - 7.142 ns
      - 6.666 ns
    * - Bound on crossings and on the asynchronous reset inputs (``set_max_delay``)
      - 7.0 ns
      - 6.5 ns, in both modes
+   * - Worst setup slack, ``func``, slow corner
+     - +0.4972 ns
+     - +0.0751 ns
+   * - Worst hold slack, fast corner
+     - +0.0341 ns
+     - +0.0165 ns
    * - Power on the workload, typical corner
-     - 103.65 mW (clock 34.6, SRAM 22.2)
-     - 109.55 mW (clock 36.0, SRAM 23.6)
+     - 106.60 mW (clock 35.64, SRAM 22.01)
+     - 113.46 mW
    * - Static drop with the TopMetal2 feed above, estimate
-     - 0.134%
-     - 0.171% (2.05 mV)
-   * - Core clock insertion, slow corner
-     - 2.180 ns
-     - 2.160 ns
+     - 0.128% (VSS), 0.103% (VDD)
+     - 0.144% (VSS), 0.149% (VDD)
+   * - Core clock insertion and skew, slow corner
+     - 2.226 ns, 0.516 ns
+     - 2.167 ns, 0.421 ns
 
 Time the grade with its own views and constraints (``rbd_func_slow.sdc`` and the others of its
-views folder), never with release 1.3's, because the period and the bounds differ. The SDC files
+views folder), never with the block's, because the period and the bounds differ. The SDC files
 of the block's repository take the grade's values from ``RBD_CORE_PERIOD_NS=6.666`` and
 ``RBD_MAX_DELAY_NS=6.5`` in the environment and the block's without them. The grade carries its own
 526 spare groups, placed by its flow before routing by release 1.2's rules, so a metal-only change
 on the grade starts from the grade's final database, as the section above describes for release
-1.3. The sign-off command signs the grade off as its own level, ``rbd_150``, in run R8.
+1.3. The sign-off command judges the grade as its own level, ``rbd_150``. In run M5 the grade met
+every target but the tile period, which is listed as open (section Open items).
 
 The low-power build
 -------------------
 
-The low-power build ``rbd_lp`` is release 1.3 with clock gates on its rarely loaded register banks,
-for a chip that must keep the block's heat down. It drops into the same place as release 1.3: the
-outline, the pins and their order, the supply straps and the keep-outs are release 1.3's, which
-sign-off's ``[frozen]`` table holds to release 1.3's final database. Its hand-off views come from
-the build's final database, in ``build/rbd_lp/back/views``, with the same files, names and read-back
-as release 1.3's (``make lp-views``).
+The low-power build ``rbd_lp`` is release 2.0's RTL with clock gates on its rarely loaded register
+banks, which its patch adds, for a chip that must keep the block's heat down. It drops into the
+same place as the block: the outline, the pins and their order are the block's, which sign-off's
+``[frozen]`` table holds to the block's final database, and so are the supply straps and the
+keep-outs. Its hand-off views come from the build's final database, in ``build/rbd_lp/back/views``,
+with the same files, names and read-back as the block's (``make lp-views``). Release 1.5, the
+build on release 1.3's RTL, is built at commit 47ddb64.
 
-What stays as in release 1.3:
+What stays as in the block:
 
-* the function at the pins, cycle for cycle. Sign-off's ``equiv`` proves the build's final netlist
-  against release 1.3's synthesized netlist: 131 of 131 outputs, 7,189 register next states, 7,185
-  clocks and resets and 2,772 macro inputs, with the bank gates proved as enables (run L7);
+* the function at the pins, cycle for cycle. ``make lp-equiv-release`` runs sign-off's ``equiv`` on
+  the build's final netlist against the block's synthesized netlist, and it passed 6 of 6 items in
+  run M5;
 * the start latency of six cycles and the tile period at 2:1, 518 to 522 core cycles at every code
-  of the bench's workload but the pair-copy-C code, which takes 635;
+  of the bench's workload but the pair-copy-C code, which takes 635 (run M5);
 * both clocks, the port budgets, the long-life derates and uncertainty, and every timing exception,
   from the block's own constraint files;
 * the eight scan chains on their ports, shift at 25 MHz with every bank gate open through
   ``test_mode``, and the reset and test-mode rules. The chains are stitched by the build's own
-  placement, so their registers and order differ (the core chains hold 929 and 930 registers).
+  placement (section Scan).
 
 What differs for the chip:
 
@@ -551,35 +559,49 @@ What differs for the chip:
    :header-rows: 1
 
    * - Item
-     - Release 1.3 (R8)
-     - Low-power build (run L7)
+     - Block (run M5)
+     - Low-power build (run M5)
    * - Power on the workload, typical corner
-     - 103.65 mW (clock 34.61, registers 39.47, logic 7.32, SRAM 22.25)
-     - 69.30 mW (clock 15.45, registers 24.91, logic 6.70, SRAM 22.25)
-   * - Power of a monochrome page (K alone, the bench's ``pages`` run), typical corner
-     - 46.46 mW
-     - 27.56 mW
+     - 106.60 mW (clock 35.64, registers 41.84, logic 7.11, SRAM 22.01)
+     - 73.68 mW
    * - Clock gates
      - 4 plane gates
      - 4 plane gates and 98 bank gates (``sg13g2_slgcp_1``)
+   * - Worst setup slack, ``func``, slow corner
+     - +0.4972 ns
+     - +0.3102 ns
+   * - Worst hold slack, fast corner
+     - +0.0341 ns
+     - -0.0030 ns, a miss
    * - Core clock insertion and skew, slow corner
-     - 2.180 ns, 0.377 ns
-     - 2.249 ns, 0.444 ns
+     - 2.226 ns, 0.516 ns
+     - 3.057 ns and 0.861 ns, misses
    * - Static drop with the TopMetal2 feed above, estimate
-     - 0.134% (VSS), 0.103% (VDD)
-     - 0.17% (2.01 mV, VSS), 0.11% (VDD)
+     - 0.128% (VSS), 0.103% (VDD)
+     - 0.161% (VSS), 0.109% (VDD)
+
+The power of a monochrome page (K alone, the bench's ``pages`` run) was measured only on release
+1.3's RTL, in run L7: 27.56 mW for the low-power build against 46.46 mW for release 1.3.
+
+The build is not signed off. It failed sign-off in run M5, and these misses are listed as open
+(section Open items):
+
+* core clock insertion 3.057 ns against 3.0 ns and skew 0.861 ns against 0.6 ns;
+* hold slack -0.0030 ns at the fast corner, at one register;
+* 3 Metal4 spacing markers (M4.b) of sign-off's routing check and the kit's deck, on the delay nets
+  that the clock tree puts ahead of two bank gates;
+* 2 decoder cells 75.73 um from a whole spare group, over 75 um.
 
 The bank gates are latch-based clock gates inside the block. Each gate's enable is timed against
 its clock by the gate cell's own setup and hold checks, in both modes at both corners, and sign-off
-met them with the rest of the block. The chip does not time them again: the Liberty models
-abstract the block from its ports, and their clock arcs and latencies include the gated paths. Time
-the build with its own views, never with release 1.3's, since the clock tree and the cells differ.
-The build's static drop stays inside the block's share of 0.25% of each rail (section Power). With
-``test_mode`` high every bank gate is open, so a capture cycle in test loads every gated register,
-as the plane gates' registers already do. The
-build carries its own 526 spare groups, placed by its flow by release 1.2's rules, so a metal-only
-change on the build starts from its own final database. The sign-off command signs the build off
-as its own level, ``rbd_lp``, in run L7.
+met them in run M5, whose one hold miss is at a register. The chip does not time them again: the
+Liberty models abstract the block from its ports, and their clock arcs and latencies include the
+gated paths. Time the build with its own views, never with the block's, since the clock tree and
+the cells differ. The build's static drop stays inside the block's share of 0.25% of each rail
+(section Power). With ``test_mode`` high every bank gate is open, so a capture cycle in test loads
+every gated register, as the plane gates' registers already do. The build carries its own 526
+spare groups, placed by its flow by release 1.2's rules, so a metal-only change on the build starts
+from its own final database. The sign-off command judges the build as its own level, ``rbd_lp``.
 
 Open items
 ----------
@@ -593,7 +615,7 @@ clock-trunk report on ECO 2's and the grade's databases: every segment on Metal4
 Release 2.0 is not signed off. In run M5 its block and its grade passed every check of the sign-off
 command and the project but the tile period of one 2:1 code, 635 core cycles (649 on the grade)
 against the specification's 600 (the grade's ``crossings`` failed only on a pending row that its
-mended scan chain no longer needs), and the low-power build also misses its clock insertion and skew
-and its spare distance (README, ``signoff/pending``). Use release 1.4's views until release 2.0 is
-signed off, and note that release 1.4 has the reset faults that release 2.0 mends (design review,
-rows 52 to 56).
+mended scan chain no longer needs), and the low-power build also misses its clock insertion and
+skew, its hold slack, three Metal4 spacing markers and its spare distance (section The low-power
+build, README, ``signoff/pending``). Use release 1.4's views until release 2.0 is signed off, and
+note that release 1.4 has the reset faults that release 2.0 mends (design review, rows 52 to 56).

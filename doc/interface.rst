@@ -512,11 +512,12 @@ as above). The request queue, the tile record in progress, the banks, the beats 
 and every tile that is not complete in all enabled planes are dropped, and the fetch sequencer, the
 parser and the decoders return to idle. A tile that is being delivered, or that is complete in every
 enabled plane, is kept and can still be started. The page settings in force, the staged settings and the
-error flags are kept. The DMA is expected to be reset with the fabric domain and to send the band again
-from its band settings, and the page settings first where it sent them after the last tile record that
-it answered, since the block may have dropped them with the input buffer. Nothing that the DMA sends
-after the fabric reset is discarded. The block walks the band from its start again, so every tile of it
-is offered again, including those delivered or kept before the reset.
+error flags are kept. The DMA is expected to be reset with the fabric domain and to send again every
+band from the one that the block was walking, each with its page settings, band settings and table,
+because the staged settings may already be those of a later band and a table takes the settings that are
+staged when it ends. Nothing that the DMA sends after the fabric reset is discarded. The block walks the
+band from its start again, so every tile of it is offered again, including those delivered or kept
+before the reset.
 
 A core reset alone resets the core domain completely. The DMA is not reset with it, and the chip's reset
 control must tell the DMA of a core reset, so that it can follow the rules below. The fabric domain keeps

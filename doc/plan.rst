@@ -1131,11 +1131,11 @@ The pins move inside an incremental global route with the clock trunk held as EC
 stage holds it, so the router sees each changed pin. The wires of every net whose pins change are
 destroyed and routed again, the tie nets that the spares leave included, because an old tie wire
 would still reach a pin that now belongs to another net. ``dont_touch`` is lifted from the three
-used spares and from the five tie nets that they leave, and set again on the tie nets, which still
-tie the group's other spares. No cell is added, so an antenna violation stops the stage, and it has
-to be cleared by the route or by another spare. The stage fails if any cell differs in master,
-place or orientation from ECO 1's database, and it lists the used spares by name and function for
-the spare report.
+used spares and from the five tie nets that they leave, and set again on each of those tie nets that
+still has loads, since it still ties the group's other spares. No cell is added, so an antenna
+violation stops the stage, and it has to be cleared by the route or by another spare. The stage
+fails if any cell differs in master, place or orientation from ECO 1's database, and it lists the
+used spares by name and function for the spare report.
 
 Budget
 ~~~~~~
@@ -1222,10 +1222,12 @@ ECO 2's targets stand as goals in its configuration. In run R5 they read:
 Release 1.4: the 150 MHz grade
 ------------------------------
 
-The grade ``rbd_150`` is release 1.3 built afresh through the whole flow for a 6.666 ns core clock,
-as a drop-in for a faster engine of the same family. Its function, port timing, start latency,
-outline, pins and pin order are release 1.3's, and ``make signoff`` builds and signs it off as its
-own level (``signoff/rbd_150.toml``) beside releases 1.1 to 1.3, whose builds do not change.
+The grade ``rbd_150`` is release 2.0's RTL, the block's sources, built through the whole flow for
+a 6.666 ns core clock, as a drop-in for a faster engine of the same family. Its function, port
+timing, start latency, outline, pins and pin order are the block's. ``make signoff`` builds it from
+this tree's sources and signs it off as its own level (``signoff/rbd_150.toml``) beside the block.
+Release 1.4, the grade on release 1.3's RTL that run R8 signed off, builds with releases 1.1 to 1.3
+at commit 47ddb64 (section Building and checking).
 
 Source and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1267,23 +1269,31 @@ Budget
 At 6.666 ns the budget is 6.466 ns after the uncertainty. The tile macro's read path sets it: the
 macro's clock to output is about 5.97 ns derated at the slow corner, and with the capture register's
 setup and the derate on the unshared clock path it needs about 6.32 ns. The clock-tree stage leads
-the SRAM clock pins by 0.2 ns over the register leaves, as in release 1.3, and each macro keeps a
+the SRAM clock pins by 0.2 ns over the register leaves, as on the block, and each macro keeps a
 leaf of its own, so the read paths start about 0.15 to 0.2 ns above zero. Release 1.3's routed
 block had two endpoints under +0.476 ns at 7.142 ns, the paths that would fail at 6.666 ns on the
 same layout, both from the M decoder's read offset into the plane FIFO's head entry. The east ports
 keep 2.5 ns outside and leave 3.966 ns inside.
 
-In run G2 the placed grade's worst paths were the fetch sequencer's tag into the parser's beat data
-(+0.17 ns with ideal clocks), the decoder's read offset into the plane FIFO (+0.22 ns) and the tile
-macros' read paths (+0.23 ns). After the tree and the repairs at 6.666 ns, the read paths were the
-only class under +0.26 ns, and the routed block met setup with +0.100 ns (the K plane's second tile
-buffer) and hold with +0.040 ns. No RTL change and no larger SRAM lead was needed, and the start
-chain keeps its six register stages.
+In run G2, on release 1.3's RTL, the placed grade's worst paths were the fetch sequencer's tag into
+the parser's beat data (+0.17 ns with ideal clocks), the decoder's read offset into the plane FIFO
+(+0.22 ns) and the tile macros' read paths (+0.23 ns). After the tree and the repairs at 6.666 ns,
+the read paths were the only class under +0.26 ns, and the routed grade met setup with +0.100 ns
+(the K plane's second tile buffer) and hold with +0.040 ns. No RTL change and no larger SRAM lead
+was needed, and the start chain keeps its six register stages.
+
+In run M5, on release 2.0's RTL, the grade's final database met setup with +0.0751 ns in ``func``
+at the slow corner and +1.347 ns in ``shift``, and hold with +0.0165 ns at the fast corner. The
+core clock's insertion is 2.167 ns and its skew 0.421 ns, and the workload draws 113.46 mW at the
+typical corner. Its tile period at the pair-copy-C 2:1 code, 649 core cycles against the
+specification's 600, is listed as open in ``signoff/pending`` with the block's 635. Sign-off's
+``crossings`` failed in that run only on a row of ``signoff/pending`` that nothing failed, and that
+row is no longer listed.
 
 Bench
 ~~~~~
 
-The grade runs every run of ECO 2's bench with ``+period_ns=6.666``. Until commit 1e83d1e the
+The grade runs every run of the block's bench with ``+period_ns=6.666``. Until commit 1e83d1e the
 ``screener`` run failed there in sign-off's simulator, not in the design: the bench took
 ``core_rst_n`` low through a task after a zero delay (``#(skew)``, 0.0 ns for a reset of the core
 alone), and Verilator 5.046 then brought ``either_rst_n``, a continuous assignment of
@@ -1293,19 +1303,21 @@ where the skew is zero, which changes no stimulus: every run of the four levels 
 reset lines, figures and closing counts as before (run V1). The grade's bench, gate-level runs,
 coverage and mutants then run in sign-off like every other level's.
 
-The grade's RTL equals ECO 2's copy, file for file, and its coverage and mutant figures at
-6.666 ns equal ECO 2's at 7.142 ns: 99.8% of lines and 99.0% of branches, 28 of 30 mutants and 18
-of 20 in control logic, with the same survivors (runs V1 and R8).
+The grade's coverage and mutant figures at 6.666 ns equal the block's at 7.142 ns in run M5: 99.81%
+of lines and 99.23% of branches, 27 of 30 mutants and 18 of 20 in control logic, with the same
+survivors.
 
 Release 1.5: the low-power build
 --------------------------------
 
-The low-power build ``rbd_lp`` is release 1.3 with clock gates on its rarely loaded register banks,
-built afresh through the whole flow at the block's 7.142 ns. It is a drop-in: its function, port
-timing, six-cycle start latency, outline, pins and pin order are release 1.3's, and only its power
-differs. Its own target is sign-off's power on the sustained workload at the typical corner, at
-most 88 mW, 15% below release 1.3's 103.65 mW. ``make signoff`` builds and signs it off as its own
-level (``signoff/rbd_lp.toml``) beside releases 1.1 to 1.4, whose builds do not change.
+The low-power build ``rbd_lp`` is release 2.0's RTL with clock gates on its rarely loaded register
+banks, which its patch adds, built through the whole flow at the block's 7.142 ns. It is a drop-in:
+its function, port timing, six-cycle start latency, outline, pins and pin order are the block's, and
+only its power differs. Its own target is sign-off's power on the sustained workload at the typical
+corner, at most 88 mW, 15% below release 1.3's 103.65 mW. ``make signoff`` builds it from this
+tree's sources and signs it off as its own level (``signoff/rbd_lp.toml``) beside the block.
+Release 1.5, the build on release 1.3's RTL that run L7 signed off, builds with releases 1.1 to 1.4
+at commit 47ddb64 (section Building and checking).
 
 Source
 ~~~~~~
@@ -1313,7 +1325,7 @@ Source
 ``make lp-source`` copies the block's sources to ``build/rbd_lp/src`` and applies
 ``lowpower/patches/10_bank_gates.patch``. The patch gives each bank below one
 or two clock gates through ``rbd_clock_gate``, enabled by the bank's load condition exactly as
-release 1.3 computes it, with ``test_mode`` as the test enable, as the plane gates have it. A gated
+the block computes it, with ``test_mode`` as the test enable, as the plane gates have it. A gated
 register loads in exactly the cycles in which it loaded before, and its hold multiplexer is gone.
 A gate feeds at most 64 registers, so that it drives at most 8 leaf buffers of 8 registers.
 
@@ -1408,12 +1420,27 @@ draws 22.5 mW in release 1.3 and its smaller buffers take a further part of it, 
 paths give about 0.5 mW. The gated registers' paths keep their number of stages, and the balance
 takes the difference between the gate and the level it replaces.
 
-Run L7 measured the build at 69.30 mW on the workload, against release 1.3's 103.65 mW: the clock
-network 15.45 mW (34.61 before), the registers 24.91 mW (39.47), the logic 6.70 mW (7.32) and the
-SRAM macros 22.25 mW, as before. The leaf level alone fell from 22.54 to 7.55 mW, with smaller
-buffers and the gated leaves switching only when their registers load. The balance target rose
-from 2.265 to 2.280 ns, the insertion from 2.180 to 2.249 ns and the skew from 0.377 to 0.444 ns,
-inside their limits.
+On release 1.3's RTL, run L7 measured the build at 69.30 mW on the workload, against release 1.3's
+103.65 mW: the clock network 15.45 mW (34.61 before), the registers 24.91 mW (39.47), the logic
+6.70 mW (7.32) and the SRAM macros 22.25 mW, as before. The leaf level alone fell from 22.54 to
+7.55 mW, with smaller buffers and the gated leaves switching only when their registers load. The
+balance target rose from 2.265 to 2.280 ns, the insertion from 2.180 to 2.249 ns and the skew from
+0.377 to 0.444 ns, inside their limits.
+
+In run M5, on release 2.0's RTL, the build draws 73.68 mW on the workload at the typical corner,
+under the target of 88 mW and against the block's 106.60 mW, and sign-off's ``equiv`` proves its
+final netlist equivalent to the block's synthesized netlist (``make lp-equiv-release``, 6 of 6
+items). Setup slack is +0.3102 ns in ``func`` at the slow corner and +0.758 ns in ``shift``. The
+build failed sign-off in that run, and these misses are listed as open in ``signoff/pending``:
+
+* core clock insertion 3.057 ns against 3.0 ns and skew 0.861 ns against 0.6 ns, from the per-gate
+  balance (section Flow above);
+* hold slack -0.0030 ns at the fast corner at one register, after the ECO stage's one round;
+* 3 Metal4 spacing markers (M4.b) of sign-off's routing check and the kit's deck, on the delay nets
+  that the balance puts ahead of two bank gates;
+* 2 decoder cells 75.73 um from a whole spare group, over 75 um.
+
+Its tile period at the pair-copy-C 2:1 code is the block's 635 core cycles, which is also open.
 
 The smaller leaf buffers can leave a register on a long leaf net over sign-off's typical clock-pin
 slew, so the build ends with the grade's clock leaf ECO (``flow/leaf_eco.tcl``) before its final

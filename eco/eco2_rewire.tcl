@@ -383,7 +383,7 @@ trunk_release
 set antenna_failures [check_antennas -report_file $eco_dir/reports/antenna_eco2.rpt]
 if {$antenna_failures} { error "eco2: $antenna_failures antenna violations, see $eco_dir/reports/antenna_eco2.rpt" }
 
-# Set dont_touch again on the tie nets, which still tie the group's unused spares
+# Set dont_touch again on the tie nets that still tie the group's unused spares
 foreach net [dict values $tie_nets] {
   if {[load_count $net] > 0} { $net setDoNotTouch 1 }
 }
