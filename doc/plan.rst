@@ -866,10 +866,13 @@ Spare cell grid
 ~~~~~~~~~~~~~~~
 
 Every level carries groups of spare cells, so that later changes can be made on the metal layers
-alone. ``spares_place`` in ``eco/spares.tcl`` places them after the clock tree, and only where
-filler cells stand. Each grid point takes the cheapest whole group within 100 um, and a point with
-no room within 100 um, in a crowded corner of the west column, looks twice as far, which the stage
-reports. You read the result with ``make spares-check SPARE_DATABASE=...``, which runs
+alone. ``spares_place`` in ``eco/spares.tcl`` places them after the clock tree, where filler cells
+stand. Each grid point takes the cheapest whole group within 100 um, and a point with no room within
+100 um, in a crowded corner of the west column, looks twice as far, which the stage reports. Where
+the packing passes still leave a decoder or readout cell beyond 75 um, the group at the grid point
+nearest each cell beyond 70 um is packed at its point as if only the trunk cells and the other groups
+stood there, and detailed placement moves the design cells aside, with the trunk cells held
+(``spares_make_room``). No level has needed this but the low-power build. You read the result with ``make spares-check SPARE_DATABASE=...``, which runs
 ``scripts/check_spares.tcl``. The figures below come from run S1 on a copy of release 1.1's final
 database.
 
@@ -1373,11 +1376,14 @@ smaller banks that load in under a quarter of their cycles. No further bank is g
 Flow
 ~~~~
 
-The build runs the block's stage scripts at its own pinned 3 threads. Synthesis maps for the
+The build runs the block's stage scripts at its own pinned 7 threads. Synthesis maps for the
 block's period. The floorplan stage takes the frozen outline as given (``RBD_OUTLINE_GIVEN=1``),
 since the gates remove about 8,000 hold multiplexer cells, and reports the starting utilization.
 Macros, pins, the power grid and the trunk structure are the block's. The build carries spare
-groups by release 1.2's rules, placed by the grade's spare stage.
+groups by release 1.2's rules. The crowded plane M decoder of run M5 left two cells 75.73 um from a
+whole group, so the spare stage packs groups among the design cells there (section Spare cell grid).
+The ECO stage runs up to two rounds on this build, since one round left one hold miss of 3 ps in run
+M5.
 
 The clock-tree stage gives every bank gate the place of the tree level above its leaf buffers. A
 gate stands at the centre of its registers and drives leaf buffers of at most 8 registers each,
@@ -1387,10 +1393,38 @@ so the gated registers see the branch, a tap, the gate and a leaf buffer, and ev
 sees the branch, a tap, the builder's levels and a leaf buffer. The balance groups a gate tap's
 registers by their gate and delays each gate that comes early, ahead of its clock pin, up to the
 latest register tap. The nets above the leaf buffers, the gates' own included, are trunk nets on
-Metal4 and Metal5 at double width and spacing. In run M5 this left the gated branches up to 0.3 ns
-after the register taps once routed, since no gate is made earlier and the latest ones were later
-than the target: insertion 3.057 ns and skew 0.861 ns, both over their limits. Balancing by gate
-tap, as before, gave 0.666 ns in run M4.
+Metal4 and Metal5 at double width and spacing.
+
+The balance works on placement estimates. On the routed tree of run M5 these had read each group
+of sinks 0.03 to 0.57 ns late, by a different amount in each branch, so the routed arrivals spread
+from 2.196 to 3.057 ns. The largest error is on long trunk nets with many loads, such as the free
+north branch's split net, whose estimated 0.53 pF was 0.31 pF once routed at the trunk's double
+spacing, and whose slower edge then slows the delay chain below it too.
+
+The build is therefore routed twice. The first routing, in ``build/rbd_lp/first``, runs the stages
+from the clock tree to detailed routing as the block does. A clock skew ECO
+(``flow/skew_eco.tcl``) then measures that routed tree as sign-off extracts it, at the slow corner,
+and groups the sinks by the pin that shifts them alone: an SRAM clock pin, a bank gate's clock pin
+or a register tap's input. It picks the 0.5 ns window, ending at 2.9 ns at the latest, into which
+the fewest delay stages bring every group, and shifts each group outside it by whole stages of the
+median chain stage's delay (0.124 ns on run M5's tree).
+
+* A late group loses buffers of the delay chain ahead of its pin. The chain's first buffer stays, so
+  that the shared net above it keeps its pins.
+* An early SRAM pin takes new stages of ``sg13g2_buf_2`` at the pin.
+* An early gate or tap takes a stage of its own leaf buffer's cell on each leaf net below it, so
+  that its clock pins keep their slew.
+
+The stage makes these changes on the first global-route database and legalizes only the new cells,
+with their trunk pins 1 um clear of the supply via columns. The trunk and routing stages then run
+again from it in ``build/rbd_lp/back``, so that the trunk router draws the changed trunk nets with all
+the others. The window leaves 0.1 ns of each limit to the second routing, the timing ECO and the
+leaf ECO. Routing the tree once more costs the build a second trunk and routing stage.
+
+The trunk's wires bridge every jog between neighbouring Metal4 columns with a piece of Metal4, since
+the two columns' wire ends otherwise stand 0.08 um apart, a Metal4 notch for the kit's deck (M4.b).
+Run M5's low-power build had three such jogs, on delay nets ahead of two bank gates, and the block
+and the grade none.
 
 Every leaf buffer of the build is sized down to the smallest of ``sg13g2_buf_1`` to
 ``sg13g2_buf_8`` that keeps its clock pins at 0.15 ns at the slow corner's placement estimate
@@ -1559,11 +1593,13 @@ checks and the sign-off command on ``rbd``. Beside it, at its own 4 threads, it 
 grade from synthesis to its views and runs the grade's project checks (``make g150-checks``, log in
 ``build/g150_checks.log``), and it signs off ``rbd_150`` once the block's final database, which the
 grade's ``[frozen]`` table reads, is written. At the same time the low-power build is built and
-checked in the same way at its own 3 threads (``make lp-checks``, log in ``build/lp_checks.log``)
+checked in the same way at its own 7 threads (``make lp-checks``, log in ``build/lp_checks.log``)
 and signed off once the block's final database is written, and then its equivalence with the block's
 synthesized netlist (``make lp-equiv-release``) and the power breakdown of the block's and the build's
 sign-off folders follow. Each level is signed off even if another one fails, and the target fails at
-the end. The block runs at the pinned 8 threads, so that the three levels together take 15 cores.
+the end. The block runs at the pinned 8 threads. The three levels together then ask for 19 threads
+of the machine's 15 cores until the block's flow ends, since the low-power build, whose flow has the
+most stages, must end about when the grade does.
 
 The block's stages after placement are the clock tree (``make cts``), the spare groups, global
 routing with its repairs (``make global-route``), the clock trunk (``make trunk``), detailed routing

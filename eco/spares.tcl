@@ -371,6 +371,32 @@ proc spare_coverage {groups served widths row_height bin limit} {
   return [list $worst $far]
 }
 
+# Give each far cell to its nearest grid point
+# Adds the cells to a dict from column,row to the cells that the point's group must serve.
+proc spare_give_targets {targets_name far point_at first_x first_y pitch_x pitch_y} {
+  upvar 1 $targets_name targets
+  foreach cell $far {
+    lassign $cell cx cy
+    set near_column [expr {round(($cx - $first_x) / $pitch_x)}]
+    set near_row [expr {round(($cy - $first_y) / $pitch_y)}]
+    set nearest ""
+    set nearest_distance 1e30
+    for {set column [expr {$near_column - 2}]} {$column <= $near_column + 2} {incr column} {
+      for {set row [expr {$near_row - 2}]} {$row <= $near_row + 2} {incr row} {
+        if {![dict exists $point_at $column,$row]} continue
+        lassign [dict get $point_at $column,$row] x y
+        set distance [expr {hypot($cx - $x, $cy - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $column,$row
+          set nearest_distance $distance
+        }
+      }
+    }
+    if {$nearest eq ""} continue
+    if {![dict exists $targets $nearest] || $cell ni [dict get $targets $nearest]} { dict lappend targets $nearest $cell }
+  }
+}
+
 # Find the best packing of a group near a grid point
 # The places where the flop fits are tried nearest first, each with the box of rows nearest the
 # grid point. The packing kept is the one whose farthest cell lies nearest the point, or, where
@@ -416,6 +442,8 @@ proc spare_group_near {free_name row_ys row_height packing widths x y targets re
 #   -tries  places for the flop tried for each group
 #   -served, -cover, -passes  cells that must have a whole group near them, the distance
 #     wanted, and the most packing passes
+#   -room  served distance after the passes beyond which groups are packed among the design
+#     cells, for spares_make_room to move them aside; empty for never
 #   -halo  macro keep-out
 #   -trunk_side  clearance beside a trunk cell, which also keeps the rows above and below clear
 #   -tie_loads  most inputs on one tie cell
@@ -423,7 +451,7 @@ proc spare_group_near {free_name row_ys row_height packing widths x y targets re
 # the grid put them, and dont_touch with their tie nets.
 proc spares_place {args} {
   set options [dict merge {-pitch_x 61.92 -pitch_y 69.72 -box_width 48.0 -box_rows 8 -reach 25.0
-    -reach_limit 100.0 -abut_cost 5.0 -tries 12 -cover 70.0 -passes 3
+    -reach_limit 100.0 -abut_cost 5.0 -tries 12 -cover 70.0 -passes 3 -room {}
     -served {u_plane_*/u_decoder/* u_plane_*/u_readout/* eco1_?_*} -halo 10.0 -trunk_side 2.4 -tie_loads 7} $args]
   set started [clock milliseconds]
   set db [ord::get_db]
@@ -652,29 +680,52 @@ proc spares_place {args} {
     if {![llength $kept] || $worst < [lindex $kept 0]} { set kept [list $worst $groups $reaches $beside] }
     if {![llength $far]} break
 
-    # Give each far cell to its nearest grid point
-    foreach cell $far {
-      lassign $cell cx cy
-      set near_column [expr {round(($cx - $first_x) / $pitch_x)}]
-      set near_row [expr {round(($cy - $first_y) / $pitch_y)}]
-      set nearest ""
-      set nearest_distance 1e30
-      for {set column [expr {$near_column - 2}]} {$column <= $near_column + 2} {incr column} {
-        for {set row [expr {$near_row - 2}]} {$row <= $near_row + 2} {incr row} {
-          if {![dict exists $point_at $column,$row]} continue
-          lassign [dict get $point_at $column,$row] x y
-          set distance [expr {hypot($cx - $x, $cy - $y)}]
-          if {$distance < $nearest_distance} {
-            set nearest $column,$row
-            set nearest_distance $distance
-          }
-        }
-      }
-      if {$nearest eq ""} continue
-      if {![dict exists $targets $nearest] || $cell ni [dict get $targets $nearest]} { dict lappend targets $nearest $cell }
-    }
+    spare_give_targets targets $far $point_at $first_x $first_y $pitch_x $pitch_y
   }
   lassign $kept worst groups reaches beside
+
+  # Pack groups among the design cells where the passes leave a cell beyond the room limit
+  # Near some served cells no free run is as long as the flop, so the groups there spread over
+  # their box or stand aside. The grid point nearest each cell beyond the wanted cover then packs
+  # its group as if the rows held only the trunk cells and the other groups, and spares_make_room
+  # moves the design cells aside once the fillers are gone. Only those groups change.
+  if {[dict get $options -room] ne "" && $worst > [dict get $options -room] * $dbu} {
+    lassign [spare_coverage $groups $served $widths $row_height [expr {100 * $dbu}] $cover_wanted] - far
+    set room_targets [dict create]
+    spare_give_targets room_targets $far $point_at $first_x $first_y $pitch_x $pitch_y
+    array unset room
+    foreach row_y $row_ys {
+      set intervals [lmap segment $segments($row_y) {list {*}$segment {*}$segment}]
+      set blocked {}
+      foreach box $blocked_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$row_y < $y2 && $row_y + $row_height > $y1} { lappend blocked [list $x1 $x2] }
+      }
+      set room($row_y) [spare_subtract $intervals $blocked $origin $site]
+    }
+    foreach group $groups {
+      lassign $group column row
+      if {![dict exists $room_targets $column,$row]} { spare_take room $widths [lindex $group 4] }
+    }
+    dict for {key points_served} $room_targets {
+      set index [lsearch -exact [lmap group $groups {format %d,%d {*}[lrange $group 0 1]}] $key]
+      lassign [lindex $groups $index] column row x y
+      set found [spare_group_near room $row_ys $row_height $packing $widths $x $y $points_served $reach_limit $tries $box_rows $half_width 1 0]
+      if {![llength $found]} {
+        error [format "spares: no room for group %d_%d among the design cells near %.2f %.2f" $column $row \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+      lassign $found cost reach placed
+      spare_take room $widths $placed
+      lset groups $index 4 $placed
+      lset reaches $index [expr {$reach / $dbu}]
+      puts [format "spares: group %d_%d packed among the design cells for %d cells, farthest of them %.2f um from it" \
+        $column $row [llength $points_served] [expr {$cost / $dbu}]]
+    }
+    lassign [spare_coverage $groups $served $widths $row_height [expr {100 * $dbu}] $cover_wanted] worst far
+    puts [format "spares: %d groups among the design cells, farthest served cell %.2f um from a whole group, %d beyond %.1f um" \
+      [dict size $room_targets] [expr {$worst / $dbu}] [llength $far] [dict get $options -cover]]
+  }
   set reaches [lsort -real $reaches]
   puts [format "spares: %d groups on a grid of %.2f x %.2f um, %d grid points in keep-outs, %d groups beside design cells" \
     [llength $groups] [dict get $options -pitch_x] [dict get $options -pitch_y] $skipped $beside]
@@ -766,4 +817,76 @@ proc spares_place {args} {
   puts [format "spares: %d cells of %.0f um2 in %d groups, %d fillers removed, in %.1f s" [llength $created] $area \
     [llength $groups] [dict size $removed] [expr {([clock milliseconds] - $started) / 1000.0}]]
   return $created
+}
+
+# Move the design cells off the spare groups
+# A group packed among the design cells is FIRM, and the trunk cells are held FIRM too, because
+# the tree stage put their pins clear of the supply via columns. Detailed placement runs without
+# padding, since with it every design cell that abuts a group moves too, and the legalization
+# after the repairs pads the cells again. Nothing moves where no design cell lies under a group.
+proc spares_make_room {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {20 * $dbu}]
+  array set spare_index {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+      lappend spare_index([$box yMin],$i) [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  # Find the design cells under the groups
+  set under 0
+  set design {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    lappend design [list $inst {*}[$inst getLocation]]
+    set box [$inst getBBox]
+    set hit 0
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin && !$hit} {incr i} {
+      if {![info exists spare_index([$box yMin],$i)]} continue
+      foreach range $spare_index([$box yMin],$i) {
+        lassign $range x1 x2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1} { set hit 1 }
+      }
+    }
+    incr under $hit
+  }
+  if {!$under} {
+    puts "spares: no design cell under a group"
+    return 0
+  }
+
+  # Legalize with the trunk cells and the groups in place
+  set trunk_cells {}
+  foreach port {core_clk fab_clk} {
+    foreach net [dict get [clock_network $port] trunk] {
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus FIRM
+          lappend trunk_cells $inst
+        }
+      }
+    }
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
+
+  # Report how far the design cells moved
+  set moved 0
+  set largest 0.0
+  foreach item $design {
+    lassign $item inst x y
+    lassign [$inst getLocation] new_x new_y
+    if {$new_x == $x && $new_y == $y} continue
+    incr moved
+    set largest [expr {max($largest, abs($new_x - $x) + abs($new_y - $y))}]
+  }
+  puts [format "spares: %d design cells under the groups, %d design cells moved by up to %.2f um, %d trunk cells held" \
+    $under $moved [expr {$largest / $dbu}] [llength $trunk_cells]]
+  return $moved
 }

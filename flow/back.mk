@@ -37,8 +37,11 @@ $(BACK_DIR)/5_2_global_route.odb: $(GLOBAL_ROUTE_START) flow/global_route.tcl $(
 	GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_START) $(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_global_route.log flow/global_route.tcl
 
 # Clock trunk on Metal4 and Metal5, held while the signals are routed; global route again and antennas
-$(BACK_DIR)/5_2_trunk.odb: $(BACK_DIR)/5_2_global_route.odb flow/trunk.tcl flow/trunk_route.tcl $(BACK_COMMON)
-	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_trunk.log flow/trunk.tcl
+# A level with a clock skew ECO starts it from that stage's database.
+TRUNK_START ?= $(BACK_DIR)/5_2_global_route.odb
+$(BACK_DIR)/5_2_trunk.odb: $(TRUNK_START) flow/trunk.tcl flow/trunk_route.tcl $(BACK_COMMON)
+	@mkdir -p $(BACK_DIR)/logs $(BACK_DIR)/reports
+	TRUNK_START=$(TRUNK_START) $(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_trunk.log flow/trunk.tcl
 
 $(BACK_DIR)/5_2_trunk.tcl: $(BACK_DIR)/5_2_trunk.odb
 

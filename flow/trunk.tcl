@@ -11,7 +11,7 @@
 source flow/libraries.tcl
 source flow/settings.tcl
 set back_dir $::env(BACK_DIR)
-read_db $back_dir/5_2_global_route.odb
+read_db [expr {[info exists ::env(TRUNK_START)] ? $::env(TRUNK_START) : "$back_dir/5_2_global_route.odb"}]
 set ::clock_tree_built 1
 read_sdc constraints/rbd_func.sdc
 source flow/layer_rc.tcl

@@ -1021,7 +1021,7 @@ proc trunk_merge_pieces {tree} {
 
 # Write the routed trunk as each net's wire, at the trunk rule's width on Metal4 and Metal5
 proc trunk_write_wires {} {
-  global trunk_routes trunk_half
+  global trunk_routes trunk_half trunk_column
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set rule [$block findNonDefaultRule clock_trunk]
@@ -1031,6 +1031,21 @@ proc trunk_write_wires {} {
   set layer_rule(Metal5) [$rule getLayerRule $layer(Metal5)]
   dict for {name route} $trunk_routes {
     lassign $route stacks tree vias
+
+    # Bridge each jog between neighbouring columns on Metal4
+    # The two columns' wire ends overlap by a width there, 0.08 um apart, which the kit's deck
+    # reads as a Metal4 notch (M4.b). Three such jogs of the low-power build of run M5 did.
+    set rows [dict create]
+    foreach via [lsort -unique $vias] {
+      lassign $via x y
+      dict lappend rows $y $x
+    }
+    dict for {y columns} $rows {
+      set columns [lsort -integer -unique $columns]
+      foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+        if {$right - $left == $trunk_column} { lappend tree [list Metal4x $y $left $right] }
+      }
+    }
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     set encoder [odb::new_dbWireEncoder]
