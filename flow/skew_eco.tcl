@@ -350,17 +350,37 @@ foreach inst $new_cells {
 }
 
 # Legalize the new cells only, with their trunk pins clear of the supply via columns
-# A new cell whose trunk pin lies within 1 um of a column is moved along its row, further each
-# round, and legalized again, as the tree stage does for its own cells.
+# A new cell whose trunk pin lies within 1 um of a column is put beside the column, further each
+# round and from the fourth round in other rows too, and legalized again, since the trunk router
+# cannot stand a via stack there.
 set columns [supply_columns]
 set clearance [expr {round(1.0 * $dbu)}]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set moving $new_cells
-for {set round 0} {$round <= 6 && [llength $moving]} {incr round} {
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+for {set round 0} {$round <= 12 && [llength $moving]} {incr round} {
+  # Put each cell still near a column beside it, on the side of its centre, or across it
   if {$round} {
     foreach inst $moving {
+      set box [$inst getBBox]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set nearest ""
+      foreach column $columns {
+        lassign $column x1 x2
+        set distance [expr {abs(($x1 + $x2) / 2 - $centre)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $x1 $x2] }
+      }
+      lassign $nearest - x1 x2
+      set right [expr {$centre >= ($x1 + $x2) / 2}]
+      if {$round % 2 == 0} { set right [expr {!$right}] }
+      set gap [expr {round((1.5 + $round) * $dbu)}]
       lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + ($round % 2 ? 1 : -1) * (2 * $round + 1) * $site}] $y
+      if {$round >= 3} { set y [expr {$y + ($round % 2 ? 1 : -1) * (($round - 1) / 2) * $row_height}] }
+      if {$right} {
+        $inst setLocation [expr {$x2 + $gap}] $y
+      } else {
+        $inst setLocation [expr {$x1 - $gap - [$box getDX]}] $y
+      }
     }
   }
   set locked {}
@@ -379,6 +399,12 @@ for {set round 0} {$round <= 6 && [llength $moving]} {incr round} {
   foreach inst $new_cells {
     if {[dict exists $near [$inst getName]]} { lappend moving $inst }
   }
+  puts "skew_eco: round $round, [llength $moving] new cells with a trunk pin near a supply via column"
+}
+foreach inst $moving {
+  lassign [$inst getLocation] x y
+  puts [format "skew_eco: %s at %.2f %.2f has a trunk pin within 1 um of a supply via column" [$inst getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 if {[llength $moving]} { error "skew_eco: [llength $moving] new cells have a trunk pin within 1 um of a supply via column" }
 check_placement -verbose
