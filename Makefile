@@ -142,8 +142,9 @@ include lowpower/rbd_lp.mk
 # Sign off every level, each after its own checks
 # Each level runs even if another one fails, and the target fails at the end. The grade and the
 # low-power build are built and checked beside the block from the start, each at its own thread
-# count, so that the three fill the machine's 15 cores, and each is signed off once the block's
-# final database, which their [frozen] tables read, is written.
+# count, and each is signed off once the block's final database, which their [frozen] tables read,
+# is written. The low-power build routes twice, so it takes more threads than the machine has
+# free until the block's flow ends.
 # The low-power build's equivalence with the block's synthesized netlist and the power breakdown
 # of the block and of the build follow its sign-off.
 .PHONY: signoff

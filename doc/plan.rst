@@ -1376,7 +1376,7 @@ smaller banks that load in under a quarter of their cycles. No further bank is g
 Flow
 ~~~~
 
-The build runs the block's stage scripts at its own pinned 7 threads. Synthesis maps for the
+The build runs the block's stage scripts at its own pinned 12 threads. Synthesis maps for the
 block's period. The floorplan stage takes the frozen outline as given (``RBD_OUTLINE_GIVEN=1``),
 since the gates remove about 8,000 hold multiplexer cells, and reports the starting utilization.
 Macros, pins, the power grid and the trunk structure are the block's. The build carries spare
@@ -1593,13 +1593,13 @@ checks and the sign-off command on ``rbd``. Beside it, at its own 4 threads, it 
 grade from synthesis to its views and runs the grade's project checks (``make g150-checks``, log in
 ``build/g150_checks.log``), and it signs off ``rbd_150`` once the block's final database, which the
 grade's ``[frozen]`` table reads, is written. At the same time the low-power build is built and
-checked in the same way at its own 7 threads (``make lp-checks``, log in ``build/lp_checks.log``)
+checked in the same way at its own 12 threads (``make lp-checks``, log in ``build/lp_checks.log``)
 and signed off once the block's final database is written, and then its equivalence with the block's
 synthesized netlist (``make lp-equiv-release``) and the power breakdown of the block's and the build's
 sign-off folders follow. Each level is signed off even if another one fails, and the target fails at
-the end. The block runs at the pinned 8 threads. The three levels together then ask for 19 threads
-of the machine's 15 cores until the block's flow ends, since the low-power build, whose flow has the
-most stages, must end about when the grade does.
+the end. The block runs at the pinned 8 threads. The three levels together ask for 24 threads of the
+machine's 15 cores until the block's flow ends, since the low-power build, which routes twice, must
+end about when the grade does. Each level's results depend on its own thread count only.
 
 The block's stages after placement are the clock tree (``make cts``), the spare groups, global
 routing with its repairs (``make global-route``), the clock trunk (``make trunk``), detailed routing

@@ -267,6 +267,9 @@ puts $report [format "clock skew ECO from %s on %s: window %.3f to %.3f ns at th
 # it, each a copy of the leaf buffer's own cell beside it, so that its clock pins keep their slew.
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set columns [supply_columns]
+set clearance [expr {round(1.0 * $dbu)}]
+set near_before [trunk_pins_near_columns $columns $clearance]
 set serial 0
 set removed_count 0
 set added_count 0
@@ -350,13 +353,17 @@ foreach inst $new_cells {
 }
 
 # Legalize the new cells only, with their trunk pins clear of the supply via columns
-# A new cell whose trunk pin lies within 1 um of a column is put beside the column, further each
-# round and from the fourth round in other rows too, and legalized again, since the trunk router
-# cannot stand a via stack there.
-set columns [supply_columns]
-set clearance [expr {round(1.0 * $dbu)}]
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set moving $new_cells
+# A leaf buffer that now drives a stage has a trunk pin too, so it may move as well. A cell whose
+# trunk pin lies within 1 um of a column is put beside the column, further each round and from
+# the fourth round in other rows too, and legalized again, since the trunk router cannot stand a
+# via stack there.
+set movable $new_cells
+dict for {name ranges} [trunk_pins_near_columns $columns $clearance] {
+  set inst [$block findInst $name]
+  if {![dict exists $near_before $name] && $inst ni $movable} { lappend movable $inst }
+}
+puts "skew_eco: [llength $movable] cells to legalize, [expr {[llength $movable] - [llength $new_cells]}] of them leaf buffers whose output is now a trunk net"
+set moving $movable
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 for {set round 0} {$round <= 12 && [llength $moving]} {incr round} {
   # Put each cell still near a column beside it, on the side of its centre, or across it
@@ -385,28 +392,28 @@ for {set round 0} {$round <= 12 && [llength $moving]} {incr round} {
   }
   set locked {}
   foreach inst [$block getInsts] {
-    if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ni $movable && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  foreach inst $new_cells { dpl::set_padding_inst $inst 1 1 }
+  foreach inst $movable { dpl::set_padding_inst $inst 1 1 }
   detailed_placement
-  foreach inst $new_cells { dpl::set_padding_inst $inst 0 0 }
+  foreach inst $movable { dpl::set_padding_inst $inst 0 0 }
   foreach inst $locked { $inst setPlacementStatus PLACED }
   set near [trunk_pins_near_columns $columns $clearance]
   set moving {}
-  foreach inst $new_cells {
+  foreach inst $movable {
     if {[dict exists $near [$inst getName]]} { lappend moving $inst }
   }
-  puts "skew_eco: round $round, [llength $moving] new cells with a trunk pin near a supply via column"
+  puts "skew_eco: round $round, [llength $moving] cells with a trunk pin near a supply via column"
 }
 foreach inst $moving {
   lassign [$inst getLocation] x y
   puts [format "skew_eco: %s at %.2f %.2f has a trunk pin within 1 um of a supply via column" [$inst getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-if {[llength $moving]} { error "skew_eco: [llength $moving] new cells have a trunk pin within 1 um of a supply via column" }
+if {[llength $moving]} { error "skew_eco: [llength $moving] cells have a trunk pin within 1 um of a supply via column" }
 check_placement -verbose
 
 puts $report "$removed_count chain buffers taken out, $added_count stages added, [llength $new_cells] new cells"
