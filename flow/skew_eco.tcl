@@ -269,7 +269,8 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set columns [supply_columns]
 set clearance [expr {round(1.0 * $dbu)}]
-set near_before [trunk_pins_near_columns $columns $clearance]
+set trunk_cells {}
+set leaf_drivers [dict create]
 set serial 0
 set removed_count 0
 set added_count 0
@@ -315,6 +316,7 @@ foreach item $plan {
     foreach name $leaves {
       set net [$block findNet $name]
       set driver [net_driver $net]
+      dict set leaf_drivers [$driver getName] 1
       set cell [[$driver getMaster] getName]
       lassign [$driver getLocation] x y
       set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -352,42 +354,83 @@ foreach inst $new_cells {
   }
 }
 
-# Legalize the new cells only, with their trunk pins clear of the supply via columns
-# A leaf buffer that now drives a stage has a trunk pin too, so it may move as well. A cell whose
-# trunk pin lies within 1 um of a column is put beside the column, further each round and from
-# the fourth round in other rows too, and legalized again, since the trunk router cannot stand a
-# via stack there.
+# Legalize the new cells only, clear of the supply via columns and of the spare groups
+# A leaf buffer that now drives a stage is a trunk cell too, so it may move as well. A trunk pin
+# within 1 um of a column leaves the trunk router no place for its via stack, and the spare rules
+# keep every spare cell 2.4 um and a row from a trunk cell. A cell that breaks either is put
+# beside the column, or moved along its row away from the spare, further each round and from the
+# fourth round in other rows too, and legalized again.
+foreach net [dict keys $network_trunk] {
+  foreach term [[$block findNet $net] getITerms] {
+    set inst [$term getInst]
+    if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} { lappend trunk_cells $inst }
+  }
+}
 set movable $new_cells
-dict for {name ranges} [trunk_pins_near_columns $columns $clearance] {
-  set inst [$block findInst $name]
-  if {![dict exists $near_before $name] && $inst ni $movable} { lappend movable $inst }
+foreach inst [lsort -unique $trunk_cells] {
+  if {[dict exists $leaf_drivers [$inst getName]] && $inst ni $movable} { lappend movable $inst }
 }
 puts "skew_eco: [llength $movable] cells to legalize, [expr {[llength $movable] - [llength $new_cells]}] of them leaf buffers whose output is now a trunk net"
-set moving $movable
+
+set side [expr {round(2.4 * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-for {set round 0} {$round <= 12 && [llength $moving]} {incr round} {
-  # Put each cell still near a column beside it, on the side of its centre, or across it
+set spare_bin [expr {20 * $dbu}]
+array set spare_index {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  for {set i [expr {[$box xMin] / $spare_bin}]} {$i <= [$box xMax] / $spare_bin} {incr i} {
+    lappend spare_index($i,[expr {[$box yMin] / $spare_bin}]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc spare_beside {inst} {
+  global side row_height spare_bin spare_index
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $side}]
+  set y1 [expr {[$box yMin] - $row_height}]
+  set x2 [expr {[$box xMax] + $side}]
+  set y2 [expr {[$box yMax] + $row_height}]
+  for {set i [expr {$x1 / $spare_bin}]} {$i <= $x2 / $spare_bin} {incr i} {
+    for {set j [expr {$y1 / $spare_bin - 1}]} {$j <= $y2 / $spare_bin} {incr j} {
+      if {![info exists spare_index($i,$j)]} continue
+      foreach spare $spare_index($i,$j) {
+        lassign $spare sx1 sy1 sx2 sy2
+        if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} { return [expr {($sx1 + $sx2) / 2}] }
+      }
+    }
+  }
+  return ""
+}
+
+set moving $movable
+for {set round 0} {$round <= 24 && [llength $moving]} {incr round} {
   if {$round} {
+    set near [trunk_pins_near_columns $columns $clearance]
     foreach inst $moving {
       set box [$inst getBBox]
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      set nearest ""
-      foreach column $columns {
-        lassign $column x1 x2
-        set distance [expr {abs(($x1 + $x2) / 2 - $centre)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $x1 $x2] }
-      }
-      lassign $nearest - x1 x2
-      set right [expr {$centre >= ($x1 + $x2) / 2}]
-      if {$round % 2 == 0} { set right [expr {!$right}] }
-      set gap [expr {round((1.5 + $round) * $dbu)}]
       lassign [$inst getLocation] x y
       if {$round >= 3} { set y [expr {$y + ($round % 2 ? 1 : -1) * (($round - 1) / 2) * $row_height}] }
-      if {$right} {
-        $inst setLocation [expr {$x2 + $gap}] $y
+      set gap [expr {round((1.5 + $round) * $dbu)}]
+      if {[dict exists $near [$inst getName]]} {
+        set nearest ""
+        foreach column $columns {
+          lassign $column x1 x2
+          set distance [expr {abs(($x1 + $x2) / 2 - $centre)}]
+          if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $x1 $x2] }
+        }
+        lassign $nearest - x1 x2
+        set right [expr {$centre >= ($x1 + $x2) / 2}]
+        if {$round % 2 == 0} { set right [expr {!$right}] }
+        set x [expr {$right ? $x2 + $gap : $x1 - $gap - [$box getDX]}]
       } else {
-        $inst setLocation [expr {$x1 - $gap - [$box getDX]}] $y
+        set spare [spare_beside $inst]
+        if {$spare eq ""} { set spare $centre }
+        set right [expr {$centre >= $spare}]
+        if {$round % 2 == 0} { set right [expr {!$right}] }
+        set x [expr {$x + ($right ? 1 : -1) * ($side + $gap)}]
       }
+      $inst setLocation $x $y
     }
   }
   set locked {}
@@ -404,16 +447,16 @@ for {set round 0} {$round <= 12 && [llength $moving]} {incr round} {
   set near [trunk_pins_near_columns $columns $clearance]
   set moving {}
   foreach inst $movable {
-    if {[dict exists $near [$inst getName]]} { lappend moving $inst }
+    if {[dict exists $near [$inst getName]] || [spare_beside $inst] ne ""} { lappend moving $inst }
   }
-  puts "skew_eco: round $round, [llength $moving] cells with a trunk pin near a supply via column"
+  puts "skew_eco: round $round, [llength $moving] cells near a supply via column or a spare cell"
 }
 foreach inst $moving {
   lassign [$inst getLocation] x y
-  puts [format "skew_eco: %s at %.2f %.2f has a trunk pin within 1 um of a supply via column" [$inst getName] \
+  puts [format "skew_eco: %s at %.2f %.2f is near a supply via column or a spare cell" [$inst getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-if {[llength $moving]} { error "skew_eco: [llength $moving] cells have a trunk pin within 1 um of a supply via column" }
+if {[llength $moving]} { error "skew_eco: [llength $moving] cells are near a supply via column or a spare cell" }
 check_placement -verbose
 
 puts $report "$removed_count chain buffers taken out, $added_count stages added, [llength $new_cells] new cells"
