@@ -16,7 +16,8 @@ not yet signed off (README). The interface and the sections Resets, What the DMA
 the screener must do below describe release 2.0; release 1.3 differs at the pins in its resets (a
 core reset dropped ``s_axis_tready`` at once and discarded only packets that the block had begun to
 take) and in its tile period. Placement, pins, clocks, power and keep-outs below are release 1.3's
-figures from run R5 unless another run is named; release 2.0's are in the README and record M5.
+figures from run R5 unless another run is named; release 2.0's are in the README and records M5
+and M6.
 
 Placement
 ---------
@@ -544,9 +545,9 @@ What stays as in the block:
 
 * the function at the pins, cycle for cycle. ``make lp-equiv-release`` runs sign-off's ``equiv`` on
   the build's final netlist against the block's synthesized netlist, and it passed 6 of 6 items in
-  run M5;
+  run M6;
 * the start latency of six cycles and the tile period at 2:1, 518 to 522 core cycles at every code
-  of the bench's workload but the pair-copy-C code, which takes 635 (run M5);
+  of the bench's workload but the pair-copy-C code, which takes 635 (run M6);
 * both clocks, the port budgets, the long-life derates and uncertainty, and every timing exception,
   from the block's own constraint files;
 * the eight scan chains on their ports, shift at 25 MHz with every bank gate open through
@@ -560,41 +561,36 @@ What differs for the chip:
 
    * - Item
      - Block (run M5)
-     - Low-power build (run M5)
+     - Low-power build (run M6)
    * - Power on the workload, typical corner
      - 106.60 mW (clock 35.64, registers 41.84, logic 7.11, SRAM 22.01)
-     - 73.68 mW
+     - 74.02 mW
    * - Clock gates
      - 4 plane gates
      - 4 plane gates and 98 bank gates (``sg13g2_slgcp_1``)
    * - Worst setup slack, ``func``, slow corner
      - +0.4972 ns
-     - +0.3102 ns
+     - +0.2954 ns
    * - Worst hold slack, fast corner
      - +0.0341 ns
-     - -0.0030 ns, a miss
+     - +0.0335 ns
    * - Core clock insertion and skew, slow corner
      - 2.226 ns, 0.516 ns
-     - 3.057 ns and 0.861 ns, misses
+     - 2.898 ns, 0.493 ns
    * - Static drop with the TopMetal2 feed above, estimate
      - 0.128% (VSS), 0.103% (VDD)
-     - 0.161% (VSS), 0.109% (VDD)
+     - 0.166% (VSS), 0.110% (VDD)
 
 The power of a monochrome page (K alone, the bench's ``pages`` run) was measured only on release
 1.3's RTL, in run L7: 27.56 mW for the low-power build against 46.46 mW for release 1.3.
 
-The build is not signed off. It failed sign-off in run M5, and these misses are listed as open
-(section Open items):
-
-* core clock insertion 3.057 ns against 3.0 ns and skew 0.861 ns against 0.6 ns;
-* hold slack -0.0030 ns at the fast corner, at one register;
-* 3 Metal4 spacing markers (M4.b) of sign-off's routing check and the kit's deck, on the delay nets
-  that the clock tree puts ahead of two bank gates;
-* 2 decoder cells 75.73 um from a whole spare group, over 75 um.
+The build is not signed off. In run M6 it passed every check of the sign-off command and the
+project but the tile period of one 2:1 code, 635 core cycles against the specification's 600, the
+block's (section Open items).
 
 The bank gates are latch-based clock gates inside the block. Each gate's enable is timed against
 its clock by the gate cell's own setup and hold checks, in both modes at both corners, and sign-off
-met them in run M5, whose one hold miss is at a register. The chip does not time them again: the
+met them in run M6. The chip does not time them again: the
 Liberty models abstract the block from its ports, and their clock arcs and latencies include the
 gated paths. Time the build with its own views, never with the block's, since the clock tree and
 the cells differ. The build's static drop stays inside the block's share of 0.25% of each rail
@@ -606,16 +602,17 @@ from its own final database. The sign-off command judges the build as its own le
 Open items
 ----------
 
-Release 1.4 is the last signed-off release. In run R8 the sign-off command gave ``SIGNOFF PASS`` on
-all four of its levels: ``rbd`` for release 1.1, ``rbd_eco1`` for ECO 1, ``rbd_eco2`` for ECO 2 and
-``rbd_150`` for the 150 MHz grade, and every project check passed on each, among them the
-clock-trunk report on ECO 2's and the grade's databases: every segment on Metal4 and Metal5 at
-0.4 um, none under 0.42 um from another wire, and every pin joined.
+Releases 1.4 and 1.5 are the last signed-off releases. Run L7 signed off release 1.5, the
+low-power build on release 1.3's RTL, with ``SIGNOFF PASS``. In run R8 the sign-off command gave
+``SIGNOFF PASS`` on all four of its levels: ``rbd`` for release 1.1, ``rbd_eco1`` for ECO 1,
+``rbd_eco2`` for ECO 2 and ``rbd_150`` for the 150 MHz grade, and every project check passed on
+each, among them the clock-trunk report on ECO 2's and the grade's databases: every segment on
+Metal4 and Metal5 at 0.4 um, none under 0.42 um from another wire, and every pin joined.
 
 Release 2.0 is not signed off. In run M5 its block and its grade passed every check of the sign-off
 command and the project but the tile period of one 2:1 code, 635 core cycles (649 on the grade)
 against the specification's 600 (the grade's ``crossings`` failed only on a pending row that its
-mended scan chain no longer needs), and the low-power build also misses its clock insertion and
-skew, its hold slack, three Metal4 spacing markers and its spare distance (section The low-power
-build, README, ``signoff/pending``). Use release 1.4's views until release 2.0 is signed off, and
-note that release 1.4 has the reset faults that release 2.0 mends (design review, rows 52 to 56).
+mended scan chain no longer needs). In run M6 the low-power build passed every check but the same tile period. No single ``make signoff`` of one commit has built all
+three levels (README, ``signoff/pending``). Use release 1.4's or 1.5's views until release 2.0 is
+signed off, and note that both have the reset faults that release 2.0 mends (design review, rows 52
+to 56).

@@ -1415,11 +1415,20 @@ median chain stage's delay (0.124 ns on run M5's tree).
 * An early gate or tap takes a stage of its own leaf buffer's cell on each leaf net below it, so
   that its clock pins keep their slew.
 
-The stage makes these changes on the first global-route database and legalizes only the new cells,
-with their trunk pins 1 um clear of the supply via columns. The trunk and routing stages then run
-again from it in ``build/rbd_lp/back``, so that the trunk router draws the changed trunk nets with all
-the others. The window leaves 0.1 ns of each limit to the second routing, the timing ECO and the
-leaf ECO. Routing the tree once more costs the build a second trunk and routing stage.
+The stage makes these changes on the first global-route database and legalizes only the new cells
+and the leaf buffers that now drive them, with their trunk pins 1 um clear of the supply via columns
+and 2.4 um and a row from every spare cell, as the spare rules ask of trunk cells. The trunk and
+routing stages then run again from it in ``build/rbd_lp/back``, so that the trunk router draws the
+changed trunk nets with all the others. The window leaves 0.1 ns of each limit to the second
+routing, the timing ECO and the leaf ECO. Routing the tree once more costs the build a second trunk
+and routing stage. In run M6 the first routing read 3.045 ns of insertion and 0.858 ns of skew, the
+stage shifted 18 groups (9 chain buffers out, 126 stages in), and the second routing read 2.901 ns
+and 0.492 ns (record M6).
+
+The stage was first written as an ECO on the routed database. The detailed router then drew the
+changed trunk nets on Metal2 and Metal3 at single width, against the trunk's rules, and the trunk
+router, on a routed database, could not join every pin, so the stage runs before the second routing
+instead.
 
 The trunk's wires bridge every jog between neighbouring Metal4 columns with a piece of Metal4, since
 the two columns' wire ends otherwise stand 0.08 um apart, a Metal4 notch for the kit's deck (M4.b).
@@ -1461,18 +1470,11 @@ On release 1.3's RTL, run L7 measured the build at 69.30 mW on the workload, aga
 balance target rose from 2.265 to 2.280 ns, the insertion from 2.180 to 2.249 ns and the skew from
 0.377 to 0.444 ns, inside their limits.
 
-In run M5, on release 2.0's RTL, the build draws 73.68 mW on the workload at the typical corner,
-under the target of 88 mW and against the block's 106.60 mW, and sign-off's ``equiv`` proves its
-final netlist equivalent to the block's synthesized netlist (``make lp-equiv-release``, 6 of 6
-items). Setup slack is +0.3102 ns in ``func`` at the slow corner and +0.758 ns in ``shift``. The
-build failed sign-off in that run, and these misses are listed as open in ``signoff/pending``:
-
-* core clock insertion 3.057 ns against 3.0 ns and skew 0.861 ns against 0.6 ns, from the per-gate
-  balance (section Flow above);
-* hold slack -0.0030 ns at the fast corner at one register, after the ECO stage's one round;
-* 3 Metal4 spacing markers (M4.b) of sign-off's routing check and the kit's deck, on the delay nets
-  that the balance puts ahead of two bank gates;
-* 2 decoder cells 75.73 um from a whole spare group, over 75 um.
+In run M6, on release 2.0's RTL, the build draws 74.02 mW on the workload at the typical corner,
+under the target of 88 mW and against the block's 106.60 mW (run M5). Setup slack is +0.2954 ns in
+``func`` at the slow corner and +1.099 ns in ``shift``, hold slack +0.0335 ns at the fast corner,
+and the core clock reads 2.898 ns of insertion and 0.493 ns of skew. The sign-off command gave
+``SIGNOFF OPEN rbd_lp (not signed off): 29 passed; open: goals``.
 
 Its tile period at the pair-copy-C 2:1 code is the block's 635 core cycles, which is also open.
 

@@ -532,6 +532,15 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0 markers on the block and the grade, 3 (M4.b) on the low-power build
      - 53.2%, 53.2%, 51.0% start; 106.60, 113.46, 73.68 mW
+   * - M6
+     - 2587959 to the first routing, 453a4c9 from the skew stage on (low-power build)
+     - low-power build routed twice around the clock skew ECO, through sign-off; sign-off OPEN rbd_lp, open on the tile period only; every own check pass
+     - +0.2954 / fab met
+     - 0
+     - +0.0335 (fast)
+     - 0
+     - 0 markers
+     - 51.0% start; 74.02 mW
 
 Records:
 
@@ -585,3 +594,4 @@ Records:
 - `M3, the 150 MHz grade on the mended RTL <m3_grade.rst>`_
 - `M4, the low-power build on the mended RTL <m4_low_power.rst>`_
 - `M5, release 2.0: make signoff on a clean checkout of 7fae1ee <m5_release.rst>`_
+- `M6, the low-power build routed twice around a clock skew ECO <m6_low_power.rst>`_

@@ -61,16 +61,16 @@ rbd_eco2,timed_endpoints,44931
 rbd_eco2,wire_length_um,3.13305e+06
 rbd_lp,bench_start_latency,6
 rbd_lp,bench_tile_cycles,635
-rbd_lp,cell_area_um2,966092
+rbd_lp,cell_area_um2,966986
 rbd_lp,core_area_um2,3.12895e+06
 rbd_lp,die_area_um2,3.21135e+06
-rbd_lp,excepted_endpoints,14198
+rbd_lp,excepted_endpoints,14184
 rbd_lp,exceptions,10
-rbd_lp,hold_slack_ns,-0.003034
+rbd_lp,hold_slack_ns,0.033459
 rbd_lp,max_delays_ns,7
 rbd_lp,period_ns,7.142
-rbd_lp,power_mw,73.6774
-rbd_lp,setup_slack_ns,0.310227
+rbd_lp,power_mw,74.0206
+rbd_lp,setup_slack_ns,0.295366
 rbd_lp,synth_cells,34698
-rbd_lp,timed_endpoints,46069
-rbd_lp,wire_length_um,3.11972e+06
+rbd_lp,timed_endpoints,46062
+rbd_lp,wire_length_um,3.12033e+06
