@@ -177,3 +177,6 @@ version of the build at 7c0bc9c was signed off only in part: its sign-off, stopp
 to leave the machine to the second, had passed every other check but ``slack`` and ``routing``, each
 failed only on the pending row that this run removes. The skew ECO's trial on run M5's database
 was stopped after its second trunk stage.
+The power breakdown of the block's and the build's sign-off folders (``make power-breakdown``) was
+started after the equivalence and had not ended when this record was written, so it gives no figure
+here.
