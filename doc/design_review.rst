@@ -10,7 +10,9 @@ flag on the spare cells), rows 27 to 30 from the testing of ECO 2. Rows 31 to 36
 from the review of the spare report. Rows 42 to 46 come from the review of the low-power build,
 rows 47 to 51 from its building. Rows 52 to 57 are faults of release 1.3's RTL and of its tile period
 figure found after its release, and rows 58 to 65 come from the two reviews of their mends, which
-changed the reset architecture and the decoder. Rows 54, 55, 59, 60 and 62 are races between a reset and a
+changed the reset architecture and the decoder. Rows 66 to 70 come from the review of the decoder of
+up to four runs a cycle with a window of four bytes, row 71 from its testing, and rows 72 to 75 from
+the review of the eight-byte window that followed. Rows 54, 55, 59, 60 and 62 are races between a reset and a
 clock edge, which no zero-delay simulation can show, so their fixes rest on the reasoning given in
 the Dervock-RBD implementation plan, section Reset nets. A test named by its bench run
 is a run of the self-checking top-level testbench. A flow run is named by its stage. Every bench run
@@ -628,9 +630,89 @@ pass in run R5, release 1.3.
        and K comes every 635 core cycles. C's beats come behind the other planes' heads in the order
        by need, and its 2-sample runs then take a pair a cycle.
      - serious
-     - None yet. A decoder of four samples a cycle for words of up to four runs, or an order of
-       beats by the cycle of need, could meet it. The miss stands in ``signoff/pending``.
-     - Bench ``workload``, code pair copy C, which fails
+     - A word step takes up to four runs, the current one and the runs whose headers follow in an
+       eight-byte window, so a word of 2-sample copies takes one cycle. The code comes every 518
+       cycles (plan, section Decoder throughput).
+     - Bench ``workload``, code pair copy C
+   * - 66
+     - The plan let a word step read the header at byte 0 in the last 64 samples after one sample
+       of a copy run, and named no check of its length there. A copy run at 1018 to 1020 and a
+       4-sample repeat at 1021 would then fill 1021 to 1023 with the repeat's value, where pair
+       steps find a format error at 1021.
+     - serious
+     - A word step is taken only where the pair step at the word's first pair would advance, so
+       the pair step's length check of that header stops it. The plan states it.
+     - Bench ``format``, overlong runs at samples 1020 and 1021 in the word of sample 1020
+   * - 67
+     - The evidence for the walk's timing was a synthesis of the decoder alone, while the block's
+       worst paths run from the plane FIFO's head entry through the byte store into the window.
+       The 150 MHz grade has 5.7 ns for the loop.
+     - serious
+     - The block's placement with the decoder of release 2.0 meets setup at the slow corner with
+       +0.08 ns, at the decoder's window registers (record M8). The grade has not been placed with
+       it, and its timing is open.
+     - Flow run: the block through placement (record M8)
+   * - 68
+     - The plan's throughput text said that a word of four bytes or fewer always takes one cycle,
+       which is false where a current literal's samples are read too or in the last 64 samples, and
+       its table gave the pair copy codes 256 word steps where the last 16 words take pair steps.
+     - minor
+     - The plan counts the bytes that a step reads, the current literal's included, states the
+       near-end rule and gives 240 word steps and 32 pair steps.
+     - The plan, section Decoder throughput
+   * - 69
+     - No code of the throughput table held a long tail of words that need more than four bytes
+       behind the other planes' heads, such as two 1-sample repeats and a 6-sample copy.
+     - minor
+     - The table and the ``workload`` case hold the paired repeat C code. It comes every 518 cycles.
+     - Bench ``workload``, code paired repeat C
+   * - 70
+     - The plan's row table and its Metal5 track count gave each logic channel 298.7 um, while the
+       outline leaves (1,251.18 - 551.7) / 2 = 349.8 um.
+     - minor
+     - The plan gives 349.8 um and 832 tracks.
+     - The plan, sections Floorplan and Metal5 tracks
+   * - 71
+     - With a window of four bytes, a word whose runs need five bytes or more takes two pair steps.
+       Three planes whose 2:1 codes hold long runs of such words behind one another's bytes in the
+       order by need wait on the stream in turn: the chained five-byte code came every 666 cycles,
+       675 at 6.666 ns, and the held five-byte C code every 596 and 610.
+     - serious
+     - The window holds eight bytes, the most that four samples can need. The codes come every 543
+       and 541 cycles, 552 and 555 at 6.666 ns.
+     - Bench ``workload``, codes chained five-byte and held five-byte C
+   * - 72
+     - The 16-byte store takes a FIFO entry only in a cycle that starts with eight bytes or fewer.
+       A word of six to eight bytes can then leave too few bytes for the next step while the FIFO
+       holds them, and a run of eight-byte words takes two cycles a word whenever the count is not
+       a multiple of eight. By a cycle model of the plan's rules, a plane of a 1-sample copy and 249
+       one-sample repeats then decodes in about 319 cycles, where a store that never ran short would
+       take 258.
+     - minor
+     - None in the RTL. Taking an entry on the count after the step would put the plane FIFO's pop
+       on the walk's path. The plan states the rule, and the staggered dense codes, which place such
+       runs in each plane in turn, come every 518 cycles.
+     - Bench ``workload``, codes staggered dense and staggered dense even
+   * - 73
+     - The plan named no outcome for a reserved header that only the word step reads, such as a
+       2-sample copy at a word's start followed by a reserved header, which pair steps report at the
+       word's third sample.
+     - serious
+     - A reserved header ends the walk, and the pair steps then report the error at its own sample,
+       as the plan states.
+     - Bench ``format``, reserved headers at samples 42, 151, 302, 503 and 703
+   * - 74
+     - The plan named the chained five-byte code, which its table did not hold.
+     - minor
+     - The table holds it, with the held five-byte C, five-byte C and literal copy C codes.
+     - Bench ``workload``
+   * - 75
+     - The plan's floorplan check failed a derived area more than 1% from the frozen one, which the
+       mended RTL exceeds, and said so only for the grade and the low-power build.
+     - minor
+     - Every level takes the frozen outline as given, and the plan says so with the starting
+       utilization.
+     - The plan, section Outline; ``scripts/check_floorplan.tcl`` in CI
 
 Checked without a fault
 -----------------------

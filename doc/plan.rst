@@ -300,7 +300,7 @@ faces its own plane's logic.
      - N
      - south, the north channel
    * - North channel (C logic above the centre line, M logic below)
-     - 298.7 um
+     - 349.8 um
      -
      -
    * - M macros
@@ -312,7 +312,7 @@ faces its own plane's logic.
      - N
      - south, the south channel
    * - South channel (Y logic above the centre line, K logic below)
-     - 298.7 um
+     - 349.8 um
      -
      -
    * - K macros, against the south edge
@@ -461,16 +461,13 @@ The macros take 8 x 702.83 x 136.97 + 2 x 416.64 x 118.78 = 869,110 um². The fr
 utilization the core area is (757,686 + 869,110) / 0.52 = 3.128 mm². At 2:1 and rounded up to
 whole rows of 3.78 um and sites of 0.48 um this gives a core of 2,500.80 x 1,251.18 um (3.129 mm²,
 52.0%). With margins of 10.08 um west and east and 11.34 um north and south, the die is 2,520.96 x
-1,273.86 um (3.211 mm²). The floorplan derives the size from the netlist and fails if the derived
-area differs from the frozen one by more than 1%, so that a netlist that is not the frozen design
-cannot pass. The outline stays fixed whatever the derived size.
+1,273.86 um (3.211 mm²). The outline stays fixed whatever the derived size.
 
-The RTL has had one change since freeze, at commit 2b26f24. A plane clear now resets only the plane
-FIFO's pointers and marks, and no longer loads the 66-bit head copy from entry 0. The head copy is
-read only while the FIFO holds an entry, and the first push after a clear writes entry 0 and the
-head copy together. The reason was run B8's worst setup path, -0.357 ns from ``u_parser/plane_clear``
-through a buffer tree of 1.66 ns slew into ``u_plane_m/u_fifo/head_entry``. The change took about 0.4%
-off the derived area, and the floorplan keeps the frozen outline (51.8% at start).
+Every level takes the frozen outline as given (``RBD_OUTLINE_GIVEN=1``). The floorplan reports the
+size that the netlist would derive and the starting utilization, and the floorplan check holds the
+core to the frozen outline and the starting utilization under the placement density. Release 1.3's
+RTL started at 51.8%. Release 2.0's mended RTL with the decoder of four runs a cycle starts at
+56.2% (section Decoder throughput).
 
 The lanes and columns need at least 550 + 1,445.66 + 150 = 2,146 um of width. The width left over
 goes to the west column, which comes out at 2,500.80 - 1,445.66 - 150 = 905.1 um.
@@ -490,8 +487,8 @@ Metal5 tracks
 
 Over the macros Metal1 to Metal4 are blocked, so Metal5 is the only signal layer there. The
 platform's own track grid misses the cells' grid, so the floorplan makes tracks at 0.42 um in y on
-every horizontal layer. That gives 136.97 / 0.42 = 326 Metal5 tracks over a macro row and 298.7 /
-0.42 = 711 in a channel. Metal5 density must stay between 35% and 60% in every window of 200 um.
+every horizontal layer. That gives 136.97 / 0.42 = 326 Metal5 tracks over a macro row and 349.8 /
+0.42 = 832 in a channel. Metal5 density must stay between 35% and 60% in every window of 200 um.
 
 .. list-table::
    :header-rows: 1
@@ -710,87 +707,152 @@ placement's timing replaces the delays.
 Decoder throughput
 ~~~~~~~~~~~~~~~~~~
 
-A decoder emits one sample pair a cycle, or a whole buffer word of four samples in a cycle at an
-even pair. A word step takes four samples of a repeat or copy run that has at least four left,
-the first four of a repeat or copy run whose header is at byte 0 of the window, or the last one
-to three samples of the current repeat or copy run and the rest of the word from such a run at
-byte 0. A step into the run at byte 0 consumes that run's header and, for a repeat, its value, as
-a pair step into that run does. Only the step from the last two or three samples of a run
-consumes bytes where a pair step would consume none, so that step is taken only where the window
-holds the bytes and not in the last 64 samples, where a run can be overlong. Its decision adds a
-decode of byte 0's kind and length to the byte-pointer loop, beside the terms that the loop has for
-a run's first cycle. The write port takes the word unmasked. A copy run reads the word above in the decoder's first pipeline
-stage and writes in its fourth, and the row above is 16 pairs back, at least 8 cycles even in word
-steps, so a read never meets a write still in the pipeline. The decoder handles up to two runs a cycle, and its byte-pointer update (byte select,
-header decode, length add, selection among the second header's possible offsets) must close in one
-cycle. At the slow corner that loop has 6.942 - 0.45 (clock to output) - 0.3 (setup) = 6.2 ns,
-which holds about 12 logic levels at the late derate.
+A decoder emits one sample pair a cycle (a pair step), or a whole buffer word of four samples in a
+cycle at an even pair (a word step). A pair step takes up to two runs, and decodes the second header
+at each of the window bytes where it can start.
+
+A word step takes up to four samples of the current run and then the runs whose headers follow in
+the window, until the word holds four samples. It can read repeat, copy and literal runs. The bytes
+that it reads are the current literal run's samples, each new header, a repeat's value and a new
+literal's samples, at most eight for four samples (four 1-sample literals), so every word fits the
+decoder's eight-byte window. The bytes must be held in the decoder's byte store, which holds only
+the plane's code for the tile, up to its end. A reserved header ends the walk. A word step is also
+taken only where the pair step at the word's first pair would advance, so a reserved or overlong
+header that the pair step reads stops it too. In either case the decoder takes pair steps, which
+find the format error at its own sample. In the last 64 samples, where a run can be overlong, a word
+step reads no header but one at byte 0, and only after at most one sample of a repeat or copy run,
+which is the header that the pair step checks. In every other case the decoder takes a pair step.
+The fill after a format error is written in pair steps.
+
+A word step consumes each header that it reads and the bytes of its samples. The last run that it
+reads becomes the current run with the samples that did not fit, and a repeat keeps its value in the
+run register. In row 0 a copy run's lanes are zeros. The write port takes the word unmasked.
+
+A word therefore takes one cycle before sample 960 whenever its bytes are held, and a decoder whose
+bytes are all held takes 240 word steps and at most 32 pair steps, 272 cycles, for a tile. A window
+of four bytes would leave words of five bytes or more (for example two 1-sample repeats and a
+2-sample copy) to two pair steps. A plane whose 2:1 code holds many of them behind the other planes'
+bytes then keeps the others waiting on the stream in turn, and the chained five-byte code of the
+table takes 666 cycles with such a decoder (record M8).
+
+The window shifts by up to eight bytes a cycle. The 16-byte store takes a plane FIFO entry of eight
+bytes in a cycle that starts with eight or fewer bytes held, a rule that reads registers alone, so
+that the plane FIFO's pop stays off the walk's path. A word of six to eight bytes can therefore
+leave the store with too few bytes for the next step while the FIFO holds them, and the next step
+then waits a cycle or falls back to pair steps. A run of eight-byte words takes two cycles a word
+whenever the store's count is not a multiple of eight, which is pair speed. The staggered dense code
+of the table places such runs in the four planes in turn.
+
+The walk must close in one cycle with the byte-pointer update. It is decoded in parallel. For each
+of the eight window bytes and each count of samples already in the word (0 to 3), an entry decodes
+that byte as a header, and selects the entry of the header that follows its run, or ends the word.
+The chain is at most four such selections, one for each run, each steered by a header's own kind and
+length, so no position or length is added in series. The entries carry the end of the step as a
+one-hot byte count from 0 to 8, the byte of the last header and the samples that it gave, and for
+each lane the byte of its sample or a mark for the row above. The next run's length is then one
+subtraction from the last header's length. Each entry that ends the word also checks that the byte
+count covers the bytes up to its end, so the step needs no compare after the chain.
+
+A copy run reads the word above in the decoder's first pipeline stage and writes in its fourth, and
+the row above is 16 pairs back, at least 8 cycles even in word steps, so a read never meets a write
+still in the pipeline. At the slow corner the loop has 6.942 - 0.45 (clock to output) - 0.3 (setup)
+= 6.2 ns, and 5.7 ns at the 150 MHz grade's period.
+
+The requirements accept a decode width of 2 to 4 samples a cycle after trial synthesis. In the
+block's synthesis each decoder takes 71,600 to 73,000 um² against 48,400 to 48,700 um² for the
+decoder of at most two runs a cycle, and the block 1,647,765 um² against 1,554,108 um² (6.0% more,
+macros included). Synthesis gives 53,440 cells against 42,785, and the starting utilization on the
+frozen outline is 56.2% against 53.2%.
 
 The readout takes 512 cycles and ready returns about 8 cycles after the last pair, so the screener
 can restart every 520 cycles. The steady-state period is the larger of the decoder's tile time and
 these 520 cycles.
 
-The stream carries 64 bits at 125 MHz, 1,000 MB/s. A tile record at 2:1 is 1 header, 256 payload
-and 8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles. The ingress FIFO's eight words
-return to the stream after about 64 to 72 ns through both synchronizers, so the stream runs at about
-92% of its rate when it is never idle, about 6.6 bytes a core cycle for the four planes (estimate).
-A plane takes up to 8 beats of its next record ahead of its decoder (the plane FIFO), and the
-records' beats come in order of need by sample position, so every plane's decoder waits for the
-bytes that all four planes need up to its position.
+The stream carries 64 bits at 125 MHz, 1,000 MB/s. A tile record at 2:1 is 1 header, 256 payload and
+8 tag beats, 265 beats or 2,120 ns, which is 297 core cycles. The ingress FIFO's eight words return
+to the stream after about 64 to 72 ns through both synchronizers, so the stream runs at about 92% of
+its rate when it is never idle, about 6.6 bytes a core cycle for the four planes or 321 cycles a
+record (estimate). A plane takes up to 8 beats of its next record ahead of its decoder (the plane
+FIFO), and the records' beats come in order of need by sample position, so every plane's decoder
+waits for the bytes that all four planes need up to its position.
 
-A word falls back to two pair steps where two runs begin in it, where it holds a literal sample,
-where the step across from the current run's last two or three samples is barred (in the last 64
-samples, or where the window lacks the bytes), or after a format error. The slow 2:1 codes are
-therefore of two kinds: codes that need their bytes early and leave runs for word steps after them,
-which wait on the stream, and codes of runs of one or two samples, which fall back to pair steps
-throughout and need a byte for every two samples or more.
+The slowest 2:1 codes are therefore those in which one plane's bytes come behind the other planes'
+heads on the stream. M, Y and K can need all of their 511 or 512 bytes in the first quarter of the
+tile, about 250 samples, which the stream delivers in about 250 core cycles. Plane C then has about
+774 samples left, which take about 194 cycles in word steps. A plane whose code needs its bytes late
+can also hold another plane behind it, since a plane takes at most eight beats ahead of its decoder.
 
 .. list-table::
    :header-rows: 1
 
    * - Code of each plane, 2:1
      - Tile time (estimate, before about 20 cycles of start, end and ready)
-     - ``bench_tile_cycles`` by code
+     - ``bench_tile_cycles``, block and grade
    * - 249 one-sample runs (498 bytes), then 13 copy runs of up to 64 samples (first quarter)
-     - about 273 cycles for the head on the stream and 200 in word steps
-     - 518, the readout's period
+     - the stream, about 300 cycles for the heads of all four planes, then word steps
+     - 518, the readout's period; 518
    * - 102 one-sample runs (204 bytes), then 308 copy runs of up to 3 samples (short copy)
-     - about 90 cycles for the head, then three words in four cycles, about 314 cycles
-     - 518
+     - about 90 cycles for the head, then word steps, about 240 cycles
+     - 518; 518
    * - 146 one-sample runs (292 bytes), one copy run of 5 samples, 218 copy runs of 4 samples
        that start at samples 151, 155 and on to 1019, and one of 1 sample (offset copy)
      - about 143 cycles for the head, then word steps, with pair steps in the last 64 samples,
        about 237 cycles
-     - 518
+     - 518; 518
    * - random runs of the ``workload`` case
-     - mostly one pair a cycle, 512 cycles
-     - 518
+     - the stream, about 321 cycles
+     - 518; 518
    * - 512 copy runs of 2 samples in every plane (pair copy)
-     - 512 pair steps
-     - 522
+     - 240 word steps and 32 pair steps, 272 cycles, behind the stream's 321
+     - 518; 518
    * - a copy run of 1 sample, 510 of 2 and one of 3 in every plane (offset pair copy)
-     - 512 pair steps, three runs in every word
-     - 521
+     - 240 word steps of three runs and 32 pair steps, behind the stream's 321
+     - 518; 518
    * - 512 copy runs of 2 samples in plane C, the first-quarter code in M, Y and K (pair copy C)
-     - C waits for the other planes' heads on the stream, at about one sample a cycle, and then
-       takes pair steps: about 601 cycles
-     - 635, over the limit
+     - C waits for the other planes' heads on the stream, then takes 178 word steps and 32 pair
+       steps: about 250 + 210 cycles
+     - 518; 518
+   * - plane C: 12 copy runs to sample 624, then 100 words of two 1-sample repeats and a 2-sample
+       copy (5 bytes a word); the first-quarter code in M, Y and K (five-byte C)
+     - C runs to sample 260 on its first beat while the heads stream, about 230 cycles, then
+       word steps: about 420 cycles
+     - 518; 518
+   * - plane C: 8 copy runs to sample 352, then 168 words of a 1-sample literal and a 3-sample copy;
+       the first-quarter code in M, Y and K (literal copy C)
+     - about 250 cycles for the heads, then word steps: about 440 cycles
+     - 518; 518
+   * - plane C: two 1-sample repeats and four long copies in its first beat, so that its second beat
+       is needed at sample 258, then 96 five-byte words up to sample 960 and 16 words that each read
+       a header at byte 1; the first-quarter code in M, Y and K (held five-byte C)
+     - C waits at sample 4 for about 230 cycles, then 240 word steps and 32 pair steps: about
+       510 cycles
+     - 541; 555
+   * - K: the first-quarter code; C held as above, then 99 words of 5 or 6 bytes up to sample 652;
+       M: 50 one-sample runs and copies, then 77 five-byte words from sample 652; Y: 244 one-sample
+       runs, then copies to its last beat, needed at sample 1016 (chained five-byte)
+     - each plane waits in turn for beats that come behind another plane's: about 520 cycles
+     - 543; 552
+   * - M, Y and K: the first-quarter code; C: copies of 64, 64, 64 and 56 samples, then 80 groups of
+       two 1-sample repeats and a 6-sample copy, 18 groups of two 1-sample repeats and a 2-sample
+       copy, and 17 copy runs in the last 64 samples (paired repeat C)
+     - about 250 cycles for the heads, then word steps: about 450 cycles
+     - 518; 518
+   * - plane p (C, M, Y, K for p = 0 to 3): 4p copy runs of 64 samples, a 1-sample copy, 223
+       one-sample repeats, then copy runs to sample 1023, 460 bytes a plane (staggered dense)
+     - each plane's repeats come in its own quarter, as words of eight bytes that the store's take
+       rule can hold to two cycles a word: about 490 cycles for the slowest plane
+     - 518; 518
+   * - the same without the 1-sample copy, 224 repeats and 461 bytes (staggered dense even)
+     - about 410 cycles
+     - 518; 518
 
 The ``workload`` case holds every code of the table in every rotation, and ``bench_tile_cycles`` is
 the longest interval between successive starts in steady state, every tile of a rotation but its
 first, with the screener starting each tile at the edge at which it is offered and the DMA taking
-each request 2 to 12 fabric cycles after it is loaded. Before the steps across runs the offset copy
-code took 609 cycles.
-
-The pair copy C code misses the specification's 600 cycles: 635 at 7.142 ns and 649 at the 150 MHz
-grade's 6.666 ns. Plane C's beats come behind the heads of M, Y and K in the order by need, so C
-decodes at the stream's pace, about one sample a cycle, until sample 250, and its 2-sample runs then
-take a pair a cycle, while the other planes finish in word steps. Neither more plane FIFO nor word
-steps of two runs reach it, since C's beats are not sent ahead and a code of 2-sample runs that start
-at odd samples puts three runs in a word. Two changes could: a decoder that takes a word of up to
-four runs a cycle, four samples a cycle throughout, which the specification's range of 2 to 4
-samples allows, or an order of beats by the decoder cycle of need, which lets a plane with a light
-code run up to its FIFO ahead of the others. Both are open (``signoff/pending``).
+each request 2 to 12 fabric cycles after it is loaded. The grade's figures come from the same bench
+at 6.666 ns, where the stream brings fewer bytes each core cycle. The decoder of release 2.0 up to
+commit 805d638, which took at most the current run and one more in a word step, gives 635 cycles on
+the pair copy C code, 588 on literal copy C and 666 on chained five-byte (record M8).
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -1253,12 +1315,12 @@ Flow
 ~~~~
 
 The grade runs the block's stage scripts at its own pinned count of 4 threads, so that it can run
-beside the block at 8 and the low-power build at 3. Synthesis maps for 6,666 ps (``ABC_PERIOD_PS``). The floorplan stage
-takes the frozen outline as given (``RBD_OUTLINE_GIVEN=1``) and reports the starting utilization,
-since the cell area need not match the frozen netlist's, and the floorplan check then holds the
-core to the frozen outline and the starting utilization under the placement density. Macros, pins,
-the power grid and the clock structure with its trunk on Metal4 and Metal5 are the block's, and no
-macro or pin moved.
+beside the block at 8 and the low-power build at 12. Synthesis maps for 6,666 ps
+(``ABC_PERIOD_PS``). The floorplan stage takes the frozen outline as given (``RBD_OUTLINE_GIVEN=1``)
+and reports the starting utilization, since the cell area need not match the frozen netlist's, and
+the floorplan check then holds the core to the frozen outline and the starting utilization under the
+placement density. Macros, pins, the power grid and the clock structure with its trunk on Metal4 and
+Metal5 are the block's, and no macro or pin moved.
 
 The grade carries spare groups by release 1.2's rules. A stage of its own after the clock tree
 (``flow/spares.tcl``) fills the rows, sows the groups with ``spares_place`` and takes the fill out
@@ -1505,12 +1567,14 @@ CI runs the sign-off's ``lock``, ``design``, ``bench``, ``mutants`` and ``covera
 runs with ``make function``.
 
 Sign-off takes at most 12 bench runs, and ``design.json`` lists 12, so later cases are epochs of
-existing runs. The ``conceal`` run holds the format errors that fill from the row above, at every
-rotation, with a fabric reset and a core reset in the middle of a fill. The ``screener`` run holds
-the start-flag cases: a start held for two cycles, for a tile and through a stream of tiles, a
-start low for a cycle and rising while ready is low, a start held through a core reset or a fabric
-reset alone in mid-tile. The bench checks bit 3 of ``err_flags`` at every core edge against its
-rule.
+existing runs. The ``format`` run holds reserved and overlong headers that only a word step would
+reach: reserved headers at samples 42, 151, 302, 503 and 703, after one to three runs of the same
+word, and overlong runs at samples 1020 and 1021. The ``conceal`` run holds the format errors that
+fill from the row above, at every rotation, with a fabric reset and a core reset in the middle of a
+fill. The ``screener`` run holds the start-flag cases: a start held for two cycles, for a tile and
+through a stream of tiles, a start low for a cycle and rising while ready is low, a start held
+through a core reset or a fabric reset alone in mid-tile. The bench checks bit 3 of ``err_flags`` at
+every core edge against its rule.
 
 The DMA model sees ``s_axis_tready`` 4.0 ns late, as through its outside delay, so a ready that
 changed between fabric edges would show as a beat that the block never counted. It begins no packet
@@ -1530,13 +1594,25 @@ not stop the run and its function and its activity for power are still judged. T
 run at an interval over 700 cycles, which only a plane that decodes no tile while it reads one out
 gives: at least 256 word steps and then 512 pairs, 768 cycles.
 
+The readout's period hides the decoder's own time in the workload, so the ``need_order`` run ends
+with 53 tiles that their decoders alone pace. Each record comes after a stream gap of 560 fabric
+cycles, when the tile before it has been read out, and the bench times the tile from the record's
+first beat to its offer. One tile has plane C made of 256 words of a 2-sample copy and a 2-sample
+literal (272 cycles in word steps, 512 in pair steps). In 13 tiles of each plane the plane repeats a
+block of up to six words, and the blocks read every header that a word step can read, at each byte
+and count of samples already in the word, at least 40 times in a tile. The other planes hold copy
+runs of 16 samples. The bench fails a tile that takes more than 48 cycles over the word-step time
+that the generator gives it (about 26 cycles of crossing, start, write pipeline and ready, and a
+margin), which a walk entry that sends its words to pair steps exceeds.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The table lists every mutant that survived the bench in the block's sign-off run M5 (27 of 30
-caught, 18 of 20 in control logic). None of them changes an output under the rules of the
-Dervock-RBD interface, so no test within those rules can kill them. Sign-off numbers its mutants
-afresh when the RTL changes, so the same change can carry another number in an older run.
+The table lists every mutant that survived the bench in the block's function checks on the decoder
+of four runs a cycle (``make function``, record M8: 27 of 30 caught, 20 of 20 in control logic).
+None of them changes an output under the rules of the Dervock-RBD interface, so no test within those
+rules can kill them. Sign-off numbers its mutants afresh when the RTL changes, so the same change
+can carry another number in an older run.
 
 .. list-table::
    :header-rows: 1
@@ -1568,22 +1644,6 @@ afresh when the RTL changes, so the same change can carry another number in an o
        current, and the banks cannot swap during that table because the other bank is not loaded,
        so a table is never written into the current bank. The walk reads only the current bank,
        selects only its read data, and takes the word two edges after its own read of it.
-   * - 104 (control)
-     - ``rbd_decoder.v:301``, bit 0 of a constant inverted in ``if (fill_begin) begin``
-       (``u_plane_c.u_decoder.run_left``)
-     - A tile start then loads ``run_left`` with 1 instead of 0. The start also sets
-       ``run_empty`` and clears ``run_single``. Every term that reads ``run_left`` (the word step
-       terms, the lanes of a step across runs, the next length and the end flags of a pair step)
-       is selected off while ``run_empty`` is high, and the first step that advances loads
-       ``run_left`` from the window's header bytes alone.
-   * - 109 (control)
-     - ``rbd_plane.v:218``, ``!filling0`` stuck at 1 in ``fill_allowed``
-       (``u_plane_m.u_decoder.fill_allowed``)
-     - A tile starts only from idle, and a buffer is in its filling role only while the decoder is
-       out of idle. A tile start, the end of a tile and a plane clear move both at one edge. A
-       fabric reset raises ``fab_clear`` at the edge at which the decoder's reset begins, and
-       ``fab_clear``, which itself bars a start, falls at the edge at which that reset ends, by
-       which time every filling buffer is free. So no tile can start while buffer 0 fills.
 
 Building and checking
 ---------------------

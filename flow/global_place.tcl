@@ -16,22 +16,23 @@ remove_buffers
 # Test controls under case analysis are skipped by buffer_ports, so they are left to repair_design.
 buffer_ports -inputs -outputs
 
-# Spread the cells
-# Placement is timing driven on the functional mode. The scan enable is held at 0 there by
-# case analysis, so the chains that are stitched after this stage do not steer it.
-global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding -timing_driven
-estimate_parasitics -placement
-
-# Keep the SRAM read data nets out of the repair
+# Keep the SRAM read data nets out of every repair
 # Each capture register moves to its macro's pins below, so a long read data net here is not
-# the routed one. In the low-power build one such net was over the slew limit, and the buffer
-# that the repair put on it broke the rule that a read data pin feeds one register alone.
+# the routed one. A buffer that a repair puts on one breaks the rule that a read data pin feeds
+# one register alone. The timing-driven placement keeps its own repairs, so the nets are marked
+# before it.
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach term [$inst getITerms] {
     if {[string match *_DOUT* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} { [$term getNet] setDoNotTouch 1 }
   }
 }
+
+# Spread the cells
+# Placement is timing driven on the functional mode. The scan enable is held at 0 there by
+# case analysis, so the chains that are stitched after this stage do not steer it.
+global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding -timing_driven
+estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
 # repair_design skips a net that case analysis holds, which left test_mode with 12 loads and

@@ -50,7 +50,7 @@ module rbd_decoder #(
     reg [4:0] byte_count;
     reg fill_half;
     reg code_ended;
-    reg [31:0] window;
+    reg [63:0] window;
 
     // Output pipeline
     // A stage holds one pair, or a whole word of two pairs where it is marked wide.
@@ -115,30 +115,264 @@ module rbd_decoder #(
     wire first_long = run_empty && !single0;
 
     // Compare with the bytes held
-    wire [4:0] have;
+    wire [8:0] have;
     assign have[0] = 1'b1;
     assign have[1] = (byte_count >= 5'd1);
     assign have[2] = (byte_count >= 5'd2);
     assign have[3] = (byte_count >= 5'd3);
     assign have[4] = (byte_count >= 5'd4);
+    assign have[5] = (byte_count >= 5'd5);
+    assign have[6] = (byte_count >= 5'd6);
+    assign have[7] = (byte_count >= 5'd7);
+    assign have[8] = (byte_count >= 5'd8);
 
-    // Take a whole buffer word of repeat and copy runs
+    // Take a whole buffer word of up to four runs
     // A word step starts only at an even pair, so that both pairs go into one buffer word. It
-    // takes four samples of the current run, four of a run whose header is at byte 0, or the
-    // last one to three samples of the current run and the rest from a run whose header is at
-    // byte 0. That header is a repeat or a copy long enough to fill the word, and the step is
-    // not taken near the tile's end, where a run can be overlong. A step into the next run
-    // consumes that run's header and value as a pair step into it would.
+    // takes up to four samples of the current run, and then the runs whose headers follow in the
+    // window until the word holds four samples. Four samples need at most eight bytes, so every
+    // word fits the eight window bytes. Where a header is reserved, or the bytes are not yet held,
+    // the decoder takes a pair step instead, which finds a format error at its own sample. Near
+    // the tile's end a run can be overlong, so there the step reads no header but one at byte 0
+    // after at most one sample of the current run, which the pair step checks as its first or
+    // second header. A step consumes each header that it reads and the bytes of its samples.
     wire word_pair = !pair_index[0];
-    wire next_kind = copy0 || repeat0;
-    wire next_bytes = copy0 ? have[1] : have[2];
-    wire word_long = run_long && !run_literal && (run_left >= 6'd4);
-    wire word_first = run_empty && next_kind && (byte0[5:0] >= 6'd3);
-    wire cross_single = run_single && !run_literal && next_kind && (byte0[5:0] >= 6'd2);
-    wire cross_long = run_long && !run_literal && next_kind && next_bytes && !near_end
-        && ((run_left == 6'd2 && !single0) || run_left == 6'd3);
-    wire word_cross = cross_single || (cross_long && word_pair);
-    wire word_step = word_pair && (word_long || word_first || cross_single || cross_long);
+    wire [2:0] current_lanes = (run_left >= 6'd4) ? 3'd4 : run_left[2:0];
+
+    // Walk from each header position with each number of samples already in the word
+    // Entry 4 x at + taken describes the rest of the word from a header at byte at, after taken
+    // samples. Each entry decodes its own header and selects among the entries of the headers
+    // that can follow it, so the walk is a chain of selections with no position added in series.
+    // An entry gives whether the walk fills the word, the byte after it (one-hot, 0 to 8),
+    // whether it read one header, the byte of the last header and the samples that its run
+    // gives the word (one-hot, 1 to 4), and for each lane from taken on the byte of its sample
+    // (one-hot) or a mark to take the row above.
+    wire [31:0] walk_ok_at;
+    wire [287:0] walk_end_at;
+    wire [31:0] walk_one_at;
+    wire [255:0] walk_last_at;
+    wire [127:0] walk_take_at;
+    wire [127:0] walk_above_at;
+    wire [1023:0] walk_source_at;
+
+    genvar walk_entry;
+    generate
+        for (walk_entry = 0; walk_entry < 32; walk_entry = walk_entry + 1) begin : g_walk
+            localparam integer AT = walk_entry / 4;
+            localparam integer TAKEN = walk_entry % 4;
+            localparam integer NEED = 4 - TAKEN;
+
+            // The header
+            wire [7:0] header = window[AT*8 +: 8];
+            wire is_literal = (header[7:6] == 2'd0);
+            wire is_repeat = (header[7:6] == 2'd1);
+            wire is_copy = (header[7:6] == 2'd2);
+            wire completes = (header[5:0] >= NEED - 1);
+
+            reg entry_ok;
+            reg [8:0] entry_end;
+            reg [7:0] entry_last;
+            reg [3:0] entry_take;
+            reg [3:0] entry_above;
+            reg [31:0] entry_source;
+            integer kind;
+            integer length;
+            integer next_at;
+            integer next;
+            integer lane;
+            integer source;
+            reg match;
+
+            always @(*) begin
+                entry_ok = 1'b0;
+                entry_end = 9'd0;
+                entry_last = 8'd0;
+                entry_take = 4'd0;
+                entry_above = 4'b0000;
+                entry_source = 32'd0;
+
+                // The run fills the word: a copy, a repeat whose value is in the window, or a
+                // literal whose samples are
+                if (completes) begin
+                    entry_last[AT] = 1'b1;
+                    entry_take[NEED - 1] = 1'b1;
+                    if (is_copy) begin
+                        entry_ok = have[AT + 1];
+                        entry_end[AT + 1] = 1'b1;
+                    end
+                    if (is_repeat && AT + 2 <= 8) begin
+                        entry_ok = have[(AT + 2 <= 8) ? AT + 2 : 0];
+                        entry_end[(AT + 2 <= 8) ? AT + 2 : 0] = 1'b1;
+                    end
+                    if (is_literal && AT + 1 + NEED <= 8) begin
+                        entry_ok = have[(AT + 1 + NEED <= 8) ? AT + 1 + NEED : 0];
+                        entry_end[(AT + 1 + NEED <= 8) ? AT + 1 + NEED : 0] = 1'b1;
+                    end
+                    for (lane = TAKEN; lane < 4; lane = lane + 1) begin
+                        entry_above[lane] = is_copy;
+                        if (AT + 1 <= 7) begin
+                            entry_source[8*lane + ((AT + 1 <= 7) ? AT + 1 : 0)] = is_repeat;
+                        end
+                        if (AT + 1 + lane - TAKEN <= 7) begin
+                            entry_source[8*lane + ((AT + 1 + lane - TAKEN <= 7) ? AT + 1 + lane - TAKEN : 0)] = entry_source[8*lane + ((AT + 1 + lane - TAKEN <= 7) ? AT + 1 + lane - TAKEN : 0)] || is_literal;
+                        end
+                    end
+                end
+
+                // The run ends inside the word: take its samples and select the entry of the
+                // header after it
+                for (kind = 0; kind < 3; kind = kind + 1) begin
+                    for (length = 1; length < NEED; length = length + 1) begin
+                        next_at = AT + 1 + ((kind == 1) ? 1 : 0) + ((kind == 0) ? length : 0);
+                        next = (next_at <= 7) ? 4 * next_at + TAKEN + length : 0;
+                        match = (header[7:6] == kind) && (header[5:0] == length - 1);
+                        if (match && next_at <= 7) begin
+                            entry_ok = walk_ok_at[next];
+                            entry_end = walk_end_at[9*next +: 9];
+                            entry_last = walk_last_at[8*next +: 8];
+                            entry_take = walk_take_at[4*next +: 4];
+                            entry_above = walk_above_at[4*next +: 4];
+                            entry_source = walk_source_at[32*next +: 32];
+                            for (lane = TAKEN; lane < TAKEN + length; lane = lane + 1) begin
+                                source = (kind == 0) ? AT + 1 + lane - TAKEN : AT + 1;
+                                entry_above[lane] = (kind == 2);
+                                entry_source[8*lane +: 8] = 8'd0;
+                                if (kind != 2 && source <= 7) begin
+                                    entry_source[8*lane + ((source <= 7) ? source : 0)] = 1'b1;
+                                end
+                            end
+                        end
+                    end
+                end
+            end
+
+            assign walk_ok_at[walk_entry] = entry_ok;
+            assign walk_end_at[9*walk_entry +: 9] = entry_end;
+            assign walk_one_at[walk_entry] = completes;
+            assign walk_last_at[8*walk_entry +: 8] = entry_last;
+            assign walk_take_at[4*walk_entry +: 4] = entry_take;
+            assign walk_above_at[4*walk_entry +: 4] = entry_above;
+            assign walk_source_at[32*walk_entry +: 32] = entry_source;
+        end
+    endgenerate
+
+    // Start the walk after the current run's samples
+    // A repeat or copy run reads no byte, so the walk starts at byte 0; a literal run's samples
+    // are the first bytes of the window. A run with four or more samples left fills the word.
+    reg walk_ok;
+    reg [8:0] walk_end;
+    reg walk_header;
+    reg walk_one;
+    reg [7:0] walk_last;
+    reg [3:0] walk_take;
+    reg [3:0] walk_from_above;
+    reg [31:0] walk_source;
+    integer start_taken;
+    integer start_entry;
+    integer start_lane;
+
+    always @(*) begin
+        walk_ok = (current_lanes == 3'd4) && (!run_literal || have[4]);
+        walk_end = run_literal ? 9'b000010000 : 9'b000000001;
+        walk_header = 1'b0;
+        walk_one = 1'b0;
+        walk_last = 8'd0;
+        walk_take = 4'd0;
+        walk_from_above = 4'b0000;
+        walk_source = 32'd0;
+        for (start_taken = 0; start_taken < 4; start_taken = start_taken + 1) begin
+            start_entry = (start_taken > 0 && run_literal) ? 5 * start_taken : start_taken;
+            if (current_lanes == start_taken) begin
+                walk_ok = walk_ok_at[start_entry];
+                walk_end = walk_end_at[9*start_entry +: 9];
+                walk_header = 1'b1;
+                walk_one = walk_one_at[start_entry];
+                walk_last = walk_last_at[8*start_entry +: 8];
+                walk_take = walk_take_at[4*start_entry +: 4];
+                walk_from_above = walk_above_at[4*start_entry +: 4];
+                walk_source = walk_source_at[32*start_entry +: 32];
+            end
+        end
+        for (start_lane = 0; start_lane < 4; start_lane = start_lane + 1) begin
+            if (start_lane < current_lanes) begin
+                walk_from_above[start_lane] = run_copy;
+                walk_source[8*start_lane +: 8] = 8'd0;
+                if (run_literal) begin
+                    walk_source[8*start_lane + start_lane] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // The run that is left after the word
+    // The last run read gives the word its first samples up to four, and keeps the rest. With
+    // no header read, the current run keeps what is over four.
+    reg [5:0] walk_left;
+    reg walk_zero;
+    reg walk_single;
+    reg walk_literal;
+    reg walk_copy;
+    reg [7:0] walk_value;
+    integer last_at;
+    integer last_take;
+
+    always @(*) begin
+        walk_left = run_left - 6'd4;
+        walk_zero = (run_left == 6'd4);
+        walk_single = (run_left == 6'd5);
+        walk_literal = run_literal;
+        walk_copy = run_copy;
+        walk_value = run_value;
+        if (walk_header) begin
+            walk_left = 6'd0;
+            walk_zero = 1'b0;
+            walk_single = 1'b0;
+            walk_literal = 1'b0;
+            walk_copy = 1'b0;
+            walk_value = 8'd0;
+        end
+        for (last_at = 0; last_at < 8; last_at = last_at + 1) begin
+            for (last_take = 1; last_take <= 4; last_take = last_take + 1) begin
+                if (walk_header && walk_last[last_at] && walk_take[last_take - 1]) begin
+                    walk_left = window[last_at*8 +: 6] - (last_take - 1);
+                    walk_zero = (window[last_at*8 +: 6] == last_take - 1);
+                    walk_single = (window[last_at*8 +: 6] == last_take);
+                end
+            end
+            if (walk_header && walk_last[last_at]) begin
+                walk_literal = (window[last_at*8 + 6 +: 2] == 2'd0);
+                walk_copy = (window[last_at*8 + 6 +: 2] == 2'd2);
+                walk_value = (last_at < 7) ? window[((last_at < 7) ? last_at + 1 : 0)*8 +: 8] : 8'd0;
+            end
+        end
+    end
+
+    // The samples of the word
+    // Each lane takes the row above in a copy run, the byte of its sample, or the current
+    // repeat run's value.
+    reg [3:0] walk_above;
+    reg [31:0] walk_values;
+    integer value_lane;
+    integer value_byte;
+
+    always @(*) begin
+        walk_above = walk_from_above & {4{!top_row}};
+        walk_values = 32'd0;
+        for (value_lane = 0; value_lane < 4; value_lane = value_lane + 1) begin
+            if (!walk_from_above[value_lane] && walk_source[8*value_lane +: 8] == 8'd0) begin
+                walk_values[value_lane*8 +: 8] = run_value;
+            end
+            for (value_byte = 0; value_byte < 8; value_byte = value_byte + 1) begin
+                if (walk_source[8*value_lane + value_byte]) begin
+                    walk_values[value_lane*8 +: 8] = window[value_byte*8 +: 8];
+                end
+            end
+        end
+    end
+
+    // Decide the word step
+    wire walk_near = !walk_header || (walk_one && run_left <= 6'd1 && (run_empty || !run_literal));
+    wire word_step = word_pair && walk_ok && (!near_end || walk_near);
+    wire [8:0] walk_used = walk_end;
 
     // Place the second header
     // The second run of a cycle can start at byte 0, 1 or 2. Each offset is decoded
@@ -157,14 +391,13 @@ module rbd_decoder #(
 
     // Count bytes used, one-hot
     wire [4:0] used;
-    wire cross_take = cross_long && word_pair;
-    assign used[0] = run_long && !run_literal && !cross_take;
-    assign used[1] = (run_single && !run_literal && !second_carries) || (first_long && !carries0) || (cross_take && copy0);
-    assign used[2] = (run_long && run_literal) || (run_single && (run_literal != second_carries)) || (first_long && repeat0) || (first_single && copy0 && !second_carries) || (cross_take && repeat0);
+    assign used[0] = run_long && !run_literal;
+    assign used[1] = (run_single && !run_literal && !second_carries) || (first_long && !carries0);
+    assign used[2] = (run_long && run_literal) || (run_single && (run_literal != second_carries)) || (first_long && repeat0) || (first_single && copy0 && !second_carries);
     assign used[3] = (run_single && run_literal && second_carries) || (first_long && literal0) || (first_single && copy0 && second_carries) || (first_single && !copy0 && !second_carries);
     assign used[4] = first_single && !copy0 && second_carries;
 
-    wire enough_all = |(used & have);
+    wire enough_all = |(used & have[4:0]);
     wire enough_first = run_empty ? (carries0 ? have[2] : have[1]) : (!run_literal || have[1]);
 
     // Decide the step
@@ -175,7 +408,7 @@ module rbd_decoder #(
     wire fail_second = proceed && !fail_first && ((second_used && (second_reserved || second_overlong)) || !enough_all);
     wire decode_error = fail_first || fail_second;
     wire advance = proceed && !decode_error;
-    wire [4:0] consume = proceed ? used : 5'b00001;
+    wire [8:0] consume = proceed ? (word_step ? walk_used : {4'd0, used}) : 9'd1;
     wire wide = advance && word_step;
 
     // Pick the pair samples
@@ -191,17 +424,15 @@ module rbd_decoder #(
     // four in its first cycle, or four less the current run's last ones.
     wire [5:0] first_left = byte0[5:0] - 6'd1;
     wire [5:0] long_left = run_left - 6'd2;
-    wire [5:0] word_left = word_long ? (run_left - 6'd4) : (byte0[5:0] - 6'd3 + (word_first ? 6'd0 : run_left));
     wire [5:0] pair_left = second_used ? second_header[5:0] : (run_empty ? first_left : long_left);
-    wire [5:0] run_left_next = word_step ? word_left : pair_left;
+    wire [5:0] run_left_next = word_step ? walk_left : pair_left;
     wire pair_empty = second_used ? (second_header[5:0] == 6'd0) : (run_empty ? (byte0[5:0] == 6'd1) : (run_left == 6'd2));
     wire pair_single = second_used ? (second_header[5:0] == 6'd1) : (run_empty ? (byte0[5:0] == 6'd2) : (run_left == 6'd3));
-    wire run_empty_next = word_step ? (word_left == 6'd0) : pair_empty;
-    wire run_single_next = word_step ? (word_left == 6'd1) : pair_single;
-    wire word_next = word_step && !word_long;
-    wire run_literal_next = word_next ? 1'b0 : (second_used ? second_literal : (run_empty ? literal0 : run_literal));
-    wire run_copy_next = word_next ? copy0 : (second_used ? second_copy : (run_empty ? copy0 : run_copy));
-    wire [7:0] run_value_next = word_next ? byte1 : (second_used ? second_sample : (run_empty ? byte1 : run_value));
+    wire run_empty_next = word_step ? walk_zero : pair_empty;
+    wire run_single_next = word_step ? walk_single : pair_single;
+    wire run_literal_next = word_step ? walk_literal : (second_used ? second_literal : (run_empty ? literal0 : run_literal));
+    wire run_copy_next = word_step ? walk_copy : (second_used ? second_copy : (run_empty ? copy0 : run_copy));
+    wire [7:0] run_value_next = word_step ? walk_value : (second_used ? second_sample : (run_empty ? byte1 : run_value));
 
     // Take FIFO entries
     // A half of the store is free whenever eight or fewer bytes are held, because entries
@@ -239,18 +470,30 @@ module rbd_decoder #(
     assign next_store[127:64] = (store_write && fill_half) ? entry_data : byte_store[127:64];
 
     // Rotate the store to the read offset
-    wire [119:0] rotate8 = read_offset[3] ? {next_store[55:0], next_store[127:64]} : next_store[119:0];
-    wire [87:0] rotate4 = read_offset[2] ? rotate8[119:32] : rotate8[87:0];
-    wire [71:0] rotate2 = read_offset[1] ? rotate4[87:16] : rotate4[71:0];
-    wire [63:0] ahead = read_offset[0] ? rotate2[71:8] : rotate2[63:0];
+    wire [127:0] rotate8 = read_offset[3] ? {next_store[63:0], next_store[127:64]} : next_store;
+    wire [127:0] rotate4 = read_offset[2] ? {rotate8[31:0], rotate8[127:32]} : rotate8;
+    wire [127:0] rotate2 = read_offset[1] ? {rotate4[15:0], rotate4[127:16]} : rotate4;
+    wire [127:0] ahead = read_offset[0] ? {rotate2[7:0], rotate2[127:8]} : rotate2;
 
-    // Shift the window by the bytes used
-    wire [31:0] window_next = ({32{consume[0]}} & ahead[31:0]) | ({32{consume[1]}} & ahead[39:8]) | ({32{consume[2]}} & ahead[47:16]) | ({32{consume[3]}} & ahead[55:24]) | ({32{consume[4]}} & ahead[63:32]);
-
-    // Move the read offset and the byte count
+    // Shift the window, the read offset and the byte count by the bytes used
     wire [4:0] count_loaded = byte_count + {load, 3'b000};
-    wire [3:0] offset_next = ({4{consume[0]}} & read_offset) | ({4{consume[1]}} & (read_offset + 4'd1)) | ({4{consume[2]}} & (read_offset + 4'd2)) | ({4{consume[3]}} & (read_offset + 4'd3)) | ({4{consume[4]}} & (read_offset + 4'd4));
-    wire [4:0] count_next = ({5{consume[0]}} & count_loaded) | ({5{consume[1]}} & (count_loaded - 5'd1)) | ({5{consume[2]}} & (count_loaded - 5'd2)) | ({5{consume[3]}} & (count_loaded - 5'd3)) | ({5{consume[4]}} & (count_loaded - 5'd4));
+    reg [63:0] window_next;
+    reg [3:0] offset_next;
+    reg [4:0] count_next;
+    integer shift;
+
+    always @(*) begin
+        window_next = 64'd0;
+        offset_next = 4'd0;
+        count_next = 5'd0;
+        for (shift = 0; shift <= 8; shift = shift + 1) begin
+            if (consume[shift]) begin
+                window_next = window_next | ahead[shift*8 +: 64];
+                offset_next = offset_next | (read_offset + shift);
+                count_next = count_next | (count_loaded - shift);
+            end
+        end
+    end
 
     // Form the pair for the write pipeline
     // From a format error to the tile end every sample repeats the row above, as in a copy
@@ -280,7 +523,7 @@ module rbd_decoder #(
             byte_count <= 5'd0;
             fill_half <= 1'b0;
             code_ended <= 1'b0;
-            window <= 32'd0;
+            window <= 64'd0;
             format_error <= 1'b0;
         end else if (clear) begin
             mode <= MODE_IDLE;
@@ -362,26 +605,6 @@ module rbd_decoder #(
         end
     end
 
-    // Form the word of a word step
-    // Each sample is a run's value, or the row above in a copy run. The samples from the
-    // current run come first, then those of the run at byte 0.
-    wire above_current = run_copy && !top_row;
-    wire [7:0] value_current = run_copy ? 8'd0 : run_value;
-    wire above_next = copy0 && !top_row;
-    wire [7:0] value_next = copy0 ? 8'd0 : byte1;
-    wire [3:0] lane_next;
-    wire [3:0] word_above;
-    wire [31:0] word_values;
-
-    genvar word_lane;
-    generate
-        for (word_lane = 0; word_lane < 4; word_lane = word_lane + 1) begin : g_word_lane
-            assign lane_next[word_lane] = word_first || (word_cross && word_lane >= run_left);
-            assign word_above[word_lane] = lane_next[word_lane] ? above_next : above_current;
-            assign word_values[word_lane*8 +: 8] = lane_next[word_lane] ? value_next : value_current;
-        end
-    endgenerate
-
     // Pipeline stage 1 and the row-above read
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -401,9 +624,9 @@ module rbd_decoder #(
             stage1_pair <= pair_index;
             read_addr <= {pair_index[8:4] - 5'd1, pair_index[3:1]};
             if (wide) begin
-                read_enable <= |word_above;
-                stage1_values <= word_values;
-                stage1_above <= word_above;
+                read_enable <= |walk_above;
+                stage1_values <= walk_values;
+                stage1_above <= walk_above;
             end else begin
                 read_enable <= emit && (above_first || above_second);
                 stage1_values <= {16'd0, value_second, value_first};

@@ -43,7 +43,7 @@ RESET_AT_REQUEST = 1 << 19
 RESET_READY_USUAL = 1 << 28
 RESET_LOAD_USUAL = 1 << 29
 
-# Tile classes of the throughput figure: random 2:1 codes and six slow 2:1 codes
+# Tile classes of the throughput figure: random 2:1 codes and thirteen slow 2:1 codes
 CLASS_RANDOM = 1
 CLASS_QUARTER = 2
 CLASS_SHORT_COPIES = 3
@@ -51,6 +51,17 @@ CLASS_OFFSET_COPIES = 4
 CLASS_PAIR_COPIES = 5
 CLASS_OFFSET_PAIR_COPIES = 6
 CLASS_C_PAIR_COPIES = 7
+CLASS_C_FIVE_BYTE_WORDS = 8
+CLASS_C_LITERAL_COPY_WORDS = 9
+CLASS_C_HELD_FIVE_BYTE_WORDS = 10
+CLASS_CHAINED_FIVE_BYTE_WORDS = 11
+CLASS_C_PAIRED_REPEATS = 12
+CLASS_STAGGERED_DENSE = 13
+CLASS_STAGGERED_DENSE_EVEN = 14
+
+# Decode classes: tiles that their decoders alone pace, measured from the record's first beat
+DECODE_COPY_LITERAL_C = 1
+DECODE_WALK = 2
 
 CORE_PERIOD = 7.142
 DRAIN_CYCLES = 600
@@ -188,6 +199,7 @@ class Case:
 
         # Throughput class of each record address, and the record address of each tile
         self.classes = {}
+        self.decode_classes = {}
         self.tile_address = {}
 
     # Script operations
@@ -449,7 +461,10 @@ class Case:
             tiles += 1
             checksum = self.checksum(tile) if callable(self.checksum) else self.checksum
             header = (0xC5 if checksum else 0xA5) << 72 | tile.enables << 68 | tile.rotation << 66
-            header |= self.classes.get(self.tile_address.get(id(tile)), 0) << 60
+            address = self.tile_address.get(id(tile))
+            header |= self.classes.get(address, 0) << 60
+            decode_class, word_cycles = self.decode_classes.get(address, (0, 0))
+            header |= decode_class << 56 | word_cycles << 40
             header |= tile.y << 10 | tile.x
             lines.append("%020X" % header)
             if checksum:
@@ -483,6 +498,15 @@ def single_runs(rng, count):
     return runs
 
 
+def single_repeats(rng):
+    return [model.Run(model.KIND_REPEAT, 1, rng.randrange(256)) for _ in range(2)]
+
+
+def five_byte_word(rng, last=2):
+    """Two 1-sample repeats and a copy, five bytes from a word start, more than a window of four bytes."""
+    return single_repeats(rng) + [model.Run(model.KIND_COPY, last, None)]
+
+
 def slow_plane(rng, kind):
     """A 2:1 plane of 64 beats in one of the slow codes of the throughput table."""
     copy = model.Run(model.KIND_COPY, 64, None)
@@ -499,26 +523,141 @@ def slow_plane(rng, kind):
     elif kind == CLASS_PAIR_COPIES:
         # Copies of 2 samples from sample 0, two runs in every word
         runs = [copy._replace(length=2)] * 512
+    elif kind == CLASS_C_FIVE_BYTE_WORDS:
+        # Long copies to sample 624, then 100 words of five bytes each
+        runs = [copy] * 9 + [copy._replace(length=16)] * 3
+        for _ in range(100):
+            runs += five_byte_word(rng)
+    elif kind == CLASS_C_LITERAL_COPY_WORDS:
+        # Long copies to sample 352, then 168 words of a 1-sample literal and a 3-sample copy, three
+        # bytes each
+        runs = [copy] * 5 + [copy._replace(length=16)] + [copy._replace(length=8)] * 2
+        for _ in range(168):
+            runs += [model.Run(model.KIND_LITERAL, 1, [rng.randrange(256)]), copy._replace(length=3)]
+    elif kind == CLASS_C_HELD_FIVE_BYTE_WORDS:
+        # Hold the decoder at sample 4, where it waits for four bytes held. The first beat ends on
+        # headers up to sample 257, so the second is needed at sample 258 and comes behind the
+        # other planes' first-quarter heads.
+        runs = single_repeats(rng) + [copy] * 4 + [copy._replace(length=40)] * 7 + [copy._replace(length=38)]
+        for _ in range(95):
+            runs += five_byte_word(rng)
+
+        # Cross into the last 64 samples two samples into a word, so that every word there ends
+        # one copy and reads the next header at byte 1
+        runs += five_byte_word(rng, last=4) + [copy._replace(length=4)] * 15 + [copy._replace(length=2)]
+    elif kind == CLASS_C_PAIRED_REPEATS:
+        # Long copies to sample 248, then groups of two 1-sample repeats and a copy of 6 or 2 samples
+        # to sample 960, so that every group starts a word with five bytes
+        runs = [copy] * 3 + [copy._replace(length=56)]
+        for _ in range(80):
+            runs += five_byte_word(rng, last=6)
+        for _ in range(18):
+            runs += five_byte_word(rng)
+
+        # Cross into the last 64 samples on copies that start two samples into a word
+        runs += [copy._replace(length=2)] + [copy._replace(length=4)] * 15 + [copy._replace(length=2)]
     else:
         # Copies of 2 samples from sample 1, so every word but the first and the last ends one
         # run and starts two
         runs = [copy._replace(length=1)] + [copy._replace(length=2)] * 510 + [copy._replace(length=3)]
+    if sum(run.length for run in runs) != model.TILE_SAMPLES:
+        raise RuntimeError("slow plane of %d samples" % sum(run.length for run in runs))
     code = model.encode_runs(runs)
-    if len(code) != (511 if kind == CLASS_QUARTER else 512):
+    if len(code) != (511 if kind in (CLASS_QUARTER, CLASS_C_PAIRED_REPEATS) else 512):
         raise RuntimeError("slow plane of %d bytes" % len(code))
     return model.code_to_beats(code)
 
 
+# Codes of plane C that come behind the first-quarter heads of M, Y and K in the order by need
+C_BEHIND_HEADS = {
+    CLASS_C_PAIR_COPIES: CLASS_PAIR_COPIES,
+    CLASS_C_FIVE_BYTE_WORDS: CLASS_C_FIVE_BYTE_WORDS,
+    CLASS_C_LITERAL_COPY_WORDS: CLASS_C_LITERAL_COPY_WORDS,
+    CLASS_C_HELD_FIVE_BYTE_WORDS: CLASS_C_HELD_FIVE_BYTE_WORDS,
+    CLASS_C_PAIRED_REPEATS: CLASS_C_PAIRED_REPEATS,
+}
+
+
+def chained_planes(rng):
+    """2:1 codes in which each plane's last beats wait in the order by need on the plane before it."""
+    copy = model.Run(model.KIND_COPY, 64, None)
+    single_copy = copy._replace(length=1)
+
+    # Hold plane C at sample 4 behind the heads of K, Y and M, then give it 99 words of five or six
+    # bytes up to sample 652, so that all its beats come before M's fifteenth
+    gate = single_repeats(rng) + [copy] * 3 + [copy._replace(length=62)]
+    for _ in range(98):
+        gate += five_byte_word(rng)
+    gate += single_repeats(rng) + [single_copy] * 2
+    gate += [copy] * 5 + [copy._replace(length=20)] + [copy._replace(length=16)] * 2
+
+    # Stop plane M at sample 400 until its fifteenth beat, needed at sample 652, comes behind C's
+    # words, and then give it 77 words of five bytes and 15 words that each read a header at byte 1
+    finish = single_runs(rng, 50) + [copy] * 2 + [copy._replace(length=11)] * 2
+    finish += [copy] * 3 + [copy._replace(length=4)] + [copy] * 4
+    for _ in range(76):
+        finish += five_byte_word(rng)
+    finish += five_byte_word(rng, last=4) + [copy._replace(length=4)] * 14 + [copy._replace(length=6)]
+
+    # Stop plane Y at sample 764 until its last beat, needed at sample 1016, comes behind M's words
+    last = single_runs(rng, 244) + [copy] * 8 + [single_copy] * 4 + [copy] * 4 + [single_copy] * 8
+
+    planes = []
+    for runs in (gate, finish, last):
+        code = model.encode_runs(runs)
+        if len(code) != 512:
+            raise RuntimeError("chained plane of %d bytes" % len(code))
+        planes.append(model.code_to_beats(code))
+    return planes + [slow_plane(rng, CLASS_QUARTER)]
+
+
+def staggered_planes(rng, kind):
+    """Codes under 2:1 in which each plane has a stretch of 1-sample repeats in its own quarter."""
+    copy = model.Run(model.KIND_COPY, 64, None)
+    planes = []
+    for plane in range(model.PLANES):
+        # Reach sample 256 x plane on long copies, then give 224 samples of eight bytes a word.
+        # The staggered-dense code starts them with a 1-sample copy, a word of seven bytes, so
+        # that its words of eight bytes lie one byte off the even code's.
+        runs = [copy] * (4 * plane)
+        repeats = 224
+        if kind == CLASS_STAGGERED_DENSE:
+            runs.append(copy._replace(length=1))
+            repeats = 223
+        runs += [model.Run(model.KIND_REPEAT, 1, rng.randrange(256)) for _ in range(repeats)]
+
+        # Copy to the tile's end
+        position = 256 * plane + 224
+        while position < model.TILE_SAMPLES:
+            length = min(64, model.TILE_SAMPLES - position)
+            runs.append(copy._replace(length=length))
+            position += length
+
+        # Check the size, with no beats added to reach 512 bytes
+        if sum(run.length for run in runs) != model.TILE_SAMPLES:
+            raise RuntimeError("staggered plane of %d samples" % sum(run.length for run in runs))
+        code = model.encode_runs(runs)
+        if len(code) != (460 if kind == CLASS_STAGGERED_DENSE else 461):
+            raise RuntimeError("staggered plane of %d bytes" % len(code))
+        planes.append(model.code_to_beats(code))
+    return planes
+
+
 def slow_tile(rng, kind):
-    # Plane C of pair copies comes behind the first-quarter heads of M, Y and K in the order by need
-    if kind == CLASS_C_PAIR_COPIES:
-        return [slow_plane(rng, CLASS_PAIR_COPIES)] + [slow_plane(rng, CLASS_QUARTER) for _ in range(3)]
+    if kind == CLASS_CHAINED_FIVE_BYTE_WORDS:
+        return chained_planes(rng)
+    if kind in (CLASS_STAGGERED_DENSE, CLASS_STAGGERED_DENSE_EVEN):
+        return staggered_planes(rng, kind)
+    if kind in C_BEHIND_HEADS:
+        return [slow_plane(rng, C_BEHIND_HEADS[kind])] + [slow_plane(rng, CLASS_QUARTER) for _ in range(3)]
     return tile_planes(model.ALL_PLANES, lambda plane: slow_plane(rng, kind))
 
 
 # Bands of four tiles of each slow code in each rotation of the workload
 SLOW_BANDS = ((CLASS_QUARTER, 4), (CLASS_SHORT_COPIES, 1), (CLASS_OFFSET_COPIES, 1), (CLASS_PAIR_COPIES, 1),
-              (CLASS_OFFSET_PAIR_COPIES, 1), (CLASS_C_PAIR_COPIES, 1))
+              (CLASS_OFFSET_PAIR_COPIES, 1), (CLASS_C_PAIR_COPIES, 1), (CLASS_C_FIVE_BYTE_WORDS, 1),
+              (CLASS_C_LITERAL_COPY_WORDS, 1), (CLASS_C_HELD_FIVE_BYTE_WORDS, 1), (CLASS_CHAINED_FIVE_BYTE_WORDS, 1),
+              (CLASS_C_PAIRED_REPEATS, 1), (CLASS_STAGGERED_DENSE, 1), (CLASS_STAGGERED_DENSE_EVEN, 1))
 
 
 def case_workload():
@@ -840,8 +979,249 @@ def expansion_tiles(rng):
     return tiles
 
 
+# Word steps
+
+RUN_LETTERS = {"L": model.KIND_LITERAL, "R": model.KIND_REPEAT, "C": model.KIND_COPY}
+
+# Sample from which a word step reads at most one header, at byte 0
+NEAR_END = 960
+
+# Words that read each walk entry in a tile, each a cycle more in pair steps, and the most bytes
+# that a tile's decode-paced plane may need for a word
+ENTRY_WORDS = 40
+WORD_BYTES = 4.0
+
+# Blocks of whole words in the walk tiles of each plane, one tile a block. A run that fills a word
+# and goes on into the next is written once with its whole length. Together the blocks read every
+# header, and every length of a run that ends in the word, that a word step can read.
+WALK_BLOCKS = [
+    "C1 L1 R1 C2 C1 R1 R2 L1 C1 C4 C2 R1 L1 C3 L1 C1",
+    "R1 R1 C1 R1 L1 C1 C1 C4 L2 C2 L2 C1 C4 C1 R1",
+    "L1 L1 C4 R1 R3 L3 L2 R1 C1 R1 C5 R1",
+    "C2 C3 C2 L1 R1 L1 R1 C3 R2 L2 L2",
+    "L5 R1 R4 C4 C1 C2 L2 L3 R1 L1",
+    "L1 L1 L1 R4 C2 C1 C1 C1 R1 L2 L2 C1 R5 C1",
+    "R1 L3 C1 C4 C4 C1 L1 C1 R1 R2 L3 L2",
+    "R2 C3 C1 L3 R6 R2 L4 L3",
+    "R1 C4 R2 C2 R3 R1 C2 C1",
+    "L1 R3 C5 C1 R4 C1 L1 C1 R2 L1",
+    "R3 R4 L1 R4 L1 L1 L1 L2 R1 L1 C4 R1",
+    "R1 R1 R2 C3 C1",
+    "R1 R1 L4 C1 C4 C1 L3 L1 R4",
+]
+
+# Fabric cycles of stream idle before a decode-paced record, so that the tile before it has been
+# read out: about 30 cycles of decode after its last beat, 518 of readout and ready, 555 core cycles
+# or 496 fabric cycles at 7.142 ns
+READOUT_GAP = 560
+
+
+def lettered_runs(rng, text):
+    """Runs written as a kind letter and a length each, such as "C2 L2"."""
+    runs = []
+    for item in text.split():
+        kind = RUN_LETTERS[item[0]]
+        length = int(item[1:])
+        if kind == model.KIND_LITERAL:
+            runs.append(model.Run(kind, length, [rng.randrange(256) for _ in range(length)]))
+        elif kind == model.KIND_REPEAT:
+            runs.append(model.Run(kind, length, rng.randrange(256)))
+        else:
+            runs.append(model.Run(kind, length, None))
+    return runs
+
+
+def run_bytes(kind, length):
+    return 1 + (length if kind == model.KIND_LITERAL else 1 if kind == model.KIND_REPEAT else 0)
+
+
+def word_walks(runs):
+    """For each word, the bytes that its word step reads and its headers as (byte, samples already
+    in the word, kind, length), with length 0 for the run that fills the word."""
+    starts = []
+    position = 0
+    for run in runs:
+        starts.append(position)
+        position += run.length
+    walks = []
+    index = 0
+    for word in range(0, model.TILE_SAMPLES, 4):
+        while starts[index] + runs[index].length <= word:
+            index += 1
+        current = runs[index]
+        left = starts[index] + current.length - word
+        literal = current.kind == model.KIND_LITERAL
+
+        # Start after the current run's samples, or at its header where it starts here
+        if starts[index] == word:
+            taken, at, following = 0, 0, index
+        elif left >= 4:
+            walks.append((4 if literal else 0, []))
+            continue
+        else:
+            taken, at, following = left, left if literal else 0, index + 1
+
+        # Take runs until the word holds four samples
+        headers = []
+        while taken < 4:
+            run = runs[following]
+            need = 4 - taken
+            fills = run.length >= need
+            headers.append((at, taken, run.kind, 0 if fills else run.length))
+            if fills:
+                at += run_bytes(run.kind, need)
+                break
+            at += run_bytes(run.kind, run.length)
+            taken += run.length
+            following += 1
+        walks.append((at, headers))
+    return walks
+
+
+def walk_uses():
+    """Every header that a word step can read, as (byte, samples already in the word, kind, length),
+    from a word start or after the first one to three samples of a run."""
+    uses = set()
+    entries = [(0, taken) for taken in range(4)] + [(taken, taken) for taken in range(1, 4)]
+    seen = set()
+    while entries:
+        at, taken = entries.pop()
+        if (at, taken) in seen:
+            continue
+        seen.add((at, taken))
+        need = 4 - taken
+        for kind in RUN_LETTERS.values():
+            if at + run_bytes(kind, need) <= 8:
+                uses.add((at, taken, kind, 0))
+            for length in range(1, need):
+                following = at + run_bytes(kind, length)
+                if following <= 7:
+                    uses.add((at, taken, kind, length))
+                    entries.append((following, taken + length))
+    return uses
+
+
+def word_step_cycles(runs):
+    """Decoder cycles of a plane in word steps with every byte held: one for each word before
+    sample 960, and from there one for a word that reads no header or only one at byte 0
+    after at most one sample of a repeat or copy run, and two pair steps for any other."""
+    cycles = 0
+    for word, (_, headers) in enumerate(word_walks(runs)):
+        near = 4 * word >= NEAR_END
+        single = len(headers) == 1 and headers[0][0] == 0 and headers[0][1] <= 1 and headers[0][3] == 0
+        cycles += 1 if not near or not headers or single else 2
+    return cycles
+
+
+def check_decode_plane(runs, needed):
+    """Check that each header in needed is read by enough words before sample 960, that the words
+    need at most WORD_BYTES bytes each on average, and that the byte store holds each word's bytes
+    at its step. The store takes eight bytes whenever it holds eight or fewer, and a step waits
+    until it holds four."""
+    walks = word_walks(runs)[:NEAR_END // 4]
+    counts = {}
+    held = 8
+    for used, headers in walks:
+        for header in headers:
+            counts[header] = counts.get(header, 0) + 1
+        if held < max(4, used):
+            raise RuntimeError("the byte store holds %d bytes for a word of %d" % (held, used))
+        held += (8 if held <= 8 else 0) - used
+    scarce = [header for header in needed if counts.get(header, 0) < ENTRY_WORDS]
+    if scarce:
+        raise RuntimeError("headers %s are read by fewer than %d words" % (scarce, ENTRY_WORDS))
+    mean = sum(used for used, _ in walks) / len(walks)
+    if mean > WORD_BYTES:
+        raise RuntimeError("words of %.2f bytes on average" % mean)
+    return set(counts)
+
+
+def filler_runs():
+    # Copy runs of 16 samples, so that four headers are held ahead and no beat of the plane comes
+    # late in the order by need. With copy runs of 64 the plane waits at sample 260 for its second
+    # beat, needed at sample 512, and sets the tile's time.
+    return [model.Run(model.KIND_COPY, 16, None)] * (model.TILE_SAMPLES // 16)
+
+
+def decode_record(classes, decode_class, plane, dense):
+    """Record with the dense runs in one plane and copy runs in the others, and its class and
+    word-step time for the tile list."""
+    if sum(run.length for run in dense) != model.TILE_SAMPLES:
+        raise RuntimeError("decode plane of %d samples" % sum(run.length for run in dense))
+    runs = [filler_runs() for _ in range(model.PLANES)]
+    runs[plane] = dense
+    cycles = max(word_step_cycles(plane_runs) for plane_runs in runs)
+    classes.append((decode_class, cycles))
+    return model.build_record([runs_beats(plane_runs) for plane_runs in runs])
+
+
+def block_plane(rng, block):
+    """A block of whole words again and again up to sample 960, then copy runs to the tile's end."""
+    runs = []
+    position = 0
+    while True:
+        words = lettered_runs(rng, block)
+        length = sum(run.length for run in words)
+        if length % 4:
+            raise RuntimeError("block %s is not whole words" % block)
+        if position + length > NEAR_END:
+            break
+        runs += words
+        position += length
+    while position < model.TILE_SAMPLES:
+        length = min(64, model.TILE_SAMPLES - position)
+        runs.append(model.Run(model.KIND_COPY, length, None))
+        position += length
+    return runs
+
+
+def decode_paced_tiles(case):
+    # Tiles that their decoders alone pace, one record at a time on idle planes: plane C of 256
+    # words of a 2-sample copy and a 2-sample literal, then the walk blocks in each plane. The
+    # bench times each from its record's first beat to its offer.
+    rng = case.rng
+    needed = walk_uses()
+    bands = []
+    classes = []
+    copy_literal = [run for _ in range(256) for run in lettered_runs(rng, "C2 L2")]
+    check_decode_plane(copy_literal, {(0, 0, model.KIND_COPY, 2), (1, 2, model.KIND_LITERAL, 0)})
+    bands.append([decode_record(classes, DECODE_COPY_LITERAL_C, 0, copy_literal)])
+    for plane in range(model.PLANES):
+        read = set()
+        records = []
+        for block in WALK_BLOCKS:
+            runs = block_plane(rng, block)
+            block_needed = {header for _, headers in word_walks(runs)[:NEAR_END // 4] for header in headers}
+            read |= check_decode_plane(runs, block_needed)
+            records.append(decode_record(classes, DECODE_WALK + plane, plane, runs))
+        if read != needed:
+            raise RuntimeError("walk blocks miss headers %s" % sorted(needed - read))
+        bands.append(records)
+
+    # Place the bands on rows of their own, with each record's class
+    placed = []
+    number = 0
+    for row, records in enumerate(bands):
+        band, offsets = case.new_band(len(records), 1, 0, 8 + row, records, shuffle=False)
+        placed.append((band, offsets))
+        for offset in offsets:
+            case.decode_classes[band.base + 64 * offset] = classes[number]
+            number += 1
+
+    # Send each record after a gap, and each band's table after the first record of the band before
+    case.page(0, model.ALL_PLANES, 16, 16)
+    case.send_band(*placed[0])
+    for number, (band, offsets) in enumerate(placed):
+        for index in range(len(offsets)):
+            case.idle(2 * READOUT_GAP if number == index == 0 else READOUT_GAP)
+            case.record()
+            if index == 0 and number + 1 < len(placed):
+                case.send_band(*placed[number + 1])
+
+
 def case_need_order():
-    case = Case("need_order", 303)
+    # List the decode-paced tiles, on rows 8 and later, by checksum
+    case = Case("need_order", 303, checksum=lambda tile: tile.y >= 8)
     case.dma(0)
     case.screener(0)
     page = (0, model.ALL_PLANES, 8, 8)
@@ -863,6 +1243,7 @@ def case_need_order():
         bands.append((page, band, offsets, len(records)))
         page = None
     case.stream_bands(bands)
+    decode_paced_tiles(case)
     return case
 
 
@@ -1002,23 +1383,27 @@ def long_plane(rng, extra_beats):
 
 def word_end_plane(rng, position, lead, last, tail_beats=0):
     """Plane whose lead runs end at sample position - 1 and whose last run starts there, with literal
-    noise in the two rows before the lead runs. An overlong last run is cut after its header, and
-    its beat and tail_beats more are filled with bytes that nothing may read."""
+    noise in the two rows before the lead runs. A reserved or overlong last run is cut after its
+    header, and its beat and tail_beats more are filled with bytes that nothing may read."""
     start = position - sum(run.length for run in lead)
     noisy = max(0, start - 64)
     runs = fill_runs(rng, 0, noisy) + noise_runs(rng, noisy, start) + lead
-    overlong = position + last.length > model.TILE_SAMPLES
-    if not overlong and position + last.length != model.TILE_SAMPLES:
+    error = None
+    if last.kind == model.KIND_RESERVED:
+        error = "reserved"
+    elif position + last.length > model.TILE_SAMPLES:
+        error = "overlong"
+    elif position + last.length != model.TILE_SAMPLES:
         raise RuntimeError("the last run of a word-step plane ends at sample %d" % (position + last.length - 1))
     code = model.encode_runs(runs + [last])
-    if overlong:
+    if error:
         header = len(model.encode_runs(runs))
         code = code[:header + 1]
         size = 8 * (header // 8 + 1 + tail_beats)
         code += bytes(rng.randrange(256) for _ in range(size - len(code)))
     beats = model.code_to_beats(code)
     result = model.decode_plane(beats)
-    if (result.error, result.failing_position) != (("overlong", position) if overlong else (None, None)):
+    if (result.error, result.failing_position) != ((error, position) if error else (None, None)):
         raise RuntimeError("word-step plane gives %s at %s" % (result.error, result.failing_position))
     return beats
 
@@ -1029,6 +1414,10 @@ def repeat_run(rng, length):
 
 def copy_run(length):
     return model.Run(model.KIND_COPY, length, None)
+
+
+def literal_run(rng, length):
+    return model.Run(model.KIND_LITERAL, length, [rng.randrange(1, 256) for _ in range(length)])
 
 
 def word_row_planes(rng):
@@ -1282,6 +1671,46 @@ def case_format():
     epoch()
     pair(model.build_record(word_row_planes(rng)))
     close()
+
+    # Overlong runs at the word of sample 1020, each in one plane beside three good ones: a repeat
+    # of 4 at 1021 after a copy of 3 in K, a copy of 5 at 1020 after a run that ends at 1019 in M,
+    # and a literal of 4 at 1021 after a copy of 3 in Y
+    for plane, position, lead, last in ((3, 1021, [copy_run(3)], repeat_run(rng, 4)),
+                                        (1, 1020, [copy_run(4)], copy_run(5)),
+                                        (2, 1021, [copy_run(3)], literal_run(rng, 4))):
+        epoch()
+        planes = ratio_tile(rng, beats=24)
+        planes[plane] = word_end_plane(rng, position, lead, last, tail_beats=plane % 2)
+        pair(model.build_record(planes))
+        close()
+
+    # Good runs at the word of sample 1020 whose header stands at byte 0 and that end at sample
+    # 1023: a copy of 4 after a repeat of 4 in C, a literal of 3 after a copy of 3 in M, a repeat
+    # of 3 after a repeat of 5 in Y, and a literal of 4 after a literal of 4 in K
+    epoch()
+    planes = [word_end_plane(rng, 1020, [repeat_run(rng, 4)], copy_run(4)),
+              word_end_plane(rng, 1021, [copy_run(3)], literal_run(rng, 3)),
+              word_end_plane(rng, 1021, [repeat_run(rng, 5)], repeat_run(rng, 3)),
+              word_end_plane(rng, 1020, [literal_run(rng, 4)], literal_run(rng, 4))]
+    pair(model.build_record(planes))
+    close()
+
+    # Reserved headers that only a word step's walk reaches, each in one plane beside three good
+    # ones. From a word start: a copy of 2 at sample 40 in C, a copy of 3 at 148 in M, and a
+    # 1-sample repeat and a 1-sample copy at 300 in Y. One sample into a word, after the last
+    # sample of a repeat of 5 or of a literal of 3: a copy of 2 at 501 in K, and a 1-sample repeat
+    # and a 1-sample copy at 701 in M. The pair step must find the error at the reserved header.
+    for plane, position, lead in ((0, 42, [copy_run(2)]),
+                                  (1, 151, [copy_run(3)]),
+                                  (2, 302, [repeat_run(rng, 1), copy_run(1)]),
+                                  (3, 503, [repeat_run(rng, 5), copy_run(2)]),
+                                  (1, 703, [literal_run(rng, 3), repeat_run(rng, 1), copy_run(1)])):
+        epoch()
+        planes = ratio_tile(rng, beats=24)
+        reserved = model.Run(model.KIND_RESERVED, rng.randint(1, 64), None)
+        planes[plane] = word_end_plane(rng, position, lead, reserved, tail_beats=position % 3)
+        pair(model.build_record(planes))
+        close()
     return case
 
 
