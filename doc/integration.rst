@@ -16,8 +16,10 @@ not yet signed off (README). The interface and the sections Resets, What the DMA
 the screener must do below describe release 2.0; release 1.3 differs at the pins in its resets (a
 core reset dropped ``s_axis_tready`` at once and discarded only packets that the block had begun to
 take) and in its tile period. Placement, pins, clocks, power and keep-outs below are release 1.3's
-figures from run R5 unless another run is named; release 2.0's are in the README and records M5
-and M6.
+figures from run R5 unless another run is named; release 2.0's are in the README and records M7
+and M8. Release 2.0's figures from a routed layout (run M7) are those of its RTL up to 805d638, with
+a decoder of at most two runs a cycle. The decoder of up to four runs a cycle at 766d167 changes
+only the tile period at the pins, and has been built through placement only.
 
 Placement
 ---------
@@ -309,8 +311,9 @@ What the screener must do
   a start held for more than one cycle set it on every tile.
 * Take the 512 sample pairs of each tile on consecutive cycles, starting six cycles after the
   start. The block cannot pause a tile once it has started. The bench measures six cycles for
-  every tile, and a tile every 518 to 522 core cycles at every 2:1 code of its workload but one:
-  the pair-copy-C code takes 635 (plan, section Decoder throughput).
+  every tile, and at 766d167 a tile at most every 543 core cycles at every 2:1 code of its workload
+  (555 on the grade); the decoder up to 805d638 takes up to 635 on the pair-copy-C code and 666 on
+  the chained five-byte code (plan, section Decoder throughput).
 * Read ``scr_tile_x`` and ``scr_tile_y`` with the first pair of each tile.
 * Go on starting tiles whenever ready is high. A change of rotation or plane enables waits until
   the block has delivered every tile of the old settings.
@@ -527,7 +530,7 @@ of the block's repository take the grade's values from ``RBD_CORE_PERIOD_NS=6.66
 ``RBD_MAX_DELAY_NS=6.5`` in the environment and the block's without them. The grade carries its own
 526 spare groups, placed by its flow before routing by release 1.2's rules, so a metal-only change
 on the grade starts from the grade's final database, as the section above describes for release
-1.3. The sign-off command judges the grade as its own level, ``rbd_150``. In run M5 the grade met
+1.3. The sign-off command judges the grade as its own level, ``rbd_150``. In runs M5 and M7 the grade met
 every target but the tile period, which is listed as open (section Open items).
 
 The low-power build
@@ -545,9 +548,9 @@ What stays as in the block:
 
 * the function at the pins, cycle for cycle. ``make lp-equiv-release`` runs sign-off's ``equiv`` on
   the build's final netlist against the block's synthesized netlist, and it passed 6 of 6 items in
-  run M6;
-* the start latency of six cycles and the tile period at 2:1, 518 to 522 core cycles at every code
-  of the bench's workload but the pair-copy-C code, which takes 635 (run M6);
+  runs M6 and M7;
+* the start latency of six cycles and the tile period at 2:1, the block's at every code of the
+  bench's workload (635 on the pair-copy-C code in run M7, 543 at most at 766d167);
 * both clocks, the port budgets, the long-life derates and uncertainty, and every timing exception,
   from the block's own constraint files;
 * the eight scan chains on their ports, shift at 25 MHz with every bank gate open through
@@ -560,8 +563,8 @@ What differs for the chip:
    :header-rows: 1
 
    * - Item
-     - Block (run M5)
-     - Low-power build (run M6)
+     - Block (runs M5 and M7)
+     - Low-power build (runs M6 and M7)
    * - Power on the workload, typical corner
      - 106.60 mW (clock 35.64, registers 41.84, logic 7.11, SRAM 22.01)
      - 74.02 mW
@@ -584,9 +587,9 @@ What differs for the chip:
 The power of a monochrome page (K alone, the bench's ``pages`` run) was measured only on release
 1.3's RTL, in run L7: 27.56 mW for the low-power build against 46.46 mW for release 1.3.
 
-The build is not signed off. In run M6 it passed every check of the sign-off command and the
-project but the tile period of one 2:1 code, 635 core cycles against the specification's 600, the
-block's (section Open items).
+The build is not signed off. In runs M6 and M7 it passed every check of the sign-off command and
+the project but the tile period of one 2:1 code, 635 core cycles against the specification's 600,
+the block's (section Open items).
 
 The bank gates are latch-based clock gates inside the block. Each gate's enable is timed against
 its clock by the gate cell's own setup and hold checks, in both modes at both corners, and sign-off
@@ -609,10 +612,9 @@ low-power build on release 1.3's RTL, with ``SIGNOFF PASS``. In run R8 the sign-
 each, among them the clock-trunk report on ECO 2's and the grade's databases: every segment on
 Metal4 and Metal5 at 0.4 um, none under 0.42 um from another wire, and every pin joined.
 
-Release 2.0 is not signed off. In run M5 its block and its grade passed every check of the sign-off
-command and the project but the tile period of one 2:1 code, 635 core cycles (649 on the grade)
-against the specification's 600 (the grade's ``crossings`` failed only on a pending row that its
-mended scan chain no longer needs). In run M6 the low-power build passed every check but the same tile period. No single ``make signoff`` of one commit has built all
-three levels (README, ``signoff/pending``). Use release 1.4's or 1.5's views until release 2.0 is
-signed off, and note that both have the reset faults that release 2.0 mends (design review, rows 52
-to 56).
+Release 2.0 is not signed off. In run M7, one ``make signoff`` of commit 805d638, the block, the
+grade and the low-power build passed every check of the sign-off command and the project but the
+tile period of one 2:1 code, 635 core cycles (649 on the grade) against the specification's 600.
+The decoder of 766d167 meets the period in the bench but has not been routed on any level (README,
+``signoff/pending``). Use release 1.4's or 1.5's views until release 2.0 is signed off, and note
+that both have the reset faults that release 2.0 mends (design review, rows 52 to 56).

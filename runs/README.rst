@@ -541,6 +541,26 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0 markers
      - 51.0% start; 74.02 mW
+   * - M7
+     - 805d638 clean, all three levels
+     - make signoff of release 2.0 up to 805d638; each level open on the tile period only; every
+       own check pass; the low-power build's power breakdown failed on the skew ECO's stages
+     - block +0.4972, grade +0.0751, low-power +0.2954 / fab met
+     - 0
+     - +0.0341, +0.0165, +0.0335 (fast)
+     - 0
+     - 0 markers on every level
+     - 53.2%, 53.2%, 51.0% start; 106.60, 113.46, 74.02 mW
+   * - M8
+     - 766d167 (decoder of up to four runs a cycle), 2 threads
+     - block through detailed placement, floorplan and scan checks and scan shift pass; bench
+       tile period 543 (555 at the grade's period)
+     - +0.078 / +1.276
+     - 0
+     - -0.574 (no hold repair at placement)
+     - not routed
+     - not routed
+     - 53,440 synthesized, 56.2% start
 
 Records:
 
@@ -595,3 +615,5 @@ Records:
 - `M4, the low-power build on the mended RTL <m4_low_power.rst>`_
 - `M5, release 2.0: make signoff on a clean checkout of 7fae1ee <m5_release.rst>`_
 - `M6, the low-power build routed twice around a clock skew ECO <m6_low_power.rst>`_
+- `M7, release 2.0 up to 805d638: make signoff of all three levels on one commit <m7_release.rst>`_
+- `M8, the decoder of up to four runs a cycle <m8_decoder.rst>`_

@@ -57,8 +57,8 @@ foreach port {core_clk fab_clk} {
 }
 
 # Name the levels that the clock tree stage places by name
-# The trunk names are those of the tree stage. Every clock gate other than a plane's own is a
-# bank gate, whatever its name.
+# The trunk names are those of the tree stage, and the skew ECO's stages count as delay stages.
+# Every clock gate other than a plane's own is a bank gate, whatever its name.
 set level_of [dict create]
 dict for {name inst} $cell_of {
   set master [[$inst getMaster] getName]
@@ -71,7 +71,7 @@ dict for {name inst} $cell_of {
     }
   } elseif {[regexp {^(clock_root|fab_clock_root|clock_south|clock_north|clock_free_[a-z]+|clock_branch_\w+|\w+_tap\d+)$} $name]} {
     dict set level_of $name trunk
-  } elseif {[regexp {^clock_delay\d+$} $base]} {
+  } elseif {[regexp {^(clock|skew)_delay\d+$} $base]} {
     dict set level_of $name delay
   } elseif {[regexp {^clock_split\d+$} $base]} {
     dict set level_of $name split

@@ -7,56 +7,49 @@ requests the tiles of each band in rotated-page order, decodes four run-length c
 samples a plane each core cycle (140 MHz). It is one flat hardened block, `rbd`, on IHP SG13G2 with
 ten kit SRAMs, built for a ten-year long-life grade.
 
-![Routed block of release 2.0 (run M5): the tile SRAM rows, the two logic channels and the west column, with the clock trunk in red over the dimmed routing](runs/m5_rbd_route.png)
+![Routed block of release 2.0 up to 805d638 (runs M5 and M7 give the same picture): the tile SRAM rows, the two logic channels and the west column, with the clock trunk in red over the dimmed routing](runs/m5_rbd_route.png)
 
-**Releases 1.1 to 1.5 are signed off; release 2.0 is built and checked but not signed off.**
-Release 2.0 is release 1.3's RTL with five faults mended (design review, rows 52 to 56): each reset
-now reaches the other clock domain at an edge of that domain, a packet that waits at the port
-through a core reset is discarded with the stale records, the FIFO words load from staged strobes,
-and the decoder writes a whole buffer word in a cycle of repeat and copy runs. Both ECOs' changes
-are folded into the sources, and the block, the 150 MHz grade `rbd_150` and the low-power build
-`rbd_lp` are each built from them through the whole flow on release 1.3's outline and pins.
-Releases 1.1 to 1.3 were built from release 1.1's RTL and two ECOs, whose patches stay in `eco/`,
-and releases 1.4 and 1.5 from release 1.3's RTL. All five build at commit 47ddb64. Run R8 signed off
-release 1.4 and run L7 release 1.5.
+**Releases 1.1 to 1.5 are signed off; release 2.0 is not.** Release 2.0 is release 1.3's RTL with
+five faults mended (design review, rows 52 to 56): each reset now reaches the other clock domain at
+an edge of that domain, a packet that waits at the port through a core reset is discarded with the
+stale records, the FIFO words load from staged strobes, and the decoder takes a whole buffer word of
+up to four runs in a cycle from an eight-byte window (rows 65 to 75). Both ECOs' changes are folded
+into the sources, and the block, the 150 MHz grade `rbd_150` and the low-power build `rbd_lp` are
+each built from them on release 1.3's outline and pins. Releases 1.1 to 1.3 were built from release
+1.1's RTL and two ECOs, whose patches stay in `eco/`, and releases 1.4 and 1.5 from release 1.3's
+RTL. All five build at commit 47ddb64. Run R8 signed off release 1.4 and run L7 release 1.5.
 
-The block and the grade come from run M5, `make signoff` on a clean checkout of 7fae1ee (the grade
-built again from its tree stage at fb3dfa2). The block gave `SIGNOFF OPEN rbd (not signed off): 28
-passed; open: goals`, open only on the tile period below. The grade gave `SIGNOFF FAIL rbd_150`,
-failed only on a pending row for its scan chain that its mended stitch no longer needs; the row is
-gone, and `--only crossings` on the same build at 3bf4d75 passed 14 of 14 items. It is otherwise
-open only on the tile period. The low-power build comes from run M6, built from its sources at
-2587959 to its first routing and from its clock skew ECO on at 453a4c9, at 12 threads (record M6).
-Its project checks all pass, and sign-off at e044683 gave `SIGNOFF OPEN rbd_lp (not signed off):
-29 passed; open: goals`, open only on the tile period.
+Two states of release 2.0 have figures:
 
-Release 2.0 is not signed off, for these reasons, each a row of `signoff/pending`:
+- **Up to 805d638**, with a decoder of at most two runs a cycle, run M7 built all three levels in one
+  `make signoff` on a clean checkout of 805d638. Each level was open on the tile period alone:
+  `SIGNOFF OPEN rbd (not signed off): 28 passed; open: goals`, and 29 passed on `rbd_150` and on
+  `rbd_lp`, whose equivalence with the block's netlist passed 6 of 6 items. Every project check
+  passed. The tile period was 635 core cycles (649 at the grade's period) on the pair-copy-C code,
+  and the bench now holds a code at which that decoder takes 666. The low-power build's power
+  breakdown failed in that run on the skew ECO's stages, which the level script now places; run
+  again on the same build it passed (record M7).
+- **At 766d167**, with the decoder of up to four runs a cycle, sign-off's function checks pass on
+  every level and every 2:1 code of the bench comes within 600 core cycles: 543 at most on the
+  block, 555 at the grade's period. The block is built through placement only, where it meets setup
+  with +0.078 ns and starts at 56.2% utilization (record M8). No level has been routed with it.
 
-- The tile period misses the specification's 600 core cycles at one 2:1 code: 635 cycles (649 at
-  the grade's period) where plane C holds 2-sample copy runs and M, Y and K the code that needs its
-  bytes in the first quarter. C's beats come behind the other planes' heads in the order by need,
-  and its short runs then take a pair a cycle. Every other code measured, random ones among them,
-  comes every 518 to 522 cycles, the readout's period (plan, section Decoder throughput). Three
-  attempts (word steps within a run, 16-entry plane FIFOs, word steps across runs) missed that code.
-- No single `make signoff` of one commit has built all three levels. The block and the grade were
-  built at 7fae1ee and fb3dfa2 and the low-power build at 2587959 and 453a4c9. Later commits change
-  the block's and the grade's flow in the trunk stage's step that gives a mirrored trunk cell its
-  orientation back, the spare stage, the trunk stage's start database and the trunk's wire writer.
-  On run M5's databases the first finds no mirrored cell on the block, the new spare stage gives
-  every cell of both levels the place it had, and the wire writer finds no jog to bridge (records
-  M5 and M6), but neither level was built again.
+Release 2.0 is not signed off because of the one row of `signoff/pending`: no level has been routed
+or signed off with the decoder of 766d167. The grade's timing with it is the main risk, since the
+loop has 5.7 ns at 6.666 ns and the block's placement shows about 0.5 ns more on it than the old
+decoder had.
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with the long-life derates (late cells 1.12, early
 0.95, nets 1.05 and 0.95) and the specification's uncertainty, on parasitics extracted as sign-off
-extracts them. The figures of the block and the grade come from run M5, those of the low-power
-build from run M6 and those of release 1.3 from R8. The grade's limits differ where the row says
-so.
+extracts them. The three levels' figures come from run M7 at 805d638, with the decoder of at most
+two runs a cycle, except where a row names 766d167, and those of release 1.3 from R8. The grade's
+limits differ where the row says so.
 
 | Target | Limit | Block `rbd` | 150 MHz grade `rbd_150` | Low-power build `rbd_lp` | Release 1.3 (R8) | Tool |
 |---|---|---|---|---|---|---|
-| Tile period at 2:1, longest interval in steady state | at most 600 core cycles | **635**, pair-copy-C code; 518 to 522 for every other code | **649**; 518 to 522 otherwise | **635**; 518 to 522 otherwise | 525 as the mean over random tiles; 688 at the first-quarter code (run M1) | bench `workload`, signoff `goals` |
+| Tile period at 2:1, longest interval in steady state | at most 600 core cycles | 543 at 766d167 (chained five-byte code); **635** at 805d638, pair-copy-C code | 555 at 766d167; **649** at 805d638 | 543 at 766d167; **635** at 805d638 | 525 as the mean over random tiles; 688 at the first-quarter code (run M1) | bench `workload`, signoff `goals` |
 | Start to first sample | at most 7 cycles; grade and low-power build 6 | 6, equal | 6, equal | 6, equal | 6 | bench, every run |
 | Bench runs, RTL and both netlists | every run passes | 16 of 16, gate-level 24 of 24 | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 | 15 of 15 | signoff `bench`, `gatesim` |
 | Setup slack, both modes, every corner | at least 0 | +0.4972 ns (`func`); `shift` +2.044 ns | +0.0751 ns (`func`); `shift` +1.347 ns | +0.2954 ns (`func`); `shift` +1.099 ns | +0.4499 ns | signoff `slack` |
@@ -69,12 +62,12 @@ so.
 | Clock trunks on Metal4 and Metal5 at double width and spacing | every segment | 3,691 segments of 760 nets, every pin joined | 3,677 of 754 nets | 5,872 of 1,601 nets | 3,722 of 807 nets | `scripts/trunk_report.tcl` |
 | Clock-domain crossings | every one listed and synchronized | met | met | met | met | signoff `crossings` |
 | Static IR drop | at most 2% a rail | 0.128% (VSS), 0.103% (VDD) | 0.144% (VSS), 0.149% (VDD) | 0.166% (VSS), 0.110% (VDD) | 0.134% (VSS) | signoff `ir` |
-| Outline | about 2:1, 52% start | 2,500.80 x 1,251.18 um core, 53.2% start | the block's, 53.2% | the block's, 51.0% | 51.8% | signoff `goals`, `frozen` |
+| Outline | about 2:1, 52% start | 2,500.80 x 1,251.18 um core, 53.2% start; 56.2% at 766d167 | the block's, 53.2% | the block's, 51.0% | 51.8% | signoff `goals`, `frozen` |
 | DRC, LVS, antennas | no marker, the kit's ratios | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean | signoff `drc`, `lvs`, `antenna` |
 | Spare groups | a whole group within 75 um, 7 loads a tie | 70.10 um | 71.83 um | 69.01 um | 66.88 um | `scripts/check_spares.tcl` |
 | Scan chains | every register on a chain of its clock | 8 chains, shifted | 8 chains, shifted | 8 chains, shifted | 8 chains | `scripts/check_floorplan.tcl`, shift simulation |
-| Mutants caught | at least 85%, 70% in control logic | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
-| Coverage | 90% of lines and branches | 99.81%, 99.23% | 99.81%, 99.23% | 99.82%, 99.23% | 99.8%, 99.0% | signoff `coverage` |
+| Mutants caught | at least 85%, 70% in control logic | 27 of 30, 18 of 20; 27 of 30, 20 of 20 at 766d167 | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
+| Coverage | 90% of lines and branches | 99.81%, 99.23%; 99.83%, 98.92% at 766d167 | 99.81%, 99.23% | 99.82%, 99.23% | 99.8%, 99.0% | signoff `coverage` |
 | Power on the workload, typical | reported; the low-power build at most 88 mW | 106.60 mW | 113.46 mW at 6.666 ns | 74.02 mW, under its goal of 88 mW | 103.65 mW | signoff `power` |
 
 Bold figures miss their limit and stand in `signoff/pending`.
@@ -82,37 +75,38 @@ Bold figures miss their limit and stand in `signoff/pending`.
 ## What is closed and what is open
 
 Closed: the specification (the interface and the plan in `doc/`), the reference model and its
-vectors, the mended RTL with both ECOs folded in, the self-checking testbench with the reset cases
-and the slow 2:1 codes of the mends, both modes' constraints, every flow stage from synthesis to
-GDS for the three levels, the clock trunk, the hand-off views with their read-back, the scan chains,
-and the reviews of the reset and decoder changes (design review, rows 52 to 65). The block and the
-grade meet every target but the tile period, and so does the low-power build. Releases 1.4 and
-1.5, the last signed-off releases, are described by runs R1 to R8 and L1 to L7 and the plan's sections
-on ECO 1, ECO 2, the grade and the low-power build.
+vectors, the mended RTL with both ECOs folded in and the decoder of up to four runs a cycle, the
+self-checking testbench with the reset cases, the slow 2:1 codes and the decode-paced tiles, both
+modes' constraints, every flow stage from synthesis to GDS for the three levels, the clock trunk,
+the hand-off views with their read-back, the scan chains, and the reviews of the reset and decoder
+changes (design review, rows 52 to 75). At 805d638 every level met every target but the tile
+period. Releases 1.4 and 1.5, the last signed-off releases, are described by runs R1 to R8 and L1
+to L7 and the plan's sections on ECO 1, ECO 2, the grade and the low-power build.
 
-Open, each a row of `signoff/pending`:
-
-- the tile period of the pair-copy-C 2:1 code, 635 core cycles (plan, section Decoder throughput);
-- one `make signoff` of a single commit that builds all three levels.
+Open, the row of `signoff/pending`: routing and sign-off of every level with the decoder of
+766d167 (record M8).
 
 Known items, each written up where the pointer says:
 
+- The decoder of 766d167 adds 93,657 um² to the block's synthesis and takes the starting
+  utilization on the frozen outline from 53.2% to 56.2% (plan, section Decoder throughput).
+- The byte store takes a FIFO entry only in a cycle that starts with eight bytes or fewer, so runs
+  of words of six to eight bytes can run at pair speed; the bench's staggered dense codes still
+  come every 518 cycles (design review, row 72).
 - The races that rows 54, 55, 59, 60 and 62 of the design review mend cannot be shown by a
   zero-delay simulation; their fixes rest on the reasoning of the plan, section Reset nets. The
   bench's reset cases of those rows pass before and after the mends.
-- The grade's layout in run M5 was built from its tree stage on at fb3dfa2, on the synthesis and
-  placement of 7fae1ee (record M5). The low-power build of run M6 was built again from its skew
-  stage on at 453a4c9, in a second checkout whose unchanged files were given the first checkout's
-  dates, so that make kept the stages up to the first routing, which 453a4c9 does not change.
 - The low-power build routes twice: a clock skew ECO between the routings moves each group of sinks
   into a 0.5 ns window, because the tree stage's placement estimates read the routed tree 0.03 to
   0.57 ns late, by a different amount in each branch (plan, section Release 1.5, Flow). Its 12
-  threads make `make signoff` ask for 24 threads of the machine's 15 cores while the block builds.
+  threads make `make signoff` ask for 24 threads of the machine's 15 cores while the block builds;
+  run M7 took 3 hours 40 minutes.
 - The low-power build carries 126 clock buffers that the skew ECO adds, and 233 design cells moved
   by up to 15 um for the seven spare groups packed among them (record M6).
-- The block's mutant survivors are 2, 9, 10, 104 and 109; the plan, section Mutant survivors,
+- The block's mutant survivors at 766d167 are 2, 9 and 10; the plan, section Mutant survivors,
   gives why none changes an output within the interface. The bench's bound of 700 cycles between
-  tile starts catches mutant 5 (a buffer never released from its reading role).
+  tile starts catches a buffer never released from its reading role, and its decode-paced tiles a
+  walk entry that sends its words to pair steps.
 - `check_setup` lists the unused spare flops' clock pins as unclocked, since their clocks are tied
   low (integration notes, section Hand-off views).
 - Of the trunk: its stage's own timing line leaves out the trunk's wire parasitics, which routing's
