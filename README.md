@@ -126,15 +126,16 @@ The test command, which CI runs, is:
 
     make test
 
-It checks the vectors against the model, runs the model's self-checks, the four-state simulation
-and sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` on the block, the grade and the
-low-power build, runs the digest, bench-run and power-breakdown comparisons on bad inputs, builds the
-block through placement with its own checks and a scan shift, and runs `signoff run --early` on the
-placed block and on the grade's and the low-power build's netlists. It runs the three levels side by
-side, each with its log in `build/test/`. Through `.ci/run`, on a clean clone of 7c0bc9c with an
-empty HOME, it passed in 17 minutes 36 seconds while the low-power build of run M6 shared the
-machine. Later commits change the skew stage's script, which `make test` does not run, pending rows
-of checks that it does not run, records and documents.
+It checks the vectors against the model, runs the model's self-checks, the four-state simulation and
+sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` on the block, the grade and the
+low-power build, runs the digest, bench-run and power-breakdown comparisons on bad inputs, builds
+the block through placement with its own checks and a scan shift, and runs `signoff run --early` on
+the placed block and on the grade's and the low-power build's netlists. It runs the three levels
+side by side, each with its log in `build/test/`. Through `.ci/run`, on a clean clone of 766d167
+with an empty HOME, it passed in 18 minutes 11 seconds, with the grade's bench at 555 cycles and the
+low-power build's at 543, and the grade's and the low-power build's mutants caught with the block's
+survivors. The later commit changes records, documents, a bench comment and the power level script,
+which `make test` does not run.
 
     make signoff
 
