@@ -8,9 +8,9 @@ rotated-page order and delivers each plane's samples to the screener two at a ti
 Dervock-RBD interface specifies the behaviour at the pins. These notes say what the chip and the
 two neighbouring units must provide, and how the hand-off views were made and checked.
 
-The last signed-off release is 1.3, with the 150 MHz grade as release 1.4: release 1.1 with ECO 1
-and ECO 2 on its final database, whose hand-off views came from ECO 2's final database (runs R5 and
-R8). Release 2.0 is release 1.3's RTL with the reset and decoder mends, built afresh through the
+The last signed-off releases are 1.3, release 1.1 with ECO 1 and ECO 2 on its final database,
+whose hand-off views came from ECO 2's final database (runs R5 and R8), and on its RTL release 1.4,
+the 150 MHz grade (run R8), and release 1.5, the low-power build (run L7). Release 2.0 is release 1.3's RTL with the reset and decoder mends, built afresh through the
 whole flow on the same outline and pins as the block, the grade and the low-power build, and it is
 not yet signed off (README). The interface and the sections Resets, What the DMA must do and What
 the screener must do below describe release 2.0; release 1.3 differs at the pins in its resets (a
@@ -311,8 +311,10 @@ What the screener must do
   a start held for more than one cycle set it on every tile.
 * Take the 512 sample pairs of each tile on consecutive cycles, starting six cycles after the
   start. The block cannot pause a tile once it has started. The bench measures six cycles for
-  every tile, and at 766d167 a tile at most every 543 core cycles at every 2:1 code of its workload
-  (555 on the grade); the decoder up to 805d638 takes up to 635 on the pair-copy-C code and 666 on
+  every tile, and at 766d167 a tile at most every 543 core cycles over the 2:1 codes of its workload
+  (555 on the grade). That is the longest over those codes, not over every 2:1 tile: a code whose
+  slow words meet the byte store's take rule (design review, row 72) behind the other planes' heads
+  can take longer, and the project gives no bound over every 2:1 tile; the decoder up to 805d638 takes up to 635 on the pair-copy-C code and 666 on
   the chained five-byte code (plan, section Decoder throughput).
 * Read ``scr_tile_x`` and ``scr_tile_y`` with the first pair of each tile.
 * Go on starting tiles whenever ready is high. A change of rotation or plane enables waits until
@@ -487,8 +489,9 @@ What stays as in the block:
 * the outline, the pins and their order, which sign-off's ``[frozen]`` table holds to the block's
   final database, and the supply straps and the keep-outs;
 * the function at the pins and the start latency of six cycles (the first pair at n+6). The tile
-  period at 2:1 is 518 to 522 core cycles at every code of the bench's workload but the
-  pair-copy-C code, which takes 649 at 6.666 ns against the block's 635 (run M5);
+  period at 2:1 is counted in core cycles as the block's, and the stream brings fewer bytes a core
+  cycle at 6.666 ns: at 766d167 the longest interval over the codes of the bench's workload is 555
+  core cycles, against the block's 543 (README, targets table);
 * the fabric clock at 125 MHz, the port budgets (3.6 ns outside on the west ports, 2.5 ns on the
   east and south ports), the long-life derates and uncertainty, and every timing exception;
 * the eight scan chains on their ports, shift at 25 MHz, and the reset and test-mode rules. The
@@ -550,7 +553,8 @@ What stays as in the block:
   the build's final netlist against the block's synthesized netlist, and it passed 6 of 6 items in
   runs M6 and M7;
 * the start latency of six cycles and the tile period at 2:1, the block's at every code of the
-  bench's workload (635 on the pair-copy-C code in run M7, 543 at most at 766d167);
+  bench's workload (635 on the pair-copy-C code in run M7, 543 at most over the workload's codes at
+  766d167);
 * both clocks, the port budgets, the long-life derates and uncertainty, and every timing exception,
   from the block's own constraint files;
 * the eight scan chains on their ports, shift at 25 MHz with every bank gate open through

@@ -49,7 +49,7 @@ limits differ where the row says so.
 
 | Target | Limit | Block `rbd` | 150 MHz grade `rbd_150` | Low-power build `rbd_lp` | Release 1.3 (R8) | Tool |
 |---|---|---|---|---|---|---|
-| Tile period at 2:1, longest interval in steady state | at most 600 core cycles | 543 at 766d167 (chained five-byte code); **635** at 805d638, pair-copy-C code | 555 at 766d167; **649** at 805d638 | 543 at 766d167; **635** at 805d638 | 525 as the mean over random tiles; 688 at the first-quarter code (run M1) | bench `workload`, signoff `goals` |
+| Tile period at 2:1, longest interval in steady state over the bench's workload codes | at most 600 core cycles | 543 at 766d167 (chained five-byte code); **635** at 805d638, pair-copy-C code | 555 at 766d167; **649** at 805d638 | 543 at 766d167; **635** at 805d638 | 525 as the mean over random tiles; 688 at the first-quarter code (run M1) | bench `workload`, signoff `goals` |
 | Start to first sample | at most 7 cycles; grade and low-power build 6 | 6, equal | 6, equal | 6, equal | 6 | bench, every run |
 | Bench runs, RTL and both netlists | every run passes | 16 of 16, gate-level 24 of 24 | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 | 15 of 15 | signoff `bench`, `gatesim` |
 | Setup slack, both modes, every corner | at least 0 | +0.4972 ns (`func`); `shift` +2.044 ns | +0.0751 ns (`func`); `shift` +1.347 ns | +0.2954 ns (`func`); `shift` +1.099 ns | +0.4499 ns | signoff `slack` |
