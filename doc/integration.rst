@@ -8,18 +8,19 @@ rotated-page order and delivers each plane's samples to the screener two at a ti
 Dervock-RBD interface specifies the behaviour at the pins. These notes say what the chip and the
 two neighbouring units must provide, and how the hand-off views were made and checked.
 
-The last signed-off releases are 1.3, release 1.1 with ECO 1 and ECO 2 on its final database,
-whose hand-off views came from ECO 2's final database (runs R5 and R8), and on its RTL release 1.4,
-the 150 MHz grade (run R8), and release 1.5, the low-power build (run L7). Release 2.0 is release 1.3's RTL with the reset and decoder mends, built afresh through the
-whole flow on the same outline and pins as the block, the grade and the low-power build, and it is
-not yet signed off (README). The interface and the sections Resets, What the DMA must do and What
-the screener must do below describe release 2.0; release 1.3 differs at the pins in its resets (a
-core reset dropped ``s_axis_tready`` at once and discarded only packets that the block had begun to
-take) and in its tile period. Placement, pins, clocks, power and keep-outs below are release 1.3's
-figures from run R5 unless another run is named; release 2.0's are in the README and records M7
-and M8. Release 2.0's figures from a routed layout (run M7) are those of its RTL up to 805d638, with
-a decoder of at most two runs a cycle. The decoder of up to four runs a cycle at 766d167 changes
-only the tile period at the pins, and has been built through placement only.
+The last signed-off releases are 1.3, 1.4 and 1.5. Release 1.3 is release 1.1 with ECO 1 and ECO 2
+on its final database, whose hand-off views came from ECO 2's final database (runs R5 and R8);
+release 1.4 is the 150 MHz grade and release 1.5 the low-power build, both on release 1.3's RTL
+(runs R8 and L7). Release 2.0 is release 1.3's RTL with the reset and decoder mends, built afresh
+through the whole flow on the same outline and pins as the block, the grade and the low-power build,
+and it is not yet signed off (README). The interface and the sections Resets, What the DMA must do
+and What the screener must do below describe release 2.0; release 1.3 differs at the pins in its
+resets (a core reset dropped ``s_axis_tready`` at once and discarded only packets that the block had
+begun to take) and in its tile period. Placement, pins, clocks, power and keep-outs below are
+release 1.3's figures from run R5 unless another run is named; release 2.0's are in the README and
+records M7 and M8. Release 2.0's figures from a routed layout (run M7) are those of its RTL up to
+805d638, with a decoder of at most two runs a cycle. The decoder of up to four runs a cycle at
+766d167 changes only the tile period at the pins, and has been built through placement only.
 
 Placement
 ---------
@@ -309,13 +310,14 @@ What the screener must do
   held until ready rises and then takes the tile, and a start that stays high after its tile has been
   taken sets none. In releases 1.1 and 1.2 every cycle of a start while ready was low set the flag, so
   a start held for more than one cycle set it on every tile.
-* Take the 512 sample pairs of each tile on consecutive cycles, starting six cycles after the
-  start. The block cannot pause a tile once it has started. The bench measures six cycles for
-  every tile, and at 766d167 a tile at most every 543 core cycles over the 2:1 codes of its workload
-  (555 on the grade). That is the longest over those codes, not over every 2:1 tile: a code whose
-  slow words meet the byte store's take rule (design review, row 72) behind the other planes' heads
-  can take longer, and the project gives no bound over every 2:1 tile; the decoder up to 805d638 takes up to 635 on the pair-copy-C code and 666 on
-  the chained five-byte code (plan, section Decoder throughput).
+* Take the 512 sample pairs of each tile on consecutive cycles, starting six cycles after the start.
+  The block cannot pause a tile once it has started. The bench measures six cycles for every tile,
+  and at 766d167 a tile at most every 543 core cycles over the 2:1 codes of its workload (555 on the
+  grade). That is the longest over those codes, not over every 2:1 tile: a code whose slow words
+  meet the byte store's take rule (design review, row 72) behind the other planes' heads can take
+  longer, and the project gives no bound over every 2:1 tile. The decoder up to 805d638 takes up to
+  635 on the pair-copy-C code and 666 on the chained five-byte code (plan, section Decoder
+  throughput).
 * Read ``scr_tile_x`` and ``scr_tile_y`` with the first pair of each tile.
 * Go on starting tiles whenever ready is high. A change of rotation or plane enables waits until
   the block has delivered every tile of the old settings.

@@ -848,11 +848,12 @@ can also hold another plane behind it, since a plane takes at most eight beats a
 
 The ``workload`` case holds every code of the table in every rotation, and ``bench_tile_cycles`` is
 the longest interval between successive starts in steady state over those codes, every tile of a
-rotation but its first, with the screener starting each tile at the edge at which it is offered and the DMA taking
-each request 2 to 12 fabric cycles after it is loaded. The grade's figures come from the same bench
-at 6.666 ns, where the stream brings fewer bytes each core cycle. The decoder of release 2.0 up to
-commit 805d638, which took at most the current run and one more in a word step, gives 635 cycles on
-the pair copy C code, 588 on literal copy C and 666 on chained five-byte (record M8).
+rotation but its first, with the screener starting each tile at the edge at which it is offered and
+the DMA taking each request 2 to 12 fabric cycles after it is loaded. The grade's figures come from
+the same bench at 6.666 ns, where the stream brings fewer bytes each core cycle. The decoder of
+release 2.0 up to commit 805d638, which took at most the current run and one more in a word step,
+gives 635 cycles on the pair copy C code, 588 on literal copy C and 666 on chained five-byte (record
+M8).
 
 The figure bounds the table's codes, not every 2:1 tile. A code whose slow words leave the byte
 count short under the store's take rule (design review, row 72), behind the other planes' heads on
@@ -1592,8 +1593,8 @@ resets with the request FIFO's pointers equal and not zero and with requests loa
 after the fall, and fabric resets swept across plane K's last pairs. The bench checks
 ``s_axis_tready`` and the request loads at each edge after a core reset against the interface. The
 ``workload`` run holds the slow 2:1 codes of the throughput table in every rotation, and
-``bench_tile_cycles`` is the longest interval between successive starts in steady state over them. The bench
-prints that figure and names each code over 600 cycles, and sign-off's goal on
+``bench_tile_cycles`` is the longest interval between successive starts in steady state over them.
+The bench prints that figure and names each code over 600 cycles, and sign-off's goal on
 ``bench_tile_cycles`` judges it against the specification's 600, so that a miss of the period does
 not stop the run and its function and its activity for power are still judged. The bench fails the
 run at an interval over 700 cycles, which only a plane that decodes no tile while it reads one out
