@@ -644,6 +644,7 @@ proc spares_place {args} {
     set groups {}
     set reaches {}
     set beside 0
+    set dropped 0
     foreach point [lsort -integer -index 0 $ordered] {
       lassign $point - column row x y
       set points_served [expr {[dict exists $targets $column,$row] ? [dict get $targets $column,$row] : {}}]
@@ -665,6 +666,15 @@ proc spares_place {args} {
             [expr {[lindex $found 1] / $dbu}] [dict get $options -reach_limit]]
         }
       }
+      # A later pass packs the targeted points first, which can take the last free runs near a
+      # crowded point that the first pass placed. Such a pass is dropped, and the best earlier
+      # pass stands. Only the first pass has no pass to fall back on.
+      if {![llength $found] && $pass > 1} {
+        puts [format "spares: pass %d left group %d_%d without room within %.1f um of %.2f %.2f, so the passes end" \
+          $pass $column $row [expr {2 * [dict get $options -reach_limit]}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set dropped 1
+        break
+      }
       if {![llength $found]} {
         error [format "spares: no room for group %d_%d within %.1f um of %.2f %.2f" $column $row \
           [expr {2 * [dict get $options -reach_limit]}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -674,6 +684,7 @@ proc spares_place {args} {
       lappend reaches [expr {$reach / $dbu}]
       lappend groups [list $column $row $x $y $placed]
     }
+    if {$dropped} break
     lassign [spare_coverage $groups $served $widths $row_height [expr {100 * $dbu}] $cover_wanted] worst far
     puts [format "spares: pass %d, %d groups beside design cells, farthest served cell %.2f um from a whole group, %d beyond %.1f um" \
       $pass $beside [expr {$worst / $dbu}] [llength $far] [dict get $options -cover]]
