@@ -701,41 +701,47 @@ proc spares_place {args} {
   # its group as if the rows held only the trunk cells and the other groups, and spares_make_room
   # moves the design cells aside once the fillers are gone. Only those groups change.
   if {[dict get $options -room] ne "" && $worst > [dict get $options -room] * $dbu} {
-    lassign [spare_coverage $groups $served $widths $row_height [expr {100 * $dbu}] $cover_wanted] - far
+    # A packed group can leave cells that its grid place served, so the step runs in rounds.
+    # Each round gives the cells still beyond the wanted cover to their nearest grid points as
+    # well, and packs every point given cells so far again, from rows that hold only the trunk
+    # cells and the other groups.
     set room_targets [dict create]
-    spare_give_targets room_targets $far $point_at $first_x $first_y $pitch_x $pitch_y
-    array unset room
-    foreach row_y $row_ys {
-      set intervals [lmap segment $segments($row_y) {list {*}$segment {*}$segment}]
-      set blocked {}
-      foreach box $blocked_boxes {
-        lassign $box x1 y1 x2 y2
-        if {$row_y < $y2 && $row_y + $row_height > $y1} { lappend blocked [list $x1 $x2] }
+    for {set room_round 1} {$room_round <= 3 && $worst > [dict get $options -room] * $dbu} {incr room_round} {
+      lassign [spare_coverage $groups $served $widths $row_height [expr {100 * $dbu}] $cover_wanted] - far
+      spare_give_targets room_targets $far $point_at $first_x $first_y $pitch_x $pitch_y
+      array unset room
+      foreach row_y $row_ys {
+        set intervals [lmap segment $segments($row_y) {list {*}$segment {*}$segment}]
+        set blocked {}
+        foreach box $blocked_boxes {
+          lassign $box x1 y1 x2 y2
+          if {$row_y < $y2 && $row_y + $row_height > $y1} { lappend blocked [list $x1 $x2] }
+        }
+        set room($row_y) [spare_subtract $intervals $blocked $origin $site]
       }
-      set room($row_y) [spare_subtract $intervals $blocked $origin $site]
-    }
-    foreach group $groups {
-      lassign $group column row
-      if {![dict exists $room_targets $column,$row]} { spare_take room $widths [lindex $group 4] }
-    }
-    dict for {key points_served} $room_targets {
-      set index [lsearch -exact [lmap group $groups {format %d,%d {*}[lrange $group 0 1]}] $key]
-      lassign [lindex $groups $index] column row x y
-      set found [spare_group_near room $row_ys $row_height $packing $widths $x $y $points_served $reach_limit $tries $box_rows $half_width 1 0]
-      if {![llength $found]} {
-        error [format "spares: no room for group %d_%d among the design cells near %.2f %.2f" $column $row \
-          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      foreach group $groups {
+        lassign $group column row
+        if {![dict exists $room_targets $column,$row]} { spare_take room $widths [lindex $group 4] }
       }
-      lassign $found cost reach placed
-      spare_take room $widths $placed
-      lset groups $index 4 $placed
-      lset reaches $index [expr {$reach / $dbu}]
-      puts [format "spares: group %d_%d packed among the design cells for %d cells, farthest of them %.2f um from it" \
-        $column $row [llength $points_served] [expr {$cost / $dbu}]]
+      dict for {key points_served} $room_targets {
+        set index [lsearch -exact [lmap group $groups {format %d,%d {*}[lrange $group 0 1]}] $key]
+        lassign [lindex $groups $index] column row x y
+        set found [spare_group_near room $row_ys $row_height $packing $widths $x $y $points_served $reach_limit $tries $box_rows $half_width 1 0]
+        if {![llength $found]} {
+          error [format "spares: no room for group %d_%d among the design cells near %.2f %.2f" $column $row \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+        lassign $found cost reach placed
+        spare_take room $widths $placed
+        lset groups $index 4 $placed
+        lset reaches $index [expr {$reach / $dbu}]
+        puts [format "spares: group %d_%d packed among the design cells for %d cells, farthest of them %.2f um from it" \
+          $column $row [llength $points_served] [expr {$cost / $dbu}]]
+      }
+      lassign [spare_coverage $groups $served $widths $row_height [expr {100 * $dbu}] $cover_wanted] worst far
+      puts [format "spares: round %d, %d groups among the design cells, farthest served cell %.2f um from a whole group, %d beyond %.1f um" \
+        $room_round [dict size $room_targets] [expr {$worst / $dbu}] [llength $far] [dict get $options -cover]]
     }
-    lassign [spare_coverage $groups $served $widths $row_height [expr {100 * $dbu}] $cover_wanted] worst far
-    puts [format "spares: %d groups among the design cells, farthest served cell %.2f um from a whole group, %d beyond %.1f um" \
-      [dict size $room_targets] [expr {$worst / $dbu}] [llength $far] [dict get $options -cover]]
   }
   set reaches [lsort -real $reaches]
   puts [format "spares: %d groups on a grid of %.2f x %.2f um, %d grid points in keep-outs, %d groups beside design cells" \
