@@ -938,11 +938,15 @@ alone. ``spares_place`` in ``eco/spares.tcl`` places them after the clock tree, 
 stand. Each grid point takes the cheapest whole group within 100 um, and a point with no room within
 100 um, in a crowded corner of the west column, looks twice as far, which the stage reports. Where
 the packing passes still leave a decoder or readout cell beyond 75 um, the group at the grid point
-nearest each cell beyond 70 um is packed at its point as if only the trunk cells and the other groups
-stood there, and detailed placement moves the design cells aside, with the trunk cells held
-(``spares_make_room``). No level has needed this but the low-power build. You read the result with ``make spares-check SPARE_DATABASE=...``, which runs
-``scripts/check_spares.tcl``. The figures below come from run S1 on a copy of release 1.1's final
-database.
+nearest each cell beyond 70 um is packed at its point as if only the trunk cells and the other
+groups stood there, and detailed placement moves the design cells aside, with the trunk cells held
+(``spares_make_room``). A packed group can leave cells that its grid place served, so this step runs
+in up to three rounds; each gives the cells still beyond 70 um to their nearest grid points as well
+and packs every point given cells so far again. A packing pass after the first that leaves a grid
+point without room within 200 um is dropped, and the best earlier pass stands. No level has needed
+either rule but the low-power build. You read the result with ``make spares-check
+SPARE_DATABASE=...``, which runs ``scripts/check_spares.tcl``. The figures below come from run S1 on
+a copy of release 1.1's final database.
 
 .. list-table::
    :header-rows: 1
