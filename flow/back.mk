@@ -68,7 +68,13 @@ define leaf_eco_stage
 	  $(2) -log $(1)/logs/5_5_leaf_measure_after.log flow/leaf_eco.tcl || { rm -f $(1)/5_5_leaf_eco.odb; exit 1; }
 endef
 
-FINISH_START ?= $(BACK_DIR)/5_4_eco.odb
+# The block takes the clock leaf ECO as the grade and the low-power build do: the decoder of four
+# runs a cycle left 11 of its clock pins over sign-off's 150 ps at the typical corner, on leaves
+# whose buffers stand up to 1.1 mm from their loads.
+build/back/5_5_leaf_eco.odb: build/back/5_4_eco.odb build/back/5_2_trunk.tcl $(LEAF_ECO_INPUTS)
+	$(call leaf_eco_stage,build/back,NUM_CORES=$(NUM_CORES) BACK_DIR=build/back openroad -no_init -no_splash -exit)
+
+FINISH_START ?= $(if $(filter build/back,$(BACK_DIR)),$(BACK_DIR)/5_5_leaf_eco.odb,$(BACK_DIR)/5_4_eco.odb)
 $(BACK_DIR)/6_final.odb: $(FINISH_START) flow/finish.tcl
 	FINISH_DB=$(FINISH_START) $(BACK_STAGE) -log $(BACK_DIR)/logs/6_1_finish.log flow/finish.tcl
 

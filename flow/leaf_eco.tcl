@@ -107,8 +107,10 @@ foreach port {core_clk fab_clk} {
   }
 }
 
-# Keep the nearest load on a leaf whose every load is over the target
-# Moving them all would leave the leaf buffer, and the trunk net above it, with no load.
+# Note the leaves whose every load is over the target
+# Such a leaf's buffer stands far from all its loads. Each load moves where a nearer leaf has
+# room, and a buffer left with no load is removed, with its net and its antenna diodes, so that
+# the net above it loses one load. A load that finds no nearer leaf stays, and the buffer with it.
 set over_by_net [dict create]
 foreach item $over {
   lassign $item pin_name slew
@@ -119,23 +121,11 @@ foreach item $over {
   dict lappend over_by_net [$net getName] [list $pin_name $inst]
 }
 set kept {}
+set emptied {}
 dict for {name pins} $over_by_net {
   if {![dict exists $leaves $name] || [llength $pins] < [lindex [dict get $leaves $name] 2]} continue
-  lassign [center [lindex [dict get $leaves $name] 1]] dx dy
-  set nearest ""
-  set nearest_distance ""
-  foreach pin $pins {
-    lassign $pin pin_name inst
-    lassign [center $inst] x y
-    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $pin_name
-      set nearest_distance $distance
-    }
-  }
-  lappend kept $nearest
-  puts $report [format "  %s: kept on %s as its nearest load (driver %.1f um away)" $nearest $name \
-    [expr {double($nearest_distance) / $dbu}]]
+  lappend emptied $name
+  puts $report "  $name: every load is over the target, so each moves where it can"
 }
 
 # Move each pin over the target to the nearest leaf of its family with room
@@ -181,6 +171,34 @@ foreach item $over {
 }
 puts "leaf_eco: [llength $moves] of [llength $over] clock pins to move"
 
+# Find the leaf buffers that the moves leave with no load
+# A buffer whose input is a trunk net stays, since the trunk's drawing ends at its input, and
+# its output is left open, as a spare cell's is.
+source $back_dir/5_2_trunk.tcl
+set removed {}
+set opened {}
+foreach name $emptied {
+  lassign [dict get $leaves $name] net buffer loads
+  set leaving {}
+  foreach move $moves {
+    if {[[lindex $move 1] getName] eq $name} { lappend leaving $move }
+  }
+  if {[llength $leaving] != $loads} continue
+  set above ""
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set above [[$term getNet] getName] }
+  }
+  if {$above eq ""} { error "leaf_eco: buffer [$buffer getName] has no input net" }
+  if {[dict exists $trunk_routes $above]} {
+    lappend opened $name
+    puts $report "  $name: every load moves, and its buffer [$buffer getName] hangs on the trunk net $above, whose drawing ends at its input, so the buffer stays with its output open"
+    continue
+  }
+  lappend removed $name
+  puts $report "  $name: every load moves, so its buffer [$buffer getName] is removed"
+}
+puts "leaf_eco: [llength $removed] leaf buffers left with no load to remove, [llength $opened] to leave open on the trunk"
+
 # Hold the trunk and move the pins inside an incremental global route
 source $back_dir/5_2_trunk.tcl
 trunk_hold
@@ -196,6 +214,29 @@ foreach move $moves {
   $term connect $new
   dict set changed [$old getName] 1
   dict set changed [$new getName] 1
+}
+foreach name [concat $removed $opened] {
+  set net [$block findNet $name]
+  set buffer [lindex [dict get $leaves $name] 1]
+  set above ""
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set above [$term getNet] }
+  }
+  if {$above eq ""} { error "leaf_eco: buffer [$buffer getName] has no input net" }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {$inst eq $buffer} continue
+    if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      error "leaf_eco: [$inst getName] is still on $name"
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  dict unset changed $name
+  if {$name in $removed} {
+    odb::dbInst_destroy $buffer
+    dict set changed [$above getName] 1
+  }
 }
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -213,7 +254,7 @@ trunk_release
 # Stop on an antenna violation, since the stage adds no diode
 set antenna_failures [check_antennas -report_file $back_dir/reports/leaf_eco_antenna.rpt]
 if {$antenna_failures} { error "leaf_eco: $antenna_failures antenna violations, see $back_dir/reports/leaf_eco_antenna.rpt" }
-puts $report "[llength $moves] pins moved, [dict size $changed] leaf nets routed again"
+puts $report "[llength $moves] pins moved, [llength $removed] leaf buffers removed, [llength $opened] left open, [dict size $changed] clock nets routed again"
 close $report
 write_db $back_dir/5_5_leaf_eco.odb
-puts "leaf_eco: wrote 5_5_leaf_eco.odb, [llength $moves] pins moved, [dict size $changed] leaf nets routed again"
+puts "leaf_eco: wrote 5_5_leaf_eco.odb, [llength $moves] pins moved, [llength $removed] leaf buffers removed, [llength $opened] left open, [dict size $changed] clock nets routed again"
