@@ -182,6 +182,10 @@ foreach {layer adjustment} {Metal2 0.55 Metal3 0.4 Metal4 0.2 Metal5 0.2} {
 # Repair in rounds while anything is missed
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 50}]
+# ECO_SKIP_BUFFER_REMOVAL=1 keeps the setup repair from removing buffers. On the low-power build
+# with the decoder of four runs a cycle its first removal stopped the incremental global route
+# with GRT-0703 (no routed segment reaches a pin), and the round made no repair.
+set setup_skips [expr {[info exists ::env(ECO_SKIP_BUFFER_REMOVAL)] && $::env(ECO_SKIP_BUFFER_REMOVAL) eq "1" ? "-skip_buffer_removal" : ""}]
 proc missed {figures} {
   expr {[dict get $figures setup_wns] < 0 || [dict get $figures hold_wns] < 0 ||
     [dict get $figures sram_hold_slow] <= 0 || [dict get $figures sram_hold_fast] <= 0 ||
@@ -231,7 +235,7 @@ for {set round 1} {$round <= $rounds && ([missed $kept] || ($force && $round == 
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.1 -max_passes $setup_passes -verbose
+  repair_timing -setup -setup_margin 0.1 -max_passes $setup_passes -verbose {*}$setup_skips
   repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
 
   # Legalize only the new and resized cells

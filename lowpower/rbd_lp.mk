@@ -11,9 +11,10 @@ LP_PATCHES := $(sort $(wildcard lowpower/patches/*.patch))
 # The build runs at its own pinned thread count, so that it can run beside the release chain
 LP_CORES := 12
 
-# Build values that the stages read: the frozen outline, and the leaf buffers sized down to the
-# smallest that keeps the clock pins at 0.15 ns at the slow corner's placement estimate
-LP_ENV := RBD_OUTLINE_GIVEN=1 RBD_LEAF_SLEW_NS=0.15 RBD_TABLE_SPLIT=1 ECO_ROUNDS=2
+# Build values that the stages read: the frozen outline, the leaf buffers sized down to the
+# smallest that keeps the clock pins at 0.15 ns at the slow corner's placement estimate, and an
+# ECO stage of two rounds whose setup repair removes no buffer (flow/eco.tcl)
+LP_ENV := RBD_OUTLINE_GIVEN=1 RBD_LEAF_SLEW_NS=0.15 RBD_TABLE_SPLIT=1 ECO_ROUNDS=2 ECO_SKIP_BUFFER_REMOVAL=1
 LP_MAKE = $(LP_ENV) $(MAKE) FLOW_DIR=$(LP_FLOW) BACK_DIR=$(LP_BACK) DESIGN_JSON=$(LP_JSON) \
   NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=$(LP_CONFIG) SIGNOFF_OUT=build/signoff/rbd_lp \
   TRUNK_START=$(LP_BACK)/5_2_skew.odb FINISH_START=$(LP_BACK)/5_5_leaf_eco.odb
