@@ -1455,7 +1455,8 @@ Macros, pins, the power grid and the trunk structure are the block's. The build 
 groups by release 1.2's rules. The crowded plane M decoder of run M5 left two cells 75.73 um from a
 whole group, so the spare stage packs groups among the design cells there (section Spare cell grid).
 The ECO stage runs up to two rounds on this build, since one round left one hold miss of 3 ps in run
-M5.
+M5, and its setup repair removes no buffer, since a removal stopped the incremental global route
+with GRT-0703 in run M10.
 
 The clock-tree stage gives every bank gate the place of the tree level above its leaf buffers. A
 gate stands at the centre of its registers and drives leaf buffers of at most 8 registers each,
@@ -1554,7 +1555,10 @@ The smaller leaf buffers can leave a register on a long leaf net over sign-off's
 slew, so the build ends with the grade's clock leaf ECO (``flow/leaf_eco.tcl``) before its final
 database. Each clock pin over 135 ps at the typical corner moves to the nearest leaf of its own
 tap's tree that has room, and the result must read 145 ps at most. Where every load of a leaf is
-over 135 ps, the nearest one stays, so that no leaf buffer is left without a load.
+over 135 ps, each moves where it can: a leaf buffer left with no load is removed, and one that hangs
+on a trunk net, whose drawing ends at its input, stays with its output open. With the decoder of
+four runs a cycle the block takes this stage too, since its tree left leaves up to 1.1 mm from
+their loads (record M10).
 
 Verification
 ------------
@@ -1675,7 +1679,7 @@ end about when the grade does. Each level's results depend on its own thread cou
 
 The block's stages after placement are the clock tree (``make cts``), the spare groups, global
 routing with its repairs (``make global-route``), the clock trunk (``make trunk``), detailed routing
-(``make route``), the ECO (``make eco``) and the final database. ``make check-tests`` runs each of
+(``make route``), the ECO (``make eco``), the clock leaf ECO and the final database. ``make check-tests`` runs each of
 the project's own checks on a bad input, which it must fail, and ``make spares-case`` does the same
 for the spare report. ``make digests`` writes a digest of each stage database, and
 ``scripts/compare_digests.py`` compares two runs' digests. ``scripts/compare_bench_runs.py``

@@ -561,6 +561,28 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - not routed
      - not routed
      - 53,440 synthesized, 56.2% start
+   * - M9
+     - f42f03e clean, all three levels
+     - make signoff with the decoder of four runs a cycle, stopped: the block failed sign-off's
+       typical clock-pin slew (208.31 ps), the grade's leaf ECO kept a pin at 0.2278 ns, the
+       low-power build's spare stage found no room for one group
+     - block routed +0.088, ECO +0.285; grade routed +0.117 / fab met
+     - 0
+     - +0.027, +0.034 (ECO stage)
+     - 0
+     - not run (block's drc stopped)
+     - 56.2% start on every level
+   * - M10
+     - b5bc790 and ba847b4 on run M9's databases
+     - leaf ECO on the block and the grade, spare rounds and an ECO without buffer removal on the
+       low-power build; the block's sign-off failed on one Metal2 marker alone, the grade's and
+       the low-power build's had not ended
+     - block +0.2852, grade +0.1170 (slow, views); low-power ECO +0.186
+     - 0
+     - +0.0269, +0.0339 (fast); low-power +0.052 (ECO stage)
+     - 0
+     - block 1 marker (M2.b); others not ended
+     - 56.2% start; spares 67.90, 67.21, 69.56 um
 
 Records:
 
@@ -617,3 +639,5 @@ Records:
 - `M6, the low-power build routed twice around a clock skew ECO <m6_low_power.rst>`_
 - `M7, release 2.0 up to 805d638: make signoff of all three levels on one commit <m7_release.rst>`_
 - `M8, the decoder of up to four runs a cycle <m8_decoder.rst>`_
+- `M9, release 2.0 at f42f03e: make signoff with the decoder of four runs a cycle <m9_release.rst>`_
+- `M10, release 2.0 with the decoder of four runs a cycle: the mends of run M9's faults <m10_release.rst>`_

@@ -1,19 +1,19 @@
 name,figure,value
 rbd,bench_start_latency,6
-rbd,bench_tile_cycles,635
-rbd,cell_area_um2,1.01125e+06
+rbd,bench_tile_cycles,543
+rbd,cell_area_um2,1.11802e+06
 rbd,core_area_um2,3.12895e+06
 rbd,die_area_um2,3.21135e+06
-rbd,excepted_endpoints,14190
+rbd,excepted_endpoints,14440
 rbd,exceptions,10
-rbd,hold_slack_ns,0.034139
+rbd,hold_slack_ns,0.026881
 rbd,max_delays_ns,7
 rbd,period_ns,7.142
-rbd,power_mw,106.596
-rbd,setup_slack_ns,0.497185
-rbd,synth_cells,42785
-rbd,timed_endpoints,45869
-rbd,wire_length_um,3.36119e+06
+rbd,power_mw,104.513
+rbd,setup_slack_ns,0.285223
+rbd,synth_cells,53440
+rbd,timed_endpoints,46634
+rbd,wire_length_um,3.96957e+06
 rbd_150,bench_start_latency,6
 rbd_150,bench_tile_cycles,649
 rbd_150,cell_area_um2,1.01263e+06

@@ -7,7 +7,7 @@ requests the tiles of each band in rotated-page order, decodes four run-length c
 samples a plane each core cycle (140 MHz). It is one flat hardened block, `rbd`, on IHP SG13G2 with
 ten kit SRAMs, built for a ten-year long-life grade.
 
-![Routed block of release 2.0 up to 805d638 (runs M5 and M7 give the same picture): the tile SRAM rows, the two logic channels and the west column, with the clock trunk in red over the dimmed routing](runs/m5_rbd_route.png)
+![Routed block of release 2.0 with the decoder of four runs a cycle (run M10): the tile SRAM rows, the two logic channels and the west column, with the clock trunk in red over the dimmed routing](runs/m10_rbd_route.png)
 
 **Releases 1.1 to 1.5 are signed off; release 2.0 is not.** Release 2.0 is release 1.3's RTL with
 five faults mended (design review, rows 52 to 56): each reset now reaches the other clock domain at
@@ -21,54 +21,57 @@ RTL. All five build at commit 47ddb64. Run R8 signed off release 1.4 and run L7 
 
 Two states of release 2.0 have figures:
 
-- **Up to 805d638**, with a decoder of at most two runs a cycle, run M7 built all three levels in one
-  `make signoff` on a clean checkout of 805d638. Each level was open on the tile period alone:
-  `SIGNOFF OPEN rbd (not signed off): 28 passed; open: goals`, and 29 passed on `rbd_150` and on
-  `rbd_lp`, whose equivalence with the block's netlist passed 6 of 6 items. Every project check
-  passed. The tile period was 635 core cycles (649 at the grade's period) on the pair-copy-C code,
-  and the bench now holds a code at which that decoder takes 666. The low-power build's power
-  breakdown failed in that run on the skew ECO's stages, which the level script now places; run
-  again on the same build it passed (record M7).
-- **At 766d167**, with the decoder of up to four runs a cycle, sign-off's function checks pass on
-  every level and every 2:1 code of the bench comes within 600 core cycles: 543 at most on the
-  block, 555 at the grade's period. The block is built through placement only, where it meets setup
-  with +0.078 ns and starts at 56.2% utilization (record M8). No level has been routed with it.
+- **With the decoder of up to four runs a cycle** (766d167 and later), run M9 ran `make signoff`
+  on a clean checkout of f42f03e and found one fault of the flow on each level, none in the RTL.
+  Run M10 mended them (commits 06856df, aebad94, b5bc790 and ba847b4) and carried each level on
+  from the stage that its mend changed, from run M9's databases:
+  - the block gave `SIGNOFF FAIL rbd (not signed off): 28 passed; failed: drc`, on one marker of
+    rule M2.b (Metal2 space) at (1869.60, 284.17). Every other check passed, the tile period among
+    them at 543 core cycles, and every project check passed;
+  - the grade's sign-off had not ended when this state was landed; every project check of the grade
+    passed, and so did each sign-off check that had ended, `slack` and `clocks` among them;
+  - the low-power build was carried through its ECO stage and its clock leaf ECO; its final
+    database, project checks and sign-off had not ended.
+- **Up to 805d638**, with a decoder of at most two runs a cycle, run M7 built all three levels in
+  one `make signoff`. Each level was open on the tile period alone (635 core cycles, 649 at the
+  grade's period), and every project check passed.
 
-Release 2.0 is not signed off because of the one row of `signoff/pending`: no level has been routed
-or signed off with the decoder of 766d167. The grade's timing with it is the main risk, since the
-loop has 5.7 ns at 6.666 ns and the block's placement shows about 0.5 ns more on it than the old
-decoder had.
+Release 2.0 is not signed off. The rows of `signoff/pending` say what is open: the block's Metal2
+marker, the grade's sign-off, the low-power build, and a `make signoff` of all three levels on a
+clean checkout of one commit.
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with the long-life derates (late cells 1.12, early
 0.95, nets 1.05 and 0.95) and the specification's uncertainty, on parasitics extracted as sign-off
-extracts them. The three levels' figures come from run M7 at 805d638, with the decoder of at most
-two runs a cycle, except where a row names 766d167, and those of release 1.3 from R8. The grade's
-limits differ where the row says so.
+extracts them. The block's and the grade's figures come from run M10, with the decoder of four runs
+a cycle: the block's from its sign-off, the grade's from its project checks and the hand-off views'
+timing where its sign-off had not ended ("views" in the cell). The low-power build's come from run
+M7 at 805d638, with the decoder of at most two runs a cycle, except where a cell names 766d167, and
+those of release 1.3 from R8. The grade's limits differ where the row says so.
 
 | Target | Limit | Block `rbd` | 150 MHz grade `rbd_150` | Low-power build `rbd_lp` | Release 1.3 (R8) | Tool |
 |---|---|---|---|---|---|---|
-| Tile period at 2:1, longest interval in steady state over the bench's workload codes | at most 600 core cycles | 543 at 766d167 (chained five-byte code); **635** at 805d638, pair-copy-C code | 555 at 766d167; **649** at 805d638 | 543 at 766d167; **635** at 805d638 | 525 as the mean over random tiles; 688 at the first-quarter code (run M1) | bench `workload`, signoff `goals` |
+| Tile period at 2:1, longest interval in steady state over the bench's workload codes | at most 600 core cycles | 543 (chained five-byte code); **635** at 805d638, pair-copy-C code | 555 (bench in M9's and M10's sign-off); **649** at 805d638 | 543 at 766d167; **635** at 805d638 | 525 as the mean over random tiles; 688 at the first-quarter code (run M1) | bench `workload`, signoff `goals` |
 | Start to first sample | at most 7 cycles; grade and low-power build 6 | 6, equal | 6, equal | 6, equal | 6 | bench, every run |
 | Bench runs, RTL and both netlists | every run passes | 16 of 16, gate-level 24 of 24 | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 | 15 of 15 | signoff `bench`, `gatesim` |
-| Setup slack, both modes, every corner | at least 0 | +0.4972 ns (`func`); `shift` +2.044 ns | +0.0751 ns (`func`); `shift` +1.347 ns | +0.2954 ns (`func`); `shift` +1.099 ns | +0.4499 ns | signoff `slack` |
-| Hold slack, both modes, every corner | at least 0 | +0.0341 ns (fast) | +0.0165 ns (fast) | +0.0335 ns (fast) | +0.0477 ns | signoff `slack` |
-| Core clock insertion delay | at most 3.0 ns | 2.226 ns | 2.167 ns | 2.898 ns | 2.180 ns | `scripts/check_clock_tree.tcl` |
-| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.516 ns | 0.421 ns | 0.493 ns | 0.377 ns | `scripts/check_clock_tree.tcl` |
-| Clock slew at every tree pin, slow and fast | at most 0.5 ns | 0.325 ns | 0.357 ns | 0.463 ns | 0.305 ns | `scripts/check_clock_slew.tcl` |
-| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 141.9 ps | 125.0 ps | 120.9 ps | 124 ps | signoff `clocks` |
+| Setup slack, both modes, every corner | at least 0 | +0.2852 ns (`func`); `shift` +1.210 ns | +0.1170 ns (`func`); `shift` +1.346 ns (views) | +0.2954 ns (`func`); `shift` +1.099 ns | +0.4499 ns | signoff `slack` |
+| Hold slack, both modes, every corner | at least 0 | +0.0269 ns (fast) | +0.0339 ns (fast, views) | +0.0335 ns (fast) | +0.0477 ns | signoff `slack` |
+| Core clock insertion delay | at most 3.0 ns | 2.149 ns | 2.231 ns | 2.898 ns | 2.180 ns | `scripts/check_clock_tree.tcl` |
+| Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.366 ns | 0.381 ns | 0.493 ns | 0.377 ns | `scripts/check_clock_tree.tcl` |
+| Clock slew at every tree pin, slow and fast | at most 0.5 ns | 0.357 ns | 0.393 ns | 0.463 ns | 0.305 ns | `scripts/check_clock_slew.tcl` |
+| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 70.7 ps | passed (`clocks` 16 of 16) | 120.9 ps | 124 ps | signoff `clocks` |
 | Data transition, capacitance, fanout | 1.0 ns and the kit's limits | no pin over | no pin over | no pin over | no pin over | signoff `electrical` |
-| Clock trunks on Metal4 and Metal5 at double width and spacing | every segment | 3,691 segments of 760 nets, every pin joined | 3,677 of 754 nets | 5,872 of 1,601 nets | 3,722 of 807 nets | `scripts/trunk_report.tcl` |
+| Clock trunks on Metal4 and Metal5 at double width and spacing | every segment | 3,855 segments of 815 nets, every pin joined | 3,861 of 807 nets | 5,872 of 1,601 nets | 3,722 of 807 nets | `scripts/trunk_report.tcl` |
 | Clock-domain crossings | every one listed and synchronized | met | met | met | met | signoff `crossings` |
-| Static IR drop | at most 2% a rail | 0.128% (VSS), 0.103% (VDD) | 0.144% (VSS), 0.149% (VDD) | 0.166% (VSS), 0.110% (VDD) | 0.134% (VSS) | signoff `ir` |
-| Outline | about 2:1, 52% start | 2,500.80 x 1,251.18 um core, 53.2% start; 56.2% at 766d167 | the block's, 53.2% | the block's, 51.0% | 51.8% | signoff `goals`, `frozen` |
-| DRC, LVS, antennas | no marker, the kit's ratios | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean | signoff `drc`, `lvs`, `antenna` |
-| Spare groups | a whole group within 75 um, 7 loads a tie | 70.10 um | 71.83 um | 69.01 um | 66.88 um | `scripts/check_spares.tcl` |
+| Static IR drop | at most 2% a rail | 0.205% (worst rail) | passed | 0.166% (VSS), 0.110% (VDD) | 0.134% (VSS) | signoff `ir` |
+| Outline | about 2:1, 52% start | 2,500.80 x 1,251.18 um core, 56.2% start | the block's, 56.2% | the block's, 51.0% | 51.8% | signoff `goals`, `frozen` |
+| DRC, LVS, antennas | no marker, the kit's ratios | **1 marker** (M2.b at 1869.60, 284.17), LVS clean, no antenna violation | drc not ended; LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean | signoff `drc`, `lvs`, `antenna` |
+| Spare groups | a whole group within 75 um, 7 loads a tie | 67.90 um | 67.21 um | 69.01 um | 66.88 um | `scripts/check_spares.tcl` |
 | Scan chains | every register on a chain of its clock | 8 chains, shifted | 8 chains, shifted | 8 chains, shifted | 8 chains | `scripts/check_floorplan.tcl`, shift simulation |
-| Mutants caught | at least 85%, 70% in control logic | 27 of 30, 18 of 20; 27 of 30, 20 of 20 at 766d167 | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
-| Coverage | 90% of lines and branches | 99.81%, 99.23%; 99.83%, 98.92% at 766d167 | 99.81%, 99.23% | 99.82%, 99.23% | 99.8%, 99.0% | signoff `coverage` |
-| Power on the workload, typical | reported; the low-power build at most 88 mW | 106.60 mW | 113.46 mW at 6.666 ns | 74.02 mW, under its goal of 88 mW | 103.65 mW | signoff `power` |
+| Mutants caught | at least 85%, 70% in control logic | 27 of 30, 20 of 20 | not ended | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
+| Coverage | 90% of lines and branches | 99.83%, 98.92% | passed | 99.82%, 99.23% | 99.8%, 99.0% | signoff `coverage` |
+| Power on the workload, typical | reported; the low-power build at most 88 mW | 104.51 mW | `power` passed, figure not read | 74.02 mW, under its goal of 88 mW | 103.65 mW | signoff `power` |
 
 Bold figures miss their limit and stand in `signoff/pending`.
 
@@ -80,11 +83,15 @@ self-checking testbench with the reset cases, the slow 2:1 codes and the decode-
 modes' constraints, every flow stage from synthesis to GDS for the three levels, the clock trunk,
 the hand-off views with their read-back, the scan chains, and the reviews of the reset and decoder
 changes (design review, rows 52 to 75). At 805d638 every level met every target but the tile
-period. Releases 1.4 and 1.5, the last signed-off releases, are described by runs R1 to R8 and L1
+period. With the decoder of four runs a cycle the block meets every target but one Metal2 spacing
+marker (run M10). Releases 1.4 and 1.5, the last signed-off releases, are described by runs R1 to R8 and L1
 to L7 and the plan's sections on ECO 1, ECO 2, the grade and the low-power build.
 
-Open, the row of `signoff/pending`: routing and sign-off of every level with the decoder of
-766d167 (record M8).
+Open, the rows of `signoff/pending`: the block's Metal2 marker (M2.b, 0.21 um space, at 1869.60,
+284.17), which run M10 did not look into and which needs a scripted repair on the final database;
+the grade's sign-off, which had not ended; the low-power build, built through its clock leaf ECO
+only; and one `make signoff` of all three levels on a clean checkout, since run M10 carried the
+levels on from run M9's databases (record M10).
 
 Known items, each written up where the pointer says:
 
@@ -101,8 +108,14 @@ Known items, each written up where the pointer says:
   0.57 ns late, by a different amount in each branch (plan, section Release 1.5, Flow). Its 12
   threads make `make signoff` ask for 24 threads of the machine's 15 cores while the block builds;
   run M7 took 3 hours 40 minutes.
-- The low-power build carries 126 clock buffers that the skew ECO adds, and 233 design cells moved
-  by up to 15 um for the seven spare groups packed among them (record M6).
+- The low-power build carries the clock buffers that the skew ECO adds (126 in run M6, 73 stages
+  in run M10). In run M10, 523 of its design cells moved by up to 41 um for the 14 spare groups
+  packed among them, and its ECO stage removes no buffer (records M6 and M10).
+- The clock leaf ECO leaves a leaf buffer that hangs on the trunk with its output open when all its
+  loads move: two on the grade in run M10. Such a buffer still takes the clock's power.
+- The block's Metal2 marker was found only by sign-off's deck; the router's own check read markers
+  at the ECO stage on every level (56 on the block), as in earlier runs, where the deck then found
+  none.
 - The block's mutant survivors at 766d167 are 2, 9 and 10; the plan, section Mutant survivors,
   gives why none changes an output within the interface. The bench's bound of 700 cycles between
   tile starts catches a buffer never released from its reading role, and its decode-paced tiles a
@@ -134,8 +147,8 @@ the placed block and on the grade's and the low-power build's netlists. It runs 
 side by side, each with its log in `build/test/`. Through `.ci/run`, on a clean clone of 766d167
 with an empty HOME, it passed in 18 minutes 11 seconds, with the grade's bench at 555 cycles and the
 low-power build's at 543, and the grade's and the low-power build's mutants caught with the block's
-survivors. The later commit changes records, documents, a bench comment and the power level script,
-which `make test` does not run.
+survivors. The later commits change records, documents, a bench comment, the power level script
+and the stages after placement (spare groups, ECO, clock leaf ECO), none of which `make test` runs.
 
     make signoff
 
