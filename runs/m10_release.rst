@@ -115,7 +115,12 @@ folder) took the routed database to +0.080 ns in its first round and to +0.186 n
 hold +0.052 ns, with no slew, capacitance, fanout or antenna miss. The leaf ECO then moved 15 pins,
 left two leaf buffers on the trunk with their outputs open, and passed at 0.1388 ns, within its
 0.145 ns, with 12 pins still over the 0.135 ns target (16 before, the worst 0.2028 ns). The final
-database, views, project checks and sign-off were still running when this record was written.
+database and views followed, and the views' read-back failed::
+
+    check_views: FAIL liberty:corners: 278 clock-to-output tables compared, 2 pins whose fast arcs are not faster or differ in kind (core_rst_n, fab_rst_n)
+
+so the build's other project checks and its sign-off did not run. The two arcs were not looked
+into.
 
 What was not run
 ----------------

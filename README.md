@@ -30,8 +30,10 @@ Two states of release 2.0 have figures:
     them at 543 core cycles, and every project check passed;
   - the grade's sign-off had not ended when this state was landed; every project check of the grade
     passed, and so did each sign-off check that had ended, `slack` and `clocks` among them;
-  - the low-power build was carried through its ECO stage and its clock leaf ECO; its final
-    database, project checks and sign-off had not ended.
+  - the low-power build was carried through its ECO stage, its clock leaf ECO and its final
+    database; the read-back of its hand-off views failed on the Liberty views of two reset inputs
+    (`core_rst_n`, `fab_rst_n`), whose fast-corner arcs are not faster than the slow ones or differ
+    in kind, so its other project checks and its sign-off did not run.
 - **Up to 805d638**, with a decoder of at most two runs a cycle, run M7 built all three levels in
   one `make signoff`. Each level was open on the tile period alone (635 core cycles, 649 at the
   grade's period), and every project check passed.
@@ -89,8 +91,8 @@ to L7 and the plan's sections on ECO 1, ECO 2, the grade and the low-power build
 
 Open, the rows of `signoff/pending`: the block's Metal2 marker (M2.b, 0.21 um space, at 1869.60,
 284.17), which run M10 did not look into and which needs a scripted repair on the final database;
-the grade's sign-off, which had not ended; the low-power build, built through its clock leaf ECO
-only; and one `make signoff` of all three levels on a clean checkout, since run M10 carried the
+the grade's sign-off, which had not ended; the low-power build, whose views' read-back failed on
+the two reset inputs' Liberty arcs; and one `make signoff` of all three levels on a clean checkout, since run M10 carried the
 levels on from run M9's databases (record M10).
 
 Known items, each written up where the pointer says:
