@@ -21,7 +21,7 @@ release 1.3's figures from run R5 unless another run is named; release 2.0's are
 records M7 and M8. Release 2.0's figures from a routed layout (run M7) are those of its RTL up to
 805d638, with a decoder of at most two runs a cycle. The decoder of up to four runs a cycle at
 766d167 changes only the tile period at the pins; run M10 routed the block and the grade with it,
-and no level is signed off with it yet (README).
+and the grade is signed off with it (README).
 
 Placement
 ---------

@@ -575,13 +575,13 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
    * - M10
      - b5bc790 and ba847b4 on run M9's databases
      - leaf ECO on the block and the grade, spare rounds and an ECO without buffer removal on the
-       low-power build; the block's sign-off failed on one Metal2 marker alone, the grade's and
-       the low-power build's had not ended
+       low-power build; the block's sign-off failed on one Metal2 marker alone, the grade gave
+       SIGNOFF PASS, the low-power build's views failed their read-back
      - block +0.2852, grade +0.1170 (slow, views); low-power ECO +0.186
      - 0
-     - +0.0269, +0.0339 (fast); low-power +0.052 (ECO stage)
+     - +0.0269, +0.0338 (fast); low-power +0.052 (ECO stage)
      - 0
-     - block 1 marker (M2.b); others not ended
+     - block 1 marker (M2.b), grade 0
      - 56.2% start; spares 67.90, 67.21, 69.56 um
 
 Records:
@@ -640,4 +640,4 @@ Records:
 - `M7, release 2.0 up to 805d638: make signoff of all three levels on one commit <m7_release.rst>`_
 - `M8, the decoder of up to four runs a cycle <m8_decoder.rst>`_
 - `M9, release 2.0 at f42f03e: make signoff with the decoder of four runs a cycle <m9_release.rst>`_
-- `M10, release 2.0 with the decoder of four runs a cycle: the mends of run M9's faults <m10_release.rst>`_
+- `M10, release 2.0 with the decoder of four runs a cycle: the grade signed off <m10_release.rst>`_

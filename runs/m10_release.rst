@@ -1,5 +1,5 @@
-M10, release 2.0 with the decoder of four runs a cycle: the mends of run M9's faults
-====================================================================================
+M10, release 2.0 with the decoder of four runs a cycle: the grade signed off
+============================================================================
 
 Run M10 mends the three faults that run M9 found and carries each level on from the stage that the
 mend changed, from the databases that run M9 wrote at commit f42f03e. Commits 06856df and aebad94
@@ -55,14 +55,14 @@ it read 73 in run M7, whose deck then found none.
      - Block
      - 150 MHz grade
    * - ``func`` setup, slow corner
-     - +0.2852 ns (sign-off)
-     - +0.1170 ns (hand-off views' timing)
+     - +0.2852 ns
+     - +0.1170 ns
    * - ``shift`` setup, slow corner
      - +1.210 ns
-     - +1.346 ns (views)
+     - +1.346 ns
    * - Hold, fast corner
      - +0.0269 ns
-     - +0.0339 ns (views)
+     - +0.0338 ns
    * - Core clock insertion, skew
      - 2.149 ns, 0.366 ns
      - 2.231 ns, 0.381 ns
@@ -80,13 +80,13 @@ it read 73 in run M7, whose deck then found none.
      - 555 core cycles
    * - Power on the workload, typical corner
      - 104.51 mW
-     - not read
+     - 110.97 mW
    * - Cells placed, wire length
      - 72,762, 3.97 m
-     - not read
+     - 73,687, 3.96 m
    * - IR drop, worst rail
      - 0.205%
-     - ``ir`` passed, figure not read
+     - 0.174%
 
 150 MHz grade
 -------------
@@ -95,9 +95,16 @@ The leaf ECO ran on run M9's ECO database (13 pins over 0.135 ns, the worst 0.21
 13, and two leaf buffers on the free clock's trunk, ``clkbuf_3_7_1_clock_free_north_tap4_out`` and
 ``clkbuf_1_1_1_clock_free_south_tap5_out``, were left with their outputs open. The worst clock pin
 then read 0.0671 ns. The grade's final database, views and project checks followed, and every
-project check passed. Its sign-off, against the block's final database of this run, had passed 27
-checks, ``slack``, ``clocks``, ``lvs``, ``rtl``, ``gatesim``, ``equiv``, ``frozen``, ``ir`` and
-``power`` among them, and was still in ``drc`` and ``mutants`` when this record was written.
+project check passed. Its sign-off, against the block's final database of this run, gave::
+
+    PASS  mutants      2 of 2 items passed, 5296 s
+    PASS  drc          3 of 3 items passed, 5340 s
+    SIGNOFF PASS rbd_150: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with the tile period at 555 core cycles, setup +0.1170 ns (``func``, slow) and +1.346 ns
+(``shift``), hold +0.0338 ns (fast), the typical clock-pin slew at 67.1 ps, IR drop 0.174% on the
+worst rail, 110.97 mW on the workload, and the mutant survivors 2, 9 and 10 (27 of 30, 20 of 20 in
+control logic).
 
 Low-power build
 ---------------
@@ -125,8 +132,9 @@ into.
 What was not run
 ----------------
 
-No level was signed off. No ``make signoff`` of all three levels on a clean checkout of one commit
+The grade is signed off on databases that run M9 wrote at f42f03e and the mends of b5bc790 carried
+on; the block and the low-power build are not. No ``make signoff`` of all three levels on a clean checkout of one commit
 with the decoder of four runs a cycle has ended. The low-power build's equivalence with the block's
 netlist and its power breakdown did not run, and the block's power breakdown had not been read.
-``runs/signoff.csv`` holds the block's rows from this run; the grade's and the low-power build's
+``runs/signoff.csv`` holds the block's and the grade's rows from this run; the low-power build's
 rows stay those of run M7.

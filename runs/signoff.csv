@@ -15,20 +15,20 @@ rbd,synth_cells,53440
 rbd,timed_endpoints,46634
 rbd,wire_length_um,3.96957e+06
 rbd_150,bench_start_latency,6
-rbd_150,bench_tile_cycles,649
-rbd_150,cell_area_um2,1.01263e+06
+rbd_150,bench_tile_cycles,555
+rbd_150,cell_area_um2,1.12869e+06
 rbd_150,core_area_um2,3.12895e+06
 rbd_150,die_area_um2,3.21135e+06
-rbd_150,excepted_endpoints,14188
+rbd_150,excepted_endpoints,14440
 rbd_150,exceptions,10
-rbd_150,hold_slack_ns,0.016476
+rbd_150,hold_slack_ns,0.033841
 rbd_150,max_delays_ns,6.5
 rbd_150,period_ns,6.666
-rbd_150,power_mw,113.46
-rbd_150,setup_slack_ns,0.075052
-rbd_150,synth_cells,42785
-rbd_150,timed_endpoints,45868
-rbd_150,wire_length_um,3.36116e+06
+rbd_150,power_mw,110.972
+rbd_150,setup_slack_ns,0.116988
+rbd_150,synth_cells,53440
+rbd_150,timed_endpoints,46634
+rbd_150,wire_length_um,3.95968e+06
 rbd_eco1,bench_start_latency,6
 rbd_eco1,bench_tile_cycles,525
 rbd_eco1,cell_area_um2,960781

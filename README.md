@@ -9,7 +9,7 @@ ten kit SRAMs, built for a ten-year long-life grade.
 
 ![Routed block of release 2.0 with the decoder of four runs a cycle (run M10): the tile SRAM rows, the two logic channels and the west column, with the clock trunk in red over the dimmed routing](runs/m10_rbd_route.png)
 
-**Releases 1.1 to 1.5 are signed off; release 2.0 is not.** Release 2.0 is release 1.3's RTL with
+**Releases 1.1 to 1.5 are signed off; of release 2.0, the 150 MHz grade is (run M10).** Release 2.0 is release 1.3's RTL with
 five faults mended (design review, rows 52 to 56): each reset now reaches the other clock domain at
 an edge of that domain, a packet that waits at the port through a core reset is discarded with the
 stale records, the FIFO words load from staged strobes, and the decoder takes a whole buffer word of
@@ -28,8 +28,8 @@ Two states of release 2.0 have figures:
   - the block gave `SIGNOFF FAIL rbd (not signed off): 28 passed; failed: drc`, on one marker of
     rule M2.b (Metal2 space) at (1869.60, 284.17). Every other check passed, the tile period among
     them at 543 core cycles, and every project check passed;
-  - the grade's sign-off had not ended when this state was landed; every project check of the grade
-    passed, and so did each sign-off check that had ended, `slack` and `clocks` among them;
+  - the 150 MHz grade gave `SIGNOFF PASS rbd_150: 30 passed`, with every project check passed, the
+    tile period at 555 core cycles, setup +0.1170 ns and hold +0.0338 ns;
   - the low-power build was carried through its ECO stage, its clock leaf ECO and its final
     database; the read-back of its hand-off views failed on the Liberty views of two reset inputs
     (`core_rst_n`, `fab_rst_n`), whose fast-corner arcs are not faster than the slow ones or differ
@@ -38,42 +38,41 @@ Two states of release 2.0 have figures:
   one `make signoff`. Each level was open on the tile period alone (635 core cycles, 649 at the
   grade's period), and every project check passed.
 
-Release 2.0 is not signed off. The rows of `signoff/pending` say what is open: the block's Metal2
-marker, the grade's sign-off, the low-power build, and a `make signoff` of all three levels on a
-clean checkout of one commit.
+Of release 2.0, only the grade is signed off, in run M10, on databases carried on from run M9. The
+rows of `signoff/pending` say what is open: the block's Metal2 marker, the low-power build, and a
+`make signoff` of all three levels on a clean checkout of one commit.
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with the long-life derates (late cells 1.12, early
 0.95, nets 1.05 and 0.95) and the specification's uncertainty, on parasitics extracted as sign-off
 extracts them. The block's and the grade's figures come from run M10, with the decoder of four runs
-a cycle: the block's from its sign-off, the grade's from its project checks and the hand-off views'
-timing where its sign-off had not ended ("views" in the cell). The low-power build's come from run
+a cycle, each from its sign-off. The low-power build's come from run
 M7 at 805d638, with the decoder of at most two runs a cycle, except where a cell names 766d167, and
 those of release 1.3 from R8. The grade's limits differ where the row says so.
 
 | Target | Limit | Block `rbd` | 150 MHz grade `rbd_150` | Low-power build `rbd_lp` | Release 1.3 (R8) | Tool |
 |---|---|---|---|---|---|---|
-| Tile period at 2:1, longest interval in steady state over the bench's workload codes | at most 600 core cycles | 543 (chained five-byte code); **635** at 805d638, pair-copy-C code | 555 (bench in M9's and M10's sign-off); **649** at 805d638 | 543 at 766d167; **635** at 805d638 | 525 as the mean over random tiles; 688 at the first-quarter code (run M1) | bench `workload`, signoff `goals` |
+| Tile period at 2:1, longest interval in steady state over the bench's workload codes | at most 600 core cycles | 543 (chained five-byte code); **635** at 805d638, pair-copy-C code | 555; **649** at 805d638 | 543 at 766d167; **635** at 805d638 | 525 as the mean over random tiles; 688 at the first-quarter code (run M1) | bench `workload`, signoff `goals` |
 | Start to first sample | at most 7 cycles; grade and low-power build 6 | 6, equal | 6, equal | 6, equal | 6 | bench, every run |
 | Bench runs, RTL and both netlists | every run passes | 16 of 16, gate-level 24 of 24 | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 | 15 of 15 | signoff `bench`, `gatesim` |
-| Setup slack, both modes, every corner | at least 0 | +0.2852 ns (`func`); `shift` +1.210 ns | +0.1170 ns (`func`); `shift` +1.346 ns (views) | +0.2954 ns (`func`); `shift` +1.099 ns | +0.4499 ns | signoff `slack` |
-| Hold slack, both modes, every corner | at least 0 | +0.0269 ns (fast) | +0.0339 ns (fast, views) | +0.0335 ns (fast) | +0.0477 ns | signoff `slack` |
+| Setup slack, both modes, every corner | at least 0 | +0.2852 ns (`func`); `shift` +1.210 ns | +0.1170 ns (`func`); `shift` +1.346 ns | +0.2954 ns (`func`); `shift` +1.099 ns | +0.4499 ns | signoff `slack` |
+| Hold slack, both modes, every corner | at least 0 | +0.0269 ns (fast) | +0.0338 ns (fast) | +0.0335 ns (fast) | +0.0477 ns | signoff `slack` |
 | Core clock insertion delay | at most 3.0 ns | 2.149 ns | 2.231 ns | 2.898 ns | 2.180 ns | `scripts/check_clock_tree.tcl` |
 | Core clock skew, SRAM clock pins included | at most 0.6 ns | 0.366 ns | 0.381 ns | 0.493 ns | 0.377 ns | `scripts/check_clock_tree.tcl` |
 | Clock slew at every tree pin, slow and fast | at most 0.5 ns | 0.357 ns | 0.393 ns | 0.463 ns | 0.305 ns | `scripts/check_clock_slew.tcl` |
-| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 70.7 ps | passed (`clocks` 16 of 16) | 120.9 ps | 124 ps | signoff `clocks` |
+| Clock-pin slew at the typical corner | at most 150 ps (sign-off's bar) | 70.7 ps | 67.1 ps | 120.9 ps | 124 ps | signoff `clocks` |
 | Data transition, capacitance, fanout | 1.0 ns and the kit's limits | no pin over | no pin over | no pin over | no pin over | signoff `electrical` |
 | Clock trunks on Metal4 and Metal5 at double width and spacing | every segment | 3,855 segments of 815 nets, every pin joined | 3,861 of 807 nets | 5,872 of 1,601 nets | 3,722 of 807 nets | `scripts/trunk_report.tcl` |
 | Clock-domain crossings | every one listed and synchronized | met | met | met | met | signoff `crossings` |
-| Static IR drop | at most 2% a rail | 0.205% (worst rail) | passed | 0.166% (VSS), 0.110% (VDD) | 0.134% (VSS) | signoff `ir` |
+| Static IR drop | at most 2% a rail | 0.205% (worst rail) | 0.174% (worst rail) | 0.166% (VSS), 0.110% (VDD) | 0.134% (VSS) | signoff `ir` |
 | Outline | about 2:1, 52% start | 2,500.80 x 1,251.18 um core, 56.2% start | the block's, 56.2% | the block's, 51.0% | 51.8% | signoff `goals`, `frozen` |
-| DRC, LVS, antennas | no marker, the kit's ratios | **1 marker** (M2.b at 1869.60, 284.17), LVS clean, no antenna violation | drc not ended; LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean | signoff `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | no marker, the kit's ratios | **1 marker** (M2.b at 1869.60, 284.17), LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean | signoff `drc`, `lvs`, `antenna` |
 | Spare groups | a whole group within 75 um, 7 loads a tie | 67.90 um | 67.21 um | 69.01 um | 66.88 um | `scripts/check_spares.tcl` |
 | Scan chains | every register on a chain of its clock | 8 chains, shifted | 8 chains, shifted | 8 chains, shifted | 8 chains | `scripts/check_floorplan.tcl`, shift simulation |
-| Mutants caught | at least 85%, 70% in control logic | 27 of 30, 20 of 20 | not ended | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
-| Coverage | 90% of lines and branches | 99.83%, 98.92% | passed | 99.82%, 99.23% | 99.8%, 99.0% | signoff `coverage` |
-| Power on the workload, typical | reported; the low-power build at most 88 mW | 104.51 mW | `power` passed, figure not read | 74.02 mW, under its goal of 88 mW | 103.65 mW | signoff `power` |
+| Mutants caught | at least 85%, 70% in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
+| Coverage | 90% of lines and branches | 99.83%, 98.92% | 99.83%, 98.92% | 99.82%, 99.23% | 99.8%, 99.0% | signoff `coverage` |
+| Power on the workload, typical | reported; the low-power build at most 88 mW | 104.51 mW | 110.97 mW at 6.666 ns | 74.02 mW, under its goal of 88 mW | 103.65 mW | signoff `power` |
 
 Bold figures miss their limit and stand in `signoff/pending`.
 
@@ -86,12 +85,12 @@ modes' constraints, every flow stage from synthesis to GDS for the three levels,
 the hand-off views with their read-back, the scan chains, and the reviews of the reset and decoder
 changes (design review, rows 52 to 75). At 805d638 every level met every target but the tile
 period. With the decoder of four runs a cycle the block meets every target but one Metal2 spacing
-marker (run M10). Releases 1.4 and 1.5, the last signed-off releases, are described by runs R1 to R8 and L1
+marker, and the grade meets every target and is signed off (run M10). Releases 1.4 and 1.5, the last signed-off releases, are described by runs R1 to R8 and L1
 to L7 and the plan's sections on ECO 1, ECO 2, the grade and the low-power build.
 
 Open, the rows of `signoff/pending`: the block's Metal2 marker (M2.b, 0.21 um space, at 1869.60,
 284.17), which run M10 did not look into and which needs a scripted repair on the final database;
-the grade's sign-off, which had not ended; the low-power build, whose views' read-back failed on
+the low-power build, whose views' read-back failed on
 the two reset inputs' Liberty arcs; and one `make signoff` of all three levels on a clean checkout, since run M10 carried the
 levels on from run M9's databases (record M10).
 
