@@ -222,13 +222,16 @@ for corner in ["slow", "fast"]:
           % (len(untimed), len(outputs), some(untimed), len(checked)))
 
 # Compare the corners, which a view written with both corners loaded would fail
+# The model writer puts a pin's timing groups in no fixed order, so the arcs of each
+# corner are matched by related pin, timing type and table, not by their place.
 slow_arcs, fast_arcs = models["slow"][0], models["fast"][0]
 compared, slower = 0, []
 for pin, arcs in slow_arcs.items():
     if len(fast_arcs.get(pin, [])) != len(arcs):
         slower.append(pin)
         continue
-    for slow_arc, fast_arc in zip(arcs, fast_arcs[pin]):
+    for slow_arc, fast_arc in zip(sorted(arcs, key=lambda arc: arc[:3]),
+                                  sorted(fast_arcs[pin], key=lambda arc: arc[:3])):
         if slow_arc[:3] != fast_arc[:3]:
             slower.append(pin)
         elif slow_arc[1] == "rising_edge":
