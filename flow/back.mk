@@ -74,7 +74,14 @@ endef
 build/back/5_5_leaf_eco.odb: build/back/5_4_eco.odb build/back/5_2_trunk.tcl $(LEAF_ECO_INPUTS)
 	$(call leaf_eco_stage,build/back,NUM_CORES=$(NUM_CORES) BACK_DIR=build/back openroad -no_init -no_splash -exit)
 
-FINISH_START ?= $(if $(filter build/back,$(BACK_DIR)),$(BACK_DIR)/5_5_leaf_eco.odb,$(BACK_DIR)/5_4_eco.odb)
+# Reroute ECO on the block: the cells of flow/reroute_rbd.txt are mirrored in place and their nets
+# routed again, each against the sign-off marker that the file names.
+build/back/5_6_reroute.odb: build/back/5_5_leaf_eco.odb build/back/5_2_trunk.tcl flow/reroute.tcl flow/reroute_rbd.txt \
+  flow/trunk_route.tcl
+	REROUTE_START=build/back/5_5_leaf_eco.odb REROUTE_OUT=$@ REROUTE_LIST=flow/reroute_rbd.txt \
+	  NUM_CORES=$(NUM_CORES) BACK_DIR=build/back openroad -no_init -no_splash -exit -log build/back/logs/5_6_reroute.log flow/reroute.tcl
+
+FINISH_START ?= $(if $(filter build/back,$(BACK_DIR)),$(BACK_DIR)/5_6_reroute.odb,$(BACK_DIR)/5_4_eco.odb)
 $(BACK_DIR)/6_final.odb: $(FINISH_START) flow/finish.tcl
 	FINISH_DB=$(FINISH_START) $(BACK_STAGE) -log $(BACK_DIR)/logs/6_1_finish.log flow/finish.tcl
 
