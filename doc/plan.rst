@@ -1560,6 +1560,20 @@ on a trunk net, whose drawing ends at its input, stays with its output open. Wit
 four runs a cycle the block takes this stage too, since its tree left leaves up to 1.1 mm from
 their loads (record M10).
 
+The block then has a reroute ECO (``flow/reroute.tcl``, database ``5_6_reroute.odb``), which mends
+a sign-off marker on the routed database. Its list, ``flow/reroute_rbd.txt``, names each cell with
+the orientation that it takes in its row and the marker that the change mends. The stage mirrors
+each cell on its own footprint, destroys the wires of the cell's signal nets, holds the trunk as the
+leaf ECO does, and routes those nets again with the incremental global route and the detailed
+router. A listed cell that is missing or that leaves its footprint, and a net without wires after
+routing, stop the stage. The one entry mends run M10's one DRC marker, M2.b (Metal2 space or notch)
+at (1869.60, 284.17). There the detailed router joined pin A2 of ``u_plane_y/u_decoder/_09040_`` to
+its Metal2 via column with a jog 5 nm west of that column, and the 5 nm steps between the two shapes
+leave a notch under 0.21 um. The router's own checker does not flag it. Routed again with the cell
+unchanged, the net took the same jog; with the cell mirrored, the four nets came out without any
+5 nm jog on a trial on run M10's leaf ECO database, with no router violation. The stage runs on the
+block alone, since the grade and the low-power build had no such marker.
+
 Verification
 ------------
 
@@ -1665,7 +1679,11 @@ Building and checking
 ``make signoff`` builds the block from the RTL to the GDS and the hand-off views (GDS, abstract LEF,
 netlists, SPEF and Liberty at the slow and fast corners, each written in a session of its own,
 stand-alone SDC for both modes, clock-trunk report), reads every view back, and runs the project's
-checks and the sign-off command on ``rbd``. Beside it, at its own 4 threads, it builds the 150 MHz
+checks and the sign-off command on ``rbd``. The read-back compares the two Liberty corners arc by
+arc, matched by related pin, timing type and table, since the model writer puts a pin's timing
+groups in no fixed order: on the low-power build of run M10 it wrote ``core_rst_n``'s and
+``fab_rst_n``'s ``core_clk`` and ``fab_clk`` setup arcs in opposite orders in the two corners, and a
+comparison by place failed on them. Beside it, at its own 4 threads, it builds the 150 MHz
 grade from synthesis to its views and runs the grade's project checks (``make g150-checks``, log in
 ``build/g150_checks.log``), and it signs off ``rbd_150`` once the block's final database, which the
 grade's ``[frozen]`` table reads, is written. At the same time the low-power build is built and
@@ -1679,7 +1697,7 @@ end about when the grade does. Each level's results depend on its own thread cou
 
 The block's stages after placement are the clock tree (``make cts``), the spare groups, global
 routing with its repairs (``make global-route``), the clock trunk (``make trunk``), detailed routing
-(``make route``), the ECO (``make eco``), the clock leaf ECO and the final database. ``make check-tests`` runs each of
+(``make route``), the ECO (``make eco``), the clock leaf ECO, the reroute ECO and the final database. ``make check-tests`` runs each of
 the project's own checks on a bad input, which it must fail, and ``make spares-case`` does the same
 for the spare report. ``make digests`` writes a digest of each stage database, and
 ``scripts/compare_digests.py`` compares two runs' digests. ``scripts/compare_bench_runs.py``

@@ -89,9 +89,11 @@ marker, and the grade meets every target and is signed off (run M10). Releases 1
 to L7 and the plan's sections on ECO 1, ECO 2, the grade and the low-power build.
 
 Open, the rows of `signoff/pending`: the block's Metal2 marker (M2.b, 0.21 um space, at 1869.60,
-284.17), which run M10 did not look into and which needs a scripted repair on the final database;
-the low-power build, whose views' read-back failed on
-the two reset inputs' Liberty arcs; and one `make signoff` of all three levels on a clean checkout, since run M10 carried the
+284.17), a 5 nm jog of the detailed router, which the block's reroute ECO stage (1a5516f, plan,
+section Release 1.5, Flow) now mends on the routed database, with no sign-off of the result yet;
+the low-power build, whose views' read-back failed on the two reset inputs' Liberty arcs because it
+compared the corners' arcs in their written order (mended in 109a18a, the build's sign-off not yet
+run); and one `make signoff` of all three levels on a clean checkout, since run M10 carried the
 levels on from run M9's databases (record M10).
 
 Known items, each written up where the pointer says:
