@@ -390,8 +390,18 @@ clock_tree_synthesis -clk_nets $tap_nets \
 # Split every clock net that drives more than 8 pins
 # The builder can join tree levels into one net of 16 buffers. Such a net's loads go to
 # buffers of their own, 8 at most each, and the balance below absorbs the extra stage.
+# The loads are taken in x order, 8 to a buffer at the group's first load. Where that leaves a
+# group over 300 um wide, the same number of groups is cut at the widest gaps of the x order (or
+# shared evenly, where a cut group would hold more than 8), and each buffer stands at the centre
+# of its group's loads. On the low-power build with the decoder of
+# four runs a cycle (run M10), the first rule gave clock_branch_free_north's nine loads a group
+# from x = 204 to 2,449 um whose buffer stood at its west end, 1.4 mm west of the branch driver,
+# and the far tap read 0.646 ns at the slow corner. The block's and the grade's groups are at most
+# 150 um wide in runs M9 and M10, so the second rule leaves them as they were.
 source flow/clock_network.tcl
 set split_count 0
+set split_width 300.0
+set even_splits 0
 foreach port {core_clk fab_clk} {
   set network [clock_network $port]
   foreach net [concat [dict get $network trunk] [dict get $network leaf]] {
@@ -401,17 +411,56 @@ foreach port {core_clk fab_clk} {
     }
     if {[llength $loads] <= $max_fanout} continue
     set loads [lsort -real -index 0 $loads]
+    set groups {}
+    set wide 0
     for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
       set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
+      if {[lindex $group end 0] - [lindex $group 0 0] > $split_width} { set wide 1 }
+      lappend groups $group
+    }
+    if {$wide} {
+      # Cut the x order at its widest gaps, one cut fewer than there are groups, and share the
+      # loads evenly instead where that leaves a group of more than 8
+      set count [llength $groups]
+      set gaps {}
+      for {set index 0} {$index < [llength $loads] - 1} {incr index} {
+        lappend gaps [list [expr {[lindex $loads [expr {$index + 1}] 0] - [lindex $loads $index 0]}] $index]
+      }
+      set cuts [lsort -integer [lmap gap [lrange [lsort -real -decreasing -index 0 $gaps] 0 [expr {$count - 2}]] {lindex $gap 1}]]
+      set groups {}
+      set first 0
+      foreach last [concat $cuts [expr {[llength $loads] - 1}]] {
+        lappend groups [lrange $loads $first $last]
+        set first [expr {$last + 1}]
+      }
+      if {[tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] > $max_fanout} {
+        set groups {}
+        set first 0
+        for {set index 0} {$index < $count} {incr index} {
+          set last [expr {($index + 1) * [llength $loads] / $count - 1}]
+          lappend groups [lrange $loads $first $last]
+          set first [expr {$last + 1}]
+        }
+      }
+      incr even_splits
+    }
+    foreach group $groups {
       incr split_count
       set pins [lmap item $group {get_pins [[[lindex $item 2] getInst] getName]/[[[lindex $item 2] getMTerm] getName]}]
-      lassign [lindex $group 0] x y
+      if {$wide} {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+        puts [format "cts: clock_split%d takes %d loads of %s at their centre %.1f %.1f" $split_count \
+          [llength $group] [$net getName] $x $y]
+      } else {
+        lassign [lindex $group 0] x y
+      }
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
         -buffer_name clock_split$split_count -net_name clock_split${split_count}_out
     }
   }
 }
-puts "cts: $split_count buffers added to keep clock fanout at $max_fanout"
+puts "cts: $split_count buffers added to keep clock fanout at $max_fanout, $even_splits wide nets cut at their gaps"
 
 # Size each leaf buffer down to the smallest that keeps its clock pins under the leaf slew
 # Only a build that sets the leaf slew sizes its leaves; the block keeps the builder's. The
