@@ -391,13 +391,14 @@ clock_tree_synthesis -clk_nets $tap_nets \
 # The builder can join tree levels into one net of 16 buffers. Such a net's loads go to
 # buffers of their own, 8 at most each, and the balance below absorbs the extra stage.
 # The loads are taken in x order, 8 to a buffer at the group's first load. Where that leaves a
-# group over 300 um wide, the same number of groups is cut at the widest gaps of the x order (or
-# shared evenly, where a cut group would hold more than 8), and each buffer stands at the centre
-# of its group's loads. On the low-power build with the decoder of
-# four runs a cycle (run M10), the first rule gave clock_branch_free_north's nine loads a group
-# from x = 204 to 2,449 um whose buffer stood at its west end, 1.4 mm west of the branch driver,
-# and the far tap read 0.646 ns at the slow corner. The block's and the grade's groups are at most
-# 150 um wide in runs M9 and M10, so the second rule leaves them as they were.
+# group over 300 um wide, the same number of groups is cut at the widest gaps of the x order
+# instead (or shared evenly, where a cut group would hold more than 8), each buffer again at its
+# group's first load. On the low-power build with the decoder of four runs a cycle (run M10), the
+# first rule gave clock_branch_free_north's nine loads a group from x = 204 to 2,449 um, and its
+# far tap read 0.646 ns at the slow corner. A buffer at the centre of its group (e56fcab) stood
+# under u_table1, and the trunk could not then reach two pins in the channel between the table
+# macros (run M11). The block's and the grade's groups are at most 150 um wide in runs M9 and
+# M10, so the second rule leaves them as they were.
 source flow/clock_network.tcl
 set split_count 0
 set split_width 300.0
@@ -447,13 +448,10 @@ foreach port {core_clk fab_clk} {
     foreach group $groups {
       incr split_count
       set pins [lmap item $group {get_pins [[[lindex $item 2] getInst] getName]/[[[lindex $item 2] getMTerm] getName]}]
+      lassign [lindex $group 0] x y
       if {$wide} {
-        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-        puts [format "cts: clock_split%d takes %d loads of %s at their centre %.1f %.1f" $split_count \
-          [llength $group] [$net getName] $x $y]
-      } else {
-        lassign [lindex $group 0] x y
+        puts [format "cts: clock_split%d takes %d loads of %s, from x = %.1f to %.1f um" $split_count \
+          [llength $group] [$net getName] $x [lindex $group end 0]]
       }
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
         -buffer_name clock_split$split_count -net_name clock_split${split_count}_out
