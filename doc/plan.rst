@@ -406,11 +406,15 @@ leaf buffers in the channel, which the trunk could not reach around the macro. T
 clusters at most 8 sinks to a buffer. Where the tree builder joins levels into one net of more than
 8 loads, the stage splits that net's loads onto buffers of 8 at most in x order, each buffer at
 its group's first load. Where such a group would be over 300 um wide, the same number of groups is
-cut at the widest gaps of the loads' x order instead, each buffer at the centre of its group. On the
-low-power build with the decoder of four runs a cycle (run M10), the first rule hung
+cut at the widest gaps of the loads' x order instead, each buffer again at its group's first load.
+On the low-power build with the decoder of four runs a cycle (run M10), the first rule hung
 ``clock_branch_free_north``'s nine loads, from x = 204 to 2,499 um, on a group of 8 whose buffer
-stood at its west end, and its far tap read 0.646 ns at the slow corner, over the 0.5 ns limit. On
-the block and the grade every such group is at most 150 um wide. Clock latency and skew are
+stood at its west end, and its far tap read 0.646 ns at the slow corner, over the 0.5 ns limit.
+With the cut, the build's groups run from x = 208 to 895 um and from 2,396 to 2,495 um. A first
+version put each cut group's buffer at the centre of its loads; the west one then stood under
+``u_table1``, and the trunk stage left two pins unjoined in the channel between the table macros
+(run M11). On the block and the grade every such group is at most 150 um wide, so the cut never
+applies there. Clock latency and skew are
 counted over every sink of ``core_clk``, SRAM clock pins included. The ``fab_clk`` tree is local to
 the west column and follows the same trunk rules.
 
