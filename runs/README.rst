@@ -583,6 +583,16 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - block 1 marker (M2.b), grade 0
      - 56.2% start; spares 67.90, 67.21, 69.56 um
+   * - M11
+     - e56fcab, clean checkout
+     - make signoff SIGNOFF_ARGS=--record: the block and the grade each gave SIGNOFF PASS; the
+       low-power build's first trunk stage left 2 pins unjoined, so it was not built
+     - block +0.2852, grade +0.1170 (slow, views)
+     - 0
+     - +0.0269, +0.0338 (fast)
+     - 0
+     - 0 markers on both
+     - 72,762 and 73,687 cells placed
 
 Records:
 
@@ -641,3 +651,4 @@ Records:
 - `M8, the decoder of up to four runs a cycle <m8_decoder.rst>`_
 - `M9, release 2.0 at f42f03e: make signoff with the decoder of four runs a cycle <m9_release.rst>`_
 - `M10, release 2.0 with the decoder of four runs a cycle: the grade signed off <m10_release.rst>`_
+- `M11, release 2.0 at e56fcab: the block and the grade signed off in one make signoff <m11_release.rst>`_

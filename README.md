@@ -7,9 +7,9 @@ requests the tiles of each band in rotated-page order, decodes four run-length c
 samples a plane each core cycle (140 MHz). It is one flat hardened block, `rbd`, on IHP SG13G2 with
 ten kit SRAMs, built for a ten-year long-life grade.
 
-![Routed block of release 2.0 with the decoder of four runs a cycle (run M10): the tile SRAM rows, the two logic channels and the west column, with the clock trunk in red over the dimmed routing](runs/m10_rbd_route.png)
+![Routed block of release 2.0 with the decoder of four runs a cycle (run M11): the tile SRAM rows, the two logic channels and the west column, with the clock trunk in red over the dimmed routing](runs/m11_rbd_route.png)
 
-**Releases 1.1 to 1.5 are signed off; of release 2.0, the 150 MHz grade is (run M10).** Release 2.0 is release 1.3's RTL with
+**Releases 1.1 to 1.5 are signed off; of release 2.0, the block and the 150 MHz grade are (run M11, one `make signoff` on a clean checkout of e56fcab).** Release 2.0 is release 1.3's RTL with
 five faults mended (design review, rows 52 to 56): each reset now reaches the other clock domain at
 an edge of that domain, a packet that waits at the port through a core reset is discarded with the
 stale records, the FIFO words load from staged strobes, and the decoder takes a whole buffer word of
@@ -21,33 +21,32 @@ RTL. All five build at commit 47ddb64. Run R8 signed off release 1.4 and run L7 
 
 Two states of release 2.0 have figures:
 
-- **With the decoder of up to four runs a cycle** (766d167 and later), run M9 ran `make signoff`
-  on a clean checkout of f42f03e and found one fault of the flow on each level, none in the RTL.
-  Run M10 mended them (commits 06856df, aebad94, b5bc790 and ba847b4) and carried each level on
-  from the stage that its mend changed, from run M9's databases:
-  - the block gave `SIGNOFF FAIL rbd (not signed off): 28 passed; failed: drc`, on one marker of
-    rule M2.b (Metal2 space) at (1869.60, 284.17). Every other check passed, the tile period among
-    them at 543 core cycles, and every project check passed;
-  - the 150 MHz grade gave `SIGNOFF PASS rbd_150: 30 passed`, with every project check passed, the
-    tile period at 555 core cycles, setup +0.1170 ns and hold +0.0338 ns;
-  - the low-power build was carried through its ECO stage, its clock leaf ECO and its final
-    database; the read-back of its hand-off views failed on the Liberty views of two reset inputs
-    (`core_rst_n`, `fab_rst_n`), whose fast-corner arcs are not faster than the slow ones or differ
-    in kind, so its other project checks and its sign-off did not run.
+- **With the decoder of up to four runs a cycle** (766d167 and later), run M11 ran `make signoff`
+  on a clean checkout of e56fcab:
+  - the block gave `SIGNOFF PASS rbd: 29 passed`, with every project check passed, the tile period
+    at 543 core cycles, setup +0.2852 ns and hold +0.0269 ns. Its reroute ECO stage (1a5516f)
+    mended run M10's one Metal2 marker;
+  - the 150 MHz grade gave `SIGNOFF PASS rbd_150: 30 passed`, with the tile period at 555 core
+    cycles, setup +0.1170 ns and hold +0.0338 ns;
+  - the low-power build's first trunk stage left 2 pins unjoined between the table macros, so it
+    was not laid out. Commit 894f754 mends the tree stage's split rule behind it; with it the trunk
+    stage joined every pin on a copy of run M11's placement, and nothing later has run.
+
+  Runs M9 and M10 (records M9, M10) found and mended the flow faults before it.
 - **Up to 805d638**, with a decoder of at most two runs a cycle, run M7 built all three levels in
   one `make signoff`. Each level was open on the tile period alone (635 core cycles, 649 at the
   grade's period), and every project check passed.
 
-Of release 2.0, only the grade is signed off, in run M10, on databases carried on from run M9. The
-rows of `signoff/pending` say what is open: the block's Metal2 marker, the low-power build, and a
-`make signoff` of all three levels on a clean checkout of one commit.
+Of release 2.0, the block and the grade are signed off in run M11. The rows of `signoff/pending`
+say what is open: the low-power build, and a `make signoff` of all three levels on a clean checkout
+of one commit.
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with the long-life derates (late cells 1.12, early
 0.95, nets 1.05 and 0.95) and the specification's uncertainty, on parasitics extracted as sign-off
-extracts them. The block's and the grade's figures come from run M10, with the decoder of four runs
-a cycle, each from its sign-off. The low-power build's come from run
+extracts them. The block's and the grade's figures come from run M11 at e56fcab, with the decoder of four runs
+a cycle, each from its sign-off (every one equal to run M10's but the block's DRC). The low-power build's come from run
 M7 at 805d638, with the decoder of at most two runs a cycle, except where a cell names 766d167, and
 those of release 1.3 from R8. The grade's limits differ where the row says so.
 
@@ -67,7 +66,7 @@ those of release 1.3 from R8. The grade's limits differ where the row says so.
 | Clock-domain crossings | every one listed and synchronized | met | met | met | met | signoff `crossings` |
 | Static IR drop | at most 2% a rail | 0.205% (worst rail) | 0.174% (worst rail) | 0.166% (VSS), 0.110% (VDD) | 0.134% (VSS) | signoff `ir` |
 | Outline | about 2:1, 52% start | 2,500.80 x 1,251.18 um core, 56.2% start | the block's, 56.2% | the block's, 51.0% | 51.8% | signoff `goals`, `frozen` |
-| DRC, LVS, antennas | no marker, the kit's ratios | **1 marker** (M2.b at 1869.60, 284.17), LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean | signoff `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | no marker, the kit's ratios | 0 markers (run M10: 1 M2.b, mended by the reroute ECO), LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean, no antenna violation | 0 markers, LVS clean | signoff `drc`, `lvs`, `antenna` |
 | Spare groups | a whole group within 75 um, 7 loads a tie | 67.90 um | 67.21 um | 69.01 um | 66.88 um | `scripts/check_spares.tcl` |
 | Scan chains | every register on a chain of its clock | 8 chains, shifted | 8 chains, shifted | 8 chains, shifted | 8 chains | `scripts/check_floorplan.tcl`, shift simulation |
 | Mutants caught | at least 85%, 70% in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
@@ -84,17 +83,15 @@ self-checking testbench with the reset cases, the slow 2:1 codes and the decode-
 modes' constraints, every flow stage from synthesis to GDS for the three levels, the clock trunk,
 the hand-off views with their read-back, the scan chains, and the reviews of the reset and decoder
 changes (design review, rows 52 to 75). At 805d638 every level met every target but the tile
-period. With the decoder of four runs a cycle the block meets every target but one Metal2 spacing
-marker, and the grade meets every target and is signed off (run M10). Releases 1.4 and 1.5, the last signed-off releases, are described by runs R1 to R8 and L1
+period. With the decoder of four runs a cycle the block and the grade meet every target and are signed
+off (run M11). Releases 1.4 and 1.5, the last signed-off releases, are described by runs R1 to R8 and L1
 to L7 and the plan's sections on ECO 1, ECO 2, the grade and the low-power build.
 
-Open, the rows of `signoff/pending`: the block's Metal2 marker (M2.b, 0.21 um space, at 1869.60,
-284.17), a 5 nm jog of the detailed router, which the block's reroute ECO stage (1a5516f, plan,
-section Release 1.5, Flow) now mends on the routed database, with no sign-off of the result yet;
-the low-power build, whose views' read-back failed on the two reset inputs' Liberty arcs because it
-compared the corners' arcs in their written order (mended in 109a18a, the build's sign-off not yet
-run); and one `make signoff` of all three levels on a clean checkout, since run M10 carried the
-levels on from run M9's databases (record M10).
+Open, the rows of `signoff/pending`: the low-power build with the decoder of four runs a cycle,
+whose clock slew at the slow corner read 0.646 ns in run M10 (a fanout split hung a tap 2.2 mm from
+its buffer) and whose first trunk stage, with e56fcab's split, left 2 pins unjoined in run M11;
+894f754 mends the split and its trunk stage then joined every pin on a trial, with nothing later
+run; and one `make signoff` of all three levels on a clean checkout of one commit (record M11).
 
 Known items, each written up where the pointer says:
 
@@ -151,7 +148,8 @@ side by side, each with its log in `build/test/`. Through `.ci/run`, on a clean 
 with an empty HOME, it passed in 18 minutes 11 seconds, with the grade's bench at 555 cycles and the
 low-power build's at 543, and the grade's and the low-power build's mutants caught with the block's
 survivors. The later commits change records, documents, a bench comment, the power level script
-and the stages after placement (spare groups, ECO, clock leaf ECO), none of which `make test` runs.
+the view read-back, and the stages after placement (clock tree, spare groups, ECO, clock leaf ECO,
+the block's reroute ECO), none of which `make test` runs.
 
     make signoff
 
