@@ -13,15 +13,16 @@ on its final database, whose hand-off views came from ECO 2's final database (ru
 release 1.4 is the 150 MHz grade and release 1.5 the low-power build, both on release 1.3's RTL
 (runs R8 and L7). Release 2.0 is release 1.3's RTL with the reset and decoder mends, built afresh
 through the whole flow on the same outline and pins as the block, the grade and the low-power build,
-and it is not yet signed off (README). The interface and the sections Resets, What the DMA must do
+and of it the block and the 150 MHz grade are signed off (run M11); the low-power build is not
+(README). The interface and the sections Resets, What the DMA must do
 and What the screener must do below describe release 2.0; release 1.3 differs at the pins in its
 resets (a core reset dropped ``s_axis_tready`` at once and discarded only packets that the block had
 begun to take) and in its tile period. Placement, pins, clocks, power and keep-outs below are
 release 1.3's figures from run R5 unless another run is named; release 2.0's are in the README and
 records M7 and M8. Release 2.0's figures from a routed layout (run M7) are those of its RTL up to
 805d638, with a decoder of at most two runs a cycle. The decoder of up to four runs a cycle at
-766d167 changes only the tile period at the pins; run M10 routed the block and the grade with it,
-and the grade is signed off with it (README).
+766d167 changes only the tile period at the pins; run M11, one ``make signoff`` on a clean checkout
+of e56fcab, signed off the block and the grade with it (README).
 
 Placement
 ---------
@@ -619,9 +620,9 @@ low-power build on release 1.3's RTL, with ``SIGNOFF PASS``. In run R8 the sign-
 each, among them the clock-trunk report on ECO 2's and the grade's databases: every segment on
 Metal4 and Metal5 at 0.4 um, none under 0.42 um from another wire, and every pin joined.
 
-Release 2.0 is not signed off. In run M7, one ``make signoff`` of commit 805d638, the block, the
-grade and the low-power build passed every check of the sign-off command and the project but the
-tile period of one 2:1 code, 635 core cycles (649 on the grade) against the specification's 600.
-The decoder of 766d167 meets the period in the bench but has not been routed on any level (README,
-``signoff/pending``). Use release 1.4's or 1.5's views until release 2.0 is signed off, and note
-that both have the reset faults that release 2.0 mends (design review, rows 52 to 56).
+Release 2.0's block and 150 MHz grade are signed off in run M11, one ``make signoff`` on a clean
+checkout of e56fcab: ``SIGNOFF PASS rbd: 29 passed`` and ``SIGNOFF PASS rbd_150: 30 passed``, with
+the tile period at 543 and 555 core cycles. Its low-power build is not: run M11 did not lay it out
+(README, ``signoff/pending``), so use release 1.5's views for a low-power build until it is signed
+off, and note that release 1.5 has the reset faults that release 2.0 mends (design review, rows 52
+to 56).
