@@ -8,7 +8,7 @@ rotated-page order and delivers each plane's samples to the screener two at a ti
 Dervock-RBD interface specifies the behaviour at the pins. These notes say what the chip and the
 two neighbouring units must provide, and how the hand-off views were made and checked.
 
-The last signed-off releases are 1.3, 1.4 and 1.5. Release 1.3 is release 1.1 with ECO 1 and ECO 2
+The releases signed off before release 2.0 are 1.3, 1.4 and 1.5. Release 1.3 is release 1.1 with ECO 1 and ECO 2
 on its final database, whose hand-off views came from ECO 2's final database (runs R5 and R8);
 release 1.4 is the 150 MHz grade and release 1.5 the low-power build, both on release 1.3's RTL
 (runs R8 and L7). Release 2.0 is release 1.3's RTL with the reset and decoder mends, built afresh

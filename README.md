@@ -84,7 +84,7 @@ modes' constraints, every flow stage from synthesis to GDS for the three levels,
 the hand-off views with their read-back, the scan chains, and the reviews of the reset and decoder
 changes (design review, rows 52 to 75). At 805d638 every level met every target but the tile
 period. With the decoder of four runs a cycle the block and the grade meet every target and are signed
-off (run M11). Releases 1.4 and 1.5, the last signed-off releases, are described by runs R1 to R8 and L1
+off (run M11). Releases 1.4 and 1.5, signed off before release 2.0, are described by runs R1 to R8 and L1
 to L7 and the plan's sections on ECO 1, ECO 2, the grade and the low-power build.
 
 Open, the rows of `signoff/pending`: the low-power build with the decoder of four runs a cycle,
