@@ -13,7 +13,7 @@ CONFIG := signoff/rbd.toml
 TEST_GROUPS := test-block test-grade test-lp
 .PHONY: $(TEST_GROUPS)
 test-block: check-vectors model-test fourstate function digest-case bench-compare-case power-breakdown-case \
-  flow-ci early floorplan-check
+  flow-ci early floorplan-check antenna-case
 test-grade: g150-function g150-early
 test-lp: lp-function lp-early
 

@@ -669,6 +669,48 @@ About 1,990 macro pins are tied (``A_DLY``, ``B_DLY``, the BIST inputs, the unus
 mask, the table mask), and they share about 250 tie cells at a fanout of 8. The first placement
 replaces both counts.
 
+Antenna diodes at the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check (``check_antennas``) counts neither the metal nor the gates inside a
+macro. The kit's SRAM LEFs give each input up to 41% of the kit's cumulative ratio of 200 in its own
+wire (``ANTENNAPARTIALMETALAREA`` over ``ANTENNAGATEAREA``: 14.73 um² of Metal2 over 0.20085 um² at
+``B_ADDR[4]`` of the tile macro), so a net that the router's check passes can break the ratio in the
+GDS, and a new route moves such faults from net to net. The kit's own deck misses most of them,
+since it counts a driver or diode from Metal1 up as soon as any metal of the net joins it, and then
+allows a ratio of 20,000.
+
+Every macro input pin therefore gets an ``sg13g2_antennanp`` of its own, and so does every cell
+input that a macro output drives (``flow/diodes.tcl``). The global-route stage adds them after its
+repairs, so that no hold pad or repair buffer stands between a pin and its diode:
+
+* a macro pin's diode takes the nearest free site in the rows in front of the pin, from the first
+  row outside the 10 um halo outwards, clear of the trunk cells, the spare cells, the driven cells
+  and a site beside each; it is set ``FIRM``, so that the legalizer moves other cells off it;
+* a driven cell's diode takes the nearest free site in the cell's row or the four rows on either
+  side, and a cell that the legalizer then moves out of reach gets another diode at a free site
+  beside it;
+* each pin is matched to a diode of its own on its net, the closest pairs first, within 40 um of a
+  macro pin (the halo and the read data registers that stand in front of the pins) and 25 um of a
+  driven cell's pin, so that the net can join a diode within a short wire of the pin, wherever the
+  rest of it is routed. The strict deck below judges the routed result.
+
+The later stages keep the rule. The ECO stage gives a diode at a free site to each pin that its
+repairs move to a new net, the clock leaf ECO moves a macro clock pin's diode along with the pin,
+and the low-power build's clock skew ECO gives a diode to each macro clock pin that a delay stage
+moves to a new net. ``make diode-check`` reads a final database and fails on any pin without a diode
+of its own within reach (``scripts/check_diodes.tcl``); ``make diode-case`` removes the diode of
+``u_plane_y/u_buffer0/u_sram`` ``B_ADDR[4]`` and sees the check fail on that pin.
+
+``make antenna-strict`` runs a strict copy of the kit's antenna deck on a level's GDS, with the
+metal and the gates inside the macros: it counts a diode or a driver only from the metal that joins
+it and holds every gate to the ratio of 200. The copy is written from the kit's deck into the build
+folder at run time, and each of its three changes must take. ``scripts/check_antenna_report.py``
+reads its report, gives each marker's gate, rule and cumulative ratio, and fails on any marker, a
+missing report or a report without the deck's rules. ``make antenna-case`` runs both on a gate of
+0.2 um² on a 50 um² Metal1 plate, which must fail at a ratio of 250.4, and on the same gate with a
+diode joined by Metal1, which must pass.
+
 Start latency
 ~~~~~~~~~~~~~
 

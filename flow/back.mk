@@ -33,7 +33,7 @@ $(BACK_DIR)/5_1_spares.odb: $(BACK_DIR)/5_1_cts.odb flow/spares.tcl eco/spares.t
 
 # Global route and repair, from the spare stage's database
 GLOBAL_ROUTE_START ?= $(BACK_DIR)/5_1_spares.odb
-$(BACK_DIR)/5_2_global_route.odb: $(GLOBAL_ROUTE_START) flow/global_route.tcl $(BACK_COMMON)
+$(BACK_DIR)/5_2_global_route.odb: $(GLOBAL_ROUTE_START) flow/global_route.tcl flow/diodes.tcl $(BACK_COMMON)
 	GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_START) $(BACK_STAGE) -log $(BACK_DIR)/logs/5_2_global_route.log flow/global_route.tcl
 
 # Clock trunk on Metal4 and Metal5, held while the signals are routed; global route again and antennas
@@ -50,14 +50,14 @@ $(BACK_DIR)/5_3_route.odb: $(BACK_DIR)/5_2_trunk.odb $(BACK_DIR)/5_2_trunk.tcl f
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_3_route.log flow/route.tcl
 
 # Last repairs on the routed block, each round with the trunk held
-$(BACK_DIR)/5_4_eco.odb: $(BACK_DIR)/5_3_route.odb $(BACK_DIR)/5_2_trunk.tcl flow/eco.tcl flow/trunk_route.tcl flow/extract.tcl $(BACK_COMMON)
+$(BACK_DIR)/5_4_eco.odb: $(BACK_DIR)/5_3_route.odb $(BACK_DIR)/5_2_trunk.tcl flow/eco.tcl flow/diodes.tcl flow/trunk_route.tcl flow/extract.tcl $(BACK_COMMON)
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_4_eco.log flow/eco.tcl
 
 # Final database, DEF, netlist and GDS
 # A grade with a stage of its own after the ECO finishes from that stage's database.
 # Clock leaf ECO on a routed level, for the levels that take it: $(1) is the level's folder and
 # $(2) the command that runs a stage there
-LEAF_ECO_INPUTS := flow/leaf_eco.tcl flow/trunk_route.tcl flow/extract.tcl flow/clock_network.tcl $(CONSTRAINTS)
+LEAF_ECO_INPUTS := flow/leaf_eco.tcl flow/diodes.tcl flow/trunk_route.tcl flow/extract.tcl flow/clock_network.tcl $(CONSTRAINTS)
 define leaf_eco_stage
 	@mkdir -p $(1)/leaf_eco
 	LEAF_STEP=measure LEAF_DB=$(1)/5_4_eco.odb LEAF_LIST=$(1)/leaf_eco/before.txt \
@@ -176,7 +176,7 @@ clock-checks: $(VIEW_DIR)/rbd_slow.lib $(VIEW_DIR)/rbd_fast.lib
 	$(CLOCK_CHECKS); exit $$status
 
 # Each check on a bad input, which it must fail
-check-tests: $(BACK_DIR)/6_final.odb views-case
+check-tests: $(BACK_DIR)/6_final.odb views-case diode-case
 	@mkdir -p $(BACK_DIR)/tests
 	! CORNER=slow CHECK_DATABASE=$(PLACED_DB) $(BACK_CHECK) -log $(BACK_DIR)/tests/check_clock_tree.log scripts/check_clock_tree.tcl
 	! CORNER=slow CHECK_DATABASE=$(PLACED_DB) $(BACK_CHECK) -log $(BACK_DIR)/tests/check_clock_slew.log scripts/check_clock_slew.tcl
@@ -251,12 +251,83 @@ floorplan-case-final: $(FLOORPLAN_CASE_DB) tests/cases/floorplan_case.tcl script
 	done
 	@echo "floorplan case: the check failed on every breach"
 
+# Antenna diodes at the macros on the final database (flow/diodes.tcl)
+DIODE_DATABASE ?= $(BACK_DIR)/6_final.odb
+.PHONY: diode-check diode-case
+diode-check: $(DIODE_DATABASE) scripts/check_diodes.tcl flow/diodes.tcl
+	@mkdir -p $(BACK_DIR)/logs
+	CHECK_DATABASE=$(DIODE_DATABASE) $(BACK_CHECK) -log $(BACK_DIR)/logs/check_diodes.log scripts/check_diodes.tcl
+
+# The diode check on the final database with one macro pin's diode removed, which it must fail
+diode-case: $(BACK_DIR)/6_final.odb tests/cases/diode_case.tcl scripts/check_diodes.tcl flow/diodes.tcl
+	@mkdir -p $(BACK_DIR)/tests
+	CHECK_DATABASE=$(BACK_DIR)/6_final.odb CASE_DATABASE=$(BACK_DIR)/tests/diode_case.odb \
+	  $(BACK_CHECK) -log $(BACK_DIR)/tests/diode_case_make.log tests/cases/diode_case.tcl
+	! CHECK_DATABASE=$(BACK_DIR)/tests/diode_case.odb $(BACK_CHECK) -log $(BACK_DIR)/tests/diode_case.log scripts/check_diodes.tcl
+	grep -q '^check_diodes: no diode of its own within reach: macro pin u_plane_y/u_buffer0/u_sram/B_ADDR\[4\]$$' \
+	  $(BACK_DIR)/tests/diode_case.log
+	grep -q '^check_diodes: FAIL 1 pins without a diode of their own within reach$$' $(BACK_DIR)/tests/diode_case.log
+	@echo "diode case: the check failed on the removed diode, as it must"
+
+# Strict antenna deck on the GDS
+# The kit's antenna deck counts a gate's diode, or a driver's diffusion, from Metal1 up as soon
+# as any metal of the net joins it, and then allows a ratio of 20,000. The strict copy counts
+# a diode or driver only from the metal that joins it and holds every gate to the kit's ratio
+# of 200, with the metal and the gates inside the macros. The copy is written from the kit's
+# deck into the build folder at run time, and each of its three changes must take.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_DECK = $(BACK_DIR)/antenna_deck/strict.drc
+ANTENNA_DIR ?= $(BACK_DIR)/antenna_strict
+ANTENNA_GDS ?= $(BACK_DIR)/6_final.gds
+ANTENNA_CORES ?= 4
+.PHONY: antenna-strict antenna-case
+$(STRICT_DECK): $(ANTENNA_DECK)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $< > $@.new
+	grep -q "put('has_diode', 0)" $@.new
+	grep -q '{ "d" => diode, var => eval(layer.to_s) }' $@.new
+	grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $@.new
+	grep -q "^script_dir = '$(ANTENNA_DECK)'$$" $@.new
+	mv $@.new $@
+
+antenna-strict: $(ANTENNA_GDS) $(STRICT_DECK) scripts/check_antenna_report.py
+	@mkdir -p $(ANTENNA_DIR)
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	klayout -b -r $(STRICT_DECK) -rd input=$(ANTENNA_GDS) -rd topcell=rbd -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb \
+	  -rd threads=$(ANTENNA_CORES) > $(ANTENNA_DIR)/klayout.log 2>&1 || { tail -20 $(ANTENNA_DIR)/klayout.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/check.log 2>&1; \
+	status=$$?; cat $(ANTENNA_DIR)/check.log; exit $$status
+
+# The strict deck and its report check on a gate without and with a diode: bad.gds must fail on
+# Ant.b_Metal1 at 250.4 and good.gds must pass
+ANTENNA_CASE_DIR := build/antenna_case
+antenna-case: $(STRICT_DECK) tests/cases/antenna_case.py scripts/check_antenna_report.py
+	@mkdir -p $(ANTENNA_CASE_DIR)
+	$(PYTHON_EXE) tests/cases/antenna_case.py $(ANTENNA_CASE_DIR)
+	for case in bad good; do \
+	  rm -f $(ANTENNA_CASE_DIR)/$$case.lyrdb; \
+	  klayout -b -r $(STRICT_DECK) -rd input=$(abspath $(ANTENNA_CASE_DIR))/$$case.gds -rd topcell=antenna_case \
+	    -rd report=$(abspath $(ANTENNA_CASE_DIR))/$$case.lyrdb -rd threads=1 > $(ANTENNA_CASE_DIR)/$$case.log 2>&1 || exit 1; \
+	done
+	! $(PYTHON_EXE) scripts/check_antenna_report.py $(ANTENNA_CASE_DIR)/bad.lyrdb > $(ANTENNA_CASE_DIR)/bad_check.log
+	grep -q '^check_antenna_report: gate at (0.900, 0.000) Ant.b_Metal1, cumulative ratio 250.4$$' $(ANTENNA_CASE_DIR)/bad_check.log
+	grep -q '^check_antenna_report: FAIL 7 markers on 1 gates$$' $(ANTENNA_CASE_DIR)/bad_check.log
+	$(PYTHON_EXE) scripts/check_antenna_report.py $(ANTENNA_CASE_DIR)/good.lyrdb > $(ANTENNA_CASE_DIR)/good_check.log
+	! $(PYTHON_EXE) scripts/check_antenna_report.py $(ANTENNA_CASE_DIR)/missing.lyrdb > $(ANTENNA_CASE_DIR)/missing_check.log
+	@echo "antenna case: the strict deck failed the gate without a diode and passed it with one, and a missing report failed"
+
 # Sign-off and the project's own checks
+# The strict antenna deck runs beside the sign-off and is waited for at the end.
 rbd-signoff: views finish scan-check-final fourstate
+	{ $(MAKE) antenna-strict > $(BACK_DIR)/logs/antenna_strict.log 2>&1; echo $$? > $(BACK_DIR)/logs/antenna_strict.rc; } & antenna=$$!; \
 	$(CLOCK_CHECKS); \
 	$(MAKE) floorplan-check-final || status=1; \
 	$(MAKE) spares-check SPARE_DATABASE=$(BACK_DIR)/6_final.odb || status=1; \
+	$(MAKE) diode-check || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	wait $$antenna; cat $(BACK_DIR)/logs/antenna_strict.log; \
+	test "$$(cat $(BACK_DIR)/logs/antenna_strict.rc 2>/dev/null)" = 0 || { echo "rbd-signoff: the strict antenna deck failed"; status=1; }; \
 	exit $$status
 
 # Digest of each stage database, for comparing two runs of one commit

@@ -3,6 +3,7 @@
 source flow/libraries.tcl
 source flow/settings.tcl
 source flow/extract.tcl
+source flow/diodes.tcl
 set back_dir $::env(BACK_DIR)
 set eco_script [info script]
 file mkdir $back_dir/logs $back_dir/reports
@@ -237,6 +238,10 @@ for {set round 1} {$round <= $rounds && ([missed $kept] || ($force && $round == 
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.1 -max_passes $setup_passes -verbose {*}$setup_skips
   repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
+  # A diode for each macro pin or driven cell that the repairs moved to a new net (flow/diodes.tcl),
+  # at a free place beside its pin, routed with the repairs
+  set new_diodes [add_macro_diodes free]
+  puts "eco: [llength $new_diodes] antenna diodes added at macro pins and driven cells on new nets"
 
   # Legalize only the new and resized cells
   # Unchanged cells are locked, so that their nets keep their routes. New and resized cells
@@ -257,7 +262,7 @@ for {set round 1} {$round <= $rounds && ([missed $kept] || ($force && $round == 
   foreach inst $padded { dpl::set_padding_inst $inst 1 1 }
   detailed_placement
   foreach inst $padded { dpl::set_padding_inst $inst 0 0 }
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst [concat $locked $new_diodes] { $inst setPlacementStatus PLACED }
   check_placement -verbose
 
   # Destroy the wires of nets whose pins changed or moved

@@ -67,16 +67,38 @@ foreach port {core_clk fab_clk} {
   }
 }
 global_route -start_incremental
+# Antenna diodes at the macro pins and at the cells that the macros drive (flow/diodes.tcl),
+# added after the repairs, so that no repair buffer stands between a pin and its diode, and
+# legalized and routed with them
+source flow/diodes.tcl
+set macro_diodes [add_macro_diodes]
+puts "route: [llength $macro_diodes] antenna diodes added at the macro pins and at the cells that the macros drive"
 set_placement_padding -global -left 1 -right 1
-# Spare groups are packed abutting by their own rule, so their cells take no padding
+# Spare groups are packed abutting by their own rule, so their cells take no padding, nor do the
+# diodes, which stand in the first row in front of a macro's pins
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_* [$inst getName]]} { dpl::set_padding_inst $inst 0 0 }
 }
+foreach inst $macro_diodes { dpl::set_padding_inst $inst 0 0 }
 detailed_placement
-foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
+# A driven cell that the legalizer moved away from its diode gets another one at a free place
+# beside it, which the second legalization leaves where it is
+set more_diodes [add_macro_diodes free]
+puts "route: [llength $more_diodes] antenna diodes added again at driven cells that the legalizer moved"
+if {[llength $more_diodes]} {
+  foreach inst $more_diodes { dpl::set_padding_inst $inst 0 0 }
+  detailed_placement
+}
+foreach inst [concat $trunk_cells $macro_diodes $more_diodes] { $inst setPlacementStatus PLACED }
+global_connect
 global_route -end_incremental -congestion_report_file $back_dir/reports/congestion_repair.rpt
 check_placement -verbose
 puts "route: [llength $trunk_cells] trunk cells kept in place while the repairs were legalized"
+dict for {kind figures} [macro_diode_summary] {
+  lassign $figures pins misses worst worst_pin
+  puts [format "route: %d %s pins, %d without a diode of their own, the farthest %.1f um from its diode (%s)" \
+    $pins $kind $misses $worst $worst_pin]
+}
 
 # Report timing at global route
 estimate_parasitics -global_routing

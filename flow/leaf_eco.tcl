@@ -208,8 +208,14 @@ foreach {layer adjustment} {Metal2 0.55 Metal3 0.4 Metal4 0.2 Metal5 0.2} {
 }
 global_route -start_incremental
 set changed [dict create]
+source flow/diodes.tcl
+set diodes_taken 0
 foreach move $moves {
   lassign $move term old new
+  # A macro's clock pin takes its antenna diode along (flow/diodes.tcl)
+  set diode ""
+  if {[[[$term getInst] getMaster] isBlock]} { set diode [macro_diode_take $term $old $new] }
+  if {$diode ne ""} { incr diodes_taken }
   $term disconnect
   $term connect $new
   dict set changed [$old getName] 1
@@ -242,6 +248,7 @@ foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+puts "leaf_eco: $diodes_taken antenna diodes moved with their macro pins"
 global_route -end_incremental -congestion_report_file $back_dir/reports/congestion_leaf_eco.rpt
 if {[dict size $changed]} {
   detailed_route -output_drc $back_dir/reports/leaf_eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -366,6 +366,12 @@ foreach net [dict keys $network_trunk] {
     if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} { lappend trunk_cells $inst }
   }
 }
+# A diode for each macro clock pin that a stage moved to a new net (flow/diodes.tcl), at a free
+# place in front of the pin, which the legalization leaves where it is; the diode left on the
+# old net stays
+source flow/diodes.tcl
+set skew_diodes [add_macro_diodes free]
+puts "skew_eco: [llength $skew_diodes] antenna diodes added at macro pins on new nets"
 set movable $new_cells
 foreach inst [lsort -unique $trunk_cells] {
   if {[dict exists $leaf_drivers [$inst getName]] && $inst ni $movable} { lappend movable $inst }
@@ -457,6 +463,7 @@ foreach inst $moving {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 if {[llength $moving]} { error "skew_eco: [llength $moving] cells are near a supply via column or a spare cell" }
+foreach inst $skew_diodes { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 puts $report "$removed_count chain buffers taken out, $added_count stages added, [llength $new_cells] new cells"

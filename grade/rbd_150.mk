@@ -50,7 +50,9 @@ g150-views: g150-route
 # Every project check of the grade; each runs, and the target fails at the end if one failed
 g150-checks: g150-views
 	status=0; \
+	{ $(G150_MAKE) antenna-strict > $(G150_BACK)/logs/antenna_strict.log 2>&1; echo $$? > $(G150_BACK)/logs/antenna_strict.rc; } & antenna=$$!; \
 	$(G150_MAKE) clock-checks || status=1; \
+	$(G150_MAKE) diode-check || status=1; \
 	$(MAKE) -C tests/scan check FLOW_DIR=$(G150_FLOW) SCAN_DATABASE=$(G150_BACK)/6_final.odb BUILD=$(G150_DIR)/scan \
 	  NUM_CORES=$(G150_CORES) || status=1; \
 	$(MAKE) -C $(G150_SRC)/tests/fourstate check || status=1; \
@@ -58,6 +60,8 @@ g150-checks: g150-views
 	$(MAKE) spares-check SPARE_DATABASE=$(G150_BACK)/6_final.odb SPARE_DIR=$(G150_DIR)/spares || status=1; \
 	$(G150_MAKE) floorplan-check || status=1; \
 	$(G150_MAKE) floorplan-check-final FLOORPLAN_DB=$(G150_BACK)/6_final.odb || status=1; \
+	wait $$antenna; cat $(G150_BACK)/logs/antenna_strict.log; \
+	test "$$(cat $(G150_BACK)/logs/antenna_strict.rc 2>/dev/null)" = 0 || { echo "g150-checks: the strict antenna deck failed"; status=1; }; \
 	exit $$status
 
 # The grade's sign-off, after its project checks

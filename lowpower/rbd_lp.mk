@@ -48,7 +48,7 @@ $(BACK_DIR)/5_1_power.odb: $(BACK_DIR)/5_1_spares.odb lowpower/recover_power.tcl
 # build is therefore routed once in its own folder, and the stage measures that routed tree,
 # picks the shifts that bring every group of sinks into a 0.5 ns window, and makes them on the
 # first global-route database, from which the trunk and routing stages run again.
-$(LP_BACK)/5_2_skew.odb: $(LP_FIRST)/5_3_route.odb $(LP_FIRST)/5_2_global_route.odb flow/skew_eco.tcl $(BACK_COMMON)
+$(LP_BACK)/5_2_skew.odb: $(LP_FIRST)/5_3_route.odb $(LP_FIRST)/5_2_global_route.odb flow/skew_eco.tcl flow/diodes.tcl $(BACK_COMMON)
 	@mkdir -p $(LP_BACK)/skew $(LP_BACK)/logs $(LP_BACK)/reports
 	SKEW_STEP=measure SKEW_DB=$(LP_FIRST)/5_3_route.odb SKEW_TABLE=$(LP_BACK)/skew/first.txt BACK_DIR=$(LP_BACK) \
 	  $(LP_STAGE) -log $(LP_BACK)/logs/5_2_skew_measure.log flow/skew_eco.tcl
@@ -78,7 +78,9 @@ lp-views: lp-route
 # Every project check of the build; each runs, and the target fails at the end if one failed
 lp-checks: lp-views
 	status=0; \
+	{ $(LP_MAKE) antenna-strict > $(LP_BACK)/logs/antenna_strict.log 2>&1; echo $$? > $(LP_BACK)/logs/antenna_strict.rc; } & antenna=$$!; \
 	$(LP_MAKE) clock-checks || status=1; \
+	$(LP_MAKE) diode-check || status=1; \
 	$(MAKE) -C tests/scan check FLOW_DIR=$(LP_FLOW) SCAN_DATABASE=$(LP_BACK)/6_final.odb BUILD=$(LP_DIR)/scan \
 	  NUM_CORES=$(LP_CORES) || status=1; \
 	$(MAKE) -C $(LP_SRC)/tests/fourstate check || status=1; \
@@ -86,6 +88,8 @@ lp-checks: lp-views
 	$(MAKE) spares-check SPARE_DATABASE=$(LP_BACK)/6_final.odb SPARE_DIR=$(LP_DIR)/spares || status=1; \
 	$(LP_MAKE) floorplan-check || status=1; \
 	$(LP_MAKE) floorplan-check-final FLOORPLAN_DB=$(LP_BACK)/6_final.odb || status=1; \
+	wait $$antenna; cat $(LP_BACK)/logs/antenna_strict.log; \
+	test "$$(cat $(LP_BACK)/logs/antenna_strict.rc 2>/dev/null)" = 0 || { echo "lp-checks: the strict antenna deck failed"; status=1; }; \
 	exit $$status
 
 # The build's sign-off, after its project checks
