@@ -695,12 +695,20 @@ repairs, so that no hold pad or repair buffer stands between a pin and its diode
   driven cell's pin, so that the net can join a diode within a short wire of the pin, wherever the
   rest of it is routed. The strict deck below judges the routed result.
 
-The later stages keep the rule. The ECO stage gives a diode at a free site to each pin that its
-repairs move to a new net, the clock leaf ECO moves a macro clock pin's diode along with the pin,
-and the low-power build's clock skew ECO gives a diode to each macro clock pin that a delay stage
-moves to a new net. ``make diode-check`` reads a final database and fails on any pin without a diode
-of its own within reach (``scripts/check_diodes.tcl``); ``make diode-case`` removes the diode of
-``u_plane_y/u_buffer0/u_sram`` ``B_ADDR[4]`` and sees the check fail on that pin.
+The later stages keep the rule. A pin that a repair moves to a new net first takes a spare diode
+within reach, one that no pin of its old net is matched to; only a pin left without one gets a new
+diode at a free site. The ECO stage does so after its repairs, the clock leaf ECO moves a macro
+clock pin's diode along with the pin, and the low-power build's clock skew ECO gives a diode to each
+macro clock pin that a delay stage moves to a new net. ``make diode-check`` reads a final database
+and fails on any pin without a diode of its own within reach (``scripts/check_diodes.tcl``); ``make
+diode-case`` removes the diode of ``u_plane_y/u_buffer0/u_sram`` ``B_ADDR[4]`` and sees the check
+fail on that pin.
+
+The routing and ECO stages repair antennas after detailed routing in a first round on every net over
+80% of a ratio, whether or not ``check_antennas`` reads a violation, since its ratios run a little
+under the strict deck's: on the block built at 8b2dfec it read 198.8 on Metal2 at the input of the
+delay cell ``hold29453`` (net ``table_data[6]``), where the deck read 202.7. Later rounds run only
+on violations.
 
 ``make antenna-strict`` runs a strict copy of the kit's antenna deck on a level's GDS, with the
 metal and the gates inside the macros: it counts a diode or a driver only from the metal that joins
@@ -1750,9 +1758,13 @@ end about when the grade does. Each level's results depend on its own thread cou
 
 The block's stages after placement are the clock tree (``make cts``), the spare groups, global
 routing with its repairs (``make global-route``), the clock trunk (``make trunk``), detailed routing
-(``make route``), the ECO (``make eco``), the clock leaf ECO, the reroute ECO and the final database. ``make check-tests`` runs each of
-the project's own checks on a bad input, which it must fail, and ``make spares-case`` does the same
-for the spare report. ``make digests`` writes a digest of each stage database, and
+(``make route``), the ECO (``make eco``), the clock leaf ECO, the reroute ECO and the final database.
+Each level's checks include the diode check on its final database (``make diode-check``) and the
+strict antenna deck on its GDS (``make antenna-strict``, section Antenna diodes at the macros),
+which runs beside the block's sign-off and beside each other level's project checks, at 4 threads.
+``make check-tests`` runs each of the project's own checks on a bad input, which it must fail (the
+diode check among them, ``make diode-case``), ``make antenna-case`` does the same for the strict
+deck and its report check, and ``make spares-case`` for the spare report. ``make digests`` writes a digest of each stage database, and
 ``scripts/compare_digests.py`` compares two runs' digests. ``scripts/compare_bench_runs.py``
 compares the reset lines, figures and closing counts of two folders of bench run logs (run V1), and
 ``make bench-compare-case`` sees it fail on bad inputs. ``make power-breakdown`` shares out a

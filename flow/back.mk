@@ -46,7 +46,7 @@ $(BACK_DIR)/5_2_trunk.odb: $(TRUNK_START) flow/trunk.tcl flow/trunk_route.tcl $(
 $(BACK_DIR)/5_2_trunk.tcl: $(BACK_DIR)/5_2_trunk.odb
 
 # Fill, detailed route and antennas, with the trunk released at the end
-$(BACK_DIR)/5_3_route.odb: $(BACK_DIR)/5_2_trunk.odb $(BACK_DIR)/5_2_trunk.tcl flow/route.tcl flow/trunk_route.tcl $(BACK_COMMON)
+$(BACK_DIR)/5_3_route.odb: $(BACK_DIR)/5_2_trunk.odb $(BACK_DIR)/5_2_trunk.tcl flow/route.tcl flow/diodes.tcl flow/trunk_route.tcl $(BACK_COMMON)
 	$(BACK_STAGE) -log $(BACK_DIR)/logs/5_3_route.log flow/route.tcl
 
 # Last repairs on the routed block, each round with the trunk held

@@ -82,13 +82,14 @@ proc macro_diode_match {} {
   set by_net [dict create]
   foreach pin [macro_diode_pins] { dict lappend by_net [[lindex $pin 0] getNet] $pin }
   set matched {}
+  set ::macro_diode_matched_names {}
   dict for {net pins} $by_net {
     set diodes {}
     foreach other [$net getITerms] {
       set inst [$other getInst]
       if {![macro_diode_is_diode $inst]} continue
       set box [$inst getBBox]
-      lappend diodes [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend diodes [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
     }
     set pairs {}
     for {set p 0} {$p < [llength $pins]} {incr p} {
@@ -107,6 +108,7 @@ proc macro_diode_match {} {
       if {[lindex $pin_distance $p] >= 0 || [dict exists $taken $d]} continue
       lset pin_distance $p $distance
       dict set taken $d 1
+      lappend ::macro_diode_matched_names [lindex $diodes $d 2]
     }
     for {set p 0} {$p < [llength $pins]} {incr p} {
       lappend matched [concat [lindex $pins $p] [list [lindex $pin_distance $p]]]
@@ -251,9 +253,56 @@ proc macro_diode_place_at_gate {term x y} {
   return [lrange $best 1 end]
 }
 
-# Add the missing diodes, each at the nearest free place to its pin, set FIRM so that the
-# caller's legalization moves other cells and not the diode; gives the new instances, which the
-# caller sets PLACED once it has legalized.
+# Names of the diodes that macro_diode_match matches to a pin
+proc macro_diode_match_diodes {} {
+  macro_diode_match
+  return $::macro_diode_matched_names
+}
+
+# Give each pin left without a diode the nearest spare diode within reach: a diode of this file
+# that no pin of its net is matched to, as a repair leaves behind on the old net when it moves
+# pins to a new one. The diode stays where it is and changes net. Gives the number moved.
+proc macro_diode_rehome {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set spare {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match macro_diode_* [$inst getName]]} continue
+    set term [$inst findITerm A]
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set box [$inst getBBox]
+    dict set spare [$inst getName] [list $term $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  # A diode matched to a pin of its net is not spare
+  set matched [macro_diode_match_diodes]
+  foreach name $matched { dict unset spare $name }
+  set moved 0
+  foreach pin [macro_diode_match] {
+    lassign $pin term kind x y distance
+    if {$distance >= 0} continue
+    set reach [expr {[macro_diode_reach $kind] * $dbu}]
+    set best ""
+    dict for {name entry} $spare {
+      lassign $entry diode_term net cx cy
+      set d [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$d <= $reach && ($best eq "" || $d < [lindex $best 1])} { set best [list $name $d] }
+    }
+    if {$best eq ""} continue
+    set name [lindex $best 0]
+    set diode_term [lindex [dict get $spare $name] 0]
+    macro_diode_disconnect $diode_term
+    macro_diode_connect $diode_term [$term getNet]
+    dict unset spare $name
+    incr moved
+  }
+  return $moved
+}
+
+# Add the missing diodes: first each pin without one takes a spare diode within reach
+# (macro_diode_rehome, whose count ::macro_diode_rehomed keeps), and then each pin still without
+# one gets a new diode at the nearest free place, set FIRM so that the caller's legalization moves
+# other cells and not the diode; gives the new instances, which the caller sets PLACED once it
+# has legalized.
 # Mode "push": the places are clear of fixed, firm and locked cells, of the spare cells and of
 # the driven cells, and the legalizer moves other cells off them. Mode "free": the places are
 # clear of every placed cell, for a stage that locks the cells it does not change.
@@ -281,6 +330,10 @@ proc add_macro_diodes {{mode push}} {
     error "diodes: unknown mode $mode"
   }
   set added {}
+  set ::macro_diode_rehomed 0
+  if {[lsearch -index end $pins -1] < 0} { return $added }
+  set ::macro_diode_rehomed [macro_diode_rehome]
+  if {$::macro_diode_rehomed > 0} { set pins [macro_diode_match] }
   if {[lsearch -index end $pins -1] < 0} { return $added }
   macro_diode_grid $statuses $names
   foreach pin $pins {

@@ -241,7 +241,7 @@ for {set round 1} {$round <= $rounds && ([missed $kept] || ($force && $round == 
   # A diode for each macro pin or driven cell that the repairs moved to a new net (flow/diodes.tcl),
   # at a free place beside its pin, routed with the repairs
   set new_diodes [add_macro_diodes free]
-  puts "eco: [llength $new_diodes] antenna diodes added at macro pins and driven cells on new nets"
+  puts "eco: $::macro_diode_rehomed antenna diodes moved and [llength $new_diodes] added for macro pins and driven cells on new nets"
 
   # Legalize only the new and resized cells
   # Unchanged cells are locked, so that their nets keep their routes. New and resized cells
@@ -301,14 +301,21 @@ for {set round 1} {$round <= $rounds && ([missed $kept] || ($force && $round == 
   route_detail
 
   # Repair antennas on the new routes and route their diodes
+  # As in the routing stage, the first round repairs every net over 80% of a ratio, and later
+  # rounds only violations; a round that adds no diode routes nothing.
   set antenna_rounds 0
-  while {[check_antennas -report_file $back_dir/reports/antenna_eco.rpt] && $antenna_rounds < 3} {
+  while {$antenna_rounds < 3} {
+    set violations [check_antennas -report_file $back_dir/reports/antenna_eco.rpt]
+    if {$antenna_rounds > 0 && !$violations} break
     incr antenna_rounds
-    puts "eco: antenna repair round $antenna_rounds"
     remove_fillers
+    set before [llength [lsearch -all [lmap inst [$block getInsts] { macro_diode_is_diode $inst }] 1]]
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    set added [expr {[llength [lsearch -all [lmap inst [$block getInsts] { macro_diode_is_diode $inst }] 1]] - $before}]
+    puts "eco: antenna repair round $antenna_rounds, $violations nets over a ratio, $added diodes added"
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+    if {!$added} break
     route_detail
   }
   trunk_release

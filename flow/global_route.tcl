@@ -84,7 +84,7 @@ detailed_placement
 # A driven cell that the legalizer moved away from its diode gets another one at a free place
 # beside it, which the second legalization leaves where it is
 set more_diodes [add_macro_diodes free]
-puts "route: [llength $more_diodes] antenna diodes added again at driven cells that the legalizer moved"
+puts "route: $::macro_diode_rehomed antenna diodes moved and [llength $more_diodes] added again for driven cells that the legalizer moved"
 if {[llength $more_diodes]} {
   foreach inst $more_diodes { dpl::set_padding_inst $inst 0 0 }
   detailed_placement

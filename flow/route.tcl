@@ -29,15 +29,30 @@ check_placement -verbose
 detailed_route -output_drc $back_dir/reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
-# Repair antennas left after detailed routing
+# Repair antennas after detailed routing
+# The first round repairs every net over 80% of a ratio, whether or not check_antennas reads a
+# violation, since its ratios run a little under the strict deck's on the GDS: a delay cell's
+# input that it read at 198.8 on Metal2 read 202.7 there. Later rounds run only on violations,
+# and a round that adds no diode routes nothing.
+source flow/diodes.tcl
+proc diode_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] { if {[macro_diode_is_diode $inst]} { incr count } }
+  return $count
+}
 set antenna_rounds 0
-while {[check_antennas -report_file $back_dir/reports/antenna_route.rpt] && $antenna_rounds < 3} {
+while {$antenna_rounds < 3} {
+  set violations [check_antennas -report_file $back_dir/reports/antenna_route.rpt]
+  if {$antenna_rounds > 0 && !$violations} break
   incr antenna_rounds
-  puts "route: antenna repair round $antenna_rounds"
   remove_fillers
+  set before [diode_count]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  set added [expr {[diode_count] - $before}]
+  puts "route: antenna repair round $antenna_rounds, $violations nets over a ratio, $added diodes added"
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  if {!$added} break
   detailed_route -output_drc $back_dir/reports/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 }

@@ -371,7 +371,7 @@ foreach net [dict keys $network_trunk] {
 # old net stays
 source flow/diodes.tcl
 set skew_diodes [add_macro_diodes free]
-puts "skew_eco: [llength $skew_diodes] antenna diodes added at macro pins on new nets"
+puts "skew_eco: $::macro_diode_rehomed antenna diodes moved and [llength $skew_diodes] added for macro pins on new nets"
 set movable $new_cells
 foreach inst [lsort -unique $trunk_cells] {
   if {[dict exists $leaf_drivers [$inst getName]] && $inst ni $movable} { lappend movable $inst }

@@ -143,7 +143,8 @@ It checks the vectors against the model, runs the model's self-checks, the four-
 sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` on the block, the grade and the
 low-power build, runs the digest, bench-run and power-breakdown comparisons on bad inputs, builds
 the block through placement with its own checks and a scan shift, and runs `signoff run --early` on
-the placed block and on the grade's and the low-power build's netlists. It runs the three levels
+the placed block and on the grade's and the low-power build's netlists, and runs the strict antenna deck and its report check on a gate
+without and with a diode (`make antenna-case`). It runs the three levels
 side by side, each with its log in `build/test/`. Through `.ci/run`, on a clean clone of 766d167
 with an empty HOME, it passed in 18 minutes 11 seconds, with the grade's bench at 555 cycles and the
 low-power build's at 543, and the grade's and the low-power build's mutants caught with the block's
@@ -155,8 +156,11 @@ the block's reroute ECO), none of which `make test` runs.
 
 builds the block to its GDS and hand-off views and signs it off, and builds and signs off the
 grade and the low-power build beside it, at 8, 4 and 12 threads, followed by the low-power build's
-equivalence with the block's synthesized netlist and the power breakdown of both. `make check-tests`, `make
-spares-case` and `make g150-check-tests` run the project's own checks on bad inputs. The plan's
+equivalence with the block's synthesized netlist and the power breakdown of both. Each level's
+checks include the diode check on its final database (`make diode-check`) and the strict antenna
+deck on its GDS (`make antenna-strict`), which counts the metal and the gates inside the macros.
+`make check-tests` (with `make diode-case`), `make spares-case` and `make g150-check-tests` run
+the project's own checks on bad inputs. The plan's
 section Building and checking lists every make target and folder, and the integration notes say how
 to use the views, the spare cells, the grade and the low-power build. Releases 1.1 to 1.5 are built
 at commit 47ddb64.
