@@ -704,11 +704,14 @@ and fails on any pin without a diode of its own within reach (``scripts/check_di
 diode-case`` removes the diode of ``u_plane_y/u_buffer0/u_sram`` ``B_ADDR[4]`` and sees the check
 fail on that pin.
 
-The routing and ECO stages repair antennas after detailed routing in a first round on every net over
-80% of a ratio, whether or not ``check_antennas`` reads a violation, since its ratios run a little
-under the strict deck's: on the block built at 8b2dfec it read 198.8 on Metal2 at the input of the
-delay cell ``hold29453`` (net ``table_data[6]``), where the deck read 202.7. Later rounds run only
-on violations.
+The routing and ECO stages run their first antenna repair round after detailed routing whether or
+not ``check_antennas`` reads a violation, and later rounds only on violations. ``repair_antennas``
+adds diodes only on nets over a ratio, whatever its margin of 20%, so a net just under the router's
+ratio keeps none, and the router's ratios run a little under the strict deck's: on the block built
+at 8b2dfec it read 198.8 on Metal2 at the input of the delay cell ``hold29453`` (net
+``table_data[6]``), where the deck read 202.7, and on the grade of run M12 it read 199.53 on Metal3
+at ``u_parser/place21537/A`` (net ``u_parser/net21546``), where the deck read 200.2. Diodes on the
+nets near the router's ratio, other than those at the macros, are not yet added by any stage.
 
 ``make antenna-strict`` runs a strict copy of the kit's antenna deck on a level's GDS, with the
 metal and the gates inside the macros: it counts a diode or a driver only from the metal that joins

@@ -301,8 +301,8 @@ for {set round 1} {$round <= $rounds && ([missed $kept] || ($force && $round == 
   route_detail
 
   # Repair antennas on the new routes and route their diodes
-  # As in the routing stage, the first round repairs every net over 80% of a ratio, and later
-  # rounds only violations; a round that adds no diode routes nothing.
+  # As in the routing stage, the first round runs whatever check_antennas reads and later rounds
+  # only on violations; a round that adds no diode routes nothing.
   set antenna_rounds 0
   while {$antenna_rounds < 3} {
     set violations [check_antennas -report_file $back_dir/reports/antenna_eco.rpt]

@@ -30,10 +30,10 @@ detailed_route -output_drc $back_dir/reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # Repair antennas after detailed routing
-# The first round repairs every net over 80% of a ratio, whether or not check_antennas reads a
-# violation, since its ratios run a little under the strict deck's on the GDS: a delay cell's
-# input that it read at 198.8 on Metal2 read 202.7 there. Later rounds run only on violations,
-# and a round that adds no diode routes nothing.
+# The first round runs whether or not check_antennas reads a violation, and later rounds only on
+# violations; a round that adds no diode routes nothing. repair_antennas adds diodes only on nets
+# over a ratio, whatever its margin, so a net just under the router's ratio keeps none, though the
+# strict deck on the GDS reads a little higher (plan, section Antenna diodes at the macros).
 source flow/diodes.tcl
 proc diode_count {} {
   set count 0
