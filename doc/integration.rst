@@ -13,16 +13,17 @@ on its final database, whose hand-off views came from ECO 2's final database (ru
 release 1.4 is the 150 MHz grade and release 1.5 the low-power build, both on release 1.3's RTL
 (runs R8 and L7). Release 2.0 is release 1.3's RTL with the reset and decoder mends, built afresh
 through the whole flow on the same outline and pins as the block, the grade and the low-power build,
-and of it the block and the 150 MHz grade are signed off (run M11); the low-power build is not
-(README). The interface and the sections Resets, What the DMA must do
+and of it the block is signed off with antenna diodes at the macros (run M12); the 150 MHz grade
+passed sign-off in the same run but keeps one marker of the strict antenna deck, and the low-power
+build is not signed off (README). The interface and the sections Resets, What the DMA must do
 and What the screener must do below describe release 2.0; release 1.3 differs at the pins in its
 resets (a core reset dropped ``s_axis_tready`` at once and discarded only packets that the block had
 begun to take) and in its tile period. Placement, pins, clocks, power and keep-outs below are
 release 1.3's figures from run R5 unless another run is named; release 2.0's are in the README and
 records M7 and M8. Release 2.0's figures from a routed layout (run M7) are those of its RTL up to
 805d638, with a decoder of at most two runs a cycle. The decoder of up to four runs a cycle at
-766d167 changes only the tile period at the pins; run M11, one ``make signoff`` on a clean checkout
-of e56fcab, signed off the block and the grade with it (README).
+766d167 changes only the tile period at the pins; run M12, one ``make signoff`` on a clean checkout
+of 9baabc2, signed off the block with it and the macro diodes (README).
 
 Placement
 ---------
@@ -375,6 +376,14 @@ latency mixes them.
      - every segment of every trunk net of both clocks with its layer, width, spacing and verdict,
        followed by the summary
 
+The GDS holds an ``sg13g2_antennanp`` diode of its own at every macro input pin and at every cell
+input that a macro output drives (plan, section Antenna diodes at the macros), since the router's
+antenna check sees neither the metal nor the gates inside the SRAMs. Beside sign-off's antenna
+check, the project runs a strict copy of the kit's antenna deck on each level's GDS, with the SRAMs'
+own metal and gates and a diode or driver counted only from the metal that joins it
+(``make antenna-strict``); its result for each level is in the README. A chip-level antenna check
+that reads the block as a black box sees none of this.
+
 The read-back reads each view once in the tool that a chip team would use and compares it with the
 ports of the final database. It fails where a view can't be read or disagrees.
 
@@ -620,9 +629,10 @@ low-power build on release 1.3's RTL, with ``SIGNOFF PASS``. In run R8 the sign-
 each, among them the clock-trunk report on ECO 2's and the grade's databases: every segment on
 Metal4 and Metal5 at 0.4 um, none under 0.42 um from another wire, and every pin joined.
 
-Release 2.0's block and 150 MHz grade are signed off in run M11, one ``make signoff`` on a clean
-checkout of e56fcab: ``SIGNOFF PASS rbd: 29 passed`` and ``SIGNOFF PASS rbd_150: 30 passed``, with
-the tile period at 543 and 555 core cycles. Its low-power build is not: run M11 did not lay it out
-(README, ``signoff/pending``), so use release 1.5's views for a low-power build until it is signed
-off, and note that release 1.5 has the reset faults that release 2.0 mends (design review, rows 52
-to 56).
+Release 2.0's block is signed off in run M12, one ``make signoff`` on a clean checkout of 9baabc2:
+``SIGNOFF PASS rbd: 29 passed``, with every project check passed, the strict antenna deck among
+them, and the tile period at 543 core cycles. The 150 MHz grade gave ``SIGNOFF PASS rbd_150: 30
+passed`` with the tile period at 555, but the strict antenna deck reads one gate of its GDS at 200.2
+against 200 (README, ``signoff/pending``). The low-power build was not laid out, so use release
+1.5's views for a low-power build until it is signed off, and note that release 1.5 has the reset
+faults that release 2.0 mends (design review, rows 52 to 56).

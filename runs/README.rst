@@ -593,6 +593,17 @@ slow corner (1.08 V, 125 C) with the long-life derates, ideal clocks before the 
      - 0
      - 0 markers on both
      - 72,762 and 73,687 cells placed
+   * - M12
+     - 9baabc2, clean checkout
+     - make signoff SIGNOFF_ARGS=--record with antenna diodes at the macros: the block gave SIGNOFF
+       PASS and passed every project check; the grade gave SIGNOFF PASS, but the strict antenna deck
+       read one gate at 200.2; the low-power build stopped at global route (setup -0.696 ns)
+     - block +0.2616, grade +0.0961 (slow, sign-off)
+     - 0
+     - +0.0237, +0.0439 (fast)
+     - 0
+     - 0 markers on both; strict antenna deck 0 and 1 gate
+     - 76,216 cells placed on the block, 3,407 diodes
 
 Records:
 
@@ -652,3 +663,4 @@ Records:
 - `M9, release 2.0 at f42f03e: make signoff with the decoder of four runs a cycle <m9_release.rst>`_
 - `M10, release 2.0 with the decoder of four runs a cycle: the grade signed off <m10_release.rst>`_
 - `M11, release 2.0 at e56fcab: the block and the grade signed off in one make signoff <m11_release.rst>`_
+- `M12, release 2.0 at 9baabc2: antenna diodes at the macros <m12_release.rst>`_

@@ -1,34 +1,34 @@
 name,figure,value
 rbd,bench_start_latency,6
 rbd,bench_tile_cycles,543
-rbd,cell_area_um2,1.11802e+06
+rbd,cell_area_um2,1.13746e+06
 rbd,core_area_um2,3.12895e+06
 rbd,die_area_um2,3.21135e+06
-rbd,excepted_endpoints,14440
+rbd,excepted_endpoints,14442
 rbd,exceptions,10
-rbd,hold_slack_ns,0.026881
+rbd,hold_slack_ns,0.023748
 rbd,max_delays_ns,7
 rbd,period_ns,7.142
-rbd,power_mw,104.513
-rbd,setup_slack_ns,0.285223
+rbd,power_mw,104.655
+rbd,setup_slack_ns,0.261642
 rbd,synth_cells,53440
-rbd,timed_endpoints,46634
-rbd,wire_length_um,3.96957e+06
+rbd,timed_endpoints,46635
+rbd,wire_length_um,4.00801e+06
 rbd_150,bench_start_latency,6
 rbd_150,bench_tile_cycles,555
-rbd_150,cell_area_um2,1.12869e+06
+rbd_150,cell_area_um2,1.14688e+06
 rbd_150,core_area_um2,3.12895e+06
 rbd_150,die_area_um2,3.21135e+06
 rbd_150,excepted_endpoints,14440
 rbd_150,exceptions,10
-rbd_150,hold_slack_ns,0.033841
+rbd_150,hold_slack_ns,0.04392
 rbd_150,max_delays_ns,6.5
 rbd_150,period_ns,6.666
-rbd_150,power_mw,110.972
-rbd_150,setup_slack_ns,0.116988
+rbd_150,power_mw,111.105
+rbd_150,setup_slack_ns,0.096121
 rbd_150,synth_cells,53440
 rbd_150,timed_endpoints,46634
-rbd_150,wire_length_um,3.95968e+06
+rbd_150,wire_length_um,3.99659e+06
 rbd_eco1,bench_start_latency,6
 rbd_eco1,bench_tile_cycles,525
 rbd_eco1,cell_area_um2,960781
