@@ -22,7 +22,7 @@ RTL. All five build at commit 47ddb64. Run R8 signed off release 1.4 and run L7 
 Three states of release 2.0 have figures:
 
 - **With antenna diodes at the macros** (8b2dfec and later), run M12 ran `make signoff` on a clean
-  checkout of 9baabc2:
+  checkout of 9baabc2 (the later commits change comments, documents and records only):
   - the block gave `SIGNOFF PASS rbd: 29 passed`, with every project check passed, among them the
     diode check (2,772 macro pins and 576 driven cell pins, each with a diode of its own) and the
     strict antenna deck on its GDS, which counts the metal and the gates inside the SRAMs, with no
